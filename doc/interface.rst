@@ -1,0 +1,388 @@
+Interface of kempten_am
+=======================
+
+kempten_am takes six layers of strip hits from the link receivers, finds the
+roads among 256 stored patterns that reach the programmed majority, and sends
+at most two candidates per bunch crossing to the serializer. A daisy-chained
+8-bit ring loads the strip maps, the road patterns, the candidate table and the
+control registers. This note gives everything that is seen at the ports and
+registers. Times are in cycles of ``clk`` (12.475 ns) unless ``ring_clk``
+cycles (25 ns) are named.
+
+Ports
+-----
+
+Inputs are sampled, and outputs change, at the rising edge of their clock.
+
+============== ===== ===== ========== ==========================================
+Port           Dir   Width Clock      Function
+============== ===== ===== ========== ==========================================
+``clk``        in    1                core clock, 80.16 MHz
+``rst_n``      in    1     async      core reset, active low
+``hit_valid``  in    6     clk        one hit per layer and cycle, bit l = layer l
+``hit_strip``  in    60    clk        strip of layer l in bits [10l+9:10l]
+``hit_first``  in    1     clk        high in the first cycle of each crossing
+``cand_valid`` out   1     clk        a candidate is on ``cand_data``
+``cand_data``  out   48    clk        {crossing[7:0], road[7:0], word[31:0]}
+``ring_clk``   in    1                ring clock, 40 MHz, asynchronous to clk
+``ring_rst_n`` in    1     async      ring reset, active low
+``ring_din``   in    8     ring_clk   ring bytes from the previous node
+``ring_dout``  out   8     ring_clk   ring bytes to the next node
+``scan_en``    in    1     static     scan shift enable, low in functional mode
+``scan_in``    in    20    scan       chain inputs, see `Scan`_
+``scan_out``   out   20    scan       chain outputs
+============== ===== ===== ========== ==========================================
+
+``cand_data`` is zero in every cycle in which ``cand_valid`` is low. ``scan_out``
+is low until the chains are stitched in the layout.
+
+Normal operation
+----------------
+
+A crossing is two cycles long. The receivers mark its first cycle with
+``hit_first``. Each layer can deliver one hit in each of the two cycles, so a
+crossing carries at most 12 hits.
+
+Each layer's strip map (1024 words of 8 bits, see `Strip maps`_) turns the
+strip into a superstrip. A road holds one superstrip per layer. A road's layer
+matches when some hit of that layer in the crossing has the road's superstrip.
+At the end of the crossing a road fires when its number of matching layers is
+at least ``THRESHOLD``.
+
+Road numbers run from 0 to 255. Of the firing roads of one crossing, the two
+lowest-numbered leave as candidates, the lower one first, in two consecutive
+cycles. Each candidate carries the 32-bit word that the candidate table holds
+at the road's number. Further firing roads are dropped and counted in
+``DROPPED_ROADS``.
+
+``cand_data`` fields:
+
+============ ========== =====================================================
+Bits         Field      Meaning
+============ ========== =====================================================
+[47:40]      crossing   crossing number, see `Crossing phase`_
+[39:32]      road       road number, 0 to 255
+[31:0]       word       candidate table word at address ``road``
+============ ========== =====================================================
+
+Latency
+~~~~~~~
+
+Let the last hit of a crossing be on the pins in cycle T (so that it is sampled
+at the rising edge that ends cycle T). The first candidate of that crossing is
+on the pins in cycle T+10 and the second in cycle T+11. The latency is 10
+cycles for roads of every bank. A new crossing can start every two cycles, with
+no gap.
+
+Superstrips
+~~~~~~~~~~~
+
+A map word is {mapped, superstrip[6:0]}. A hit takes part in matching only
+when ``hit_valid`` is set, its map word has ``mapped`` set, and its superstrip
+is not 127. Superstrip 127 is reserved: a road layer that holds 127 never
+matches, and a road that holds 127 on every layer is unused.
+
+Threshold
+~~~~~~~~~
+
+``THRESHOLD`` values 1 to 6 fire a road whose count of matching layers is at
+least the value. Values 0 and 7 fire no road.
+
+Crossing phase
+~~~~~~~~~~~~~~
+
+kempten_am keeps its own crossing phase and does not follow ``hit_first``
+blindly. After the core reset the phase is unaligned and every hit is dropped.
+The first cycle with ``hit_first`` high starts crossing number 0 and aligns the
+phase. From then on the phase alternates between a first cycle and a second
+cycle, and the crossing number increases by one (modulo 256) at each first
+cycle, whether the crossing is accepted or dropped.
+
+While the phase is aligned, ``hit_first`` is compared with it in every cycle:
+
+============ ============== ====================================================
+Phase says   ``hit_first``  Outcome
+============ ============== ====================================================
+first        1              normal
+second       0              normal
+first        0              mismatch: the crossing that starts in this cycle is
+                            dropped
+second       1              mismatch: the crossing in progress is dropped and
+                            lasts one cycle more, so that this cycle counts as
+                            its second cycle again
+============ ============== ====================================================
+
+Each mismatch cycle adds one to ``PHASE_ERRORS``. The second rule realigns the
+phase to a ``hit_first`` that arrives one cycle early or late: the crossing
+after the stretched one starts where the receivers' next ``hit_first`` is
+expected. Examples:
+
+- ``hit_first`` missing once: that crossing is dropped, one error.
+- ``hit_first`` high in two adjacent cycles: the crossing started by the first
+  of them is stretched to three cycles and dropped; the receivers' next
+  crossing, which now meets a stretched second cycle, is stretched and dropped
+  too. Two errors, two crossings lost, and the phase follows again.
+- ``hit_first`` stuck high: every second cycle is a mismatch and the crossing
+  in progress never ends. All hits are dropped until ``hit_first`` behaves.
+
+A crossing never lasts less than two cycles, so the candidate stage never has
+to serve more than one read per cycle.
+
+Acceptance
+~~~~~~~~~~
+
+A crossing is accepted or dropped as a whole. It is accepted when, in its first
+cycle at the pins, the phase is aligned, ``run`` is set and the hit gate is
+open, and no mismatch drops it later. A dropped crossing gives no candidate but
+still takes its crossing number.
+
+The hit gate closes at the core reset and at every rise of ``run``. It opens
+again at the first crossing boundary after a full scrub pass that began after
+that event has ended and its last road has reached every bank (see `Scrubber`_).
+A full pass is 256 roads visited, so a road with a double error cannot hold the
+gate shut. The gate opens within 2,100 cycles of the event. ``STATUS`` shows the
+gate.
+
+When ``run`` clears, the crossings that start from then on are dropped.
+Crossings already accepted still complete, so candidates can leave for up to 11
+cycles after ``run`` clears. No candidate leaves from a crossing that starts
+while ``run`` is clear.
+
+Ring
+----
+
+The ring connects the nodes of the sector crates in a chain, one byte per
+``ring_clk`` cycle. Each node copies ``ring_din`` to ``ring_dout`` with a fixed
+delay of 16 ``ring_clk`` cycles, changing only the bytes of a frame that it
+serves and the hop byte of every frame.
+
+Frame
+~~~~~
+
+A frame is ten bytes, sent in consecutive cycles. Outside a frame, any byte
+other than 0xA5 is idle. The byte 0xA5 outside a frame starts one.
+
+====== ============ ============================================================
+Byte   Field        Meaning
+====== ============ ============================================================
+0      start        0xA5
+1      hop          served by the node that receives it as 0; every node
+                    forwards it decremented by one, modulo 256
+2      command      [7:4] operation (1 read, 2 write), [3:0] target
+3      address high address [15:8]
+4      address low  address [7:0]
+5 to 8 data         data [31:24], [23:16], [15:8], [7:0]; a read returns its
+                    data here, a write passes it unchanged
+9      status       sent as 0x00; set by the serving node
+====== ============ ============================================================
+
+Targets and addresses:
+
+======= ================== ========== ===========================================
+Target  Resource           Addresses  Data
+======= ================== ========== ===========================================
+0 to 5  strip map of layer 0 to 1023  [7:0] map word {mapped, superstrip[6:0]}
+        0 to 5
+6       golden copy        0 to 511   [31:0] raw word, see `Golden copy`_
+7       candidate table    0 to 255   [31:0] candidate word
+8       registers          0 to 15    see `Registers`_
+======= ================== ========== ===========================================
+
+Read data bits that a resource does not have read as zero, and written ones are
+ignored.
+
+Status codes:
+
+====== ===========================================================================
+Code   Meaning
+====== ===========================================================================
+0x00   not served (sent by the host)
+0x01   done
+0x02   write refused because ``run`` is set; counted in ``REFUSED_WRITES``
+0x03   refused because the core is in reset
+0x04   refused because the previous access of this node is not finished
+0x05   not finished when the status byte left; the access still completes
+0x06   bad command: unknown operation or target, address out of range, or a
+       write to a read-only register
+0x07   cut off by a core reset while in progress
+====== ===========================================================================
+
+Frame timing
+~~~~~~~~~~~~
+
+A read is requested from the core when byte 4 arrives and a write when byte 8
+arrives. The core answers within 9 ``ring_clk`` cycles, so read data fills
+bytes 5 to 8 and the status fills byte 9 on their way out. A node starts a new
+access only when the previous one has finished in both clock domains, which
+takes at most 14 ``ring_clk`` cycles from the request. Frames for one node must
+therefore start at least 16 ``ring_clk`` cycles apart (ten frame bytes and six
+idle bytes). A frame for another node can follow at once.
+
+Registers
+---------
+
+The registers are 32 bits wide. Bits not listed read as zero.
+
+===== =================== ====== ======== =========================================
+Addr  Name                Access Reset    Bits
+===== =================== ====== ======== =========================================
+0     ``CONTROL``         rw     0        [0] ``run``
+1     ``THRESHOLD``       rw     4        [2:0] majority threshold
+2     ``STATUS``          ro     0        [0] ``run``, [1] hit gate open,
+                                          [2] phase aligned, [3] golden word held
+3     ``PHASE_ERRORS``    rc     0        [15:0] ``hit_first`` mismatch cycles
+4     ``PARITY_ERRORS``   rc     0        [15:0] bank returns with bad parity
+5     ``DROPPED_ROADS``   rc     0        [15:0] firing roads beyond two
+6     ``REFUSED_WRITES``  rc     0        [15:0] writes refused with ``run`` set
+7     ``CORRECTED``       rc     0        [15:0] single errors corrected
+8     ``DOUBLE_ERRORS``   rc     0        [15:0] roads found with a double error
+9     ``DOUBLE_ROAD``     ro     0        [7:0] last road with a double error,
+                                          [8] set once one was found
+10    ``SCRUB_PASSES``    rc     0        [15:0] full scrub passes ended
+15    ``ID``              ro     0x4B410040 [31:16] 0x4B41, [15:8] 0, [7:0] roads
+                                          per bank
+===== =================== ====== ======== =========================================
+
+Counters (rc) stop at 0xFFFF. A write of any value clears a counter, and is a
+configuration write like any other. Addresses 11 to 14 read as zero; a write to
+them, to ``STATUS``, ``DOUBLE_ROAD`` or ``ID`` gets status 0x06.
+
+Configuration writes
+~~~~~~~~~~~~~~~~~~~~
+
+Every write to a map, the golden copy, the candidate table or a register other
+than ``CONTROL`` is a configuration write. It is done only while ``run`` is
+clear. With ``run`` set it is refused with status 0x02 and counted in
+``REFUSED_WRITES``. A write to ``CONTROL`` is always done. So ``THRESHOLD`` and
+the tables are constant while crossings are accepted, and every bank judges a
+crossing with the same threshold.
+
+Reads are done at any time. A read of the golden copy returns the stored word.
+
+Golden copy
+~~~~~~~~~~~
+
+Road r is kept in golden words 2r (bits [31:0]) and 2r+1 (bits [63:32]) of a
+64-bit road word W:
+
+========== ==================================================================
+Bits of W  Content
+========== ==================================================================
+[41:0]     pattern: superstrip of layer l in [7l+6:7l]
+[47:42]    Hamming check bits c[5:0]
+[48]       overall parity p
+[63:49]    zero; ignored when read, written as zero by a correction
+========== ==================================================================
+
+The code is a (49,42) SEC-DED Hamming code. Pattern bit k sits at the k-th
+Hamming position, counting from 1 upward, that is not a power of two
+(positions 3, 5, 6, 7, 9 and so on up to 48). Check bit c[j] is the XOR of the
+pattern bits whose position has bit j set. p is the XOR of W[47:0], so that
+W[48:0] has even parity. The ring writes words raw, check bits included, so
+single and double errors can be planted.
+
+A write of an even word 2r is held inside kempten_am and not yet stored. The
+following write of word 2r+1 stores both words in consecutive cycles. A write
+of an odd word with no held even word of the same road stores that word alone.
+An even write replaces a held word of another road, which is then lost.
+``STATUS`` bit 3 shows a held word.
+
+Scrubber
+~~~~~~~~
+
+The scrubber reads one road every eight cycles, so a full pass of the 256
+roads takes 2,048 cycles (25.5 us). It decodes the road word as follows, with s
+the syndrome and e the parity of W[48:0]:
+
+============================ ================================================
+Syndrome                     Action
+============================ ================================================
+s = 0, e = 0                 pattern sent to the banks as read
+e = 1                        single error: corrected, the corrected golden word
+                             written back, ``CORRECTED`` counted, the corrected
+                             pattern sent to the banks; s = 0 marks p, s = 2^j
+                             marks c[j], another s up to 48 marks that position
+s ≠ 0, e = 0, or e = 1 with  double error: ``DOUBLE_ERRORS`` counted, road
+s above 48                   number latched in ``DOUBLE_ROAD``, road sent to
+                             the banks as unused (127 on every layer), nothing
+                             written back
+============================ ================================================
+
+A ring write of either word of a road between the scrubber's first read of
+that road and the end of its write-back cancels the scrubber's action on it:
+nothing is written back and nothing is sent to the banks. The road is picked up
+again on the next pass. A write-back waits while the ring uses the golden
+copy's port, and is dropped if it has not been done within the road's
+eight-cycle slot; the next pass corrects it again.
+
+Because the banks only learn patterns from the scrubber, a newly loaded road
+takes effect within one pass, and the hit gate keeps ``run`` from accepting
+crossings until a whole pass has ended.
+
+Strip maps and candidate table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A map write and a lookup of the same layer cannot meet, since map writes are
+refused while ``run`` is set and no crossing accepted before ``run`` cleared is
+still in flight when the next ring access reaches the core. The same holds for
+the candidate table. No table is reloaded after a reset: every SRAM keeps its
+contents through both resets.
+
+Resets
+------
+
+Both resets are active low and asserted asynchronously. Each is released
+inside kempten_am through a synchronizer, two edges after the pin rises. Both
+clocks must run while a reset is held.
+
+=============== ========================================== ==========================
+Reset           Minimum low time                           Clears
+=============== ========================================== ==========================
+``rst_n``       8 clk cycles and 4 ring_clk cycles         the core: hit pipeline,
+                                                           phase, banks, scrubber,
+                                                           registers, counters
+``ring_rst_n``  8 clk cycles and 4 ring_clk cycles         the ring node and its
+                                                           half of the handshake
+=============== ========================================== ==========================
+
+A core reset alone:
+
+- clears ``run`` and ``THRESHOLD`` to their reset values, all counters and the
+  held golden word, closes the hit gate and unaligns the phase;
+- drops every crossing in flight: no candidate leaves from the cycle after
+  ``rst_n`` falls until crossings are accepted again;
+- leaves the SRAM contents alone. A write on an SRAM port that has started
+  completes, the second word of a golden pair too, and no write is started
+  during reset;
+- makes the ring node end an access in progress with status 0x07 and refuse
+  new ones with status 0x03 until the core is out of reset. The node sees the
+  core leave reset up to 4 ``ring_clk`` cycles late, so an access started in
+  that window can still get 0x03;
+- never serves, after the reset, an access that the node requested before or
+  during it.
+
+A ring reset alone:
+
+- sets ``ring_dout`` to 0x00 while held, so frames in the node are lost, and
+  clears the node's frame state;
+- leaves the core running and crossings flowing;
+- lets an access that the core had already taken complete, with the address and
+  data that the frame gave, and cancels one that it had not. A write therefore
+  leaves the old or the new word, never another one, and its frame gets no
+  status. The next frame after the ring reset is served normally.
+
+Scan
+----
+
+Scan shift mode has ``scan_en`` high and both clocks at 20 MHz. While
+``scan_en`` is high every internal reset is held inactive, so shifting never
+clears a domain, and every clock gate is open. Synchronizer stages are on no
+chain. Chains never mix ``clk`` and ``ring_clk`` and hold at most 1,000 flops.
+
+========= ==================================================================
+Chain     Flops
+========= ==================================================================
+0 to 15   bank b chain k on ``scan_in``/``scan_out`` bit 4b+k
+16 to 18  the top's ``clk`` flops
+19        the top's ``ring_clk`` flops
+========= ==================================================================

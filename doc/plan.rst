@@ -1,0 +1,191 @@
+kempten-am plan
+===============
+
+kempten_am is the associative-memory road finder of one trigger sector. This
+plan is its specification on the inside: the pipeline, the bank partition, the
+internal buses, the memories and the resets. What is seen at the ports and
+registers is in the interface note (Interface of kempten_am).
+
+Pipeline
+--------
+
+Ek is the k-th rising edge of ``clk`` after the last hit of a crossing is on
+the pins. West banks are ``u_bank0`` and ``u_bank2``, east banks ``u_bank1`` and
+``u_bank3``.
+
+===== ================================= ==================================
+Edge  West bank path                    East bank path
+===== ================================= ==================================
+E1    hit pin registers, phase compare  same
+E2    map SRAM port 1 takes the address same
+E3    superstrip register, hit bus      same
+E4    bank hit register                 
+E5    match bits                        bank hit register (through west)
+E6    road register (majority)          match bits
+E7    east bank through register        road register
+E8    top return register, parity       same
+E9    candidate SRAM takes road A       same
+E10   candidate output register (A);    same
+      candidate SRAM takes road B
+E11   candidate output register (B)     same
+===== ================================= ==================================
+
+Every bank path has the same 10 cycles from the last hit to the first
+candidate. A west bank sees the hits one cycle early and its return spends one
+cycle in the east bank's through register.
+
+The SRAMs give read data after the falling edge, so each read uses a whole
+cycle and is registered at the next rising edge.
+
+Hit input
+~~~~~~~~~
+
+The pin registers take ``hit_valid``, ``hit_strip`` and ``hit_first`` at E1. The
+phase logic of the interface note works on the pin registers. Each layer's map
+is read on port 1 with the pin register's strip as address, chip select active
+only for a valid hit of a crossing that is not already dropped.
+
+A drop decided at the second cycle of a crossing (a early ``hit_first``) must
+still remove the crossing's first cycle. The superstrip register of the first
+cycle is loaded at the same edge at which the second cycle's pin register has
+been compared, so the accept flag is applied to the valid bits there, at E3.
+
+Hit bus
+~~~~~~~
+
+The hit bus is 48 bits, {valid, superstrip[6:0]} for each layer l in bits
+[8l+7:8l], with ``first`` beside it as a 49th wire. The top drives ``first`` from
+its own phase, delayed to the superstrip register. ``first`` is high in the
+first cycle of every crossing, accepted or dropped, so the banks judge every
+crossing at its end whatever it held.
+
+Bank partition
+--------------
+
+``am_bank`` holds ``ROADS`` roads (default 64, at most 64). Road i of bank b is
+road number 64b + i.
+
+================== ===== ===== ======= =========================================
+Port               Dir   Width Edge    Function
+================== ===== ===== ======= =========================================
+``clk``            in    1     south   core clock
+``rst_n``          in    1     south   synchronous reset, active low
+``bank_id``        in    2     south   b, tied at the top
+``threshold``      in    3     south   from the ``THRESHOLD`` register
+``hit_in``         in    48    west    hit bus
+``hit_first_in``   in    1     west    ``first``
+``hit_out``        out   48    east    hit register, to the east bank
+``hit_first_out``  out   1     east    ``first`` register
+``wr_in``          in    51    east    write bus {valid, road[7:0], pattern[41:0]}
+``wr_out``         out   51    west    write register, to the west bank
+``road_out``       out   66    east    {parity, valid, road bits[63:0]}
+``thru_in``        in    66    west    west bank's ``road_out``
+``thru_out``       out   66    east    through register
+``scan_en``        in    1     south   scan shift enable
+``scan_in``        in    4     south   chain inputs
+``scan_out``       out   4     south   chain outputs, low until stitched
+================== ===== ===== ======= =========================================
+
+Registers of a bank:
+
+- Hit register: ``hit_in`` and ``hit_first_in``, every cycle. The six valid
+  bits and ``first`` load on every edge. The 42 superstrip bits load only when
+  some valid bit of ``hit_in`` is set, behind one clock gate. It drives
+  ``hit_out`` and ``hit_first_out``.
+- Write register: ``wr_in``. The valid bit loads on every edge, the other 50
+  bits only when ``wr_in`` is valid, behind one clock gate. It drives
+  ``wr_out``.
+- Local pattern register: {valid, index[5:0], pattern[41:0]}. Its valid bit
+  loads on every edge with "write register valid and road[7:6] equal to
+  ``bank_id`` and road[5:0] below ``ROADS``"; the rest loads only then. It alone
+  drives the D pins of the pattern flops, so a write switches the road fanout
+  in one bank and not in four.
+- Pattern flops: six superstrips for each road. Road i loads the local pattern
+  register when its valid bit is set and its index is i, behind one clock gate
+  for each road. They have no reset. A road holds what the scrubber last sent.
+- Match bits: one for each road and layer. Layer l's bit of road i sets when the
+  hit register holds a valid hit on layer l whose superstrip equals the road's
+  layer-l superstrip. When the hit register holds ``first``, the bits are loaded
+  from the current cycle's matches alone, so they hold exactly the matches of
+  one crossing. One clock gate for each layer, open when the hit register holds
+  a valid hit on that layer, or holds ``first`` while some bit of the layer is
+  set.
+- Road register: when the hit register holds ``first``, each road's bit is
+  loaded with "count of its match bits at least ``threshold``, and ``threshold``
+  not 0". In other cycles it loads zero. Valid is the OR of the road bits and
+  parity the XOR of bits [64:0]. The register loads only when the new value or
+  the old one is nonzero, behind one clock gate.
+- Through register: ``thru_in``, loaded only when the new value or the old one
+  is nonzero, behind one clock gate.
+
+``rst_n`` clears the valid bits, ``first``, the match bits, the road register and
+the through register at the next edge. The pattern flops and the data parts of
+the hit, write and local registers have no reset.
+
+The west banks' ``thru_in`` is tied to zero at the top. The east banks'
+``hit_out`` and the west banks' ``wr_out`` and ``thru_out`` are left open.
+
+Return capture and candidates
+-----------------------------
+
+At E8 the top takes the east banks' ``road_out`` and ``thru_out`` (the west banks'
+returns). A return whose 66 bits do not have even parity is counted in
+``PARITY_ERRORS`` and its road bits are not used. The road bitmap is the 256 road
+bits, bank 0 lowest.
+
+Between E8 and E9 the lowest set bit A is found and sent to the candidate SRAM's
+port 1. The bitmap without A is registered at E9, and between E9 and E10 its
+lowest set bit B is found and sent to the SRAM. The bitmap without A and B is
+counted into ``DROPPED_ROADS`` by a pipelined population count. At E10 the
+output register takes {crossing, A, word}, at E11 {crossing, B, word}.
+
+The crossing number leaves the pin stage with ``first`` and follows it through a
+delay line of the same length as the bank paths, so the output stage counts
+crossings exactly as the pin stage does.
+
+Scrubber and write bus
+----------------------
+
+The scrubber visits roads 0 to 255 in turn, one every eight cycles. In the
+first two cycles of a slot it reads words 2r and 2r+1 on the golden copy's
+port 1. The words are registered, decoded and, for a single error, the word
+that holds the error is written back on port 0 in the first cycle of the slot's
+second half in which the ring does not use port 0. The road goes out on the
+51-bit write bus {valid, road[7:0], pattern[41:0]} to the east banks' ``wr_in``,
+and on through their write registers to the west banks.
+
+A ring write of either word of the road in flight, from its first read to the
+end of its slot, cancels the write-back and the bus word.
+
+The hit gate counts visited roads from the event that closed it. After 256
+visits and a drain of 8 cycles, so that the last bus word has reached the west
+banks' pattern flops, it opens at the next crossing boundary.
+
+Configuration controller
+------------------------
+
+The ring node passes each access to the core over a four-phase request and
+acknowledge handshake with two-stage synchronizers. The node holds the
+command, address and data, which have no reset, from before it raises the
+request until the acknowledge has fallen. The controller holds the read data
+and status stable while its acknowledge is high.
+
+- Each domain's reset state is synchronized into the other. The node drops its
+  request and ends the access with status 0x07 when it sees the core in reset,
+  and refuses new accesses with 0x03 until it sees the core out of reset.
+- After its own reset the controller serves a request only once it has seen the
+  synchronized request low, so nothing requested before or during its reset is
+  served.
+- The controller drives every SRAM's port 0 through registered stations next
+  to the SRAM. The stations' chip select and write enable have a synchronous
+  reset and the address and data none, so an asynchronous reset edge never
+  reaches an SRAM pin inside its setup window. The second word of a golden pair
+  is issued whether or not reset has come.
+
+Resets
+------
+
+Each reset pin goes through a synchronizer that asserts asynchronously and
+releases after two edges. While ``scan_en`` is high the synchronizer outputs are
+forced inactive. The banks' ``rst_n`` is a register of the synchronized core
+reset, since the bank resets synchronously.
