@@ -43,7 +43,7 @@ A crossing is two cycles long. The receivers mark its first cycle with
 ``hit_first``. Each layer can deliver one hit in each of the two cycles, so a
 crossing carries at most 12 hits.
 
-Each layer's strip map (1024 words of 8 bits, see `Strip maps`_) turns the
+Each layer's strip map (1024 words of 8 bits, see `Strip maps and candidate table`_) turns the
 strip into a superstrip. A road holds one superstrip per layer. A road's layer
 matches when some hit of that layer in the crossing has the road's superstrip.
 At the end of the crossing a road fires when its number of matching layers is
@@ -118,10 +118,11 @@ after the stretched one starts where the receivers' next ``hit_first`` is
 expected. Examples:
 
 - ``hit_first`` missing once: that crossing is dropped, one error.
-- ``hit_first`` high in two adjacent cycles: the crossing started by the first
-  of them is stretched to three cycles and dropped; the receivers' next
-  crossing, which now meets a stretched second cycle, is stretched and dropped
-  too. Two errors, two crossings lost, and the phase follows again.
+- ``hit_first`` high in two adjacent cycles, with the receivers' next crossing
+  two cycles later: the second high cycle and the receivers' next first cycle
+  are both mismatches, so the crossing started by the first high cycle is
+  stretched to four cycles and dropped. Two errors, the receivers' two crossings
+  lost, the crossing number advanced by one, and the phase follows again.
 - ``hit_first`` stuck high: every second cycle is a mismatch and the crossing
   in progress never ends. All hits are dropped until ``hit_first`` behaves.
 
@@ -223,35 +224,38 @@ Registers
 
 The registers are 32 bits wide. Bits not listed read as zero.
 
-===== =================== ====== ======== =========================================
-Addr  Name                Access Reset    Bits
-===== =================== ====== ======== =========================================
-0     ``CONTROL``         rw     0        [0] ``run``
-1     ``THRESHOLD``       rw     4        [2:0] majority threshold
-2     ``STATUS``          ro     0        [0] ``run``, [1] hit gate open,
-                                          [2] phase aligned, [3] golden word held
-3     ``PHASE_ERRORS``    rc     0        [15:0] ``hit_first`` mismatch cycles
-4     ``PARITY_ERRORS``   rc     0        [15:0] bank returns with bad parity
-5     ``DROPPED_ROADS``   rc     0        [15:0] firing roads beyond two
-6     ``REFUSED_WRITES``  rc     0        [15:0] writes refused with ``run`` set
-7     ``CORRECTED``       rc     0        [15:0] single errors corrected
-8     ``DOUBLE_ERRORS``   rc     0        [15:0] roads found with a double error
-9     ``DOUBLE_ROAD``     ro     0        [7:0] last road with a double error,
-                                          [8] set once one was found
-10    ``SCRUB_PASSES``    rc     0        [15:0] full scrub passes ended
+===== =================== ====== ========== =======================================
+Addr  Name                Access Reset      Bits
+===== =================== ====== ========== =======================================
+0     ``CONTROL``         rw     0          [0] ``run``
+1     ``THRESHOLD``       rw     4          [2:0] majority threshold
+2     ``STATUS``          ro     0          [0] ``run``, [1] hit gate open,
+                                            [2] phase aligned, [3] golden word held
+3     ``PHASE_ERRORS``    rc     0          [15:0] ``hit_first`` mismatch cycles
+4     ``PARITY_ERRORS``   rc     0          [15:0] bank returns with bad parity
+5     ``DROPPED_ROADS``   rc     0          [15:0] firing roads beyond two
+6     ``REFUSED_WRITES``  rc     0          [15:0] writes refused with ``run`` set
+7     ``CORRECTED``       rc     0          [15:0] single errors corrected
+8     ``DOUBLE_ERRORS``   rc     0          [15:0] roads found with a double error
+9     ``DOUBLE_ROAD``     ro     0          [7:0] last road with a double error,
+                                            [8] set once one was found
+10    ``SCRUB_PASSES``    rc     0          [15:0] full scrub passes ended
 15    ``ID``              ro     0x4B410040 [31:16] 0x4B41, [15:8] 0, [7:0] roads
-                                          per bank
-===== =================== ====== ======== =========================================
+                                            per bank
+===== =================== ====== ========== =======================================
 
-Counters (rc) stop at 0xFFFF. A write of any value clears a counter, and is a
-configuration write like any other. Addresses 11 to 14 read as zero; a write to
+Counters (rc) stop at 0xFFFF. Reading a counter leaves it alone. A write of any
+value clears it, and is a configuration write like any other. ``DOUBLE_ERRORS``
+counts every pass that finds a double-error road, so it grows by one each pass
+while such a road stays in the golden copy. Addresses 11 to 14 read as zero; a write to
 them, to ``STATUS``, ``DOUBLE_ROAD`` or ``ID`` gets status 0x06.
 
 Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
 
 Every write to a map, the golden copy, the candidate table or a register other
-than ``CONTROL`` is a configuration write. It is done only while ``run`` is
+than ``CONTROL`` is a configuration write. A bad command (status 0x06) is
+rejected before this rule applies, so it is never counted as refused. It is done only while ``run`` is
 clear. With ``run`` set it is refused with status 0x02 and counted in
 ``REFUSED_WRITES``. A write to ``CONTROL`` is always done. So ``THRESHOLD`` and
 the tables are constant while crossings are accepted, and every bank judges a
@@ -308,8 +312,9 @@ s above 48                   number latched in ``DOUBLE_ROAD``, road sent to
                              written back
 ============================ ================================================
 
-A ring write of either word of a road between the scrubber's first read of
-that road and the end of its write-back cancels the scrubber's action on it:
+A ring write that stores either word of a road, from the scrubber's first read
+of that road to the end of the road's eight-cycle slot, cancels the scrubber's
+action on it:
 nothing is written back and nothing is sent to the banks. The road is picked up
 again on the next pass. A write-back waits while the ring uses the golden
 copy's port, and is dropped if it has not been done within the road's

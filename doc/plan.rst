@@ -45,7 +45,7 @@ phase logic of the interface note works on the pin registers. Each layer's map
 is read on port 1 with the pin register's strip as address, chip select active
 only for a valid hit of a crossing that is not already dropped.
 
-A drop decided at the second cycle of a crossing (a early ``hit_first``) must
+A drop decided at the second cycle of a crossing (an early ``hit_first``) must
 still remove the crossing's first cycle. The superstrip register of the first
 cycle is loaded at the same edge at which the second cycle's pin register has
 been compared, so the accept flag is applied to the valid bits there, at E3.

@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed twice by reading it against the requirements, and
+nothing was simulated at the time. The first pass (R1 to R10) covered the
+architecture before the specification was written. The second pass (S1 to S5)
+covered the plan and the interface note. Each finding was worked through a
+concrete case, and its fix is now part of the specification. The fix of S4 is
+a requirement on the chip and stands in the integration notes (Integration
+notes, Supply).
+
+The last column is the plan of coverage. The testbench runs are named by their
+plusargs (``+test=NAME``) and are still being written, so none of them has run
+yet. Flow findings are covered by a record in ``runs/`` or by the CI floorplan
+check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The ring reset falls after the node raised a request but before the core
+       sampled the held address and data, so the core writes a mixed word. A
+       read requested while ``rst_n`` is low is served once the core leaves
+       reset.
+     - high
+     - Held command, address and data have no reset. Each reset state is
+       synchronized into the other domain. The node refuses accesses while the
+       core is in reset or an acknowledge is outstanding, and the controller
+       serves only a request it has seen low after its own reset.
+     - ``+test=reset_ring``, ``+test=reset_core``, ``+test=reset_both``
+   * - R2
+     - A reset synchronizer stage on a scan chain shifts a 0 into the reset net
+       and clears its whole domain, the chain included, during shift.
+     - high
+     - Synchronizer stages are kept off the chains, and internal resets are
+       held inactive while ``scan_en`` is high.
+     - scan shift simulation of every chain, both levels
+   * - R3
+     - A scrub read between the two ring writes of one road decodes half-new
+       data and sends a wrong pattern to the banks. With ``run`` set right
+       after a load, the banks compare old patterns against a new candidate
+       table for up to one pass.
+     - high
+     - Configuration writes are done only while ``run`` is clear. Both golden
+       words of a road are stored in consecutive cycles, and the scrubber
+       discards a read that overlaps them. The hit gate stays closed after a
+       rise of ``run`` until a full pass has ended.
+     - ``+test=config``, ``+test=gate``
+   * - R4
+     - A road with a double error is never written by the scrubber, so a gate
+       that waits for every road to be written stays shut after a core reset.
+     - medium
+     - The pass counts roads visited. A double-error road goes to its bank as
+       unused and its number is latched in ``DOUBLE_ROAD``.
+     - ``+test=scrub``, ``+test=reset_core``
+   * - R5
+     - ``hit_first`` high in two adjacent cycles makes a one-cycle crossing.
+       Two bitmaps then arrive one edge apart and the candidate SRAM loses a
+       read without counting it.
+     - medium
+     - The top keeps its own crossing phase. ``hit_first`` is only compared
+       with it, a mismatch is counted and drops the crossing, and a crossing
+       never lasts less than two cycles.
+     - ``+test=phase``
+   * - R6
+     - A ``THRESHOLD`` write between E6 and E7 makes the west banks judge a
+       crossing at one value and the east banks at another.
+     - low
+     - No separate fix is needed, because the R3 rule refuses ``THRESHOLD``
+       writes while ``run`` is set.
+     - ``+test=config``
+   * - R7
+     - At idle the hit, write, road and through registers of all four banks
+       clock every cycle, and every scrubbed road switches 42 bits into the
+       pattern fanout of all four banks. The estimate is 19 to 27% of full
+       load against a limit of 15%.
+     - high
+     - The bank registers are gated by valid or by activity. A local pattern
+       register loads only the bank's own roads. The scrubber visits one road
+       every eight cycles.
+     - ``+test=idle``, ``+test=workload``, idle power ratio script
+   * - R8
+     - 3,304 scan flops, 2,688 XNOR gates and 70 clock gates give at least
+       143,000 um\ :sup:`2` per bank, near 160,000 with buffers. A 510 um bank
+       outline planned for 130,000 is too small.
+     - medium
+     - The bank is budgeted at 160,000 um\ :sup:`2` in a 565 um outline, with
+       a top core near 3,120 x 1,730 um, to be confirmed at first synthesis.
+     - ``runs/`` record of the first synthesis
+   * - R9
+     - The placement check counts each bank's whole outline, so a top at the
+       intended 45% reads 54.7%.
+     - medium
+     - The specification's utilization is flat: cells of both levels plus
+       SRAMs over the top core area. The placement figure is recorded only.
+     - CI floorplan check, flat utilization script
+   * - R10
+     - The SRAMs have pins on all four edges. A macro placed flush with the
+       core edge buries one port, and the gap between stacked maps carries
+       about 31 signals per column.
+     - low
+     - Every pin edge gets a routing band sized from its pins (20 um or more).
+       Maps are paired in R0 and MX so each gap serves one port, and no row
+       under 14 um is left beside a macro.
+     - CI floorplan check, ``runs/`` record of the top trial placement
+   * - S1
+     - An asynchronous core reset clears station flops inside an SRAM's setup
+       window and writes a wrong address. The damage stays in the SRAM after
+       the reset.
+     - high
+     - Port 0 stations reset chip select and write enable synchronously and
+       leave address and data without reset. A golden pair that has started
+       is completed.
+     - ``+test=reset_core``, ``+test=reset_both``
+   * - S2
+     - A scrubber write-back that is delayed by ring traffic lands after a new
+       road was loaded and restores the old pattern.
+     - high
+     - A ring write of either word of the road in flight cancels both the
+       write-back and the bus word. The road is picked up on the next pass.
+     - ``+test=scrub``
+   * - S3
+     - A core reset during a ring access leaves the handshake waiting for an
+       acknowledge that never comes, and every later access is refused.
+     - high
+     - When the node sees the core in reset it ends the pending access with
+       status 0x07 and returns the handshake to idle. The core reset must be
+       at least 4 ``ring_clk`` cycles long.
+     - ``+test=reset_core``
+   * - S4
+     - The top's met5 straps are horizontal and end on the west and east
+       edges, so the planned feed points on the north and south edges do not
+       exist and the IR figure would rest on false sources.
+     - medium
+     - The grid is fed at the west and east ends of the met5 straps, which are
+       the IR sources. This is stated as a requirement on chip integration.
+     - ``runs/`` record of the top power grid and IR run
+   * - S5
+     - The hit gate opens in the second cycle of a crossing, and the banks
+       judge that crossing on half of its hits.
+     - medium
+     - The gate opens only at a crossing boundary, and a crossing is accepted
+       or dropped as a whole.
+     - ``+test=gate``, ``+test=vectors``
