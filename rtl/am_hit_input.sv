@@ -1,0 +1,158 @@
+// Hit input: pin registers, crossing phase, map lookups and the hit bus.
+module am_hit_input (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic [5:0]  hit_valid,
+  input  logic [59:0] hit_strip,
+  input  logic        hit_first,
+  input  logic        run,
+  input  logic        gate_open,
+  output logic [5:0]  map_csb1,
+  output logic [59:0] map_addr1,
+  input  logic [47:0] map_dout1,
+  output logic [47:0] hit_bus,
+  output logic        hit_bus_first,
+  output logic        phase_error,
+  output logic        phase_aligned,
+  output logic        boundary        // the cycle at the pins is due to end a crossing
+);
+
+  // PIN REGISTERS
+  logic [5:0]  pin_valid;
+  logic        pin_first;
+  logic [59:0] pin_strip;
+  logic        strip_clk;
+
+  am_clock_gate u_strip_gate (
+    .clk         (clk),
+    .enable      (|hit_valid),
+    .test_enable (scan_en),
+    .gated_clk   (strip_clk)
+  );
+
+  // The valid bits reach the map selects, so they take no asynchronous reset.
+  always_ff @(posedge clk) begin
+    pin_valid <= hit_valid;
+    pin_first <= hit_first;
+  end
+
+  always_ff @(posedge strip_clk) begin
+    pin_strip <= hit_strip;
+  end
+
+  // CROSSING PHASE
+  logic aligned;
+  logic phase_second;                 // the pin register holds a second cycle
+  logic accept_last;                  // outcome so far of the previous pin cycle's crossing
+  logic lookup_enable;
+  logic starts_crossing;
+  logic mismatch;
+  logic accept_now;
+  logic keep;
+  logic aligned_next;
+  logic second_next;
+  logic lookup_next;
+
+  assign starts_crossing = aligned ? !phase_second : pin_first;
+  assign mismatch = aligned && (pin_first == phase_second);
+  assign aligned_next = aligned || pin_first;
+  assign second_next = starts_crossing || (phase_second && pin_first);
+
+  // A crossing is judged from run and the gate while its first cycle is at
+  // the pins, then dropped by any mismatch of its own cycles.
+  assign accept_now = lookup_enable && !mismatch;
+  assign lookup_next = second_next ? accept_now : (aligned_next && run && gate_open);
+
+  // A mismatch in a second cycle must also drop the first cycle, which is
+  // one stage ahead and reaches the superstrip register at this edge.
+  assign keep = starts_crossing ? accept_last : accept_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+      phase_second <= 1'b0;
+      accept_last <= 1'b0;
+      phase_error <= 1'b0;
+    end else begin
+      aligned <= aligned_next;
+      phase_second <= second_next;
+      accept_last <= accept_now;
+      phase_error <= mismatch;
+    end
+  end
+
+  // Drives the map selects, so the reset is synchronous.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lookup_enable <= 1'b0;
+    else
+      lookup_enable <= lookup_next;
+  end
+
+  assign phase_aligned = aligned;
+  assign boundary = second_next || !aligned_next;
+
+  // MAP LOOKUPS
+  logic [5:0] lookup_valid;
+  logic       lookup_first;
+
+  assign map_csb1 = ~(pin_valid & {6{lookup_enable}});
+  assign map_addr1 = pin_strip;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_valid <= 6'd0;
+      lookup_first <= 1'b0;
+    end else begin
+      lookup_valid <= ~map_csb1;
+      lookup_first <= starts_crossing;
+    end
+  end
+
+  // SUPERSTRIP REGISTER
+  logic [5:0]  superstrip_valid_in;
+  logic [41:0] superstrip_in;
+  logic        superstrip_clk;
+  logic [5:0]  superstrip_valid;
+  logic [41:0] superstrip;
+  logic        superstrip_first;
+
+  for (genvar l = 0; l < 6; l++) begin : g_layer
+    assign superstrip_in[7*l +: 7] = map_dout1[8*l +: 7];
+    assign superstrip_valid_in[l] = lookup_valid[l]
+                                 && keep
+                                 && map_dout1[8*l+7]
+                                 && (map_dout1[8*l +: 7] != 7'h7f);
+  end
+
+  am_clock_gate u_superstrip_gate (
+    .clk         (clk),
+    .enable      (|lookup_valid),
+    .test_enable (scan_en),
+    .gated_clk   (superstrip_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      superstrip_valid <= 6'd0;
+      superstrip_first <= 1'b0;
+    end else begin
+      superstrip_valid <= superstrip_valid_in;
+      superstrip_first <= lookup_first;
+    end
+  end
+
+  always_ff @(posedge superstrip_clk) begin
+    superstrip <= superstrip_in;
+  end
+
+  // HIT BUS
+  for (genvar l = 0; l < 6; l++) begin : g_bus
+    assign hit_bus[8*l+7] = superstrip_valid[l];
+    assign hit_bus[8*l +: 7] = superstrip[7*l +: 7];
+  end
+
+  assign hit_bus_first = superstrip_first;
+
+endmodule
