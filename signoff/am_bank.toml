@@ -14,3 +14,32 @@ sdc = ["constraints/am_bank.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/am_bank.shift.sdc"]
+
+# PORT BUDGETS
+# One set for all four contexts. A hop between abutting banks splits 12.10 ns
+# (period less uncertainty) into 5.80 ns on each side and 0.50 ns for the channel.
+[[timing.port]]
+name = ["hit_in*", "hit_first_in", "wr_in*", "thru_in*"]
+modes = ["func"]
+input_ns = [0.0, 6.3]
+
+[[timing.port]]
+name = ["rst_n", "bank_id*", "threshold*", "scan_en", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+output_ns = [0.0, 6.3]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 20.0

@@ -31,3 +31,12 @@ sdc = ["constraints/kempten_am.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/kempten_am.shift.sdc"]
+
+# PORT BUDGETS
+# Scan ports carry no data in functional mode; once stitched they are register
+# paths, so they get the share of the period that they have in shift.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]

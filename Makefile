@@ -1,0 +1,104 @@
+THREADS ?= 4
+
+BUILD := build
+BANK := $(BUILD)/am_bank
+TOP := $(BUILD)/kempten_am
+
+PLATFORM := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+LIB_SS := $(PLATFORM)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_NAMES := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+ABSTRACT_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+
+RTL_FILES := $(foreach pattern,$(shell jq -r '.files[]' design.json),$(sort $(wildcard $(pattern))))
+BANK_RTL_FILES := $(foreach pattern,$(shell jq -r '.files[]' designs/am_bank.json),$(sort $(wildcard $(pattern))))
+
+YOSYS := TMPDIR=/tmp yosys -q
+OPENROAD := openroad -no_init -no_splash -exit
+
+export THREADS PDK_ROOT
+
+.PHONY: all synth bank-floorplan bank-place bank-abstract bank-check ci ci-flow clean-bank FORCE
+.DELETE_ON_ERROR:
+
+all: bank-abstract
+
+# CONTENT HASHES
+# A stage depends on its .inputs file, which is rewritten only when the sums of its inputs
+# change, so a touched but unchanged file redoes nothing.
+%.inputs: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "pdk $(PDK_ROOT)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+synth: $(BANK)/1_synth.v $(TOP)/1_synth.v
+
+$(BANK)/1_synth.inputs: flow/common/synth.tcl designs/am_bank.json $(BANK_RTL_FILES)
+
+$(BANK)/1_synth.v: $(BANK)/1_synth.inputs
+	@mkdir -p $(BANK)/logs
+	TOP=am_bank LEVEL_DIR=$(BANK) LIB_SS=$(LIB_SS) MACRO_LIBS= BLACKBOXES= RTL_FILES="$(BANK_RTL_FILES)" \
+	    $(YOSYS) -l $(BANK)/logs/1_synth.log -c flow/common/synth.tcl
+
+$(TOP)/1_synth.inputs: flow/common/synth.tcl design.json $(RTL_FILES)
+
+$(TOP)/1_synth.v: $(TOP)/1_synth.inputs
+	@mkdir -p $(TOP)/logs
+	TOP=kempten_am LEVEL_DIR=$(TOP) LIB_SS=$(LIB_SS) BLACKBOXES=am_bank RTL_FILES="$(RTL_FILES)" \
+	    MACRO_LIBS="$(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/lib/$(name)_TT_1p8V_25C.lib)" \
+	    $(YOSYS) -l $(TOP)/logs/1_synth.log -c flow/common/synth.tcl
+
+# AM_BANK
+BANK_ENV := LEVEL_DIR=$(BANK) MACRO_LEFS= MACRO_LIBS= CORNERS=ss_100C_1v60 SDC=constraints/am_bank.func.sdc \
+    SIGNAL_LAYERS=met1-met4 CLOCK_LAYERS=met3-met4
+BANK_COMMON := flow/common/setup.tcl flow/common/design.tcl flow/common/rc.tcl constraints/am_bank.func.sdc
+
+bank-floorplan: $(BANK)/2_floorplan.odb
+bank-place: $(BANK)/3_place.odb
+
+$(BANK)/2_floorplan.inputs: flow/am_bank/floorplan.tcl flow/am_bank/pdn.tcl flow/common/scan.tcl $(BANK_COMMON) $(BANK)/1_synth.v
+
+$(BANK)/2_floorplan.odb: $(BANK)/2_floorplan.inputs
+	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/2_floorplan.log flow/am_bank/floorplan.tcl
+
+$(BANK)/3_1_global_place.inputs: flow/am_bank/global_place.tcl $(BANK_COMMON) $(BANK)/2_floorplan.odb
+
+$(BANK)/3_1_global_place.odb: $(BANK)/3_1_global_place.inputs
+	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/3_1_global_place.log flow/am_bank/global_place.tcl
+
+$(BANK)/3_place.inputs: flow/am_bank/place.tcl $(BANK_COMMON) $(BANK)/3_1_global_place.odb
+
+$(BANK)/3_place.odb: $(BANK)/3_place.inputs
+	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/3_place.log flow/am_bank/place.tcl
+
+# Each timing view is written in a session with its own corner alone, because a view written
+# with several corners loaded takes the slowest clock-to-output at every corner.
+bank-abstract: $(BANK)/am_bank.lef $(foreach corner,$(ABSTRACT_CORNERS),$(BANK)/am_bank_$(corner).lib)
+
+$(BANK)/am_bank.inputs: flow/am_bank/abstract.tcl $(BANK_COMMON) $(BANK)/3_place.odb
+
+$(BANK)/am_bank.lef: $(BANK)/am_bank.inputs
+	$(BANK_ENV) VIEW=lef $(OPENROAD) -log $(BANK)/logs/abstract_lef.log flow/am_bank/abstract.tcl
+
+$(BANK)/am_bank_%.lib: $(BANK)/am_bank.inputs
+	$(BANK_ENV) CORNERS=$* VIEW=lib $(OPENROAD) -log $(BANK)/logs/abstract_$*.log flow/am_bank/abstract.tcl
+
+bank-check: $(BANK)/3_place.odb
+	$(BANK_ENV) ODB=$(BANK)/3_place.odb $(OPENROAD) tests/check_floorplan.tcl
+
+# CI
+# The bank through global placement, held to its constraints, supplies and floorplan targets.
+ci-flow: $(BANK)/3_1_global_place.odb
+	$(BANK_ENV) ODB=$(BANK)/3_1_global_place.odb $(OPENROAD) -log $(BANK)/logs/ci_flow.log flow/common/ci_checks.tcl
+	$(BANK_ENV) ODB=$(BANK)/3_1_global_place.odb $(OPENROAD) tests/check_floorplan.tcl
+
+ci: ci-flow $(TOP)/1_synth.v
+	signoff run signoff/kempten_am.toml --only lock,design,bench
+	signoff run signoff/am_bank.toml --early $(BANK)/3_1_global_place.odb
+	signoff run signoff/kempten_am.toml --early $(TOP)/1_synth.v
+
+clean-bank:
+	rm -rf $(BANK)
+
+include flow/kempten_am/rules.mk

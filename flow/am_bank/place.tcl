@@ -1,0 +1,62 @@
+source flow/common/setup.tcl
+set level_dir $::env(LEVEL_DIR)
+set reports $level_dir/reports
+read_db $level_dir/3_1_global_place.odb
+source flow/common/design.tcl
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+
+# LEGALIZATION
+detailed_placement
+check_placement
+
+# TIMING REPAIR
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement
+
+# SUPPLIES
+global_connect
+check_power_grid -net VPWR
+check_power_grid -net VGND
+
+write_db $level_dir/3_place.odb
+
+# REPORTS
+source flow/common/reports.tcl
+estimate_parasitics -placement
+set timing $reports/3_place_timing.txt
+set area $reports/3_place_area.txt
+file delete $timing $area $reports/3_place_congestion.txt
+save_report $timing {report_worst_slack -max -digits 3}
+save_report $timing {report_tns -digits 3}
+save_report $timing {report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 3}
+save_report $timing {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+save_report $area report_design_area
+save_report $area report_cell_usage
+
+# PICTURE
+set unit [[ord::get_db_block] getDbUnitsPerMicron]
+set die [[ord::get_db_block] getDieArea]
+set stream [open $level_dir/3_place.cells w]
+puts $stream "[expr {[$die xMax] / double($unit)}] [expr {[$die yMax] / double($unit)}]"
+foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    puts $stream "[$inst getName] [[$inst getMaster] getName]\
+        [expr {[$box xMin] / double($unit)}] [expr {[$box yMin] / double($unit)}]\
+        [expr {[$box xMax] / double($unit)}] [expr {[$box yMax] / double($unit)}]"
+}
+close $stream
+set groups {
+    roads=g_road hit=hit_,u_hit_gate write=wr_,write_,local_,u_write_gate,u_local_gate
+    match_gates=g_match_gate road_register=road_,u_road_gate through=thru_,u_thru_gate
+}
+exec klayout -zz -r flow/common/picture.py -rd cell_file=$level_dir/3_place.cells \
+    -rd png_file=$reports/3_place.png -rd width=900 -rd groups=[join $groups]
+
+# CONGESTION
+# A global route that is not kept gives the congestion estimate.
+save_report $reports/3_place_congestion.txt {global_route -allow_congestion -verbose}
