@@ -32,7 +32,7 @@ $(TOP_MACROS)/%.lef: $(SRAM_VIEWS)/lef/%.lef
 
 # FLOORPLAN AND POWER GRID
 $(TOP)/2_floorplan.inputs: flow/kempten_am/floorplan.tcl flow/kempten_am/pdn.tcl $(TOP_COMMON) \
-    $(TOP_NETLIST) $(basename $(TOP_NETLIST)).sync $(SRAM_LEFS) $(SRAM_LIBS) $(BANK_LEF) $(BANK_LIB)
+    $(TOP_NETLIST) $(SRAM_LEFS) $(SRAM_LIBS) $(BANK_LEF) $(BANK_LIB)
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.inputs
 	@mkdir -p $(TOP)/logs $(TOP)/reports
