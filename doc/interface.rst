@@ -123,8 +123,9 @@ expected. Examples:
   are both mismatches, so the crossing started by the first high cycle is
   stretched to four cycles and dropped. Two errors, the receivers' two crossings
   lost, the crossing number advanced by one, and the phase follows again.
-- ``hit_first`` stuck high: every second cycle is a mismatch and the crossing
-  in progress never ends. All hits are dropped until ``hit_first`` behaves.
+- ``hit_first`` stuck high: every cycle after the first is a mismatch and the
+  crossing in progress never ends. All hits are dropped until ``hit_first``
+  behaves.
 
 A crossing never lasts less than two cycles, so the candidate stage never has
 to serve more than one read per cycle.
@@ -337,7 +338,10 @@ Resets
 ------
 
 Both resets are active low and asserted asynchronously. Each is released
-inside kempten_am through a synchronizer, two edges after the pin rises. Both
+inside kempten_am through a synchronizer, two edges after the pin rises. The
+pins are sampled normally from the second rising edge after the reset pin
+rises: a hit or ring byte on the pins in the cycle that ends at that edge is
+taken. Both
 clocks must run while a reset is held.
 
 =============== ========================================== ==========================

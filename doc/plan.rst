@@ -189,3 +189,106 @@ Each reset pin goes through a synchronizer that asserts asynchronously and
 releases after two edges. While ``scan_en`` is high the synchronizer outputs are
 forced inactive. The banks' ``rst_n`` is a register of the synchronized core
 reset, since the bank resets synchronously.
+
+Sizing
+------
+
+The first synthesis of ``am_bank`` at ``ROADS`` = 64 (``make synth``, slow-corner
+Liberty) gives 9,656 cells and 113,757 um2, of which 3,353 flops and 75 clock
+gates. The plan estimated 14,500 cells. Even the largest allowed ``ROADS`` stays
+below that estimate, so we keep ``ROADS`` = 64, the value nearest to it and the
+golden copy's full capacity. We neither pad nor cut the function to reach the
+estimate. Scan replacement brings the bank to 134,733 um2, and placement with
+its repair buffers to about 144,000 um2.
+
+The top synthesizes to 7,987 cells and 82,449 um2 without the banks and SRAMs,
+95,105 um2 with scan flops.
+
+Bank outline
+~~~~~~~~~~~~
+
+The bank is sized from its scan netlist at 50% utilization, with a factor of
+1.09 for placement buffers and taps found over three placement runs. The core is
+542.80 x 544.00 um and the die 553.84 x 554.88 um, a little under the plan's
+565 um. The placed bank reads 50.6%.
+
+Top outline
+~~~~~~~~~~~
+
+The utilization target is flat: all standard-cell area of both levels and the
+SRAMs over the top core area.
+
+============================== ============
+Item                           Area (um2)
+============================== ============
+top cells with scan            95,105
+four banks (timing view area)  577,412
+six maps                       1,219,640
+golden copy                    284,539
+candidate table                190,713
+total                          2,367,409
+============================== ============
+
+At 45% this needs 5.26 mm2, which at 1.8:1 is 3,077 x 1,709 um. The core is
+3,120.18 x 1,729.92 um (1.80:1), placed on the site and track grid, which gives
+43.9% at the floorplan and about 44.4% once the top's repair buffers are
+placed. The placement check of the sign-off tool counts each bank's whole outline
+and reads higher. That figure is recorded, not held to 45%.
+
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east.
+
+- The six maps stand in two columns of three at the west, beside the hit pins.
+  The rows are R0, MX and R0, so the gap between two rows carries the pins of
+  one port only (40 port-0 pins or 22 port-1 pins). Each macro edge gets a band
+  of two tracks of its running layer per pin, at least 20 um.
+- The four banks stand in a 2x2 block in the middle, ``u_bank0`` north-west,
+  ``u_bank1`` north-east, ``u_bank2`` south-west and ``u_bank3`` south-east. The
+  south row is mirrored (MX), so every bank's clock pin faces the horizontal
+  channel. The channels are 29.44 um (vertical) and 29.92 um (horizontal).
+  Feedthrough pins stand at equal y on facing edges, so every hop between banks
+  is a straight met3 wire across the channel.
+- The golden copy (MX) and the candidate table (R0) stand at the east with their
+  read ports facing one 95 um gap, which the scrubber and the candidate stage
+  share. The encoder and return registers sit in the column between the bank
+  block and these macros, beside the candidate pins.
+- The ring node and the configuration controller sit in the south strip.
+- Soft placement blockages cover the channels between banks and the bands
+  between macros.
+
+Clocking
+--------
+
+``clk`` enters on the south edge near the die's centre line and reaches the
+four bank clock pins in the horizontal channel, the SRAM clock pins and the
+top's register groups. No clock gate stands above a bank's clock pin. Each bank
+builds its own tree first, and the top balances against the latency in the
+bank's timing view. The insertion delay from ``clk`` to any register or SRAM
+pin is at most 6.0 ns, measured flat.
+
+Clock gates sit at the leaves: one per road for the pattern flops and one per
+layer for the match bits in each bank, one for each gated register group
+elsewhere. Every gate is ``sky130_fd_sc_hd__sdlclkp_1`` with ``scan_en`` on its
+test enable. ``ring_clk`` has its own small tree in the south strip.
+
+Power
+-----
+
+The bank has met1 rails and met4 straps, with its supply pins on met4. The top
+has met4 straps outside the macros and banks and met5 straps across the whole
+die, joined to the banks' and SRAMs' met4 supply pins. In sky130 met5 runs
+horizontally, so the met5 straps end on the west and east edges. The supply is
+fed at those strap ends, and chip integration must connect there. The IR-drop
+limit of 3% per rail is shared out as 1.0% inside a bank and 2.0% at the top,
+since the drops add.
+
+Scan
+----
+
+Every flop except the synchronizer stages is a muxed-D scan flop. Each bank has
+four chains of about 840 flops, stitched by location. The top's ``clk`` flops
+form chains 16 to 18 and its ``ring_clk`` flops chain 19. While ``scan_en`` is
+high the reset synchronizers hold their outputs inactive and every clock gate is
+open.
