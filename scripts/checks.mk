@@ -1,0 +1,117 @@
+# PROJECT CHECKS
+CHECKS := $(BUILD)/checks
+FLAT := $(BUILD)/flat
+FLAT_STAGE ?= final
+CORNER_NAMES := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+
+.PHONY: flat-views flat-timing bank-budgets clock-checks floorplan-figures power-ratio latency check-selftest project-checks
+
+# VIEWS FOR FLAT TIMING
+# Signoff's own output is used when both levels have it; otherwise the flow's final databases are
+# written out and extracted here. FLAT_STAGE=3_place gives a trial on placed netlists, without
+# parasitics, which always fails.
+ifeq ($(FLAT_STAGE),final)
+ifneq ($(and $(wildcard $(BUILD)/signoff/kempten_am/layout/final.v),$(wildcard $(BUILD)/signoff/am_bank/layout/final.v)),)
+FLAT_TOP_NETLIST := $(BUILD)/signoff/kempten_am/layout/final.v
+FLAT_BANK_NETLIST := $(BUILD)/signoff/am_bank/layout/final.v
+FLAT_SPEF := $(BUILD)/signoff/{level}/parasitics/{corner}.spef
+else
+FLAT_TOP_NETLIST := $(FLAT)/kempten_am.v
+FLAT_BANK_NETLIST := $(FLAT)/am_bank.v
+FLAT_SPEF := $(FLAT)/{level}_{corner}.spef
+endif
+FLAT_RUN := $(CHECKS)/flat
+else
+FLAT_TOP_NETLIST := $(CHECKS)/views_$(FLAT_STAGE)/kempten_am.v
+FLAT_BANK_NETLIST := $(CHECKS)/views_$(FLAT_STAGE)/am_bank.v
+FLAT_SPEF := none
+FLAT_RUN := $(CHECKS)/flat_$(FLAT_STAGE)
+endif
+
+flat-views: $(FLAT)/kempten_am.v $(FLAT)/am_bank.v
+
+$(FLAT)/%.v: $(BUILD)/%/6_final.odb scripts/flat_views.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* ODB=$< OUT=$(@D) THREADS=$(THREADS) $(OPENROAD) -log $(@D)/$*.log scripts/flat_views.tcl
+
+$(CHECKS)/views_$(FLAT_STAGE)/%.v: $(BUILD)/%/$(FLAT_STAGE).odb scripts/flat_views.tcl
+	@mkdir -p $(@D)
+	LEVEL=$* ODB=$< OUT=$(@D) THREADS=$(THREADS) $(OPENROAD) -log $(@D)/$*.log scripts/flat_views.tcl
+
+# FLAT TIMING
+# Six sta sessions (two of the bank alone, four flat) run side by side, one thread each.
+FLAT_ARGS = --top-netlist $(FLAT_TOP_NETLIST) --bank-netlist $(FLAT_BANK_NETLIST) --spef '$(FLAT_SPEF)' \
+    --out $(FLAT_RUN) --jobs $(THREADS)
+
+$(FLAT_RUN)/sessions.done: $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) scripts/flat_timing.py \
+    scripts/flat_common.tcl scripts/flat_timing.tcl scripts/bank_alone.tcl \
+    constraints/kempten_am.func.sdc constraints/kempten_am.shift.sdc constraints/am_bank.func.sdc
+	@mkdir -p $(@D)
+	rm -f $@
+	python3 scripts/flat_timing.py $(FLAT_ARGS) run
+	touch $@
+
+flat-timing: $(FLAT_RUN)/sessions.done
+	python3 scripts/flat_timing.py $(FLAT_ARGS) judge
+
+bank-budgets: $(FLAT_RUN)/sessions.done
+	python3 scripts/bank_budgets.py --flat $(FLAT_RUN)
+
+clock-checks: $(FLAT_RUN)/sessions.done
+	python3 scripts/clock_checks.py --flat $(FLAT_RUN)
+
+# FLOORPLAN
+FLOORPLAN_TOP_ODB ?= $(lastword $(wildcard $(TOP)/3_place.odb $(TOP)/4_cts.odb $(TOP)/5_route.odb $(TOP)/6_final.odb))
+FLOORPLAN_BANK_ODB ?= $(lastword $(wildcard $(BANK)/3_place.odb $(BANK)/4_cts.odb $(BANK)/5_route.odb $(BANK)/6_final.odb))
+
+floorplan-figures:
+	TOP_ODB=$(or $(FLOORPLAN_TOP_ODB),$(TOP)/3_place.odb) BANK_ODB=$(or $(FLOORPLAN_BANK_ODB),$(BANK)/3_place.odb) \
+	    $(OPENROAD) scripts/floorplan_figures.tcl
+
+# RTL BENCH RUNS
+# The bench's idle and workload runs give the latency table and the windows for power.
+BENCH_FILES := $(wildcard tb/kempten_am_model_pkg.sv tb/kempten_am_bench_pkg.sv) $(shell jq -r '.bench.files[]' design.json)
+SRAM_MODELS := $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/verilog/$(name).v)
+BENCH_SOURCES := $(wildcard rtl/*.sv) $(SRAM_MODELS) scripts/clock_gate_models.v $(BENCH_FILES)
+
+$(CHECKS)/bench/obj/Vkempten_am_tb: $(BENCH_SOURCES)
+	@mkdir -p $(@D)
+	verilator --binary --timing -j $(THREADS) -O1 -Wno-fatal -Wno-lint -Wno-style --top-module kempten_am_tb \
+	    -Mdir $(@D) $(BENCH_SOURCES) > $(CHECKS)/bench/build.log 2>&1
+
+$(CHECKS)/bench/%.log: $(CHECKS)/bench/obj/Vkempten_am_tb
+	$< +test=$* +period_ns=12.475 > $@.new 2>&1
+	mv $@.new $@
+
+latency: $(CHECKS)/bench/workload.log
+	python3 scripts/latency.py $<
+
+# GATE-LEVEL ACTIVITY AND POWER
+# Cell models come from the typical Liberty. Yosys skips the clock gates, whose Liberty has no
+# function on GCLK, so they get models of their own.
+POWER := $(CHECKS)/power
+POWER_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+POWER_SIMULATOR := $(POWER)/obj/Vpower_activity
+
+$(POWER)/cells.v: scripts/clock_gate_models.v
+	@mkdir -p $(@D)
+	$(YOSYS) -p "read_liberty -ignore_miss_func $(POWER_LIB); write_verilog -noattr $@"
+
+$(POWER_SIMULATOR): $(POWER)/cells.v $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) scripts/power_activity.sv $(BENCH_FILES)
+	verilator --binary --timing --trace -j $(THREADS) -O1 -Wno-fatal -Wno-lint -Wno-style --top-module power_activity \
+	    -Mdir $(@D) $(POWER)/cells.v scripts/clock_gate_models.v $(SRAM_MODELS) \
+	    $(FLAT_BANK_NETLIST) $(FLAT_TOP_NETLIST) $(BENCH_FILES) scripts/power_activity.sv > $(POWER)/build.log 2>&1
+
+# The simulator is built only once the final netlists exist, so that the script can say what is missing.
+power-ratio: $(CHECKS)/bench/idle.log $(CHECKS)/bench/workload.log \
+    $(if $(and $(wildcard $(FLAT_TOP_NETLIST)),$(wildcard $(FLAT_BANK_NETLIST))),$(POWER_SIMULATOR))
+	python3 scripts/power_ratio.py --simulator $(POWER_SIMULATOR) --bench-logs $(CHECKS)/bench \
+	    --top-netlist $(FLAT_TOP_NETLIST) --bank-netlist $(FLAT_BANK_NETLIST) \
+	    --spef '$(subst {corner},tt_025C_1v80,$(FLAT_SPEF))' --out $(POWER)
+
+# SELF-TEST
+# Every check is fed one bad input and must fail on it.
+check-selftest:
+	python3 scripts/check_selftest.py --out $(CHECKS)/selftest
+
+project-checks: flat-timing bank-budgets clock-checks floorplan-figures power-ratio latency
