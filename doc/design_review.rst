@@ -9,10 +9,12 @@ concrete case, and its fix is now part of the specification. The fix of S4 is
 a requirement on the chip and stands in the integration notes (Integration
 notes, Supply).
 
-The last column is the plan of coverage. The testbench runs are named by their
-plusargs (``+test=NAME``) and are still being written, so none of them has run
-yet. Flow findings are covered by a record in ``runs/`` or by the CI floorplan
-check.
+The last column names the test or run that covers each finding. Testbench
+runs are named by their plusargs (``+test=NAME``). All eleven runs pass on the
+RTL in the sign-off run ``build/signoff_mut_01`` (bench, 15 of 15 items). Flow
+findings are covered by a record in ``runs/``, by the CI floorplan check or by
+the project's own checks. The scan shift simulation and the IR run are
+planned with the routed layouts and have not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +35,8 @@ check.
        synchronized into the other domain. The node refuses accesses while the
        core is in reset or an acknowledge is outstanding, and the controller
        serves only a request it has seen low after its own reset.
-     - ``+test=reset_ring``, ``+test=reset_core``, ``+test=reset_both``
+     - ``+test=reset_ring``, ``+test=reset_core``, ``+test=reset_both``,
+       ``+test=reset_transfer``
    * - R2
      - A reset synchronizer stage on a scan chain shifts a 0 into the reset net
        and clears its whole domain, the chain included, during shift.
@@ -51,14 +54,14 @@ check.
        words of a road are stored in consecutive cycles, and the scrubber
        discards a read that overlaps them. The hit gate stays closed after a
        rise of ``run`` until a full pass has ended.
-     - ``+test=config``, ``+test=gate``
+     - ``+test=config``
    * - R4
      - A road with a double error is never written by the scrubber, so a gate
        that waits for every road to be written stays shut after a core reset.
      - medium
      - The pass counts roads visited. A double-error road goes to its bank as
        unused and its number is latched in ``DOUBLE_ROAD``.
-     - ``+test=scrub``, ``+test=reset_core``
+     - ``+test=ecc``, ``+test=reset_core``
    * - R5
      - ``hit_first`` high in two adjacent cycles makes a one-cycle crossing.
        Two bitmaps then arrive one edge apart and the candidate SRAM loses a
@@ -117,14 +120,14 @@ check.
      - Port 0 stations reset chip select and write enable synchronously and
        leave address and data without reset. A golden pair that has started
        is completed.
-     - ``+test=reset_core``, ``+test=reset_both``
+     - ``+test=reset_transfer``, ``+test=reset_core``, ``+test=reset_both``
    * - S2
      - A scrubber write-back that is delayed by ring traffic lands after a new
        road was loaded and restores the old pattern.
      - high
      - A ring write of either word of the road in flight cancels both the
        write-back and the bus word. The road is picked up on the next pass.
-     - ``+test=scrub``
+     - ``+test=ecc``
    * - S3
      - A core reset during a ring access leaves the handshake waiting for an
        acknowledge that never comes, and every later access is refused.
@@ -132,7 +135,7 @@ check.
      - When the node sees the core in reset it ends the pending access with
        status 0x07 and returns the handshake to idle. The core reset must be
        at least 4 ``ring_clk`` cycles long.
-     - ``+test=reset_core``
+     - ``+test=reset_transfer``, ``+test=reset_core``
    * - S4
      - The top's met5 straps are horizontal and end on the west and east
        edges, so the planned feed points on the north and south edges do not
@@ -147,4 +150,4 @@ check.
      - medium
      - The gate opens only at a crossing boundary, and a crossing is accepted
        or dropped as a whole.
-     - ``+test=gate``, ``+test=vectors``
+     - ``+test=config``, ``+test=vectors``
