@@ -338,10 +338,12 @@ Resets
 ------
 
 Both resets are active low and asserted asynchronously. Each is released
-inside kempten_am through a synchronizer, two edges after the pin rises. The
-pins are sampled normally from the second rising edge after the reset pin
-rises: a hit or ring byte on the pins in the cycle that ends at that edge is
-taken. Both
+inside kempten_am through a synchronizer, two edges after the pin rises. The hit
+pins are sampled normally from the second rising edge of ``clk`` after ``rst_n``
+rises: a hit on the pins in the cycle that ends at that edge is taken. The ring
+node takes ``ring_din`` from the third rising edge of ``ring_clk`` after
+``ring_rst_n`` rises, because its frame parser leaves reset one edge after the
+synchronizer: a byte in the cycle that ends at the second edge is not taken. Both
 clocks must run while a reset is held.
 
 =============== ========================================== ==========================
