@@ -54,7 +54,8 @@
       "+test=ecc +seed=8",
       "+test=phase +seed=9",
       "+test=threshold +seed=10",
-      "+test=vectors +seed=11"
+      "+test=vectors +seed=11",
+      "+test=ring_edge +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
