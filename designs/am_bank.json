@@ -38,8 +38,20 @@
     "instance": "dut.u_bank0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +seed=1",
+      "+test=idle +seed=2",
+      "+test=reset_core +seed=3",
+      "+test=reset_ring +seed=4",
+      "+test=reset_both +seed=5",
+      "+test=reset_transfer +seed=6",
+      "+test=config +seed=7",
+      "+test=ecc +seed=8",
+      "+test=phase +seed=9",
+      "+test=threshold +seed=10",
+      "+test=vectors +seed=11",
+      "+test=ring_edge +seed=12"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/am_model.py",
