@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 export THREADS PDK_ROOT
 
-.PHONY: all synth bank-floorplan bank-place bank-abstract bank-check ci ci-flow clean-bank FORCE
+.PHONY: all synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-scan bank-check ci ci-flow clean-bank FORCE
 .DELETE_ON_ERROR:
 
 all: bank-abstract
@@ -62,7 +62,7 @@ $(BANK)/2_floorplan.inputs: flow/am_bank/floorplan.tcl flow/am_bank/pdn.tcl flow
 $(BANK)/2_floorplan.odb: $(BANK)/2_floorplan.inputs
 	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/2_floorplan.log flow/am_bank/floorplan.tcl
 
-$(BANK)/3_1_global_place.inputs: flow/am_bank/global_place.tcl $(BANK_COMMON) $(BANK)/2_floorplan.odb
+$(BANK)/3_1_global_place.inputs: flow/am_bank/global_place.tcl flow/common/scan.tcl $(BANK_COMMON) $(BANK)/2_floorplan.odb
 
 $(BANK)/3_1_global_place.odb: $(BANK)/3_1_global_place.inputs
 	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/3_1_global_place.log flow/am_bank/global_place.tcl
@@ -72,17 +72,71 @@ $(BANK)/3_place.inputs: flow/am_bank/place.tcl $(BANK_COMMON) $(BANK)/3_1_global
 $(BANK)/3_place.odb: $(BANK)/3_place.inputs
 	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/3_place.log flow/am_bank/place.tcl
 
+# Clock tree and everything after it are timed at the slow and the fast corner together.
+BANK_POST_CTS_ENV := $(BANK_ENV) CORNERS="ss_100C_1v60 ff_n40C_1v95"
+BANK_POST_CTS := $(BANK_COMMON) flow/common/corner_rc.tcl flow/common/reports.tcl
+
+bank-cts: $(BANK)/4_cts.odb
+
+$(BANK)/4_cts.inputs: flow/am_bank/cts.tcl $(BANK_POST_CTS) $(BANK)/3_place.odb
+
+$(BANK)/4_cts.odb: $(BANK)/4_cts.inputs
+	$(BANK_POST_CTS_ENV) $(OPENROAD) -log $(BANK)/logs/4_cts.log flow/am_bank/cts.tcl
+
+# ROUTING AND GDS
+bank-route: $(BANK)/5_route.odb
+bank-final: $(BANK)/6_final.gds $(BANK)/reports/6_final.png
+
+$(BANK)/5_1_grt.inputs: flow/am_bank/global_route.tcl $(BANK_POST_CTS) $(BANK)/4_cts.odb
+
+$(BANK)/5_1_grt.odb: $(BANK)/5_1_grt.inputs
+	$(BANK_POST_CTS_ENV) $(OPENROAD) -log $(BANK)/logs/5_1_grt.log flow/am_bank/global_route.tcl
+
+$(BANK)/5_route.inputs: flow/am_bank/route.tcl $(BANK_COMMON) $(BANK)/5_1_grt.odb
+
+$(BANK)/5_route.odb: $(BANK)/5_route.inputs
+	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/5_route.log flow/am_bank/route.tcl
+
+$(BANK)/6_final.inputs: flow/am_bank/final.tcl $(BANK_COMMON) flow/common/reports.tcl $(BANK)/5_route.odb
+
+$(BANK)/6_final.odb: $(BANK)/6_final.inputs
+	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/6_final.log flow/am_bank/final.tcl
+
+# The flow's layer table names merged.lef beside the DEF. Streamed from elsewhere the GDS would
+# lose its vias with only a warning, so the run-time copy names the kit's LEFs by full path.
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+CELL_GDS := $(PLATFORM)/gds/sky130_fd_sc_hd.gds
+
+$(BANK)/klayout.lyt: $(KLAYOUT_TECH)
+	sed -e 's|<lef-files>merged.lef</lef-files>|<lef-files>$(PLATFORM)/techlef/sky130_fd_sc_hd__nom.tlef</lef-files><lef-files>$(PLATFORM)/lef/sky130_fd_sc_hd.lef</lef-files>|' $< > $@
+
+$(BANK)/6_final.gds: $(BANK)/6_final.odb $(BANK)/klayout.lyt
+	klayout -zz -rd design_name=am_bank -rd in_def=$(BANK)/6_final.def -rd in_files=$(CELL_GDS) \
+	    -rd seal_file= -rd layer_map= -rd tech_file=$(BANK)/klayout.lyt -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(BANK)/logs/6_gds.log 2>&1
+
+$(BANK)/reports/6_final.png: $(BANK)/6_final.gds flow/common/metal_picture.py
+	klayout -zz -r flow/common/metal_picture.py -rd gds_file=$< -rd png_file=$@ -rd width=1200
+
 # Each timing view is written in a session with its own corner alone, because a view written
 # with several corners loaded takes the slowest clock-to-output at every corner.
 bank-abstract: $(BANK)/am_bank.lef $(foreach corner,$(ABSTRACT_CORNERS),$(BANK)/am_bank_$(corner).lib)
 
-$(BANK)/am_bank.inputs: flow/am_bank/abstract.tcl $(BANK_COMMON) $(BANK)/3_place.odb
+# The views come from the routed bank. ABSTRACT_SOURCE=4_cts gives the top an early view with
+# the tree's latency, before the bank is routed.
+ABSTRACT_SOURCE ?= 6_final
+
+$(BANK)/am_bank.inputs: flow/am_bank/abstract.tcl $(BANK_COMMON) flow/common/corner_rc.tcl $(BANK)/$(ABSTRACT_SOURCE).odb
 
 $(BANK)/am_bank.lef: $(BANK)/am_bank.inputs
-	$(BANK_ENV) VIEW=lef $(OPENROAD) -log $(BANK)/logs/abstract_lef.log flow/am_bank/abstract.tcl
+	$(BANK_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW=lef $(OPENROAD) -log $(BANK)/logs/abstract_lef.log flow/am_bank/abstract.tcl
 
 $(BANK)/am_bank_%.lib: $(BANK)/am_bank.inputs
-	$(BANK_ENV) CORNERS=$* VIEW=lib $(OPENROAD) -log $(BANK)/logs/abstract_$*.log flow/am_bank/abstract.tcl
+	$(BANK_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$* VIEW=lib $(OPENROAD) -log $(BANK)/logs/abstract_$*.log flow/am_bank/abstract.tcl
+
+# SCAN SHIFT
+bank-scan: $(BANK)/6_final.odb
+	tests/scan_shift.sh $(BANK)/6_final.v am_bank $(BANK)/scan_chains.txt $(BANK)/scan_shift
 
 bank-check: $(BANK)/3_place.odb
 	$(BANK_ENV) ODB=$(BANK)/3_place.odb $(OPENROAD) tests/check_floorplan.tcl

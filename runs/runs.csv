@@ -10,3 +10,17 @@ top_place_02,kempten_am,place,0.013,0.000,,,,,c796797-dirty
 top_place_03,kempten_am,place,0.009,0.000,,0,,123152,c796797-dirty
 bank_place_06,am_bank,place,1.187,0.000,,0,,142862,c796797-dirty
 top_place_04,kempten_am,place,0.687,0.000,-0.259,0,,125570,c796797-dirty
+bank_place_07,am_bank,place,1.312,0.000,,0,,150886,5d44c2c-dirty
+bank_cts_01,am_bank,cts,0.096,0.000,0.103,,,166392,5d44c2c-dirty
+bank_grt_01,am_bank,global_route,,,,not finished,,166392,5d44c2c-dirty
+bank_grt_02,am_bank,global_route,0.073,0.000,0.048,0,,168930,5d44c2c-dirty
+bank_route_01,am_bank,final,-0.383,-0.383,,0,0,164116,5d44c2c-dirty
+bank_signoff_01,am_bank,signoff,-0.405,-0.405,0.047,0,0,164116,5d44c2c-dirty
+bank_signoff_02,am_bank,signoff,0.092,0.000,0.073,0,0,170262,5d44c2c-dirty
+bank_signoff_03,am_bank,signoff,0.159,0.000,0.080,0,0,169768,5d44c2c-dirty
+top_cts_01,kempten_am,cts,-0.188,-1.136,0.011,,,,ddb3c09-dirty
+top_cts_02,kempten_am,cts,0.335,0.000,0.024,,,,ddb3c09-dirty
+top_grt_01,kempten_am,grt,,,,254,,,ddb3c09-dirty
+top_grt_02,kempten_am,grt,-4.154,-10.314,-0.528,164,,,ddb3c09-dirty
+top_cts_03,kempten_am,cts,1.233,0.000,-0.003,,,,ddb3c09-dirty
+top_grt_03,kempten_am,grt,1.080,0.000,0.015,0,,,ddb3c09-dirty

@@ -6,6 +6,16 @@ synth = "build/am_bank/1_synth.v"
 odb = "build/am_bank/6_final.odb"
 gds = "build/am_bank/6_final.gds"
 
+# The bank's bench is the top's, which holds the SRAMs. They need only their names here.
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
 # MODES
 [[mode]]
 name = "func"
@@ -43,3 +53,11 @@ output_pct = [0.0, 40.0]
 name = ["*"]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20.0
+
+# SCAN
+# The chains are stitched by location after global placement, so files.synth has none.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout; scan_en low selects the functional data"

@@ -1,6 +1,8 @@
 source flow/common/setup.tcl
 set level_dir $::env(LEVEL_DIR)
-read_db $level_dir/3_place.odb
+set source $::env(ABSTRACT_SOURCE)
+read_db $level_dir/$source.odb
+set ::clock_tree_built 1
 source flow/common/design.tcl
 
 # PHYSICAL VIEW
@@ -9,11 +11,25 @@ if {$::env(VIEW) eq "lef"} {
     exit
 }
 
-# TIMING VIEW
-# The clock port's driving cell would be counted into every arc of the model, and the top
-# drives the pin with its own tree, so the view is written with an ideal clock driver.
+# PARASITICS
+# A routed bank is extracted with the rules of this corner's RC. The early view from the tree
+# stage estimates from placement.
 set corner [lindex $corners 0]
-set_drive 0 [get_ports clk]
-estimate_parasitics -placement
-write_timing_model -library_name am_bank_$corner -cell_name am_bank $level_dir/am_bank_$corner.lib
+source flow/common/corner_rc.tcl
+if {$source eq "6_final"} {
+    define_process_corner -ext_model_index 0 $rules_rc
+    extract_parasitics -ext_model_file $rules
+    write_spef $level_dir/6_final_$corner.spef
+    read_spef $level_dir/6_final_$corner.spef
+} else {
+    estimate_parasitics -placement
+}
 
+# TIMING VIEW
+# The bank's clock is propagated, so every arc carries the insertion delay of the bank's own
+# tree and the top can balance against it. The clock port's driving cell would be counted into
+# every arc as well, and the top drives the pin with its own tree, so it is taken off.
+set_propagated_clock [all_clocks]
+set_drive 0 [get_ports clk]
+report_clock_latency -digits 3
+write_timing_model -library_name am_bank_$corner -cell_name am_bank $level_dir/am_bank_$corner.lib

@@ -4,6 +4,11 @@ set reports $level_dir/reports
 read_db $level_dir/3_1_global_place.odb
 source flow/common/design.tcl
 
+# PORT BUFFERS
+# Every switching port gets a buffer of its own beside the pin, so that the wire across the
+# channel sees one small load and the bank's own fanout stays inside the bank.
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design

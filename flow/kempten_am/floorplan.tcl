@@ -124,11 +124,18 @@ puts [format "bank %.2f x %.2f um" $bank_width $bank_height]
 # holds port 0 of two maps (south and mirrored south edges) and the lower gap
 # port 1 (north and mirrored north edges). Port 0 also faces the west band and
 # the column gap, port 1 the column gap and the hit bus column.
-set west_band [band [dict get $map_pins W] met4 $site_width]
+# The west band runs past all three maps of the first column, and the hit
+# pins enter through the north band (layers 0 and 1) and the port 1 gap
+# (layers 2 to 5 and hit_first), so those wires are counted as well. Sized
+# for the map pins alone, both overflowed and the hit inputs took detours of
+# several millimetres.
+set upper_hit_wires [expr {2 * 11}]
+set lower_hit_wires [expr {4 * 11 + 1}]
+set west_band [band [expr {3 * [dict get $map_pins W]}] met4 $site_width]
 set column_gap [band [expr {[dict get $map_pins E] + [dict get $map_pins W]}] met4 $site_width]
-set north_band [band [dict get $map_pins N] met3 $row_height]
+set north_band [band [expr {[dict get $map_pins N] + $upper_hit_wires}] met3 $row_height]
 set port0_gap [band [expr {2 * [dict get $map_pins S]}] met3 $row_height]
-set port1_gap [band [expr {2 * [dict get $map_pins N]}] met3 $row_height]
+set port1_gap [band [expr {2 * [dict get $map_pins N] + $lower_hit_wires}] met3 $row_height]
 set south_band [band [dict get $map_pins S] met3 $row_height]
 puts [format "map bands: west %.2f, columns %.2f, north %.2f, port 0 %.2f, port 1 %.2f, south %.2f um" \
     $west_band $column_gap $north_band $port0_gap $port1_gap $south_band]

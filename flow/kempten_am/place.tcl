@@ -15,6 +15,14 @@ unset_case_analysis [get_ports scan_en]
 # instead of spreading it over the whole die.
 global_placement -timing_driven -density 0.60
 
+# SCAN CHAINS
+source flow/kempten_am/scan_chains.tcl
+
+# PORT BUFFERS
+# Synthesis buffers the outputs. Each data input gets its own buffer beside the
+# pin, so that the outside driver sees one gate.
+buffer_ports -inputs -buffer_cell sky130_fd_sc_hd__buf_4
+
 # TIE CELLS
 # Synthesis leaves one tie cell for each constant, and the zero one feeds the
 # through inputs of both west banks across the die. A tie cell beside every

@@ -2,21 +2,34 @@
 TOP_NETLIST ?= $(TOP)/1_synth.v
 BANK_LEF ?= $(BANK)/am_bank.lef
 BANK_LIB ?= $(BANK)/am_bank_ss_100C_1v60.lib
+BANK_GDS ?= $(BANK)/6_final.gds
 
 TOP_MACROS := $(TOP)/macros
 SRAM_LEFS := $(foreach name,$(SRAM_NAMES),$(TOP_MACROS)/$(name).lef)
 SRAM_LIBS := $(foreach name,$(SRAM_NAMES),$(TOP_MACROS)/$(name).lib)
+TOP_BANK_LEF := $(TOP_MACROS)/am_bank.lef
+BANK_LIBS := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(BANK)/am_bank_$(corner).lib)
 
 TOP_ENV := LEVEL_DIR=$(TOP) NETLIST=$(TOP_NETLIST) CORNERS=ss_100C_1v60 SDC=constraints/kempten_am.func.sdc \
     SIGNAL_LAYERS=met1-met5 CLOCK_LAYERS=met3-met5 QT_QPA_PLATFORM=offscreen \
-    MACRO_LEFS="$(SRAM_LEFS) $(BANK_LEF)" MACRO_LIBS="$(SRAM_LIBS) $(BANK_LIB)"
+    MACRO_LEFS="$(SRAM_LEFS) $(TOP_BANK_LEF)" MACRO_LIBS="$(SRAM_LIBS) $(BANK_LIB)"
 TOP_COMMON := flow/common/setup.tcl flow/common/rc.tcl flow/common/design.tcl flow/common/scan.tcl \
     constraints/kempten_am.func.sdc
 
-.PHONY: top-floorplan top-place
+# From the clock tree on, setup is repaired at the slow corner and hold at the
+# fast one, each against the bank view of its own corner.
+TOP_ROUTE_ENV := $(TOP_ENV) CORNERS="ss_100C_1v60 ff_n40C_1v95" MACRO_LIBS="$(SRAM_LIBS)" BANK_VIEW=$(BANK)/am_bank
+TOP_ROUTE_COMMON := $(TOP_COMMON) flow/kempten_am/corners.tcl $(BANK_LIBS)
+
+.PHONY: top-floorplan top-place top-cts top-grt top-route top-final top-gds
 
 top-floorplan: $(TOP)/2_floorplan.odb
 top-place: $(TOP)/3_place.odb
+top-cts: $(TOP)/4_cts.odb
+top-grt: $(TOP)/5_1_grt.odb
+top-route: $(TOP)/5_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds $(TOP)/reports/6_final.png
 
 # RUN-TIME SRAM VIEWS
 # The flow reads copies of the kit's SRAM views. The Liberty copy drops the
@@ -30,17 +43,64 @@ $(TOP_MACROS)/%.lef: $(SRAM_VIEWS)/lef/%.lef
 	@mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
+# The bank abstract has no antenna values either, and gets the same copy.
+$(TOP_BANK_LEF): $(BANK_LEF)
+	@mkdir -p $(@D)
+	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+
 # FLOORPLAN AND POWER GRID
 $(TOP)/2_floorplan.inputs: flow/kempten_am/floorplan.tcl flow/kempten_am/pdn.tcl $(TOP_COMMON) \
-    $(TOP_NETLIST) $(SRAM_LEFS) $(SRAM_LIBS) $(BANK_LEF) $(BANK_LIB)
+    $(TOP_NETLIST) $(SRAM_LEFS) $(SRAM_LIBS) $(TOP_BANK_LEF) $(BANK_LIB)
 
 $(TOP)/2_floorplan.odb: $(TOP)/2_floorplan.inputs
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/2_floorplan.log flow/kempten_am/floorplan.tcl
 
 # PLACEMENT
-$(TOP)/3_place.inputs: flow/kempten_am/place.tcl $(TOP_COMMON) $(TOP)/2_floorplan.odb
+$(TOP)/3_place.inputs: flow/kempten_am/place.tcl flow/kempten_am/scan_chains.tcl $(TOP_COMMON) $(TOP)/2_floorplan.odb
 
 $(TOP)/3_place.odb: $(TOP)/3_place.inputs
 	@mkdir -p $(TOP)/logs $(TOP)/reports
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/3_place.log flow/kempten_am/place.tcl
+
+# CLOCK TREES
+$(TOP)/4_cts.inputs: flow/kempten_am/cts.tcl $(TOP_ROUTE_COMMON) $(TOP)/3_place.odb
+
+$(TOP)/4_cts.odb: $(TOP)/4_cts.inputs
+	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(TOP)/logs/4_cts.log flow/kempten_am/cts.tcl
+
+# ROUTING
+$(TOP)/5_1_grt.inputs: flow/kempten_am/global_route.tcl $(TOP_ROUTE_COMMON) $(TOP)/4_cts.odb
+
+$(TOP)/5_1_grt.odb: $(TOP)/5_1_grt.inputs
+	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(TOP)/logs/5_1_grt.log flow/kempten_am/global_route.tcl
+
+$(TOP)/5_route.inputs: flow/kempten_am/route.tcl $(TOP_ROUTE_COMMON) $(TOP)/5_1_grt.odb
+
+$(TOP)/5_route.odb: $(TOP)/5_route.inputs
+	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(TOP)/logs/5_route.log flow/kempten_am/route.tcl
+
+# FILL AND FINAL DATABASE
+$(TOP)/6_final.inputs: flow/kempten_am/final.tcl $(TOP_ROUTE_COMMON) $(TOP)/5_route.odb
+
+$(TOP)/6_final.odb: $(TOP)/6_final.inputs
+	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(TOP)/logs/6_final.log flow/kempten_am/final.tcl
+
+# GDS
+# The stream reads the DEF that the final stage writes beside the database,
+# and merges the kit's cells, the SRAMs and the bank's own GDS.
+TOP_GDS_SOURCES := $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/gds/$(name).gds) $(BANK_GDS)
+
+$(TOP)/6_final_gds.inputs: flow/kempten_am/stream.py $(TOP)/6_final.odb $(TOP_GDS_SOURCES)
+
+$(TOP)/6_final.gds: $(TOP)/6_final_gds.inputs
+	TMPDIR=/tmp klayout -zz -rd def_file=$(TOP)/6_final.def -rd out=$@ \
+	    -rd lefs="$(PLATFORM)/techlef/sky130_fd_sc_hd__nom.tlef $(PLATFORM)/lef/sky130_fd_sc_hd.lef $(SRAM_LEFS) $(TOP_BANK_LEF)" \
+	    -rd gds="$(TOP_GDS_SOURCES)" -rd layer_map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
+	    -r flow/kempten_am/stream.py > $(TOP)/logs/6_gds.log 2>&1
+
+$(TOP)/6_final_png.inputs: flow/kempten_am/picture.py $(TOP)/6_final.gds
+
+$(TOP)/reports/6_final.png: $(TOP)/6_final_png.inputs
+	TMPDIR=/tmp QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(TOP)/6_final.gds -rd out=$@ \
+	    -r flow/kempten_am/picture.py > $(TOP)/logs/6_picture.log 2>&1

@@ -1,0 +1,157 @@
+source flow/common/setup.tcl
+source flow/kempten_am/corners.tcl
+source flow/common/reports.tcl
+set level_dir $::env(LEVEL_DIR)
+set reports $level_dir/reports
+read_db $level_dir/3_place.odb
+source flow/common/design.tcl
+unset_case_analysis [get_ports scan_en]
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder puts every macro on one tree of its own and clocks the SRAMs
+# well before the registers that feed them. Their clock pins are taken off
+# the clock here and joined to the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach name {clk0 clk1} {
+        set iterm [$inst findITerm $name]
+        if {[[$iterm getNet] getName] ne "clk"} {
+            error "[$inst getName]/$name is not on clk"
+        }
+        $iterm disconnect
+        lappend sram_clock_pins $iterm
+    }
+}
+
+# CLOCK TREES
+# The banks stay on the macro tree, which the builder balances against the
+# clock latency in their timing view.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+    -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+    -sink_clustering_enable -balance_levels
+
+# PIN BUFFERS
+# Both clock pins stand on the south edge, far from the roots that the builder
+# places at the centre of their sinks. A strong buffer at each pin drives that
+# wire, since the port's own driver (buf_2) would give it a slew of over 1 ns.
+# It goes in after the tree, because the builder skips a net that already
+# drives a clock buffer.
+set dbu [$block getDbUnitsPerMicron]
+set core_bottom [[$block getCoreArea] yMin]
+foreach port {clk ring_clk} {
+    set pin [[$block findBTerm $port] getBBox]
+    set x [expr {double([$pin xMin]) / $dbu}]
+    set y [expr {double($core_bottom) / $dbu + 2.72}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $port -location [list $x $y] \
+        -buffer_name ${port}_pin_buffer -net_name ${port}_pin
+}
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM clock pin joins the nearest leaf net of the free-running clk tree
+# that clocks registers directly. Leaves behind a clock gate are left out,
+# since the SRAM must see every edge.
+proc clock_root {net} {
+    while {[llength [$net getBTerms]] == 0} {
+        set output [$net getFirstOutput]
+        if {$output eq "NULL"} {
+            return ""
+        }
+        set driver [$output getInst]
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
+set leaves {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__*df* [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {$registers == 0 || [clock_root $net] ne "clk"} {
+        continue
+    }
+    lassign [[$driver getInst] getLocation] x y
+    lappend leaves [list $net $x $y]
+}
+puts "register leaves of clk: [llength $leaves]"
+foreach iterm $sram_clock_pins {
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    set best_distance inf
+    foreach leaf $leaves {
+        lassign $leaf net x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets are read again, now against the mean arrival of the built tree.
+set ::clock_tree_built 1
+source flow/common/design.tcl
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set clocks $reports/4_cts_clocks.txt
+file delete $clocks
+foreach corner $corners {
+    save_report $clocks "report_clock_latency -scenes $corner -include_internal_latency -digits 3"
+}
+
+# TIMING REPAIR
+# Setup is repaired at the slow corner and hold at the fast one, with margin
+# left for the difference between the estimate and the extracted layout.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -repair_tns 100 -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+
+# LEGALIZATION
+detailed_placement
+check_placement
+write_db $level_dir/4_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+set timing $reports/4_cts_timing.txt
+file delete $timing
+save_report $timing {report_worst_slack -max -digits 3}
+save_report $timing {report_worst_slack -min -digits 3}
+save_report $timing {report_tns -digits 3}
+save_report $timing {report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 5 -fields {slew capacitance} -digits 3}
+save_report $timing {report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 5 -digits 3}
+save_report $timing {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+foreach corner $corners {
+    save_report $clocks "report_clock_latency -scenes $corner -include_internal_latency -digits 3"
+    save_report $clocks "report_clock_skew -setup -scenes $corner -include_internal_latency -digits 3"
+}
+
+# Bank edges, where the top's registers meet the bank's own tree
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+    save_report $timing "report_checks -path_delay min -corner ff_n40C_1v95 -to \[get_pins $bank/*\] -digits 3"
+    save_report $timing "report_checks -path_delay min -corner ff_n40C_1v95 -from \[get_pins $bank/*\] -digits 3"
+}

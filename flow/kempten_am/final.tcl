@@ -1,0 +1,46 @@
+source flow/common/setup.tcl
+source flow/kempten_am/corners.tcl
+source flow/common/reports.tcl
+set level_dir $::env(LEVEL_DIR)
+set reports $level_dir/reports
+read_db $level_dir/5_route.odb
+set ::clock_tree_built 1
+source flow/common/design.tcl
+set_propagated_clock [all_clocks]
+
+# FILLER CELLS
+# Plain fillers only. Decap cells would have to go in before routing, since
+# their li1 and met1 shapes can break spacing to routed wires.
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+
+# DATABASE AND DEF
+# Both are written ahead of extraction, which drops the router's patches.
+write_db $level_dir/6_final.odb
+write_def $level_dir/6_final.def
+write_verilog $level_dir/6_final.v
+
+# EXTRACTED TIMING
+# The same max rules stand in at both corners. Sign-off extracts afresh, so
+# this report only shows where the layout stands.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+define_process_corner -ext_model_index 0 max
+extract_parasitics -ext_model_file $rules
+write_spef $level_dir/6_final.spef
+foreach corner $corners {
+    read_spef -corner $corner $level_dir/6_final.spef
+}
+
+set timing $reports/6_final_timing.txt
+file delete $timing
+save_report $timing {report_worst_slack -max -digits 3}
+save_report $timing {report_worst_slack -min -digits 3}
+save_report $timing {report_tns -digits 3}
+save_report $timing {report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 5 -fields {slew capacitance} -digits 3}
+save_report $timing {report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 5 -digits 3}
+save_report $timing {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+foreach corner $corners {
+    save_report $reports/6_final_clocks.txt "report_clock_latency -scenes $corner -include_internal_latency -digits 3"
+}
+report_design_area

@@ -1,0 +1,65 @@
+source flow/common/setup.tcl
+source flow/kempten_am/corners.tcl
+source flow/common/reports.tcl
+set level_dir $::env(LEVEL_DIR)
+set reports $level_dir/reports
+read_db $level_dir/4_cts.odb
+set ::clock_tree_built 1
+source flow/common/design.tcl
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# LAYER CAPACITY
+# Part of each layer is held back for what the detailed router needs around
+# pins and straps. Heavier cuts on met1 and met2 left no track at all in the
+# narrow gaps between the map SRAMs, where global routing then overflowed.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met5 0.10
+
+# GLOBAL ROUTE
+# A few gcells that a map SRAM nearly covers keep no vertical track after the
+# adjustment, and one or two nets overflow there. The run goes on, and the
+# detailed router is judged on its own violation count.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $reports/5_1_grt_congestion_first.rpt
+
+# TIMING REPAIR
+# Hold moves from the placement estimate to the global routes, mostly on scan
+# links between neighbouring flops. The repair runs on the first routes and
+# the design is then routed afresh, because repair under incremental routing
+# had not finished its first pass after ten minutes. repair_design is left
+# out here for the same reason, on these parasitics even without incremental
+# routing.
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100 -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+detailed_placement
+check_placement
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $reports/5_1_grt_congestion.rpt
+
+# ANTENNAS
+# The SRAM and bank views carry 0.06 um2 of gate area on every input, so nets
+# into them are repaired too. The margin covers the difference between the
+# guides and the detailed routes. Repair reroutes under the same congestion
+# allowance as the global route, or it stops on the gcells at the SRAM edges.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+check_placement
+
+write_db $level_dir/5_1_grt.odb
+
+# REPORTS
+estimate_parasitics -global_routing
+set timing $reports/5_1_grt_timing.txt
+file delete $timing
+save_report $timing {report_worst_slack -max -digits 3}
+save_report $timing {report_worst_slack -min -digits 3}
+save_report $timing {report_tns -digits 3}
+save_report $timing {report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 5 -fields {slew capacitance} -digits 3}
+save_report $timing {report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 5 -digits 3}
+save_report $timing {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+tee -file $reports/5_1_grt_antennas.txt -quiet check_antennas

@@ -1,0 +1,24 @@
+source flow/common/setup.tcl
+source flow/kempten_am/corners.tcl
+source flow/common/reports.tcl
+set level_dir $::env(LEVEL_DIR)
+set reports $level_dir/reports
+read_db $level_dir/5_1_grt.odb
+set ::clock_tree_built 1
+source flow/common/design.tcl
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+
+# ANTENNAS
+# Diodes for what the guides did not foresee, then the router again. Two
+# rounds are allowed, since each costs a detailed route.
+for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+    detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
+}
+tee -file $reports/5_route_antennas.txt -quiet check_antennas
+
+write_db $level_dir/5_route.odb
