@@ -24,6 +24,8 @@ top_grt_01,kempten_am,grt,,,,254,,,ddb3c09-dirty
 top_grt_02,kempten_am,grt,-4.154,-10.314,-0.528,164,,,ddb3c09-dirty
 top_cts_03,kempten_am,cts,1.233,0.000,-0.003,,,,ddb3c09-dirty
 top_grt_03,kempten_am,grt,1.080,0.000,0.015,0,,,ddb3c09-dirty
-top_route_01,kempten_am,final,0.291,0.000,-0.237,0,0,,206bf46-dirty
+top_route_01,kempten_am,final,0.291,0.000,-0.016,0,0,143990,206bf46-dirty
 bank_signoff_04,am_bank,signoff,0.295,0.000,0.052,0,0,169633,206bf46-dirty
 bank_signoff_05,am_bank,signoff,0.295,0.000,0.052,0,0,169633,206bf46-dirty
+top_route_02,kempten_am,final,0.759,0.000,0.015,0,0,,3d41339-dirty
+top_route_03,kempten_am,final,1.313,0.000,-0.043,0,0,,3d41339-dirty

@@ -77,19 +77,23 @@ foreach net [$block getNets] {
     if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
         continue
     }
-    set registers 0
+    set registers {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__*df* [[[$iterm getInst] getMaster] getName]]} {
-            incr registers
+            lappend registers [[$iterm getInst] getLocation]
         }
     }
-    if {$registers == 0 || [clock_root $net] ne "clk"} {
+    if {[llength $registers] == 0 || [clock_root $net] ne "clk"} {
         continue
     }
-    lassign [[$driver getInst] getLocation] x y
-    lappend leaves [list $net $x $y]
+    lappend leaves [list $net $registers]
 }
 puts "register leaves of clk: [llength $leaves]"
+
+# The distance counts to the nearest register of a leaf, not to its buffer,
+# so that the SRAM adds a short stub to a leaf that is already there. A stub
+# of several hundred microns slowed the clock edge at every register of its
+# leaf beyond the 150 ps limit.
 foreach iterm $sram_clock_pins {
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -97,15 +101,18 @@ foreach iterm $sram_clock_pins {
     set best {}
     set best_distance inf
     foreach leaf $leaves {
-        lassign $leaf net x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+        lassign $leaf net registers
+        foreach location $registers {
+            lassign $location x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
         }
     }
     $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+    puts [format "%s/%s on %s, %.1f um from its nearest register" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 

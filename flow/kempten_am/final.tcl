@@ -40,6 +40,7 @@ save_report $timing {report_tns -digits 3}
 save_report $timing {report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 5 -fields {slew capacitance} -digits 3}
 save_report $timing {report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 5 -digits 3}
 save_report $timing {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+file delete $reports/6_final_clocks.txt
 foreach corner $corners {
     save_report $reports/6_final_clocks.txt "report_clock_latency -scenes $corner -include_internal_latency -digits 3"
 }

@@ -8,7 +8,7 @@ LAYERS = [
     ("met3", 70, 20, 0x2ca02c),
     ("met4", 71, 20, 0xff7f0e),
     ("met5", 72, 20, 0x9467bd),
-    ("outline", 235, 4, 0x000000),
+    ("outline", 235, 4, 0x808080),
 ]
 
 view = pya.LayoutView()
@@ -22,7 +22,7 @@ for name, layer, datatype, colour in LAYERS:
     properties.name = name
     properties.fill_color = colour
     properties.frame_color = colour
-    properties.dither_pattern = 1 if name != "outline" else 0
+    properties.dither_pattern = 1
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
