@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 export THREADS PDK_ROOT
 
-.PHONY: all synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-scan bank-check ci ci-flow clean-bank FORCE
+.PHONY: all synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-scan top-scan bank-check ci ci-flow signoff signoff-bank signoff-top clean-bank FORCE
 .DELETE_ON_ERROR:
 
 all: bank-abstract
@@ -138,6 +138,29 @@ $(BANK)/am_bank_%.lib: $(BANK)/am_bank.inputs
 bank-scan: $(BANK)/6_final.odb
 	tests/scan_shift.sh $(BANK)/6_final.v am_bank $(BANK)/scan_chains.txt $(BANK)/scan_shift
 
+# Bank b's chain k is the top's chain 4b+k, with the length that the bank's own list gives.
+TOP_SCAN := $(BUILD)/checks/top_scan
+
+$(TOP_SCAN)/chains.txt: $(BANK)/6_final.odb $(TOP)/6_final.odb
+	@mkdir -p $(@D)
+	for bank in 0 1 2 3; do \
+	    awk -F '[][ ]+' -v bank=$$bank '{ chain = 4 * bank + $$2; printf "scan_in[%d] scan_out[%d] %d\n", chain, chain, $$5 }' \
+	        $(BANK)/scan_chains.txt; \
+	done > $@.new
+	cat $(TOP)/scan_chains.txt >> $@.new
+	mv $@.new $@
+
+# Icarus rejects the kit's SRAM models, which read mem before declaring it, so the copies
+# declare it first.
+$(TOP_SCAN)/%.v: $(SRAM_VIEWS)/verilog/%.v
+	@mkdir -p $(@D)
+	declaration=$$(grep -E '^reg .* mem \[0:RAM_DEPTH-1\];' $<) && \
+	    grep -vF "$$declaration" $< | sed "s/^  reg  csb0_reg;/  $$declaration\n  reg  csb0_reg;/" > $@
+
+top-scan: $(TOP_SCAN)/chains.txt $(foreach name,$(SRAM_NAMES),$(TOP_SCAN)/$(name).v)
+	tests/scan_shift.sh "$(TOP)/6_final.v $(BANK)/6_final.v $(foreach name,$(SRAM_NAMES),$(TOP_SCAN)/$(name).v)" \
+	    kempten_am $< $(TOP_SCAN) "clk ring_clk" "rst_n=1 ring_rst_n=1"
+
 bank-check: $(BANK)/3_place.odb
 	$(BANK_ENV) ODB=$(BANK)/3_place.odb $(OPENROAD) tests/check_floorplan.tcl
 
@@ -147,12 +170,49 @@ ci-flow: $(BANK)/3_1_global_place.odb
 	$(BANK_ENV) ODB=$(BANK)/3_1_global_place.odb $(OPENROAD) -log $(BANK)/logs/ci_flow.log flow/common/ci_checks.tcl
 	$(BANK_ENV) ODB=$(BANK)/3_1_global_place.odb $(OPENROAD) tests/check_floorplan.tcl
 
-ci: ci-flow $(TOP)/1_synth.v
-	signoff run signoff/kempten_am.toml --only lock,design,bench
-	signoff run signoff/am_bank.toml --early $(BANK)/3_1_global_place.odb
-	signoff run signoff/kempten_am.toml --early $(TOP)/1_synth.v
+# CI routes nothing, so the top's early run reads bank views written from the globally placed
+# bank, with estimated wires and no clock tree.
+CI_BANK_VIEWS = $(BANK)/am_bank.lef $(foreach corner,$(ABSTRACT_CORNERS),$(BANK)/am_bank_$(corner).lib) \
+    $(TOP_BANK_LEF) $(SRAM_LEFS)
+
+ci:
+	python3 -m pytest -q model
+	tests/x_check.sh
+	$(MAKE) ci-flow
+	signoff run signoff/kempten_am.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top
+	signoff run signoff/am_bank.toml -j $(THREADS) --only lock,design --out $(BUILD)/ci/bank
+	signoff run signoff/am_bank.toml -j $(THREADS) --early $(BANK)/3_1_global_place.odb
+	$(MAKE) $(TOP)/1_synth.v $(CI_BANK_VIEWS) ABSTRACT_SOURCE=3_1_global_place
+	signoff run signoff/kempten_am.toml -j $(THREADS) --early $(TOP)/1_synth.v
+	$(MAKE) check-selftest
+
+# SIGN-OFF
+# Every step runs even when an earlier one fails, so that one run lists every miss.
+SIGNOFF_STEPS := bank-final top-gds signoff-bank signoff-top flat-timing bank-budgets clock-checks \
+    floorplan-figures power-ratio latency bank-scan top-scan
+
+signoff-bank:
+	signoff run signoff/am_bank.toml -j $(THREADS) --out $(BUILD)/signoff/am_bank
+
+signoff-top:
+	signoff run signoff/kempten_am.toml -j $(THREADS) --out $(BUILD)/signoff/kempten_am
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "==== $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo "==== summary"; \
+	for step in $(SIGNOFF_STEPS); do \
+	    case " $$failed " in *" $$step "*) echo "FAIL  $$step";; *) echo "ok    $$step";; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 clean-bank:
 	rm -rf $(BANK)
 
 include flow/kempten_am/rules.mk
+
+include scripts/checks.mk

@@ -35,9 +35,14 @@ set_output_delay {*}$outside -min 0.00 $bus_outputs
 # These come from top registers beside the bank's south edge and fan out over the whole bank.
 # threshold passes the majority compare and the 64-road parity before the road register, so
 # the bank keeps 9.10 ns and the top 3.00 ns.
-set control_inputs [get_ports {rst_n bank_id* threshold* scan_en scan_in*}]
+set control_inputs [get_ports {rst_n bank_id* threshold* scan_en}]
 set_input_delay {*}$outside -max 3.00 $control_inputs
 set_input_delay {*}$outside -min 0.00 $control_inputs
+
+# scan_in comes straight from a top pin, which already takes 40% of the period outside the
+# top, and ends on the first flop of a chain at the south edge. It gets the bus budget.
+set_input_delay {*}$outside -max 6.30 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0.00 [get_ports scan_in*]
 set_output_delay {*}$outside -max 6.30 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.00 [get_ports scan_out*]
 

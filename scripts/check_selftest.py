@@ -70,12 +70,11 @@ def main():
                   "no gate-level activity"))
 
     # FLOORPLAN
-    # The two levels' databases swapped.
-    top_odb = ROOT / "build/kempten_am/3_place.odb"
-    bank_odb = ROOT / "build/am_bank/3_place.odb"
-    environment = dict(os.environ, TOP_ODB=str(bank_odb), BANK_ODB=str(top_odb))
-    cases.append(("swapped databases", ["openroad", "-no_init", "-no_splash", "-exit",
-                                        SCRIPTS / "floorplan_figures.tcl"], "not am_bank", environment))
+    # The bank's database given for the top. CI places only the bank, so its database stands for both.
+    bank_odb = ROOT / "build/am_bank/3_1_global_place.odb"
+    environment = dict(os.environ, TOP_ODB=str(bank_odb), BANK_ODB=str(bank_odb))
+    cases.append(("bank for top", ["openroad", "-no_init", "-no_splash", "-exit",
+                                   SCRIPTS / "floorplan_figures.tcl"], "not kempten_am", environment))
 
     # VERDICT
     failures = 0

@@ -76,7 +76,7 @@ BENCH_SOURCES := $(wildcard rtl/*.sv) $(SRAM_MODELS) scripts/clock_gate_models.v
 
 $(CHECKS)/bench/obj/Vkempten_am_tb: $(BENCH_SOURCES)
 	@mkdir -p $(@D)
-	verilator --binary --timing -j $(THREADS) -O1 -Wno-fatal -Wno-lint -Wno-style --top-module kempten_am_tb \
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -O1 -Wno-fatal -Wno-lint -Wno-style --top-module kempten_am_tb \
 	    -Mdir $(@D) $(BENCH_SOURCES) > $(CHECKS)/bench/build.log 2>&1
 
 $(CHECKS)/bench/%.log: $(CHECKS)/bench/obj/Vkempten_am_tb
@@ -97,9 +97,12 @@ $(POWER)/cells.v: scripts/clock_gate_models.v
 	@mkdir -p $(@D)
 	$(YOSYS) -p "read_liberty -ignore_miss_func $(POWER_LIB); write_verilog -noattr $@"
 
-$(POWER_SIMULATOR): $(POWER)/cells.v $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) scripts/power_activity.sv $(BENCH_FILES)
-	verilator --binary --timing --trace -j $(THREADS) -O1 -Wno-fatal -Wno-lint -Wno-style --top-module power_activity \
-	    -Mdir $(@D) $(POWER)/cells.v scripts/clock_gate_models.v $(SRAM_MODELS) \
+# The activity is written as SAIF, since a VCD of the workload window runs to gigabytes.
+# Without --trace-underscore the synthesized nets (_01390_) would get no activity.
+$(POWER_SIMULATOR): $(POWER)/cells.v $(FLAT_TOP_NETLIST) $(FLAT_BANK_NETLIST) scripts/power_activity.sv \
+    scripts/power_activity.vlt $(BENCH_FILES)
+	verilator --binary --timing --timescale 1ns/1ps --trace-saif --trace-underscore -j $(THREADS) -O1 -Wno-fatal -Wno-lint -Wno-style --top-module power_activity \
+	    -Mdir $(@D) scripts/power_activity.vlt $(POWER)/cells.v scripts/clock_gate_models.v $(SRAM_MODELS) \
 	    $(FLAT_BANK_NETLIST) $(FLAT_TOP_NETLIST) $(BENCH_FILES) scripts/power_activity.sv > $(POWER)/build.log 2>&1
 
 # The simulator is built only once the final netlists exist, so that the script can say what is missing.

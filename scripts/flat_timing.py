@@ -20,11 +20,10 @@ def run_session(script, log, environment):
 
 
 def unannotated(path):
-    text = path.read_text()
-    counts = [int(count) for count in re.findall(r"Found (\d+) (?:partially )?unannotated drivers", text)]
-    if len(counts) != 2:
-        raise ValueError(f"{path}: no unannotated driver counts")
-    return sum(counts)
+    lines = path.read_text().splitlines()
+    if not lines or not lines[0].startswith("# listed "):
+        raise ValueError(f"{path}: no count of listed drivers")
+    return len(lines) - 1
 
 
 def run_sessions(options, sessions, scripts, out, trial):
@@ -103,7 +102,7 @@ def main():
                 failures.append(f"{check} slack {slack:.3f} ns in {mode} at {corner}")
         if not trial:
             try:
-                count = unannotated(out / f"annotation_{mode}_{corner}.txt")
+                count = unannotated(out / f"unannotated_{mode}_{corner}.txt")
             except (OSError, ValueError) as error:
                 failures.append(str(error))
                 continue

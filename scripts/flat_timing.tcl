@@ -33,8 +33,23 @@ read_parasitics
 set_propagated_clock [all_clocks]
 
 # ANNOTATION
+# The report also lists outputs that drive no net, such as the tree's dummy loads and the
+# unused half of a tie cell. Only drivers of a net with loads are kept for the judge.
 if {$::env(TOP_SPEF) ne ""} {
-    report_parasitic_annotation -report_unannotated > $out/annotation_${mode}_$corner.txt
+    set report $out/annotation_${mode}_$corner.txt
+    report_parasitic_annotation -report_unannotated > $report
+    set stream [open $report]
+    set listed [regexp -all -inline -line {^ (\S+)$} [read $stream]]
+    close $stream
+    set stream [open $out/unannotated_${mode}_$corner.txt w]
+    puts $stream "# listed [expr {[llength $listed] / 2}]"
+    foreach {line name} $listed {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+            puts $stream $name
+        }
+    }
+    close $stream
 }
 
 # SLACK

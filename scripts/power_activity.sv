@@ -1,6 +1,10 @@
 // Dumps the gate-level activity of the bench's dut over one measurement window.
 module power_activity;
 
+  // Tracing this module's own variables stops version 5.046 of the simulator with an internal
+  // error (V3Localize), so only the bench and the design below are traced.
+  /* verilator tracing_off */
+
   kempten_am_tb bench ();
 
   string dump_file;

@@ -30,16 +30,47 @@ def window(log, run):
     return times["start"], times["end"]
 
 
+# Verilator counts toggles from $dumpvars on, but gives the whole run from time zero as the
+# duration and as time spent at 0. The duration is set to the window, or every activity would
+# be diluted by the run's lead-in, by a different factor in each run. The bench's packages
+# come out as top-level instances beside the wrapper, which read_saif refuses (error 169), so
+# only the wrapper's instance is kept.
+def restrict_to_window(path, start_ns, end_ns):
+    lines = path.read_text().split("\n")
+    kept = []
+    skipping = False
+    root = SCOPE.split("/")[0]
+    for line in lines:
+        match = re.match(r"^ \(INSTANCE (\S+)$", line)
+        if match:
+            skipping = match.group(1) != root
+        if not skipping:
+            kept.append(line)
+        elif line == " )":
+            skipping = False
+    text = "\n".join(kept)
+    scale = {"1ps": 1e3, "1ns": 1.0, "1fs": 1e6}
+    unit = re.search(r"^\(TIMESCALE (\S+)\)$", text, re.M)
+    duration = re.search(r"^\(DURATION (\d+)\)$", text, re.M)
+    if not unit or unit.group(1) not in scale or not duration:
+        raise CheckError(f"{path}: no TIMESCALE or DURATION that this script knows")
+    per_ns = scale[unit.group(1)]
+    if abs(int(duration.group(1)) - end_ns * per_ns) > per_ns:
+        raise CheckError(f"{path}: duration {duration.group(1)} does not end at {end_ns} ns")
+    window = round((end_ns - start_ns) * per_ns)
+    path.write_text(text[:duration.start(1)] + str(window) + text[duration.end(1):])
+
+
 def annotated_share(path):
     counts = {}
     for line in path.read_text().splitlines():
         match = re.match(r"^\s*(\w+)\s+(\d+)\s*$", line)
         if match:
             counts[match.group(1)] = int(match.group(2))
-    if "vcd" not in counts:
-        raise CheckError(f"{path}: no pin took its activity from the VCD")
+    if "saif" not in counts:
+        raise CheckError(f"{path}: no pin took its activity from the simulation")
     total = sum(counts.values())
-    return counts["vcd"] / total
+    return counts["saif"] / total
 
 
 def standard_cell_power(path):
@@ -75,7 +106,7 @@ def main():
         start, end = window(Path(options.bench_logs) / f"{run}.log", run)
 
         # ACTIVITY
-        dump = out / f"{run}.vcd"
+        dump = out / f"{run}.saif"
         log = out / f"gates_{run}.log"
         command = [options.simulator, f"+test={run}", f"+dump={dump}", f"+from_ns={start}", f"+to_ns={end}"]
         with open(log, "w") as stream:
@@ -84,6 +115,7 @@ def main():
             raise CheckError(f"gate-level {run} run failed, see {log}")
         if re.search(r"^ERROR ", log.read_text(), re.M):
             raise CheckError(f"gate-level {run} run reports errors inside its window, see {log}")
+        restrict_to_window(dump, start, end)
 
         # POWER
         environment = dict(os.environ, CORNER="tt_025C_1v80", OUT=str(out), RUN=run, ACTIVITY=str(dump),

@@ -18,7 +18,7 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
 set_propagated_clock [all_clocks]
 
 # ACTIVITY
-read_vcd -scope $::env(SCOPE) $::env(ACTIVITY)
+read_saif -scope $::env(SCOPE) $::env(ACTIVITY)
 report_activity_annotation > $out/annotation_$::env(RUN).txt
 report_power -format json > $out/power_$::env(RUN).json
 report_power

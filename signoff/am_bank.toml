@@ -29,12 +29,12 @@ sdc = ["constraints/am_bank.shift.sdc"]
 # One set for all four contexts. A hop between abutting banks splits 12.10 ns
 # (period less uncertainty) into 5.80 ns on each side and 0.50 ns for the channel.
 [[timing.port]]
-name = ["hit_in*", "hit_first_in", "wr_in*", "thru_in*"]
+name = ["hit_in*", "hit_first_in", "wr_in*", "thru_in*", "scan_in*"]
 modes = ["func"]
 input_ns = [0.0, 6.3]
 
 [[timing.port]]
-name = ["rst_n", "bank_id*", "threshold*", "scan_en", "scan_in*"]
+name = ["rst_n", "bank_id*", "threshold*", "scan_en"]
 modes = ["func"]
 input_ns = [0.0, 3.0]
 

@@ -1,11 +1,12 @@
 #!/bin/sh
-# Usage: tests/scan_shift.sh NETLIST TOP CHAIN_LIST WORK_DIR [CLOCKS] [HOLDS]
+# Usage: tests/scan_shift.sh NETLISTS TOP CHAIN_LIST WORK_DIR [CLOCKS] [HOLDS]
+#   NETLISTS    one netlist, or a quoted list with the hardened blocks' netlists too
 #   CHAIN_LIST  lines "scan_in[K] scan_out[K] LENGTH", one for each chain
 #   CLOCKS      clock ports, all driven by the 50 ns shift clock (default "clk")
 #   HOLDS       other inputs held constant, as PORT=VALUE (default "rst_n=1")
 set -e
 
-netlist=$1
+netlists=$1
 top=$2
 chain_list=$3
 work=$4
@@ -13,10 +14,12 @@ clocks=${5:-clk}
 holds=${6:-rst_n=1}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
-if [ ! -s "$netlist" ] || [ ! -s "$chain_list" ]; then
-    echo "BENCH FAIL missing $netlist or $chain_list"
-    exit 1
-fi
+for file in $netlists "$chain_list"; do
+    if [ ! -s "$file" ]; then
+        echo "BENCH FAIL missing $file"
+        exit 1
+    fi
+done
 mkdir -p "$work"
 
 # WRAPPER
@@ -68,8 +71,38 @@ awk -v top="$top" -v clocks="$clocks" -v holds="$holds" '
 # CHAIN LENGTHS
 plusargs=$(awk '{ printf "+length%d=%d ", NR - 1, $3 } END { printf "+chains=%d", NR }' "$chain_list")
 listed=$(awk '{ total += $3 } END { print total }' "$chain_list")
-flops=$(grep -c '^ *sky130_fd_sc_hd__sdf' "$netlist" || true)
-echo "scan flops in $netlist: $flops, on the listed chains: $listed"
+
+# A block's scan flops count once for each of its instances below the top.
+flops=$(awk -v top="$top" '
+    function total(module, count, pair, part) {
+        count = flops[module]
+        for (pair in uses) {
+            split(pair, part, SUBSEP)
+            if (part[1] == module && part[2] in defined) count += uses[pair] * total(part[2])
+        }
+        return count
+    }
+    /^module / {
+        module = $2
+        sub(/\(.*/, "", module)
+        defined[module] = 1
+        next
+    }
+    /^ *sky130_fd_sc_hd__sdf/ {
+        flops[module]++
+        next
+    }
+    /^ *[A-Za-z_][A-Za-z0-9_]* +[^ ]+ *\(/ && $1 !~ /^sky130_fd_sc_hd__/ {
+        uses[module, $1]++
+    }
+    END {
+        if (!(top in defined)) {
+            print -1
+            exit
+        }
+        print total(top)
+    }' $netlists)
+echo "scan flops below $top: $flops, on the listed chains: $listed"
 if [ "$flops" -ne "$listed" ]; then
     echo "BENCH FAIL the chains hold $listed of $flops scan flops"
     exit 1
@@ -80,8 +113,10 @@ fi
 # neighbour's new value in the same edge. UNIT_DELAY gives every flop and latch 1 ns of
 # clock-to-output, which is later than any clock edge in a zero-delay tree.
 iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY=#1 -o "$work/scan_shift.vvp" -s scan_shift_tb \
-    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "$netlist" \
+    "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" $netlists \
     "$work/scan_shift_dut.sv" tests/scan_shift_tb.sv
-vvp -n "$work/scan_shift.vvp" $plusargs | tee "$work/scan_shift.log"
+# The SRAM models print every access, so only the bench's own lines are shown.
+vvp -n "$work/scan_shift.vvp" $plusargs > "$work/scan_shift.log"
+grep -E '^(chain|BENCH)' "$work/scan_shift.log"
 grep -q '^BENCH PASS$' "$work/scan_shift.log"
 ! grep -q 'BENCH FAIL' "$work/scan_shift.log"
