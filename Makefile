@@ -1,4 +1,4 @@
-THREADS ?= 4
+THREADS ?= 8
 
 BUILD := build
 BANK := $(BUILD)/am_bank
