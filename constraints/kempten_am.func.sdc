@@ -48,15 +48,17 @@ set_output_delay {*}$ring_side -max 11.000 [get_ports ring_dout*]
 set_output_delay {*}$ring_side -min 0.000 [get_ports ring_dout*]
 
 # Scan ports carry no data in this mode, but once the chains are stitched they
-# are register paths. Each gets the 40% share of its chain's clock that it has
-# in shift. Chains 0 to 18 run on clk, chain 19 on ring_clk.
+# are register paths. Each gets 20% of its chain's clock outside, half its share
+# in shift, because scan_in[0..15] run straight into a bank whose own budget for
+# them is 6.3 ns and the pin-to-bank wire takes over 1 ns. Chains 0 to 18 run on
+# clk, chain 19 on ring_clk.
 for {set chain 0} {$chain < 20} {incr chain} {
     if {$chain < 19} {
         set side $core_side
-        set budget [expr {0.4 * 12.475}]
+        set budget [expr {0.2 * 12.475}]
     } else {
         set side $ring_side
-        set budget [expr {0.4 * 25.0}]
+        set budget [expr {0.2 * 25.0}]
     }
     set_input_delay {*}$side -max $budget [get_ports "scan_in\[$chain\]"]
     set_input_delay {*}$side -min 0.000 [get_ports "scan_in\[$chain\]"]

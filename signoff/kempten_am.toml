@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/kempten_am/1_synth.v"
-odb = "build/kempten_am/6_final.odb"
-gds = "build/kempten_am/6_final.gds"
+odb = "build/kempten_am/7_eco.odb"
+gds = "build/kempten_am/7_eco.gds"
 
 # MACROS
 # The layout is made with run-time copies of the SRAM and bank LEFs that give
@@ -39,12 +39,13 @@ sdc = ["constraints/kempten_am.shift.sdc"]
 
 # PORT BUDGETS
 # Scan ports carry no data in functional mode; once stitched they are register
-# paths, so they get the share of the period that they have in shift.
+# paths. They get 20% of the period, since the bank chains start right behind
+# them.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.0, 20.0]
+output_pct = [0.0, 20.0]
 
 # SRAM PINS
 [[timing.macro_pin]]

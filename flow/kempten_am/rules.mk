@@ -104,3 +104,30 @@ $(TOP)/6_final_png.inputs: flow/kempten_am/picture.py $(TOP)/6_final.gds
 $(TOP)/reports/6_final.png: $(TOP)/6_final_png.inputs
 	TMPDIR=/tmp QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(TOP)/6_final.gds -rd out=$@ \
 	    -r flow/kempten_am/picture.py > $(TOP)/logs/6_picture.log 2>&1
+
+# ECO ON THE ROUTED TOP
+# Clock leaves, SRAM outputs and slew repair on the extracted layout. It is
+# timed at the typical corner as well, where the clock-pin slew limit holds.
+.PHONY: top-eco
+top-eco: $(TOP)/7_eco.odb $(TOP)/7_eco.gds $(TOP)/reports/7_eco.png
+
+TOP_ECO_ENV := $(TOP_ROUTE_ENV) CORNERS="ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80"
+
+$(TOP)/7_eco.inputs: flow/kempten_am/eco.tcl $(TOP_ROUTE_COMMON) $(BANK)/am_bank_tt_025C_1v80.lib $(TOP)/6_final.odb
+
+$(TOP)/7_eco.odb: $(TOP)/7_eco.inputs
+	$(TOP_ECO_ENV) $(OPENROAD) -log $(TOP)/logs/7_eco.log flow/kempten_am/eco.tcl
+
+$(TOP)/7_eco_gds.inputs: flow/kempten_am/stream.py $(TOP)/7_eco.odb $(TOP_GDS_SOURCES)
+
+$(TOP)/7_eco.gds: $(TOP)/7_eco_gds.inputs
+	TMPDIR=/tmp klayout -zz -rd def_file=$(TOP)/7_eco.def -rd out=$@ \
+	    -rd lefs="$(PLATFORM)/techlef/sky130_fd_sc_hd__nom.tlef $(PLATFORM)/lef/sky130_fd_sc_hd.lef $(SRAM_LEFS) $(TOP_BANK_LEF)" \
+	    -rd gds="$(TOP_GDS_SOURCES)" -rd layer_map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
+	    -r flow/kempten_am/stream.py > $(TOP)/logs/7_gds.log 2>&1
+
+$(TOP)/7_eco_png.inputs: flow/kempten_am/picture.py $(TOP)/7_eco.gds
+
+$(TOP)/reports/7_eco.png: $(TOP)/7_eco_png.inputs
+	TMPDIR=/tmp QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(TOP)/7_eco.gds -rd out=$@ \
+	    -r flow/kempten_am/picture.py > $(TOP)/logs/7_picture.log 2>&1

@@ -5,33 +5,50 @@ ASIC in sky130hd at 80.16 MHz. It takes one hit per cycle from each of six
 detector layers, maps strips to superstrips in six 1024x8 SRAMs, compares every
 hit with 256 stored roads in four hardened `am_bank` partitions, and sends at
 most two candidates per bunch crossing. A SEC-DED golden copy in a 512x32 SRAM
-scrubs the banks continuously, and an 8-bit ring at 40 MHz loads the tables and
-registers.
+scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
+8-bit ring at 40 MHz loads the tables and registers.
 
-![placed top](runs/kempten_am_place.png)
+![routed top](runs/kempten_am_route_01.png)
 
 ## Status
 
-Not signed off. Both levels are synthesized at full size (`ROADS` = 64) and
-placed on their designed floorplans at the real clock. The bench passes all
-eleven runs on the RTL. Clock trees, routing, GDS and the full sign-off runs are
-in progress and open (see `signoff/pending` and `runs/`).
+`am_bank` is signed off: `signoff run signoff/am_bank.toml` gives SIGNOFF PASS
+(`build/signoff/am_bank`, from commit `30d7f18`, report
+excerpt in `runs/am_bank_signoff.txt`).
+
+`kempten_am` is routed to GDS but **not signed off**. Its open items, each with
+its figure and cause, stand in `signoff/pending`, and so do the misses of the
+project's own checks. The design as a whole is therefore not signed off.
+
+RTL freeze: the RTL is frozen at commit `c796797` with `ROADS` = 64. The
+synthesized bank has 9,656 cells (113,757 um2), the top 7,975 cells without the
+banks and SRAMs. The outline that 45% flat utilization and 1.8:1 give is a core
+of 3,120.18 x 1,729.92 um (5.398 mm2) in a die of 3,140.42 x 1,751.68 um
+(5.501 mm2). The derivation is in the plan (kempten-am plan, Sizing). A later
+RTL change needs a reason from a report, a review or a failing test, named in
+its commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock period | 12.475 ns | placed WNS +0.687 ns (top), +1.187 ns (bank), ss_100C_1v60, ideal clocks | `top_place_04`, `bank_place_06` |
-| Crossing throughput | 2 cycles | 2.00 cycles | bench `+test=workload`, `build/signoff_mut_01` |
+| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.295 ns, hold +0.052 ns | `build/signoff/am_bank` |
+| Core clock, top | same | TOP_SLACK | TOP_RUN |
+| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.296 ns, hold -0.286 ns (ss), -0.198 ns (ff) | `runs/project_checks_01.rst` |
+| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, `build/signoff_mut_20` |
 | Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0 | same |
-| Flat utilization | 45% | 43.9% at floorplan, 45.7% placed | `top_floorplan_01`, `make floorplan-figures` |
-| Bank utilization | 50% | 50.6% placed | `bank_place_06` |
-| Core aspect ratio | about 1.8:1 | 3120.18 x 1729.92 um, 1.80 | `top_floorplan_01` |
-| Channels between banks | at most 30 um | 29.44 and 29.92 um | `top_floorplan_01` |
-| Clock insertion delay | at most 6.0 ns | not measured yet | |
-| Idle to full power | at most 15% | not measured yet | |
-| Static IR drop | 1.0% bank, 2.0% top | not measured yet | |
+| Clock insertion delay, flat | at most 6.0 ns | 6.091 ns | `runs/project_checks_01.rst` |
+| Idle to full standard-cell power | at most 15% | 27.8% (17.44 / 62.70 mW, tt) | `runs/project_checks_01.rst` |
+| Static IR drop | 1.0% bank, 2.0% top | 0.009% bank, TOP_IR top | `build/signoff/am_bank`, TOP_RUN |
+| Flat utilization | 45% | 45.7% placed, 47.7% routed | `runs/project_checks_01.rst` |
+| Bank utilization | 50% | 51.1% placed, 59.1% routed | `runs/project_checks_01.rst` |
+| Core aspect ratio | about 1.8:1 | 1.80 | `runs/project_checks_01.rst` |
+| Channels between banks | at most 30 um | 29.44 and 29.92 um | `runs/project_checks_01.rst` |
+| Mutants caught, top | 85% and 70% | 28 of 30, 19 of 20 | `build/signoff_mut_20` |
+| Mutants caught, bank | 85% and 70% | 30 of 30, 15 of 20 | `build/signoff/am_bank` |
+| Coverage | 90% lines and branches | 100% and 100% | `build/signoff_mut_20` |
 
-Figures are from commit `011d2b7` and the runs named. The SRAM timing views are
-typical only, so every figure that includes an SRAM path is an estimate.
+The SRAM timing views are typical only and carry a 10% derate, so every figure
+on a path through an SRAM is an estimate. The run table is `runs/runs.csv`, and
+each run that decided something has a record in `runs/`.
 
 ## Layout of the repository
 
@@ -43,6 +60,7 @@ typical only, so every figure that includes an SRAM path is an estimate.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks (flat timing, budgets, clocks, floorplan, power ratio) |
+| `tests/` | scan shift simulation, floorplan check, four-state check, vector files |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | plan, interface note, bus plan, integration notes, review table |
 | `runs/` | run table, run records, pictures and report excerpts |
@@ -51,9 +69,9 @@ typical only, so every figure that includes an SRAM path is an estimate.
 
 The project needs the installed `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` is signed off. It also needs Yosys with `read_slang`, OpenROAD,
-Verilator 5, Icarus Verilog, KLayout, Python 3.11 with pytest, GNU make and jq,
-and the sky130A PDK with `sky130_fd_sc_hd` and the sky130 SRAM macros under
-`$PDK_ROOT`.
+OpenSTA, Verilator 5, Icarus Verilog, KLayout with its Python module, Python
+3.11 with pytest, GNU make and jq, and the sky130A PDK with `sky130_fd_sc_hd`
+and the sky130 SRAM macros under `$PDK_ROOT`.
 
 ## Use
 
@@ -62,16 +80,19 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's tests, the four-state check, the bank flow through global
-placement with its constraint and floorplan checks, the sign-off groups `lock`,
-`design`, `bench` and `mutants`, and the early sign-off run of each level.
+placement with its constraint, supply and floorplan checks, the top's sign-off
+groups `lock`, `design`, `bench`, `mutants` and `coverage`, the bank's `lock` and
+`design`, the early sign-off run of each level and the self-test of the
+project's own checks.
 
 Other targets:
 
     make synth            # both levels
-    make bank-place       # am_bank through placement
-    make top-place        # kempten_am through placement
-    make project-checks   # the project's own checks
+    make bank-final       # am_bank to GDS
+    make top-gds          # kempten_am to GDS
+    make signoff          # both levels from a clean checkout, sign-off and own checks
     make check-selftest   # each own check on a bad input
 
-`build/` may be a link to a cache folder. Every stage redoes itself when the
-content of its inputs changes.
+OpenROAD runs use `THREADS` threads (default 8). Results repeat exactly only at
+the same thread count. `build/` may be a link to a cache folder, and every stage
+redoes itself when the content of its inputs changes.
