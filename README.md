@@ -8,7 +8,7 @@ most two candidates per bunch crossing. A SEC-DED golden copy in a 512x32 SRAM
 scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 8-bit ring at 40 MHz loads the tables and registers.
 
-![routed top](runs/kempten_am_route_01.png)
+![routed top after its ECO](runs/kempten_am_eco_02.png)
 
 ## Status
 
@@ -16,9 +16,15 @@ scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 (`build/signoff/am_bank`, from commit `30d7f18`, report
 excerpt in `runs/am_bank_signoff.txt`).
 
-`kempten_am` is routed to GDS but **not signed off**. Its open items, each with
-its figure and cause, stand in `signoff/pending`, and so do the misses of the
-project's own checks. The design as a whole is therefore not signed off.
+`kempten_am` is routed to GDS, with a scripted ECO stage on the routed database,
+but is **not signed off**: its full run (`build/signoff/kempten_am`, from commit
+`4a17ed4`, excerpt in `runs/kempten_am_signoff.txt`) gives SIGNOFF OPEN with 29
+checks passed, DRC, LVS, levels, slack, clocks, IR and mutants among them. Slew
+on 331 long nets with antenna diodes (worst 1.93 ns against 0.75 ns), three
+SRAM output loads (up to 30.2 fF against 27.56 fF) and the run record are open.
+These items and the misses of the project's own checks stand, with their figures
+and causes, in `signoff/pending`. The design as a whole is therefore not signed
+off.
 
 RTL freeze: the RTL is frozen at commit `c796797` with `ROADS` = 64. The
 synthesized bank has 9,656 cells (113,757 um2), the top 7,975 cells without the
@@ -31,18 +37,18 @@ its commit.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.295 ns, hold +0.052 ns | `build/signoff/am_bank` |
-| Core clock, top | same | TOP_SLACK | TOP_RUN |
-| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.296 ns, hold -0.286 ns (ss), -0.198 ns (ff) | `runs/project_checks_01.rst` |
+| Core clock, top | same | setup +0.710 ns, hold +0.027 ns, clock-pin slew 110 ps | `build/signoff/kempten_am` |
+| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.296 ns, hold -0.286 ns (ss), -0.198 ns (ff), top before its ECO | `runs/project_checks_01.rst` |
 | Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, `build/signoff_mut_20` |
 | Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0 | same |
 | Clock insertion delay, flat | at most 6.0 ns | 6.091 ns | `runs/project_checks_01.rst` |
 | Idle to full standard-cell power | at most 15% | 27.8% (17.44 / 62.70 mW, tt) | `runs/project_checks_01.rst` |
-| Static IR drop | 1.0% bank, 2.0% top | 0.009% bank, TOP_IR top | `build/signoff/am_bank`, TOP_RUN |
+| Static IR drop | 1.0% bank, 2.0% top | 0.009% bank, 0.36% top (fed at the met5 strap ends, west and east) | `build/signoff/am_bank`, `build/signoff/kempten_am` |
 | Flat utilization | 45% | 45.7% placed, 47.7% routed | `runs/project_checks_01.rst` |
 | Bank utilization | 50% | 51.1% placed, 59.1% routed | `runs/project_checks_01.rst` |
 | Core aspect ratio | about 1.8:1 | 1.80 | `runs/project_checks_01.rst` |
 | Channels between banks | at most 30 um | 29.44 and 29.92 um | `runs/project_checks_01.rst` |
-| Mutants caught, top | 85% and 70% | 28 of 30, 19 of 20 | `build/signoff_mut_20` |
+| Mutants caught, top | 85% and 70% | 28 of 30, 19 of 20 | `build/signoff/kempten_am` |
 | Mutants caught, bank | 85% and 70% | 30 of 30, 15 of 20 | `build/signoff/am_bank` |
 | Coverage | 90% lines and branches | 100% and 100% | `build/signoff_mut_20` |
 
