@@ -188,7 +188,7 @@ ci:
 
 # SIGN-OFF
 # Every step runs even when an earlier one fails, so that one run lists every miss.
-SIGNOFF_STEPS := bank-final top-gds signoff-bank signoff-top flat-timing bank-budgets clock-checks \
+SIGNOFF_STEPS := bank-final top-eco signoff-bank signoff-top flat-timing bank-budgets clock-checks \
     floorplan-figures power-ratio latency bank-scan top-scan
 
 signoff-bank:

@@ -13,8 +13,9 @@ The last column names the test or run that covers each finding. Testbench
 runs are named by their plusargs (``+test=NAME``). All eleven runs pass on the
 RTL in the sign-off run ``build/signoff_mut_01`` (bench, 15 of 15 items). Flow
 findings are covered by a record in ``runs/``, by the CI floorplan check or by
-the project's own checks. The scan shift simulation and the IR run are
-planned with the routed layouts and have not run yet.
+the project's own checks. The scan shift simulation passed on every chain of the
+routed levels (``runs/project_checks_01.rst``), and the top's IR run fed at the
+met5 strap ends reads 0.36% (``build/signoff/kempten_am``).
 
 .. list-table::
    :header-rows: 1

@@ -121,19 +121,28 @@ analysis assumes 6 mW for each map SRAM and 10 mW for each 32-bit SRAM.
 Hand-off views
 --------------
 
-The make targets are added to this table when the Makefile builds the views.
+The views below are built by make into ``build/``. The top's own LEF and
+Liberty are not built yet, so chip integration cannot use the top as a hard
+macro until they are.
 
-=========== =============================================== ==============
+=========== =============================================== ======================
 View        Content                                         Make target
-=========== =============================================== ==============
-GDS         layout of the top with the four banks merged
-LEF         abstract of the top, pins and obstructions
-Liberty     timing model at the slow, typical and fast
-            corners
-Netlist     final Verilog netlist of both levels
-SPEF        extracted parasitics of both levels, per corner
-SDC         constraints of the ``func`` and ``shift`` modes
-=========== =============================================== ==============
+=========== =============================================== ======================
+GDS         layout of the top with the four banks merged    ``top-eco``
+            (``build/kempten_am/7_eco.gds``)
+GDS         layout of the bank (``build/am_bank/6_final``)  ``bank-final``
+LEF         abstract of the bank                            ``bank-abstract``
+LEF         abstract of the top                             not built yet
+Liberty     timing model of the bank at the slow, typical   ``bank-abstract``
+            and fast corners
+Liberty     timing model of the top                         not built yet
+Netlist     final Verilog netlist of each level             ``top-eco``,
+            (``7_eco.v``, ``6_final.v``)                    ``bank-final``
+SPEF        extracted parasitics, the bank per corner, the  ``top-eco``,
+            top at the max rules                            ``bank-final``
+SDC         constraints of the ``func`` and ``shift`` modes committed in
+                                                            ``constraints/``
+=========== =============================================== ======================
 
 The SRAM Liberty views are typical only and are derated by 10%. Timing figures
 that depend on them, the Liberty view of the top included, are estimates.

@@ -32,3 +32,5 @@ top_route_03,kempten_am,final,1.313,0.000,-0.043,0,0,,3d41339-dirty
 project_checks_01,flat,final,0.296,0.000,-0.286,,,,3d41339-dirty
 top_eco_01,kempten_am,eco,0.166,0.000,-0.008,,0,,30d7f18-dirty
 top_eco_02,kempten_am,eco,0.710,0.000,0.027,,0,,dd70275-dirty
+bank_signoff_final,am_bank,signoff,0.295,0.000,0.052,0,0,169633,30d7f18
+top_signoff_final,kempten_am,signoff,0.710,0.000,0.027,0,0,145690,4a17ed4
