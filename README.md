@@ -102,3 +102,17 @@ Other targets:
 OpenROAD runs use `THREADS` threads (default 8). Results repeat exactly only at
 the same thread count. `build/` may be a link to a cache folder, and every stage
 redoes itself when the content of its inputs changes.
+
+## Known weaknesses
+
+- Mutants that survive and are judged unobservable at the pins: top 6
+  (`dropped_roads_q` without reset), 29 (the controller's arming rule) and 100
+  (`local_valid` inverted), bank control 94, 96, 101, 103 and 114.
+- The bench sweeps ring writes around a scrub slot but cannot prove that one
+  landed inside it.
+- The project's flat checks ran on the top before its ECO (`6_final`), not on
+  `7_eco`.
+- `make signoff` is wired but was not run end to end from a clean checkout. The
+  signed-off databases were built stage by stage, partly at 4 and partly at 8
+  threads.
+- The top's own LEF and Liberty hand-off views are not built yet.
