@@ -97,10 +97,10 @@ $(BANK)/5_route.inputs: flow/am_bank/route.tcl $(BANK_COMMON) $(BANK)/5_1_grt.od
 $(BANK)/5_route.odb: $(BANK)/5_route.inputs
 	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/5_route.log flow/am_bank/route.tcl
 
-$(BANK)/6_final.inputs: flow/am_bank/final.tcl $(BANK_COMMON) flow/common/reports.tcl $(BANK)/5_route.odb
+$(BANK)/6_final.inputs: flow/am_bank/final.tcl flow/common/eco_round.tcl $(BANK_POST_CTS) $(BANK)/5_route.odb
 
 $(BANK)/6_final.odb: $(BANK)/6_final.inputs
-	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/6_final.log flow/am_bank/final.tcl
+	$(BANK_POST_CTS_ENV) $(OPENROAD) -log $(BANK)/logs/6_final.log flow/am_bank/final.tcl
 
 # The flow's layer table names merged.lef beside the DEF. Streamed from elsewhere the GDS would
 # lose its vias with only a warning, so the run-time copy names the kit's LEFs by full path.
@@ -126,7 +126,7 @@ bank-abstract: $(BANK)/am_bank.lef $(foreach corner,$(ABSTRACT_CORNERS),$(BANK)/
 # the tree's latency, before the bank is routed.
 ABSTRACT_SOURCE ?= 6_final
 
-$(BANK)/am_bank.inputs: flow/am_bank/abstract.tcl $(BANK_COMMON) flow/common/corner_rc.tcl $(BANK)/$(ABSTRACT_SOURCE).odb
+$(BANK)/am_bank.inputs: flow/am_bank/abstract.tcl flow/common/view_constraints.tcl $(BANK_COMMON) flow/common/corner_rc.tcl $(BANK)/$(ABSTRACT_SOURCE).odb
 
 $(BANK)/am_bank.lef: $(BANK)/am_bank.inputs
 	$(BANK_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) VIEW=lef $(OPENROAD) -log $(BANK)/logs/abstract_lef.log flow/am_bank/abstract.tcl

@@ -338,13 +338,13 @@ Stage        Core branch                                  Free branch
 1            root clkbuf_16 at the clock pin              same
 2            core gate (sdlclkp_4)                        free gate (sdlclkp_1,
                                                           held open)
-3            four clkbuf_16 trunk buffers                 one clkbuf_2 trunk
-                                                          buffer
+3            four clkbuf_16 trunk buffers, 19 gates       one clkbuf_2 trunk
+             each                                         buffer
 4            72 leaf gates: 64 pattern, 6 match,          hit, write, through
              local, road                                  and valid gates
 5            clkbuf_16 beside each gate, one for every    same
-             four leaves
-6            clkbuf_4, 8 or 16 by span at each group of   same
+             four leaves, and one more for late leaves
+6            clkbuf_8 or 16 by span at each group of      same
              about 12 registers
 ============ ============================================ =====================
 
@@ -359,9 +359,21 @@ the leaf gates both branches follow the same rules, because the station
 registers spread as far as a road's do.
 
 The registers below a leaf gate are clustered by place into groups of about
-twelve. A leaf buffer at the group's centre is a clkbuf_4 up to a span of
-100 um, a clkbuf_8 up to 200 um and a clkbuf_16 beyond. A gate buffer whose
-registers stand more than 0.1 ns before the mean is made one size smaller.
+twelve. A leaf buffer at the group's centre is a clkbuf_8 up to a span of
+100 um and a clkbuf_16 beyond. A gate buffer whose registers stand more than
+0.1 ns before the mean is made one size smaller. The core gate's trunk
+buffers share the gates out by halving alone, so that each drives the same
+number (19): with groups formed by place, one drove 22 gates and another 18,
+and the gates on the larger one clocked their registers 0.17 ns later.
+
+A gate buffer's leaves can lie in opposite corners of the bank, and the
+leaves at the far end of such a star are the bank's latest registers. The
+placement estimate after the tree does not show them, and global routes vary
+from one run to the next by about as much as the miss. The bank's final stage
+therefore extracts the routed bank corner by corner and moves each leaf whose
+registers stand more than 0.2 ns after the mean to a second clkbuf_16 beside
+its gate, driven by the gate in parallel with the gate buffer, with the gate
+one size larger. Only the nets that this touches are routed again.
 
 The placer groups the bank by layer, not by road, so the 42 pattern flops of
 one road lie in six groups over the whole bank. All gates therefore stand in
@@ -395,25 +407,55 @@ beyond the bank's own latency, which the top's tree allows for.
 Top tree and balance
 ~~~~~~~~~~~~~~~~~~~~
 
-The top balances its port registers against the banks' port registers, not
-against the mean of all the banks' registers. The port registers of a bank are
-its hit, write, road and through registers. At the top they are the hit bus
-and write bus registers that drive the banks, the registers that drive the
-banks' ``rst_n`` and ``threshold``, and the return registers of the candidate
-stage that capture ``road_out`` and ``thru_out``. In the flat run with derates,
-at each corner:
+The top's tree has two branches below a clkbuf_16 at the ``clk`` pin
+(``flow/kempten_am/cts.tcl``):
+
+- the banks' branch: one clkbuf_16 at the centre of the four bank clock pins,
+  which face the crossing of the bank block's channels, drives them in a star
+  of four equal arms of about 290 um;
+- the register branch: a clkbuf_16 beside the pin drives the tree builder's
+  tree of the top's registers and clock gates. The builder no longer sees the
+  banks, so it no longer pads every register branch to the banks' latency
+  with chains of clkbuf_16 delay buffers (37 of them on the first routed top,
+  toggling every cycle).
+
+The SRAM clock pins join the nearest leaf net of the free register tree, never
+a net that also drives clock buffers, where an SRAM was clocked 0.6 ns before
+the registers.
+
+Three balancing steps follow, each with clkbuf_1 stages. A stage drives a
+single clock input beside it, so it costs little power, and it tracks the
+tree's clkbuf cells over the corners.
+
+1. Long nets. Around the macros the builder can leave a buffer far from its
+   loads (one level buffer drove leaves 1.4 mm east of it, with a 0.99 ns
+   edge at ss once globally routed). The loads of every builder net that spans
+   more than 700 um are grouped within 400 um, and a group of two or more gets
+   a clkbuf_16 at its load nearest the group's centre.
+2. Register branches. A branch is the registers behind one clock gate, or
+   those of one free leaf. The builder balances gated against free branches
+   coarsely (3.8 to 4.8 ns at ss on the first tree without the banks). Every
+   branch whose mean stands more than 0.15 ns before the 90th percentile of
+   all arrivals gets one stage a round, in front of its gate or its leaf
+   buffer.
+3. Banks. The top's port registers (those that drive a bank input or take a
+   bank output) are set against the banks' port registers, which the bank's
+   view puts midway between its minimum and maximum clock tree paths after
+   the bank's clock pin. The shorter branch gets stages in front of its root
+   while the two stand more than 0.1 ns apart.
+
+Balance is judged in the flat run with derates, at each corner:
 
 - a top port register stands within 0.2 ns of the bank port registers that
   it meets;
 - the port registers of any two banks stand within 0.2 ns of each other.
 
-The trunk reaches the four bank pins symmetrically, so the second holds by
-construction. The top's own register groups stand on the same trunk and are
-padded by the tree builder to the banks' latency. The builder overshoots by
-about 1 ns, so the flow then takes delay buffers out above the latest top port
-register, one at a time, while the top's port registers stand later on
-average than the banks' port registers. The view places those midway between
-its minimum and maximum clock tree paths after the bank's clock pin.
+The star to the four bank pins makes the second hold by construction. The
+top's own port registers (those on paths from and to its pins) must stand
+within 0.5 ns of their mean in sign-off. The placement estimate does not see
+the long routes to the map columns in the far west, so the ECO on the routed
+top balances these once more on the extracted layout: a branch of port
+registers more than 0.15 ns before their mean gets one stage.
 
 Clock gates
 ~~~~~~~~~~~

@@ -3,7 +3,7 @@ set level_dir $::env(LEVEL_DIR)
 set source $::env(ABSTRACT_SOURCE)
 read_db $level_dir/$source.odb
 set ::clock_tree_built 1
-source flow/common/design.tcl
+source flow/common/view_constraints.tcl
 
 # PHYSICAL VIEW
 if {$::env(VIEW) eq "lef"} {
@@ -27,9 +27,7 @@ if {$source eq "6_final"} {
 
 # TIMING VIEW
 # The bank's clock is propagated, so every arc carries the insertion delay of the bank's own
-# tree and the top can balance against it. The clock port's driving cell would be counted into
-# every arc as well, and the top drives the pin with its own tree, so it is taken off.
+# tree and the top can balance against it.
 set_propagated_clock [all_clocks]
-set_drive 0 [get_ports clk]
 report_clock_latency -digits 3
 write_timing_model -library_name am_bank_$corner -cell_name am_bank $level_dir/am_bank_$corner.lib

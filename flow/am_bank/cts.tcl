@@ -91,9 +91,9 @@ proc sta_pin {iterm} {
 # lie in two of a road's six places.
 # Halving gives groups of equal count, which can straddle two of a road's places. A few rounds of
 # nearest-centre assignment from the halves' centres then gather each group in one place.
-proc cluster_by_location {items limit {max_span inf}} {
+proc cluster_by_location {items limit {max_span inf} {rounds 6}} {
     set groups [split_by_location $items $limit $max_span]
-    for {set round 0} {$round < 6} {incr round} {
+    for {set round 0} {$round < $rounds} {incr round} {
         set centres [lmap group $groups {centre_of $group}]
         set members [lmap centre $centres {list}]
         foreach item $items {
@@ -117,8 +117,8 @@ proc cluster_by_location {items limit {max_span inf}} {
     return $groups
 }
 
-proc buffer_groups {net limit cell prefix {max_span inf}} {
-    set groups [cluster_by_location [clock_loads $net] $limit $max_span]
+proc buffer_groups {net limit cell prefix {max_span inf} {rounds 6}} {
+    set groups [cluster_by_location [clock_loads $net] $limit $max_span $rounds]
     set index 0
     set group_cell $cell
     foreach group $groups {
@@ -180,8 +180,13 @@ foreach gate $gates {
 
 # ROOT AND TRUNKS
 # The root buffer stands at the clk pin on the south edge and drives the two gates below it.
-# Each of those drives trunk buffers beside it, one for every 18 leaf gates of its branch, so
-# that a trunk buffer's load stays near that of the free branch's single one.
+# Each of those drives trunk buffers beside it, one for every 20 leaf gates of its branch or
+# fewer, so that a trunk buffer's load stays near that of the free branch's single one. The
+# gates stand in one block, so they are shared out by halving alone, in groups of equal size:
+# with nearest-centre rounds as for the leaves, one trunk buffer of the routed bank of run
+# bank_signoff_08 drove 22 gates and another 18, and the gates on the larger one clocked their
+# registers 0.17 ns later (slower edge at the trunk and at each gate), which made the late
+# end of the bank's port registers.
 set pin [[$block findBTerm clk] getBBox]
 set core_bottom [[$block getCoreArea] yMin]
 insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net clk \
@@ -195,7 +200,7 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net clk \
 foreach gate $root_gates {
     set name [string map {u_ {} _gate.u_cell {}} [$gate getName]]
     set cell [expr {$name eq "free" ? "sky130_fd_sc_hd__clkbuf_2" : "sky130_fd_sc_hd__clkbuf_16"}]
-    set count [buffer_groups [gate_output $gate] 18 $cell ${name}_trunk]
+    set count [buffer_groups [gate_output $gate] 20 $cell ${name}_trunk inf 0]
     foreach iterm [[gate_output $gate] getITerms] {
         if {[$iterm isInputSignal]} {
             [$iterm getInst] setLocation {*}[$gate getLocation]

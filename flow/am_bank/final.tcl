@@ -15,6 +15,107 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
 }
 check_antennas -report_file $reports/6_final_antennas.txt
 
+# LAST VIOLATIONS
+# The routed bank is extracted corner by corner, each with its own rules, and the last misses
+# are repaired on those parasitics; only the nets that the repair touches are routed again.
+# On the bank of run bank_signoff_10 sign-off found a scan link 0.027 ns short of hold at
+# ff, and port registers up to 0.327 ns after their mean (limit 0.3): the leaves at the far
+# end of a gate buffer's star, which can reach opposite corners of the bank and carry
+# 0.35 pF. The placement estimate after the tree does not show them. Each leaf whose
+# registers stand more than 0.2 ns after the mean here moves to a second clkbuf_16 beside
+# its gate, driven by the gate in parallel with the gate buffer, and the gate is made one
+# size larger for the added load.
+source flow/common/eco_round.tcl
+source flow/common/corner_rc.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+extract_corners $level_dir/6_final_routed
+
+proc leaf_arrivals {} {
+    set leaves [dict create]
+    set all {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+        set arrival [expr {[$path arrival] * 1e9}]
+        lappend all $arrival
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+            dict lappend leaves [[$driver getInst] getName] $arrival
+        }
+    }
+    return [list [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] $leaves]
+}
+
+proc register_range {} {
+    lassign [leaf_arrivals] mean leaves
+    set values [concat {*}[dict values $leaves]]
+    return [format "registers %.3f to %.3f ns, mean %.3f ns" [tcl::mathfunc::min {*}$values] \
+        [tcl::mathfunc::max {*}$values] $mean]
+}
+
+set snapshot [eco_snapshot]
+global_route -start_incremental
+report_worst_slack -max
+puts "before the late leaves: [register_range]"
+lassign [leaf_arrivals] mean leaves
+set late_by_buffer [dict create]
+dict for {name values} $leaves {
+    set latest [tcl::mathfunc::max {*}$values]
+    if {![regexp {^gate\d+_leaf_} $name] || $latest <= $mean + 0.2} {
+        continue
+    }
+    set leaf_input [[$block findInst $name] findITerm A]
+    set gate_buffer [[[$leaf_input getNet] getFirstOutput] getInst]
+    dict lappend late_by_buffer [$gate_buffer getName] $leaf_input
+    puts [format "late leaf %s, %.3f ns" $name $latest]
+}
+set clkbuf_16 [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set larger [dict create sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 \
+    sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4]
+set late 0
+dict for {name leaf_inputs} $late_by_buffer {
+    set gate_buffer [$block findInst $name]
+    set gate_net [[$gate_buffer findITerm A] getNet]
+    set gate [[$gate_net getFirstOutput] getInst]
+    set master [[$gate getMaster] getName]
+    # A gate buffer whose leaves are all late keeps them: a second buffer would carry the same star.
+    set leaf_count 0
+    foreach iterm [[[$gate_buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr leaf_count
+        }
+    }
+    if {![string match *dlclkp* $master] || [llength $leaf_inputs] == $leaf_count} {
+        continue
+    }
+    if {[dict exists $larger $master]} {
+        $gate swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+    }
+    set buffer [odb::dbInst_create $block $clkbuf_16 late_leaf_buffer_$late]
+    set net [odb::dbNet_create $block late_leaf_$late]
+    $net setSigType CLOCK
+    lassign [$gate_buffer getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm X] connect $net
+    foreach leaf_input $leaf_inputs {
+        $leaf_input disconnect
+        $leaf_input connect $net
+    }
+    puts "[$gate getName]: [llength $leaf_inputs] of $leaf_count leaves on a buffer of their own"
+    incr late
+}
+puts "gate buffers added for late leaves: $late"
+global_connect
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
+eco_legalize $snapshot
+eco_route [eco_touched_nets $snapshot] 6_final_eco
+extract_corners $level_dir/6_final_eco
+report_worst_slack -max
+report_worst_slack -min
+puts "after the late leaves: [register_range]"
+
 # FILLER CELLS
 # Plain fill only: decap cells placed after routing can break spacing to the wires.
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}

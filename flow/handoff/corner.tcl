@@ -4,30 +4,8 @@ set out $::env(OUT)
 read_db $::env(ODB)
 set ::clock_tree_built 1
 
-# CONSTRAINTS
-# The SDC gives every input a buf_2 driver, and the model would carry that cell's delay on the
-# clock port in every arc (0.8 ns on the bank's clock tree path at ss). OpenSTA has no way to
-# take a driving cell off again, and set_drive 0 leaves it in place, so the clock ports are
-# left out while the SDC is read.
-rename set_driving_cell sdc_set_driving_cell
-proc set_driving_cell {args} {
-    set clock_ports {}
-    foreach clock [all_clocks] {
-        foreach pin [get_property $clock sources] {
-            lappend clock_ports [get_full_name $pin]
-        }
-    }
-    set ports {}
-    foreach port [lindex $args end] {
-        if {[get_full_name $port] ni $clock_ports} {
-            lappend ports $port
-        }
-    }
-    sdc_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
-source flow/common/design.tcl
-rename set_driving_cell {}
-rename sdc_set_driving_cell set_driving_cell
+# CONSTRAINTS, with no driving cell on the clock ports
+source flow/common/view_constraints.tcl
 
 # PARASITICS
 set corner [lindex $corners 0]

@@ -3,7 +3,7 @@
 # stage. Every Liberty view and SPEF is written in a session with its own corner alone.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-HANDOFF_SCRIPTS := flow/handoff/abstract.tcl flow/handoff/corner.tcl flow/handoff/constraints.tcl \
+HANDOFF_SCRIPTS := flow/handoff/abstract.tcl flow/handoff/corner.tcl flow/common/view_constraints.tcl flow/handoff/constraints.tcl \
     flow/common/corner_rc.tcl
 READBACK_SCRIPTS := flow/handoff/readback_views.tcl flow/handoff/readback_timing.tcl
 READBACK_STA := sta -no_init -no_splash -exit

@@ -1,6 +1,7 @@
 source flow/common/setup.tcl
 source flow/kempten_am/corners.tcl
 source flow/common/reports.tcl
+source flow/common/clock_edits.tcl
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
 read_db $level_dir/3_place.odb
@@ -27,15 +28,41 @@ foreach inst [$block getInsts] {
     }
 }
 
+# BANK CLOCK PINS
+# The builder balances the banks against the clock latency in their timing
+# view, and padded every register branch of the top with chains of clkbuf_16
+# delay buffers to reach it (up to six in a row, 5.65 ns to the latest
+# register at ss, and most of the 4.49 mW that the top's tree took at idle).
+# The banks' clock pins are taken off here and driven by a branch of their own
+# from the root, and the top's registers are balanced against them at one
+# place near the root (BALANCE AGAINST THE BANKS below).
+set bank_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "am_bank"} {
+        continue
+    }
+    set iterm [$inst findITerm clk]
+    if {[[$iterm getNet] getName] ne "clk"} {
+        error "[$inst getName]/clk is not on clk"
+    }
+    $iterm disconnect
+    lappend bank_clock_pins $iterm
+}
+if {[llength $bank_clock_pins] != 4} {
+    error "expected four bank clock pins, found [llength $bank_clock_pins]"
+}
+
 # CLOCK TREES
-# The banks stay on the macro tree, which the builder balances against the
-# clock latency in their timing view.
+# The builder now has the top's registers and clock gates alone as sinks.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # The builder's dummy loads, 102 cells on the first routed top, toggle every
 # cycle and took part of the idle clock power, so they are not used.
+# Macros cover most of the core, and the builder left level buffers up to
+# 1.4 mm from the leaves they drive, with a 0.99 ns edge at ss on the global
+# routes. It is asked for a buffer every 400 um of trunk.
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-    -sink_clustering_enable -balance_levels -dont_use_dummy_load
+    -sink_clustering_enable -dont_use_dummy_load -distance_between_buffers 400
 
 # PIN BUFFERS
 # Both clock pins stand on the south edge, far from the roots that the builder
@@ -52,6 +79,45 @@ foreach port {clk ring_clk} {
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net $port -location [list $x $y] \
         -buffer_name ${port}_pin_buffer -net_name ${port}_pin
 }
+
+# ROOTS OF THE TWO BRANCHES
+# The pin buffer drives two buffers. The top's root stands beside it and drives
+# the builder's tree. The banks' root stands at the centre of the four bank
+# clock pins, which face the crossing of the bank block's channels, and drives
+# them in a star of four equal arms.
+proc pin_net {port} {
+    global block
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            return [[[$iterm getInst] findITerm X] getNet]
+        }
+    }
+    error "no pin buffer on $port"
+}
+set trunk [pin_net clk]
+set top_loads {}
+foreach iterm [$trunk getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend top_loads [sta_pin $iterm]
+    }
+}
+set pin_location [list [expr {double([[[$block findBTerm clk] getBBox] xMin]) / $dbu}] \
+    [expr {double($core_bottom) / $dbu + 5.44}]]
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [sta_net $trunk] -load_pins $top_loads \
+    -location $pin_location -buffer_name top_clock_root -net_name top_clock
+set sum_x 0.0
+set sum_y 0.0
+foreach iterm $bank_clock_pins {
+    $iterm connect $trunk
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+set bank_centre [list [expr {$sum_x / 4}] [expr {$sum_y / 4}]]
+insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [sta_net $trunk] \
+    -load_pins [lmap iterm $bank_clock_pins {sta_pin $iterm}] \
+    -location $bank_centre -buffer_name bank_clock_root -net_name bank_clock
+puts [format "bank clock root at %.1f %.1f um" {*}$bank_centre]
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin joins the nearest leaf net of the free-running clk tree
@@ -80,12 +146,21 @@ foreach net [$block getNets] {
         continue
     }
     set registers {}
+    set buffers 0
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__*df* [[[$iterm getInst] getMaster] getName]]} {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[string match sky130_fd_sc_hd__*df* $master]} {
             lappend registers [[$iterm getInst] getLocation]
+        } elseif {[string match sky130_fd_sc_hd__clk* $master]} {
+            incr buffers
         }
     }
-    if {[llength $registers] == 0 || [clock_root $net] ne "clk"} {
+    # A net that also drives clock buffers stands a level above the leaves:
+    # an SRAM on it was clocked 0.6 ns before the registers.
+    if {[llength $registers] == 0 || $buffers > 0 || [clock_root $net] ne "clk"} {
         continue
     }
     lappend leaves [list $net $registers]
@@ -118,26 +193,66 @@ foreach iterm $sram_clock_pins {
         [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
-# BALANCE AGAINST THE BANKS' PORT REGISTERS
-# The builder pads every register branch of the top to its estimate of the
-# banks' latency with chains of delay buffers, and overshot by about 1 ns on
-# the first try with the reworked banks. The top's port registers (those that
-# drive a bank input or take a bank output) must stand within 0.2 ns of the
-# banks' port registers, which the bank's view puts midway between its minimum
-# and maximum clock tree paths after the bank's clock pin. While the top's port
-# registers stand later than that on average, the delay buffer nearest above
-# the latest of them comes out.
+# LONG CLOCK NETS
+# Around the macros the builder can leave a buffer far from its loads: on the
+# first tree without the banks, one level buffer at x = 866 um drove leaves up
+# to 1.4 mm east of it, and the global routes gave those leaves a 0.99 ns edge
+# at ss and the latest registers of the top. The loads of every clock net
+# of the builder that spans more than 700 um in x plus y are grouped within 400 um of each
+# other, and each group gets a clkbuf_16 at its load nearest the group's
+# centre, before the branches are balanced.
+set builder_nets {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+        lappend builder_nets $net
+    }
+}
+set long_index 0
+foreach net $builder_nets {
+    set loads [get_pins -of_objects [sta_net $net] -filter "direction == input"]
+    if {[llength $loads] < 2} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach pin $loads {
+        lassign [pin_location $pin $dbu] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= 700} {
+        continue
+    }
+    foreach group [pin_groups $loads 400.0] {
+        lassign $group members location
+        # A lone far load keeps its long wire whatever stands at its end.
+        if {[llength $members] < 2} {
+            continue
+        }
+        puts [format "long clock net %s (%.0f um): %d loads, buffer at (%.1f %.1f)" [$net getName] $span [llength $members] {*}$location]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [sta_net $net] -load_pins $members -location $location \
+            -buffer_name cts_clock_trunk_$long_index -net_name cts_clock_trunk_$long_index
+        incr long_index
+    }
+}
+puts "long clock nets: $long_index buffers"
+
+# REGISTER BRANCH BALANCE
+# The builder balances the branches behind the top's 14 clock gates against
+# its free leaves only coarsely: on the first tree without the banks, the
+# registers behind the gates stood from 3.82 ns at ss (the hit bus), and the
+# free leaves from 4.19 to 4.77 ns, depending on their wire from the trunk.
+# Every early branch is brought up to the late ones by clkbuf_1 stages: in
+# front of the clock gate for a gated branch, so that every leaf behind it
+# moves together, and in front of the leaf buffer for a free leaf. A stage
+# drives only one cell input beside it, so it adds little power. The target is
+# the 90th percentile of the registers' arrivals, and a branch more than
+# 0.15 ns before it gets one stage a round.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
-
-proc clock_arrival {pin} {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL"} {
-        return ""
-    }
-    return [expr {[$path arrival] * 1e9}]
-}
 
 proc bank_tree_latency {} {
     set stream [open $::env(BANK_VIEW)_ss_100C_1v60.lib]
@@ -153,109 +268,108 @@ proc bank_tree_latency {} {
     return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
 }
 
-# Span in x plus y, in microns, of the pins on the nets at both sides of a buffer
-proc joined_span {name} {
-    global block
-    set buffer [$block findInst $name]
-    set xs {}
-    set ys {}
-    foreach net [list [[$buffer findITerm A] getNet] [[$buffer findITerm X] getNet]] {
-        foreach iterm [$net getITerms] {
-            lassign [[$iterm getInst] getLocation] x y
-            lappend xs $x
-            lappend ys $y
+
+set branch_stages 0
+for {set round 0} {$round < 5} {incr round} {
+    set pins {}
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "is_clock == 1"] {
+        if {[string match sky130_fd_sc_hd__* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend pins $pin
         }
     }
-    set unit [$block getDbUnitsPerMicron]
-    return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($unit)}]
+    lassign [register_branches $pins] branches branch_pins
+    set arrivals [lsort -real [concat {*}[dict values $branches]]]
+    set target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
+    set early {}
+    dict for {head values} $branches {
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {$mean < $target - 0.15} {
+            lappend early $head
+        }
+    }
+    puts [format "branch balance: registers %.3f to %.3f ns, target %.3f ns, %d of %d branches early" \
+        [lindex $arrivals 0] [lindex $arrivals end] $target [llength $early] [dict size $branches]]
+    if {[llength $early] == 0} {
+        break
+    }
+    foreach head $early {
+        insert_stage [dict get $branch_pins $head] branch_stage_$branch_stages
+        incr branch_stages
+    }
+    estimate_parasitics -placement
+    report_worst_slack -max
 }
+puts "branch balance: $branch_stages stages"
 
+# BALANCE AGAINST THE BANKS
+# The top's port registers (those that drive a bank input or take a bank
+# output) must stand within 0.2 ns of the banks' port registers, which the
+# bank's view puts midway between its minimum and maximum clock tree paths
+# after the bank's clock pin. The two branches differ in depth, so the shorter
+# one gets clkbuf_1 stages in front of its root, beside it, one at a time
+# while it stands more than 0.1 ns early. A stage there drives only the next
+# one, so it costs little power, and it tracks the tree's clkbuf cells over
+# the corners.
 set bank_latency [bank_tree_latency]
 set bank_pins [get_pins u_bank*/clk]
-set port_registers {}
+# Cells are kept as objects: a name with a bus index read back by get_cells is
+# a pattern, and matches nothing.
+set port_registers [dict create]
 foreach pin [get_pins -of_objects [get_cells u_bank*] -filter "direction == input"] {
     if {[get_full_name $pin] in [lmap clock_pin $bank_pins {get_full_name $clock_pin}]} {
         continue
     }
     foreach cell [get_fanin -to $pin -startpoints_only -only_cells] {
-        if {![string match u_bank* [get_full_name $cell]]} {
-            lappend port_registers [get_full_name $cell]
-        }
+        dict set port_registers [get_full_name $cell] $cell
     }
 }
 foreach pin [get_pins -of_objects [get_cells u_bank*] -filter "direction == output"] {
     foreach cell [get_fanout -from $pin -endpoints_only -only_cells] {
-        if {![string match u_bank* [get_full_name $cell]]} {
-            lappend port_registers [get_full_name $cell]
-        }
+        dict set port_registers [get_full_name $cell] $cell
     }
 }
 set port_clock_pins {}
-foreach name [lsort -unique $port_registers] {
-    set clock_pin [get_pins -quiet -of_objects [get_cells $name] -filter "is_clock == 1"]
+dict for {name cell} $port_registers {
+    if {[string match u_bank* $name] || ![string match sky130_fd_sc_hd__*df* [get_property $cell ref_name]]} {
+        continue
+    }
+    set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
     if {[llength $clock_pin] == 1 && [clock_arrival $clock_pin] ne ""} {
         lappend port_clock_pins $clock_pin
     }
 }
 puts "top port registers: [llength $port_clock_pins]"
 
-for {set round 0} {$round < 60} {incr round} {
+proc mean_arrival {pins} {
     set sum 0.0
-    foreach pin $bank_pins {
+    foreach pin $pins {
         set sum [expr {$sum + [clock_arrival $pin]}]
     }
-    set target [expr {$sum / [llength $bank_pins] + $bank_latency}]
-    set arrivals [lsort -real -index 1 [lmap pin $port_clock_pins {list $pin [clock_arrival $pin]}]]
-    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+    return [expr {$sum / [llength $pins]}]
+}
+
+set stages 0
+for {set round 0} {$round < 30} {incr round} {
+    set target [expr {[mean_arrival $bank_pins] + $bank_latency}]
+    set arrivals [lsort -real [lmap pin $port_clock_pins {clock_arrival $pin}]]
+    set mean [mean_arrival $port_clock_pins]
     puts [format "balance: top port registers %.3f to %.3f ns, mean %.3f ns, banks' port registers %.3f ns" \
-        [lindex $arrivals 0 1] [lindex $arrivals end 1] $mean $target]
-    if {$mean <= $target + 0.05} {
+        [lindex $arrivals 0] [lindex $arrivals end] $mean $target]
+    if {abs($mean - $target) <= 0.1} {
         break
     }
-    # A delay buffer comes out only where the two nets that it joins stay within 400 um in x
-    # plus y. Taking out the last buffer of a chain joined a trunk net to leaves 1.7 mm away,
-    # and the extracted clock slew there reached 1.6 ns.
-    set chain_end ""
-    for {set rank [expr {[llength $arrivals] - 1}]} {$rank >= 0 && $chain_end eq ""} {incr rank -1} {
-        set net [get_nets -of_objects [lindex $arrivals $rank 0]]
-        for {set depth 0} {$depth < 20 && $chain_end eq ""} {incr depth} {
-            set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-            if {[llength $driver] != 1} {
-                break
-            }
-            set cell [get_cells -of_objects $driver]
-            if {[string match delaybuf_* [get_full_name $cell]] && [joined_span [get_full_name $cell]] <= 400} {
-                set chain_end [get_full_name $cell]
-            }
-            set input [get_pins -quiet -of_objects $cell -filter "direction == input && is_clock == 1"]
-            if {[llength $input] != 1} {
-                set input [get_pins -of_objects $cell -filter "direction == input"]
-            }
-            set net [get_nets -of_objects $input]
-        }
-        if {[lindex $arrivals $rank 1] < $target} {
-            break
-        }
-    }
-    if {$chain_end eq ""} {
-        puts "balance: no delay buffer to take out above the late port registers"
-        break
-    }
-    # remove_buffers leaves clock buffers in place, so the buffer is taken out in the database.
-    set buffer [$block findInst $chain_end]
-    set input_net [[$buffer findITerm A] getNet]
-    set output_net [[$buffer findITerm X] getNet]
-    odb::dbInst_destroy $buffer
-    foreach iterm [$output_net getITerms] {
-        $iterm disconnect
-        $iterm connect $input_net
-    }
-    odb::dbNet_destroy $output_net
-    puts "balance: removed $chain_end"
+    set root [expr {$mean < $target ? "top_clock_root*" : "bank_clock_root*"}]
+    set input [get_pins -of_objects [get_cells $root] -filter "direction == input"]
+    lassign [[$block findInst [get_full_name [get_cells $root]]] getLocation] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -net [get_nets -of_objects $input] -load_pins $input \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.72 * (1 + $stages % 8)}]] \
+        -buffer_name clock_balance_$stages -net_name clock_balance_$stages
+    puts "balance: one stage in front of [get_full_name [get_cells $root]]"
+    incr stages
     estimate_parasitics -placement
     report_worst_slack -max
 }
+puts "balance: $stages stages"
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets are read again, now against the mean arrival of the built tree.

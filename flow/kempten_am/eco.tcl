@@ -10,28 +10,8 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# EXTRACTED PARASITICS
-# Each corner is extracted with its own rules, as sign-off does: max with the
-# slow corner, min with the fast one, nominal with the typical one. With the
-# max rules at every corner, the hold repair saw a scan link met at the fast
-# corner that sign-off found 0.074 ns short.
-proc extract_corners {prefix} {
-    global corners
-    foreach corner $corners {
-        switch -glob $corner {
-            ss_* { set rules_rc max }
-            ff_* { set rules_rc min }
-            default { set rules_rc nom }
-        }
-        define_process_corner -ext_model_index 0 $rules_rc
-        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules_rc.calibre
-        write_spef ${prefix}_$corner.spef
-    }
-    foreach corner $corners {
-        read_spef -corner $corner ${prefix}_$corner.spef
-    }
-}
+source flow/common/eco_round.tcl
+source flow/common/clock_edits.tcl
 
 remove_fillers
 extract_corners $level_dir/7_eco_before
@@ -42,15 +22,10 @@ save_report $timing {report_worst_slack -max -digits 3}
 save_report $timing {report_worst_slack -min -digits 3}
 save_report $timing {report_check_types -max_slew -max_capacitance -violators}
 
-# Snapshot of placement and connectivity, to find what the edits touch
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-set net_pins [dict create]
-foreach net [$block getNets] {
-    dict set net_pins [$net getName] [llength [$net getITerms]]
-}
+# Snapshot of placement and connectivity, to find what the edits touch, and
+# the nets over the slew limit on the extracted layout
+set snapshot [eco_snapshot]
+set long_nets [long_net_pins]
 
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
@@ -58,6 +33,47 @@ set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 set_global_routing_layer_adjustment met5 0.10
 global_route -start_incremental -allow_congestion
+repair_long_nets $long_nets eco_long
+
+# PORT REGISTERS
+# Sign-off holds the registers on the top's port paths within 0.5 ns of their
+# mean. On the routed top of run top_eco_06 the map address registers, at the
+# far west end of the hit branch, stood up to 0.55 ns after that mean, and
+# the candidate output registers 0.2 ns before it: the placement estimate that
+# balanced the tree does not see the long routes to the map columns. On the
+# extracted layout, each branch of port registers that stands more than
+# 0.15 ns before their mean gets one clkbuf_1 stage, as in the tree.
+set port_pins {}
+foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|scan_in.*|scan_out.*|ring_.*)$} $name]} {
+        continue
+    }
+    if {[get_property $port direction] eq "input"} {
+        set cells [get_fanout -from $port -endpoints_only -only_cells]
+    } else {
+        set cells [get_fanin -to $port -startpoints_only -only_cells]
+    }
+    foreach cell $cells {
+        if {[string match sky130_fd_sc_hd__*df* [get_property $cell ref_name]]} {
+            lappend port_pins [get_pins -of_objects $cell -filter "is_clock == 1"]
+        }
+    }
+}
+lassign [register_branches [lsort -unique $port_pins]] branches branch_pins
+set arrivals [concat {*}[dict values $branches]]
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "port registers: %d, %.3f to %.3f ns, mean %.3f ns" [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+set port_stages 0
+dict for {head values} $branches {
+    set branch_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$branch_mean < $mean - 0.15} {
+        puts [format "port register branch %s: %d registers at %.3f ns, one stage" $head [llength $values] $branch_mean]
+        insert_stage [dict get $branch_pins $head] eco_port_stage_$port_stages
+        incr port_stages
+    }
+}
 
 # CLOCK LEAVES
 # Some leaf buffers of the gated trees stand up to 1,000 um from their
@@ -77,60 +93,7 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # Registers of one leaf can sit in several places, so they are grouped
-# within 150 um of each other, and each group's buffer goes on the register
-# nearest its centre, which keeps it in a row and off the macros.
-proc pin_location {pin dbu} {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-# Pins grouped within a radius of the first pin of each group, and for each
-# group the location of its pin nearest the group's centre
-proc pin_groups {pins radius} {
-    global dbu
-    set groups {}
-    foreach pin $pins {
-        lassign [pin_location $pin $dbu] x y
-        set placed 0
-        for {set index 0} {$index < [llength $groups]} {incr index} {
-            lassign [lindex $groups $index] seed_x seed_y members
-            if {abs($x - $seed_x) + abs($y - $seed_y) < $radius} {
-                lappend members $pin
-                lset groups $index [list $seed_x $seed_y $members]
-                set placed 1
-                break
-            }
-        }
-        if {!$placed} {
-            lappend groups [list $x $y [list $pin]]
-        }
-    }
-    set result {}
-    foreach group $groups {
-        set members [lindex $group 2]
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach pin $members {
-            lassign [pin_location $pin $dbu] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set centre_x [expr {$sum_x / [llength $members]}]
-        set centre_y [expr {$sum_y / [llength $members]}]
-        set best_distance inf
-        foreach pin $members {
-            lassign [pin_location $pin $dbu] x y
-            set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-            if {$distance < $best_distance} {
-                set best_distance $distance
-                set location [list $x $y]
-            }
-        }
-        lappend result [list $members $location]
-    }
-    return $result
-}
-
+# within 150 um of each other.
 set leaf_index 0
 dict for {net pins} $slow_clock_pins {
     foreach group [pin_groups $pins 150.0] {
@@ -217,86 +180,37 @@ repair_design -slew_margin 5 -cap_margin 5
 # 0.05 ns three scan links still missed by up to 0.054 ns once rerouted.
 repair_timing -hold -hold_margin 0.12 -max_buffer_percent 2
 
-# LEGALIZATION
-# Only new and resized cells may move. Every other cell is locked around the
-# placer and set free again afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# The check also counts a tie cell's padding against a macro edge, where the
-# tie cells of SRAM inputs stand, so it runs without the padding.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement
-
-# WIRES TO REDO
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]]} {
-        if {![$net isSpecial]} {
-            dict set touched $name $net
-        }
-    }
-}
-puts "nets touched by the edits: [dict size $touched]"
+eco_legalize $snapshot
+set touched [eco_touched_nets $snapshot]
 
 # The router reads some untouched wires of this database back as diagonal
-# (DRT-1010) and stops. Every signal wire is therefore removed and routed
-# again from the updated guides.
+# (DRT-1010) and stops. Every signal wire is therefore removed in this first
+# round and routed again from the updated guides.
+set signal_nets {}
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    if {![$net isSpecial]} {
+        lappend signal_nets $net
     }
 }
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_eco_congestion.rpt
+eco_route $signal_nets 7_eco
 
-# DETAILED ROUTE
-detailed_route -output_drc $reports/7_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
-    detailed_route -output_drc $reports/7_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-}
-tee -file $reports/7_eco_antennas.txt -quiet check_antennas
-
-# FILL AND DATABASE
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-global_connect
-
-# NAMES
-# insert_buffer appends a number to both the buffer's and the net's name, and
-# can give them the same name (sram_out_07563), which Yosys cannot read back
-# from the netlist. Such instances are renamed.
-foreach inst [$block getInsts] {
-    if {[$block findNet [$inst getName]] ne "NULL"} {
-        puts "renamed [$inst getName]"
-        $inst rename [$inst getName]_cell
-    }
-}
+# LAST VIOLATIONS
+# The first round repairs on the wires of the database it read, and every
+# wire is then routed afresh, so a few endpoints come out of the new routes
+# with other delays: a scan link 0.061 ns short of hold at ff, and 22 pins over
+# the slew limit on long nets that the last antenna round gave diodes
+# (top_signoff_05). A second round repairs them on the new routes, extracted
+# corner by corner, and routes again only the nets that it touched.
+extract_corners $level_dir/7_eco_first
+set snapshot [eco_snapshot]
+set long_nets [long_net_pins]
+global_route -start_incremental -allow_congestion
+repair_long_nets $long_nets eco_last_long
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
+eco_legalize $snapshot
+eco_route [eco_touched_nets $snapshot] 7_eco_last
+eco_finish
 write_db $level_dir/7_eco.odb
 write_def $level_dir/7_eco.def
 write_verilog $level_dir/7_eco.v

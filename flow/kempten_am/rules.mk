@@ -64,7 +64,7 @@ $(TOP)/3_place.odb: $(TOP)/3_place.inputs
 	$(TOP_ENV) $(OPENROAD) -log $(TOP)/logs/3_place.log flow/kempten_am/place.tcl
 
 # CLOCK TREES
-$(TOP)/4_cts.inputs: flow/kempten_am/cts.tcl $(TOP_ROUTE_COMMON) $(TOP)/3_place.odb
+$(TOP)/4_cts.inputs: flow/kempten_am/cts.tcl flow/common/clock_edits.tcl $(TOP_ROUTE_COMMON) $(TOP)/3_place.odb
 
 $(TOP)/4_cts.odb: $(TOP)/4_cts.inputs
 	$(TOP_ROUTE_ENV) $(OPENROAD) -log $(TOP)/logs/4_cts.log flow/kempten_am/cts.tcl
@@ -114,7 +114,7 @@ top-eco: $(TOP)/7_eco.odb $(TOP)/7_eco.gds $(TOP)/reports/7_eco.png
 
 TOP_ECO_ENV := $(TOP_ROUTE_ENV) CORNERS="ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80"
 
-$(TOP)/7_eco.inputs: flow/kempten_am/eco.tcl $(TOP_ROUTE_COMMON) $(BANK)/am_bank_tt_025C_1v80.lib $(TOP)/6_final.odb
+$(TOP)/7_eco.inputs: flow/kempten_am/eco.tcl flow/common/eco_round.tcl flow/common/clock_edits.tcl $(TOP_ROUTE_COMMON) $(BANK)/am_bank_tt_025C_1v80.lib $(TOP)/6_final.odb
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.inputs
 	$(TOP_ECO_ENV) $(OPENROAD) -log $(TOP)/logs/7_eco.log flow/kempten_am/eco.tcl
