@@ -79,11 +79,14 @@ def power_run(folder, gated_rate=0.001, clock_sum_mw=1.0):
         (folder / f"breakdown_{run}.tsv").write_text("\n".join(rows) + "\n")
         full = 1.60321e8
         gates = ["# gate\tlevel\tclock_density\tgated_density\tgated_duty\tgated_origin\tenable_duty"
-                 "\tenable_origin\tbelow_density\tbelow_origin",
+                 "\tenable_origin\tbelow_density\tbelow_origin\troot_density",
                  f"u_hit.u_strip_gate.u_cell\ttop\t{full:.5e}\t{gated_rate * full:.5e}\t0.000\tsaif"
-                 f"\t0.000\tsaif\t{gated_rate * full:.5e}\tsaif",
+                 f"\t0.000\tsaif\t{gated_rate * full:.5e}\tsaif\t{full:.5e}",
                  f"u_bank0/u_hit_gate.u_cell\tu_bank0\t{full:.5e}\t{0.001 * full:.5e}\t0.000\tsaif"
-                 f"\t0.001\tsaif\t{0.001 * full:.5e}\tsaif"]
+                 f"\t0.001\tsaif\t{0.001 * full:.5e}\tsaif\t{full:.5e}",
+                 # behind a gate open 6% of the time, passing half of that: its enable's duty is 3%
+                 f"u_bank0/u_local_gate.u_cell\tu_bank0\t{0.06 * full:.5e}\t{0.03 * full:.5e}\t0.015\tsaif"
+                 f"\t0.030\tsaif\t{0.03 * full:.5e}\tsaif\t{full:.5e}"]
         (folder / f"gated_{run}.tsv").write_text("\n".join(gates) + "\n")
     return ["python3", SCRIPTS / "power_ratio.py", "--activity", folder, "--bench-logs", folder,
             "--top-netlist", folder / "none.v", "--bank-netlist", folder / "none.v",
@@ -148,7 +151,7 @@ def main():
                                        out / "none.v", "--spef", str(out / "{level}.spef"), "--out", out / "power",
                                        "run"], "no gate-level activity"))
     cases.append(("gate at full rate", power_run(out / "full_rate", gated_rate=1.0),
-                  "u_hit.u_strip_gate.u_cell is annotated at 1.000 of the clock rate"))
+                  "u_hit.u_strip_gate.u_cell is annotated at 1.000 of the root clock's rate"))
     cases.append(("groups apart", power_run(out / "groups_apart", clock_sum_mw=0.5),
                   "the cells of group clock add up to 0.500 mW"))
 

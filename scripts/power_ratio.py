@@ -134,27 +134,33 @@ def check_breakdown(run, cells, groups, failures):
                             f" report_power gives {1000 * reported:.3f} mW")
 
 
-# Each gate's output must toggle no faster than its enables allow, and no clock net below it
-# faster than the gate. A gate whose activity did not all come from the simulation fails, since
-# its rate can't be judged.
+# Each gate's output must toggle no faster than its enables allow, no faster than its input clock,
+# and no clock net below it faster than the gate. Rates count against the root clock's full rate
+# (two edges a period): a gate behind another gate, such as a bank's local gate behind its core
+# gate, sees its input clock only while the gate above is open, and its enable's duty counts over
+# the whole run. A gate whose activity did not all come from the simulation fails, since its rate
+# can't be judged.
 def check_gates(run, path, failures):
     gates = []
-    for gate, level, clock, gated, _, gated_origin, enable, enable_origin, below, below_origin in read_rows(path, 10):
-        if not clock or float(clock) <= 0:
+    for (gate, level, clock, gated, _, gated_origin, enable, enable_origin, below, below_origin,
+         root) in read_rows(path, 11):
+        if not clock or float(clock) <= 0 or not root or float(root) <= 0:
             failures.append(f"{gate} has no clock activity in the {run} run")
             continue
-        rate = float(gated) / float(clock)
-        below_rate = float(below) / float(clock)
+        rate = float(gated) / float(root)
+        below_rate = float(below) / float(root)
         allowed = min(1.0, float(enable))
+        if float(gated) > float(clock) * (1 + RATE_TOLERANCE):
+            failures.append(f"{gate} toggles faster than its input clock in the {run} run")
         origins = set(enable_origin.split(",")) | set(filter(None, below_origin.split(",")))
         if gated_origin != "saif" or not origins <= SIMULATED:
             failures.append(f"{gate}: activity from {', '.join(sorted({gated_origin} | origins))}"
                             f" in the {run} run, not all from the simulation")
         elif rate > allowed + RATE_TOLERANCE:
-            failures.append(f"{gate} is annotated at {rate:.3f} of the clock rate in the {run} run,"
+            failures.append(f"{gate} is annotated at {rate:.3f} of the root clock's rate in the {run} run,"
                             f" while its enables were high {allowed:.3f} of the time")
         elif below_rate > rate + RATE_TOLERANCE:
-            failures.append(f"a clock net below {gate} toggles at {below_rate:.4f} of the clock rate in the"
+            failures.append(f"a clock net below {gate} toggles at {below_rate:.4f} of the root clock's rate in the"
                             f" {run} run, faster than the gate's {rate:.4f}")
         gates.append((level, gate, rate, float(enable), below_rate))
     if not gates:

@@ -140,8 +140,11 @@ dict for {name gate} $gate_above {
     }
 }
 set stream [open $out/gated_$::env(RUN).tsv w]
+# The root clock's full rate, two edges a period: a gate behind another gate sees its input
+# clock only part of the time, so its output is judged against the root's rate.
+set root_density [expr {2.0 / ([get_property [get_clocks clk] period] * 1e-9)}]
 puts $stream "# [join {gate level clock_density gated_density gated_duty gated_origin enable_duty enable_origin
-    below_density below_origin} \t]"
+    below_density below_origin root_density} \t]"
 dict for {name segment} $segments {
     if {$segment ne "gate"} {
         continue
@@ -173,6 +176,7 @@ dict for {name segment} $segments {
     }
     set level [expr {[regexp {^(u_bank\d)/} $name -> bank] ? $bank : "top"}]
     puts $stream [join [list $name $level $clock_density {*}$gated $enable_duty \
-        [join [lsort -unique $enable_origins] ,] $below_density [join [lsort -unique $below_origins] ,]] \t]
+        [join [lsort -unique $enable_origins] ,] $below_density [join [lsort -unique $below_origins] ,] \
+        $root_density] \t]
 }
 close $stream
