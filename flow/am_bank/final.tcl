@@ -17,7 +17,7 @@ check_antennas -report_file $reports/6_final_antennas.txt
 
 # LAST VIOLATIONS
 # The routed bank is extracted corner by corner, each with its own rules, and the last misses
-# are repaired on those parasitics; only the nets that the repair touches are routed again.
+# are repaired on those parasitics before the bank is routed again.
 # On the bank of run bank_signoff_10 sign-off found a scan link 0.027 ns short of hold at
 # ff, and port registers up to 0.327 ns after their mean (limit 0.3): the leaves at the far
 # end of a gate buffer's star, which can reach opposite corners of the bank and carry
@@ -108,9 +108,20 @@ dict for {name leaf_inputs} $late_by_buffer {
 }
 puts "gate buffers added for late leaves: $late"
 global_connect
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
+repair_timing -hold -hold_margin 0.06 -max_buffer_percent 1
 eco_legalize $snapshot
-eco_route [eco_touched_nets $snapshot] 6_final_eco
+eco_touched_nets $snapshot
+# Routing only the touched nets again left 481 untouched nets of the bank without the met3
+# patches that the router had put on their short via-to-via segments (bank_signoff_11: m3.6
+# and Min_Area), so every signal wire is routed again, with the repairs' margin for the new
+# routes.
+set signal_nets {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        lappend signal_nets $net
+    }
+}
+eco_route $signal_nets 6_final_eco
 extract_corners $level_dir/6_final_eco
 report_worst_slack -max
 report_worst_slack -min
