@@ -155,6 +155,30 @@ proc register_branches {pins} {
     return [list $branches $branch_pins]
 }
 
+# Registers grouped by leaf: the cell that drives their clock pins. A leaf
+# buffer that drives registers alone takes a stage in front of its input;
+# otherwise the stage goes in front of the registers themselves.
+proc register_leaves {pins} {
+    set leaves [dict create]
+    set leaf_pins [dict create]
+    foreach pin $pins {
+        set arrival [clock_arrival $pin]
+        if {$arrival eq ""} {
+            continue
+        }
+        set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+        if {[string match sky130_fd_sc_hd__clkbuf_* [[$leaf getMaster] getName]] && ![drives_buffers $leaf]} {
+            set head [$leaf getName]
+            dict set leaf_pins $head [list [clock_input $leaf]]
+        } else {
+            set head "[$leaf getName] registers"
+            dict lappend leaf_pins $head $pin
+        }
+        dict lappend leaves $head $arrival
+    }
+    return [list $leaves $leaf_pins]
+}
+
 # LONG NETS
 # repair_design sizes the nets that an ECO round has touched by wire load
 # (EST-0027), and sees the extracted edges of the others only as estimates,

@@ -200,7 +200,8 @@ foreach iterm $sram_clock_pins {
 # at ss and the latest registers of the top. The loads of every clock net
 # of the builder that spans more than 700 um in x plus y are grouped within 400 um of each
 # other, and each group gets a clkbuf_16 at its load nearest the group's
-# centre, before the branches are balanced.
+# centre, or halfway to a lone load more than 600 um from the driver, before
+# the branches are balanced.
 set builder_nets {}
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
@@ -225,11 +226,19 @@ foreach net $builder_nets {
     if {$span <= 700} {
         continue
     }
+    set driver_pin [get_pins -of_objects [sta_net $net] -filter "direction == output"]
+    lassign [pin_location $driver_pin $dbu] driver_x driver_y
     foreach group [pin_groups $loads 400.0] {
         lassign $group members location
-        # A lone far load keeps its long wire whatever stands at its end.
+        # A lone far load keeps its long wire whatever stands at its end, so a
+        # buffer halfway cuts that wire instead (one level buffer drove a leaf
+        # 1.2 mm away, which an ECO could not mend: top_signoff_07).
         if {[llength $members] < 2} {
-            continue
+            lassign $location x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= 600} {
+                continue
+            }
+            set location [outside_macros [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]]
         }
         puts [format "long clock net %s (%.0f um): %d loads, buffer at (%.1f %.1f)" [$net getName] $span [llength $members] {*}$location]
         insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [sta_net $net] -load_pins $members -location $location \

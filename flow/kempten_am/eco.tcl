@@ -37,12 +37,14 @@ repair_long_nets $long_nets eco_long
 
 # PORT REGISTERS
 # Sign-off holds the registers on the top's port paths within 0.5 ns of their
-# mean. On the routed top of run top_eco_06 the map address registers, at the
-# far west end of the hit branch, stood up to 0.55 ns after that mean, and
-# the candidate output registers 0.2 ns before it: the placement estimate that
-# balanced the tree does not see the long routes to the map columns. On the
-# extracted layout, each branch of port registers that stands more than
-# 0.15 ns before their mean gets one clkbuf_1 stage, as in the tree.
+# mean. The placement estimate that balanced the tree does not see the long
+# routes to the map columns in the far west, so the map address registers
+# there come out last: up to 0.55 ns after that mean in top_eco_06 and
+# 0.58 ns in top_eco_07, where most port registers stood within 0.1 ns of it.
+# On the extracted layout, every leaf of port registers whose mean stands
+# more than 0.25 ns before the latest port register gets clkbuf_1 stages of
+# about 0.2 ns each, at most three, up to that point, which moves the mean
+# towards the late end; the latest registers keep their clock.
 set port_pins {}
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
@@ -60,20 +62,24 @@ foreach port [concat [all_inputs] [all_outputs]] {
         }
     }
 }
-lassign [register_branches [lsort -unique $port_pins]] branches branch_pins
-set arrivals [concat {*}[dict values $branches]]
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+lassign [register_leaves [lsort -unique $port_pins]] leaves leaf_pins
+set arrivals [concat {*}[dict values $leaves]]
+set latest [tcl::mathfunc::max {*}$arrivals]
 puts [format "port registers: %d, %.3f to %.3f ns, mean %.3f ns" [llength $arrivals] \
-    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+    [tcl::mathfunc::min {*}$arrivals] $latest [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 set port_stages 0
-dict for {head values} $branches {
-    set branch_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    if {$branch_mean < $mean - 0.15} {
-        puts [format "port register branch %s: %d registers at %.3f ns, one stage" $head [llength $values] $branch_mean]
-        insert_stage [dict get $branch_pins $head] eco_port_stage_$port_stages
+dict for {head values} $leaves {
+    set leaf_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set count [expr {min(3, int(ceil(($latest - 0.25 - $leaf_mean) / 0.2)))}]
+    if {$count > 0} {
+        puts [format "port register leaf %s: %d registers at %.3f ns, %d stages" $head [llength $values] $leaf_mean $count]
+    }
+    for {set stage 0} {$stage < $count} {incr stage} {
+        insert_stage [dict get $leaf_pins $head] eco_port_stage_$port_stages
         incr port_stages
     }
 }
+puts "port register stages: $port_stages"
 
 # CLOCK LEAVES
 # Some leaf buffers of the gated trees stand up to 1,000 um from their
