@@ -6,15 +6,6 @@ read_db $level_dir/5_route.odb
 set ::clock_tree_built 1
 source flow/common/design.tcl
 
-# ANTENNAS AFTER ROUTING
-# The detailed routes are not the global ones, and the first routed bank had 18 nets over the
-# ratio. Each round puts diodes on the nets that still break the rule and routes again.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    detailed_route -output_drc $reports/6_final_drc.rpt -verbose 1
-}
-check_antennas -report_file $reports/6_final_antennas.txt
-
 # LAST VIOLATIONS
 # The routed bank is extracted corner by corner, each with its own rules, and the last misses
 # are repaired on those parasitics before the bank is routed again.
@@ -54,7 +45,6 @@ proc register_range {} {
 }
 
 set snapshot [eco_snapshot]
-global_route -start_incremental
 report_worst_slack -max
 puts "before the late leaves: [register_range]"
 lassign [leaf_arrivals] mean leaves
@@ -110,18 +100,28 @@ puts "gate buffers added for late leaves: $late"
 global_connect
 repair_timing -hold -hold_margin 0.06 -max_buffer_percent 1
 eco_legalize $snapshot
-eco_touched_nets $snapshot
 # Routing only the touched nets again left 481 untouched nets of the bank without the met3
 # patches that the router had put on their short via-to-via segments (bank_signoff_11: m3.6
-# and Min_Area), so every signal wire is routed again, with the repairs' margin for the new
-# routes.
-set signal_nets {}
+# and Min_Area), and an incremental global route of every net gave guides that the detailed
+# router refused as congested (DRT-0352). The bank is therefore routed again as in its
+# global and detailed route stages, with the repairs' margin for the new routes.
 foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        lappend signal_nets $net
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
 }
-eco_route $signal_nets 6_final_eco
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.10
+global_route -congestion_iterations 30 -verbose
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+detailed_route -output_drc $reports/6_final_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $reports/6_final_eco_drc.rpt -verbose 1
+}
+check_antennas -report_file $reports/6_final_eco_antennas.txt
 extract_corners $level_dir/6_final_eco
 report_worst_slack -max
 report_worst_slack -min
