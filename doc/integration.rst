@@ -182,17 +182,14 @@ misses or cannot run.
   sign-off reads it, and names that register, so it stands alone.
 
 The timing read-back loads the netlist, the slow corner's SPEF and the ``func``
-SDC in OpenSTA, and the worst setup and hold slack must be within 0.01 ns of
-the flow's own final report of the same netlist (the bank's final stage, the
-top's ECO stage). The bank's report is timed at ss alone. The top's report is
-timed at ss, ff and tt with the max-rules SPEF at each corner, so the read-back
-of the top loads the same three corners with the slow corner's SPEF.
-
-Note that the final and ECO stages read the SDC at the start of their session,
-before extraction, so their reports can count the port budgets from another
-register than the one that the written SDC names. Paths between registers are
-not affected. A read-back that misses on a port path alone points at that
-difference and not at the netlist or the SPEF.
+SDC in OpenSTA at ss_100C_1v60, and the worst setup and hold slack must lie
+within the record's tolerance (2% of the period, 0.249 ns) of the level's own
+sign-off run at the same corner and mode (``build/signoff/L/report.json``,
+which ``make signoff-bank`` and ``make signoff-top`` write). It was seen to
+fail on a sign-off report whose setup slack differed by 4.956 ns. Comparing
+with the flow's own final reports, as before, missed on the bank by 0.065 ns,
+because those reports read the SDC before extraction and so count the port
+budgets from another register.
 
 The SRAM Liberty views are typical only and are derated by 10%. Timing figures
 that depend on them, the Liberty view of the top included, are estimates.

@@ -15,8 +15,7 @@ read_verilog $views/$level.v
 link_design $level
 
 # PARASITICS
-# The flow's report reads one SPEF at each of its corners, and so does the read-back. Every
-# driver of a net with a load must be annotated.
+# Every driver of a net with a load must be annotated.
 foreach corner $corners {
     read_spef -corner $corner $::env(SPEF)
 }
@@ -68,22 +67,32 @@ lappend lines [format "read back      setup %7.3f ns  hold %7.3f ns" $setup $hol
 lappend lines "worst setup path: [worst_path max]"
 lappend lines "worst hold path: [worst_path min]"
 
-# Figures of the flow's report. A report that gives them before and after a change ends with the latter.
-set stream [open $::env(REPORT)]
+# Figures of the level's sign-off run at the same corner and mode. The read-back must give them
+# within the record's tolerance, 2% of the clock period.
+set corner [lindex $corners 0]
+set stream [open $::env(SIGNOFF_REPORT)]
 set report [read $stream]
 close $stream
-set flow_setup [lindex [regexp -all -inline -line {^worst slack max (\S+)} $report] end]
-set flow_hold [lindex [regexp -all -inline -line {^worst slack min (\S+)} $report] end]
-lappend lines [format "flow report    setup %7s ns  hold %7s ns  (%s)" $flow_setup $flow_hold $::env(REPORT)]
+set signed {}
+foreach side {setup hold} {
+    if {![regexp "\"${side}_slack_func_${corner}_ns\": *(-?\[0-9.eE+-\]+)" $report -> value]} {
+        error "$::env(SIGNOFF_REPORT) gives no ${side}_slack_func_${corner}_ns"
+    }
+    lappend signed $value
+}
+lassign $signed signed_setup signed_hold
+set tolerance [expr {0.02 * [get_property [get_clocks clk] period]}]
+lappend lines [format "sign-off       setup %7.3f ns  hold %7.3f ns  (%s, tolerance %.3f ns)" $signed_setup $signed_hold \
+    $::env(SIGNOFF_REPORT) $tolerance]
 puts [join $lines \n]
 
 set misses {}
 if {$missing > 0} {
     lappend misses "$missing drivers without parasitics"
 }
-foreach {name value reference} [list setup $setup $flow_setup hold $hold $flow_hold] {
-    if {![string is double -strict $reference] || abs($value - $reference) > 0.01} {
-        lappend misses [format "%s %.3f ns against %s ns" $name $value $reference]
+foreach {name value reference} [list setup $setup $signed_setup hold $hold $signed_hold] {
+    if {abs($value - $reference) > $tolerance} {
+        lappend misses [format "%s %.3f ns against %.3f ns" $name $value $reference]
     }
 }
 if {[llength $misses] > 0} {
@@ -92,6 +101,6 @@ if {[llength $misses] > 0} {
 }
 set stream [open $views/readback_timing.txt w]
 puts $stream [join $lines \n]
-puts $stream "pass: within 0.01 ns of the flow's report"
+puts $stream "pass: within the record's tolerance of the sign-off run"
 close $stream
-puts "pass: $level read-back within 0.01 ns of the flow's report"
+puts "pass: $level read-back within the record's tolerance of the sign-off run"

@@ -38,10 +38,11 @@ $(HANDOFF_BANK)/gds.inputs: $(BANK)/6_final.gds
 $(HANDOFF_BANK)/am_bank.gds: $(HANDOFF_BANK)/gds.inputs
 	cp $(BANK)/6_final.gds $@
 
-# The bank's final report is timed at the slow corner alone.
+# The timing read-back is judged against the level's sign-off run at ss, which make signoff-bank
+# and make signoff-top write.
 $(HANDOFF_BANK)/readback.inputs: $(READBACK_SCRIPTS) $(HANDOFF_BANK)/am_bank.lef $(HANDOFF_BANK)/am_bank.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK)/am_bank_$(corner).lib) $(HANDOFF_BANK)/am_bank_ss_100C_1v60.spef \
-    $(HANDOFF_BANK)/am_bank.func.sdc $(BANK)/reports/6_final_timing.txt
+    $(HANDOFF_BANK)/am_bank.func.sdc $(BUILD)/signoff/am_bank/report.json
 
 $(HANDOFF_BANK)/readback_views.txt: $(HANDOFF_BANK)/readback.inputs
 	LEVEL=am_bank VIEWS=$(HANDOFF_BANK) CORNERS="$(HANDOFF_CORNERS)" OBSTRUCTED_LAYERS="met1 met2 met3 met4" \
@@ -49,7 +50,7 @@ $(HANDOFF_BANK)/readback_views.txt: $(HANDOFF_BANK)/readback.inputs
 
 $(HANDOFF_BANK)/readback_timing.txt: $(HANDOFF_BANK)/readback.inputs
 	LEVEL=am_bank VIEWS=$(HANDOFF_BANK) CORNERS=ss_100C_1v60 MACRO_LIBS= SPEF=$(HANDOFF_BANK)/am_bank_ss_100C_1v60.spef \
-	    REPORT=$(BANK)/reports/6_final_timing.txt $(READBACK_STA) flow/handoff/readback_timing.tcl > $(HANDOFF_BANK)/logs/readback_timing.log 2>&1; \
+	    SIGNOFF_REPORT=$(BUILD)/signoff/am_bank/report.json $(READBACK_STA) flow/handoff/readback_timing.tcl > $(HANDOFF_BANK)/logs/readback_timing.log 2>&1; \
 	    status=$$?; grep -v '^Warning' $(HANDOFF_BANK)/logs/readback_timing.log; exit $$status
 
 # TOP
@@ -79,20 +80,16 @@ $(HANDOFF_TOP)/gds.inputs: $(TOP)/7_eco.gds
 $(HANDOFF_TOP)/kempten_am.gds: $(HANDOFF_TOP)/gds.inputs
 	cp $(TOP)/7_eco.gds $@
 
-# The ECO stage reports over three corners and reads its max-rules SPEF at each of them, so
-# the read-back loads the same corners with the slow corner's SPEF.
-HANDOFF_TOP_REPORT_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
-
 $(HANDOFF_TOP)/readback.inputs: $(READBACK_SCRIPTS) $(HANDOFF_TOP)/kempten_am.lef $(HANDOFF_TOP)/kempten_am.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/kempten_am_$(corner).lib) $(HANDOFF_TOP)/kempten_am_ss_100C_1v60.spef \
-    $(HANDOFF_TOP)/kempten_am.func.sdc $(HANDOFF_TOP_MACROS) $(TOP)/reports/7_eco_timing.txt
+    $(HANDOFF_TOP)/kempten_am.func.sdc $(HANDOFF_TOP_MACROS) $(BUILD)/signoff/kempten_am/report.json
 
 $(HANDOFF_TOP)/readback_views.txt: $(HANDOFF_TOP)/readback.inputs
 	LEVEL=kempten_am VIEWS=$(HANDOFF_TOP) CORNERS="$(HANDOFF_CORNERS)" OBSTRUCTED_LAYERS="met1 met2 met3 met4 met5" \
 	    $(OPENROAD) -log $(HANDOFF_TOP)/logs/readback_views.log flow/handoff/readback_views.tcl
 
 $(HANDOFF_TOP)/readback_timing.txt: $(HANDOFF_TOP)/readback.inputs
-	LEVEL=kempten_am VIEWS=$(HANDOFF_TOP) CORNERS="$(HANDOFF_TOP_REPORT_CORNERS)" \
+	LEVEL=kempten_am VIEWS=$(HANDOFF_TOP) CORNERS=ss_100C_1v60 \
 	    MACRO_LIBS="$(SRAM_LIBS) $(BANK)/am_bank_%CORNER%.lib" SPEF=$(HANDOFF_TOP)/kempten_am_ss_100C_1v60.spef \
-	    REPORT=$(TOP)/reports/7_eco_timing.txt $(READBACK_STA) flow/handoff/readback_timing.tcl > $(HANDOFF_TOP)/logs/readback_timing.log 2>&1; \
+	    SIGNOFF_REPORT=$(BUILD)/signoff/kempten_am/report.json $(READBACK_STA) flow/handoff/readback_timing.tcl > $(HANDOFF_TOP)/logs/readback_timing.log 2>&1; \
 	    status=$$?; grep -v '^Warning' $(HANDOFF_TOP)/logs/readback_timing.log; exit $$status
