@@ -44,61 +44,67 @@ proc register_range {} {
         [tcl::mathfunc::max {*}$values] $mean]
 }
 
-set snapshot [eco_snapshot]
-report_worst_slack -max
-puts "before the late leaves: [register_range]"
-lassign [leaf_arrivals] mean leaves
-set late_by_buffer [dict create]
-dict for {name values} $leaves {
-    set latest [tcl::mathfunc::max {*}$values]
-    if {![regexp {^gate\d+_leaf_} $name] || $latest <= $mean + 0.2} {
-        continue
-    }
-    set leaf_input [[$block findInst $name] findITerm A]
-    set gate_buffer [[[$leaf_input getNet] getFirstOutput] getInst]
-    dict lappend late_by_buffer [$gate_buffer getName] $leaf_input
-    puts [format "late leaf %s, %.3f ns" $name $latest]
-}
-set clkbuf_16 [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set larger [dict create sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 \
-    sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4]
-set late 0
-dict for {name leaf_inputs} $late_by_buffer {
-    set gate_buffer [$block findInst $name]
-    set gate_net [[$gate_buffer findITerm A] getNet]
-    set gate [[$gate_net getFirstOutput] getInst]
-    set master [[$gate getMaster] getName]
-    # A gate buffer whose leaves are all late keeps them: a second buffer would carry the same star.
-    set leaf_count 0
-    foreach iterm [[[$gate_buffer findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr leaf_count
+# Late leaves to a second gate buffer, and hold, on the parasitics loaded
+proc repair_late_leaves {} {
+    global block late
+    report_worst_slack -max
+    puts "before the late leaves: [register_range]"
+    lassign [leaf_arrivals] mean leaves
+    set late_by_buffer [dict create]
+    dict for {name values} $leaves {
+        set latest [tcl::mathfunc::max {*}$values]
+        if {![regexp {^gate\d+_leaf_} $name] || $latest <= $mean + 0.2} {
+            continue
         }
+        set leaf_input [[$block findInst $name] findITerm A]
+        set gate_buffer [[[$leaf_input getNet] getFirstOutput] getInst]
+        dict lappend late_by_buffer [$gate_buffer getName] $leaf_input
+        puts [format "late leaf %s, %.3f ns" $name $latest]
     }
-    if {![string match *dlclkp* $master] || [llength $leaf_inputs] == $leaf_count} {
-        continue
+    set clkbuf_16 [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+    set larger [dict create sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 \
+        sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4]
+    dict for {name leaf_inputs} $late_by_buffer {
+        set gate_buffer [$block findInst $name]
+        set gate_net [[$gate_buffer findITerm A] getNet]
+        set gate [[$gate_net getFirstOutput] getInst]
+        set master [[$gate getMaster] getName]
+        # A gate buffer whose leaves are all late keeps them: a second buffer would carry the same star.
+        set leaf_count 0
+        foreach iterm [[[$gate_buffer findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr leaf_count
+            }
+        }
+        if {![string match *dlclkp* $master] || [llength $leaf_inputs] == $leaf_count} {
+            continue
+        }
+        if {[dict exists $larger $master]} {
+            $gate swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+        }
+        set buffer [odb::dbInst_create $block $clkbuf_16 late_leaf_buffer_$late]
+        set net [odb::dbNet_create $block late_leaf_$late]
+        $net setSigType CLOCK
+        lassign [$gate_buffer getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $gate_net
+        [$buffer findITerm X] connect $net
+        foreach leaf_input $leaf_inputs {
+            $leaf_input disconnect
+            $leaf_input connect $net
+        }
+        puts "[$gate getName]: [llength $leaf_inputs] of $leaf_count leaves on a buffer of their own"
+        incr late
     }
-    if {[dict exists $larger $master]} {
-        $gate swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
-    }
-    set buffer [odb::dbInst_create $block $clkbuf_16 late_leaf_buffer_$late]
-    set net [odb::dbNet_create $block late_leaf_$late]
-    $net setSigType CLOCK
-    lassign [$gate_buffer getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $gate_net
-    [$buffer findITerm X] connect $net
-    foreach leaf_input $leaf_inputs {
-        $leaf_input disconnect
-        $leaf_input connect $net
-    }
-    puts "[$gate getName]: [llength $leaf_inputs] of $leaf_count leaves on a buffer of their own"
-    incr late
+    puts "gate buffers added for late leaves: $late"
+    global_connect
+    repair_timing -hold -hold_margin 0.06 -max_buffer_percent 1
 }
-puts "gate buffers added for late leaves: $late"
-global_connect
-repair_timing -hold -hold_margin 0.06 -max_buffer_percent 1
+
+set late 0
+set snapshot [eco_snapshot]
+repair_late_leaves
 eco_legalize $snapshot
 # Routing only the touched nets again left 481 untouched nets of the bank without the met3
 # patches that the router had put on their short via-to-via segments (bank_signoff_11: m3.6
@@ -122,6 +128,18 @@ for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     detailed_route -output_drc $reports/6_final_eco_drc.rpt -verbose 1
 }
 check_antennas -report_file $reports/6_final_eco_antennas.txt
+
+# SECOND ROUND
+# The new routes move the stars' edges again (the late end was back at +0.42 ns after a full
+# route in a trial), so the repair runs once more on this session's routes, extracted again,
+# and only the nets it touches are routed again. After a detailed route in the same session
+# the router keeps the other nets' met3 patches (the top's ECO does the same).
+extract_corners $level_dir/6_final_eco_first
+set snapshot [eco_snapshot]
+global_route -start_incremental
+repair_late_leaves
+eco_legalize $snapshot
+eco_route [eco_touched_nets $snapshot] 6_final_eco_last
 extract_corners $level_dir/6_final_eco
 report_worst_slack -max
 report_worst_slack -min

@@ -75,7 +75,9 @@ proc eco_touched_nets {snapshot} {
 
 # ROUTING
 # The given nets lose their wires and are routed again from the updated
-# guides. Nets that the router leaves over the antenna ratio get diodes and
+# guides. The incremental global route is given no congestion report file:
+# with one it wrote the report to a file with a garbled name in the working
+# folder. Nets that the router leaves over the antenna ratio get diodes and
 # are routed again, at most twice.
 proc eco_route {nets name} {
     global reports
@@ -84,7 +86,7 @@ proc eco_route {nets name} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental -allow_congestion -congestion_report_file $reports/${name}_congestion.rpt
+    global_route -end_incremental -allow_congestion
     detailed_route -output_drc $reports/${name}_drc.rpt -drc_report_iter_step 5 -verbose 1
     for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
         repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
