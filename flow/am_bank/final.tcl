@@ -6,9 +6,18 @@ read_db $level_dir/5_route.odb
 set ::clock_tree_built 1
 source flow/common/design.tcl
 
+# ANTENNAS AFTER ROUTING
+# The detailed routes are not the global ones, and the first routed bank had 18 nets over the
+# ratio. Each round puts diodes on the nets that still break the rule and routes again.
+for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    detailed_route -output_drc $reports/6_final_drc.rpt -verbose 1
+}
+check_antennas -report_file $reports/6_final_antennas.txt
+
 # LAST VIOLATIONS
 # The routed bank is extracted corner by corner, each with its own rules, and the last misses
-# are repaired on those parasitics before the bank is routed again.
+# are repaired on those parasitics; only the nets that the repair touches are routed again.
 # On the bank of run bank_signoff_10 sign-off found a scan link 0.027 ns short of hold at
 # ff, and port registers up to 0.327 ns after their mean (limit 0.3): the leaves at the far
 # end of a gate buffer's star, which can reach opposite corners of the bank and carry
@@ -44,102 +53,64 @@ proc register_range {} {
         [tcl::mathfunc::max {*}$values] $mean]
 }
 
-# Late leaves to a second gate buffer, and hold, on the parasitics loaded
-proc repair_late_leaves {} {
-    global block late
-    report_worst_slack -max
-    puts "before the late leaves: [register_range]"
-    lassign [leaf_arrivals] mean leaves
-    set late_by_buffer [dict create]
-    dict for {name values} $leaves {
-        set latest [tcl::mathfunc::max {*}$values]
-        if {![regexp {^gate\d+_leaf_} $name] || $latest <= $mean + 0.2} {
-            continue
-        }
-        set leaf_input [[$block findInst $name] findITerm A]
-        set gate_buffer [[[$leaf_input getNet] getFirstOutput] getInst]
-        dict lappend late_by_buffer [$gate_buffer getName] $leaf_input
-        puts [format "late leaf %s, %.3f ns" $name $latest]
-    }
-    set clkbuf_16 [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-    set larger [dict create sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 \
-        sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4]
-    dict for {name leaf_inputs} $late_by_buffer {
-        set gate_buffer [$block findInst $name]
-        set gate_net [[$gate_buffer findITerm A] getNet]
-        set gate [[$gate_net getFirstOutput] getInst]
-        set master [[$gate getMaster] getName]
-        # A gate buffer whose leaves are all late keeps them: a second buffer would carry the same star.
-        set leaf_count 0
-        foreach iterm [[[$gate_buffer findITerm X] getNet] getITerms] {
-            if {[$iterm isInputSignal]} {
-                incr leaf_count
-            }
-        }
-        if {![string match *dlclkp* $master] || [llength $leaf_inputs] == $leaf_count} {
-            continue
-        }
-        if {[dict exists $larger $master]} {
-            $gate swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
-        }
-        set buffer [odb::dbInst_create $block $clkbuf_16 late_leaf_buffer_$late]
-        set net [odb::dbNet_create $block late_leaf_$late]
-        $net setSigType CLOCK
-        lassign [$gate_buffer getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $gate_net
-        [$buffer findITerm X] connect $net
-        foreach leaf_input $leaf_inputs {
-            $leaf_input disconnect
-            $leaf_input connect $net
-        }
-        puts "[$gate getName]: [llength $leaf_inputs] of $leaf_count leaves on a buffer of their own"
-        incr late
-    }
-    puts "gate buffers added for late leaves: $late"
-    global_connect
-    repair_timing -hold -hold_margin 0.06 -max_buffer_percent 1
-}
-
-set late 0
-set snapshot [eco_snapshot]
-repair_late_leaves
-eco_legalize $snapshot
-# Routing only the touched nets again left 481 untouched nets of the bank without the met3
-# patches that the router had put on their short via-to-via segments (bank_signoff_11: m3.6
-# and Min_Area), and an incremental global route of every net gave guides that the detailed
-# router refused as congested (DRT-0352). The bank is therefore routed again as in its
-# global and detailed route stages, with the repairs' margin for the new routes.
-foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.10
-global_route -congestion_iterations 30 -verbose
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-detailed_route -output_drc $reports/6_final_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
-    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-    detailed_route -output_drc $reports/6_final_eco_drc.rpt -verbose 1
-}
-check_antennas -report_file $reports/6_final_eco_antennas.txt
-
-# SECOND ROUND
-# The new routes move the stars' edges again (the late end was back at +0.42 ns after a full
-# route in a trial), so the repair runs once more on this session's routes, extracted again,
-# and only the nets it touches are routed again. After a detailed route in the same session
-# the router keeps the other nets' met3 patches (the top's ECO does the same).
-extract_corners $level_dir/6_final_eco_first
 set snapshot [eco_snapshot]
 global_route -start_incremental
-repair_late_leaves
+report_worst_slack -max
+puts "before the late leaves: [register_range]"
+lassign [leaf_arrivals] mean leaves
+set late_by_buffer [dict create]
+dict for {name values} $leaves {
+    set latest [tcl::mathfunc::max {*}$values]
+    if {![regexp {^gate\d+_leaf_} $name] || $latest <= $mean + 0.2} {
+        continue
+    }
+    set leaf_input [[$block findInst $name] findITerm A]
+    set gate_buffer [[[$leaf_input getNet] getFirstOutput] getInst]
+    dict lappend late_by_buffer [$gate_buffer getName] $leaf_input
+    puts [format "late leaf %s, %.3f ns" $name $latest]
+}
+set clkbuf_16 [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set larger [dict create sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 \
+    sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4]
+set late 0
+dict for {name leaf_inputs} $late_by_buffer {
+    set gate_buffer [$block findInst $name]
+    set gate_net [[$gate_buffer findITerm A] getNet]
+    set gate [[$gate_net getFirstOutput] getInst]
+    set master [[$gate getMaster] getName]
+    # A gate buffer whose leaves are all late keeps them: a second buffer would carry the same star.
+    set leaf_count 0
+    foreach iterm [[[$gate_buffer findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr leaf_count
+        }
+    }
+    if {![string match *dlclkp* $master] || [llength $leaf_inputs] == $leaf_count} {
+        continue
+    }
+    if {[dict exists $larger $master]} {
+        $gate swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+    }
+    set buffer [odb::dbInst_create $block $clkbuf_16 late_leaf_buffer_$late]
+    set net [odb::dbNet_create $block late_leaf_$late]
+    $net setSigType CLOCK
+    lassign [$gate_buffer getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm X] connect $net
+    foreach leaf_input $leaf_inputs {
+        $leaf_input disconnect
+        $leaf_input connect $net
+    }
+    puts "[$gate getName]: [llength $leaf_inputs] of $leaf_count leaves on a buffer of their own"
+    incr late
+}
+puts "gate buffers added for late leaves: $late"
+global_connect
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
 eco_legalize $snapshot
-eco_route [eco_touched_nets $snapshot] 6_final_eco_last
+eco_route [eco_touched_nets $snapshot] 6_final_eco
 extract_corners $level_dir/6_final_eco
 report_worst_slack -max
 report_worst_slack -min
