@@ -211,7 +211,10 @@ on the reworked layouts. The top's IR run fed at the met5 strap ends reads
 The covering runs of the third pass do not all pass yet. In
 ``runs/project_checks_02.rst`` the flat run has no hold miss across a bank
 boundary (C1) and the banks' port registers stand 0.087 ns apart (C4), but the
-top's port registers stand up to 0.976 ns from the banks' at the slow corner,
-so ``clock-checks`` and ``bank-budgets`` fail on C3. The bank's own sign-off
-(``runs/bank_signoff_08.rst``) still misses the port register skew by 4 ps
-(C2, C5). These items stand in ``signoff/pending``.
+top's port registers stood up to 0.976 ns from the banks' at the slow corner,
+so ``clock-checks`` and ``bank-budgets`` failed on C3. The top's tree was
+rebuilt for C3 (``runs/top_tree_02.rst``): the banks on a branch of their own
+and the top's branches balanced by stages; its flat figures are in the
+README. The bank's own sign-off now passes its port register skew (C2, C5;
+bank_signoff_11, ``runs/bank_clock_03.rst``). Open items stand in
+``signoff/pending``.

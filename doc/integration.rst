@@ -23,10 +23,13 @@ both, shift  50 ns     the scan clock, with ``scan_en`` high               south
 The ``clk`` pin is placed on the south edge near the centre line of the block.
 The insertion delay from the ``clk`` pin to any register or SRAM clock pin must
 be at most 6.0 ns, measured flat across both levels. The routed block
-reaches its latest register 5.664 ns after the pin at ss_100C_1v60 and
-2.133 ns at ff_n40C_1v95 (runs/project_checks_02.rst). ``ring_clk`` reaches
-its registers 1.69 to 1.95 ns after its pin at ss (flow report of the ECO
-stage, run top_eco_04).
+reaches its registers 3.965 to 5.399 ns after the pin at ss_100C_1v60 and
+1.473 to 2.037 ns at ff_n40C_1v95, its SRAM clock pins 4.047 to 5.134 ns at
+ss, and the banks' registers 3.988 to 4.867 ns at ss (flat run
+project_checks_04). The port budgets count from the mean clock arrival at the
+block's registers, 4.485 ns at ss (the port reference of sign-off run
+top_signoff_08). ``ring_clk`` reaches its registers 1.65 to 2.08 ns after its
+pin at ss (flow report of the ECO stage, run top_eco_08).
 The receivers and the serializer should be balanced to these figures.
 
 Both clocks must run while either reset is held.

@@ -314,11 +314,13 @@ margin for extraction and the SRAM branches  0.8 ns
 total                                        6.0 ns
 ============================================ ======== =========================
 
-The routed bank reaches its registers 2.42 to 3.03 ns after its pin at the
-slow corner with derates (run bank_route_05), and the flat insertion delay is
-5.664 ns (runs/project_checks_02.rst). The bank keeps to its share. The top's
-register tree, built by the tree builder, spreads from 3.7 to 5.6 ns and uses
-the margin.
+The routed bank reaches its registers 2.43 to 2.89 ns after its pin at the
+slow corner with derates (run bank_route_08, after its final stage's repair of
+late leaves). In the flat run the banks' registers stand 3.99 to 4.87 ns after
+the top's pin and the top's own 3.97 to 5.40 ns, so the flat insertion delay is
+5.399 ns (project_checks_04; 5.664 ns in project_checks_02). The bank keeps to
+its share; the top's branches reach the banks' pins after five balancing
+stages, and its own map columns in the far west come last.
 
 The top's trunk runs about 900 um north from the pin and 600 um east or west
 to a bank pin, so it needs a repeater about every 300 um. The map SRAMs of the
@@ -452,10 +454,15 @@ Balance is judged in the flat run with derates, at each corner:
 
 The star to the four bank pins makes the second hold by construction. The
 top's own port registers (those on paths from and to its pins) must stand
-within 0.5 ns of their mean in sign-off. The placement estimate does not see
-the long routes to the map columns in the far west, so the ECO on the routed
-top balances these once more on the extracted layout: a branch of port
-registers more than 0.15 ns before their mean gets one stage.
+within 0.5 ns of the mean clock arrival of all its ``clk`` registers in
+sign-off, the arrival that the port budgets count from. The placement
+estimate does not see the long routes to the map columns in the far west,
+so the ECO on the routed top stages port registers once more on the
+extracted layout: every leaf of port registers more than 0.25 ns before the
+latest of them gets up to three clkbuf_1 stages. That target is the latest
+port register, not the mean of all registers, and it moved the port
+registers away from the mean on the final top (0.656 ns, top_signoff_08);
+the ECO's stages should aim at that mean instead.
 
 Clock gates
 ~~~~~~~~~~~

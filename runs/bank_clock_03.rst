@@ -18,8 +18,9 @@ split at the tree)
 bank_route_07 (trunk groups by   2.431-3.054   2.711         skew 0.327 ns,
 halving)                                                     hold -0.027 ns
                                                              (bank_signoff_10)
-bank_route_08 (late leaves on    2.431-2.886   2.696         bank_signoff_11
-the extracted bank)
+bank_route_08 (late leaves on    2.431-2.886   2.696         skew passes;
+the extracted bank)                                          drc fails
+                                                             (bank_signoff_11)
 ================================ ============= ============= =================
 
 bank_route_06 split every gate buffer's star that spanned over 700 um
@@ -49,6 +50,30 @@ on the same parasitics, and only the 36 touched nets are routed again. Five
 gate buffers were added for seven late leaves, and the late end fell from
 +0.343 to +0.190 ns; the early end stayed at -0.265 ns. The flow's report
 gives setup -0.037 ns and hold +0.05 ns on its own extraction.
+
+Sign-off of bank_route_08 (bank_signoff_11, every group, run in the working
+build on the bank of commit 4396d2a) passed the port register skew, setup
+(+0.104 ns at ss) and hold (+0.047 ns) and 22 other groups, and failed drc and
+routing: 481 nets break the met3 minimum area (m3.6, Min_Area). Routing only
+the touched nets again after ``read_db`` had dropped the met3 patches of the
+untouched nets: the final DEF holds 416 patches where the routed bank had
+2,789, while a trial of the antenna rounds alone on the same database kept
+2,763.
+
+Two fixes were tried in the release run (runs/release_1_0.rst), both in a
+clean clone:
+
+- routing every net again through an incremental global route stopped the
+  detailed router with DRT-0352 (congested guides);
+- routing the whole bank again by its own global and detailed stages after
+  the repair (commit d037a1e) completed, but the late end came back to
+  +0.416 ns about the mean (2.451 to 3.153 ns) and hold to -0.03 ns, since the
+  stars' wires moved; a second repair round on those routes with only the
+  touched nets routed again (commit 855130c) stopped the detailed router with
+  DRT-0352 again.
+
+The final stage is back at the version of bank_route_08 (commit 591b912), and
+the met3 minimum area stands open in ``signoff/pending``.
 
 The bank's timing views now carry no driving cell on ``clk``
 (``flow/common/view_constraints.tcl``): the SDC's buf_2 had added 0.110 ns

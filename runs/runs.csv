@@ -56,3 +56,18 @@ top_signoff_04,kempten_am,signoff,0.378,0.000,-0.074,,0,,b58597d
 top_eco_05,kempten_am,eco,0.355,0.000,-0.061,,0,,a250557
 top_signoff_05,kempten_am,signoff,0.355,0.000,-0.061,,0,,a250557
 project_checks_03,flat,eco,0.355,0.000,-0.061,,,,a250557
+bank_route_06,am_bank,final,0.232,0.000,0.249,0,0,,313699a-dirty
+bank_route_07,am_bank,final,-0.060,-0.060,0.160,0,0,,313699a-dirty
+bank_signoff_10,am_bank,signoff,0.087,0.000,-0.027,,,,313699a-dirty
+bank_route_08,am_bank,final,-0.037,-0.037,0.050,0,0,,4396d2a
+bank_signoff_11,am_bank,signoff,0.104,0.000,0.047,,481,167580,4396d2a
+top_eco_06,kempten_am,eco,0.178,0.000,0.054,,0,,313699a-dirty
+top_signoff_06,kempten_am,signoff,0.178,0.000,0.054,,,,313699a-dirty
+top_eco_07,kempten_am,eco,0.485,0.000,0.058,,0,,4396d2a
+top_signoff_07,kempten_am,signoff,0.485,0.000,0.058,,,,4396d2a
+top_eco_07_trial,kempten_am,eco,0.451,0.000,0.072,,0,,3ca0d9c
+release_1_0,flat,signoff,,,,,,,cac593c..855130c
+bank_signoff_12,am_bank,signoff,0.104,0.000,0.047,,481,167580,4396d2a
+top_eco_08,kempten_am,eco,0.370,0.000,0.087,,0,,3ca0d9c
+top_signoff_08,kempten_am,signoff,0.370,0.000,0.087,,,,3ca0d9c
+project_checks_04,flat,eco,0.370,0.000,0.047,,,,3ca0d9c

@@ -74,3 +74,55 @@ diodes and the repeaters' own inputs (16 pins, worst 0.85 ns), but its second
 round had also put clkbuf_16 repeaters on two clock nets after the hold
 repair, and hold then missed by 0.169 ns; the second round now leaves clock
 nets alone.
+
+Routed top on the bank of bank_route_08 (top_eco_07)
+----------------------------------------------------
+
+With those ECO changes and the bank views of bank_route_08 (view clock tree
+paths 2.203 to 2.636 ns at ss), sign-off limited to slack, clocks, electrical
+and routing (top_signoff_07) gave setup +0.485 ns, hold +0.058 ns, routing
+clean (the ECO's second round kept the router's met3 patches: 1,779 in the
+final DEF against 1,740 before the ECO), one slew pin (0.824 ns on the input of
+an ECO clock buffer at a leaf 1.2 mm from its level buffer), and port register
+skew 0.581 ns. The branch-wise stage had moved the candidate outputs (48
+registers) up, but the map address registers in the far west still stood
+0.58 ns after the mean, and within their own gated branch the leaves differ by
+0.47 ns.
+
+Two changes followed (commit 3ca0d9c): the tree puts a clkbuf_16 halfway to a
+lone load more than 600 um from its driver, and the ECO stages port registers
+leaf by leaf, up to three clkbuf_1 stages, wherever a leaf stands more than
+0.25 ns before the latest port register. A trial of that ECO on the database
+of top_eco_07 (33 stages on 15 leaves) passed sign-off's clock group with port
+register skew 0.444 ns at ss, 0.250 ns at tt and 0.163 ns at ff, setup
++0.451 ns and hold +0.072 ns in the flow's report, and left the one slew pin
+that the tree change addresses.
+
+Final top (top_eco_08)
+----------------------
+
+The flow of commit 3ca0d9c from the tree on, on the bank views of
+bank_route_08, built stage by stage at 8 threads. The tree put 29 buffers on
+long builder nets (six of them halfway to a lone far load), 94 branch stages
+and five stages in front of the banks' root. The ECO staged 15 leaves of port
+registers (33 stages), repaired 12 long nets and 184 hold endpoints in its
+first round, and 3 hold endpoints in its second. Flow report: setup
++0.370 ns, hold +0.087 ns, no pin over the slew limit.
+
+Its sign-off (top_signoff_08, every group) gave SIGNOFF FAIL with 26 groups
+passed: setup +0.370 ns, hold +0.087 ns, electrical (no slew or capacitance
+miss), routing, equivalence, gate-level simulation, mutants (96.7% and 100%),
+coverage and IR (0.343%). Failed: clocks (port register skew, below), and drc
+and lvs on the bank inside it, whose met3 minimum area is open in its own
+sign-off (bank_signoff_12), so that nothing shows the macro clean.
+
+The port register skew failed: ``u_hit.pin_valid[0..1]_reg`` stood at
+5.142 ns against a mean of 4.485 ns. The mean that sign-off uses is the
+port reference of the SDC, the mean clock arrival of all the top's ``clk``
+registers (``u_cand.crossing[0]_reg`` stands nearest it), not the mean of the
+port registers, which stood at 4.72 to 5.14 ns after the ECO's stages (4.835 ns
+on average for the 116 that the ECO counts). The ECO's stages therefore moved
+the port registers away from the reference: its target should have been that
+mean. On the database of top_eco_07 the same ECO had given 0.444 ns; what
+differed between the two tops was not traced.
+
