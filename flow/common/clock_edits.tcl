@@ -10,6 +10,19 @@ proc pin_location {pin dbu} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Mean centre of a list of pins, in microns
+proc pins_centre {pins} {
+    global dbu
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [pin_location $pin $dbu] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+}
+
 # Pins grouped within a radius of the first pin of each group, and for each
 # group the location of its pin nearest the group's centre
 proc pin_groups {pins radius} {
@@ -34,15 +47,7 @@ proc pin_groups {pins radius} {
     set result {}
     foreach group $groups {
         set members [lindex $group 2]
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach pin $members {
-            lassign [pin_location $pin $dbu] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set centre_x [expr {$sum_x / [llength $members]}]
-        set centre_y [expr {$sum_y / [llength $members]}]
+        lassign [pins_centre $members] centre_x centre_y
         set best_distance inf
         foreach pin $members {
             lassign [pin_location $pin $dbu] x y
@@ -247,15 +252,8 @@ proc repair_long_nets {nets prefix} {
             continue
         }
         lassign [pin_location $driver $dbu] driver_x driver_y
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach pin $pins {
-            lassign [pin_location $pin $dbu] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        lassign [outside_macros [expr {($driver_x + $sum_x / [llength $pins]) / 2.0}] \
-            [expr {($driver_y + $sum_y / [llength $pins]) / 2.0}]] x y
+        lassign [pins_centre $pins] centre_x centre_y
+        lassign [outside_macros [expr {($driver_x + $centre_x) / 2.0}] [expr {($driver_y + $centre_y) / 2.0}]] x y
         # A clock net keeps clock cells.
         set cell [expr {[string match *clk* [get_property [get_cells -of_objects $driver] ref_name]] ?
             "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__buf_8"}]
