@@ -57,8 +57,11 @@ project_checks_04            flat timing, insertion delay, runs/project_checks_0
                              power ratio fail
 ============================ ============================= ====================
 
-``signoff run --release`` was not run on either level: neither level passes,
-and the release bars admit nothing open.
+``signoff run --release`` on the same databases: am_bank gives SIGNOFF FAIL
+with 26 groups passed, failing drc, routing (the met3 minimum area) and
+record (build/signoff_release/am_bank); kempten_am gives SIGNOFF FAIL with 26 groups passed, failing drc and lvs (the
+bank inside it), clocks (port register skew), levels and record
+(build/signoff_release/kempten_am).
 
 CI passed in a fresh clone at commit d037a1e, whose tests and CI flow are
 those of the release, in 6.5 minutes.
