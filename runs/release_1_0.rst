@@ -2,8 +2,7 @@ Release run from a clean checkout
 =================================
 
 ``make signoff THREADS=8`` was started at 12:58 on a fresh clone of the
-repository at commit cac593c, with an empty build folder. The lock check
-finds the shared lock beside the clone.
+repository at commit cac593c, with an empty build folder.
 
 The clone was fast-forwarded three times while the run stood in the bank's
 final stage, each time to a commit that changed only that stage
