@@ -36,15 +36,53 @@ global_route -start_incremental -allow_congestion
 repair_long_nets $long_nets eco_long
 
 # PORT REGISTERS
-# Sign-off holds the registers on the top's port paths within 0.5 ns of their
-# mean. The placement estimate that balanced the tree does not see the long
-# routes to the map columns in the far west, so the map address registers
-# there come out last: up to 0.55 ns after that mean in top_eco_06 and
-# 0.58 ns in top_eco_07, where most port registers stood within 0.1 ns of it.
-# On the extracted layout, every leaf of port registers whose mean stands
-# more than 0.25 ns before the latest port register gets clkbuf_1 stages of
-# about 0.2 ns each, at most three, up to that point, which moves the mean
-# towards the late end; the latest registers keep their clock.
+# Sign-off holds the registers on the top's port paths within 0.5 ns of the
+# mean clock arrival over all of the top's registers (macros and clock gates
+# aside), the mean that the port budgets count from. The flat run holds the
+# top's registers at the banks' ports within 0.2 ns of the banks' port
+# registers, which stand about that same mean. The placement estimate that
+# balanced the tree does not see the long routes to the map columns in the far
+# west, so the map address registers there came out 0.70 to 0.76 ns after the
+# mean on the extracted layout (late arrival at ss, top_eco_08), and the hit
+# bus registers 0.6 ns after it (project_checks_04).
+# On the extracted layout, each such register more than 0.3 ns after the mean
+# moves one stage up its branch: its clock pin joins the input net of the
+# buffer that drives it, which takes that buffer's delay (0.25 to 0.5 ns) off
+# its clock. Only a buffer's input carries the same clock as its output, so a
+# register behind a gate or the root keeps its place. A leaf of such
+# registers more than 0.3 ns before the mean gets clkbuf_1 stages of about
+# 0.2 ns, at most three, up to 0.1 ns short of the mean.
+proc tree_registers {} {
+    set pins {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+        if {![$master isBlock] && ![string match *dlclkp* [$master getName]]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+proc clk_mean {} {
+    set sum 0.0
+    set count 0
+    foreach pin [tree_registers] {
+        set arrival [clock_arrival $pin]
+        if {$arrival ne "" && [lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] >= 0} {
+            set sum [expr {$sum + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$sum / $count}]
+}
+proc register_of {pins} {
+    set registers {}
+    foreach cell $pins {
+        if {[string match sky130_fd_sc_hd__*df* [get_property $cell ref_name]]} {
+            lappend registers [get_pins -of_objects $cell -filter "is_clock == 1"]
+        }
+    }
+    return $registers
+}
 set port_pins {}
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
@@ -52,28 +90,91 @@ foreach port [concat [all_inputs] [all_outputs]] {
         continue
     }
     if {[get_property $port direction] eq "input"} {
-        set cells [get_fanout -from $port -endpoints_only -only_cells]
+        lappend port_pins {*}[register_of [get_fanout -from $port -endpoints_only -only_cells]]
     } else {
-        set cells [get_fanin -to $port -startpoints_only -only_cells]
+        lappend port_pins {*}[register_of [get_fanin -to $port -startpoints_only -only_cells]]
     }
-    foreach cell $cells {
-        if {[string match sky130_fd_sc_hd__*df* [get_property $cell ref_name]]} {
-            lappend port_pins [get_pins -of_objects $cell -filter "is_clock == 1"]
+}
+foreach inst [$block getInsts] {
+    if {![string match am_bank [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {clk scan_en}
+                || [string match scan_* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set pin [sta_pin $iterm]
+        if {[$iterm isInputSignal]} {
+            lappend port_pins {*}[register_of [get_fanin -to $pin -startpoints_only -only_cells]]
+        } else {
+            lappend port_pins {*}[register_of [get_fanout -from $pin -endpoints_only -only_cells]]
         }
     }
 }
-lassign [register_leaves [lsort -unique $port_pins]] leaves leaf_pins
-set arrivals [concat {*}[dict values $leaves]]
-set latest [tcl::mathfunc::max {*}$arrivals]
-puts [format "port registers: %d, %.3f to %.3f ns, mean %.3f ns" [llength $arrivals] \
-    [tcl::mathfunc::min {*}$arrivals] $latest [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+set port_pins [lsort -unique $port_pins]
+set port_names [lmap pin $port_pins {get_full_name $pin}]
+set mean [clk_mean]
+set arrivals [lmap pin $port_pins {clock_arrival $pin}]
+puts [format "port registers: %d, %.3f to %.3f ns, mean of all clk registers %.3f ns" [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean]
+set late_by_driver [dict create]
+foreach pin $port_pins arrival $arrivals {
+    if {$arrival <= $mean + 0.3} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[[$iterm getNet] getFirstOutput] getInst]
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} {
+        puts [format "late port register %s at %.3f ns stays behind %s" [get_full_name $pin] $arrival [$driver getName]]
+        continue
+    }
+    dict lappend late_by_driver [$driver getName] $iterm
+}
+# A buffer whose loads are all late port registers moves up as a whole: its
+# input joins the input net of the buffer in front of it. Otherwise its late
+# registers join its own input net.
+set moved_up [dict create]
+dict for {name iterms} $late_by_driver {
+    set driver [$block findInst $name]
+    set input_net [[$driver findITerm A] getNet]
+    set loads 0
+    foreach load [[[$driver findITerm X] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            incr loads
+        }
+    }
+    set parent [[$input_net getFirstOutput] getInst]
+    if {$loads == [llength $iterms] && [string match sky130_fd_sc_hd__clkbuf_* [[$parent getMaster] getName]]} {
+        set upper [[$parent findITerm A] getNet]
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $upper
+        puts "late port registers: $loads behind $name, which moves from [$input_net getName] to [$upper getName]"
+    } else {
+        foreach iterm $iterms {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+        puts "late port registers: [llength $iterms] of $loads behind $name move to [$input_net getName]"
+    }
+    foreach iterm $iterms {
+        dict set moved_up "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+    }
+}
+puts "port registers moved one stage up: [dict size $moved_up]"
+lassign [register_leaves [lmap pin $port_pins {
+    if {[dict exists $moved_up [get_full_name $pin]]} continue
+    set pin
+}]] leaves leaf_pins
 set port_stages 0
 dict for {head values} $leaves {
     set leaf_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set count [expr {min(3, int(ceil(($latest - 0.25 - $leaf_mean) / 0.2)))}]
-    if {$count > 0} {
-        puts [format "port register leaf %s: %d registers at %.3f ns, %d stages" $head [llength $values] $leaf_mean $count]
+    if {$leaf_mean >= $mean - 0.3} {
+        continue
     }
+    set count [expr {min(3, int(($mean - 0.1 - $leaf_mean) / 0.2))}]
+    puts [format "port register leaf %s: %d registers at %.3f ns, %d stages" $head [llength $values] $leaf_mean $count]
     for {set stage 0} {$stage < $count} {incr stage} {
         insert_stage [dict get $leaf_pins $head] eco_port_stage_$port_stages
         incr port_stages
@@ -93,7 +194,7 @@ foreach pin [all_registers -clock_pins] {
     if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
         continue
     }
-    if {[get_property $pin slew_max] > 0.170} {
+    if {[get_property $pin slew_max] > 0.170 && ![dict exists $moved_up [get_full_name $pin]]} {
         dict lappend slow_clock_pins [get_nets -of_objects $pin] $pin
     }
 }
@@ -237,6 +338,9 @@ save_report $timing {report_tns -digits 3}
 save_report $timing {report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 5 -fields {slew capacitance} -digits 3}
 save_report $timing {report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 5 -digits 3}
 save_report $timing {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set port_arrivals [lmap name $port_names {clock_arrival [get_pins [string map {[ \\[ ] \\]} $name]]}]
+save_report $timing "puts {[format {port registers after the ECO: %.3f to %.3f ns (late arrival at ss), mean of all clk registers %.3f ns} \
+    [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals] [clk_mean]]}"
 set clocks $reports/7_eco_clocks.txt
 file delete $clocks
 foreach corner $corners {
