@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 export THREADS PDK_ROOT
 
-.PHONY: all synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-scan top-scan bank-check ci ci-flow signoff signoff-bank signoff-top clean-bank handoff FORCE
+.PHONY: scan-shift all synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-scan top-scan bank-check ci ci-flow signoff signoff-bank signoff-top clean-bank handoff FORCE
 .DELETE_ON_ERROR:
 
 all: bank-abstract
@@ -97,7 +97,7 @@ $(BANK)/5_route.inputs: flow/am_bank/route.tcl $(BANK_COMMON) $(BANK)/5_1_grt.od
 $(BANK)/5_route.odb: $(BANK)/5_route.inputs
 	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/5_route.log flow/am_bank/route.tcl
 
-$(BANK)/6_final.inputs: flow/am_bank/final.tcl flow/common/eco_round.tcl $(BANK_POST_CTS) $(BANK)/5_route.odb
+$(BANK)/6_final.inputs: flow/am_bank/final.tcl flow/common/eco_round.tcl flow/common/extract.tcl $(BANK_POST_CTS) $(BANK)/5_route.odb
 
 $(BANK)/6_final.odb: $(BANK)/6_final.inputs
 	$(BANK_POST_CTS_ENV) $(OPENROAD) -log $(BANK)/logs/6_final.log flow/am_bank/final.tcl
@@ -187,9 +187,19 @@ ci:
 	$(MAKE) check-selftest
 
 # SIGN-OFF
-# Every step runs even when an earlier one fails, so that one run lists every miss.
-SIGNOFF_STEPS := bank-final top-eco signoff-bank signoff-top flat-timing bank-budgets clock-checks \
-    floorplan-figures power-ratio latency bank-scan top-scan
+# Every step runs even when an earlier one fails, so that one run lists every miss. Steps that
+# share no file run side by side: the bank's sign-off beside the top's flow, the scan shifts
+# beside the top's sign-off, each side step at SIDE_THREADS, so that the flow's pinned 8 threads
+# and a side step's 4 keep the 15 cores busy. The own checks read the top's sign-off parasitics
+# and run after it. Each side step writes its log to $(BUILD)/logs.
+SIDE_THREADS ?= 4
+SIGNOFF_STEPS := bank-final top-eco signoff-bank signoff-top scan-shift flat-timing bank-budgets \
+    clock-checks floorplan-figures power-ratio latency
+SIGNOFF_PHASES := bank-final "top-eco signoff-bank" "signoff-top scan-shift" \
+    flat-timing bank-budgets clock-checks floorplan-figures power-ratio latency
+
+# Both scan shifts in one make, since each reads the stages of both levels.
+scan-shift: bank-scan top-scan
 
 signoff-bank:
 	signoff run signoff/am_bank.toml -j $(THREADS) --out $(BUILD)/signoff/am_bank
@@ -198,16 +208,23 @@ signoff-top:
 	signoff run signoff/kempten_am.toml -j $(THREADS) --out $(BUILD)/signoff/kempten_am
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    echo "==== $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	@mkdir -p $(BUILD)/logs; rm -f $(BUILD)/logs/signoff_failed; \
+	for phase in $(SIGNOFF_PHASES); do \
+	    set -- $$phase; main=$$1; shift; \
+	    for side in $$@; do \
+	        echo "==== $$side (beside $$main, log $(BUILD)/logs/signoff_$$side.log)"; \
+	        ( $(MAKE) --no-print-directory $$side THREADS=$(SIDE_THREADS) > $(BUILD)/logs/signoff_$$side.log 2>&1 \
+	            || echo $$side >> $(BUILD)/logs/signoff_failed ) & \
+	    done; \
+	    echo "==== $$main"; \
+	    $(MAKE) --no-print-directory $$main || echo $$main >> $(BUILD)/logs/signoff_failed; \
+	    wait; \
 	done; \
 	echo "==== summary"; \
 	for step in $(SIGNOFF_STEPS); do \
-	    case " $$failed " in *" $$step "*) echo "FAIL  $$step";; *) echo "ok    $$step";; esac; \
+	    if grep -qx $$step $(BUILD)/logs/signoff_failed 2>/dev/null; then echo "FAIL  $$step"; else echo "ok    $$step"; fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	if [ -s $(BUILD)/logs/signoff_failed ]; then echo "make signoff: failed: $$(tr '\n' ' ' < $(BUILD)/logs/signoff_failed)"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
 clean-bank:

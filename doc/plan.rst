@@ -457,12 +457,22 @@ top's own port registers (those on paths from and to its pins) must stand
 within 0.5 ns of the mean clock arrival of all its ``clk`` registers in
 sign-off, the arrival that the port budgets count from. The placement
 estimate does not see the long routes to the map columns in the far west,
-so the ECO on the routed top stages port registers once more on the
-extracted layout: every leaf of port registers more than 0.25 ns before the
-latest of them gets up to three clkbuf_1 stages. That target is the latest
-port register, not the mean of all registers, and it moved the port
-registers away from the mean on the final top (0.656 ns, top_signoff_08);
-the ECO's stages should aim at that mean instead.
+where the map address registers came out 0.70 to 0.76 ns after that mean
+(late arrival at ss). The ECO on the routed top therefore measures the mean
+on the extracted layout and balances the top's port registers and the top's
+registers at the bank pins once more:
+
+- a register more than 0.3 ns after the mean moves one stage up its branch.
+  Its clock pin joins the input net of the clock buffer that drives it, or,
+  where every load of that buffer is such a register, the buffer itself moves
+  to the input net of the buffer in front of it. A stage takes 0.25 to 0.5 ns
+  at ss. A register behind a gate stays behind it;
+- a leaf of such registers more than 0.3 ns before the mean gets up to three
+  clkbuf_1 stages, up to 0.1 ns short of the mean.
+
+On the top of top_eco_09 this moved 72 registers, and sign-off's port skew
+fell from 0.656 ns (top_signoff_08, where the ECO aimed at the latest port
+register) to 0.299 ns at ss (top_trial_09).
 
 Clock gates
 ~~~~~~~~~~~

@@ -71,3 +71,5 @@ bank_signoff_12,am_bank,signoff,0.104,0.000,0.047,,481,167580,4396d2a
 top_eco_08,kempten_am,eco,0.370,0.000,0.087,,0,,3ca0d9c
 top_signoff_08,kempten_am,signoff,0.370,0.000,0.087,,,,3ca0d9c
 project_checks_04,flat,eco,0.370,0.000,0.047,,,,3ca0d9c
+top_eco_09,kempten_am,eco,0.406,0.000,0.090,,,,44fc2cb
+top_trial_09,kempten_am,signoff,0.406,0.000,0.118,,,,44fc2cb

@@ -18,6 +18,8 @@ check_antennas -report_file $reports/6_final_antennas.txt
 # LAST VIOLATIONS
 # The routed bank is extracted corner by corner, each with its own rules, and the last misses
 # are repaired on those parasitics; only the nets that the repair touches are routed again.
+# Extraction runs in a session of its own (extract_apart), since OpenRCX drops the router's
+# patches from every wire that it reads.
 # On the bank of run bank_signoff_10 sign-off found a scan link 0.027 ns short of hold at
 # ff, and port registers up to 0.327 ns after their mean (limit 0.3): the leaves at the far
 # end of a gate buffer's star, which can reach opposite corners of the bank and carry
@@ -29,7 +31,7 @@ source flow/common/eco_round.tcl
 source flow/common/corner_rc.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
-extract_corners $level_dir/6_final_routed
+extract_apart $level_dir/6_final_routed
 
 proc leaf_arrivals {} {
     set leaves [dict create]
@@ -111,7 +113,7 @@ global_connect
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
 eco_legalize $snapshot
 eco_route [eco_touched_nets $snapshot] 6_final_eco
-extract_corners $level_dir/6_final_eco
+extract_apart $level_dir/6_final_eco
 report_worst_slack -max
 report_worst_slack -min
 puts "after the late leaves: [register_range]"

@@ -3,6 +3,8 @@
 # changed or moved, and their routing. The calling script sets block, reports
 # and the incremental global route.
 
+set ::eco_round_dir [file dirname [info script]]
+
 # Placement of every instance and pin count of every net
 proc eco_snapshot {} {
     global block
@@ -128,6 +130,26 @@ proc extract_corners {prefix} {
         extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules_rc.calibre
         write_spef ${prefix}_$corner.spef
     }
+    foreach corner $corners {
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}
+
+# EXTRACTION APART
+# OpenRCX rewrites every wire of the database that it extracts and drops the
+# detailed router's patches (the RECT shapes that it adds where a shape would
+# be under the minimum area): the bank's final database lost all 2,354 of
+# them, and sign-off found 481 met3 shapes under the minimum area. Where the
+# wires must stay as routed, the database is written to a file and extracted
+# by a session of its own, and this session reads the SPEF files alone.
+proc extract_apart {prefix} {
+    global corners
+    write_db ${prefix}_extract.odb
+    set ::env(EXTRACT_DB) ${prefix}_extract.odb
+    set ::env(EXTRACT_PREFIX) $prefix
+    exec openroad -no_init -no_splash -exit -threads $::env(THREADS) -log ${prefix}_extract.log \
+        [file join $::eco_round_dir extract.tcl] > ${prefix}_extract.out 2>@1
+    file delete ${prefix}_extract.odb
     foreach corner $corners {
         read_spef -corner $corner ${prefix}_$corner.spef
     }
