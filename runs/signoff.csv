@@ -6,15 +6,15 @@ am_bank,bench_latency_cycles,10
 am_bank,bench_latency_spread_cycles,0
 am_bank,bench_workload_end_ns,467376
 am_bank,bench_workload_start_ns,429577
-am_bank,cell_area_um2,169633
+am_bank,cell_area_um2,167579
 am_bank,core_area_um2,295283
 am_bank,die_area_um2,307315
 am_bank,excepted_endpoints,0
 am_bank,exceptions,1
-am_bank,hold_slack_ns,0.052088
+am_bank,hold_slack_ns,0.047119
 am_bank,period_ns,12.475
-am_bank,power_mw,2.63864
-am_bank,setup_slack_ns,0.295004
-am_bank,synth_cells,9656
-am_bank,timed_endpoints,17462
-am_bank,wire_length_um,800604
+am_bank,power_mw,1.68294
+am_bank,setup_slack_ns,0.10424
+am_bank,synth_cells,9721
+am_bank,timed_endpoints,17467
+am_bank,wire_length_um,823356
