@@ -109,6 +109,7 @@ module kempten_am #(
   ) u_config (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .req           (req),
     .req_command   (req_command),
     .req_address   (req_address),
@@ -236,6 +237,7 @@ module kempten_am #(
   am_hit_gate u_gate (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .run       (run),
     .slot_end  (slot_end),
     .boundary  (boundary),
