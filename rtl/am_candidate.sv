@@ -19,25 +19,39 @@ module am_candidate (
   // the count restarts at 255 so that the aligning crossing is number 0.
   logic [3:0] first_delay;
   logic [7:0] crossing;
+  logic       crossing_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       first_delay <= 4'd0;
-      crossing <= 8'd255;
-    end else begin
+    else
       first_delay <= {first_delay[2:0], hit_bus_first};
-      crossing <= crossing + {7'd0, first_delay[3]};
-    end
+  end
+
+  am_clock_gate u_crossing_gate (
+    .clk         (clk),
+    .enable      (first_delay[3]),
+    .test_enable (scan_en),
+    .gated_clk   (crossing_clk)
+  );
+
+  always_ff @(posedge crossing_clk or negedge rst_n) begin
+    if (!rst_n)
+      crossing <= 8'd255;
+    else
+      crossing <= crossing + 8'd1;
   end
 
   // PARITY CHECK
   logic [3:0]   return_bad;
   logic [3:0]   return_good;
+  logic [3:0]   return_valid;
   logic [255:0] bitmap_in;
 
   for (genvar b = 0; b < 4; b++) begin : g_return
     assign return_bad[b] = ^returns[66*b +: 66];
-    assign return_good[b] = !return_bad[b] && returns[66*b+64];
+    assign return_valid[b] = returns[66*b+64];
+    assign return_good[b] = !return_bad[b] && return_valid[b];
     assign bitmap_in[64*b +: 64] = return_good[b] ? returns[66*b +: 64] : 64'd0;
   end
 
@@ -51,7 +65,10 @@ module am_candidate (
   // RETURN REGISTER
   // The bitmap registers feed the candidate port's address and select, so
   // they take a synchronous reset and load only when the new or old value is
-  // nonzero.
+  // nonzero. The gate opens on the returns' valid bits rather than on the
+  // parity check, whose XOR tree is too slow for a gate near the root of its
+  // branch; a return with bad parity then loads zeros into a bitmap that is
+  // already zero.
   logic         bitmap_clk;
   logic [255:0] bitmap;
   logic         found_a;
@@ -60,7 +77,7 @@ module am_candidate (
 
   am_clock_gate u_bitmap_gate (
     .clk         (clk),
-    .enable      (!rst_n || (|return_good) || found_a),
+    .enable      (!rst_n || (|return_valid) || found_a),
     .test_enable (scan_en),
     .gated_clk   (bitmap_clk)
   );
@@ -204,6 +221,7 @@ module am_candidate (
   logic        sum_valid;
   logic [6:0]  sum_bank [4];
   logic [8:0]  total;
+  logic        dropped_clk;
 
   am_clock_gate u_count_gate (
     .clk         (clk),
@@ -234,12 +252,24 @@ module am_candidate (
   assign total = 9'(sum_bank[0]) + 9'(sum_bank[1]) + 9'(sum_bank[2]) + 9'(sum_bank[3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       count_valid <= 1'b0;
+    else
+      count_valid <= found_a;
+  end
+
+  am_clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      (count_valid || sum_valid || dropped_roads != 9'd0),
+    .test_enable (scan_en),
+    .gated_clk   (dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sum_valid <= 1'b0;
       dropped_roads <= 9'd0;
     end else begin
-      count_valid <= found_a;
       sum_valid <= count_valid;
       dropped_roads <= (sum_valid && total > 9'd2) ? total - 9'd2 : 9'd0;
     end
