@@ -73,3 +73,8 @@ top_signoff_08,kempten_am,signoff,0.370,0.000,0.087,,,,3ca0d9c
 project_checks_04,flat,eco,0.370,0.000,0.047,,,,3ca0d9c
 top_eco_09,kempten_am,eco,0.406,0.000,0.090,,,,44fc2cb
 top_trial_09,kempten_am,signoff,0.406,0.000,0.118,,,,44fc2cb
+bank_route_09,am_bank,final,-0.037,,0.050,,0,,16ac54b
+bank_signoff_14,am_bank,signoff,0.104,0.000,0.047,,0,167580,16ac54b
+top_eco_10,kempten_am,eco,0.405,0.000,0.092,,,,c5f0611
+top_signoff_10,kempten_am,signoff,0.405,0.000,0.118,,0,151930,c5f0611
+project_checks_06,flat,eco,0.405,0.000,0.047,,,,406086f
