@@ -483,44 +483,6 @@ registers) and at the top for each gated register group. Every gate is
 ``sky130_fd_sc_hd__sdlclkp`` with ``scan_en`` on its test enable. The flow
 chooses its drive strength.
 
-At the top every register group that does not load in every cycle has its own
-gate. A gate's enable is true in every cycle in which a register of its group
-can take a new value, including a synchronous reset, so the registers load
-exactly as they would on the free clock. Besides the datapath gates, the top
-has these:
-
-=============================== ========================================= ==================================
-Gate                            Registers                                 Enable
-=============================== ========================================= ==================================
-``u_config.u_request_gate``     ``command``, ``address``, ``data``        ``take``
-``u_config.u_sequence_gate``    ``step``, ``held_valid``, ``gold_pair``,  reset, ``take``, any step,
-                                ``ack``                                   ``gold_pair`` or ``ack``
-``u_config.u_decode_gate``      ``status_held``, ``held_road``,           step 1
-                                ``held_data``
-``u_config.u_result_gate``      read registers, ``ack_data``,             step 3 or 4
-                                ``ack_status``
-``u_config.u_register_gate``    strobes, ``run``, ``threshold``, event    reset, step 1 or 2, an event at
-                                registers, counters, double-error road    the inputs or in the event
-                                                                          registers
-``u_station_gate`` (8)          one port 0 station each (select, write    reset, an access, the second
-                                enable, address, data)                    golden word or the select low
-``u_hit.u_valid_gate``          valid bits of the pin, lookup and         reset, a valid bit at the pins
-                                superstrip registers                      or in these registers
-``u_scrub.u_road_gate``         ``road``, ``slot_live``                   ``slot_end``
-``u_gate.u_pass_gate``          pass count, drain and ``opened``          not yet opened, or ``run``
-                                                                          changed
-``u_cand.u_crossing_gate``      ``crossing``                              ``first_delay[3]``
-``u_cand.u_dropped_gate``       ``sum_valid``, ``dropped_roads``          ``count_valid``, ``sum_valid``
-                                                                          or a nonzero count
-=============================== ========================================= ==================================
-
-Only 37 flops stay on the free clock: the synchronizers, the arming after
-reset, the scrub slot counter, the crossing phase and number delay, and
-single-bit pulse registers. Every enable is launched by ``clk`` flops and has
-nearly a cycle to settle before the next rising edge at its gate, which stands
-near the root of its branch. The valid gate also reads the ``hit_valid`` pins,
-as the strip gate does, so both share that port's input budget.
-
 Port budgets and skew
 ~~~~~~~~~~~~~~~~~~~~~
 

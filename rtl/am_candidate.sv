@@ -19,27 +19,15 @@ module am_candidate (
   // the count restarts at 255 so that the aligning crossing is number 0.
   logic [3:0] first_delay;
   logic [7:0] crossing;
-  logic       crossing_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
       first_delay <= 4'd0;
-    else
-      first_delay <= {first_delay[2:0], hit_bus_first};
-  end
-
-  am_clock_gate u_crossing_gate (
-    .clk         (clk),
-    .enable      (first_delay[3]),
-    .test_enable (scan_en),
-    .gated_clk   (crossing_clk)
-  );
-
-  always_ff @(posedge crossing_clk or negedge rst_n) begin
-    if (!rst_n)
       crossing <= 8'd255;
-    else
-      crossing <= crossing + 8'd1;
+    end else begin
+      first_delay <= {first_delay[2:0], hit_bus_first};
+      crossing <= crossing + {7'd0, first_delay[3]};
+    end
   end
 
   // PARITY CHECK
@@ -221,7 +209,6 @@ module am_candidate (
   logic        sum_valid;
   logic [6:0]  sum_bank [4];
   logic [8:0]  total;
-  logic        dropped_clk;
 
   am_clock_gate u_count_gate (
     .clk         (clk),
@@ -252,24 +239,12 @@ module am_candidate (
   assign total = 9'(sum_bank[0]) + 9'(sum_bank[1]) + 9'(sum_bank[2]) + 9'(sum_bank[3]);
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
-      count_valid <= 1'b0;
-    else
-      count_valid <= found_a;
-  end
-
-  am_clock_gate u_dropped_gate (
-    .clk         (clk),
-    .enable      (count_valid || sum_valid || dropped_roads != 9'd0),
-    .test_enable (scan_en),
-    .gated_clk   (dropped_clk)
-  );
-
-  always_ff @(posedge dropped_clk or negedge rst_n) begin
     if (!rst_n) begin
+      count_valid <= 1'b0;
       sum_valid <= 1'b0;
       dropped_roads <= 9'd0;
     end else begin
+      count_valid <= found_a;
       sum_valid <= count_valid;
       dropped_roads <= (sum_valid && total > 9'd2) ? total - 9'd2 : 9'd0;
     end

@@ -4,7 +4,6 @@ module am_config #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        req,
   input  logic [7:0]  req_command,
   input  logic [15:0] req_address,
@@ -116,61 +115,23 @@ module am_config #(
 
   logic [4:1] step;
   logic       take;
-  logic       gold_pair;
-  logic       sequence_clk;
 
   assign take = armed && req_seen && ring_ready && !ack && step == 4'd0;
 
-  am_clock_gate u_sequence_gate (
-    .clk         (clk),
-    .enable      (!rst_n || take || step != 4'd0 || gold_pair || ack),
-    .test_enable (scan_en),
-    .gated_clk   (sequence_clk)
-  );
-
-  always_ff @(posedge sequence_clk) begin
+  always_ff @(posedge clk) begin
     step <= rst_n ? {step[3:1], take} : 4'd0;
   end
-
-  // STEP CLOCKS
-  // Decode results are held in step 1, read data in step 3 and the
-  // acknowledge in step 4.
-
-  logic decode_clk;
-  logic result_clk;
-
-  am_clock_gate u_decode_gate (
-    .clk         (clk),
-    .enable      (step[1]),
-    .test_enable (scan_en),
-    .gated_clk   (decode_clk)
-  );
-
-  am_clock_gate u_result_gate (
-    .clk         (clk),
-    .enable      (step[3] || step[4]),
-    .test_enable (scan_en),
-    .gated_clk   (result_clk)
-  );
-
-  // REQUEST CAPTURE
 
   logic [7:0]  command;
   logic [15:0] address;
   logic [31:0] data;
-  logic        request_clk;
 
-  am_clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (take),
-    .test_enable (scan_en),
-    .gated_clk   (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
-    command <= req_command;
-    address <= req_address;
-    data <= req_data;
+  always_ff @(posedge clk) begin
+    if (take) begin
+      command <= req_command;
+      address <= req_address;
+      data <= req_data;
+    end
   end
 
   // DECODE
@@ -250,7 +211,6 @@ module am_config #(
     ) u_station (
       .clk          (clk),
       .rst_n        (rst_n),
-      .scan_en      (scan_en),
       .access       (access),
       .issue        (access && allowed),
       .write        (is_write),
@@ -276,7 +236,6 @@ module am_config #(
   ) u_cand_station (
     .clk          (clk),
     .rst_n        (rst_n),
-    .scan_en      (scan_en),
     .access       (cand_access),
     .issue        (cand_access && allowed),
     .write        (is_write),
@@ -301,6 +260,7 @@ module am_config #(
   logic        pair;
   logic        gold_access;
   logic        gold_issue;
+  logic        gold_pair;
   logic        gold_second;
   logic [8:0]  gold_address_next;
   logic [31:0] gold_data_next;
@@ -311,7 +271,7 @@ module am_config #(
   assign gold_access = golden && (is_read || address[0]);
   assign gold_issue = gold_access && allowed;
 
-  always_ff @(posedge sequence_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
     end else if (hold_even) begin
@@ -321,7 +281,7 @@ module am_config #(
     end
   end
 
-  always_ff @(posedge decode_clk) begin
+  always_ff @(posedge clk) begin
     if (hold_even) begin
       held_road <= address[8:1];
       held_data <= data;
@@ -330,7 +290,7 @@ module am_config #(
 
   // The pair flag ignores reset and run on purpose. The second word follows
   // exactly when the station really issued the first.
-  always_ff @(posedge sequence_clk) begin
+  always_ff @(posedge clk) begin
     gold_pair <= gold_access && pair;
   end
 
@@ -355,7 +315,6 @@ module am_config #(
   ) u_gold_station (
     .clk          (clk),
     .rst_n        (rst_n),
-    .scan_en      (scan_en),
     .access       (gold_access),
     .issue        (gold_issue),
     .write        (is_write),
@@ -375,14 +334,14 @@ module am_config #(
   logic [31:0] gold_read;
 
   for (genvar layer = 0; layer < 6; layer++) begin : g_map_read
-    always_ff @(posedge result_clk) begin
+    always_ff @(posedge clk) begin
       if (step[3] && is_read && target == 4'(layer)) begin
         map_read[8*layer +: 8] <= map_dout0[8*layer +: 8];
       end
     end
   end
 
-  always_ff @(posedge result_clk) begin
+  always_ff @(posedge clk) begin
     if (step[3] && is_read && target == TARGET_CAND) begin
       cand_read <= cand_dout0;
     end
@@ -402,41 +361,6 @@ module am_config #(
   logic        double_found;
   logic [7:0]  double_road_held;
 
-  // EVENT INPUTS
-  // Events are registered at the boundary to keep the counter adders apart
-  // from datapath logic. Counts lag their events by one cycle.
-
-  logic       phase_error_q;
-  logic [2:0] parity_errors_q;
-  logic [8:0] dropped_roads_q;
-  logic       corrected_q;
-  logic       double_error_q;
-  logic [7:0] double_road_q;
-  logic       pass_end_q;
-
-  // REGISTER CLOCK
-  // The event registers sample their inputs in every cycle, so the gate is
-  // open while an event is at the inputs or still held. A strobe is loaded in
-  // step 1 and is set only while step 2 is, so step 2 covers its return to zero.
-
-  logic events_in;
-  logic events_held;
-  logic register_clk;
-
-  assign events_in = phase_error || parity_errors != 3'd0 || dropped_roads != 9'd0
-                  || corrected || double_error || pass_end;
-  assign events_held = phase_error_q || parity_errors_q != 3'd0 || dropped_roads_q != 9'd0
-                    || corrected_q || double_error_q || pass_end_q;
-
-  am_clock_gate u_register_gate (
-    .clk         (clk),
-    .enable      (!rst_n || step[1] || step[2] || events_in || events_held),
-    .test_enable (scan_en),
-    .gated_clk   (register_clk)
-  );
-
-  // WRITE STROBES
-
   assign register_write = step[1] && target == TARGET_REGS && is_write && !bad && !refused;
 
   always_comb begin
@@ -446,7 +370,7 @@ module am_config #(
     end
   end
 
-  always_ff @(posedge register_clk) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       register_strobe <= 16'd0;
       refused_strobe <= 1'b0;
@@ -456,7 +380,7 @@ module am_config #(
     end
   end
 
-  always_ff @(posedge register_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
       threshold <= THRESHOLD_RESET;
@@ -470,9 +394,19 @@ module am_config #(
     end
   end
 
-  // EVENT REGISTERS
+  // EVENT INPUTS
+  // Events are registered at the boundary to keep the counter adders apart
+  // from datapath logic. Counts lag their events by one cycle.
 
-  always_ff @(posedge register_clk or negedge rst_n) begin
+  logic       phase_error_q;
+  logic [2:0] parity_errors_q;
+  logic [8:0] dropped_roads_q;
+  logic       corrected_q;
+  logic       double_error_q;
+  logic [7:0] double_road_q;
+  logic       pass_end_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_error_q <= 1'b0;
       parity_errors_q <= 3'd0;
@@ -490,14 +424,11 @@ module am_config #(
     end
   end
 
-  // The road is used only with its double error, so it is taken only then.
-  always_ff @(posedge register_clk) begin
-    if (double_error) begin
-      double_road_q <= double_road;
-    end
+  always_ff @(posedge clk) begin
+    double_road_q <= double_road;
   end
 
-  always_ff @(posedge register_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       double_found <= 1'b0;
       double_road_held <= 8'd0;
@@ -518,7 +449,7 @@ module am_config #(
   logic [15:0] scrub_passes_count;
 
   am_config_counter #(.STEP_WIDTH(1)) u_phase_errors (
-    .clk   (register_clk),
+    .clk   (clk),
     .rst_n (rst_n),
     .clear (register_strobe[REG_PHASE_ERRORS]),
     .step  (phase_error_q),
@@ -526,7 +457,7 @@ module am_config #(
   );
 
   am_config_counter #(.STEP_WIDTH(3)) u_parity_errors (
-    .clk   (register_clk),
+    .clk   (clk),
     .rst_n (rst_n),
     .clear (register_strobe[REG_PARITY_ERRORS]),
     .step  (parity_errors_q),
@@ -534,7 +465,7 @@ module am_config #(
   );
 
   am_config_counter #(.STEP_WIDTH(9)) u_dropped_roads (
-    .clk   (register_clk),
+    .clk   (clk),
     .rst_n (rst_n),
     .clear (register_strobe[REG_DROPPED_ROADS]),
     .step  (dropped_roads_q),
@@ -542,7 +473,7 @@ module am_config #(
   );
 
   am_config_counter #(.STEP_WIDTH(1)) u_refused_writes (
-    .clk   (register_clk),
+    .clk   (clk),
     .rst_n (rst_n),
     .clear (register_strobe[REG_REFUSED_WRITES]),
     .step  (refused_strobe),
@@ -550,7 +481,7 @@ module am_config #(
   );
 
   am_config_counter #(.STEP_WIDTH(1)) u_corrected (
-    .clk   (register_clk),
+    .clk   (clk),
     .rst_n (rst_n),
     .clear (register_strobe[REG_CORRECTED]),
     .step  (corrected_q),
@@ -558,7 +489,7 @@ module am_config #(
   );
 
   am_config_counter #(.STEP_WIDTH(1)) u_double_errors (
-    .clk   (register_clk),
+    .clk   (clk),
     .rst_n (rst_n),
     .clear (register_strobe[REG_DOUBLE_ERRORS]),
     .step  (double_error_q),
@@ -566,7 +497,7 @@ module am_config #(
   );
 
   am_config_counter #(.STEP_WIDTH(1)) u_scrub_passes (
-    .clk   (register_clk),
+    .clk   (clk),
     .rst_n (rst_n),
     .clear (register_strobe[REG_SCRUB_PASSES]),
     .step  (pass_end_q),
@@ -619,18 +550,20 @@ module am_config #(
 
   logic [2:0] status_held;
 
-  always_ff @(posedge decode_clk) begin
-    status_held <= status;
+  always_ff @(posedge clk) begin
+    if (step[1]) begin
+      status_held <= status;
+    end
   end
 
-  always_ff @(posedge result_clk) begin
+  always_ff @(posedge clk) begin
     if (step[4]) begin
       ack_data <= read_value;
       ack_status <= status_held;
     end
   end
 
-  always_ff @(posedge sequence_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack <= 1'b0;
     end else begin

@@ -18,23 +18,8 @@ module am_hit_input (
   output logic        boundary        // the cycle at the pins is due to end a crossing
 );
 
-  // VALID BITS
-  // The valid bits of the pin, lookup and superstrip registers change only
-  // while a hit is at the pins or in one of them.
-  logic [5:0] pin_valid;
-  logic [5:0] lookup_valid;
-  logic [5:0] superstrip_valid;
-  logic       valid_clk;
-
-  am_clock_gate u_valid_gate (
-    .clk         (clk),
-    .enable      (!rst_n || hit_valid != 6'd0 || pin_valid != 6'd0 || lookup_valid != 6'd0
-                  || superstrip_valid != 6'd0),
-    .test_enable (scan_en),
-    .gated_clk   (valid_clk)
-  );
-
   // PIN REGISTERS
+  logic [5:0]  pin_valid;
   logic        pin_first;
   logic [59:0] pin_strip;
   logic        strip_clk;
@@ -47,11 +32,8 @@ module am_hit_input (
   );
 
   // The valid bits reach the map selects, so they take no asynchronous reset.
-  always_ff @(posedge valid_clk) begin
-    pin_valid <= hit_valid;
-  end
-
   always_ff @(posedge clk) begin
+    pin_valid <= hit_valid;
     pin_first <= hit_first;
   end
 
@@ -112,29 +94,27 @@ module am_hit_input (
   assign boundary = second_next || !aligned_next;
 
   // MAP LOOKUPS
+  logic [5:0] lookup_valid;
   logic       lookup_first;
 
   assign map_csb1 = ~(pin_valid & {6{lookup_enable}});
   assign map_addr1 = pin_strip;
 
-  always_ff @(posedge valid_clk or negedge rst_n) begin
-    if (!rst_n)
-      lookup_valid <= 6'd0;
-    else
-      lookup_valid <= ~map_csb1;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      lookup_valid <= 6'd0;
       lookup_first <= 1'b0;
-    else
+    end else begin
+      lookup_valid <= ~map_csb1;
       lookup_first <= starts_crossing;
+    end
   end
 
   // SUPERSTRIP REGISTER
   logic [5:0]  superstrip_valid_in;
   logic [41:0] superstrip_in;
   logic        superstrip_clk;
+  logic [5:0]  superstrip_valid;
   logic [41:0] superstrip;
   logic        superstrip_first;
 
@@ -153,18 +133,14 @@ module am_hit_input (
     .gated_clk   (superstrip_clk)
   );
 
-  always_ff @(posedge valid_clk or negedge rst_n) begin
-    if (!rst_n)
-      superstrip_valid <= 6'd0;
-    else
-      superstrip_valid <= superstrip_valid_in;
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)
+    if (!rst_n) begin
+      superstrip_valid <= 6'd0;
       superstrip_first <= 1'b0;
-    else
+    end else begin
+      superstrip_valid <= superstrip_valid_in;
       superstrip_first <= lookup_first;
+    end
   end
 
   always_ff @(posedge superstrip_clk) begin

@@ -26,7 +26,6 @@ module am_scrubber (
   logic [2:0] slot;
   logic [7:0] road;
   logic       slot_live;              // low only in the partial slot after reset
-  logic       road_clk;
 
   assign slot_end = (slot == 3'd7);
 
@@ -34,27 +33,16 @@ module am_scrubber (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= 3'd7;
+      road <= 8'd255;
+      slot_live <= 1'b0;
       pass_end <= 1'b0;
     end else begin
       slot <= slot + 3'd1;
+      if (slot_end) begin
+        road <= road + 8'd1;
+        slot_live <= 1'b1;
+      end
       pass_end <= slot_end && slot_live && (road == 8'd255);
-    end
-  end
-
-  am_clock_gate u_road_gate (
-    .clk         (clk),
-    .enable      (slot_end),
-    .test_enable (scan_en),
-    .gated_clk   (road_clk)
-  );
-
-  always_ff @(posedge road_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      road <= 8'd255;
-      slot_live <= 1'b0;
-    end else begin
-      road <= road + 8'd1;
-      slot_live <= 1'b1;
     end
   end
 
@@ -163,11 +151,11 @@ module am_scrubber (
     .gated_clk   (result_clk)
   );
 
-  always_ff @(posedge result_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_single <= 1'b0;
       result_double <= 1'b0;
-    end else begin
+    end else if (result_load) begin
       result_single <= decode_single;
       result_double <= decode_double;
     end

@@ -109,7 +109,6 @@ module kempten_am #(
   ) u_config (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
     .req           (req),
     .req_command   (req_command),
     .req_address   (req_address),
@@ -237,7 +236,6 @@ module kempten_am #(
   am_hit_gate u_gate (
     .clk       (clk),
     .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
     .run       (run),
     .slot_end  (slot_end),
     .boundary  (boundary),

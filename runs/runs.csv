@@ -78,3 +78,4 @@ bank_signoff_14,am_bank,signoff,0.104,0.000,0.047,,0,167580,16ac54b
 top_eco_10,kempten_am,eco,0.405,0.000,0.092,,,,c5f0611
 top_signoff_10,kempten_am,signoff,0.405,0.000,0.118,,0,151930,c5f0611
 project_checks_06,flat,eco,0.405,0.000,0.047,,,,406086f
+top_gating_01,kempten_am,signoff,-0.545,-1.159,0.042,,,,e19c3a5

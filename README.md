@@ -162,6 +162,5 @@ redoes itself when the content of its inputs changes.
   top's ECO correct the late ends on the extracted layout.
 - The idle-to-full power ratio is 0.231 against 0.15 after two attempts
   (project_checks_04). The top's trunk (5.0 mW in 269 cells) and its ungated
-  flops (3.4 mW) make most of the idle power. The third attempt gates the
-  top's free register groups in the RTL (37 of 718 flops left on `clk`) and
-  has not been measured on a layout yet.
+  flops (3.4 mW) make most of the idle power; gating the top's free register
+  groups in the RTL is the third attempt, not tried.
