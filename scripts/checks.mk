@@ -4,7 +4,7 @@ FLAT := $(BUILD)/flat
 FLAT_STAGE ?= final
 CORNER_NAMES := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
 
-.PHONY: flat-views flat-timing bank-budgets clock-checks floorplan-figures power-ratio latency check-selftest project-checks
+.PHONY: flat-views flat-timing bank-budgets clock-checks bus-slack floorplan-figures power-ratio latency check-selftest project-checks
 
 # VIEWS FOR FLAT TIMING
 # Signoff's own output is used when both levels have it; otherwise the flow's final databases are
@@ -64,6 +64,10 @@ bank-budgets: $(FLAT_RUN)/sessions.done
 
 clock-checks: $(FLAT_RUN)/sessions.done
 	python3 scripts/clock_checks.py --flat $(FLAT_RUN)
+
+# Worst flat slack through each bus's bank pins, for the bus plan
+bus-slack: $(FLAT_RUN)/sessions.done
+	python3 scripts/bus_slack.py --flat $(FLAT_RUN)
 
 # FLOORPLAN
 FLOORPLAN_TOP_ODB ?= $(TOP)/3_place.odb

@@ -1,0 +1,63 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import sys
+from pathlib import Path
+
+BANKS = ["u_bank0", "u_bank1", "u_bank2", "u_bank3"]
+BUSES = [
+    ("hit bus", ["hit_in*", "hit_first_in", "hit_out*", "hit_first_out"], BANKS),
+    ("write bus", ["wr_in*", "wr_out*"], BANKS),
+    ("returns of u_bank1 and u_bank3", ["road_out*"], ["u_bank1", "u_bank3"]),
+    ("returns of u_bank0 and u_bank2", ["road_out*", "thru_in*", "thru_out*"], BANKS),
+    ("reset and threshold", ["rst_n", "threshold*"], BANKS),
+]
+
+
+# Worst setup slack at ss and worst hold slack at ff through the bank pins of each bus, from the
+# flat run's tables; a bus with no timed pin fails.
+def read(path):
+    rows = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 7:
+            raise ValueError(f"{path}:{number}: unparsed line")
+        times = [float(field) if field else None for field in fields[3:]]
+        rows.append((fields[0], *times))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--flat", required=True)
+    flat = Path(parser.parse_args().flat)
+    failed = False
+    print(f"{'bus':34} {'setup ss':>9} {'hold ff':>8}")
+    for name, patterns, banks in BUSES:
+        setup = []
+        hold = []
+        for bank in banks:
+            for corner, kind in (("ss_100C_1v60", setup), ("ff_n40C_1v95", hold)):
+                for port, arrival_max, required_max, arrival_min, required_min in read(
+                        flat / f"flat_func_{corner}_{bank}.tsv"):
+                    if name.startswith("returns of u_bank0") and bank in ("u_bank1", "u_bank3") \
+                            and port.startswith("road_out"):
+                        continue
+                    if not any(fnmatch.fnmatchcase(port, pattern) for pattern in patterns):
+                        continue
+                    if kind is setup and None not in (arrival_max, required_max):
+                        setup.append(required_max - arrival_max)
+                    if kind is hold and None not in (arrival_min, required_min):
+                        hold.append(arrival_min - required_min)
+        if not setup or not hold:
+            print(f"FAIL  {name}: no timed pin")
+            failed = True
+            continue
+        print(f"{name:34} {min(setup):+9.3f} {min(hold):+8.3f}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
