@@ -483,6 +483,21 @@ registers) and at the top for each gated register group. Every gate is
 ``sky130_fd_sc_hd__sdlclkp`` with ``scan_en`` on its test enable. The flow
 chooses its drive strength.
 
+A gate's enable must settle before the next rising edge at the gate, which
+stands near the root of its branch, about 1.7 ns before the registers' mean
+at ss. The candidate's bitmap gate therefore opens on the valid bits of the
+four returns, not on their parity check, whose 66-input XOR tree from the
+bank pins left the banks' output budget 0.404 ns short (project_checks_06).
+A return with bad parity then loads zeros into a bitmap that is already
+zero.
+
+The top keeps about 700 flops on ``clk`` with no gate (the configuration
+controller, the map, candidate and golden port-0 registers and the hit valid
+bits). A trial put them behind 18 more gates (``runs/top_gating_01.rst``).
+Idle power fell from 13.41 to 10.37 mW, a ratio of 0.186, but each gate
+delayed its registers, the top's tree came out about 1 ns later and the
+layout missed setup and the clock slew limit, so the gates were not kept.
+
 Port budgets and skew
 ~~~~~~~~~~~~~~~~~~~~~
 
