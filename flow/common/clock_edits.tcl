@@ -23,17 +23,6 @@ proc pins_centre {pins} {
     return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
 }
 
-# The tree builder places its buffers before legalization, some outside the
-# core (one stood at x = -20.3 um, and insert_buffer stops at a negative
-# location), so a location is held inside the core.
-proc inside_core {x y} {
-    global block dbu
-    set core [$block getCoreArea]
-    set x [expr {min(max($x, [$core xMin] / double($dbu)), [$core xMax] / double($dbu))}]
-    set y [expr {min(max($y, [$core yMin] / double($dbu)), [$core yMax] / double($dbu))}]
-    return [list $x $y]
-}
-
 # Pins grouped within a radius of the first pin of each group, and for each
 # group the location of its pin nearest the group's centre
 proc pin_groups {pins radius} {
@@ -68,7 +57,7 @@ proc pin_groups {pins radius} {
                 set location [list $x $y]
             }
         }
-        lappend result [list $members [inside_core {*}$location]]
+        lappend result [list $members $location]
     }
     return $result
 }
