@@ -69,6 +69,23 @@ Each bank carries one register stage on every feedthrough for these reasons:
   bank's through register delays the west returns by one cycle. Both paths are
   10 cycles long, so the latency spread is zero by construction.
 
+The bench measures the latency from the last hit of a crossing to its first
+candidate for each bank, on the RTL and on the final netlists with their
+clock trees (the workload test, in the release run):
+
+======== ============== ====================== =======
+Instance RTL (cycles)   final netlist (cycles) Limit
+======== ============== ====================== =======
+u_bank0  10             10                     13
+u_bank1  10             10                     13
+u_bank2  10             10                     13
+u_bank3  10             10                     13
+======== ============== ====================== =======
+
+The RTL figures come from project_checks_07 and the netlist figures from the
+gate-level workload run of top_signoff_11 (``scripts/latency.py`` on its
+log).
+
 The cost is small. The hit and write registers also serve their own bank, and
 only the west banks' through register has no use in its place. Its input is
 tied to zero at the top, so it never loads.
@@ -85,9 +102,9 @@ the power straps on met4 outside the macros and banks and on met5 across the
 whole core. The flat slack column gives the worst setup slack at ss_100C_1v60
 and the worst hold slack at ff_n40C_1v95 of the paths through each bus's bank
 pins, over the four bank instances, from the flat run of the routed layouts
-(``runs/project_checks_02.rst``, bank of run bank_route_05, top after its ECO
-of run top_eco_04). Every bus pin meets hold flat, the worst by +0.46 ns. The
-buses that stay inside the top were not broken out.
+(project_checks_07 of the release run, ``make bus-slack``). Every bus pin
+meets hold flat, the worst by +0.464 ns. The buses that stay inside the top
+were not broken out, and their column is empty.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +123,7 @@ buses that stay inside the top were not broken out.
      - top met3, met4. Bank met1 to met4, pins met3.
      - ``hit_in``, ``hit_first_in`` (west) to ``hit_out``,
        ``hit_first_out`` (east)
-     - +4.52 / +0.63
+     - +4.761 / +0.762
    * - Write bus {valid, road[7:0], pattern[41:0]}
      - 51
      - W0 scrubber bus register. W1 east bank write register. W2 west bank
@@ -114,20 +131,20 @@ buses that stay inside the top were not broken out.
        pattern register, east bank pattern flops. W4 west bank pattern flops.
      - top met3, met4. Bank met1 to met4, pins met3.
      - ``wr_in`` (east) to ``wr_out`` (west)
-     - +4.86 / +0.49
+     - +5.578 / +1.104
    * - Returns of ``u_bank1`` and ``u_bank3`` {parity, valid, road[63:0]}
      - 2 x 66
      - E7 road register. E8 top return register.
      - top met3, met4. Bank pins met3.
      - none
-     - +2.17 / +0.65
+     - +2.527 / +0.464
    * - Returns of ``u_bank0`` and ``u_bank2``
      - 2 x 66
      - E6 road register. E7 east bank through register. E8 top return
        register.
      - top met3, met4. Bank met1 to met4, pins met3.
      - ``thru_in`` (west) to ``thru_out`` (east)
-     - +1.74 / +0.72
+     - +2.645 / +0.515
    * - Map lookups, six maps
      - 6 x (10 + 1) out, 6 x 8 in
      - E1 hit pin registers give address and chip select. E2 map port 1 takes

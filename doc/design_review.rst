@@ -16,13 +16,12 @@ notes, Supply).
 
 The last column names the test or run that covers each finding. Testbench
 runs are named by their plusargs (``+test=NAME``). Every run of the bench
-passes on the RTL with the core gate in the sign-off runs bank_signoff_08 and
-top_signoff_04 (bench, 15 of 15 and 16 of 16 items). Flow findings are covered
-by a record in ``runs/``, by the CI floorplan check or by the project's own
-checks. The scan shift simulation passed on every chain of the routed levels
-before the clock rework (``runs/project_checks_01.rst``) and was not run again
-on the reworked layouts. The top's IR run fed at the met5 strap ends reads
-0.343% (top_signoff_04).
+passes on the RTL and on the final netlists in the release run's sign-off
+runs bank_signoff_15 and top_signoff_11 (bench, 15 of 15 and 16 of 16 items).
+Flow findings are covered by a record in ``runs/``, by the CI floorplan check
+or by the project's own checks. The scan shift simulation passes on every
+chain of both routed levels in the release run (``runs/release_run_02.rst``).
+The top's IR run fed at the met5 strap ends reads 0.343% (top_signoff_11).
 
 .. list-table::
    :header-rows: 1
@@ -208,13 +207,11 @@ on the reworked layouts. The top's IR run fed at the met5 strap ends reads
        gates and six stages below the pin.
      - ``runs/bank_cts_02.rst`` (latency by group), bench runs
 
-The covering runs of the third pass do not all pass yet. In
-``runs/project_checks_02.rst`` the flat run has no hold miss across a bank
-boundary (C1) and the banks' port registers stand 0.087 ns apart (C4), but the
-top's port registers stood up to 0.976 ns from the banks' at the slow corner,
-so ``clock-checks`` and ``bank-budgets`` failed on C3. The top's tree was
-rebuilt for C3 (``runs/top_tree_02.rst``): the banks on a branch of their own
-and the top's branches balanced by stages; its flat figures are in the
-README. The bank's own sign-off now passes its port register skew (C2, C5;
-bank_signoff_11, ``runs/bank_clock_03.rst``). Open items stand in
-``signoff/pending``.
+The covering runs of the third pass do not all pass yet. In the release run
+(project_checks_07) the flat run has no hold miss across a bank boundary
+(C1), and both levels pass sign-off's port register skew (C2, C5;
+bank_signoff_15, top_signoff_11). The port registers of any two banks stand
+0.213 ns apart at ss (C4, plan window 0.2 ns), and the top's port registers
+up to 0.789 ns from the banks' (C3), so ``clock-checks`` fails on C3 and C4,
+and ``bank-budgets`` on one output (u_bank1 ``road_out[62]``, through the
+bitmap gate's enable). Open items stand in ``signoff/pending``.

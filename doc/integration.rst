@@ -23,13 +23,15 @@ both, shift  50 ns     the scan clock, with ``scan_en`` high               south
 The ``clk`` pin is placed on the south edge near the centre line of the block.
 The insertion delay from the ``clk`` pin to any register or SRAM clock pin must
 be at most 6.0 ns, measured flat across both levels. The routed block
-reaches its registers 3.965 to 5.399 ns after the pin at ss_100C_1v60 and
-1.473 to 2.037 ns at ff_n40C_1v95, its SRAM clock pins 4.047 to 5.134 ns at
-ss, and the banks' registers 3.988 to 4.867 ns at ss (flat run
-project_checks_04). The port budgets count from the mean clock arrival at the
-block's registers, 4.485 ns at ss (the port reference of sign-off run
-top_signoff_08). ``ring_clk`` reaches its registers 1.65 to 2.08 ns after its
-pin at ss (flow report of the ECO stage, run top_eco_08).
+reaches its registers 3.960 to 5.433 ns after the pin at ss_100C_1v60 and
+1.473 to 2.039 ns at ff_n40C_1v95, its SRAM clock pins 4.036 to 4.919 ns at
+ss, and the banks' registers 3.969 to 4.843 ns at ss (flat run
+project_checks_07). The port budgets count from the mean clock arrival at the
+block's registers, 4.459 ns at ss and 1.671 ns at ff (the port reference of
+sign-off run top_signoff_11). The port registers stand within 0.296 ns of that
+mean at ss. ``ring_clk`` reaches its registers 1.870 ns after its pin on
+average at ss, its port registers within 0.108 ns of that mean
+(top_signoff_11).
 The receivers and the serializer should be balanced to these figures.
 
 Both clocks must run while either reset is held.
@@ -123,6 +125,8 @@ feed point on the north or south edge.
 The static drop is held to 3% per rail from those feed points, 1.0% inside a
 bank and 2.0% at the top. The chip grid's own drop comes on top of that. The
 analysis assumes 6 mW for each map SRAM and 10 mW for each 32-bit SRAM.
+In the release run the drop is 0.006% of the supply inside a bank and 0.343%
+at the top (bank_signoff_15, top_signoff_11).
 
 Hand-off views
 --------------
@@ -193,6 +197,8 @@ fail on a sign-off report whose setup slack differed by 4.956 ns. Comparing
 with the flow's own final reports, as before, missed on the bank by 0.065 ns,
 because those reports read the SDC before extraction and so count the port
 budgets from another register.
+
+HANDOFF_RESULT
 
 The SRAM Liberty views are typical only and are derated by 10%. Timing figures
 that depend on them, the Liberty view of the top included, are estimates.

@@ -485,11 +485,14 @@ chooses its drive strength.
 
 A gate's enable must settle before the next rising edge at the gate, which
 stands near the root of its branch, about 1.7 ns before the registers' mean
-at ss. The candidate's bitmap gate therefore opens on the valid bits of the
-four returns, not on their parity check, whose 66-input XOR tree from the
-bank pins left the banks' output budget 0.404 ns short (project_checks_06).
-A return with bad parity then loads zeros into a bitmap that is already
-zero.
+at ss. The candidate's bitmap gate opens on the parity check of the four
+returns, a 66-input XOR tree from the bank pins, and that path leaves the
+banks' output budget for ``road_out`` 0.404 ns short at u_bank1
+(project_checks_06). Opening the gate on the returns' valid bits alone gives
+the same registers, since a return with bad parity loads zeros into a bitmap
+that is already zero. That change was tried, but the top that synthesis made
+of it did not close in the flow as it stands (``runs/release_run_02.rst``),
+so the release keeps the parity check in the enable.
 
 The top keeps about 700 flops on ``clk`` with no gate (the configuration
 controller, the map, candidate and golden port-0 registers and the hit valid

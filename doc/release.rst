@@ -31,40 +31,27 @@ Specification                  Interface of kempten_am, kempten-am plan, bus
 Release run
 -----------
 
-``make signoff`` was started from a clean clone for this release and did not
-run to its end: the bank's final stage failed or undid its clock repair in
-the attempts to keep the router's met3 patches, and the run was stopped before
-the top (``runs/release_1_0.rst``). The figures of the release therefore come
-from the working build, built stage by stage at 8 threads with the stage
-scripts of the release:
+``make signoff`` and ``make handoff`` ran from a clean clone at commit
+602d2e5 and 8 threads (``runs/release_run_02.rst``):
 
 ============================ ============================= ====================
 Run                          Verdict or figure             Record
 ============================ ============================= ====================
-bank_signoff_12              am_bank SIGNOFF OPEN, 26      runs/bank_clock_03.rst
-                             groups passed; open drc,
-                             routing (met3 minimum area),
-                             record
-top_signoff_08               kempten_am SIGNOFF FAIL, 26   runs/top_tree_02.rst
-                             groups passed; failed clocks
-                             (port register skew), drc and
-                             lvs (the bank inside it);
-                             open levels, record
-project_checks_04            flat timing, insertion delay, runs/project_checks_04.rst
-                             floorplan figures and latency
-                             pass; port register skews,
+bank_signoff_15              am_bank SIGNOFF PASS, 29      runs/release_run_02.rst
+                             groups passed
+top_signoff_11               kempten_am SIGNOFF PASS, 30   runs/release_run_02.rst
+                             groups passed
+project_checks_07            flat timing, insertion delay, runs/release_run_02.rst
+                             floorplan figures, latency
+                             and scan shift pass; port
+                             register skew top to bank,
                              one bank budget and the idle
                              power ratio fail
+handoff_02                   every view of both levels     runs/release_run_02.rst
+                             built and read back
 ============================ ============================= ====================
 
-``signoff run --release`` on the same databases: am_bank gives SIGNOFF FAIL
-with 26 groups passed, failing drc, routing (the met3 minimum area) and
-record (build/signoff_release/am_bank); kempten_am gives SIGNOFF FAIL with 26 groups passed, failing drc and lvs (the
-bank inside it), clocks (port register skew), levels and record
-(build/signoff_release/kempten_am).
-
-CI passed in a fresh clone at commit d037a1e, whose tests and CI flow are
-those of the release, in 6.5 minutes.
+RELEASE_BARS
 
 Open at release
 ---------------
@@ -72,12 +59,13 @@ Open at release
 Every open item stands in ``signoff/pending`` with its figure and cause, and
 the README lists them with the known weaknesses. In short:
 
-- am_bank: the met3 minimum area on 481 nets after the final stage's
-  rerouting, and its run record.
-- kempten_am: the skew of its port registers about the mean arrival of its
-  registers, the levels check (the bank is not signed off) and its record.
-- Project checks: the skew between the top's and the banks' port registers,
-  one bank budget (u_bank1 ``road_out[62]``), and the idle-to-full power
-  ratio (0.231 against 0.15, two attempts of three).
-- ``make signoff`` from a clean checkout, and the top's hand-off views on the
-  final top.
+- The skew between the top's port registers and the banks' (0.789 ns at ss
+  against the plan's 0.2 ns). The ECO moves registers one whole clock stage
+  at a time. Sign-off's own port register skew passes at both levels.
+- The u_bank1 ``road_out[62]`` output budget (-0.404 ns at ss), through the
+  returns' parity check into the bitmap gate's enable. The fix is known
+  (the valid bits alone), but the top synthesized from it did not close in
+  this flow.
+- The idle-to-full power ratio, 0.230 against 0.15 after three attempts.
+  The best, 0.186, came from clock gates for the top's free registers on a
+  layout that did not close.

@@ -36,8 +36,6 @@ whose SRAM clock stands early) in a trial sign-off of slack, clocks and
 electrical (top_gating_01). The insertion delay limit of 6.0 ns leaves no
 room for a 1 ns later tree.
 
-The release keeps the top without these gates. Only the bitmap gate's new
-enable (the returns' valid bits in place of the parity check) stays, since it
-removes the u_bank1 budget miss. Closing the gated top needs a tree whose
-gates stand next to the root with shallow subtrees, and a trunk that does not
-run to every flop; that was not tried here.
+The release keeps the top without these gates. Closing a gated top needs a
+tree whose gates stand next to the root with shallow subtrees, and a trunk
+that does not run to every flop; that was not tried here.

@@ -95,6 +95,10 @@ foreach port [concat [all_inputs] [all_outputs]] {
         lappend port_pins {*}[register_of [get_fanin -to $port -startpoints_only -only_cells]]
     }
 }
+set pin_registers [dict create]
+foreach pin $port_pins {
+    dict set pin_registers [get_full_name $pin] 1
+}
 foreach inst [$block getInsts] {
     if {![string match am_bank [[$inst getMaster] getName]]} {
         continue
@@ -208,6 +212,21 @@ dict for {net pins} $slow_clock_pins {
         puts [format "clock leaf %s: %d registers, buffer at (%.1f %.1f)" [get_full_name $net] [llength $members] {*}$location]
         insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net $net -load_pins $members -location $location \
             -buffer_name eco_clock_leaf_$leaf_index -net_name eco_clock_leaf_$leaf_index
+        # A leaf buffer added in front of registers on the top's port paths
+        # would put them a stage later (u_hit.pin_valid stood 0.58 ns after the
+        # mean in the release run), so it takes its input ahead of the leaf
+        # that it relieves.
+        set leaf_net [$block findNet [get_full_name $net]]
+        set on_port [expr {[lsearch -exact [lmap pin $members {dict exists $pin_registers [get_full_name $pin]}] 1] >= 0}]
+        if {$on_port && $leaf_net ne "NULL" && [$leaf_net getFirstOutput] ne "NULL"} {
+            set driver [[$leaf_net getFirstOutput] getInst]
+            if {[string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} {
+                set input [[$block findInst eco_clock_leaf_$leaf_index] findITerm A]
+                $input disconnect
+                $input connect [[$driver findITerm A] getNet]
+                puts "clock leaf eco_clock_leaf_$leaf_index takes its input ahead of [$driver getName]"
+            }
+        }
         incr leaf_index
     }
 }

@@ -8,43 +8,34 @@ most two candidates per bunch crossing. A SEC-DED golden copy in a 512x32 SRAM
 scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 8-bit ring at 40 MHz loads the tables and registers.
 
-![routed top after its ECO (top_eco_08)](runs/kempten_am_eco_04.png)
+![routed top after its ECO (top_eco_11)](runs/kempten_am_eco_05.png)
 
 ## Status
 
-Release 1.0 (doc/release.rst). Neither level is signed off. The figures
-below name their runs; the runs are in `runs/`, and the open items, with
-their figures and causes, in `signoff/pending`.
+Release 1.0 (doc/release.rst). Both levels are signed off: `make signoff`
+from a clean checkout at 8 threads gives SIGNOFF PASS for `am_bank` and for
+`kempten_am` (runs/release_run_02.rst). Three of the project's own checks
+stay open, each with its figure and cause in `signoff/pending`: the skew
+between the top's and the banks' port registers, one bank output budget and
+the idle-to-full power ratio.
 
-- `am_bank` gives SIGNOFF OPEN with 26 groups passed (run bank_signoff_12,
-  every group, on bank_route_08): setup +0.104 ns at ss, hold +0.047 ns at ff,
-  port register skew 0.252 ns (limit 0.3), mutants, coverage, equivalence,
-  LVS and IR among them. Open: drc and routing on the met3 minimum area of 481
-  nets, whose patches the final stage's rerouting drops
-  (runs/bank_clock_03.rst), and the record, which still holds the bank before
-  the core gate.
-- `kempten_am` gives SIGNOFF FAIL with 26 groups passed (run top_signoff_08,
-  every group, on top_eco_08): setup +0.370 ns, hold +0.087 ns, no pin over a
-  slew or capacitance limit, routing, equivalence, gate-level simulation,
-  mutants, coverage and IR among them. Failed: the port register skew
-  (0.656 ns against 0.5 ns about the mean arrival of the top's registers,
-  whose cause is the ECO's target; kempten-am plan, Clocking), and drc and lvs
-  on the bank inside it (its met3 minimum area, and no clean verdict for the
-  bank). These three rows were added to `signoff/pending` after the run, which
-  was not run again with them; open: `levels` and the record.
-- `make signoff` from a clean checkout was started for this release and did
-  not reach the top: the two fixes for the bank's met3 patches that it tried
-  stopped or undid the bank's clock repair (runs/release_1_0.rst). The
-  databases of the figures come from the working build, stage by stage at 8
-  threads.
+- `am_bank`: SIGNOFF PASS, 29 groups passed (bank_signoff_15): setup
+  +0.104 ns at ss, hold +0.047 ns at ff, port register skew 0.252 ns (limit
+  0.3), drc, lvs, mutants, coverage, equivalence and IR among them.
+- `kempten_am`: SIGNOFF PASS, 30 groups passed (top_signoff_11): setup
+  +0.405 ns, hold +0.118 ns, port register skew 0.296 ns (limit 0.5), no pin
+  over a slew or capacitance limit, drc and lvs with the bank's own run
+  standing for its inside, IR 0.343%.
+- Project checks (project_checks_07): flat timing, insertion delay,
+  floorplan figures, latency and the scan shift of every chain pass; the
+  port register skew top to bank, the u_bank1 `road_out[62]` budget and the
+  idle ratio fail.
 
-This round rebuilt the top's clock tree. The banks hang on a branch of their
-own from the root, the builder no longer pads the top's register branches to
-the banks' latency, and those branches are balanced by clkbuf_1 stages, once
-on the placement estimate and once more on the extracted layout for the
-top's port registers (kempten-am plan, Clocking). The bank's final stage
-moves late leaves to a second gate buffer on the extracted bank, and the
-top's ECO runs a second round on its own rerouted layout.
+This round kept the router's patches in the bank's final stage (OpenRCX had
+dropped them at the stage's own extraction, runs/bank_route_09.rst), aimed
+the top ECO's port-register balance at the mean of all registers, and tried
+a third idle-power fix, clock gates for the top's free registers, which
+gave 0.186 on a layout that did not close (runs/top_gating_01.rst).
 
 RTL freeze: the RTL was frozen at commit `c796797` with `ROADS` = 64. It was
 changed once since, in commit `46335f0`, for the idle-power and
@@ -54,29 +45,30 @@ under their outline goals (bank 307,315 um2 of 309,000, top 5.501 mm2 of 5.53).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.104 ns, hold +0.047 ns | bank_signoff_12 |
-| Core clock, top | same | setup +0.370 ns, hold +0.087 ns | top_signoff_08 |
-| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.370 ns, hold +0.362 ns (ss), +0.047 ns (ff) | project_checks_04 |
-| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.252 ns | bank_signoff_12 |
-| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.656 ns (0.444 ns in a trial of the same ECO on the previous top) | top_signoff_08 |
-| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_12 |
-| Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0 | project_checks_04 (RTL bench) |
-| Clock insertion delay, flat | at most 6.0 ns | 5.399 ns (5.651 ns before) | project_checks_04 |
-| Port register skew, top to bank | 0.2 ns (plan) | 0.728 ns (ss), 0.372 ns (ff) | project_checks_04 |
-| Port register skew, bank to bank | 0.2 ns (plan) | 0.215 ns (ss), 0.101 ns (ff) | project_checks_04 |
-| Bank port budgets, four contexts | >= 0 | u_bank1 `road_out[62]` -0.402 ns at ss; others +0.013 ns or more | project_checks_04 |
-| Idle to full standard-cell power | at most 15% | 23.1% (13.50 / 58.45 mW, tt; 23.0% before this round, 27.8% before the core gate) | project_checks_04 |
-| Static IR drop | 1.0% bank, 2.0% top | 0.007% bank, 0.343% top (fed at the met5 strap ends) | bank_signoff_12, top_signoff_08 |
-| Flat utilization, placed | 45% | 45.7% | project_checks_04 |
-| Bank utilization, placed | 50% | 51.0% (58.4% routed) | project_checks_04 |
-| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_04 |
-| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_04 |
-| Mutants caught, all and control | 85% and 70% | bank 100% and 80%, top 96.7% and 100% | bank_signoff_12, top_signoff_08 |
-| Coverage | 90% lines and branches | pass at both levels | bank_signoff_12, top_signoff_08 |
+| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.104 ns, hold +0.047 ns | bank_signoff_15 |
+| Core clock, top | same | setup +0.405 ns, hold +0.118 ns | top_signoff_11 |
+| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.405 ns, hold +0.394 ns (ss), +0.047 ns (ff) | project_checks_07 |
+| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.252 ns | bank_signoff_15 |
+| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.296 ns | top_signoff_11 |
+| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_15 |
+| Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0 | project_checks_07 (RTL bench) |
+| Clock insertion delay, flat | at most 6.0 ns | 5.433 ns | project_checks_07 |
+| Port register skew, top to bank | 0.2 ns (plan) | 0.789 ns (ss), 0.387 ns (ff) | project_checks_07 |
+| Port register skew, bank to bank | 0.2 ns (plan) | 0.213 ns (ss), 0.100 ns (ff) | project_checks_07 |
+| Bank port budgets, four contexts | >= 0 | u_bank1 `road_out[62]` -0.404 ns at ss; others +0.010 ns or more | project_checks_07 |
+| Idle to full standard-cell power | at most 15% | 23.0% (13.41 / 58.20 mW, tt; 18.6% in a gated trial that did not close) | project_checks_07, top_gating_01 |
+| Static IR drop | 1.0% bank, 2.0% top | 0.006% bank, 0.343% top (fed at the met5 strap ends) | bank_signoff_15, top_signoff_11 |
+| Flat utilization, placed | 45% | 45.7% | project_checks_07 |
+| Bank utilization, placed | 50% | 51.0% (58.4% routed) | project_checks_07 |
+| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_07 |
+| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_07 |
+| Mutants caught, all and control | 85% and 70% | bank 100% and 80%, top 96.7% and 100% | bank_signoff_15, top_signoff_11 |
+| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_15, top_signoff_11 |
 
-The figures of the bank and the top come from the working build at commits
-4396d2a (bank, stage scripts equal to those of the release) and 3ca0d9c (top,
-from its tree on), built stage by stage at 8 threads.
+Every figure of the table comes from the release run at commit `602d2e5`
+(runs/release_run_02.rst), built from an empty build folder at 8 threads.
+It equals the stage-by-stage working build of the same scripts
+(bank_signoff_14, top_signoff_10, project_checks_06).
 
 The SRAM timing views are typical only and carry a 10% derate, so every figure
 on a path through an SRAM is an estimate. The run table is `runs/runs.csv`, and
@@ -125,6 +117,7 @@ Other targets:
     make signoff          # both levels from a clean checkout, sign-off and own checks
     make handoff          # LEF, Liberty, netlists, SPEF, SDC and GDS of both levels, read back
     make check-selftest   # each own check on a bad input
+    make bus-slack        # worst flat slack through each bus's bank pins
 
 OpenROAD runs use `THREADS` threads (default 8). Results repeat exactly only at
 the same thread count. `build/` may be a link to a cache folder, and every stage
@@ -132,17 +125,17 @@ redoes itself when the content of its inputs changes.
 
 ## Known weaknesses
 
-- Neither level is signed off (above, and `signoff/pending`).
-- The bank's final stage routes only the nets its repairs touch, and the
-  detailed router then writes back the untouched nets without their met3
-  patches (481 nets under the minimum area). Routing the whole bank again
-  keeps the patches but moves the clock stars' wires, so that the late clock
-  end and a hold miss return; a second repair round on those routes stopped
-  the router (DRT-0352). The top's ECO, which routes everything in its first
-  round and only the touched nets in its second, kept its patches.
-- `make signoff` has not run to its end from a clean checkout
-  (runs/release_1_0.rst), and the top's hand-off views were not built on the
-  final top; the bank's views pass their read-back against bank_signoff_12.
+- Three project checks are open (above, and `signoff/pending`): the skew
+  between the top's and the banks' port registers (0.789 ns against the
+  plan's 0.2 ns), the u_bank1 `road_out[62]` output budget (-0.404 ns, a
+  parity check in a clock gate's enable) and the idle-to-full power ratio
+  (0.230 against 0.15 after three attempts).
+- The top's flow is not robust to a change of its netlist. A one-line RTL
+  change of the bitmap gate's enable gave a top whose tree stage stopped on
+  a builder buffer outside the core (RSZ-0086), and whose ECO then left the
+  candidate output registers 1.15 ns after the mean, four candidate outputs
+  without a port buffer (the ECO names the ports that need one) and clock
+  pins over the slew limit (runs/release_run_02.rst).
 - Mutants that the bench leaves: top 6 (`dropped_roads_q` without reset) and
   bank control 93, 97, 104 and 106 (`write_valid` inverted or with its reset
   value inverted, `local_valid` inverted or stuck at 1 in a road's load). SBY
@@ -156,11 +149,10 @@ redoes itself when the content of its inputs changes.
   builder's. Around the macros it leaves level buffers far from their loads,
   and the map columns in the far west come out last once routed, so the
   top's port registers are balanced a second time by the ECO on the extracted
-  layout; the tree does not balance itself.
+  layout, one whole stage (0.25 to 0.5 ns) at a time; the tree does not
+  balance itself.
 - Both trees are balanced on the placement estimate, which reads 0.2 to 0.5 ns
   less than the extracted layout on long stars; the bank's final stage and the
   top's ECO correct the late ends on the extracted layout.
-- The idle-to-full power ratio is 0.231 against 0.15 after two attempts
-  (project_checks_04). The top's trunk (5.0 mW in 269 cells) and its ungated
-  flops (3.4 mW) make most of the idle power; gating the top's free register
-  groups in the RTL is the third attempt, not tried.
+- The buses that stay inside the top are not broken out in the bus plan's
+  flat slack column.
