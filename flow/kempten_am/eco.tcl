@@ -221,10 +221,11 @@ dict for {net pins} $slow_clock_pins {
         if {$on_port && $leaf_net ne "NULL" && [$leaf_net getFirstOutput] ne "NULL"} {
             set driver [[$leaf_net getFirstOutput] getInst]
             if {[string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} {
-                set input [[$block findInst eco_clock_leaf_$leaf_index] findITerm A]
+                set buffer [[[[sta::sta_to_db_pin [lindex $members 0]] getNet] getFirstOutput] getInst]
+                set input [$buffer findITerm A]
                 $input disconnect
                 $input connect [[$driver findITerm A] getNet]
-                puts "clock leaf eco_clock_leaf_$leaf_index takes its input ahead of [$driver getName]"
+                puts "clock leaf [$buffer getName] takes its input ahead of [$driver getName]"
             }
         }
         incr leaf_index
