@@ -139,9 +139,11 @@ bank-scan: $(BANK)/6_final.odb
 	tests/scan_shift.sh $(BANK)/6_final.v am_bank $(BANK)/scan_chains.txt $(BANK)/scan_shift
 
 # Bank b's chain k is the top's chain 4b+k, with the length that the bank's own list gives.
+# The top is simulated from its ECO's netlist, its final database: the netlist of the final
+# stage before it names some buffers as their own nets, which Icarus rejects.
 TOP_SCAN := $(BUILD)/checks/top_scan
 
-$(TOP_SCAN)/chains.txt: $(BANK)/6_final.odb $(TOP)/6_final.odb
+$(TOP_SCAN)/chains.txt: $(BANK)/6_final.odb $(TOP)/7_eco.odb
 	@mkdir -p $(@D)
 	for bank in 0 1 2 3; do \
 	    awk -F '[][ ]+' -v bank=$$bank '{ chain = 4 * bank + $$2; printf "scan_in[%d] scan_out[%d] %d\n", chain, chain, $$5 }' \
@@ -158,7 +160,7 @@ $(TOP_SCAN)/%.v: $(SRAM_VIEWS)/verilog/%.v
 	    grep -vF "$$declaration" $< | sed "s/^  reg  csb0_reg;/  $$declaration\n  reg  csb0_reg;/" > $@
 
 top-scan: $(TOP_SCAN)/chains.txt $(foreach name,$(SRAM_NAMES),$(TOP_SCAN)/$(name).v)
-	tests/scan_shift.sh "$(TOP)/6_final.v $(BANK)/6_final.v $(foreach name,$(SRAM_NAMES),$(TOP_SCAN)/$(name).v)" \
+	tests/scan_shift.sh "$(TOP)/7_eco.v $(BANK)/6_final.v $(foreach name,$(SRAM_NAMES),$(TOP_SCAN)/$(name).v)" \
 	    kempten_am $< $(TOP_SCAN) "clk ring_clk" "rst_n=1 ring_rst_n=1"
 
 bank-check: $(BANK)/3_place.odb
