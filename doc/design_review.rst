@@ -212,6 +212,6 @@ The covering runs of the third pass do not all pass yet. In the release run
 (C1), and both levels pass sign-off's port register skew (C2, C5;
 bank_signoff_15, top_signoff_11). The port registers of any two banks stand
 0.213 ns apart at ss (C4, plan window 0.2 ns), and the top's port registers
-up to 0.789 ns from the banks' (C3), so ``clock-checks`` fails on C3 and C4,
+up to 0.924 ns from the banks' (C3), so ``clock-checks`` fails on C3 and C4,
 and ``bank-budgets`` on one output (u_bank1 ``road_out[62]``, through the
 bitmap gate's enable). Open items stand in ``signoff/pending``.

@@ -31,16 +31,22 @@ Specification                  Interface of kempten_am, kempten-am plan, bus
 Release run
 -----------
 
-``make signoff`` and ``make handoff`` ran from a clean clone at commit
-602d2e5 and 8 threads (``runs/release_run_02.rst``):
+``make signoff`` and ``make handoff`` ran in a clean clone at 8 threads
+(``runs/release_run_02.rst``). The bank was built at the inputs of commit
+602d2e5, the top's ECO stage and what follows it at d9bdec5, and the top's
+scan shift again at ad7d2c3; the commits between change no input of the
+stages built before them.
 
 ============================ ============================= ====================
 Run                          Verdict or figure             Record
 ============================ ============================= ====================
 bank_signoff_15              am_bank SIGNOFF PASS, 29      runs/release_run_02.rst
-                             groups passed
-top_signoff_11               kempten_am SIGNOFF PASS, 30   runs/release_run_02.rst
-                             groups passed
+                             groups passed; --release
+                             passes too
+top_signoff_11               kempten_am SIGNOFF FAIL, 30   runs/release_run_02.rst
+                             groups passed; electrical
+                             failed (3 clock buffer inputs
+                             over the slew limit at ss)
 project_checks_07            flat timing, insertion delay, runs/release_run_02.rst
                              floorplan figures, latency
                              and scan shift pass; port
@@ -51,7 +57,8 @@ handoff_02                   every view of both levels     runs/release_run_02.r
                              built and read back
 ============================ ============================= ====================
 
-RELEASE_BARS
+``signoff run --release`` was run on the bank (SIGNOFF PASS) and not on the
+top, whose plain run already fails.
 
 Open at release
 ---------------
@@ -59,13 +66,14 @@ Open at release
 Every open item stands in ``signoff/pending`` with its figure and cause, and
 the README lists them with the known weaknesses. In short:
 
-- The skew between the top's port registers and the banks' (0.789 ns at ss
-  against the plan's 0.2 ns). The ECO moves registers one whole clock stage
-  at a time. Sign-off's own port register skew passes at both levels.
-- The u_bank1 ``road_out[62]`` output budget (-0.404 ns at ss), through the
-  returns' parity check into the bitmap gate's enable. The fix is known
-  (the valid bits alone), but the top synthesized from it did not close in
-  this flow.
-- The idle-to-full power ratio, 0.230 against 0.15 after three attempts.
+- kempten_am: three inputs of clock trunk buffers over the 0.75 ns slew
+  limit at ss (worst 0.788 ns). The working build's top of the same scripts
+  passed sign-off (top_signoff_10), but the top did not build the same.
+- The skew between the top's port registers and the banks' (0.924 ns at ss
+  against the plan's 0.2 ns). Sign-off's own port register skew passes at
+  both levels.
+- The u_bank1 ``road_out[62]`` output budget (-0.187 ns at ss), through the
+  returns' parity check into the bitmap gate's enable.
+- The idle-to-full power ratio, 0.233 against 0.15 after three attempts.
   The best, 0.186, came from clock gates for the top's free registers on a
   layout that did not close.

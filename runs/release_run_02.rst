@@ -32,13 +32,95 @@ outputs that get a port buffer no longer matched it. The run was stopped at
 of the signed-off top (commit 602d2e5), whose flow inputs equal those of the
 working build's top_eco_10.
 
-Release run
------------
+Second attempt
+--------------
 
 Started at 19:58 at commit 94709be in a second fresh clone. The clone was
 moved to commit 602d2e5 at 20:21, while the bank's final stage ran and
 before any stage of the top had started; the commits between change no
-input of the bank's stages. Every stage of both levels was therefore built
-in this clone, from an empty build folder, with the inputs of 602d2e5.
+input of the bank's stages. The bank came out identical to the working
+build's (same netlist and timing views) and signed off: SIGNOFF PASS, 29
+groups, within 2% of its record (bank_signoff_15), and ``signoff run
+--release`` on it passed as well.
 
-RESULTS
+The top did not come out as in the working build, although its flow inputs
+were the same (70 registers moved by the ECO's port step against 72 in
+top_eco_10; the cause of the difference was not found), and its sign-off
+failed one item:
+
+::
+
+    FAIL  clocks  port_skew/func/ss_100C_1v60/clk: 0.5789 ns (at most 0.5),
+          u_hit.pin_valid[2]_reg/CLK at 4.995, mean 4.416; 4 of 122 port registers over
+
+Setup (+0.285 ns at the ECO), hold, drc, lvs, mutants and the rest passed.
+The ECO's clock-leaf step had put a clkbuf_8 in front of the hit pin
+registers, whose leaf buffer stood far from them, which added a stage to
+their clock. That buffer now takes its input ahead of the
+leaf that it relieves (commit 87f668c), and the run was stopped at 21:06,
+moved to 87f668c and started again in the same clone. Only the top's ECO
+stage and what follows it were made again.
+
+Release run
+-----------
+
+The restarted run (21:16, commit d9bdec5, after a fix of the new step that
+looked the new buffer up by a name that insert_buffer had changed) made the
+top's ECO again and ran every step after it. Its summary:
+
+::
+
+    ok    bank-final
+    ok    top-eco
+    ok    signoff-bank
+    FAIL  signoff-top
+    FAIL  scan-shift
+    ok    flat-timing
+    FAIL  bank-budgets
+    FAIL  clock-checks
+    ok    floorplan-figures
+    FAIL  power-ratio
+    ok    latency
+
+The top's sign-off passed every group but one:
+
+::
+
+    FAIL  electrical  slew/func/ss_100C_1v60: 3 pins over; worst
+          cts_clock_trunk_98534/A 0.7884 ns (at most 0.75), cts_clock_trunk_88533/A 0.7589 ns
+    PASS  clocks      port_skew/func/ss_100C_1v60/clk 0.36754 ns (at most 0.5)
+    SIGNOFF FAIL kempten_am (not signed off): 30 passed; failed: electrical
+
+The three pins are inputs of clock buffers on trunk nets onto which the ECO's
+port-register step moved late leaves; the ECO's second round repairs the
+slew of data nets only. The scan shift failed on a fault of the check: it
+read the top's netlist from before the ECO, in which two names clash, and
+Icarus stopped. It was pointed at the ECO's netlist (commit ad7d2c3) and run
+again in the same clone: the bank's four chains and the top's 20 chains
+shift every bit through (``BENCH PASS``, 0 wrong bits on every chain).
+
+================================== ================= =================
+Figure                             working build     release run
+================================== ================= =================
+bank sign-off                      PASS (bs_14)      PASS (bs_15)
+top sign-off                       PASS (ts_10)      FAIL, electrical
+top setup / hold                   +0.405 / +0.118   +0.273 / +0.070 ns
+top port register skew, ss         0.296 ns          0.368 ns
+flat setup / hold ss / hold ff     +0.405/+0.394/    +0.273/+0.292/
+                                   +0.047 ns         +0.047 ns
+insertion delay, ss                5.433 ns          5.558 ns
+port skew top to bank, ss          0.789 ns          0.924 ns
+port skew bank to bank, ss         0.213 ns          0.213 ns
+u_bank1 budget, ss                 -0.404 ns         -0.187 ns
+idle over workload, tt             0.230             0.233
+================================== ================= =================
+
+The bank is identical in both builds (same netlist and timing views). The
+top is not: the release run's ECO moved 70 port registers where the working
+build's moved 72, from the same inputs, and the cause was not found.
+
+The hand-off views of both levels were built and read back (handoff_02):
+the bank's timing read-back gives setup +0.104 ns and hold +0.394 ns at ss,
+the top's +0.273 ns and +0.292 ns, each equal to its sign-off run.
+``signoff run --release`` on the bank gives SIGNOFF PASS; it was not run on
+the top.

@@ -79,3 +79,9 @@ top_eco_10,kempten_am,eco,0.405,0.000,0.092,,,,c5f0611
 top_signoff_10,kempten_am,signoff,0.405,0.000,0.118,,0,151930,c5f0611
 project_checks_06,flat,eco,0.405,0.000,0.047,,,,406086f
 top_gating_01,kempten_am,signoff,-0.545,-1.159,0.042,,,,e19c3a5
+bank_signoff_15,am_bank,signoff,0.104,0.000,0.047,,0,167580,602d2e5
+top_eco_11,kempten_am,eco,0.273,0.000,0.070,,,,d9bdec5
+top_signoff_11,kempten_am,signoff,0.273,0.000,0.070,,0,,d9bdec5
+project_checks_07,flat,eco,0.273,0.000,0.047,,,,d9bdec5
+handoff_02,flat,handoff,0.273,,0.292,,,,d9bdec5
+release_run_02,flat,signoff,,,,,,,602d2e5..ad7d2c3
