@@ -67,8 +67,9 @@ Every open item stands in ``signoff/pending`` with its figure and cause, and
 the README lists them with the known weaknesses. In short:
 
 - kempten_am: three inputs of clock trunk buffers over the 0.75 ns slew
-  limit at ss (worst 0.788 ns). The working build's top of the same scripts
-  passed sign-off (top_signoff_10), but the top did not build the same.
+  limit at ss (worst 0.788 ns). The working build's top passed sign-off
+  (top_signoff_10), but built again from the same inputs the top came out
+  with another tree.
 - The skew between the top's port registers and the banks' (0.924 ns at ss
   against the plan's 0.2 ns). Sign-off's own port register skew passes at
   both levels.

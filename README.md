@@ -29,9 +29,10 @@ stands with its figure and cause in `signoff/pending`.
   0.368 ns (limit 0.5), drc and lvs with the bank's own run standing for its
   inside, IR 0.343%. The three pins over the slew limit are inputs of clock
   buffers on trunk nets that the ECO's port-register moves lengthened
-  (`cts_clock_trunk_98534/A` 0.788 ns, limit 0.75). The working build of the
-  same scripts gave a top that passed (top_signoff_10), but the top did not
-  come out the same in the clean run.
+  (`cts_clock_trunk_98534/A` 0.788 ns, limit 0.75). The working build's top
+  passed every group (top_signoff_10); built again from the same inputs in
+  the clean run, the top came out with another tree, whose ECO needed one
+  more fix (the clock-leaf step) and left these three pins.
 - Project checks (project_checks_07): flat timing, insertion delay (5.558 ns),
   floorplan figures, latency and the scan shift of every chain of both levels
   pass (the top's shift after a fix of the check's netlist path). The port
@@ -76,8 +77,9 @@ under their outline goals (bank 307,315 um2 of 309,000, top 5.501 mm2 of 5.53).
 Every figure of the table comes from the release run at commit `d9bdec5`
 (runs/release_run_02.rst), built in a clean clone at 8 threads. The bank
 equals the stage-by-stage working build's (bank_signoff_14); the top does
-not, and the working build's top of the same scripts passed sign-off
-(top_signoff_10, setup +0.405 ns, port register skew 0.296 ns).
+not. The working build's top, from the scripts before the ECO's last fix,
+passed sign-off (top_signoff_10, setup +0.405 ns, port register skew
+0.296 ns).
 
 The SRAM timing views are typical only and carry a 10% derate, so every figure
 on a path through an SRAM is an estimate. The run table is `runs/runs.csv`, and
