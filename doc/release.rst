@@ -60,6 +60,9 @@ handoff_02                   every view of both levels     runs/release_run_02.r
 ``signoff run --release`` was run on the bank (SIGNOFF PASS) and not on the
 top, whose plain run already fails.
 
+CI (``.ci/run``, which runs ``make ci``) passed in a fresh clone with an empty
+HOME at commit 7ae581e in 350 s.
+
 Open at release
 ---------------
 
