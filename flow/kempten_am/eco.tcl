@@ -237,9 +237,11 @@ dict for {net pins} $slow_clock_pins {
 # 1.7 mm apart, and their edges reached 1 to 1.6 ns at the slow corner. The
 # loads of such a net are grouped within 400 um of each other, and each group
 # gets a clkbuf_16 at its load nearest the group's centre. Every load of the
-# net moves one stage down, so the net stays balanced in itself.
+# net moves one stage down, so the net stays balanced in itself. The trunk
+# buffers that the tree stage adds for long nets count as well: two of them
+# kept 0.79 ns inputs at ss to sign-off in the release run.
 set long_nets [dict create]
-foreach cell [get_cells clkbuf_*] {
+foreach cell [get_cells {clkbuf_* cts_clock_trunk_*}] {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
         if {[get_property $pin slew_max] > 0.6} {
             dict set long_nets [get_full_name [get_nets -of_objects $pin]] 1
