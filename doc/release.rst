@@ -32,36 +32,34 @@ Release run
 -----------
 
 ``make signoff`` and ``make handoff`` ran in a clean clone at 8 threads
-(``runs/release_run_02.rst``). The bank was built at the inputs of commit
-602d2e5, the top's ECO stage and what follows it at d9bdec5, and the top's
-scan shift again at ad7d2c3; the commits between change no input of the
-stages built before them.
+(``runs/release_run_02.rst``). The clone was moved forward while the run
+went on, each time before the stages whose inputs the new commit changed,
+and its last ``make signoff`` ran every step at commit 1efa2ec.
 
 ============================ ============================= ====================
 Run                          Verdict or figure             Record
 ============================ ============================= ====================
-bank_signoff_15              am_bank SIGNOFF PASS, 29      runs/release_run_02.rst
+bank_signoff_16              am_bank SIGNOFF PASS, 29      runs/release_run_02.rst
                              groups passed; --release
-                             passes too
-top_signoff_11               kempten_am SIGNOFF FAIL, 30   runs/release_run_02.rst
-                             groups passed; electrical
-                             failed (3 clock buffer inputs
-                             over the slew limit at ss)
-project_checks_07            flat timing, insertion delay, runs/release_run_02.rst
+                             passes on the same bank
+top_signoff_12               kempten_am SIGNOFF PASS, 31   runs/release_run_02.rst
+                             groups passed
+project_checks_08            flat timing, insertion delay, runs/release_run_02.rst
                              floorplan figures, latency
                              and scan shift pass; port
                              register skew top to bank,
                              one bank budget and the idle
                              power ratio fail
-handoff_02                   every view of both levels     runs/release_run_02.rst
+handoff_03                   every view of both levels     runs/release_run_02.rst
                              built and read back
 ============================ ============================= ====================
 
 ``signoff run --release`` was run on the bank (SIGNOFF PASS) and not on the
-top, whose plain run already fails.
+top.
 
 CI (``.ci/run``, which runs ``make ci``) passed in a fresh clone with an empty
-HOME at commit 7ae581e in 350 s.
+HOME at commit 7ae581e in 350 s; the commits after it change the top's ECO
+script, the pending list and documents, none of which CI runs.
 
 Open at release
 ---------------
@@ -69,15 +67,13 @@ Open at release
 Every open item stands in ``signoff/pending`` with its figure and cause, and
 the README lists them with the known weaknesses. In short:
 
-- kempten_am: three inputs of clock trunk buffers over the 0.75 ns slew
-  limit at ss (worst 0.788 ns). The working build's top passed sign-off
-  (top_signoff_10), but built again from the same inputs the top came out
-  with another tree.
-- The skew between the top's port registers and the banks' (0.924 ns at ss
-  against the plan's 0.2 ns). Sign-off's own port register skew passes at
-  both levels.
-- The u_bank1 ``road_out[62]`` output budget (-0.187 ns at ss), through the
-  returns' parity check into the bitmap gate's enable.
+- The skew between the top's port registers and the banks' (0.974 ns at ss
+  against the plan's 0.2 ns). The ECO moves registers one whole clock stage
+  at a time. Sign-off's own port register skew passes at both levels.
+- The u_bank1 ``road_out[54]`` output budget (-0.136 ns at ss), through the
+  returns' parity check into the bitmap gate's enable. The fix is known
+  (the valid bits alone), but the top synthesized from it did not close in
+  this flow.
 - The idle-to-full power ratio, 0.233 against 0.15 after three attempts.
   The best, 0.186, came from clock gates for the top's free registers on a
   layout that did not close.

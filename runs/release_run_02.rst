@@ -61,28 +61,13 @@ leaf that it relieves (commit 87f668c), and the run was stopped at 21:06,
 moved to 87f668c and started again in the same clone. Only the top's ECO
 stage and what follows it were made again.
 
-Release run
------------
+Third attempt
+-------------
 
 The restarted run (21:16, commit d9bdec5, after a fix of the new step that
 looked the new buffer up by a name that insert_buffer had changed) made the
-top's ECO again and ran every step after it. Its summary:
-
-::
-
-    ok    bank-final
-    ok    top-eco
-    ok    signoff-bank
-    FAIL  signoff-top
-    FAIL  scan-shift
-    ok    flat-timing
-    FAIL  bank-budgets
-    FAIL  clock-checks
-    ok    floorplan-figures
-    FAIL  power-ratio
-    ok    latency
-
-The top's sign-off passed every group but one:
+top's ECO again and ran every step after it. The top's sign-off passed
+every group but electrical:
 
 ::
 
@@ -91,36 +76,64 @@ The top's sign-off passed every group but one:
     PASS  clocks      port_skew/func/ss_100C_1v60/clk 0.36754 ns (at most 0.5)
     SIGNOFF FAIL kempten_am (not signed off): 30 passed; failed: electrical
 
-The three pins are inputs of clock buffers on trunk nets onto which the ECO's
-port-register step moved late leaves; the ECO's second round repairs the
-slew of data nets only. The scan shift failed on a fault of the check: it
-read the top's netlist from before the ECO, in which two names clash, and
-Icarus stopped. It was pointed at the ECO's netlist (commit ad7d2c3) and run
-again in the same clone: the bank's four chains and the top's 20 chains
-shift every bit through (``BENCH PASS``, 0 wrong bits on every chain).
+The three pins were over the limit before the ECO already. They are inputs
+of the trunk buffers that the tree stage adds for long nets
+(``cts_clock_trunk_*``), and the ECO's long-clock-net repair looked only at
+the builder's ``clkbuf_*`` cells. The top's scan shift failed on a fault of
+the check: it read the top's netlist from before the ECO, in which some
+buffers carry the names of nets, and Icarus stopped. Both were fixed
+(commits 6ce71be and ad7d2c3), the slew row that had been added to
+``signoff/pending`` meanwhile was taken out again (1efa2ec), and the clone
+was moved to 1efa2ec.
+
+Release run
+-----------
+
+``make signoff`` at 22:18 in the same clone, commit 1efa2ec, then ``make
+handoff``. The top's ECO stage was made again (the stages before it had the
+same inputs); every step ran:
+
+::
+
+    ok    bank-final
+    ok    top-eco
+    ok    signoff-bank
+    ok    signoff-top
+    ok    scan-shift
+    ok    flat-timing
+    FAIL  bank-budgets
+    FAIL  clock-checks
+    ok    floorplan-figures
+    FAIL  power-ratio
+    ok    latency
+    SIGNOFF PASS am_bank: 29 passed
+    SIGNOFF PASS kempten_am: 31 passed
 
 ================================== ================= =================
 Figure                             working build     release run
 ================================== ================= =================
-bank sign-off                      PASS (bs_14)      PASS (bs_15)
-top sign-off                       PASS (ts_10)      FAIL, electrical
-top setup / hold                   +0.405 / +0.118   +0.273 / +0.070 ns
-top port register skew, ss         0.296 ns          0.368 ns
-flat setup / hold ss / hold ff     +0.405/+0.394/    +0.273/+0.292/
+bank sign-off                      PASS (bs_14)      PASS (bs_16)
+top sign-off                       PASS (ts_10)      PASS (ts_12)
+top setup / hold                   +0.405 / +0.118   +0.203 / +0.065 ns
+top port register skew, ss         0.296 ns          0.371 ns
+flat setup / hold ss / hold ff     +0.405/+0.394/    +0.203/+0.274/
                                    +0.047 ns         +0.047 ns
-insertion delay, ss                5.433 ns          5.558 ns
-port skew top to bank, ss          0.789 ns          0.924 ns
-port skew bank to bank, ss         0.213 ns          0.213 ns
-u_bank1 budget, ss                 -0.404 ns         -0.187 ns
+insertion delay, ss                5.433 ns          5.649 ns
+port skew top to bank, ss          0.789 ns          0.974 ns
+port skew bank to bank, ss         0.213 ns          0.214 ns
+worst bank budget, ss              -0.404 ns         -0.136 ns
 idle over workload, tt             0.230             0.233
 ================================== ================= =================
 
 The bank is identical in both builds (same netlist and timing views). The
 top is not: the release run's ECO moved 70 port registers where the working
-build's moved 72, from the same inputs, and the cause was not found.
+build's moved 72, from the same inputs, and the cause was not found. Its
+record check passes against the working build's recorded figures.
 
-The hand-off views of both levels were built and read back (handoff_02):
-the bank's timing read-back gives setup +0.104 ns and hold +0.394 ns at ss,
-the top's +0.273 ns and +0.292 ns, each equal to its sign-off run.
-``signoff run --release`` on the bank gives SIGNOFF PASS; it was not run on
-the top.
+The scan shift simulation shifts every bit through the bank's four chains
+and the top's 20 chains (``BENCH PASS``, 0 wrong bits on every chain). The
+hand-off views of both levels were built and read back (handoff_03): the
+bank's timing read-back gives setup +0.104 ns and hold +0.394 ns at ss, the
+top's +0.203 ns and +0.274 ns, each equal to its sign-off run. ``signoff run
+--release`` gave SIGNOFF PASS on the bank of the second attempt, which is
+identical to this one; it was not run on the top.

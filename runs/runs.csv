@@ -84,4 +84,9 @@ top_eco_11,kempten_am,eco,0.273,0.000,0.070,,,,d9bdec5
 top_signoff_11,kempten_am,signoff,0.273,0.000,0.070,,0,,d9bdec5
 project_checks_07,flat,eco,0.273,0.000,0.047,,,,d9bdec5
 handoff_02,flat,handoff,0.273,,0.292,,,,d9bdec5
-release_run_02,flat,signoff,,,,,,,602d2e5..ad7d2c3
+release_run_02,flat,signoff,,,,,,,602d2e5..1efa2ec
+bank_signoff_16,am_bank,signoff,0.104,0.000,0.047,,0,167580,1efa2ec
+top_eco_12,kempten_am,eco,0.203,0.000,0.054,,,,1efa2ec
+top_signoff_12,kempten_am,signoff,0.203,0.000,0.065,,0,,1efa2ec
+project_checks_08,flat,eco,0.203,0.000,0.047,,,,1efa2ec
+handoff_03,flat,handoff,0.203,,0.274,,,,1efa2ec

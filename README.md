@@ -8,36 +8,29 @@ most two candidates per bunch crossing. A SEC-DED golden copy in a 512x32 SRAM
 scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 8-bit ring at 40 MHz loads the tables and registers.
 
-![routed top after its ECO (top_eco_11, release run)](runs/kempten_am_eco_05.png)
+![routed top after its ECO (top_eco_12, release run)](runs/kempten_am_eco_05.png)
 
 ## Status
 
-Release 1.0 (doc/release.rst). `make signoff` from a clean checkout at 8
-threads (runs/release_run_02.rst) gives SIGNOFF PASS for `am_bank` and
-SIGNOFF FAIL for `kempten_am` on a single group: three clock trunk buffer
-inputs over the 0.75 ns slew limit at ss, worst by 0.038 ns. Every other
-group of the top passes, among them setup, hold, port register skew, drc
-and lvs. Three of the project's own checks stay open as well. Each open item
-stands with its figure and cause in `signoff/pending`.
+Release 1.0 (doc/release.rst). Both levels are signed off: `make signoff`
+from a clean checkout at 8 threads gives SIGNOFF PASS for `am_bank` and for
+`kempten_am` (runs/release_run_02.rst). Three of the project's own checks
+stay open, each with its figure and cause in `signoff/pending`: the skew
+between the top's and the banks' port registers, one bank output budget and
+the idle-to-full power ratio.
 
-- `am_bank`: SIGNOFF PASS, 29 groups passed (bank_signoff_15): setup
+- `am_bank`: SIGNOFF PASS, 29 groups passed (bank_signoff_16): setup
   +0.104 ns at ss, hold +0.047 ns at ff, port register skew 0.252 ns (limit
   0.3), drc, lvs, mutants, coverage, equivalence and IR among them.
-  `signoff run --release` passes as well.
-- `kempten_am`: SIGNOFF FAIL, 30 groups passed, electrical failed
-  (top_signoff_11): setup +0.273 ns, hold +0.070 ns, port register skew
-  0.368 ns (limit 0.5), drc and lvs with the bank's own run standing for its
-  inside, IR 0.343%. The three pins over the slew limit are inputs of clock
-  buffers on trunk nets that the ECO's port-register moves lengthened
-  (`cts_clock_trunk_98534/A` 0.788 ns, limit 0.75). The working build's top
-  passed every group (top_signoff_10); built again from the same inputs in
-  the clean run, the top came out with another tree, whose ECO needed one
-  more fix (the clock-leaf step) and left these three pins.
-- Project checks (project_checks_07): flat timing, insertion delay (5.558 ns),
+  `signoff run --release` on the same bank passes as well.
+- `kempten_am`: SIGNOFF PASS, 31 groups passed (top_signoff_12): setup
+  +0.203 ns, hold +0.065 ns, port register skew 0.371 ns (limit 0.5), no pin
+  over a slew or capacitance limit, drc and lvs with the bank's own run
+  standing for its inside, IR 0.343%.
+- Project checks (project_checks_08): flat timing, insertion delay (5.649 ns),
   floorplan figures, latency and the scan shift of every chain of both levels
-  pass (the top's shift after a fix of the check's netlist path). The port
-  register skew top to bank, the u_bank1 `road_out[62]` budget and the idle
-  ratio fail (below).
+  pass. The port register skew top to bank, the u_bank1 `road_out[54]`
+  budget and the idle ratio fail (below).
 
 This round kept the router's patches in the bank's final stage (OpenRCX had
 dropped them at the stage's own extraction, runs/bank_route_09.rst), aimed
@@ -53,33 +46,32 @@ under their outline goals (bank 307,315 um2 of 309,000, top 5.501 mm2 of 5.53).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.104 ns, hold +0.047 ns | bank_signoff_15 |
-| Core clock, top | same | setup +0.273 ns, hold +0.070 ns | top_signoff_11 |
-| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.273 ns, hold +0.292 ns (ss), +0.047 ns (ff) | project_checks_07 |
-| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.252 ns | bank_signoff_15 |
-| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.368 ns | top_signoff_11 |
-| Slew, top (sign-off) | 0.75 ns, every pin | 3 clock buffer inputs over, worst 0.788 ns at ss | top_signoff_11 |
-| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_15 |
-| Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0, on RTL and on the final netlists | project_checks_07, top_signoff_11 |
-| Clock insertion delay, flat | at most 6.0 ns | 5.558 ns | project_checks_07 |
-| Port register skew, top to bank | 0.2 ns (plan) | 0.924 ns (ss), 0.433 ns (ff) | project_checks_07 |
-| Port register skew, bank to bank | 0.2 ns (plan) | 0.213 ns (ss), 0.100 ns (ff) | project_checks_07 |
-| Bank port budgets, four contexts | >= 0 | u_bank1 `road_out[62]` -0.187 ns at ss; others +0.009 ns or more | project_checks_07 |
-| Idle to full standard-cell power | at most 15% | 23.3% (13.57 / 58.30 mW, tt; 18.6% in a gated trial that did not close) | project_checks_07, top_gating_01 |
-| Static IR drop | 1.0% bank, 2.0% top | 0.006% bank, 0.343% top (fed at the met5 strap ends) | bank_signoff_15, top_signoff_11 |
-| Flat utilization, placed | 45% | 45.7% | project_checks_07 |
-| Bank utilization, placed | 50% | 51.0% (58.4% routed) | project_checks_07 |
-| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_07 |
-| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_07 |
-| Mutants caught, all and control | 85% and 70% | bank 100% and 80%, top 96.7% and 100% | bank_signoff_15, top_signoff_11 |
-| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_15, top_signoff_11 |
+| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.104 ns, hold +0.047 ns | bank_signoff_16 |
+| Core clock, top | same | setup +0.203 ns, hold +0.065 ns | top_signoff_12 |
+| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.203 ns, hold +0.274 ns (ss), +0.047 ns (ff) | project_checks_08 |
+| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.252 ns | bank_signoff_16 |
+| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.371 ns | top_signoff_12 |
+| Slew, top (sign-off) | 0.75 ns, every pin | no pin over | top_signoff_12 |
+| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_16 |
+| Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0, on RTL and on the final netlists | project_checks_08, top_signoff_12 |
+| Clock insertion delay, flat | at most 6.0 ns | 5.649 ns | project_checks_08 |
+| Port register skew, top to bank | 0.2 ns (plan) | 0.974 ns (ss), 0.461 ns (ff) | project_checks_08 |
+| Port register skew, bank to bank | 0.2 ns (plan) | 0.214 ns (ss), 0.101 ns (ff) | project_checks_08 |
+| Bank port budgets, four contexts | >= 0 | u_bank1 `road_out[54]` -0.136 ns at ss; others +0.007 ns or more | project_checks_08 |
+| Idle to full standard-cell power | at most 15% | 23.3% (13.58 / 58.30 mW, tt; 18.6% in a gated trial that did not close) | project_checks_08, top_gating_01 |
+| Static IR drop | 1.0% bank, 2.0% top | 0.006% bank, 0.343% top (fed at the met5 strap ends) | bank_signoff_16, top_signoff_12 |
+| Flat utilization, placed | 45% | 45.7% | project_checks_08 |
+| Bank utilization, placed | 50% | 51.0% (58.4% routed) | project_checks_08 |
+| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_08 |
+| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_08 |
+| Mutants caught, all and control | 85% and 70% | bank 100% and 80%, top 96.7% and 100% | bank_signoff_16, top_signoff_12 |
+| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_16, top_signoff_12 |
 
-Every figure of the table comes from the release run at commit `d9bdec5`
-(runs/release_run_02.rst), built in a clean clone at 8 threads. The bank
-equals the stage-by-stage working build's (bank_signoff_14); the top does
-not. The working build's top, from the scripts before the ECO's last fix,
-passed sign-off (top_signoff_10, setup +0.405 ns, port register skew
-0.296 ns).
+Every figure of the table comes from the release run at commit `1efa2ec`
+(runs/release_run_02.rst), a clean clone built at 8 threads, whose last
+`make signoff` ran every step at that commit. The bank equals the
+stage-by-stage working build's (bank_signoff_14); the top does not, since
+the clean run gave the top another tree from the same inputs.
 
 The SRAM timing views are typical only and carry a 10% derate, so every figure
 on a path through an SRAM is an estimate. The run table is `runs/runs.csv`, and
@@ -137,15 +129,14 @@ redoes itself when the content of its inputs changes.
 ## Known weaknesses
 
 - Three project checks are open (above, and `signoff/pending`): the skew
-  between the top's and the banks' port registers (0.924 ns against the
-  plan's 0.2 ns), the u_bank1 `road_out[62]` output budget (-0.187 ns, a
+  between the top's and the banks' port registers (0.974 ns against the
+  plan's 0.2 ns), the u_bank1 `road_out[54]` output budget (-0.136 ns, a
   parity check in a clock gate's enable) and the idle-to-full power ratio
   (0.233 against 0.15 after three attempts).
 - The top does not build the same from the same scripts: the clean release
   run gave another tree and ECO than the working build (70 against 72
-  registers moved), and the cause was not found. The ECO repairs data nets
-  only in its second round, so three clock trunk inputs that its port
-  register moves lengthened stay over the slew limit at ss.
+  registers moved), and the cause was not found. That top needed two more
+  ECO fixes before it signed off (runs/release_run_02.rst).
 - The top's flow is not robust to a change of its netlist. A one-line RTL
   change of the bitmap gate's enable gave a top whose tree stage stopped on
   a builder buffer outside the core (RSZ-0086), and whose ECO then left the
