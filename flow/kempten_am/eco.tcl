@@ -99,6 +99,8 @@ set pin_registers [dict create]
 foreach pin $port_pins {
     dict set pin_registers [get_full_name $pin] 1
 }
+set top_port_registers $pin_registers
+set bank_pairs [dict create]
 foreach inst [$block getInsts] {
     if {![string match am_bank [[$inst getMaster] getName]]} {
         continue
@@ -111,9 +113,13 @@ foreach inst [$block getInsts] {
         }
         set pin [sta_pin $iterm]
         if {[$iterm isInputSignal]} {
-            lappend port_pins {*}[register_of [get_fanin -to $pin -startpoints_only -only_cells]]
+            set registers [register_of [get_fanin -to $pin -startpoints_only -only_cells]]
         } else {
-            lappend port_pins {*}[register_of [get_fanout -from $pin -endpoints_only -only_cells]]
+            set registers [register_of [get_fanout -from $pin -endpoints_only -only_cells]]
+        }
+        lappend port_pins {*}$registers
+        foreach register $registers {
+            dict lappend bank_pairs [get_full_name $register] [list [$inst getName] [[$iterm getMTerm] getName]]
         }
     }
 }
@@ -335,10 +341,29 @@ set snapshot [eco_snapshot]
 set long_nets [long_net_pins]
 global_route -start_incremental -allow_congestion
 repair_long_nets $long_nets eco_last_long
+source flow/kempten_am/port_balance.tcl
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
 eco_legalize $snapshot
-eco_route [eco_touched_nets $snapshot] 7_eco_last
+eco_route [lsort -unique [concat [eco_touched_nets $snapshot] $balance_nets]] 7_eco_last
+
+# HOLD ON THE BALANCED CLOCKS
+# The second round balances clocks on estimated wires and repairs hold before
+# those wires are routed. In the first trial of the balance on the release top
+# a scan link from a scrubber bus register, whose clock the balance had moved
+# earlier, came out 0.062 ns short of hold at ff once routed. A third round
+# repairs hold on the routed and extracted layout where anything is within
+# 0.02 ns, and routes again the nets that it touched.
+extract_corners $level_dir/7_eco_second
+set hold [worst_slack -min]
+puts [format "hold after the second round: %.3f ns" $hold]
+if {$hold < 0.02} {
+    set snapshot [eco_snapshot]
+    global_route -start_incremental -allow_congestion
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
+    eco_legalize $snapshot
+    eco_route [eco_touched_nets $snapshot] 7_eco_hold
+}
 eco_finish
 write_db $level_dir/7_eco.odb
 write_def $level_dir/7_eco.def

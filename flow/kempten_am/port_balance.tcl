@@ -1,0 +1,453 @@
+# TOP REGISTERS AT THE BANK PINS, AGAINST THE BANKS' PORT REGISTERS
+# The plan holds a top register on the other side of a bank pin within 0.2 ns
+# of the bank's port registers behind that pin (the flat run's port skew).
+# Their clocks are known only on the routed and extracted layout after the
+# first round's clock edits: in the release run the hit bus registers stood
+# up to 0.97 ns after the banks' (project_checks_08), since the clock leaves
+# and long-net buffers that come after the first balance each added a stage.
+#
+# Each register gets the window of the bank registers it meets: the clock
+# arrival at the bank's clock pin plus the bank's own latency behind the pin
+# (am_bank_port_latency.tsv, written from the routed bank). Its deviation is
+# its distance to the farther end of that window. A unit is either a clock
+# cell whose registers below are all such registers (moved as a whole, gates
+# included, since a gate's clock input carries the free clock) or the
+# registers of one leaf net within 150 um of each other. A unit over the
+# window tries its own net and the nets above it, up to five buffer stages
+# and never past a gate, each through a new clkbuf_1, _2, _4 or _8, and keeps
+# the trial with the smallest worst deviation whose clock pins stay within
+# 0.17 ns of slew, as the timer measures it on this extracted layout with the
+# new wire's capacitance estimated. A direct move onto a net above would hang
+# an unrouted wire of unknown length on that net's driver, a gate among them,
+# so every move goes through a buffer. The flat run judges the routed result.
+#
+# Needs: block, dbu, bank_pairs (register clock pin -> {bank instance, pin}),
+# top_port_registers (dict of the top's port registers, left to the first
+# balance) and the procedures of clock_edits.tcl.
+
+set balance_limit 0.17
+set balance_gain 0.03
+set balance_slew 0.170
+set balance_setup 0.10
+set balance_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkbuf_16+sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16+sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_16+sky130_fd_sc_hd__clkbuf_16}
+
+set bank_latency [dict create]
+set stream [open $::env(BANK_PORT_LATENCY)]
+while {[gets $stream line] >= 0} {
+    if {[string match #* $line] || $line eq ""} {
+        continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 3} {
+        error "$::env(BANK_PORT_LATENCY): unparsed line '$line'"
+    }
+    dict set bank_latency [lindex $fields 0] [lrange $fields 1 2]
+}
+close $stream
+if {[dict size $bank_latency] == 0} {
+    error "$::env(BANK_PORT_LATENCY): no port"
+}
+
+# Window of the bank registers that a top register meets, or ""
+proc bank_window {name} {
+    global bank_pairs bank_latency
+    set lows {}
+    set highs {}
+    foreach pair [dict get $bank_pairs $name] {
+        lassign $pair inst port
+        if {![dict exists $bank_latency $port]} {
+            continue
+        }
+        set base [clock_arrival [get_pins $inst/clk]]
+        if {$base eq ""} {
+            error "no clock arrival at $inst/clk"
+        }
+        lassign [dict get $bank_latency $port] fewest most
+        lappend lows [expr {$base + $fewest}]
+        lappend highs [expr {$base + $most}]
+    }
+    if {$lows eq ""} {
+        return ""
+    }
+    return [list [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs]]
+}
+
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Worst deviation of a list of register clock iterms, the mean signed offset
+# from their windows' middles, and the sum of the deviations over the limit
+proc deviation {iterms} {
+    global windows balance_limit
+    # Database edits reach the timer's graph at once, but its arrivals only
+    # once timing is found again.
+    sta::find_timing_cmd 0
+    set worst 0.0
+    set sum 0.0
+    set excess 0.0
+    foreach iterm $iterms {
+        lassign [dict get $windows [iterm_name $iterm]] low high
+        set arrival [clock_arrival [sta_pin $iterm]]
+        set deviation [expr {max($arrival - $low, $high - $arrival)}]
+        set worst [expr {max($worst, $deviation)}]
+        set excess [expr {$excess + max(0.0, $deviation - $balance_limit)}]
+        set sum [expr {$sum + $arrival - ($low + $high) / 2.0}]
+    }
+    return [list $worst [expr {$sum / [llength $iterms]}] $excess]
+}
+
+proc is_tree_cell {inst} {
+    return [regexp {^sky130_fd_sc_hd__(clkbuf_|buf_|clkdlybuf|.*dlclkp)} [[$inst getMaster] getName]]
+}
+proc is_buffer {inst} {
+    return [regexp {^sky130_fd_sc_hd__(clkbuf_|buf_)} [[$inst getMaster] getName]]
+}
+proc tree_input {inst} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+        set input [$inst findITerm CLK]
+    }
+    return $input
+}
+proc tree_output {inst} {
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm GCLK]
+    }
+    return $output
+}
+
+# Clock sinks below a tree cell: register clock pins, and anything else
+# (SRAM or bank clock pins) as "other"
+proc sinks_below {inst} {
+    set sinks {}
+    set net [[tree_output $inst] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[is_tree_cell $load] && [tree_input $load] eq $iterm} {
+            lappend sinks {*}[sinks_below $load]
+        } else {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+# Nets above a net: the input nets of the buffers in front of it, up to five
+# stages and never past a gate
+proc nets_above {net} {
+    set nets {}
+    for {set stage 0} {$stage < 5} {incr stage} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            break
+        }
+        lappend nets $net
+    }
+    return $nets
+}
+
+# A trial edit: the unit's input pins onto a tap net through a new buffer.
+# The buffer stands beside the tap's driver, so that the tap takes no long
+# wire, and drives the wire to the unit. A pair of cells ("first+second")
+# puts the second beside the unit's pins, so that the first takes the long
+# wire and the second the pins, which keeps the edge at the pins sharp over a
+# long distance. Until the new wires are routed, each one's capacitance is set
+# from the half-perimeter of its pins. It returns what undoes the edit.
+set wire_ff_per_um 0.18
+proc place_cell {cell name x y} {
+    global block dbu
+    lassign [outside_macros $x $y] x y
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    return [list $inst $net]
+}
+proc half_perimeter {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+proc apply_trial {pins tap cells name} {
+    global dbu wire_ff_per_um
+    set old [lmap iterm $pins {$iterm getNet}]
+    lassign [[[$tap getFirstOutput] getInst] getLocation] x y
+    set tap_point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.72}]]
+    set load_points {}
+    foreach iterm $pins {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend load_points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    set centre [list [expr {[tcl::mathop::+ {*}[lmap point $load_points {lindex $point 0}]] / [llength $load_points]}] \
+        [expr {[tcl::mathop::+ {*}[lmap point $load_points {lindex $point 1}]] / [llength $load_points] + 2.72}]]
+    set made {}
+    lassign [split $cells +] first second
+    lassign [place_cell $first $name {*}$tap_point] inst net
+    [$inst findITerm A] connect $tap
+    lappend made $inst $net
+    set driver_point $tap_point
+    if {$second ne ""} {
+        lassign [place_cell $second ${name}_leaf {*}$centre] leaf leaf_net
+        [$leaf findITerm A] connect $net
+        set_load [expr {[half_perimeter [list $tap_point $centre]] * $wire_ff_per_um / 1000.0}] [sta_net $net]
+        lappend made $leaf $leaf_net
+        set net $leaf_net
+        set driver_point $centre
+    }
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    set_load [expr {[half_perimeter [concat [list $driver_point] $load_points]] * $wire_ff_per_um / 1000.0}] \
+        [sta_net $net]
+    return [list $pins $old $made]
+}
+proc undo_trial {undo} {
+    lassign $undo pins old made
+    foreach iterm $pins net_before $old {
+        $iterm disconnect
+        $iterm connect $net_before
+    }
+    foreach {inst net} $made {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
+        }
+    }
+    foreach {inst net} $made {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+}
+
+# Registers at bank pins below the driver of a net, which an edit that loads
+# the net can move as well
+proc registers_below_net {net} {
+    global balance_registers
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+        return {}
+    }
+    return [lmap iterm [sinks_below [$driver getInst]] {
+        if {![dict exists $balance_registers [iterm_name $iterm]]} continue
+        set iterm
+    }]
+}
+
+# Best edit for one unit: its input pins, and the registers at bank pins
+# that it moves. Each trial is judged on those registers and on every
+# register at a bank pin below the tap's driver, since the new load slows
+# that driver too: by how much it cuts the sum of their deviations over the
+# limit. The best trial is kept if it cuts that sum by balance_gain, and
+# undone if setup then falls below balance_setup.
+proc balance_unit {label pins registers} {
+    global balance_limit balance_gain balance_cells balance_index balance_nets balance_slew balance_setup
+    lassign [deviation $registers] now offset
+    if {$now <= $balance_limit} {
+        return 0
+    }
+    set current [[lindex $pins 0] getNet]
+    set best [list 0.0 $now "" "" {}]
+    foreach tap [concat [list $current] [nets_above $current]] {
+        if {[$tap getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set scope [lsort -unique [concat $registers [registers_below_net $tap]]]
+        set base [lindex [deviation $scope] 2]
+        foreach cell $balance_cells {
+            set undo [apply_trial $pins $tap $cell eco_port_balance_$balance_index]
+            set gain [expr {$base - [lindex [deviation $scope] 2]}]
+            set worst [lindex [deviation $registers] 0]
+            set slew [tcl::mathfunc::max {*}[lmap iterm $registers {get_property [sta_pin $iterm] slew_max}]]
+            undo_trial $undo
+            if {$slew <= $balance_slew && ($gain > [lindex $best 0] + 1e-6
+                    || (abs($gain - [lindex $best 0]) <= 1e-6 && $worst < [lindex $best 1]))} {
+                set best [list $gain $worst $tap $cell $scope]
+            }
+        }
+    }
+    lassign $best gain worst tap cell scope
+    if {$tap eq "" || $gain < $balance_gain} {
+        puts [format "port balance %s: %d registers, %.3f ns off their window (mean offset %+.3f), no better tap" \
+            $label [llength $registers] $now $offset]
+        return 0
+    }
+    set undo [apply_trial $pins $tap $cell eco_port_balance_$balance_index]
+    lassign [deviation $registers] worst after
+    set setup [worst_slack -max]
+    if {$setup < $balance_setup} {
+        undo_trial $undo
+        puts [format "port balance %s: %s on %s undone, setup %.3f ns" $label $cell [$tap getName] $setup]
+        return 0
+    }
+    puts [format "port balance %s: %d registers, %.3f -> %.3f ns off their window (mean offset %+.3f -> %+.3f),\
+        %s on %s, %.3f ns less over the limit on %d registers" $label [llength $registers] $now $worst $offset $after \
+        $cell [$tap getName] $gain [llength $scope]]
+    lappend balance_nets $current $tap {*}[lmap {inst net} [lindex $undo 2] {set net}]
+    incr balance_index
+    return 1
+}
+
+# A gate drives its branch's long first wire with a weak output stage, which
+# puts its registers late. A larger gate is tried first, on the same terms.
+proc balance_gate_size {inst registers} {
+    global balance_gain balance_setup
+    set base [lindex [deviation $registers] 2]
+    set original [$inst getMaster]
+    set best [list 0.0 ""]
+    foreach name {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4} {
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL" || $name eq [$original getName]} {
+            continue
+        }
+        $inst swapMaster $master
+        set gain [expr {$base - [lindex [deviation $registers] 2]}]
+        $inst swapMaster $original
+        if {$gain > [lindex $best 0]} {
+            set best [list $gain $master]
+        }
+    }
+    lassign $best gain master
+    if {$master eq "" || $gain < $balance_gain} {
+        return 0
+    }
+    $inst swapMaster $master
+    set setup [worst_slack -max]
+    if {$setup < $balance_setup} {
+        $inst swapMaster $original
+        puts [format "port balance %s: %s undone, setup %.3f ns" [$inst getName] [$master getName] $setup]
+        return 0
+    }
+    puts [format "port balance %s: now %s, %.3f ns less over the limit on %d registers" [$inst getName] \
+        [$master getName] $gain [llength $registers]]
+    return 1
+}
+
+# The session has just read new parasitics, and arrivals are found again.
+sta::find_timing_cmd 0
+
+# Windows of the registers at the bank pins, the top's port registers aside.
+# The timer's names escape the brackets of bus bits; the database's don't.
+set windows [dict create]
+set balance_registers [dict create]
+dict for {name pairs} $bank_pairs {
+    if {[dict exists $top_port_registers $name]} {
+        continue
+    }
+    set window [bank_window $name]
+    if {$window eq ""} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    dict set windows [iterm_name $iterm] $window
+    dict set balance_registers [iterm_name $iterm] $iterm
+}
+set balance_index 0
+set balance_nets {}
+set before [lmap iterm [dict values $balance_registers] {lindex [deviation [list $iterm]] 0}]
+puts [format "port balance: %d registers at bank pins, worst %.3f ns off their window, %d over %.2f ns" \
+    [llength $before] [tcl::mathfunc::max {*}$before] \
+    [llength [lmap value $before {if {$value <= $balance_limit} continue; set value}]] $balance_limit]
+
+# Clock gates first. A gate whose registers at bank pins stand late on
+# average moves its clock input up the free tree; its other registers move
+# with it, and the setup check above guards their paths.
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set registers [lmap iterm [sinks_below $inst] {
+        if {![dict exists $balance_registers [iterm_name $iterm]]} continue
+        set iterm
+    }]
+    if {$registers eq "" || [lindex [deviation $registers] 1] < 0.3} {
+        continue
+    }
+    incr gates [balance_gate_size $inst $registers]
+    incr gates [balance_unit [$inst getName] [list [tree_input $inst]] $registers]
+}
+puts "port balance: $gates gates moved"
+
+# Then whole subtrees, from the top of the tree down: a tree cell whose
+# sinks are all registers at bank pins, under a cell that has other sinks.
+set pure [dict create]
+foreach inst [$block getInsts] {
+    if {![is_tree_cell $inst] || [[tree_input $inst] getNet] eq "NULL"} {
+        continue
+    }
+    set sinks [sinks_below $inst]
+    if {$sinks eq ""} {
+        continue
+    }
+    set all 1
+    foreach iterm $sinks {
+        if {![dict exists $balance_registers [iterm_name $iterm]]} {
+            set all 0
+            break
+        }
+    }
+    if {$all} {
+        dict set pure [$inst getName] $sinks
+    }
+}
+set subtrees 0
+dict for {name sinks} $pure {
+    set inst [$block findInst $name]
+    set parent [[[tree_input $inst] getNet] getFirstOutput]
+    if {$parent ne "NULL" && [dict exists $pure [[$parent getInst] getName]]} {
+        continue
+    }
+    incr subtrees [balance_unit $name [list [tree_input $inst]] $sinks]
+}
+puts "port balance: $subtrees subtrees moved"
+
+# Then the registers of each leaf that are still over, in two passes, since
+# an edit can put another leaf on the same driver over the limit
+set leaves 0
+for {set pass 0} {$pass < 2} {incr pass} {
+    set by_net [dict create]
+    dict for {name iterm} $balance_registers {
+        if {[lindex [deviation [list $iterm]] 0] > $balance_limit} {
+            dict lappend by_net [[$iterm getNet] getName] [sta_pin $iterm]
+        }
+    }
+    dict for {net pins} $by_net {
+        foreach group [pin_groups $pins 150.0] {
+            set iterms [lmap pin [lindex $group 0] {sta::sta_to_db_pin $pin}]
+            incr leaves [balance_unit "$net leaf" $iterms $iterms]
+        }
+    }
+}
+puts "port balance: $leaves register groups moved"
+set after [lmap iterm [dict values $balance_registers] {lindex [deviation [list $iterm]] 0}]
+puts [format "port balance: worst %.3f ns off the window after the edits, %d over %.2f ns" \
+    [tcl::mathfunc::max {*}$after] [llength [lmap value $after {if {$value <= $balance_limit} continue; set value}]] \
+    $balance_limit]
+set balance_nets [lsort -unique $balance_nets]
+# The estimated wire loads give way to the extracted parasitics once the new
+# wires are routed.
+foreach net $balance_nets {
+    if {[string match eco_port_balance_* [$net getName]]} {
+        set_load 0 [sta_net $net]
+    }
+}
