@@ -474,6 +474,38 @@ On the top of top_eco_09 this moved 72 registers, and sign-off's port skew
 fell from 0.656 ns (top_signoff_08, where the ECO aimed at the latest port
 register) to 0.299 ns at ss (top_trial_09).
 
+The clock leaves and long-net buffers that the ECO adds after this balance
+put stages in front of some registers at the bank pins again, and the hit
+bus registers under the superstrip gate came out up to 0.97 ns after the
+banks' port registers (project_checks_08). The ECO's second round therefore
+balances the top's registers at the bank pins once more, on the layout
+routed and extracted after its first round, and against the banks' own port
+registers rather than a mean (``flow/kempten_am/port_balance.tcl``):
+
+- the bank's final database gives, for each bank pin, the clock latency of
+  the port registers behind it at ss (``am_bank_port_latency.tsv``). The
+  clock arrival at a bank's clock pin plus that latency gives the window of
+  bank registers that a top register meets, and its deviation is its distance
+  to the window's farther end (limit 0.17 ns in late arrival, the plan's
+  0.2 ns less a margin for the estimated wires);
+- a gate whose registers at bank pins stand late on average is first made
+  larger (its weak output stage drives the branch's first long wire), then
+  moved up the free tree; then every clock cell whose registers are all such
+  registers, and last the registers of each leaf, in two passes;
+- each unit tries its own net and the nets above it, up to five buffer
+  stages and never past a gate, through a new clkbuf_1 to clkbuf_16 beside
+  the tap's driver, or a clkbuf_16 there and a second buffer beside the
+  registers. The timer measures each trial with the new wires' capacitance
+  set from their half-perimeter, judged on every register at a bank pin below
+  the tap, and keeps the best one that cuts the deviation over the limit by
+  0.03 ns, keeps the registers' clock pins within 0.17 ns of slew and the
+  new buffers' pins within 0.5 ns, and leaves setup above 0.1 ns;
+- a third round repairs slew, capacitance and hold on the routed and
+  extracted result. In the first trials a scan link from a scrubber bus
+  register, whose clock the balance had moved earlier, missed hold at ff by
+  0.062 ns once routed, and two pins of the new buffers came out 0.02 ns over
+  the 0.75 ns slew limit at ss.
+
 Clock gates
 ~~~~~~~~~~~
 

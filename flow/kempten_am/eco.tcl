@@ -347,19 +347,24 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
 eco_legalize $snapshot
 eco_route [lsort -unique [concat [eco_touched_nets $snapshot] $balance_nets]] 7_eco_last
 
-# HOLD ON THE BALANCED CLOCKS
-# The second round balances clocks on estimated wires and repairs hold before
-# those wires are routed. In the first trial of the balance on the release top
-# a scan link from a scrubber bus register, whose clock the balance had moved
-# earlier, came out 0.062 ns short of hold at ff once routed. A third round
-# repairs hold on the routed and extracted layout where anything is within
-# 0.02 ns, and routes again the nets that it touched.
+# HOLD AND SLEW ON THE BALANCED CLOCKS
+# The second round balances clocks on estimated wires and repairs before
+# those wires are routed. In the first trials of the balance on the release
+# top a scan link from a scrubber bus register, whose clock the balance had
+# moved earlier, came out 0.062 ns short of hold at ff once routed, and two
+# pins of the new buffers 0.02 ns over the slew limit at ss. A third round
+# repairs slew, capacitance and hold on the routed and extracted layout where
+# anything is over or within 0.02 ns of hold, and routes again the nets that
+# it touched.
 extract_corners $level_dir/7_eco_second
 set hold [worst_slack -min]
-puts [format "hold after the second round: %.3f ns" $hold]
-if {$hold < 0.02} {
+tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
+set over [regexp -all {VIOLATED} $electrical]
+puts [format "after the second round: hold %.3f ns, %d slew or capacitance pins over" $hold $over]
+if {$hold < 0.02 || $over > 0} {
     set snapshot [eco_snapshot]
     global_route -start_incremental -allow_congestion
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
     eco_legalize $snapshot
     eco_route [eco_touched_nets $snapshot] 7_eco_hold

@@ -16,8 +16,9 @@
 # window tries its own net and the nets above it, up to five buffer stages
 # and never past a gate, each through a new clkbuf_1, _2, _4 or _8, and keeps
 # the trial with the smallest worst deviation whose clock pins stay within
-# 0.17 ns of slew, as the timer measures it on this extracted layout with the
-# new wire's capacitance estimated. A direct move onto a net above would hang
+# 0.17 ns of slew, and the new buffers' pins within 0.5 ns, as the timer
+# measures it on this extracted layout with the new wire's capacitance
+# estimated. A direct move onto a net above would hang
 # an unrouted wire of unknown length on that net's driver, a gate among them,
 # so every move goes through a buffer. The flat run judges the routed result.
 #
@@ -28,6 +29,10 @@
 set balance_limit 0.17
 set balance_gain 0.03
 set balance_slew 0.170
+# The new buffers' own pins, the tap net's edge at the first one among them,
+# stay well inside the 0.75 ns limit at ss: in the first trials two of them
+# came out at 0.77 ns once routed; the third round repairs what still goes over.
+set balance_cell_slew 0.50
 set balance_setup 0.10
 set balance_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
@@ -260,7 +265,8 @@ proc registers_below_net {net} {
 # limit. The best trial is kept if it cuts that sum by balance_gain, and
 # undone if setup then falls below balance_setup.
 proc balance_unit {label pins registers} {
-    global balance_limit balance_gain balance_cells balance_index balance_nets balance_slew balance_setup
+    global balance_limit balance_gain balance_cells balance_index balance_nets balance_slew balance_setup \
+        balance_cell_slew
     lassign [deviation $registers] now offset
     if {$now <= $balance_limit} {
         return 0
@@ -278,8 +284,12 @@ proc balance_unit {label pins registers} {
             set gain [expr {$base - [lindex [deviation $scope] 2]}]
             set worst [lindex [deviation $registers] 0]
             set slew [tcl::mathfunc::max {*}[lmap iterm $registers {get_property [sta_pin $iterm] slew_max}]]
+            set cell_slew [tcl::mathfunc::max {*}[lmap {inst net} [lindex $undo 2] {
+                tcl::mathfunc::max [get_property [get_pins [$inst getName]/A] slew_max] \
+                    [get_property [get_pins [$inst getName]/X] slew_max]
+            }]]
             undo_trial $undo
-            if {$slew <= $balance_slew && ($gain > [lindex $best 0] + 1e-6
+            if {$slew <= $balance_slew && $cell_slew <= $balance_cell_slew && ($gain > [lindex $best 0] + 1e-6
                     || (abs($gain - [lindex $best 0]) <= 1e-6 && $worst < [lindex $best 1]))} {
                 set best [list $gain $worst $tap $cell $scope]
             }
