@@ -82,8 +82,8 @@ u_bank2  10             10                     13
 u_bank3  10             10                     13
 ======== ============== ====================== =======
 
-The RTL figures come from project_checks_08 and the netlist figures from the
-gate-level workload run of top_signoff_12 (``scripts/latency.py`` on its
+The RTL figures come from project_checks_09 and the netlist figures from the
+gate-level workload runs of top_signoff_13 (``scripts/latency.py`` on its
 log).
 
 The cost is small. The hit and write registers also serve their own bank, and
@@ -102,9 +102,9 @@ the power straps on met4 outside the macros and banks and on met5 across the
 whole core. The flat slack column gives the worst setup slack at ss_100C_1v60
 and the worst hold slack at ff_n40C_1v95 of the paths through each bus's bank
 pins, over the four bank instances, from the flat run of the routed layouts
-(project_checks_08 of the release run, ``make bus-slack``). Every bus pin
-meets hold flat, the worst by +0.407 ns. The buses that stay inside the top
-were not broken out, and their column is empty.
+(project_checks_09 of the release run, ``make bus-slack``). Every bus pin
+meets hold flat, the worst by +0.456 ns. The buses that stay inside the top
+and the scan ports were not broken out, and their column is empty.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +123,7 @@ were not broken out, and their column is empty.
      - top met3, met4. Bank met1 to met4, pins met3.
      - ``hit_in``, ``hit_first_in`` (west) to ``hit_out``,
        ``hit_first_out`` (east)
-     - +4.758 / +0.656
+     - +4.758 / +0.666
    * - Write bus {valid, road[7:0], pattern[41:0]}
      - 51
      - W0 scrubber bus register. W1 east bank write register. W2 west bank
@@ -131,20 +131,20 @@ were not broken out, and their column is empty.
        pattern register, east bank pattern flops. W4 west bank pattern flops.
      - top met3, met4. Bank met1 to met4, pins met3.
      - ``wr_in`` (east) to ``wr_out`` (west)
-     - +5.577 / +1.121
+     - +5.578 / +0.902
    * - Returns of ``u_bank1`` and ``u_bank3`` {parity, valid, road[63:0]}
      - 2 x 66
      - E7 road register. E8 top return register.
      - top met3, met4. Bank pins met3.
      - none
-     - +2.827 / +0.407
+     - +2.853 / +0.470
    * - Returns of ``u_bank0`` and ``u_bank2``
      - 2 x 66
      - E6 road register. E7 east bank through register. E8 top return
        register.
      - top met3, met4. Bank met1 to met4, pins met3.
      - ``thru_in`` (west) to ``thru_out`` (east)
-     - +2.744 / +0.479
+     - +2.775 / +0.456
    * - Map lookups, six maps
      - 6 x (10 + 1) out, 6 x 8 in
      - E1 hit pin registers give address and chip select. E2 map port 1 takes
@@ -193,19 +193,19 @@ were not broken out, and their column is empty.
      - ``THRESHOLD`` register, bank pins
      - top met2 in the vertical channel, met1 and met3 in the central channel
      - none
-     - +0.30 / +1.24
+     - +0.792 / +0.862, with the bank ``rst_n``
    * - Bank ``rst_n``
      - 1 per bank
      - Synchronized core reset, one register stage, bank pins
      - as ``threshold``
      - none
-     - +1.59 / +0.86
+     - with ``threshold``
    * - Scan
      - ``scan_en`` 1, 16 in, 16 out
      - Scan ports on the south edge to the bank pins, no station
      - as ``threshold``
      - none
-     - +2.67 / +0.53
+     -
 
 Notes on the table:
 

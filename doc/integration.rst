@@ -23,15 +23,15 @@ both, shift  50 ns     the scan clock, with ``scan_en`` high               south
 The ``clk`` pin is placed on the south edge near the centre line of the block.
 The insertion delay from the ``clk`` pin to any register or SRAM clock pin must
 be at most 6.0 ns, measured flat across both levels. The routed block
-reaches its registers 3.863 to 5.649 ns after the pin at ss_100C_1v60 and
-1.447 to 2.120 ns at ff_n40C_1v95, its SRAM clock pins 3.837 to 5.110 ns at
-ss, and the banks' registers 3.987 to 4.864 ns at ss (flat run
-project_checks_08). The port budgets count from the mean clock arrival at the
+reaches its registers 3.882 to 5.356 ns after the pin at ss_100C_1v60 and
+1.454 to 2.018 ns at ff_n40C_1v95, its SRAM clock pins 3.854 to 5.125 ns at
+ss, and the banks' registers 3.986 to 4.864 ns at ss (flat run
+project_checks_09). The port budgets count from the mean clock arrival at the
 block's registers, 4.439 ns at ss and 1.663 ns at ff (the port reference of
-sign-off run top_signoff_12). The port registers stand within 0.371 ns of that
+sign-off run top_signoff_13). The port registers stand within 0.385 ns of that
 mean at ss. ``ring_clk`` reaches its registers 1.866 ns after its pin on
 average at ss, its port registers within 0.179 ns of that mean
-(top_signoff_12).
+(top_signoff_13).
 The receivers and the serializer should be balanced to these figures.
 
 Both clocks must run while either reset is held.
@@ -125,8 +125,8 @@ feed point on the north or south edge.
 The static drop is held to 3% per rail from those feed points, 1.0% inside a
 bank and 2.0% at the top. The chip grid's own drop comes on top of that. The
 analysis assumes 6 mW for each map SRAM and 10 mW for each 32-bit SRAM.
-In the release run the drop is 0.006% of the supply inside a bank and 0.343%
-at the top (bank_signoff_16, top_signoff_12).
+In the release run the drop is 0.006% of the supply inside a bank and 0.346%
+at the top (bank_signoff_17, top_signoff_13).
 
 Hand-off views
 --------------
@@ -198,9 +198,9 @@ with the flow's own final reports, as before, missed on the bank by 0.065 ns,
 because those reports read the SDC before extraction and so count the port
 budgets from another register.
 
-In the release run (handoff_03) both levels' views were built and read back.
+In the release run (handoff_04) both levels' views were built and read back.
 The timing read-back gave setup +0.104 ns and hold +0.394 ns at ss for the
-bank, and +0.203 ns and +0.274 ns for the top, each equal to its sign-off
+bank, and +0.176 ns and +0.259 ns for the top, each equal to its sign-off
 run.
 
 The SRAM Liberty views are typical only and are derated by 10%. Timing figures

@@ -524,7 +524,11 @@ banks' output budget for ``road_out`` 0.404 ns short at u_bank1
 the same registers, since a return with bad parity loads zeros into a bitmap
 that is already zero. That change was tried, but the top that synthesis made
 of it did not close in the flow as it stands (``runs/release_run_02.rst``),
-so the release keeps the parity check in the enable.
+so the release keeps the parity check in the enable. A return budget of its
+own for ``road_out`` and ``thru_out`` (7.30 ns outside the bank) was tried
+next, and the bank built with it did not close in its final stage
+(``runs/bank_budget_02.rst``). In release 1.1 the u_bank1 return misses the
+6.30 ns budget by 0.110 ns (project_checks_09).
 
 The top keeps about 700 flops on ``clk`` with no gate (the configuration
 controller, the map, candidate and golden port-0 registers and the hit valid

@@ -90,3 +90,15 @@ top_eco_12,kempten_am,eco,0.203,0.000,0.054,,,,1efa2ec
 top_signoff_12,kempten_am,signoff,0.203,0.000,0.065,,0,,1efa2ec
 project_checks_08,flat,eco,0.203,0.000,0.047,,,,1efa2ec
 handoff_03,flat,handoff,0.203,,0.274,,,,1efa2ec
+top_repro_01,kempten_am,eco,0.203,0.000,0.054,,,,08d1d7d
+top_release_bars_01,kempten_am,signoff,0.203,0.000,0.065,,0,,1efa2ec
+bank_budget_02,am_bank,final,0.032,,-0.116,,,,08d1d7d-dirty
+top_port_balance_01,kempten_am,eco,0.176,0.000,-0.062,,,,08d1d7d-dirty
+top_port_balance_02,kempten_am,eco,0.180,0.000,0.051,,,,b66cbd4
+bank_signoff_17,am_bank,signoff,0.104,0.000,0.047,,0,167580,9719926
+top_eco_13,kempten_am,eco,0.176,0.000,0.056,,,,9719926
+top_signoff_13,kempten_am,signoff,0.176,0.000,0.071,,0,,9719926
+project_checks_09,flat,eco,0.176,0.000,0.047,,,,9719926
+handoff_04,flat,handoff,0.176,,0.259,,,,9719926
+top_release_bars_02,kempten_am,signoff,0.176,0.000,0.071,,0,,9719926
+bank_release_bars_02,am_bank,signoff,0.104,0.000,0.047,,0,167580,9719926

@@ -8,35 +8,40 @@ most two candidates per bunch crossing. A SEC-DED golden copy in a 512x32 SRAM
 scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 8-bit ring at 40 MHz loads the tables and registers.
 
-![routed top after its ECO (top_eco_12, release run)](runs/kempten_am_eco_05.png)
+![routed top after its ECO (top_eco_13, release run 03)](runs/kempten_am_eco_06.png)
 
 ## Status
 
-Release 1.0 (doc/release.rst). Both levels are signed off: `make signoff`
+Release 1.1 (doc/release.rst). Both levels are signed off: `make signoff`
 from a clean checkout at 8 threads gives SIGNOFF PASS for `am_bank` and for
-`kempten_am` (runs/release_run_02.rst). Three of the project's own checks
-stay open, each with its figure and cause in `signoff/pending`: the skew
-between the top's and the banks' port registers, one bank output budget and
-the idle-to-full power ratio.
+`kempten_am` (runs/release_run_03.rst, commit `9719926`). Three of the
+project's own checks stay open, each with its figure, its attempts and what
+limits it in `signoff/pending`: the skew between the top's registers at the
+bank pins and the banks' port registers, one bank output budget and the
+idle-to-full power ratio.
 
-- `am_bank`: SIGNOFF PASS, 29 groups passed (bank_signoff_16): setup
+- `am_bank`: SIGNOFF PASS, 29 groups passed (bank_signoff_17): setup
   +0.104 ns at ss, hold +0.047 ns at ff, port register skew 0.252 ns (limit
-  0.3), drc, lvs, mutants, coverage, equivalence and IR among them.
-  `signoff run --release` on the same bank passes as well.
-- `kempten_am`: SIGNOFF PASS, 31 groups passed (top_signoff_12): setup
-  +0.203 ns, hold +0.065 ns, port register skew 0.371 ns (limit 0.5), no pin
+  0.3), drc, lvs, mutants, coverage, equivalence and IR among them. The bank
+  is identical to release 1.0's.
+- `kempten_am`: SIGNOFF PASS, 31 groups passed (top_signoff_13): setup
+  +0.176 ns, hold +0.071 ns, port register skew 0.385 ns (limit 0.5), no pin
   over a slew or capacitance limit, drc and lvs with the bank's own run
-  standing for its inside, IR 0.343%.
-- Project checks (project_checks_08): flat timing, insertion delay (5.649 ns),
+  standing for its inside, IR 0.346%.
+- Project checks (project_checks_09): flat timing, insertion delay (5.356 ns),
   floorplan figures, latency and the scan shift of every chain of both levels
-  pass. The port register skew top to bank, the u_bank1 `road_out[54]`
-  budget and the idle ratio fail (below).
+  pass. The port register skew top to bank (0.649 ns) and bank to bank
+  (0.215 ns), the u_bank1 `road_out[54]` budget (-0.110 ns) and the idle
+  ratio (0.233) fail.
 
-This round kept the router's patches in the bank's final stage (OpenRCX had
-dropped them at the stage's own extraction, runs/bank_route_09.rst), aimed
-the top ECO's port-register balance at the mean of all registers, and tried
-a third idle-power fix, clock gates for the top's free registers, which
-gave 0.186 on a layout that did not close (runs/top_gating_01.rst).
+Release 1.1 adds a second balance of the top's registers at the bank pins
+to the top's ECO, against the banks' own port registers (the kempten-am plan,
+Top tree and balance; runs/top_port_balance_01.rst). It took the top-to-bank
+skew from 0.974 to 0.649 ns at ss and the insertion delay from 5.649 to
+5.356 ns. A return budget of its own for the east banks was tried and not
+kept (runs/bank_budget_02.rst). The top's flow was shown to repeat itself
+from the same inputs (runs/top_repro_01.rst), and `signoff run --release`
+passes on both levels (runs/top_release_bars_02.rst).
 
 RTL freeze: the RTL was frozen at commit `c796797` with `ROADS` = 64. It was
 changed once since, in commit `46335f0`, for the idle-power and
@@ -46,32 +51,31 @@ under their outline goals (bank 307,315 um2 of 309,000, top 5.501 mm2 of 5.53).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.104 ns, hold +0.047 ns | bank_signoff_16 |
-| Core clock, top | same | setup +0.203 ns, hold +0.065 ns | top_signoff_12 |
-| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.203 ns, hold +0.274 ns (ss), +0.047 ns (ff) | project_checks_08 |
-| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.252 ns | bank_signoff_16 |
-| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.371 ns | top_signoff_12 |
-| Slew, top (sign-off) | 0.75 ns, every pin | no pin over | top_signoff_12 |
-| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_16 |
-| Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0, on RTL and on the final netlists | project_checks_08, top_signoff_12 |
-| Clock insertion delay, flat | at most 6.0 ns | 5.649 ns | project_checks_08 |
-| Port register skew, top to bank | 0.2 ns (plan) | 0.974 ns (ss), 0.461 ns (ff) | project_checks_08 |
-| Port register skew, bank to bank | 0.2 ns (plan) | 0.214 ns (ss), 0.101 ns (ff) | project_checks_08 |
-| Bank port budgets, four contexts | >= 0 | u_bank1 `road_out[54]` -0.136 ns at ss; others +0.007 ns or more | project_checks_08 |
-| Idle to full standard-cell power | at most 15% | 23.3% (13.58 / 58.30 mW, tt; 18.6% in a gated trial that did not close) | project_checks_08, top_gating_01 |
-| Static IR drop | 1.0% bank, 2.0% top | 0.006% bank, 0.343% top (fed at the met5 strap ends) | bank_signoff_16, top_signoff_12 |
-| Flat utilization, placed | 45% | 45.7% | project_checks_08 |
-| Bank utilization, placed | 50% | 51.0% (58.4% routed) | project_checks_08 |
-| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_08 |
-| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_08 |
-| Mutants caught, all and control | 85% and 70% | bank 100% and 80%, top 96.7% and 100% | bank_signoff_16, top_signoff_12 |
-| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_16, top_signoff_12 |
+| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.104 ns, hold +0.047 ns | bank_signoff_17 |
+| Core clock, top | same | setup +0.176 ns, hold +0.071 ns | top_signoff_13 |
+| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.176 ns, hold +0.259 ns (ss), +0.047 ns (ff) | project_checks_09 |
+| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.252 ns | bank_signoff_17 |
+| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.385 ns | top_signoff_13 |
+| Slew, top (sign-off) | 0.75 ns, every pin | no pin over | top_signoff_13 |
+| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_17 |
+| Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0, on RTL and on the final netlists | project_checks_09, top_signoff_13 |
+| Clock insertion delay, flat | at most 6.0 ns | 5.356 ns | project_checks_09 |
+| Port register skew, top to bank | 0.2 ns (plan) | 0.649 ns (ss), 0.301 ns (ff) | project_checks_09 |
+| Port register skew, bank to bank | 0.2 ns (plan) | 0.215 ns (ss), 0.101 ns (ff) | project_checks_09 |
+| Bank port budgets, four contexts | >= 0 | u_bank1 `road_out[54]` -0.110 ns at ss; others +0.036 ns or more | project_checks_09 |
+| Idle to full standard-cell power | at most 15% | 23.3% (13.81 / 59.20 mW, tt; 18.6% in a gated trial that did not close) | project_checks_09, top_gating_01 |
+| Static IR drop | 1.0% bank, 2.0% top | 0.006% bank, 0.346% top (fed at the met5 strap ends) | bank_signoff_17, top_signoff_13 |
+| Flat utilization, placed | 45% | 45.7% | project_checks_09 |
+| Bank utilization, placed | 50% | 51.0% (58.4% routed) | project_checks_09 |
+| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_09 |
+| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_09 |
+| Mutants caught, all and control | 85% and 70% | bank 100% and 80%, top 96.7% and 100% | bank_signoff_17, top_signoff_13 |
+| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_17, top_signoff_13 |
 
-Every figure of the table comes from the release run at commit `1efa2ec`
-(runs/release_run_02.rst), a clean clone built at 8 threads, whose last
-`make signoff` ran every step at that commit. The bank equals the
-stage-by-stage working build's (bank_signoff_14); the top does not, since
-the clean run gave the top another tree from the same inputs.
+Every figure of the table comes from the release run at commit `9719926`
+(runs/release_run_03.rst), a clean clone built at 8 threads. The bank's
+databases and views and the top's up to its final stage are identical to
+release 1.0's; the top's ECO stage and all after it are new.
 
 The SRAM timing views are typical only and carry a 10% derate, so every figure
 on a path through an SRAM is an estimate. The run table is `runs/runs.csv`, and
@@ -129,14 +133,23 @@ redoes itself when the content of its inputs changes.
 ## Known weaknesses
 
 - Three project checks are open (above, and `signoff/pending`): the skew
-  between the top's and the banks' port registers (0.974 ns against the
-  plan's 0.2 ns), the u_bank1 `road_out[54]` output budget (-0.136 ns, a
-  parity check in a clock gate's enable) and the idle-to-full power ratio
-  (0.233 against 0.15 after three attempts).
-- The top does not build the same from the same scripts: the clean release
-  run gave another tree and ECO than the working build (70 against 72
-  registers moved), and the cause was not found. That top needed two more
-  ECO fixes before it signed off (runs/release_run_02.rst).
+  between the top's registers at the bank pins and the banks' port registers
+  (0.649 ns against the plan's 0.2 ns, after three attempts; the hit bus
+  registers stand about 1 mm below the superstrip gate), the u_bank1
+  `road_out[54]` output budget (-0.110 ns, a parity check in a clock gate's
+  enable, after two attempts) and the idle-to-full power ratio (0.233
+  against 0.15 after three attempts).
+- The ECO's second-round balance trials new clock buffers on estimated
+  wires. Once routed, some came out 0.1 to 0.3 ns later than estimated, and
+  the u_bank1 return budget moved by tens of ps between trials
+  (runs/top_port_balance_01.rst). The bank's final ECO route stops with
+  DRT-0352 where its incremental global route finds overflow, which a bank
+  built with other budgets met (runs/bank_budget_02.rst).
+- The release top came out with another tree and ECO than the working
+  build, but the top's flow repeats itself: rebuilt from its floorplan with
+  the same inputs at 8 threads it gives an identical DEF, netlist and SPEF
+  (runs/top_repro_01.rst). The working build had been made stage by stage
+  with earlier scripts.
 - The top's flow is not robust to a change of its netlist. A one-line RTL
   change of the bitmap gate's enable gave a top whose tree stage stopped on
   a builder buffer outside the core (RSZ-0086), and whose ECO then left the
@@ -156,8 +169,9 @@ redoes itself when the content of its inputs changes.
   builder's. Around the macros it leaves level buffers far from their loads,
   and the map columns in the far west come out last once routed, so the
   top's port registers are balanced a second time by the ECO on the extracted
-  layout, one whole stage (0.25 to 0.5 ns) at a time; the tree does not
-  balance itself.
+  layout, one whole stage (0.25 to 0.5 ns) at a time, and its registers at
+  the bank pins a third time in its second round; the tree does not balance
+  itself.
 - Both trees are balanced on the placement estimate, which reads 0.2 to 0.5 ns
   less than the extracted layout on long stars; the bank's final stage and the
   top's ECO correct the late ends on the extracted layout.
