@@ -134,14 +134,16 @@ $(BANK)/am_bank.lef: $(BANK)/am_bank.inputs
 $(BANK)/am_bank_%.lib: $(BANK)/am_bank.inputs
 	$(BANK_ENV) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$* VIEW=lib $(OPENROAD) -log $(BANK)/logs/abstract_$*.log flow/am_bank/abstract.tcl
 
-# PORT REGISTER LATENCY
+# PORT REGISTER LATENCY AND OUTPUT BUDGETS
 # The clock latency of the bank's port registers behind each port, which the
-# top's ECO balances its own registers at the bank pins against. It reads the
+# top's ECO balances its own registers at the bank pins against, and the
+# latest arrival within each output's budget, which the ECO repairs the top's
+# paths from the bank outputs against. It reads the
 # slow corner's parasitics that the slow view's session extracts.
 $(BANK)/port_latency.inputs: flow/am_bank/port_latency.tcl flow/common/view_constraints.tcl flow/common/clock_edits.tcl \
     $(BANK_COMMON) $(BANK)/6_final.odb $(BANK)/am_bank_ss_100C_1v60.lib
 
-$(BANK)/am_bank_port_latency.tsv: $(BANK)/port_latency.inputs
+$(BANK)/am_bank_port_latency.tsv $(BANK)/am_bank_port_budget.tsv &: $(BANK)/port_latency.inputs
 	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/port_latency.log flow/am_bank/port_latency.tcl
 
 # SCAN SHIFT

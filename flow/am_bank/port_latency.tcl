@@ -6,6 +6,13 @@
 # port against the bank's. Bus ports count the registers behind them; the
 # reset and threshold count only the bus port registers among theirs, as the
 # flat run pairs them. Written as a table: port, fewest and most ns.
+#
+# OUTPUT BUDGETS
+# For each output port, the latest arrival that its budget allows at the
+# driver just inside the pin, late at ss, counted from the bank's clock pin:
+# the SDC's output delay taken from the mean clock arrival at the bank's
+# registers. The top's ECO times the paths from each bank output as if the
+# bank delivered at this edge (am_bank_port_budget.tsv: port, required ns).
 source flow/common/setup.tcl
 set level_dir $::env(LEVEL_DIR)
 read_db $level_dir/6_final.odb
@@ -69,3 +76,29 @@ if {$count == 0} {
     error "no port register found"
 }
 puts "port register latency: $count ports"
+
+# Required time at the driver of each output port, taken as the arrival of the
+# worst path plus its slack
+set out [open $level_dir/am_bank_port_budget.tsv w]
+puts $out "# port\trequired_ns (latest arrival within the output budget at the pin's driver, late at ss)"
+set count 0
+foreach port [get_ports -filter "direction == output" *] {
+    set name [get_full_name $port]
+    set drivers [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+    if {[llength $drivers] != 1} {
+        error "output $name: [llength $drivers] drivers"
+    }
+    set vertex [lindex [[lindex $drivers 0] vertices] 0]
+    set path [sta::vertex_worst_slack_path $vertex max]
+    set slack [get_property [lindex $drivers 0] slack_max]
+    if {$path eq "NULL" || abs($slack) > 1e6} {
+        continue
+    }
+    puts $out [format "%s\t%.4f" $name [expr {[$path arrival] * 1e9 + $slack}]]
+    incr count
+}
+close $out
+if {$count == 0} {
+    error "no constrained output port"
+}
+puts "output budgets: $count ports"

@@ -342,6 +342,22 @@ set long_nets [long_net_pins]
 global_route -start_incremental -allow_congestion
 repair_long_nets $long_nets eco_last_long
 source flow/kempten_am/port_balance.tcl
+
+# BANK OUTPUT BUDGETS
+# The top's paths from the bank outputs are repaired against the edge that
+# the banks' output budgets allow (flow/kempten_am/port_budget.tcl), on the
+# balanced clocks. The 0.15 ns margin covers the 0.02 ns by which this view
+# of a bank output, timed from the bank's clock pin, came out later than the
+# flat run's (u_bank1/road_out[54], project_checks_09) and the few tens of
+# ps by which the routes of the later rounds moved that margin in the trials
+# of the balance.
+source flow/kempten_am/port_budget.tcl
+set budget_pins [budget_pins]
+if {[budget_report $budget_pins "before the repair"] < 0.15} {
+    repair_timing -setup -setup_margin 0.15
+    budget_report $budget_pins "after the repair"
+}
+budget_clear
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
 eco_legalize $snapshot
@@ -390,6 +406,8 @@ save_report $timing {report_tns -digits 3}
 save_report $timing {report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 5 -fields {slew capacitance} -digits 3}
 save_report $timing {report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 5 -digits 3}
 save_report $timing {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+save_report $timing {budget_report $budget_pins "after the ECO"}
+budget_clear
 set port_arrivals [lmap name $port_names {clock_arrival [get_pins [string map {[ \\[ ] \\]} $name]]}]
 save_report $timing "puts {[format {port registers after the ECO: %.3f to %.3f ns (late arrival at ss), mean of all clk registers %.3f ns} \
     [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals] [clk_mean]]}"
