@@ -5,6 +5,34 @@
 
 set ::eco_round_dir [file dirname [info script]]
 
+# BANK TABLES
+# A table that a bank step writes for the top's ECO: per line a port and its
+# figures in ns, separated by tabs, with comment lines that start with #.
+proc read_port_table {path figures} {
+    set table [dict create]
+    set stream [open $path]
+    while {[gets $stream line] >= 0} {
+        if {[string match #* $line] || $line eq ""} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != $figures + 1} {
+            error "$path: unparsed line '$line'"
+        }
+        foreach field [lrange $fields 1 end] {
+            if {![string is double -strict $field]} {
+                error "$path: unparsed line '$line'"
+            }
+        }
+        dict set table [lindex $fields 0] [lrange $fields 1 end]
+    }
+    close $stream
+    if {[dict size $table] == 0} {
+        error "$path: no port"
+    }
+    return $table
+}
+
 # Placement of every instance and pin count of every net
 proc eco_snapshot {} {
     global block

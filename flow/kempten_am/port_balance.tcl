@@ -39,22 +39,7 @@ set balance_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd
     sky130_fd_sc_hd__clkbuf_16+sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16+sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_16+sky130_fd_sc_hd__clkbuf_16}
 
-set bank_latency [dict create]
-set stream [open $::env(BANK_PORT_LATENCY)]
-while {[gets $stream line] >= 0} {
-    if {[string match #* $line] || $line eq ""} {
-        continue
-    }
-    set fields [split $line \t]
-    if {[llength $fields] != 3} {
-        error "$::env(BANK_PORT_LATENCY): unparsed line '$line'"
-    }
-    dict set bank_latency [lindex $fields 0] [lrange $fields 1 2]
-}
-close $stream
-if {[dict size $bank_latency] == 0} {
-    error "$::env(BANK_PORT_LATENCY): no port"
-}
+set bank_latency [read_port_table $::env(BANK_PORT_LATENCY) 2]
 
 # Window of the bank registers that a top register meets, or ""
 proc bank_window {name} {

@@ -13,22 +13,7 @@
 # it are repaired against that edge. The assigned arrivals hold for the repair
 # alone and are removed after it (budget_clear).
 
-set bank_budget [dict create]
-set stream [open $::env(BANK_PORT_BUDGET)]
-while {[gets $stream line] >= 0} {
-    if {[string match #* $line] || $line eq ""} {
-        continue
-    }
-    set fields [split $line \t]
-    if {[llength $fields] != 2 || ![string is double -strict [lindex $fields 1]]} {
-        error "$::env(BANK_PORT_BUDGET): unparsed line '$line'"
-    }
-    dict set bank_budget [lindex $fields 0] [lindex $fields 1]
-}
-close $stream
-if {[dict size $bank_budget] == 0} {
-    error "$::env(BANK_PORT_BUDGET): no port"
-}
+set bank_budget [read_port_table $::env(BANK_PORT_BUDGET) 1]
 
 # Late arrival of a rise or a fall at a pin at the slow corner, in ns, or ""
 proc budget_arrival {pin} {
@@ -65,7 +50,7 @@ proc budget_pins {} {
             if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
                 continue
             }
-            lappend found [list [sta_pin $iterm] $clock_pin [expr {$base + [dict get $bank_budget $port]}]]
+            lappend found [list [sta_pin $iterm] $clock_pin [expr {$base + [lindex [dict get $bank_budget $port] 0]}]]
         }
     }
     if {$found eq ""} {
