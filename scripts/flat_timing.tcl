@@ -216,6 +216,47 @@ if {$mode eq "func"} {
     }
 }
 
+# TOP BUS PINS
+# The buses that stay inside the top end on SRAM pins or on the top's own ports. For each SRAM
+# signal pin and each port other than a clock, the worst setup and hold slack of the paths through
+# it: at a port, over the leaf pins on its net. An unconstrained side gives an empty field.
+proc slack_field {pins side} {
+    set worst ""
+    foreach pin $pins {
+        set slack [get_property $pin slack_$side]
+        if {abs($slack) < 1e6} {
+            set worst [expr {$worst eq "" ? $slack : min($worst, $slack)}]
+        }
+    }
+    return [expr {$worst eq "" ? "" : [format %.4f $worst]}]
+}
+set stream [open $out/bus_pins_${mode}_$corner.tsv w]
+puts $stream "# parasitics $parasitics"
+set clock_sources {}
+foreach clock [all_clocks] {
+    lappend clock_sources {*}[lmap source [get_property $clock sources] {get_full_name $source}]
+}
+foreach instance [get_cells -filter "ref_name =~ sky130_sram_*"] {
+    foreach pin [get_pins -of_objects $instance] {
+        if {[sta::is_clock $pin] || [get_property $pin direction] ni {input output}} {
+            continue
+        }
+        puts $stream [join [list [get_full_name $pin] [slack_field [list $pin] max] [slack_field [list $pin] min]] \t]
+    }
+}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clock_sources} {
+        continue
+    }
+    set leaves [lmap pin [get_pins -quiet -of_objects [get_nets $name]] {
+        if {[get_property $pin is_hierarchical]} continue
+        set pin
+    }]
+    puts $stream [join [list $name [slack_field $leaves max] [slack_field $leaves min]] \t]
+}
+close $stream
+
 # CLOCK-PATH SLEW
 # Measured only where the SDC limits it. Every pin of the clock network counts, buffers, gates,
 # muxes and register clock pins alike.
