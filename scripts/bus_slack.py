@@ -30,32 +30,29 @@ INSIDE_BUSES = [
 ]
 
 
-# Worst setup slack at ss and worst hold slack at ff through the bank pins of each bus, from the
-# flat run's tables; a bus with no timed pin fails.
-def read(path):
+# A flat run's table: per line a name, further text fields and times in ns (empty where a side
+# is unconstrained). Gives the name without escapes and the times.
+def read_table(path, width, texts):
     rows = []
     for number, line in enumerate(path.read_text().splitlines(), 1):
         if line.startswith("#"):
             continue
         fields = line.split("\t")
-        if len(fields) != 7:
+        if len(fields) != width:
             raise ValueError(f"{path}:{number}: unparsed line")
-        times = [float(field) if field else None for field in fields[3:]]
-        rows.append((fields[0], *times))
+        rows.append((fields[0].replace("\\", ""), *[float(field) if field else None for field in fields[texts:]]))
     return rows
+
+
+# Worst setup slack at ss and worst hold slack at ff through the bank pins of each bus, from the
+# flat run's boundary tables; a bus with no timed pin fails.
+def read(path):
+    return read_table(path, 7, 3)
 
 
 # Worst setup and hold slack per top pin from the flat run's bus pin table: name, setup, hold.
 def read_pins(path):
-    rows = []
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        if line.startswith("#"):
-            continue
-        fields = line.split("\t")
-        if len(fields) != 3:
-            raise ValueError(f"{path}:{number}: unparsed line")
-        rows.append((fields[0].replace("\\", ""), *[float(field) if field else None for field in fields[1:]]))
-    return rows
+    return read_table(path, 3, 1)
 
 
 def inside_slack(flat, mode, patterns):
