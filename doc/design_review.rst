@@ -17,11 +17,11 @@ notes, Supply).
 The last column names the test or run that covers each finding. Testbench
 runs are named by their plusargs (``+test=NAME``). Every run of the bench
 passes on the RTL and on the final netlists in the release run's sign-off
-runs bank_signoff_17 and top_signoff_13 (bench, 15 of 15 and 16 of 16 items).
+runs bank_signoff_18 and top_signoff_15 (bench, 15 of 15 and 16 of 16 items).
 Flow findings are covered by a record in ``runs/``, by the CI floorplan check
 or by the project's own checks. The scan shift simulation passes on every
-chain of both routed levels in the release run (``runs/release_run_03.rst``).
-The top's IR run fed at the met5 strap ends reads 0.346% (top_signoff_13).
+chain of both routed levels in the release run (``runs/release_run_04.rst``).
+The top's IR run fed at the met5 strap ends reads 0.346% (top_signoff_15).
 
 .. list-table::
    :header-rows: 1
@@ -208,12 +208,12 @@ The top's IR run fed at the met5 strap ends reads 0.346% (top_signoff_13).
      - ``runs/bank_cts_02.rst`` (latency by group), bench runs
 
 The covering runs of the third pass do not all pass yet. In the release run
-(project_checks_09) the flat run has no hold miss across a bank boundary
-(C1), and both levels pass sign-off's port register skew (C2, C5;
-bank_signoff_17, top_signoff_13). The port registers of any two banks stand
+(project_checks_11) the flat run has no hold miss across a bank boundary
+(C1), the bank budgets hold in all four contexts (C1, C3), and both levels
+pass sign-off's port register skew (C2, C5; bank_signoff_18,
+top_signoff_15). The port registers of any two banks stand
 0.215 ns apart at ss (C4, plan window 0.2 ns), and the top's registers at
 the bank pins up to 0.649 ns from the banks' (C3; 0.974 ns before the ECO's
 second-round balance, ``runs/top_port_balance_01.rst``), so
-``clock-checks`` fails on C3 and C4, and ``bank-budgets`` on one output
-(u_bank1 ``road_out[54]``, through the bitmap gate's enable). Open items
-stand in ``signoff/pending``.
+``clock-checks`` fails on C3 and C4. Open items stand in
+``signoff/pending``.

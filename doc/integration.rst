@@ -25,13 +25,13 @@ The insertion delay from the ``clk`` pin to any register or SRAM clock pin must
 be at most 6.0 ns, measured flat across both levels. The routed block
 reaches its registers 3.882 to 5.356 ns after the pin at ss_100C_1v60 and
 1.454 to 2.018 ns at ff_n40C_1v95, its SRAM clock pins 3.854 to 5.125 ns at
-ss, and the banks' registers 3.986 to 4.864 ns at ss (flat run
-project_checks_09). The port budgets count from the mean clock arrival at the
-block's registers, 4.439 ns at ss and 1.663 ns at ff (the port reference of
-sign-off run top_signoff_13). The port registers stand within 0.385 ns of that
+ss, and the banks' registers 3.985 to 4.863 ns at ss (flat run
+project_checks_11). The port budgets count from the mean clock arrival at the
+block's registers, 4.437 ns at ss and 1.662 ns at ff (the port reference of
+sign-off run top_signoff_15). The port registers stand within 0.387 ns of that
 mean at ss. ``ring_clk`` reaches its registers 1.866 ns after its pin on
 average at ss, its port registers within 0.179 ns of that mean
-(top_signoff_13).
+(top_signoff_15).
 The receivers and the serializer should be balanced to these figures.
 
 Both clocks must run while either reset is held.
@@ -126,7 +126,42 @@ The static drop is held to 3% per rail from those feed points, 1.0% inside a
 bank and 2.0% at the top. The chip grid's own drop comes on top of that. The
 analysis assumes 6 mW for each map SRAM and 10 mW for each 32-bit SRAM.
 In the release run the drop is 0.006% of the supply inside a bank and 0.346%
-at the top (bank_signoff_17, top_signoff_13).
+at the top (bank_signoff_18, top_signoff_15).
+
+Power
+-----
+
+The project's power check (``make power-ratio``) times the final netlists of
+both levels with their sign-off SPEF at tt_025C_1v80 and the switching
+activity of two bench runs on the RTL: idle (no hits, scrubber and ring
+running), the window from 426,520 to 481,398 ns of ``+test=idle``, and the
+sustained workload, the window from 429,577 to 467,376 ns of
+``+test=workload``. Standard-cell power in mW, SRAMs aside (project_checks_11
+of the release run):
+
+======== ======== ======= ========== ============= =======
+Level    Run      Clock   Sequential Combinational Total
+======== ======== ======= ========== ============= =======
+top      idle     5.669   3.392      0.964         10.025
+top      workload 8.604   6.179      4.360         19.143
+u_bank0  idle     0.198   0.160      0.577         0.935
+u_bank0  workload 2.046   2.187      5.724         9.956
+u_bank1  idle     0.198   0.160      0.583         0.941
+u_bank1  workload 2.108   2.251      5.739         10.098
+u_bank2  idle     0.203   0.165      0.582         0.949
+u_bank2  workload 1.993   2.116      5.666         9.776
+u_bank3  idle     0.203   0.165      0.588         0.956
+u_bank3  workload 2.119   2.273      5.787         10.179
+all      idle     6.471   4.042      3.294         13.806
+all      workload 16.870  15.006     27.276        59.153
+======== ======== ======= ========== ============= =======
+
+Idle power is 0.233 of the workload's (limit 0.15, open). The top's clock
+trunk of 291 cells, which runs every cycle to the top's registers with no
+gate, takes 5.292 mW in both runs; the gated trees below the top's 14 gates
+take 0.086 mW idle and 2.962 mW under the workload. The chip's supply
+budget should take the workload figure plus the SRAMs (6 mW for each map SRAM
+and 10 mW for each 32-bit SRAM in the IR analysis).
 
 Hand-off views
 --------------

@@ -527,8 +527,29 @@ of it did not close in the flow as it stands (``runs/release_run_02.rst``),
 so the release keeps the parity check in the enable. A return budget of its
 own for ``road_out`` and ``thru_out`` (7.30 ns outside the bank) was tried
 next, and the bank built with it did not close in its final stage
-(``runs/bank_budget_02.rst``). In release 1.1 the u_bank1 return misses the
+(``runs/bank_budget_02.rst``). In release 1.1 the u_bank1 return missed the
 6.30 ns budget by 0.110 ns (project_checks_09).
+
+The third attempt leaves the RTL and the bank as they are and repairs the
+top's side of that path against the budget. The top's own runs time a path
+from a bank output with the bank's real delay, which comes about 3.3 ns
+before the edge that the 6.30 ns budget allows, so they saw +3.2 ns of slack
+at the gate's enable and had no reason to speed the parity tree up. The
+bank's final stage now writes, for each output, the latest arrival within
+its budget at the pin's driver, counted from the bank's clock pin
+(``am_bank_port_budget.tsv``: the output delay taken from the mean clock
+arrival at the bank's registers, late at ss). The top's ECO gives every
+bank output that arrival (the clock pin's late arrival plus the table's
+figure, as an assigned delay at ss) and repairs the top's paths from it to
+0.15 ns of slack, then removes the assigned delays
+(``flow/kempten_am/port_budget.tcl``). The margin covers the 0.02 ns by
+which this view, timed from the bank's clock pin, reads later than the flat
+run, and the tens of ps by which the later rounds' routes move it. In the
+ECO of the release run the repair upsized five gates of the parity tree's
+tail and swapped the pins of two, and the worst bank output went from
+-0.137 to +0.154 ns against its budget edge (+0.199 ns after the ECO's last
+extraction); the flat check gives u_bank1 +0.183 ns and u_bank3 +0.185 ns
+(``runs/top_budget_repair_01.rst``).
 
 The top keeps about 700 flops on ``clk`` with no gate (the configuration
 controller, the map, candidate and golden port-0 registers and the hit valid

@@ -102,3 +102,15 @@ project_checks_09,flat,eco,0.176,0.000,0.047,,,,9719926
 handoff_04,flat,handoff,0.176,,0.259,,,,9719926
 top_release_bars_02,kempten_am,signoff,0.176,0.000,0.071,,0,,9719926
 bank_release_bars_02,am_bank,signoff,0.104,0.000,0.047,,0,167580,9719926
+top_budget_repair_01,kempten_am,eco,0.176,0.000,0.071,,,,86ed2f1-dirty
+top_eco_14,kempten_am,eco,0.169,0.000,0.057,,,,7f3b05b
+top_signoff_14,kempten_am,signoff,0.169,0.000,0.071,,0,,7f3b05b
+project_checks_10,flat,eco,0.169,0.000,0.047,,,,7f3b05b
+release_run_04,flat,signoff,,,,,,,cde4e50
+bank_signoff_18,am_bank,signoff,0.104,0.000,0.047,,0,167580,cde4e50
+top_eco_15,kempten_am,eco,0.169,0.000,0.057,,,,cde4e50
+top_signoff_15,kempten_am,signoff,0.169,0.000,0.071,,0,,cde4e50
+project_checks_11,flat,eco,0.169,0.000,0.047,,,,cde4e50
+handoff_05,flat,handoff,0.169,,0.260,,,,cde4e50
+top_release_bars_03,kempten_am,signoff,0.169,0.000,0.071,,0,,cde4e50
+bank_release_bars_03,am_bank,signoff,0.104,0.000,0.047,,0,167580,cde4e50

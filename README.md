@@ -8,40 +8,41 @@ most two candidates per bunch crossing. A SEC-DED golden copy in a 512x32 SRAM
 scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 8-bit ring at 40 MHz loads the tables and registers.
 
-![routed top after its ECO (top_eco_13, release run 03)](runs/kempten_am_eco_06.png)
+![routed top after its ECO (top_eco_15, release run 04)](runs/kempten_am_eco_07.png)
 
 ## Status
 
-Release 1.1 (doc/release.rst). Both levels are signed off: `make signoff`
+Release 1.2 (doc/release.rst). Both levels are signed off: `make signoff`
 from a clean checkout at 8 threads gives SIGNOFF PASS for `am_bank` and for
-`kempten_am` (runs/release_run_03.rst, commit `9719926`). Three of the
-project's own checks stay open, each with its figure, its attempts and what
-limits it in `signoff/pending`: the skew between the top's registers at the
-bank pins and the banks' port registers, one bank output budget and the
-idle-to-full power ratio.
+`kempten_am` (runs/release_run_04.rst, commit `cde4e50`). Two of the
+project's own checks stay open, each with its figure, its three attempts and
+what limits it in `signoff/pending`: the skew between the top's registers at
+the bank pins and the banks' port registers, and the idle-to-full power
+ratio. The bank port budgets now pass in all four contexts.
 
-- `am_bank`: SIGNOFF PASS, 29 groups passed (bank_signoff_17): setup
+- `am_bank`: SIGNOFF PASS, 29 groups passed (bank_signoff_18): setup
   +0.104 ns at ss, hold +0.047 ns at ff, port register skew 0.252 ns (limit
   0.3), drc, lvs, mutants, coverage, equivalence and IR among them. The bank
   is identical to release 1.0's.
-- `kempten_am`: SIGNOFF PASS, 31 groups passed (top_signoff_13): setup
-  +0.176 ns, hold +0.071 ns, port register skew 0.385 ns (limit 0.5), no pin
+- `kempten_am`: SIGNOFF PASS, 31 groups passed (top_signoff_15): setup
+  +0.169 ns, hold +0.071 ns, port register skew 0.387 ns (limit 0.5), no pin
   over a slew or capacitance limit, drc and lvs with the bank's own run
   standing for its inside, IR 0.346%.
-- Project checks (project_checks_09): flat timing, insertion delay (5.356 ns),
-  floorplan figures, latency and the scan shift of every chain of both levels
-  pass. The port register skew top to bank (0.649 ns) and bank to bank
-  (0.215 ns), the u_bank1 `road_out[54]` budget (-0.110 ns) and the idle
-  ratio (0.233) fail.
+- Project checks (project_checks_11): flat timing, bank budgets (worst
+  +0.183 ns, u_bank1 `road_out[62]`), insertion delay (5.356 ns), floorplan
+  figures, latency and the scan shift of every chain of both levels pass.
+  The port register skew top to bank (0.649 ns) and bank to bank
+  (0.215 ns) and the idle ratio (0.233) fail.
 
-Release 1.1 adds a second balance of the top's registers at the bank pins
-to the top's ECO, against the banks' own port registers (the kempten-am plan,
-Top tree and balance; runs/top_port_balance_01.rst). It took the top-to-bank
-skew from 0.974 to 0.649 ns at ss and the insertion delay from 5.649 to
-5.356 ns. A return budget of its own for the east banks was tried and not
-kept (runs/bank_budget_02.rst). The top's flow was shown to repeat itself
-from the same inputs (runs/top_repro_01.rst), and `signoff run --release`
-passes on both levels (runs/top_release_bars_02.rst).
+Release 1.2 repairs the top's paths from the bank outputs against the banks'
+output budgets in the top's ECO (the kempten-am plan, Clock gates;
+runs/top_budget_repair_01.rst): each bank output is timed as if the bank
+delivered at the latest edge that its budget allows, and the repair upsized five
+gates of the returns' parity tree and swapped the pins of two, which took the u_bank1 return from
+-0.110 to +0.183 ns against its budget. Release 1.1 had added a second
+balance of the top's registers at the bank pins (runs/top_port_balance_01.rst),
+and `signoff run --release` passes on both levels
+(runs/top_release_bars_03.rst).
 
 RTL freeze: the RTL was frozen at commit `c796797` with `ROADS` = 64. It was
 changed once since, in commit `46335f0`, for the idle-power and
@@ -51,31 +52,31 @@ under their outline goals (bank 307,315 um2 of 309,000, top 5.501 mm2 of 5.53).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.104 ns, hold +0.047 ns | bank_signoff_17 |
-| Core clock, top | same | setup +0.176 ns, hold +0.071 ns | top_signoff_13 |
-| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.176 ns, hold +0.259 ns (ss), +0.047 ns (ff) | project_checks_09 |
-| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.252 ns | bank_signoff_17 |
-| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.385 ns | top_signoff_13 |
-| Slew, top (sign-off) | 0.75 ns, every pin | no pin over | top_signoff_13 |
-| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_17 |
-| Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0, on RTL and on the final netlists | project_checks_09, top_signoff_13 |
-| Clock insertion delay, flat | at most 6.0 ns | 5.356 ns | project_checks_09 |
-| Port register skew, top to bank | 0.2 ns (plan) | 0.649 ns (ss), 0.301 ns (ff) | project_checks_09 |
-| Port register skew, bank to bank | 0.2 ns (plan) | 0.215 ns (ss), 0.101 ns (ff) | project_checks_09 |
-| Bank port budgets, four contexts | >= 0 | u_bank1 `road_out[54]` -0.110 ns at ss; others +0.036 ns or more | project_checks_09 |
-| Idle to full standard-cell power | at most 15% | 23.3% (13.81 / 59.20 mW, tt; 18.6% in a gated trial that did not close) | project_checks_09, top_gating_01 |
-| Static IR drop | 1.0% bank, 2.0% top | 0.006% bank, 0.346% top (fed at the met5 strap ends) | bank_signoff_17, top_signoff_13 |
-| Flat utilization, placed | 45% | 45.7% | project_checks_09 |
-| Bank utilization, placed | 50% | 51.0% (58.4% routed) | project_checks_09 |
-| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_09 |
-| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_09 |
-| Mutants caught, all and control | 85% and 70% | bank 100% and 80%, top 96.7% and 100% | bank_signoff_17, top_signoff_13 |
-| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_17, top_signoff_13 |
+| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.104 ns, hold +0.047 ns | bank_signoff_18 |
+| Core clock, top | same | setup +0.169 ns, hold +0.071 ns | top_signoff_15 |
+| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.169 ns, hold +0.260 ns (ss), +0.047 ns (ff) | project_checks_11 |
+| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.252 ns | bank_signoff_18 |
+| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.387 ns | top_signoff_15 |
+| Slew, top (sign-off) | 0.75 ns, every pin | no pin over | top_signoff_15 |
+| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_18 |
+| Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0, on RTL and on the final netlists | project_checks_11, top_signoff_15 |
+| Clock insertion delay, flat | at most 6.0 ns | 5.356 ns | project_checks_11 |
+| Port register skew, top to bank | 0.2 ns (plan) | 0.649 ns (ss), 0.301 ns (ff) | project_checks_11 |
+| Port register skew, bank to bank | 0.2 ns (plan) | 0.215 ns (ss), 0.101 ns (ff) | project_checks_11 |
+| Bank port budgets, four contexts | >= 0 | +0.183 ns (u_bank1 `road_out[62]` at ss); u_bank3 +0.185 ns, west banks +0.416 ns | project_checks_11 |
+| Idle to full standard-cell power | at most 15% | 23.3% (13.80 / 59.20 mW, tt; 18.6% in a gated trial that did not close) | project_checks_11, top_gating_01 |
+| Static IR drop | 1.0% bank, 2.0% top | 0.006% bank, 0.346% top (fed at the met5 strap ends) | bank_signoff_18, top_signoff_15 |
+| Flat utilization, placed | 45% | 45.7% | project_checks_11 |
+| Bank utilization, placed | 50% | 51.0% (58.4% routed) | project_checks_11 |
+| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_11 |
+| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_11 |
+| Mutants caught, all and control | 85% and 70% | bank 100% and 80%, top 96.7% and 100% | bank_signoff_18, top_signoff_15 |
+| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_18, top_signoff_15 |
 
-Every figure of the table comes from the release run at commit `9719926`
-(runs/release_run_03.rst), a clean clone built at 8 threads. The bank's
+Every figure of the table comes from the release run at commit `cde4e50`
+(runs/release_run_04.rst), a clean clone built at 8 threads. The bank's
 databases and views and the top's up to its final stage are identical to
-release 1.0's; the top's ECO stage and all after it are new.
+release 1.1's and 1.0's; the top's ECO stage and all after it are new.
 
 The SRAM timing views are typical only and carry a 10% derate, so every figure
 on a path through an SRAM is an estimate. The run table is `runs/runs.csv`, and
@@ -132,13 +133,18 @@ redoes itself when the content of its inputs changes.
 
 ## Known weaknesses
 
-- Three project checks are open (above, and `signoff/pending`): the skew
+- Two project checks are open (above, and `signoff/pending`): the skew
   between the top's registers at the bank pins and the banks' port registers
   (0.649 ns against the plan's 0.2 ns, after three attempts; the hit bus
-  registers stand about 1 mm below the superstrip gate), the u_bank1
-  `road_out[54]` output budget (-0.110 ns, a parity check in a clock gate's
-  enable, after two attempts) and the idle-to-full power ratio (0.233
-  against 0.15 after three attempts).
+  registers stand in seven groups 700 to 950 um (Manhattan) from the superstrip gate
+  that clocks them) and the idle-to-full power ratio (0.233 against 0.15
+  after three attempts).
+- The bank output budgets hold because the top's ECO repairs its side of
+  each path against the budget edge. The top's flow before the ECO does not
+  time against that edge, so a change that moves the ECO's starting point
+  can leave the repair more to do; the repair only sizes and buffers, and
+  in the release run it needed five upsizes and two pin swaps
+  (runs/top_budget_repair_01.rst).
 - The ECO's second-round balance trials new clock buffers on estimated
   wires. Once routed, some came out 0.1 to 0.3 ns later than estimated, and
   the u_bank1 return budget moved by tens of ps between trials
@@ -149,7 +155,11 @@ redoes itself when the content of its inputs changes.
   build, but the top's flow repeats itself: rebuilt from its floorplan with
   the same inputs at 8 threads it gives an identical DEF, netlist and SPEF
   (runs/top_repro_01.rst). The working build had been made stage by stage
-  with earlier scripts.
+  with earlier scripts. In release 1.2 the ECO of the clean release run and
+  that of the trial build, from identical inputs and scripts that differ
+  only in how a table is read, gave the same netlist but one wire whose via
+  stands 0.68 um apart, which moved one flat hold figure by 0.002 ns
+  (runs/release_run_04.rst); the cause was not traced.
 - The top's flow is not robust to a change of its netlist. A one-line RTL
   change of the bitmap gate's enable gave a top whose tree stage stopped on
   a builder buffer outside the core (RSZ-0086), and whose ECO then left the
@@ -175,5 +185,6 @@ redoes itself when the content of its inputs changes.
 - Both trees are balanced on the placement estimate, which reads 0.2 to 0.5 ns
   less than the extracted layout on long stars; the bank's final stage and the
   top's ECO correct the late ends on the extracted layout.
-- The buses that stay inside the top are not broken out in the bus plan's
-  flat slack column.
+- The ring's node-to-controller fields have no flat slack in the bus plan:
+  they cross clock domains through synchronizers under a maximum delay and
+  end on no SRAM pin or port, which is what `make bus-slack` reports on.
