@@ -70,10 +70,10 @@ handoff_05                   every view of both levels     runs/release_run_04.r
 ============================ ============================= ====================
 
 CI (``.ci/run``, which runs ``make ci``) passed in a fresh clone with an empty
-HOME at commit cde4e50 in 404 s. The commits after it add the table of flat
-slack at the SRAM pins and top ports to ``make bus-slack`` (``e2d54df``,
-which CI does not run) and change documents, run records and the pending
-list.
+HOME at the release commit cde4e50 in 404 s, and again at 7bc71b0 in 382 s,
+after the commits that add the table of flat slack at the SRAM pins and top
+ports to ``make bus-slack`` (e2d54df, 2d3fe5c). The commits after that
+change documents, run records and the pending list.
 
 Open at release
 ---------------

@@ -136,9 +136,11 @@ redoes itself when the content of its inputs changes.
 - Two project checks are open (above, and `signoff/pending`): the skew
   between the top's registers at the bank pins and the banks' port registers
   (0.649 ns against the plan's 0.2 ns, after three attempts; the hit bus
-  registers stand in seven groups 700 to 950 um (Manhattan) from the superstrip gate
-  that clocks them) and the idle-to-full power ratio (0.233 against 0.15
-  after three attempts).
+  registers stand in seven groups 700 to 950 um (Manhattan) from the
+  superstrip gate that clocks them, and a probe with clones of that gate
+  beside them found the free tree in the west too late to take them into
+  the banks' window, runs/top_gate_clone_01.rst) and the idle-to-full power
+  ratio (0.233 against 0.15 after three attempts).
 - The bank output budgets hold because the top's ECO repairs its side of
   each path against the budget edge. The top's flow before the ECO does not
   time against that edge, so a change that moves the ECO's starting point
