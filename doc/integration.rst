@@ -233,9 +233,9 @@ with the flow's own final reports, as before, missed on the bank by 0.065 ns,
 because those reports read the SDC before extraction and so count the port
 budgets from another register.
 
-In the release run (handoff_04) both levels' views were built and read back.
+In the release run (handoff_05) both levels' views were built and read back.
 The timing read-back gave setup +0.104 ns and hold +0.394 ns at ss for the
-bank, and +0.176 ns and +0.259 ns for the top, each equal to its sign-off
+bank, and +0.169 ns and +0.260 ns for the top, each equal to its sign-off
 run.
 
 The SRAM Liberty views are typical only and are derated by 10%. Timing figures
