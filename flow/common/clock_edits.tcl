@@ -23,6 +23,17 @@ proc pins_centre {pins} {
     return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
 }
 
+# The tree builder places its buffers before legalization, some outside the
+# core (one stood at x = -20.3 um, and insert_buffer stops at a negative
+# location), so a location is held inside the core.
+proc inside_core {x y} {
+    global block dbu
+    set core [$block getCoreArea]
+    set x [expr {min(max($x, [$core xMin] / double($dbu)), [$core xMax] / double($dbu))}]
+    set y [expr {min(max($y, [$core yMin] / double($dbu)), [$core yMax] / double($dbu))}]
+    return [list $x $y]
+}
+
 # Pins grouped within a radius of the first pin of each group, and for each
 # group the location of its pin nearest the group's centre
 proc pin_groups {pins radius} {
@@ -57,7 +68,7 @@ proc pin_groups {pins radius} {
                 set location [list $x $y]
             }
         }
-        lappend result [list $members $location]
+        lappend result [list $members [inside_core {*}$location]]
     }
     return $result
 }
@@ -107,7 +118,7 @@ proc insert_stage {pins name} {
     global block dbu
     lassign [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] x y
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.72}]] \
+        -location [inside_core [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.72}]] \
         -buffer_name $name -net_name $name
 }
 
@@ -239,7 +250,7 @@ proc outside_macros {x y} {
             [list $x [expr {$y0 - 3}] [expr {$y - $y0}]] [list $x [expr {$y1 + 3}] [expr {$y1 - $y}]]]
         lassign [lindex [lsort -real -index 2 $moves] 0] x y
     }
-    return [list $x $y]
+    return [inside_core $x $y]
 }
 
 proc repair_long_nets {nets prefix} {

@@ -282,13 +282,16 @@ foreach name [lsort -unique [regexp -all -inline {\S+/dout\d\[\d+\]} $cap_report
 }
 
 # OUTPUT PORTS
-# A few candidate outputs were driven straight from logic. Each gets its own
-# buffer next to the pin.
+# Repair can leave an output port driven straight from logic (four candidate
+# outputs on the first routed top, four others after a one-line RTL change).
+# Every output whose driver is not a buffer gets its own buffer next to the pin.
 set port_index 0
-foreach port {cand_data[32] cand_data[35] cand_data[37] cand_data[38]} {
-    set bterm [$block findBTerm $port]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
     set driver [[$bterm getNet] getFirstOutput]
-    if {$driver ne "NULL" && [string match sky130_fd_sc_hd__buf_* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || [string match sky130_fd_sc_hd__buf_* [[[$driver getInst] getMaster] getName]]} {
         continue
     }
     set box [$bterm getBBox]
@@ -297,10 +300,12 @@ foreach port {cand_data[32] cand_data[35] cand_data[37] cand_data[38]} {
     set core [$block getCoreArea]
     set x [expr {min(max($x, [$core xMin] / double($dbu) + 5), [$core xMax] / double($dbu) - 5)}]
     set y [expr {min(max($y, [$core yMin] / double($dbu) + 5), [$core yMax] / double($dbu) - 5)}]
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets $port] -location [list $x $y] \
+    puts "output port [$bterm getName]: buffer for [[$driver getInst] getName]"
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [sta_net [$bterm getNet]] -location [list $x $y] \
         -buffer_name eco_port_$port_index -net_name eco_port_$port_index
     incr port_index
 }
+puts "output ports: $port_index buffers"
 
 # SLEW AND CAPACITANCE
 # New nets have no parasitics yet and are sized by wire load (EST-0027),
