@@ -115,3 +115,4 @@ handoff_05,flat,handoff,0.169,,0.260,,,,cde4e50
 top_release_bars_03,kempten_am,signoff,0.169,0.000,0.071,,0,,cde4e50
 bank_release_bars_03,am_bank,signoff,0.104,0.000,0.047,,0,167580,cde4e50
 top_gate_clone_01,kempten_am,eco,0.169,,0.013,,,,7bc71b0
+idle_power_01,kempten_am,power,,,,,,,cde4e50
