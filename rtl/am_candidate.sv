@@ -32,12 +32,14 @@ module am_candidate (
 
   // PARITY CHECK
   logic [3:0]   return_bad;
+  logic [3:0]   return_valid;
   logic [3:0]   return_good;
   logic [255:0] bitmap_in;
 
   for (genvar b = 0; b < 4; b++) begin : g_return
     assign return_bad[b] = ^returns[66*b +: 66];
-    assign return_good[b] = !return_bad[b] && returns[66*b+64];
+    assign return_valid[b] = returns[66*b+64];
+    assign return_good[b] = !return_bad[b] && return_valid[b];
     assign bitmap_in[64*b +: 64] = return_good[b] ? returns[66*b +: 64] : 64'd0;
   end
 
@@ -51,7 +53,9 @@ module am_candidate (
   // RETURN REGISTER
   // The bitmap registers feed the candidate port's address and select, so
   // they take a synchronous reset and load only when the new or old value is
-  // nonzero.
+  // nonzero. The gate opens on the returns' valid bits, not on the parity
+  // check, whose tree from the bank pins is too slow for a gate at the root.
+  // A return with bad parity then loads zeros into a bitmap that is already zero.
   logic         bitmap_clk;
   logic [255:0] bitmap;
   logic         found_a;
@@ -60,7 +64,7 @@ module am_candidate (
 
   am_clock_gate u_bitmap_gate (
     .clk         (clk),
-    .enable      (!rst_n || (|return_good) || found_a),
+    .enable      (!rst_n || (|return_valid) || found_a),
     .test_enable (scan_en),
     .gated_clk   (bitmap_clk)
   );
