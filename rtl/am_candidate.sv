@@ -5,6 +5,7 @@ module am_candidate (
   input  logic         scan_en,
   input  logic [263:0] returns,       // bank b in [66b+65:66b]
   input  logic         hit_bus_first,
+  output logic         cand_clk1,
   output logic         cand_csb1,
   output logic [7:0]   cand_addr1,
   input  logic [31:0]  cand_dout1,
@@ -142,7 +143,24 @@ module am_candidate (
     road_b <= index_b;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // GROUP CLOCK
+  // cand_clk1 also clocks port 1 of the candidate table, so the enable must
+  // hold in every cycle in which cand_csb1 is low, not only when a flag moves.
+  logic        count_valid;
+  logic        sum_valid;
+  logic        group_enable;
+
+  assign group_enable = found_a || found_b || road_a_valid || road_b_valid || cand_valid
+                     || count_valid || sum_valid || dropped_roads != 9'd0;
+
+  am_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cand_clk1)
+  );
+
+  always_ff @(posedge cand_clk1 or negedge rst_n) begin
     if (!rst_n) begin
       road_a_valid <= 1'b0;
       road_b_valid <= 1'b0;
@@ -173,7 +191,7 @@ module am_candidate (
     .gated_clk   (out_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cand_clk1 or negedge rst_n) begin
     if (!rst_n)
       cand_valid <= 1'b0;
     else
@@ -202,10 +220,8 @@ module am_candidate (
   endfunction
 
   logic        count_clk;
-  logic        count_valid;
   logic [4:0]  count_group [16];
   logic        sum_clk;
-  logic        sum_valid;
   logic [6:0]  sum_bank [4];
   logic [8:0]  total;
 
@@ -237,7 +253,7 @@ module am_candidate (
 
   assign total = 9'(sum_bank[0]) + 9'(sum_bank[1]) + 9'(sum_bank[2]) + 9'(sum_bank[3]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cand_clk1 or negedge rst_n) begin
     if (!rst_n) begin
       count_valid <= 1'b0;
       sum_valid <= 1'b0;

@@ -4,6 +4,7 @@ module am_config #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        req,
   input  logic [7:0]  req_command,
   input  logic [15:0] req_address,
@@ -38,7 +39,8 @@ module am_config #(
   input  logic [7:0]  double_road,
   input  logic        pass_end,
   input  logic        gate_open,
-  input  logic        phase_aligned
+  input  logic        phase_aligned,
+  output logic        config_clk      // also the map and candidate port 0 clock
 );
 
   localparam logic [3:0] OP_READ = 4'd1;
@@ -109,16 +111,35 @@ module am_config #(
 
   assign core_alive = armed;
 
+  // GROUP CLOCK
+  // Every register from here on runs on config_clk. The enable must cover each
+  // cycle in which one of them can change, so a new register needs its term.
+
+  logic [4:1] step;
+  logic       take;
+  logic       gold_pair;
+  logic       events_in;
+  logic       events_held;
+  logic       select_low;
+  logic       group_enable;
+
+  assign group_enable = !rst_n || take || step != 4'd0 || gold_pair || ack
+                     || events_in || events_held || select_low;
+
+  am_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_enable),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
   // ACCESS STEPS
   // Steps sample the reset instead of clearing asynchronously. A reset then
   // reaches every station at the same edge and no station word is torn.
 
-  logic [4:1] step;
-  logic       take;
-
   assign take = armed && req_seen && ring_ready && !ack && step == 4'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     step <= rst_n ? {step[3:1], take} : 4'd0;
   end
 
@@ -126,7 +147,7 @@ module am_config #(
   logic [15:0] address;
   logic [31:0] data;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (take) begin
       command <= req_command;
       address <= req_address;
@@ -209,7 +230,7 @@ module am_config #(
       .ADDRESS_WIDTH (10),
       .DATA_WIDTH    (8)
     ) u_station (
-      .clk          (clk),
+      .clk          (config_clk),
       .rst_n        (rst_n),
       .access       (access),
       .issue        (access && allowed),
@@ -234,7 +255,7 @@ module am_config #(
     .ADDRESS_WIDTH (8),
     .DATA_WIDTH    (32)
   ) u_cand_station (
-    .clk          (clk),
+    .clk          (config_clk),
     .rst_n        (rst_n),
     .access       (cand_access),
     .issue        (cand_access && allowed),
@@ -260,7 +281,6 @@ module am_config #(
   logic        pair;
   logic        gold_access;
   logic        gold_issue;
-  logic        gold_pair;
   logic        gold_second;
   logic [8:0]  gold_address_next;
   logic [31:0] gold_data_next;
@@ -271,7 +291,7 @@ module am_config #(
   assign gold_access = golden && (is_read || address[0]);
   assign gold_issue = gold_access && allowed;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       held_valid <= 1'b0;
     end else if (hold_even) begin
@@ -281,7 +301,7 @@ module am_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (hold_even) begin
       held_road <= address[8:1];
       held_data <= data;
@@ -290,7 +310,7 @@ module am_config #(
 
   // The pair flag ignores reset and run on purpose. The second word follows
   // exactly when the station really issued the first.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     gold_pair <= gold_access && pair;
   end
 
@@ -313,7 +333,7 @@ module am_config #(
     .ADDRESS_WIDTH (9),
     .DATA_WIDTH    (32)
   ) u_gold_station (
-    .clk          (clk),
+    .clk          (config_clk),
     .rst_n        (rst_n),
     .access       (gold_access),
     .issue        (gold_issue),
@@ -327,6 +347,8 @@ module am_config #(
     .data         (gold_din0)
   );
 
+  assign select_low = map_csb0 != 6'h3f || !cand_csb0 || !gold_csb0;
+
   // READ STATIONS
 
   logic [47:0] map_read;
@@ -334,14 +356,14 @@ module am_config #(
   logic [31:0] gold_read;
 
   for (genvar layer = 0; layer < 6; layer++) begin : g_map_read
-    always_ff @(posedge clk) begin
+    always_ff @(posedge config_clk) begin
       if (step[3] && is_read && target == 4'(layer)) begin
         map_read[8*layer +: 8] <= map_dout0[8*layer +: 8];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (step[3] && is_read && target == TARGET_CAND) begin
       cand_read <= cand_dout0;
     end
@@ -370,7 +392,7 @@ module am_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       register_strobe <= 16'd0;
       refused_strobe <= 1'b0;
@@ -380,7 +402,7 @@ module am_config #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
       threshold <= THRESHOLD_RESET;
@@ -406,7 +428,12 @@ module am_config #(
   logic [7:0] double_road_q;
   logic       pass_end_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign events_in = phase_error || parity_errors != 3'd0 || dropped_roads != 9'd0
+                  || corrected || double_error || pass_end;
+  assign events_held = phase_error_q || parity_errors_q != 3'd0 || dropped_roads_q != 9'd0
+                    || corrected_q || double_error_q || pass_end_q;
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_error_q <= 1'b0;
       parity_errors_q <= 3'd0;
@@ -424,11 +451,14 @@ module am_config #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The road follows its input only while the group clock runs. It is read
+  // only with double_error_q, and the double error that sets that flag opens
+  // the gate in the cycle in which the road is taken.
+  always_ff @(posedge config_clk) begin
     double_road_q <= double_road;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       double_found <= 1'b0;
       double_road_held <= 8'd0;
@@ -449,7 +479,7 @@ module am_config #(
   logic [15:0] scrub_passes_count;
 
   am_config_counter #(.STEP_WIDTH(1)) u_phase_errors (
-    .clk   (clk),
+    .clk   (config_clk),
     .rst_n (rst_n),
     .clear (register_strobe[REG_PHASE_ERRORS]),
     .step  (phase_error_q),
@@ -457,7 +487,7 @@ module am_config #(
   );
 
   am_config_counter #(.STEP_WIDTH(3)) u_parity_errors (
-    .clk   (clk),
+    .clk   (config_clk),
     .rst_n (rst_n),
     .clear (register_strobe[REG_PARITY_ERRORS]),
     .step  (parity_errors_q),
@@ -465,7 +495,7 @@ module am_config #(
   );
 
   am_config_counter #(.STEP_WIDTH(9)) u_dropped_roads (
-    .clk   (clk),
+    .clk   (config_clk),
     .rst_n (rst_n),
     .clear (register_strobe[REG_DROPPED_ROADS]),
     .step  (dropped_roads_q),
@@ -473,7 +503,7 @@ module am_config #(
   );
 
   am_config_counter #(.STEP_WIDTH(1)) u_refused_writes (
-    .clk   (clk),
+    .clk   (config_clk),
     .rst_n (rst_n),
     .clear (register_strobe[REG_REFUSED_WRITES]),
     .step  (refused_strobe),
@@ -481,7 +511,7 @@ module am_config #(
   );
 
   am_config_counter #(.STEP_WIDTH(1)) u_corrected (
-    .clk   (clk),
+    .clk   (config_clk),
     .rst_n (rst_n),
     .clear (register_strobe[REG_CORRECTED]),
     .step  (corrected_q),
@@ -489,7 +519,7 @@ module am_config #(
   );
 
   am_config_counter #(.STEP_WIDTH(1)) u_double_errors (
-    .clk   (clk),
+    .clk   (config_clk),
     .rst_n (rst_n),
     .clear (register_strobe[REG_DOUBLE_ERRORS]),
     .step  (double_error_q),
@@ -497,7 +527,7 @@ module am_config #(
   );
 
   am_config_counter #(.STEP_WIDTH(1)) u_scrub_passes (
-    .clk   (clk),
+    .clk   (config_clk),
     .rst_n (rst_n),
     .clear (register_strobe[REG_SCRUB_PASSES]),
     .step  (pass_end_q),
@@ -550,20 +580,20 @@ module am_config #(
 
   logic [2:0] status_held;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (step[1]) begin
       status_held <= status;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (step[4]) begin
       ack_data <= read_value;
       ack_status <= status_held;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       ack <= 1'b0;
     end else begin

@@ -2,6 +2,7 @@
 module am_hit_gate (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic run,
   input  logic slot_end,              // a scrub slot ends at this edge
   input  logic boundary,
@@ -20,10 +21,20 @@ module am_hit_gate (
   logic [3:0] drain;
   logic       drained;
   logic       opened;
+  logic       pass_clk;
 
   assign drained = (drain == 4'd8);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Once the gate has opened, the count and the drain are complete, and only
+  // a change of run can move these registers.
+  am_clock_gate u_pass_gate (
+    .clk         (clk),
+    .enable      (!opened || run != run_last),
+    .test_enable (scan_en),
+    .gated_clk   (pass_clk)
+  );
+
+  always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       run_last <= 1'b0;
       counting <= 1'b0;

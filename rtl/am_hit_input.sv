@@ -8,6 +8,7 @@ module am_hit_input (
   input  logic        hit_first,
   input  logic        run,
   input  logic        gate_open,
+  output logic        map_clk1,
   output logic [5:0]  map_csb1,
   output logic [59:0] map_addr1,
   input  logic [47:0] map_dout1,
@@ -96,25 +97,38 @@ module am_hit_input (
   // MAP LOOKUPS
   logic [5:0] lookup_valid;
   logic       lookup_first;
+  logic [5:0] superstrip_valid;
 
   assign map_csb1 = ~(pin_valid & {6{lookup_enable}});
   assign map_addr1 = pin_strip;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The enable is taken from registers alone. The gate stands at the clock
+  // root, about 3 ns ahead of the registers, too early for a path from the pins.
+  am_clock_gate u_lookup_gate (
+    .clk         (clk),
+    .enable      (pin_valid != 6'd0 || lookup_valid != 6'd0 || superstrip_valid != 6'd0),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk1)
+  );
+
+  always_ff @(posedge map_clk1 or negedge rst_n) begin
+    if (!rst_n)
       lookup_valid <= 6'd0;
-      lookup_first <= 1'b0;
-    end else begin
+    else
       lookup_valid <= ~map_csb1;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      lookup_first <= 1'b0;
+    else
       lookup_first <= starts_crossing;
-    end
   end
 
   // SUPERSTRIP REGISTER
   logic [5:0]  superstrip_valid_in;
   logic [41:0] superstrip_in;
   logic        superstrip_clk;
-  logic [5:0]  superstrip_valid;
   logic [41:0] superstrip;
   logic        superstrip_first;
 
@@ -133,14 +147,18 @@ module am_hit_input (
     .gated_clk   (superstrip_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge map_clk1 or negedge rst_n) begin
+    if (!rst_n)
       superstrip_valid <= 6'd0;
-      superstrip_first <= 1'b0;
-    end else begin
+    else
       superstrip_valid <= superstrip_valid_in;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      superstrip_first <= 1'b0;
+    else
       superstrip_first <= lookup_first;
-    end
   end
 
   always_ff @(posedge superstrip_clk) begin

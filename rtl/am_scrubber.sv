@@ -26,31 +26,53 @@ module am_scrubber (
   logic [2:0] slot;
   logic [7:0] road;
   logic       slot_live;              // low only in the partial slot after reset
+  logic       read_load;
+  logic       result_load;
+  logic       writeback_pending;
+  logic       group_clk;
 
   assign slot_end = (slot == 3'd7);
+  assign read_load = slot_end || (slot == 3'd0);
+  assign result_load = (slot == 3'd3);
 
   // Reset lands on the last cycle of road 255, so the first full slot reads road 0.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= 3'd7;
-      road <= 8'd255;
-      slot_live <= 1'b0;
       pass_end <= 1'b0;
     end else begin
       slot <= slot + 3'd1;
-      if (slot_end) begin
-        road <= road + 8'd1;
-        slot_live <= 1'b1;
-      end
       pass_end <= slot_end && slot_live && (road == 8'd255);
     end
   end
 
-  // READ STATION
-  logic read_load;
-  logic read_clk;
+  // GROUP CLOCK
+  // The rest of the scrubber's own registers change only at the slot's read,
+  // result and end steps, on a ring access to port 0 or with a write-back due.
+  logic group_enable;
 
-  assign read_load = slot_end || (slot == 3'd0);
+  assign group_enable = !rst_n || read_load || !gold_csb1 || result_load
+                     || writeback_pending || !cfg_csb0;
+
+  am_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_enable),
+    .test_enable (scan_en),
+    .gated_clk   (group_clk)
+  );
+
+  always_ff @(posedge group_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      road <= 8'd255;
+      slot_live <= 1'b0;
+    end else if (slot_end) begin
+      road <= road + 8'd1;
+      slot_live <= 1'b1;
+    end
+  end
+
+  // READ STATION
+  logic read_clk;
 
   am_clock_gate u_read_gate (
     .clk         (clk),
@@ -59,7 +81,7 @@ module am_scrubber (
     .gated_clk   (read_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n)
       gold_csb1 <= 1'b1;
     else
@@ -123,7 +145,7 @@ module am_scrubber (
   assign ring_hit = !cfg_csb0 && !cfg_web0 && (cfg_addr0[8:1] == road);
   assign cancel_now = canceled || ring_hit;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge group_clk or negedge rst_n) begin
     if (!rst_n)
       canceled <= 1'b0;
     else if (slot_end)
@@ -133,16 +155,12 @@ module am_scrubber (
   end
 
   // RESULT AND WRITE-BACK STATION
-  logic        result_load;
   logic        result_clk;
   logic        result_single;
   logic        result_double;
   logic [41:0] result_pattern;
-  logic        writeback_pending;
   logic [8:0]  writeback_addr;
   logic [31:0] writeback_data;
-
-  assign result_load = (slot == 3'd3);
 
   am_clock_gate u_result_gate (
     .clk         (clk),
@@ -151,7 +169,7 @@ module am_scrubber (
     .gated_clk   (result_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_single <= 1'b0;
       result_double <= 1'b0;
@@ -170,7 +188,7 @@ module am_scrubber (
 
   // The write-back waits while the ring holds port 0 and is dropped at the end
   // of the slot. Its select takes a synchronous reset only.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n)
       writeback_pending <= 1'b0;
     else if (result_load)
@@ -201,7 +219,7 @@ module am_scrubber (
     .gated_clk   (bus_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge group_clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_valid <= 1'b0;
       corrected <= 1'b0;

@@ -88,6 +88,7 @@ module kempten_am #(
   logic        pass_end;
   logic        gate_open;
   logic        phase_aligned;
+  logic        config_clk;
 
   am_ring_node u_ring (
     .ring_clk    (ring_clk),
@@ -109,6 +110,7 @@ module kempten_am #(
   ) u_config (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .req           (req),
     .req_command   (req_command),
     .req_address   (req_address),
@@ -143,10 +145,12 @@ module kempten_am #(
     .double_road   (double_road),
     .pass_end      (pass_end),
     .gate_open     (gate_open),
-    .phase_aligned (phase_aligned)
+    .phase_aligned (phase_aligned),
+    .config_clk    (config_clk)
   );
 
   // HIT INPUT AND STRIP MAPS
+  logic        map_clk1;
   logic [5:0]  map_csb1;
   logic [59:0] map_addr1;
   logic [47:0] map_dout1;
@@ -163,6 +167,7 @@ module kempten_am #(
     .hit_first     (hit_first),
     .run           (run),
     .gate_open     (gate_open),
+    .map_clk1      (map_clk1),
     .map_csb1      (map_csb1),
     .map_addr1     (map_addr1),
     .map_dout1     (map_dout1),
@@ -175,12 +180,13 @@ module kempten_am #(
 
   for (genvar l = 0; l < 6; l++) begin : g_map
     am_sram_map u_map (
-      .clk   (clk),
+      .clk0  (config_clk),
       .csb0  (map_csb0[l]),
       .web0  (map_web0[l]),
       .addr0 (map_addr0[10*l +: 10]),
       .din0  (map_din0[8*l +: 8]),
       .dout0 (map_dout0[8*l +: 8]),
+      .clk1  (map_clk1),
       .csb1  (map_csb1[l]),
       .addr1 (map_addr1[10*l +: 10]),
       .dout1 (map_dout1[8*l +: 8])
@@ -197,6 +203,7 @@ module kempten_am #(
   logic [31:0] gold_dout1;
   logic [50:0] write_bus;
   logic        slot_end;
+  logic        golden_clk;
 
   am_scrubber u_scrub (
     .clk          (clk),
@@ -221,13 +228,21 @@ module kempten_am #(
     .slot_end     (slot_end)
   );
 
+  am_clock_gate u_golden_gate (
+    .clk         (clk),
+    .enable      (!gold_csb0 || !gold_csb1),
+    .test_enable (scan_en),
+    .gated_clk   (golden_clk)
+  );
+
   am_sram_golden u_golden (
-    .clk   (clk),
+    .clk0  (golden_clk),
     .csb0  (gold_csb0),
     .web0  (gold_web0),
     .addr0 (gold_addr0),
     .din0  (gold_din0),
     .dout0 (gold_dout0),
+    .clk1  (golden_clk),
     .csb1  (gold_csb1),
     .addr1 (gold_addr1),
     .dout1 (gold_dout1)
@@ -236,6 +251,7 @@ module kempten_am #(
   am_hit_gate u_gate (
     .clk       (clk),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .run       (run),
     .slot_end  (slot_end),
     .boundary  (boundary),
@@ -339,6 +355,7 @@ module kempten_am #(
   assign scan_out[19:16] = 4'd0;
 
   // CANDIDATES
+  logic        cand_clk1;
   logic        cand_csb1;
   logic [7:0]  cand_addr1;
   logic [31:0] cand_dout1;
@@ -349,6 +366,7 @@ module kempten_am #(
     .scan_en       (scan_en),
     .returns       ({road_out3, thru_out3, road_out1, thru_out1}),
     .hit_bus_first (hit_bus_first),
+    .cand_clk1     (cand_clk1),
     .cand_csb1     (cand_csb1),
     .cand_addr1    (cand_addr1),
     .cand_dout1    (cand_dout1),
@@ -359,12 +377,13 @@ module kempten_am #(
   );
 
   am_sram_cand u_cand_table (
-    .clk   (clk),
+    .clk0  (config_clk),
     .csb0  (cand_csb0),
     .web0  (cand_web0),
     .addr0 (cand_addr0),
     .din0  (cand_din0),
     .dout0 (cand_dout0),
+    .clk1  (cand_clk1),
     .csb1  (cand_csb1),
     .addr1 (cand_addr1),
     .dout1 (cand_dout1)

@@ -75,7 +75,7 @@ module dropped_roads_reset (
   logic [31:0] gold_din0 [2];
 
   am_config u_original (
-    .clk, .rst_n (core_rst_n), .req, .req_command, .req_address, .req_data,
+    .clk, .rst_n (core_rst_n), .scan_en, .req, .req_command, .req_address, .req_data,
     .ring_alive, .map_dout0, .cand_dout0, .gold_dout0, .phase_error, .parity_errors,
     .dropped_roads, .corrected, .double_error, .double_road, .pass_end, .gate_open,
     .phase_aligned,
@@ -88,7 +88,7 @@ module dropped_roads_reset (
   );
 
   am_config_mutant u_mutant (
-    .clk, .rst_n (core_rst_n), .req, .req_command, .req_address, .req_data,
+    .clk, .rst_n (core_rst_n), .scan_en, .req, .req_command, .req_address, .req_data,
     .ring_alive, .map_dout0, .cand_dout0, .gold_dout0, .phase_error, .parity_errors,
     .dropped_roads, .corrected, .double_error, .double_road, .pass_end, .gate_open,
     .phase_aligned,
