@@ -5,6 +5,7 @@ module am_candidate (
   input  logic         scan_en,
   input  logic [263:0] returns,       // bank b in [66b+65:66b]
   input  logic         hit_bus_first,
+  output logic         cand_clk1,
   output logic         cand_csb1,
   output logic [7:0]   cand_addr1,
   input  logic [31:0]  cand_dout1,
@@ -32,12 +33,14 @@ module am_candidate (
 
   // PARITY CHECK
   logic [3:0]   return_bad;
+  logic [3:0]   return_valid;
   logic [3:0]   return_good;
   logic [255:0] bitmap_in;
 
   for (genvar b = 0; b < 4; b++) begin : g_return
     assign return_bad[b] = ^returns[66*b +: 66];
-    assign return_good[b] = !return_bad[b] && returns[66*b+64];
+    assign return_valid[b] = returns[66*b+64];
+    assign return_good[b] = !return_bad[b] && return_valid[b];
     assign bitmap_in[64*b +: 64] = return_good[b] ? returns[66*b +: 64] : 64'd0;
   end
 
@@ -51,7 +54,9 @@ module am_candidate (
   // RETURN REGISTER
   // The bitmap registers feed the candidate port's address and select, so
   // they take a synchronous reset and load only when the new or old value is
-  // nonzero.
+  // nonzero. The gate opens on the returns' valid bits, not on the parity
+  // check, whose tree from the bank pins is too slow for a gate at the root.
+  // A return with bad parity then loads zeros into a bitmap that is already zero.
   logic         bitmap_clk;
   logic [255:0] bitmap;
   logic         found_a;
@@ -60,7 +65,7 @@ module am_candidate (
 
   am_clock_gate u_bitmap_gate (
     .clk         (clk),
-    .enable      (!rst_n || (|return_good) || found_a),
+    .enable      (!rst_n || (|return_valid) || found_a),
     .test_enable (scan_en),
     .gated_clk   (bitmap_clk)
   );
@@ -138,7 +143,24 @@ module am_candidate (
     road_b <= index_b;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // GROUP CLOCK
+  // cand_clk1 also clocks port 1 of the candidate table, so the enable must
+  // hold in every cycle in which cand_csb1 is low, not only when a flag moves.
+  logic        count_valid;
+  logic        sum_valid;
+  logic        group_enable;
+
+  assign group_enable = found_a || found_b || road_a_valid || road_b_valid || cand_valid
+                     || count_valid || sum_valid || dropped_roads != 9'd0;
+
+  am_clock_gate u_group_gate (
+    .clk         (clk),
+    .enable      (group_enable),
+    .test_enable (scan_en),
+    .gated_clk   (cand_clk1)
+  );
+
+  always_ff @(posedge cand_clk1 or negedge rst_n) begin
     if (!rst_n) begin
       road_a_valid <= 1'b0;
       road_b_valid <= 1'b0;
@@ -169,7 +191,7 @@ module am_candidate (
     .gated_clk   (out_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cand_clk1 or negedge rst_n) begin
     if (!rst_n)
       cand_valid <= 1'b0;
     else
@@ -198,10 +220,8 @@ module am_candidate (
   endfunction
 
   logic        count_clk;
-  logic        count_valid;
   logic [4:0]  count_group [16];
   logic        sum_clk;
-  logic        sum_valid;
   logic [6:0]  sum_bank [4];
   logic [8:0]  total;
 
@@ -233,7 +253,7 @@ module am_candidate (
 
   assign total = 9'(sum_bank[0]) + 9'(sum_bank[1]) + 9'(sum_bank[2]) + 9'(sum_bank[3]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge cand_clk1 or negedge rst_n) begin
     if (!rst_n) begin
       count_valid <= 1'b0;
       sum_valid <= 1'b0;
