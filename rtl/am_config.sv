@@ -123,7 +123,9 @@ module am_config #(
   logic       select_low;
   logic       group_enable;
 
-  assign group_enable = !rst_n || take || step != 4'd0 || gold_pair || ack
+  // An acknowledge waits for the request to fall and changes only then, so it
+  // opens the gate for that edge alone, not for the whole handshake.
+  assign group_enable = !rst_n || take || step != 4'd0 || gold_pair || (ack && !req_seen)
                      || events_in || events_held || select_low;
 
   am_clock_gate u_group_gate (

@@ -14,6 +14,7 @@ module am_hit_input (
   input  logic [47:0] map_dout1,
   output logic [47:0] hit_bus,
   output logic        hit_bus_first,
+  output logic        bank_first,     // hit_bus_first for the banks, only after a crossing with hits
   output logic        phase_error,
   output logic        phase_aligned,
   output logic        boundary        // the cycle at the pins is due to end a crossing
@@ -172,5 +173,23 @@ module am_hit_input (
   end
 
   assign hit_bus_first = superstrip_first;
+
+  // BANK FIRST FLAG
+  // A bank judges a crossing when the next crossing's first cycle arrives, and
+  // its match bits are clear again after that. A crossing that follows one
+  // with no hit on the bus has nothing to judge, so the banks get first only
+  // after a crossing with hits. At idle the flag then stays low instead of
+  // toggling into every match bit of every bank.
+  logic bus_hits_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_hits_last <= 1'b0;
+      bank_first <= 1'b0;
+    end else begin
+      bus_hits_last <= |superstrip_valid;
+      bank_first <= lookup_first && ((|superstrip_valid) || bus_hits_last);
+    end
+  end
 
 endmodule

@@ -156,6 +156,7 @@ module kempten_am #(
   logic [47:0] map_dout1;
   logic [47:0] hit_bus;
   logic        hit_bus_first;
+  logic        bank_first;
   logic        boundary;
 
   am_hit_input u_hit (
@@ -173,6 +174,7 @@ module kempten_am #(
     .map_dout1     (map_dout1),
     .hit_bus       (hit_bus),
     .hit_bus_first (hit_bus_first),
+    .bank_first    (bank_first),
     .phase_error   (phase_error),
     .phase_aligned (phase_aligned),
     .boundary      (boundary)
@@ -281,7 +283,7 @@ module kempten_am #(
     .bank_id       (2'd0),
     .threshold     (threshold),
     .hit_in        (hit_bus),
-    .hit_first_in  (hit_bus_first),
+    .hit_first_in  (bank_first),
     .hit_out       (hit_west0),
     .hit_first_out (first_west0),
     .wr_in         (write_east1),
@@ -319,7 +321,7 @@ module kempten_am #(
     .bank_id       (2'd2),
     .threshold     (threshold),
     .hit_in        (hit_bus),
-    .hit_first_in  (hit_bus_first),
+    .hit_first_in  (bank_first),
     .hit_out       (hit_west2),
     .hit_first_out (first_west2),
     .wr_in         (write_east3),
