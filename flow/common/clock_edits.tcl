@@ -113,13 +113,24 @@ proc branch_gate {inst} {
     }
 }
 
-# A stage goes in front of the listed clock pins, beside the first of them.
-proc insert_stage {pins name} {
+# A stage goes in front of the listed clock pins, beside the first of them or
+# beside the given instance. In front of several registers it stands at their
+# centre and is a clkbuf_4: a clkbuf_1 beside the first of a leaf's registers
+# drove 125 fF of wire to the others with a 2.3 ns edge at ss.
+proc insert_stage {pins name {cell sky130_fd_sc_hd__clkbuf_1} {anchor ""}} {
     global block dbu
-    lassign [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
-        -location [inside_core [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.72}]] \
-        -buffer_name $name -net_name $name
+    if {$anchor ne ""} {
+        lassign [$anchor getLocation] x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.72}]]
+    } elseif {[llength $pins] > 1} {
+        set location [pins_centre $pins]
+        set cell sky130_fd_sc_hd__clkbuf_4
+    } else {
+        lassign [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation] x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.72}]]
+    }
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+        -location [inside_core {*}$location] -buffer_name $name -net_name $name
 }
 
 proc clock_input {inst} {

@@ -11,8 +11,8 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
 # The tree builder puts every macro on one tree of its own and clocks the SRAMs
-# well before the registers that feed them. Their clock pins are taken off
-# the clock here and joined to the register tree once it is built.
+# well before the registers that feed them. A clock pin whose gate also clocks
+# registers is taken off here and joined to that gate's subtree once it is built.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
     if {![string match sky130_sram_* [[$inst getMaster] getName]]} {
@@ -20,22 +20,23 @@ foreach inst [$block getInsts] {
     }
     foreach name {clk0 clk1} {
         set iterm [$inst findITerm $name]
-        if {[[$iterm getNet] getName] ne "clk"} {
-            error "[$inst getName]/$name is not on clk"
+        set net [$iterm getNet]
+        set registers 0
+        foreach load [$net getITerms] {
+            if {[$load isInputSignal] && [string match sky130_fd_sc_hd__*df* [[[$load getInst] getMaster] getName]]} {
+                incr registers
+            }
         }
-        $iterm disconnect
-        lappend sram_clock_pins $iterm
+        if {$registers > 0} {
+            lappend sram_clock_pins [list $iterm [$net getName]]
+            $iterm disconnect
+        }
     }
 }
 
 # BANK CLOCK PINS
-# The builder balances the banks against the clock latency in their timing
-# view, and padded every register branch of the top with chains of clkbuf_16
-# delay buffers to reach it (up to six in a row, 5.65 ns to the latest
-# register at ss, and most of the 4.49 mW that the top's tree took at idle).
 # The banks' clock pins are taken off here and driven by a branch of their own
-# from the root, and the top's registers are balanced against them at one
-# place near the root (BALANCE AGAINST THE BANKS below).
+# from the root (BALANCE AGAINST THE BANKS below).
 set bank_clock_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "am_bank"} {
@@ -52,17 +53,83 @@ if {[llength $bank_clock_pins] != 4} {
     error "expected four bank clock pins, found [llength $bank_clock_pins]"
 }
 
+# ROOT GATES
+# The top's clock gates stand on clk itself, in one block beside the register
+# branch's root at the pin, and each gets a subtree of its own, so a gate that
+# is closed stops its whole subtree. The gates' clock pins are taken off clk
+# while the builder runs, so that its tree of the free registers does not take
+# them as leaves, and join the root once the tree is built.
+set dbu [$block getDbUnitsPerMicron]
+set clk_net [$block findNet clk]
+set root_gates {}
+set gate_clock_pins {}
+foreach iterm [$clk_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+        continue
+    }
+    lappend root_gates $inst
+    lappend gate_clock_pins $iterm
+}
+
+set pin_x [expr {double([[[$block findBTerm clk] getBBox] xMin]) / $dbu}]
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $dbu}]
+puts [format "root gates: %d, gate block at %.1f um" [llength $root_gates] $pin_x]
+set columns 8
+set index 0
+set gate_slots [dict create]
+foreach gate $root_gates {
+    $gate swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__sdlclkp_4]
+    $gate setLocation [expr {round(($pin_x + (($index % $columns) - ($columns - 1) / 2.0) * 20.0) * $dbu)}] \
+        [expr {round(($core_bottom + 21.76 + ($index / $columns) * 10.88) * $dbu)}]
+    $gate setPlacementStatus PLACED
+    dict set gate_slots [$gate getName] [$gate getLocation]
+    incr index
+}
+detailed_placement
+foreach iterm $gate_clock_pins {
+    $iterm disconnect
+}
+set tree_nets [list clk ring_clk]
+foreach gate $root_gates {
+    lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+
 # CLOCK TREES
-# The builder now has the top's registers and clock gates alone as sinks.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # The builder's dummy loads, 102 cells on the first routed top, toggle every
 # cycle and took part of the idle clock power, so they are not used.
 # Macros cover most of the core, and the builder left level buffers up to
 # 1.4 mm from the leaves they drive, with a 0.99 ns edge at ss on the global
 # routes. It is asked for a buffer every 400 um of trunk.
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -dont_use_dummy_load -distance_between_buffers 400
+
+# BACK TO THE BLOCK
+# The builder moves every gate to the centre of its subtree's first net, and
+# puts the free tree's root at the centre of its registers. Both go back into
+# the block, so that the root net stays short and every gate sees a sharp
+# edge. The first buffer below a gate goes beside it, since the gate's output
+# stage is weak, and the long wires below that buffer are cut by the long-net
+# step.
+foreach gate $root_gates {
+    lassign [dict get $gate_slots [$gate getName]] x y
+    $gate setLocation $x $y
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+            $inst setLocation [expr {$x + round(10.0 * $dbu)}] $y
+        }
+    }
+}
+foreach iterm [$clk_net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+        $inst setLocation [expr {round(($pin_x - 90.0) * $dbu)}] [expr {round(($core_bottom + 21.76) * $dbu)}]
+        puts "free tree root [$inst getName] moved into the gate block"
+    }
+}
 
 # PIN BUFFERS
 # Both clock pins stand on the south edge, far from the roots that the builder
@@ -70,7 +137,6 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
 # wire, since the port's own driver (buf_2) would give it a slew of over 1 ns.
 # It goes in after the tree, because the builder skips a net that already
 # drives a clock buffer.
-set dbu [$block getDbUnitsPerMicron]
 set core_bottom [[$block getCoreArea] yMin]
 foreach port {clk ring_clk} {
     set pin [[$block findBTerm $port] getBBox]
@@ -95,6 +161,9 @@ proc pin_net {port} {
     error "no pin buffer on $port"
 }
 set trunk [pin_net clk]
+foreach iterm $gate_clock_pins {
+    $iterm connect $trunk
+}
 set top_loads {}
 foreach iterm [$trunk getITerms] {
     if {[$iterm isInputSignal]} {
@@ -120,29 +189,30 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [sta_net $trunk] \
 puts [format "bank clock root at %.1f %.1f um" {*}$bank_centre]
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin joins the nearest leaf net of the free-running clk tree
-# that clocks registers directly. Leaves behind a clock gate are left out,
-# since the SRAM must see every edge.
-proc clock_root {net} {
-    while {[llength [$net getBTerms]] == 0} {
+# Each SRAM clock pin joins the nearest leaf net of its own gate's subtree that
+# clocks registers directly, never a net that also drives clock buffers, where
+# an SRAM was clocked 0.6 ns before the registers.
+proc subtree_net {net} {
+    global tree_nets
+    while {[$net getName] ni $tree_nets} {
         set output [$net getFirstOutput]
         if {$output eq "NULL"} {
             return ""
         }
-        set driver [$output getInst]
-        set input [$driver findITerm A]
+        set input [[$output getInst] findITerm A]
         if {$input eq "NULL" || [$input getNet] eq "NULL"} {
             return ""
         }
         set net [$input getNet]
     }
-    return [[lindex [$net getBTerms] 0] getName]
+    return [$net getName]
 }
 
 set leaves {}
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![string match sky130_fd_sc_hd__clkbuf_* [[[$driver getInst] getMaster] getName]]
+        && [$net getName] ni $tree_nets} {
         continue
     }
     set registers {}
@@ -158,26 +228,29 @@ foreach net [$block getNets] {
             incr buffers
         }
     }
-    # A net that also drives clock buffers stands a level above the leaves:
-    # an SRAM on it was clocked 0.6 ns before the registers.
-    if {[llength $registers] == 0 || $buffers > 0 || [clock_root $net] ne "clk"} {
+    set root [subtree_net $net]
+    if {[llength $registers] == 0 || $buffers > 0 || $root eq ""} {
         continue
     }
-    lappend leaves [list $net $registers]
+    dict lappend leaves $root [list $net $registers]
 }
-puts "register leaves of clk: [llength $leaves]"
+puts "register leaves: [join [lmap {root items} $leaves {format "%s %d" $root [llength $items]}] {, }]"
 
 # The distance counts to the nearest register of a leaf, not to its buffer,
 # so that the SRAM adds a short stub to a leaf that is already there. A stub
 # of several hundred microns slowed the clock edge at every register of its
 # leaf beyond the 150 ps limit.
-foreach iterm $sram_clock_pins {
+foreach item $sram_clock_pins {
+    lassign $item iterm root
+    if {![dict exists $leaves $root]} {
+        error "no register leaf below $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
     set box [$iterm getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set best {}
     set best_distance inf
-    foreach leaf $leaves {
+    foreach leaf [dict get $leaves $root] {
         lassign $leaf net registers
         foreach location $registers {
             lassign $location x y
@@ -188,77 +261,95 @@ foreach iterm $sram_clock_pins {
             }
         }
     }
-    $iterm connect $best
+    # A group's registers can stand far from its SRAMs. A pin more than 150 um
+    # from the nearest register gets a leaf buffer of its own beside it, fed
+    # from the net above that register's leaf, so that it keeps the leaves'
+    # stage count without a long stub on a leaf net.
+    set distance [expr {$best_distance / double($dbu)}]
+    set leaf_input [[[$best getFirstOutput] getInst] findITerm A]
+    if {$distance > 150 && $leaf_input ne "NULL"} {
+        set above [$leaf_input getNet]
+        $iterm connect $above
+        set location [outside_macros [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -net [sta_net $above] -load_pins [list [sta_pin $iterm]] \
+            -location $location -buffer_name sram_clock_leaf -net_name sram_clock_leaf
+        set best $above
+    } else {
+        $iterm connect $best
+    }
     puts [format "%s/%s on %s, %.1f um from its nearest register" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+        [[$iterm getMTerm] getName] [$best getName] $distance]
 }
 
 # LONG CLOCK NETS
 # Around the macros the builder can leave a buffer far from its loads: on the
 # first tree without the banks, one level buffer at x = 866 um drove leaves up
 # to 1.4 mm east of it, and the global routes gave those leaves a 0.99 ns edge
-# at ss and the latest registers of the top. The loads of every clock net
-# of the builder that spans more than 700 um in x plus y are grouped within 400 um of each
-# other, and each group gets a clkbuf_16 at its load nearest the group's
-# centre, or halfway to a lone load more than 600 um from the driver, before
-# the branches are balanced.
-set builder_nets {}
-foreach net [$block getNets] {
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
-        lappend builder_nets $net
-    }
-}
+# at ss and the latest registers of the top. Every clock net of the builder and
+# of the gate block whose driver and loads span more than 700 um in x plus y
+# has its loads grouped within 400 um of each other. A group gets a clkbuf_16
+# at its load nearest the group's centre, or halfway to it where it stands
+# more than 600 um from the driver, since the wire to it stays long whatever
+# stands at its end (one level buffer drove a leaf 1.2 mm away, which an ECO
+# could not mend: top_signoff_07; the first buffers beside the gates drove
+# groups 1.1 mm away around the bank block). A second pass cuts the nets of
+# the new buffers again, before the branches are balanced.
 set long_index 0
-foreach net $builder_nets {
-    set loads [get_pins -of_objects [sta_net $net] -filter "direction == input"]
-    if {[llength $loads] < 2} {
-        continue
+for {set pass 0} {$pass < 2} {incr pass} {
+    set builder_nets {}
+    foreach net [$block getNets] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set name [[$driver getInst] getName]
+        if {$pass == 0 && ([string match clkbuf_* $name] || [$net getName] in $tree_nets)
+            || $pass == 1 && [string match cts_clock_trunk_* $name]} {
+            lappend builder_nets $net
+        }
     }
-    set xs {}
-    set ys {}
-    foreach pin $loads {
-        lassign [pin_location $pin $dbu] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$span <= 700} {
-        continue
-    }
-    set driver_pin [get_pins -of_objects [sta_net $net] -filter "direction == output"]
-    lassign [pin_location $driver_pin $dbu] driver_x driver_y
-    foreach group [pin_groups $loads 400.0] {
-        lassign $group members location
-        # A lone far load keeps its long wire whatever stands at its end, so a
-        # buffer halfway cuts that wire instead (one level buffer drove a leaf
-        # 1.2 mm away, which an ECO could not mend: top_signoff_07).
-        if {[llength $members] < 2} {
+    foreach net $builder_nets {
+        set loads [get_pins -of_objects [sta_net $net] -filter "direction == input"]
+        set driver_pin [get_pins -of_objects [sta_net $net] -filter "direction == output"]
+        lassign [pin_location $driver_pin $dbu] driver_x driver_y
+        set xs [list $driver_x]
+        set ys [list $driver_y]
+        foreach pin $loads {
+            lassign [pin_location $pin $dbu] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        if {$span <= 700} {
+            continue
+        }
+        foreach group [pin_groups $loads 400.0] {
+            lassign $group members location
             lassign $location x y
-            if {abs($x - $driver_x) + abs($y - $driver_y) <= 600} {
+            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            if {$distance > 600} {
+                set location [outside_macros [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]]
+            } elseif {[llength $members] < 2} {
                 continue
             }
-            set location [outside_macros [expr {($x + $driver_x) / 2.0}] [expr {($y + $driver_y) / 2.0}]]
+            puts [format "long clock net %s (%.0f um): %d loads, buffer at (%.1f %.1f)" [$net getName] $span [llength $members] {*}$location]
+            insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [sta_net $net] -load_pins $members -location $location \
+                -buffer_name cts_clock_trunk_$long_index -net_name cts_clock_trunk_$long_index
+            incr long_index
         }
-        puts [format "long clock net %s (%.0f um): %d loads, buffer at (%.1f %.1f)" [$net getName] $span [llength $members] {*}$location]
-        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [sta_net $net] -load_pins $members -location $location \
-            -buffer_name cts_clock_trunk_$long_index -net_name cts_clock_trunk_$long_index
-        incr long_index
     }
 }
 puts "long clock nets: $long_index buffers"
 
 # REGISTER BRANCH BALANCE
-# The builder balances the branches behind the top's 14 clock gates against
-# its free leaves only coarsely: on the first tree without the banks, the
-# registers behind the gates stood from 3.82 ns at ss (the hit bus), and the
-# free leaves from 4.19 to 4.77 ns, depending on their wire from the trunk.
-# Every early branch is brought up to the late ones by clkbuf_1 stages: in
-# front of the clock gate for a gated branch, so that every leaf behind it
-# moves together, and in front of the leaf buffer for a free leaf. A stage
-# drives only one cell input beside it, so it adds little power. The target is
-# the 90th percentile of the registers' arrivals, and a branch more than
-# 0.15 ns before it gets one stage a round.
+# The builder balances each gate's subtree on its own, and the subtrees differ
+# by the spread of their registers: a group near the block reaches them 2 ns
+# before the configuration group reaches the far west. A branch is the
+# registers and SRAM clock pins behind one gate, or those of one free leaf.
+# Every branch whose mean stands more than 0.15 ns before the median arrival
+# of all of them gets one clkbuf_1 stage a round, below its gate (in front of
+# its subtree, where it stops with the gate) or in front of a free leaf's
+# buffer.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
@@ -279,16 +370,17 @@ proc bank_tree_latency {} {
 
 
 set branch_stages 0
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < 14} {incr round} {
     set pins {}
     foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock clk] -filter "is_clock == 1"] {
         if {[string match sky130_fd_sc_hd__* [get_property [get_cells -of_objects $pin] ref_name]]} {
             lappend pins $pin
         }
     }
+    lappend pins {*}[get_pins -quiet {*.u_macro/clk0 *.u_macro/clk1}]
     lassign [register_branches $pins] branches branch_pins
     set arrivals [lsort -real [concat {*}[dict values $branches]]]
-    set target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
+    set target [lindex $arrivals [expr {[llength $arrivals] / 2}]]
     set early {}
     dict for {head values} $branches {
         set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -302,7 +394,14 @@ for {set round 0} {$round < 5} {incr round} {
         break
     }
     foreach head $early {
-        insert_stage [dict get $branch_pins $head] branch_stage_$branch_stages
+        set gate [$block findInst $head]
+        if {$gate ne "NULL" && $gate in $root_gates} {
+            # Below a gate the stage drives the subtree's long first wires.
+            set pins [get_pins -of_objects [sta_net [[$gate findITerm GCLK] getNet]] -filter "direction == input"]
+            insert_stage $pins branch_stage_$branch_stages sky130_fd_sc_hd__clkbuf_4 $gate
+        } else {
+            insert_stage [dict get $branch_pins $head] branch_stage_$branch_stages
+        }
         incr branch_stages
     }
     estimate_parasitics -placement

@@ -356,11 +356,17 @@ source flow/kempten_am/port_balance.tcl
 # flat run's (u_bank1/road_out[54], project_checks_09) and the few tens of
 # ps by which the routes of the later rounds moved that margin in the trials
 # of the balance.
+# Setup is repaired here in any case. With every gate beside the clock pin,
+# the strip gate's enable from the hit_valid pins runs about 3 mm, and its
+# routed wire left it 0.247 ns short in a trial, after the tree stage had
+# buffered it on estimated wires.
 source flow/kempten_am/port_budget.tcl
 set budget_pins [budget_pins]
 if {[budget_report $budget_pins "before the repair"] < 0.15} {
     repair_timing -setup -setup_margin 0.15
     budget_report $budget_pins "after the repair"
+} else {
+    repair_timing -setup -setup_margin 0.05
 }
 budget_clear
 repair_design -slew_margin 20 -cap_margin 20
@@ -377,18 +383,29 @@ eco_route [lsort -unique [concat [eco_touched_nets $snapshot] $balance_nets]] 7_
 # repairs slew, capacitance and hold on the routed and extracted layout where
 # anything is over or within 0.02 ns of hold, and routes again the nets that
 # it touched.
+#
+# On the root-gated tree the third round left 30 pins over the slew limit
+# (hold buffers and long nets with antenna diodes, up to 0.90 ns), since its
+# own routes moved others over. It now repeats, with the long-net buffers of
+# the first round, until nothing is over, at most three times.
 extract_corners $level_dir/7_eco_second
-set hold [worst_slack -min]
-tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
-set over [regexp -all {VIOLATED} $electrical]
-puts [format "after the second round: hold %.3f ns, %d slew or capacitance pins over" $hold $over]
-if {$hold < 0.02 || $over > 0} {
+for {set round 0} {$round < 3} {incr round} {
+    set hold [worst_slack -min]
+    tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
+    set over [regexp -all {VIOLATED} $electrical]
+    puts [format "before hold and slew round %d: hold %.3f ns, %d slew or capacitance pins over" $round $hold $over]
+    if {$hold >= 0.02 && $over == 0} {
+        break
+    }
     set snapshot [eco_snapshot]
+    set long_nets [long_net_pins]
     global_route -start_incremental -allow_congestion
+    repair_long_nets $long_nets eco_hold${round}_long
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
     eco_legalize $snapshot
-    eco_route [eco_touched_nets $snapshot] 7_eco_hold
+    eco_route [eco_touched_nets $snapshot] 7_eco_hold$round
+    extract_corners $level_dir/7_eco_hold$round
 }
 eco_finish
 write_db $level_dir/7_eco.odb

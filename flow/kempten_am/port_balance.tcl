@@ -365,17 +365,23 @@ puts [format "port balance: %d registers at bank pins, worst %.3f ns off their w
 
 # Clock gates first. A gate whose registers at bank pins stand late on
 # average moves its clock input up the free tree; its other registers move
-# with it, and the setup check above guards their paths.
+# with it, and the setup check above guards their paths. A gate moves only
+# where at least half of its registers stand at bank pins: moving the
+# configuration gate for its three threshold registers moved 615 others and
+# the mean of all registers with them, which left the top's own port
+# registers 0.96 ns after that mean.
 set gates 0
 foreach inst [$block getInsts] {
     if {![string match *dlclkp* [[$inst getMaster] getName]]} {
         continue
     }
-    set registers [lmap iterm [sinks_below $inst] {
+    set sinks [sinks_below $inst]
+    set registers [lmap iterm $sinks {
         if {![dict exists $balance_registers [iterm_name $iterm]]} continue
         set iterm
     }]
-    if {$registers eq "" || [lindex [deviation $registers] 1] < 0.3} {
+    if {$registers eq "" || 2 * [llength $registers] < [llength $sinks]
+        || [lindex [deviation $registers] 1] < 0.3} {
         continue
     }
     incr gates [balance_gate_size $inst $registers]
