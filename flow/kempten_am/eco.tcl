@@ -386,14 +386,17 @@ eco_route [lsort -unique [concat [eco_touched_nets $snapshot] $balance_nets]] 7_
 #
 # On the root-gated tree the third round left 30 pins over the slew limit
 # (hold buffers and long nets with antenna diodes, up to 0.90 ns), since its
-# own routes moved others over. It now repeats, with the long-net buffers of
-# the first round, until nothing is over, at most three times.
+# own routes moved others over. It now runs twice, with the long-net buffers
+# of the first round, and stops early when nothing is over. A third run on
+# the same build stopped in repair_design with RSZ-0074 (no tree from the
+# global routes of a net that the second run had routed again).
 extract_corners $level_dir/7_eco_second
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 2} {incr round} {
     set hold [worst_slack -min]
     tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
     set over [regexp -all {VIOLATED} $electrical]
     puts [format "before hold and slew round %d: hold %.3f ns, %d slew or capacitance pins over" $round $hold $over]
+    puts $electrical
     if {$hold >= 0.02 && $over == 0} {
         break
     }
