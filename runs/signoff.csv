@@ -13,7 +13,7 @@ am_bank,excepted_endpoints,0
 am_bank,exceptions,1
 am_bank,hold_slack_ns,0.047119
 am_bank,period_ns,12.475
-am_bank,power_mw,1.68294
+am_bank,power_mw,1.23595
 am_bank,setup_slack_ns,0.10424
 am_bank,synth_cells,9721
 am_bank,timed_endpoints,17467
