@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed three times by reading it against the requirements, and
+The plan was reviewed four times by reading it against the requirements, and
 nothing was simulated at the time. The first pass (R1 to R10) covered the
 architecture before the specification was written. The second pass (S1 to S5)
 covered the plan and the interface note. The third pass (C1 to C5) covered
@@ -9,7 +9,9 @@ the reworked clock architecture: the bank's core gate, the latency budget and
 the port budgets. It also worked the core gate's enable through hits in
 either cycle of a crossing, a crossing with no hits, the road register's
 return to zero, scrubber writes, reset while the gate is closed and scan
-shift, and found no failing case there. Each finding was worked through a
+shift, and found no failing case there. The fourth pass (G1 to G12) covered the
+root-gated top tree of release 1.3 (Top tree and balance, Top clock groups)
+before its RTL and flow changed. Each finding was worked through a
 concrete case, and its fix is now part of the specification. The fix of S4 is
 a requirement on the chip and stands in the integration notes (Integration
 notes, Supply).
@@ -217,3 +219,151 @@ the bank pins up to 0.649 ns from the banks' (C3; 0.974 ns before the ECO's
 second-round balance, ``runs/top_port_balance_01.rst``), so
 ``clock-checks`` fails on C3 and C4. Open items stand in
 ``signoff/pending``.
+
+Fourth pass: root-gated top tree
+--------------------------------
+
+This pass was worked from the plan's Top tree and balance and Top clock
+groups sections as first written for release 1.3, the interface note, the
+released RTL and the placed release 1.2 top. The grouped RTL did not exist
+yet, so every enable was judged from the plan's words, and wire delays are
+estimates. No failing case was found for scan shift (every gate takes
+``scan_en`` on its test enable and the reset synchronizers hold off) or for
+the clock-domain crossings (no new enable comes from the ring domain except
+through the synchronizers). Hold on scan links between the new subtrees was
+not looked at, and how long the SRAM macros hold their read data after a
+rising clock edge could not be established (G3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The strip gate takes ``|hit_valid`` straight from the pins in the west,
+       about 3 mm from a gate block at the root. ``hit_valid`` arrives 5.60 ns
+       after the mean register clock, and a late enable leaves ``pin_strip``
+       unloaded at E1, so the map reads the previous strip.
+     - high
+     - The path is a gating check that the flow times and repairs like any
+       other. With the block at the pin and the registers' mean at about
+       3.6 ns it has 4.4 ns (Top clock groups). The plan names the two enables
+       that come from outside the top's registers. Once routed it came out
+       0.247 ns short in a trial, since the ECO repaired setup only against
+       the bank budgets, and the ECO now repairs setup in any case
+       (``runs/top_tree_03.rst``).
+     - Sign-off slack at ss (clock gating checks), ``flat-timing``
+   * - G2
+     - The plan put the block at the centre of the top's clock sinks without a
+       place. On the placed top that centre lies inside ``u_bank3``, and the
+       gates would be pushed into the 29.92 um channel under ``u_bank1`` that
+       carries the bank clock star, with one row inside ``u_bank1``.
+     - high
+     - The block stands beside ``top_clock_root`` at the ``clk`` pin, in rows
+       of eight at 20 um from 21.76 um above the core's bottom edge, clear of
+       the bank block and its channels. The free tree's root is moved into it.
+     - The tree stage's log (block place), global route overflow
+       (``runs/top_tree_03.rst``)
+   * - G3
+     - The golden gate clocks no register, so its SRAM pins would stay out of
+       branch balance and see the clock about 2.4 ns before ``word_low``
+       takes the read data. The kit's SRAM model drives ``dout`` to X one
+       time unit after every rising edge of the port's clock, and its Liberty
+       gives ``dout`` only falling-edge arcs, so no timing check sees the case.
+     - high
+     - SRAM clock pins count in branch balance, and the golden copy's pins
+       form a branch of their own with stages below their gate up to the
+       median arrival. A window for each SRAM pin against its capture
+       registers is not checked by any script.
+     - ``runs/top_tree_03.rst`` (SRAM pin arrivals), sign-off bench on the
+       final netlist (``gatesim``)
+   * - G4
+     - ``parity_errors`` behind the candidate gate would stick at 1 after a
+       bad-parity return with valid set, so ``PARITY_ERRORS`` counts every
+       cycle, and a bad return with valid clear would never be counted.
+     - high
+     - ``parity_errors`` stays free (Top clock groups).
+     - ``+test=workload``. The bench cannot reach bad parity, so the case
+       itself is not simulated.
+   * - G5
+     - The candidate gate's "pipeline holds work" was undefined. An enable
+       from the stage bits alone leaves ``cand_valid`` high after E12, so a
+       candidate for road 0 leaves in every later cycle.
+     - medium
+     - The enable is road A or B found, or any of ``road_a_valid``,
+       ``road_b_valid``, ``cand_valid``, ``count_valid``, ``sum_valid`` set or
+       ``dropped_roads`` nonzero.
+     - ``+test=workload``, mutants
+   * - G6
+     - The crossing counter in neither list would step only in crossings with
+       candidate work, so the next candidate's crossing field is too low.
+     - medium
+     - ``crossing`` stays free with the first-flag delay line.
+     - ``+test=vectors``, ``+test=workload``
+   * - G7
+     - Eight scrubber flops (``gold_csb1``, ``canceled``, the result flags,
+       ``writeback_pending``, ``bus_valid``, ``corrected``, ``double_error``)
+       behind a gate that opens only at the slot's end would stop error
+       counting and write-back and send each bus word eight times.
+     - high
+     - The scrubber gate is open at the slot's read steps (slots 7 and 0),
+       its result step (slot 3), while the golden read select is low or a
+       write-back is pending, and on any ring access to port 0.
+     - ``+test=ecc``, ``+test=config``
+   * - G8
+     - The latency claim rested on a trial on the release 1.2 netlist, without
+       the configuration gate, whose one subtree now runs to the far-west map
+       column where release 1.2 had its latest registers.
+     - medium
+     - Measured on the grouped netlist: 4.796 ns flat in the first trial
+       build (``runs/top_tree_03.rst``), 6.041 ns in the release run behind
+       a weak ECO clock stage, which is open (``runs/release_run_05.rst``).
+       The configuration group is not split.
+     - ``clock-checks`` (insertion delay)
+   * - G9
+     - The hit bus registers stand behind three gates (superstrip, lookup and
+       the free tree), and the ECO's move of a late gate up the tree gains
+       nothing for a gate at the root, so the open top-to-bank skew has no
+       shown way to close.
+     - medium
+     - The ECO's second round still balances the registers and leaves below
+       each gate, and moves a gate only where at least half of its registers
+       stand at bank pins. Moving the configuration gate for its three
+       threshold registers had moved 615 others (``runs/top_tree_03.rst``).
+     - ``clock-checks`` (top to bank)
+   * - G10
+     - The configuration gate's reset term falls with ``rst_n`` at once, since
+       ``core_rst_n`` clears asynchronously, and can pass a runt pulse to the
+       configuration group and the SRAM port-0 clocks if it falls just before
+       a rising edge. No timing check covers it.
+     - low
+     - None in this release. The bitmap and rest gates of release 1.2 had the
+       same term. Listed in the README.
+     - None
+   * - G11
+     - The bitmap gate's margin took the bank's 6.30 ns budget outside the
+       bank as its time inside (5.80 ns), and left out the derate.
+     - low
+     - Figure corrected in the plan. ``port_budget.tcl`` repairs every path
+       from a bank output against the budget edge, this gating check among
+       them.
+     - The ECO's budget report, ``flat-timing``
+   * - G12
+     - The plan gave no idle figure for the new tree. What the change does not
+       touch took about 6.2 mW at idle in release 1.2, which leaves 2.2 to
+       2.7 mW for all that the change leaves toggling.
+     - low
+     - Measured in the release run: 6.980 of 57.004 mW, a ratio of 0.122.
+       The banks' first flag (0.46 mW a bank at idle) and the configuration
+       gate's acknowledge term were taken out as well.
+     - ``power-ratio`` (project_checks_12)
+
+In the release run of the root-gated top (``runs/release_run_05.rst``) the
+covering runs gave: the strip gate's enable -0.201 ns at ss (G1, open), the
+block beside the pin with no global route overflow (G2), the bench and
+gate-level runs passing (G3 to G7), insertion delay 6.041 ns (G8, open),
+top-to-bank skew 0.309 ns (G9, open) and an idle ratio of 0.122 (G12).

@@ -156,7 +156,10 @@ all      idle     6.471   4.042      3.294         13.806
 all      workload 16.870  15.006     27.276        59.153
 ======== ======== ======= ========== ============= =======
 
-Idle power is 0.233 of the workload's (limit 0.15, open). The top's clock
+These are release 1.2's figures. The root-gated top of the main branch,
+which is not released, takes 6.980 mW at idle and 57.004 mW under the
+workload, a ratio of 0.122 (runs/release_run_05.rst). In release 1.2 idle
+power is 0.233 of the workload's (limit 0.15, open). The top's clock
 trunk of 291 cells, which runs every cycle to the top's registers with no
 gate, takes 5.292 mW in both runs; the gated trees below the top's 14 gates
 take 0.086 mW idle and 2.962 mW under the workload. The chip's supply

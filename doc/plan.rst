@@ -55,9 +55,18 @@ Hit bus
 
 The hit bus is 48 bits, {valid, superstrip[6:0]} for each layer l in bits
 [8l+7:8l], with ``first`` beside it as a 49th wire. The top drives ``first`` from
-its own phase, delayed to the superstrip register. ``first`` is high in the
-first cycle of every crossing, accepted or dropped, so the banks judge every
-crossing at its end whatever it held.
+its own phase, delayed to the superstrip register. A bank judges a crossing
+when the first cycle of the next crossing arrives, and the same ``first``
+starts the new crossing's match bits afresh. The banks therefore get
+``first`` in the first cycle of a crossing that follows one with a valid hit
+on the bus (``bank_first``, a register beside the superstrip register). After
+any other crossing their match bits are already clear, since the crossing
+before it was judged, and a road register that was loaded clears itself one
+cycle later. Before release 1.3 the banks got ``first`` in every crossing,
+and at idle it toggled in every cycle into every match bit and the road
+register's clear of all four banks, 0.46 mW of each bank's 0.58 mW of idle
+logic power (``runs/idle_power_01.rst``). The candidate's crossing count
+still takes ``first`` from every crossing.
 
 Bank partition
 --------------
@@ -415,15 +424,49 @@ The top's tree has two branches below a clkbuf_16 at the ``clk`` pin
 - the banks' branch: one clkbuf_16 at the centre of the four bank clock pins,
   which face the crossing of the bank block's channels, drives them in a star
   of four equal arms of about 290 um;
-- the register branch: a clkbuf_16 beside the pin drives the tree builder's
-  tree of the top's registers and clock gates. The builder no longer sees the
-  banks, so it no longer pads every register branch to the banks' latency
-  with chains of clkbuf_16 delay buffers (37 of them on the first routed top,
-  toggling every cycle).
+- the register branch: a clkbuf_16 beside the pin (``top_clock_root``)
+  drives a block of clock gates beside it, rows of eight at 20 um starting
+  21.76 um above the core's bottom edge, clear of the bank block and its
+  channels. Every clock gate of the top stands in that block, directly on the
+  root net, and each gate gets a subtree of its own that the builder makes
+  from the gate's output (``clock_tree_synthesis -clk_nets``). The free
+  registers get the builder's tree from the root net, built while the gates'
+  clock pins are off it, so that no gate ends up as a leaf of that tree. The
+  builder puts that tree's root at the centre of its registers, and it is
+  moved into the block.
 
-The SRAM clock pins join the nearest leaf net of the free register tree, never
-a net that also drives clock buffers, where an SRAM was clocked 0.6 ns before
-the registers.
+Every register of the top therefore stands behind the same first stages:
+
+========= ================================== ==================================
+Stage     Gated register                     Free register
+========= ================================== ==================================
+1         pin buffer (clkbuf_16)             same
+2         ``top_clock_root`` (clkbuf_16)     same
+3         its gate (sdlclkp_4), in the       the free tree's root (clkbuf_16),
+          block                              in the block
+4 and on  balance stages below the gate,     the builder's free tree, long-net
+          the builder's subtree, long-net    buffers and balance stages
+          buffers
+========= ================================== ==================================
+
+A gate that is closed stops its whole subtree, so in a cycle without work
+only stages 1 to 3, the free tree and the banks' branch toggle. In release 1.2
+the builder's single tree ran to every flop and SRAM clock pin, and the gates
+stood among their registers, deep in it. Its trunk of 291 cells took 5.3 mW
+of the 13.8 mW idle total (project_checks_11). The third attempt
+(``runs/top_gating_01.rst``) kept that trunk and hung 18 more gates in it,
+which put each gate's subtree below a full trunk and moved the top's
+registers about 1 ns later.
+
+The SRAM clock pins are taken off before the tree is built and join the
+nearest leaf net of their own gate's subtree (of the free tree for a pin on
+``clk``), never a net that also drives clock buffers, where an SRAM was
+clocked 0.6 ns before the registers. A group's registers can stand far from
+its SRAMs, so a pin more than 150 um from the nearest register of its
+subtree gets a clkbuf_8 of its own beside it, fed from the net above that
+register's leaf, which keeps the leaves' stage count without a long stub. A
+pin whose gate clocks no register (the golden copy's) keeps its gate's net and
+the builder's tree, and is balanced as a branch of its own.
 
 Three balancing steps follow, each with clkbuf_1 stages. A stage drives a
 single clock input beside it, so it costs little power, and it tracks the
@@ -434,12 +477,14 @@ tree's clkbuf cells over the corners.
    edge at ss once globally routed). The loads of every builder net that spans
    more than 700 um are grouped within 400 um, and a group of two or more gets
    a clkbuf_16 at its load nearest the group's centre.
-2. Register branches. A branch is the registers behind one clock gate, or
-   those of one free leaf. The builder balances gated against free branches
-   coarsely (3.8 to 4.8 ns at ss on the first tree without the banks). Every
-   branch whose mean stands more than 0.15 ns before the 90th percentile of
-   all arrivals gets one stage a round, in front of its gate or its leaf
-   buffer.
+2. Register branches. A branch is the registers and SRAM clock pins behind
+   one clock gate, or those of one free leaf. The builder balances each
+   gate's subtree on its own, and the subtrees differ by the spread of their
+   registers, from 3.0 ns at ss for a group beside the block to 5.2 ns for
+   the configuration group in the far west. Every branch whose mean stands
+   more than 0.15 ns before the median arrival of all of them gets one stage
+   a round, below its gate (a clkbuf_4 beside the gate, in front of the
+   subtree, where it stops with the gate) or in front of a free leaf's buffer.
 3. Banks. The top's port registers (those that drive a bank input or take a
    bank output) are set against the banks' port registers, which the bank's
    view puts midway between its minimum and maximum clock tree paths after
@@ -515,16 +560,17 @@ registers) and at the top for each gated register group. Every gate is
 ``sky130_fd_sc_hd__sdlclkp`` with ``scan_en`` on its test enable. The flow
 chooses its drive strength.
 
-A gate's enable must settle before the next rising edge at the gate, which
-stands near the root of its branch, about 1.7 ns before the registers' mean
-at ss. The candidate's bitmap gate opens on the parity check of the four
-returns, a 66-input XOR tree from the bank pins, and that path leaves the
+A gate's enable must settle before the next rising edge at the gate. In
+release 1.2 a top gate stood near the root of its branch, about 1.7 ns before
+the registers' mean at ss, and the candidate's bitmap gate opened on the
+parity check of the four returns, a 66-input XOR tree from the bank pins, and that path leaves the
 banks' output budget for ``road_out`` 0.404 ns short at u_bank1
 (project_checks_06). Opening the gate on the returns' valid bits alone gives
 the same registers, since a return with bad parity loads zeros into a bitmap
 that is already zero. That change was tried, but the top that synthesis made
 of it did not close in the flow as it stands (``runs/release_run_02.rst``),
-so the release keeps the parity check in the enable. A return budget of its
+so release 1.2 kept the parity check in the enable. The root-gated tree
+opens it on the valid bits (Top clock groups). A return budget of its
 own for ``road_out`` and ``thru_out`` (7.30 ns outside the bank) was tried
 next, and the bank built with it did not close in its final stage
 (``runs/bank_budget_02.rst``). In release 1.1 the u_bank1 return missed the
@@ -551,12 +597,102 @@ tail and swapped the pins of two, and the worst bank output went from
 extraction); the flat check gives u_bank1 +0.183 ns and u_bank3 +0.185 ns
 (``runs/top_budget_repair_01.rst``).
 
-The top keeps about 700 flops on ``clk`` with no gate (the configuration
-controller, the map, candidate and golden port-0 registers and the hit valid
-bits). A trial put them behind 18 more gates (``runs/top_gating_01.rst``).
-Idle power fell from 13.41 to 10.37 mW, a ratio of 0.186, but each gate
-delayed its registers, the top's tree came out about 1 ns later and the
-layout missed setup and the clock slew limit, so the gates were not kept.
+Top clock groups
+~~~~~~~~~~~~~~~~
+
+Release 1.2 left 718 flops of the top on ``clk`` with no gate (the
+configuration controller, the map, candidate and golden port-0 registers and
+the hit valid bits), and every SRAM clock pin on the free tree. They are now
+grouped by activity, each group behind one gate in the block:
+
+=============================== ====== ===================================== =====================================
+Gate                            Flops  SRAM clock pins                       Open while
+=============================== ====== ===================================== =====================================
+``u_config.u_group_gate``       618    ``clk0`` of the six maps and the      reset, a request taken, a step
+                                       candidate table                       running, a golden pair pending,
+                                                                             an acknowledge whose request has
+                                                                             fallen, an event at the inputs or
+                                                                             held, a port-0 select low
+``u_hit.u_lookup_gate``         12     ``clk1`` of the six maps              a valid bit set in the pin, lookup
+                                                                             or superstrip register
+``u_cand.u_group_gate``         13     ``clk1`` of the candidate table       road A or B found, or any valid
+                                                                             flag or the dropped-road sum set
+``u_golden_gate``               0      ``clk0`` and ``clk1`` of the golden   a select of either port low
+                                       copy
+``u_scrub.u_group_gate``        17                                           reset, the slot's read, result and
+                                                                             end steps, a golden read or a
+                                                                             write-back pending, a ring access to
+                                                                             port 0
+``u_gate.u_pass_gate``          16                                           the gate not yet opened, or ``run``
+                                                                             changed
+=============================== ====== ===================================== =====================================
+
+The 14 gates that release 1.2 already had (the strip and superstrip
+registers, the candidate's bitmap, rest, road, output, count and sum
+registers, and the scrubber's read, low, high, result and bus words) stand in
+the same block with their own enables, except that the bitmap gate now opens
+on the returns' valid bits. Opening it on the parity check of the four
+returns, a 66-input XOR tree from the bank pins, would leave that path about
+3 ns less at a gate beside the root. A return with bad parity loads zeros
+into a bitmap that is already zero, so the registers are the same.
+
+Only registers that must see every edge stay free (42 flops after synthesis):
+
+- the synchronizers (core reset, the ring request and the ring's alive flag)
+  and the request arming, because they sample another clock's signals or
+  count edges before any request can open the configuration gate;
+- the bank reset register, which must follow ``core_rst_n`` at the next edge;
+- the scrubber's slot counter and its pass flag, which run in every cycle and
+  make the scrubber's enables;
+- the candidate's first-flag delay line and the crossing number, which move
+  with the crossing phase whether or not hits arrive;
+- the candidate's parity error flags, which take the returns' parity in every
+  cycle, since an enable that covers them would need the parity tree;
+- the hit path's first flags, phase logic and pin valid bits, whose inputs are
+  the ``hit_first`` and ``hit_valid`` pins and which make the lookup gate's
+  enable.
+
+The idle window of the bench carries ring traffic in the background (status,
+identity, candidate and map reads), so the configuration gate opens for every
+request. An acknowledge is held until the ring's request falls, which takes
+several cycles through the synchronizers, but it changes only at that edge,
+so the gate opens for that edge alone. With the acknowledge in the enable as
+a whole the gate stood open in 36% of the idle cycles (``runs/top_tree_03.rst``).
+
+A gate latches its enable while ``clk`` is low, so an enable must settle
+before the next rising edge at the gate, which stands at stage 3, about 1.7
+ns after the pin at ss. The registers that launch the enables stand at about
+3.6 ns, so an enable from a top register has 12.475 - (3.6 - 1.7) - 0.4 =
+10.2 ns for its logic, the 0.4 ns being the register's clock-to-output and
+the gate's setup. Two enables come from outside the top's registers:
+
+- the bitmap gate's, from the returns' valid bits through one OR level. A
+  return leaves the bank 5.80 ns after the bank's mean register clock (its
+  budget inside the bank), which stands at about 3.6 ns, so the path has
+  12.475 + 1.7 - (3.6 + 5.80) - 0.375 - 0.2 = 4.2 ns less the derate on the
+  clock paths. The ECO's budget repair (Clock gates) times this gating check
+  against the budget edge;
+- the strip gate's, ``|hit_valid`` from the pins in the west. The pins'
+  budget puts the data 5.60 ns after the mean register clock, so the path has
+  12.475 + 1.7 - (3.6 + 5.60) - 0.375 - 0.2 = 4.4 ns for about 3 mm of wire
+  from the west edge to the block, buffered by the flow's repair.
+
+The gate at the root adds a stage in front of every register behind it, but
+the builder's subtrees below the block are shallower than its single tree
+was. In trials of this tree on the grouped netlist (``runs/top_tree_03.rst``)
+the top's registers came out at 3.0 to 5.2 ns at ss at the tree stage, with a
+median of 3.6 ns, against 3.6 to 4.8 ns in release 1.2, the banks' branch
+needed one balance stage where it had five, and the flat insertion delay of
+the first build was 4.796 ns (5.356 ns in release 1.2). In the release run of
+this tree (``runs/release_run_05.rst``) it came out at 6.041 ns, at
+``pin_valid`` registers behind a clkbuf_1 that the ECO left on a long clock
+wire, which is open.
+
+The hit bus registers stand behind three gates: the superstrip bits behind
+the superstrip gate, the valid bits behind the lookup gate and the first bit
+on the free tree. Each of these subtrees now starts in the block and runs to
+the west on its own, and the ECO's second round balances all three against
+the banks' window as before.
 
 Port budgets and skew
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 Release 1.2 of kempten-am
 =========================
 
-Release 1.2 is the design at the commit that carries this note: the RTL, the
+Release 1.2 is the design at commit ``cde4e50``: the RTL, the
 constraints, the flow that builds both levels from the RTL, the sign-off
 configuration, the project's own checks and the documents. Views and layouts
 are built, not committed; ``make signoff`` builds them from a clean checkout,
@@ -42,6 +42,21 @@ top's final stage, all identical, and adds to the top's ECO stage:
   swapped the pins of two.
 - The u_bank1 return's budget went from -0.110 to +0.183 ns at ss, and the
   bank budgets check passes in all four contexts (project_checks_11).
+
+Not released: the root-gated top
+--------------------------------
+
+The main branch after release 1.2 rebuilds the top's clock tree for idle
+power, and release 1.3 was to carry it. Its release run at commit
+``fb6ab7e`` (``runs/release_run_05.rst``) brought the idle-to-full power
+ratio from 0.233 to 0.122 (6.98 of 57.00 mW at tt) and the top-to-bank port
+register skew from 0.649 to 0.309 ns, with the bank signed off again
+(bank_signoff_19). The top failed sign-off (top_signoff_16: a clock net of
+the ECO with a 2.30 ns edge, setup -0.201 ns on the strip gate's enable, port
+register skew 2.113 ns, 605 met3 minimum-area misses, the record), and the
+flat setup and insertion delay checks failed with it. Release 1.2 therefore
+stays the released design, and ``make handoff`` and ``signoff run --release``
+were not run on the new top.
 
 Release run
 -----------

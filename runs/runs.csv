@@ -116,3 +116,8 @@ top_release_bars_03,kempten_am,signoff,0.169,0.000,0.071,,0,,cde4e50
 bank_release_bars_03,am_bank,signoff,0.104,0.000,0.047,,0,167580,cde4e50
 top_gate_clone_01,kempten_am,eco,0.169,,0.013,,,,7bc71b0
 idle_power_01,kempten_am,power,,,,,,,cde4e50
+top_tree_03,kempten_am,eco,0.188,,0.065,,,172136,dec21da-dirty
+bank_signoff_19,am_bank,signoff,0.104,0.000,0.047,,0,167580,fb6ab7e
+top_signoff_16,kempten_am,signoff,-0.201,,0.050,,605,157690,fb6ab7e
+project_checks_12,kempten_am,checks,-0.201,,0.047,,,,fb6ab7e
+release_run_05,kempten_am,release,-0.201,,0.047,,605,,fb6ab7e

@@ -12,41 +12,45 @@ scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 
 ## Status
 
-Release 1.2 (doc/release.rst). Both levels are signed off: `make signoff`
-from a clean checkout at 8 threads gives SIGNOFF PASS for `am_bank` and for
-`kempten_am` (runs/release_run_04.rst, commit `cde4e50`). Two of the
-project's own checks stay open, each with its figure, its three attempts and
-what limits it in `signoff/pending`: the skew between the top's registers at
-the bank pins and the banks' port registers, and the idle-to-full power
-ratio. The bank port budgets now pass in all four contexts.
+Release 1.2 (doc/release.rst) is the released design, and both of its levels
+are signed off: `make signoff` from a clean checkout at 8 threads gave SIGNOFF
+PASS for `am_bank` and for `kempten_am` (runs/release_run_04.rst, commit
+`cde4e50`, which stays buildable as it is). The figures in the table below
+are release 1.2's.
 
-- `am_bank`: SIGNOFF PASS, 29 groups passed (bank_signoff_18): setup
-  +0.104 ns at ss, hold +0.047 ns at ff, port register skew 0.252 ns (limit
-  0.3), drc, lvs, mutants, coverage, equivalence and IR among them. The bank
-  is identical to release 1.0's.
-- `kempten_am`: SIGNOFF PASS, 31 groups passed (top_signoff_15): setup
-  +0.169 ns, hold +0.071 ns, port register skew 0.387 ns (limit 0.5), no pin
-  over a slew or capacitance limit, drc and lvs with the bank's own run
-  standing for its inside, IR 0.346%.
-- Project checks (project_checks_11): flat timing, bank budgets (worst
-  +0.183 ns, u_bank1 `road_out[62]`), insertion delay (5.356 ns), floorplan
-  figures, latency and the scan shift of every chain of both levels pass.
-  The port register skew top to bank (0.649 ns) and bank to bank
-  (0.215 ns) and the idle ratio (0.233) fail.
+The main branch now carries a top rebuilt for idle power (the kempten-am plan,
+Top tree and balance and Top clock groups): every top clock gate stands beside
+the root with a subtree of its own, the top's formerly free registers and the
+SRAM clock pins stand behind group gates, and the banks get the hit bus's
+`first` only after a crossing with hits. It is not signed off. Its release
+run (runs/release_run_05.rst, commit `fb6ab7e`, 8 threads) gave:
 
-Release 1.2 repairs the top's paths from the bank outputs against the banks'
-output budgets in the top's ECO (the kempten-am plan, Clock gates;
-runs/top_budget_repair_01.rst): each bank output is timed as if the bank
-delivered at the latest edge that its budget allows, and the repair upsized five
-gates of the returns' parity tree and swapped the pins of two, which took the u_bank1 return from
--0.110 to +0.183 ns against its budget. Release 1.1 had added a second
-balance of the top's registers at the bank pins (runs/top_port_balance_01.rst),
-and `signoff run --release` passes on both levels
-(runs/top_release_bars_03.rst).
+- `am_bank`: SIGNOFF PASS, 29 groups (bank_signoff_19), the same bank as
+  release 1.2 with its recorded power renewed (1.236 mW in the new bench
+  activity).
+- `kempten_am`: SIGNOFF FAIL, 25 groups passed (top_signoff_16). Failed:
+  a clock net of the ECO with a 2.30 ns edge (electrical), setup -0.201 ns
+  on the strip gate's enable from the `hit_valid` pins (slack), port
+  register skew 2.113 ns behind that clock net (clocks), 605 met3
+  minimum-area misses from the ECO's partial reroutes (routing, drc), and
+  the record. Hold, lvs, equivalence, gatesim, bench, mutants, coverage,
+  crossings and IR passed.
+- Project checks (project_checks_12): the idle-to-full power ratio passes at
+  0.122 (6.98 of 57.00 mW at tt; 0.233 in release 1.2), and so do the bank
+  budgets (worst +0.159 ns), floorplan figures, latency and the scan shift.
+  Flat setup (-0.201 ns), insertion delay (6.041 ns against 6.0) and the
+  port register skew top to bank (0.309 ns) and bank to bank (0.213 ns)
+  fail.
+
+Each open item stands in `signoff/pending` with its figure and cause. The
+fourth attempt at the idle ratio closes it on this layout, but the layout
+misses the items above, so release 1.3 has not been made.
 
 RTL freeze: the RTL was frozen at commit `c796797` with `ROADS` = 64. It was
-changed once since, in commit `46335f0`, for the idle-power and
-insertion-delay records (the core gate and the two gates held open). The
+changed since for the idle-power and insertion-delay records: in commit
+`46335f0` (the bank's core gate and the two gates held open, in release 1.2),
+and on the main branch in `dec21da` (the top's group gates) and `5aefac3`
+(the banks' first flag, the configuration gate's acknowledge term). The
 outline derivation is in the plan (kempten-am plan, Sizing), and both dies are
 under their outline goals (bank 307,315 um2 of 309,000, top 5.501 mm2 of 5.53).
 
@@ -133,14 +137,30 @@ redoes itself when the content of its inputs changes.
 
 ## Known weaknesses
 
-- Two project checks are open (above, and `signoff/pending`): the skew
-  between the top's registers at the bank pins and the banks' port registers
-  (0.649 ns against the plan's 0.2 ns, after three attempts; the hit bus
-  registers stand in seven groups 700 to 950 um (Manhattan) from the
-  superstrip gate that clocks them, and a probe with clones of that gate
-  beside them found the free tree in the west too late to take them into
-  the banks' window, runs/top_gate_clone_01.rst) and the idle-to-full power
-  ratio (0.233 against 0.15 after three attempts).
+- Release 1.2 leaves two project checks open: the skew between the top's
+  registers at the bank pins and the banks' port registers (0.649 ns against
+  the plan's 0.2 ns) and the idle-to-full power ratio (0.233 against 0.15).
+  The root-gated top of the main branch brings them to 0.309 ns and 0.122,
+  but misses sign-off and three other checks (Status, `signoff/pending`).
+- On the root-gated top the ECO's stages in front of early port registers
+  can leave a clkbuf_1 on a long clock wire, which no later repair mends
+  (repair_design leaves clock nets alone); the strip gate's enable runs
+  about 3 mm from the hit pins to the gate block at the `clk` pin; and the
+  ECO's repeated partial reroutes drop met3 minimum-area patches
+  (runs/release_run_05.rst).
+- The banks now get `first` only after a crossing with hits. That this
+  leaves every bank's returns unchanged is argued in the plan (Hit bus) and
+  covered by the bench, not proved.
+- No check holds an SRAM clock pin within a window of the registers that
+  take its read data. The golden copy's pins stand on a gate of their own
+  and are balanced as a branch; the kit's model drives read data to X one
+  time unit after a rising edge, and its Liberty has only falling-edge arcs
+  (design review, G3).
+- The configuration gate's reset term falls with `rst_n` at once and can
+  pass a runt pulse to the configuration group and the SRAM port-0 clocks
+  if it falls just before a rising edge; no timing check covers it (design
+  review, G10). The candidate's parity error flags stay free, and the bench
+  cannot reach a return with bad parity (G4).
 - The bank output budgets hold because the top's ECO repairs its side of
   each path against the budget edge. The top's flow before the ECO does not
   time against that edge, so a change that moves the ECO's starting point
@@ -162,28 +182,33 @@ redoes itself when the content of its inputs changes.
   only in how a table is read, gave the same netlist but one wire whose via
   stands 0.68 um apart, which moved one flat hold figure by 0.002 ns
   (runs/release_run_04.rst); the cause was not traced.
-- The top's flow is not robust to a change of its netlist. A one-line RTL
-  change of the bitmap gate's enable gave a top whose tree stage stopped on
-  a builder buffer outside the core (RSZ-0086), and whose ECO then left the
-  candidate output registers 1.15 ns after the mean, four candidate outputs
-  without a port buffer (the ECO names the ports that need one) and clock
-  pins over the slew limit (runs/release_run_02.rst).
-- Mutants that the bench leaves: top 6 (`dropped_roads_q` without reset) and
-  bank control 93, 97, 104 and 106 (`write_valid` inverted or with its reset
-  value inverted, `local_valid` inverted or stuck at 1 in a road's load). SBY
-  proofs with abc pdr in `tests/proofs` show each of them unobservable at the
-  pins. The bank proofs run on a bank with `ROADS` = 2 and a row of two banks
-  with `ROADS` = 1, not at full size, and under stated assumptions on how the
-  top drives the bank (bus words at least two cycles apart, no valid hit
-  before every road has been written), which are argued, not proved, at the
-  top. The `dropped_roads_q` proof assumes `scan_en` low.
-- The top's register tree below its two scripted branches is the tree
-  builder's. Around the macros it leaves level buffers far from their loads,
-  and the map columns in the far west come out last once routed, so the
-  top's port registers are balanced a second time by the ECO on the extracted
-  layout, one whole stage (0.25 to 0.5 ns) at a time, and its registers at
-  the bank pins a third time in its second round; the tree does not balance
-  itself.
+- The top's flow took the grouped netlist without edits made for it: the
+  ECO now finds unbuffered output ports by query and the tree holds its new
+  buffers inside the core. After a one-line RTL change in release 1.2's
+  work the tree stage had stopped on a builder buffer outside the core
+  (RSZ-0086) and the ECO had left four outputs without a port buffer
+  (runs/release_run_02.rst).
+- Mutants that the bench leaves: top 12 (the hit gate's pass gate stuck
+  open), 26 (`phase_error` without reset) and 103 (the configuration gate's
+  event term stuck at 1), and bank control 93, 97, 104 and 106
+  (`write_valid` inverted or with its reset value inverted, `local_valid`
+  inverted or stuck at 1 in a road's load). SBY proofs with abc pdr in
+  `tests/proofs` show each of them unobservable at the pins. A gate stuck
+  open costs only power, and the proofs of the configuration and pass gates
+  hold the gated module to one with its gate open. The bank proofs run on a
+  bank with `ROADS` = 2 and a row of two banks with `ROADS` = 1, not at full
+  size, and under stated assumptions on how the top drives the bank (bus
+  words at least two cycles apart, no valid hit before every road has been
+  written), which are argued, not proved, at the top. The `phase_error`
+  proof shows the register's reset value unobservable only while
+  `core_rst_n` is low, and its reader holds through reset by argument.
+- Below the gate block the top's subtrees are the tree builder's, one per
+  gate, and they differ by the spread of their registers (3.0 to 5.2 ns at
+  ss at the tree stage). Branch balance pads the early ones below their
+  gates, and the ECO balances the port registers and the registers at the
+  bank pins again on the extracted layout; the configuration group's
+  subtree spans the die, and its threshold registers stay 0.3 ns from the
+  banks' window.
 - Both trees are balanced on the placement estimate, which reads 0.2 to 0.5 ns
   less than the extracted layout on long stars; the bank's final stage and the
   top's ECO correct the late ends on the extracted layout.
