@@ -67,10 +67,11 @@ Causes:
   ``|hit_valid`` runs about 3 mm from the pins in the west. The ECO repaired
   setup before its last rounds, and the routes of those rounds left the path
   0.201 ns short.
-- The ECO's last round now reroutes only the nets that it touched, twice.
-  Routing the touched nets of a database read back drops the router's met3
-  minimum-area patches on other nets, as the bank's final ECO had shown
-  before; release 1.2's ECO ran one such round.
+- The 605 met3 minimum-area misses were not traced. A trial build of the
+  same flow whose ECO ran its last round once, with the weak clock driver
+  swapped (runs/top_tree_03.rst), had the same 605 at the same places, so
+  the repeated round is not their cause. Release 1.2's ECO, with the same
+  first and second rounds, had none.
 
 Project checks (project_checks_12)
 ----------------------------------

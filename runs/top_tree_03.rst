@@ -107,5 +107,25 @@ limit, and a third run stopped in repair_design:
 The last round now runs at most twice. The release run (runs/release_run_05.rst)
 followed with the same flow at 8 threads.
 
+After the release run the ECO of the third build was run again with the
+last round's swap of weak clock drivers (a clkbuf_1, 2 or 4 that drives a
+clock net over the slew or capacitance limit becomes a clkbuf_16), at 4
+threads from the same final stage. Its first run of the last round swapped
+``eco_port_stage_29311``, cleared hold (+0.068 ns) and left no pin over,
+and a trial sign-off of parasitics, slack, clocks, electrical and routing
+gave:
+
+::
+
+    PASS  electrical   19 of 19 items passed
+    FAIL  slack        setup/func/ss_100C_1v60: -0.70416 ns, threshold[1]_reg/Q to u_bank2/threshold[1]; 4 of 4924 endpoints miss
+    FAIL  clocks       port_skew/func/ss_100C_1v60/clk: 0.81219 ns (at most 0.5), g_map[5].u_map.din0[7]_reg/CLK at 4.428, mean 3.616
+    FAIL  routing      rules/Min_Area/met3: 605; rules/NS_Metal/met3: 1
+
+The threshold registers, in the configuration group, stand late against
+the banks, and this build's routes left their paths short. The same 605
+met3 misses at the same places as in the release run show that the last
+round's repetition is not their cause.
+
 Not checked in these builds: drc, lvs, gate-level simulation, IR drop and
 the scan shift, which the release run covers.

@@ -404,6 +404,26 @@ for {set round 0} {$round < 2} {incr round} {
     set long_nets [long_net_pins]
     global_route -start_incremental -allow_congestion
     repair_long_nets $long_nets eco_hold${round}_long
+
+    # repair_design leaves clock nets alone, and a clkbuf_1 stage in front of
+    # early port registers drove 130 fF of wire with a 2.3 ns edge at ss in
+    # the release run of the root-gated top. The weak clock buffer that drives
+    # a net over the limit becomes a clkbuf_16.
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $electrical] {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] != 1} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set inst [[sta::sta_to_db_pin $driver] getInst]
+        if {[regexp {^sky130_fd_sc_hd__clkbuf_[124]$} [[$inst getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+            puts "weak clock driver [$inst getName] is now a clkbuf_16"
+        }
+    }
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
     eco_legalize $snapshot

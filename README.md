@@ -32,8 +32,8 @@ run (runs/release_run_05.rst, commit `fb6ab7e`, 8 threads) gave:
   a clock net of the ECO with a 2.30 ns edge (electrical), setup -0.201 ns
   on the strip gate's enable from the `hit_valid` pins (slack), port
   register skew 2.113 ns behind that clock net (clocks), 605 met3
-  minimum-area misses from the ECO's partial reroutes (routing, drc), and
-  the record. Hold, lvs, equivalence, gatesim, bench, mutants, coverage,
+  minimum-area misses whose cause is not traced (routing, drc), and the
+  record. Hold, lvs, equivalence, gatesim, bench, mutants, coverage,
   crossings and IR passed.
 - Project checks (project_checks_12): the idle-to-full power ratio passes at
   0.122 (6.98 of 57.00 mW at tt; 0.233 in release 1.2), and so do the bank
@@ -146,8 +146,10 @@ redoes itself when the content of its inputs changes.
   can leave a clkbuf_1 on a long clock wire, which no later repair mends
   (repair_design leaves clock nets alone); the strip gate's enable runs
   about 3 mm from the hit pins to the gate block at the `clk` pin; and the
-  ECO's repeated partial reroutes drop met3 minimum-area patches
-  (runs/release_run_05.rst).
+  routed top has 605 met3 minimum-area misses whose cause is not traced
+  (runs/release_run_05.rst). The ECO's last round now swaps such a weak
+  clock driver for a clkbuf_16, which cleared every slew and capacitance
+  pin on a trial build, not yet in a release run (runs/top_tree_03.rst).
 - The banks now get `first` only after a crossing with hits. That this
   leaves every bank's returns unchanged is argued in the plan (Hit bus) and
   covered by the bench, not proved.
