@@ -52,79 +52,7 @@ repair_long_nets $long_nets eco_long
 # register behind a gate or the root keeps its place. A leaf of such
 # registers more than 0.3 ns before the mean gets clkbuf_1 stages of about
 # 0.2 ns, at most three, up to 0.1 ns short of the mean.
-proc tree_registers {} {
-    set pins {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
-        set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
-        if {![$master isBlock] && ![string match *dlclkp* [$master getName]]} {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
-proc clk_mean {} {
-    set sum 0.0
-    set count 0
-    foreach pin [tree_registers] {
-        set arrival [clock_arrival $pin]
-        if {$arrival ne "" && [lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] >= 0} {
-            set sum [expr {$sum + $arrival}]
-            incr count
-        }
-    }
-    return [expr {$sum / $count}]
-}
-proc register_of {pins} {
-    set registers {}
-    foreach cell $pins {
-        if {[string match sky130_fd_sc_hd__*df* [get_property $cell ref_name]]} {
-            lappend registers [get_pins -of_objects $cell -filter "is_clock == 1"]
-        }
-    }
-    return $registers
-}
-set port_pins {}
-foreach port [concat [all_inputs] [all_outputs]] {
-    set name [get_full_name $port]
-    if {[regexp {^(clk|ring_clk|rst_n|ring_rst_n|scan_en|scan_in.*|scan_out.*|ring_.*)$} $name]} {
-        continue
-    }
-    if {[get_property $port direction] eq "input"} {
-        lappend port_pins {*}[register_of [get_fanout -from $port -endpoints_only -only_cells]]
-    } else {
-        lappend port_pins {*}[register_of [get_fanin -to $port -startpoints_only -only_cells]]
-    }
-}
-set pin_registers [dict create]
-foreach pin $port_pins {
-    dict set pin_registers [get_full_name $pin] 1
-}
-set top_port_registers $pin_registers
-set bank_pairs [dict create]
-foreach inst [$block getInsts] {
-    if {![string match am_bank [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] in {clk scan_en}
-                || [string match scan_* [[$iterm getMTerm] getName]]} {
-            continue
-        }
-        set pin [sta_pin $iterm]
-        if {[$iterm isInputSignal]} {
-            set registers [register_of [get_fanin -to $pin -startpoints_only -only_cells]]
-        } else {
-            set registers [register_of [get_fanout -from $pin -endpoints_only -only_cells]]
-        }
-        lappend port_pins {*}$registers
-        foreach register $registers {
-            dict lappend bank_pairs [get_full_name $register] [list [$inst getName] [[$iterm getMTerm] getName]]
-        }
-    }
-}
-set port_pins [lsort -unique $port_pins]
-set port_names [lmap pin $port_pins {get_full_name $pin}]
+source flow/kempten_am/port_registers.tcl
 set mean [clk_mean]
 set arrivals [lmap pin $port_pins {clock_arrival $pin}]
 puts [format "port registers: %d, %.3f to %.3f ns, mean of all clk registers %.3f ns" [llength $arrivals] \
@@ -341,7 +269,7 @@ eco_route $signal_nets 7_eco
 # the slew limit on long nets that the last antenna round gave diodes
 # (top_signoff_05). A second round repairs them on the new routes, extracted
 # corner by corner, and routes again only the nets that it touched.
-extract_corners $level_dir/7_eco_first
+extract_apart $level_dir/7_eco_first
 set snapshot [eco_snapshot]
 set long_nets [long_net_pins]
 global_route -start_incremental -allow_congestion
@@ -374,91 +302,6 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
 eco_legalize $snapshot
 eco_route [lsort -unique [concat [eco_touched_nets $snapshot] $balance_nets]] 7_eco_last
 
-# HOLD AND SLEW ON THE BALANCED CLOCKS
-# The second round balances clocks on estimated wires and repairs before
-# those wires are routed. In the first trials of the balance on the release
-# top a scan link from a scrubber bus register, whose clock the balance had
-# moved earlier, came out 0.062 ns short of hold at ff once routed, and two
-# pins of the new buffers 0.02 ns over the slew limit at ss. A third round
-# repairs slew, capacitance and hold on the routed and extracted layout where
-# anything is over or within 0.02 ns of hold, and routes again the nets that
-# it touched.
-#
-# On the root-gated tree the third round left 30 pins over the slew limit
-# (hold buffers and long nets with antenna diodes, up to 0.90 ns), since its
-# own routes moved others over. It now runs twice, with the long-net buffers
-# of the first round, and stops early when nothing is over. A third run on
-# the same build stopped in repair_design with RSZ-0074 (no tree from the
-# global routes of a net that the second run had routed again).
-extract_corners $level_dir/7_eco_second
-for {set round 0} {$round < 2} {incr round} {
-    set hold [worst_slack -min]
-    tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
-    set over [regexp -all {VIOLATED} $electrical]
-    puts [format "before hold and slew round %d: hold %.3f ns, %d slew or capacitance pins over" $round $hold $over]
-    puts $electrical
-    if {$hold >= 0.02 && $over == 0} {
-        break
-    }
-    set snapshot [eco_snapshot]
-    set long_nets [long_net_pins]
-    global_route -start_incremental -allow_congestion
-    repair_long_nets $long_nets eco_hold${round}_long
-
-    # repair_design leaves clock nets alone, and a clkbuf_1 stage in front of
-    # early port registers drove 130 fF of wire with a 2.3 ns edge at ss in
-    # the release run of the root-gated top. The weak clock buffer that drives
-    # a net over the limit becomes a clkbuf_16.
-    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $electrical] {
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {[llength $pin] != 1} {
-            continue
-        }
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-        if {[llength $driver] != 1} {
-            continue
-        }
-        set inst [[sta::sta_to_db_pin $driver] getInst]
-        if {[regexp {^sky130_fd_sc_hd__clkbuf_[124]$} [[$inst getMaster] getName]]} {
-            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-            puts "weak clock driver [$inst getName] is now a clkbuf_16"
-        }
-    }
-    repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
-    eco_legalize $snapshot
-    eco_route [eco_touched_nets $snapshot] 7_eco_hold$round
-    extract_corners $level_dir/7_eco_hold$round
-}
-eco_finish
-write_db $level_dir/7_eco.odb
-write_def $level_dir/7_eco.def
-write_verilog $level_dir/7_eco.v
-
-# The diodes of the antenna rounds are legalized by the repair itself, which
-# can put one beside a tie cell inside its padding. The check is reported
-# here and the layout rule is judged by sign-off's drc.
-if {[catch {check_placement -verbose} message]} {
-    puts "check_placement: $message"
-}
-
-# EXTRACTED TIMING AFTER THE ECO
-extract_corners $level_dir/7_eco
-file copy -force $level_dir/7_eco_ss_100C_1v60.spef $level_dir/7_eco.spef
-save_report $timing {report_worst_slack -max -digits 3}
-save_report $timing {report_worst_slack -min -digits 3}
-save_report $timing {report_tns -digits 3}
-save_report $timing {report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 5 -fields {slew capacitance} -digits 3}
-save_report $timing {report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 5 -digits 3}
-save_report $timing {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-save_report $timing {budget_report $budget_pins "after the ECO"}
-budget_clear
-set port_arrivals [lmap name $port_names {clock_arrival [get_pins [string map {[ \\[ ] \\]} $name]]}]
-save_report $timing "puts {[format {port registers after the ECO: %.3f to %.3f ns (late arrival at ss), mean of all clk registers %.3f ns} \
-    [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals] [clk_mean]]}"
-set clocks $reports/7_eco_clocks.txt
-file delete $clocks
-foreach corner $corners {
-    save_report $clocks "report_clock_latency -scenes $corner -include_internal_latency -digits 3"
-}
-report_design_area
+# The last round runs in a session of its own (eco_last.tcl), which reads
+# the constraints again on this layout.
+write_db $level_dir/7_eco_balanced.odb

@@ -248,7 +248,12 @@ proc registers_below_net {net} {
 # register at a bank pin below the tap's driver, since the new load slows
 # that driver too: by how much it cuts the sum of their deviations over the
 # limit. The best trial is kept if it cuts that sum by balance_gain, and
-# undone if setup then falls below balance_setup.
+# undone if setup then falls below balance_setup and below the setup that the
+# layout had before it. A late register at a bank pin can be the cause of a
+# setup miss, and its own move the cure: with the floor at balance_setup
+# alone, a trial of the root-gated top undid the move of the two late
+# threshold registers (setup -0.58 -> +0.057 ns) and with it, since setup
+# then stayed negative, every later edit of the balance.
 proc balance_unit {label pins registers} {
     global balance_limit balance_gain balance_cells balance_index balance_nets balance_slew balance_setup \
         balance_cell_slew
@@ -286,10 +291,11 @@ proc balance_unit {label pins registers} {
             $label [llength $registers] $now $offset]
         return 0
     }
+    set floor [expr {min($balance_setup, [worst_slack -max])}]
     set undo [apply_trial $pins $tap $cell eco_port_balance_$balance_index]
     lassign [deviation $registers] worst after
     set setup [worst_slack -max]
-    if {$setup < $balance_setup} {
+    if {$setup < $floor} {
         undo_trial $undo
         puts [format "port balance %s: %s on %s undone, setup %.3f ns" $label $cell [$tap getName] $setup]
         return 0
@@ -325,9 +331,10 @@ proc balance_gate_size {inst registers} {
     if {$master eq "" || $gain < $balance_gain} {
         return 0
     }
+    set floor [expr {min($balance_setup, [worst_slack -max])}]
     $inst swapMaster $master
     set setup [worst_slack -max]
-    if {$setup < $balance_setup} {
+    if {$setup < $floor} {
         $inst swapMaster $original
         puts [format "port balance %s: %s undone, setup %.3f ns" [$inst getName] [$master getName] $setup]
         return 0

@@ -114,12 +114,14 @@ top-eco: $(TOP)/7_eco.odb $(TOP)/7_eco.gds $(TOP)/reports/7_eco.png
 
 TOP_ECO_ENV := $(TOP_ROUTE_ENV) CORNERS="ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80"
 
-$(TOP)/7_eco.inputs: flow/kempten_am/eco.tcl flow/kempten_am/port_balance.tcl flow/kempten_am/port_budget.tcl \
-    flow/common/eco_round.tcl flow/common/clock_edits.tcl $(TOP_ROUTE_COMMON) \
+$(TOP)/7_eco.inputs: flow/kempten_am/eco.tcl flow/kempten_am/eco_last.tcl flow/kempten_am/port_registers.tcl \
+    flow/kempten_am/port_balance.tcl flow/kempten_am/port_budget.tcl \
+    flow/common/eco_round.tcl flow/common/extract.tcl flow/common/clock_edits.tcl $(TOP_ROUTE_COMMON) \
     $(BANK)/am_bank_tt_025C_1v80.lib $(BANK)/am_bank_port_latency.tsv $(BANK)/am_bank_port_budget.tsv $(TOP)/6_final.odb
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.inputs
 	$(TOP_ECO_ENV) BANK_PORT_LATENCY=$(BANK)/am_bank_port_latency.tsv BANK_PORT_BUDGET=$(BANK)/am_bank_port_budget.tsv $(OPENROAD) -log $(TOP)/logs/7_eco.log flow/kempten_am/eco.tcl
+	$(TOP_ECO_ENV) BANK_PORT_LATENCY=$(BANK)/am_bank_port_latency.tsv BANK_PORT_BUDGET=$(BANK)/am_bank_port_budget.tsv $(OPENROAD) -log $(TOP)/logs/7_eco_last.log flow/kempten_am/eco_last.tcl
 
 $(TOP)/7_eco_gds.inputs: flow/kempten_am/stream.py $(TOP)/7_eco.odb $(TOP_GDS_SOURCES)
 

@@ -1,0 +1,153 @@
+# LAST ROUND OF THE TOP'S ECO
+# A session of its own after eco.tcl, from its database 7_eco_balanced.odb.
+# The constraints count the port budgets from a reference register that
+# at_mean_arrival picks when they are read: in eco.tcl that was on the
+# routed database before any clock edit and without parasitics, and after
+# the clock edits of the first two rounds the ECO timed the hit inputs from a
+# register at 3.199 ns while sign-off, on the finished layout, took one at
+# 3.816 ns. The ECO left the strip gate's enable from hit_valid[1] at
+# +0.416 ns, and sign-off found it 0.201 ns short (release run of the
+# root-gated top). This session extracts the layout first, reads the
+# constraints on it, and repairs setup with the rest.
+#
+# OpenRCX drops the detailed router's patches from every wire of the
+# database that it extracts, and the round that ended with an extraction in
+# the same session wrote a database without any, where release 1.2's had
+# 1,521: sign-off then found 605 met3 shapes under the minimum area. Every
+# extraction before the database is written runs apart (extract_apart).
+source flow/common/setup.tcl
+source flow/kempten_am/corners.tcl
+source flow/common/reports.tcl
+set level_dir $::env(LEVEL_DIR)
+set reports $level_dir/reports
+read_db $level_dir/7_eco_balanced.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source flow/common/eco_round.tcl
+source flow/common/clock_edits.tcl
+
+extract_apart $level_dir/7_eco_second
+set ::clock_tree_built 1
+source flow/common/design.tcl
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+# The constraints' loads come after the parasitics, which are read again.
+foreach corner $corners {
+    read_spef -corner $corner $level_dir/7_eco_second_$corner.spef
+}
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+    puts "port budgets count from $key"
+}
+source flow/kempten_am/port_registers.tcl
+source flow/kempten_am/port_budget.tcl
+set budget_pins [budget_pins]
+set timing $reports/7_eco_timing.txt
+
+# The same repair settings as in the first rounds
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
+set_global_routing_layer_adjustment met5 0.10
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2 */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2}]
+
+# HOLD AND SLEW ON THE BALANCED CLOCKS
+# The second round balances clocks on estimated wires and repairs before
+# those wires are routed. In the first trials of the balance on the release
+# top a scan link from a scrubber bus register, whose clock the balance had
+# moved earlier, came out 0.062 ns short of hold at ff once routed, and two
+# pins of the new buffers 0.02 ns over the slew limit at ss. A third round
+# repairs slew, capacitance and hold on the routed and extracted layout where
+# anything is over or within 0.02 ns of hold, and routes again the nets that
+# it touched.
+#
+# On the root-gated tree the third round left 30 pins over the slew limit
+# (hold buffers and long nets with antenna diodes, up to 0.90 ns), since its
+# own routes moved others over. It now runs twice, with the long-net buffers
+# of the first round, and stops early when nothing is over. A third run on
+# the same build stopped in repair_design with RSZ-0074 (no tree from the
+# global routes of a net that the second run had routed again).
+# Setup is repaired here as well, once the constraints count from this
+# layout's reference register.
+for {set round 0} {$round < 2} {incr round} {
+    set hold [worst_slack -min]
+    set setup [worst_slack -max]
+    tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
+    set over [regexp -all {VIOLATED} $electrical]
+    puts [format "before last round %d: setup %.3f ns, hold %.3f ns, %d slew or capacitance pins over" \
+        $round $setup $hold $over]
+    puts $electrical
+    if {$setup >= 0.02 && $hold >= 0.02 && $over == 0} {
+        break
+    }
+    set snapshot [eco_snapshot]
+    set long_nets [long_net_pins]
+    global_route -start_incremental -allow_congestion
+    repair_long_nets $long_nets eco_hold${round}_long
+
+    # repair_design leaves clock nets alone, and a clkbuf_1 stage in front of
+    # early port registers drove 130 fF of wire with a 2.3 ns edge at ss in
+    # the release run of the root-gated top. The weak clock buffer that drives
+    # a net over the limit becomes a clkbuf_16.
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $electrical] {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] != 1} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            continue
+        }
+        set inst [[sta::sta_to_db_pin $driver] getInst]
+        if {[regexp {^sky130_fd_sc_hd__clkbuf_[124]$} [[$inst getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+            puts "weak clock driver [$inst getName] is now a clkbuf_16"
+        }
+    }
+    repair_design -slew_margin 10 -cap_margin 10
+    if {$setup < 0.02} {
+        repair_timing -setup -setup_margin 0.05
+    }
+    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
+    eco_legalize $snapshot
+    eco_route [eco_touched_nets $snapshot] 7_eco_hold$round
+    extract_apart $level_dir/7_eco_hold$round
+}
+puts [format "after the last round: setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+eco_finish
+write_db $level_dir/7_eco.odb
+write_def $level_dir/7_eco.def
+write_verilog $level_dir/7_eco.v
+# The detailed router's patches, as written (RECT shapes in the nets' wiring)
+set def_stream [open $level_dir/7_eco.def]
+set patches [regexp -all {\) RECT \(} [read $def_stream]]
+close $def_stream
+save_report $timing "puts {router patches in 7_eco.def: $patches}"
+
+# The diodes of the antenna rounds are legalized by the repair itself, which
+# can put one beside a tie cell inside its padding. The check is reported
+# here and the layout rule is judged by sign-off's drc.
+if {[catch {check_placement -verbose} message]} {
+    puts "check_placement: $message"
+}
+
+# EXTRACTED TIMING AFTER THE ECO
+extract_corners $level_dir/7_eco
+file copy -force $level_dir/7_eco_ss_100C_1v60.spef $level_dir/7_eco.spef
+save_report $timing {report_worst_slack -max -digits 3}
+save_report $timing {report_worst_slack -min -digits 3}
+save_report $timing {report_tns -digits 3}
+save_report $timing {report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 5 -fields {slew capacitance} -digits 3}
+save_report $timing {report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 5 -digits 3}
+save_report $timing {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+save_report $timing {budget_report $budget_pins "after the ECO"}
+budget_clear
+set port_arrivals [lmap name $port_names {clock_arrival [get_pins [string map {[ \\[ ] \\]} $name]]}]
+save_report $timing "puts {[format {port registers after the ECO: %.3f to %.3f ns (late arrival at ss), mean of all clk registers %.3f ns} \
+    [tcl::mathfunc::min {*}$port_arrivals] [tcl::mathfunc::max {*}$port_arrivals] [clk_mean]]}"
+set clocks $reports/7_eco_clocks.txt
+file delete $clocks
+foreach corner $corners {
+    save_report $clocks "report_clock_latency -scenes $corner -include_internal_latency -digits 3"
+}
+report_design_area
