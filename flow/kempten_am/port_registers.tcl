@@ -51,9 +51,15 @@ foreach port [concat [all_inputs] [all_outputs]] {
         continue
     }
     if {[get_property $port direction] eq "input"} {
-        lappend port_pins {*}[register_of [get_fanout -from $port -endpoints_only -only_cells]]
+        set registers [register_of [get_fanout -from $port -endpoints_only -only_cells]]
     } else {
-        lappend port_pins {*}[register_of [get_fanin -to $port -startpoints_only -only_cells]]
+        set registers [register_of [get_fanin -to $port -startpoints_only -only_cells]]
+    }
+    # The ring's scan chain runs on ring_clk, whose registers keep their own mean.
+    foreach pin $registers {
+        if {[lsearch -exact [lmap clock [get_property $pin clocks] {get_name $clock}] clk] >= 0} {
+            lappend port_pins $pin
+        }
     }
 }
 set pin_registers [dict create]
