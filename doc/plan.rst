@@ -507,6 +507,9 @@ where the map address registers came out 0.70 to 0.76 ns after that mean
 on the extracted layout and balances the top's port registers and the top's
 registers at the bank pins once more:
 
+- the top's port registers include the first and last registers of its
+  ``clk`` scan chains, which sign-off counts too (a map data register behind
+  ``scan_in[16]`` stood 0.81 ns after the mean in a trial);
 - a register more than 0.3 ns after the mean moves one stage up its branch.
   Its clock pin joins the input net of the clock buffer that drives it, or,
   where every load of that buffer is such a register, the buffer itself moves
@@ -550,6 +553,27 @@ registers rather than a mean (``flow/kempten_am/port_balance.tcl``):
   register, whose clock the balance had moved earlier, missed hold at ff by
   0.062 ns once routed, and two pins of the new buffers came out 0.02 ns over
   the 0.75 ns slew limit at ss.
+
+The third round runs in an OpenROAD session of its own
+(``flow/kempten_am/eco_last.tcl``). The SDC counts the port budgets from the
+register that ``at_mean_arrival`` finds nearest the mean clock arrival when
+the SDC is read, and OpenSTA cannot replace an input delay that has a
+reference pin within a session. Read once on the routed database before the
+clock edits of the first two rounds, the ECO's budgets counted from a
+register at 3.199 ns at ss while sign-off's counted from one at 3.816 ns, and
+the strip gate's enable passed in the ECO by 0.416 ns and missed sign-off by
+0.201 ns (``runs/release_run_05.rst``). The last session extracts the
+balanced layout, reads the SDC on it and repairs setup as well as slew,
+capacitance and hold. Every extraction before a database is written runs in
+a session apart (``extract_apart``), since OpenRCX drops the detailed
+router's patches from the wires it extracts: the release run's top lost all
+of them and sign-off found 605 met3 shapes under the minimum area.
+
+The balance undoes an edit when setup falls below 0.1 ns and below the
+setup that the layout had before the edit. A late register at a bank pin can
+itself cause the setup miss: in a trial the move of the two late threshold
+registers took setup from -0.58 to +0.057 ns, was undone against the fixed
+floor, and every later edit of that balance was undone with it.
 
 Clock gates
 ~~~~~~~~~~~

@@ -1,6 +1,7 @@
 source flow/common/setup.tcl
 source flow/kempten_am/corners.tcl
 source flow/common/reports.tcl
+source flow/kempten_am/timing_summary.tcl
 source flow/common/clock_edits.tcl
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
@@ -509,12 +510,7 @@ write_db $level_dir/4_cts.odb
 estimate_parasitics -placement
 set timing $reports/4_cts_timing.txt
 file delete $timing
-save_report $timing {report_worst_slack -max -digits 3}
-save_report $timing {report_worst_slack -min -digits 3}
-save_report $timing {report_tns -digits 3}
-save_report $timing {report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 5 -fields {slew capacitance} -digits 3}
-save_report $timing {report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 5 -digits 3}
-save_report $timing {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+timing_summary $timing
 foreach corner $corners {
     save_report $clocks "report_clock_latency -scenes $corner -include_internal_latency -digits 3"
     save_report $clocks "report_clock_skew -setup -scenes $corner -include_internal_latency -digits 3"

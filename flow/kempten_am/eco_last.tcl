@@ -18,6 +18,7 @@
 source flow/common/setup.tcl
 source flow/kempten_am/corners.tcl
 source flow/common/reports.tcl
+source flow/kempten_am/timing_summary.tcl
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
 read_db $level_dir/7_eco_balanced.odb
@@ -42,6 +43,91 @@ source flow/kempten_am/port_registers.tcl
 source flow/kempten_am/port_budget.tcl
 set budget_pins [budget_pins]
 set timing $reports/7_eco_timing.txt
+
+# PORT REGISTERS AGAINST THE MEAN
+# Sign-off holds the top's port registers within 0.5 ns of the mean clock
+# arrival of the clk registers, each taken midway between its early and late
+# arrival, at every corner. The first round balanced them on its own
+# measure, the late arrival before the later rounds' edits, and a map data
+# register at the head of a scan chain still came out 0.562 ns after the
+# mean at ss in a trial. The registers are measured here as the constraints'
+# own procedures measure them (::clock_arrival in the signoff SDC helper).
+# One more than 0.42 ns after the mean at ss is hung on its own net or a net
+# up to five buffers above it through new buffers, as the balance at the
+# bank pins does (balance_procs.tcl): a clkbuf_16 beside the tap's driver,
+# alone or with a second buffer beside the register. The trial that brings
+# it nearest the mean is kept if its clock pin stays within 0.17 ns of slew
+# at ss and the new buffers' pins within 0.5 ns, with the new wires'
+# capacitance set from their half-perimeter, and setup does not fall below
+# 0.1 ns or below the setup before it. Moved straight onto the net above, as
+# the first round moves registers, that register took a 0.384 ns edge at tt
+# from the long new wire, where sign-off allows 0.15 ns.
+source flow/kempten_am/balance_procs.tcl
+proc port_register_offsets {} {
+    global top_port_registers
+    lassign [::clock_arrival::measure clk] name pins means
+    set corner [lsearch -inline -glob [dict keys $means] ss_*]
+    set mean [dict get $means $corner]
+    set offsets {}
+    dict for {pin corners} $pins {
+        if {[dict exists $top_port_registers [get_full_name $pin]]} {
+            lappend offsets [list $pin [sta::time_sta_ui [expr {[dict get $corners $corner] - $mean}]]]
+        }
+    }
+    return [lsort -real -decreasing -index 1 $offsets]
+}
+proc port_register_offset {iterm mean} {
+    sta::find_timing_cmd 0
+    set pin [sta_pin $iterm]
+    set times [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk]
+    set corner [lsearch -inline -glob [dict keys $times] ss_*]
+    return [sta::time_sta_ui [expr {[dict get $times $corner] - $mean}]]
+}
+set port_up_index 0
+proc port_register_up {pin offset} {
+    global port_up_index
+    lassign [::clock_arrival::measure clk] name pins means
+    set mean [dict get $means [lsearch -inline -glob [dict keys $means] ss_*]]
+    set iterm [sta::sta_to_db_pin $pin]
+    set label [get_full_name $pin]
+    set floor [expr {min(0.1, [worst_slack -max])}]
+    set current [$iterm getNet]
+    set best [list [expr {abs($offset)}] "" ""]
+    foreach tap [concat [list $current] [nets_above $current]] {
+        if {[$tap getFirstOutput] eq "NULL"} {
+            continue
+        }
+        foreach cells {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_16+sky130_fd_sc_hd__clkbuf_4
+                sky130_fd_sc_hd__clkbuf_16+sky130_fd_sc_hd__clkbuf_8} {
+            set undo [apply_trial [list $iterm] $tap $cells eco_port_up_$port_up_index]
+            set after [port_register_offset $iterm $mean]
+            set slew [get_property [sta_pin $iterm] slew_max]
+            set cell_slew [tcl::mathfunc::max {*}[lmap {inst net} [lindex $undo 2] {
+                tcl::mathfunc::max [get_property [get_pins [$inst getName]/A] slew_max] \
+                    [get_property [get_pins [$inst getName]/X] slew_max]
+            }]]
+            undo_trial $undo
+            if {$slew <= 0.17 && $cell_slew <= 0.5 && abs($after) < [lindex $best 0]} {
+                set best [list [expr {abs($after)}] $tap $cells]
+            }
+        }
+    }
+    lassign $best distance tap cells
+    if {$tap eq "" || $distance > abs($offset) - 0.05} {
+        puts [format "port register %s at %+.3f ns: no better tap" $label $offset]
+        return
+    }
+    set undo [apply_trial [list $iterm] $tap $cells eco_port_up_$port_up_index]
+    set after [port_register_offset $iterm $mean]
+    set setup [worst_slack -max]
+    if {$setup < $floor} {
+        undo_trial $undo
+        puts [format "port register %s at %+.3f ns: %s on %s undone, setup %.3f ns" $label $offset $cells [$tap getName] $setup]
+        return
+    }
+    puts [format "port register %s: %+.3f -> %+.3f ns from the mean, %s on %s" $label $offset $after $cells [$tap getName]]
+    incr port_up_index
+}
 
 # The same repair settings as in the first rounds
 set_global_routing_layer_adjustment met1 0.45
@@ -77,7 +163,11 @@ for {set round 0} {$round < 2} {incr round} {
     puts [format "before last round %d: setup %.3f ns, hold %.3f ns, %d slew or capacitance pins over" \
         $round $setup $hold $over]
     puts $electrical
-    if {$setup >= 0.02 && $hold >= 0.02 && $over == 0} {
+    set offsets [port_register_offsets]
+    set late [lmap item $offsets {if {[lindex $item 1] <= 0.42} continue; set item}]
+    puts [format "port registers: %d, %+.3f to %+.3f ns from the mean at ss, %d over +0.42 ns" [llength $offsets] \
+        [lindex $offsets end 1] [lindex $offsets 0 1] [llength $late]]
+    if {$setup >= 0.02 && $hold >= 0.02 && $over == 0 && $late eq ""} {
         break
     }
     set snapshot [eco_snapshot]
@@ -104,6 +194,20 @@ for {set round 0} {$round < 2} {incr round} {
             puts "weak clock driver [$inst getName] is now a clkbuf_16"
         }
     }
+
+    # The port registers are measured again after the swap, since a weak
+    # driver in front of them puts them late (pin_valid at +2.2 ns).
+    foreach item [port_register_offsets] {
+        if {[lindex $item 1] > 0.42} {
+            port_register_up {*}$item
+        }
+    }
+    # The estimated loads give way to the extracted parasitics once routed.
+    foreach net [$block getNets] {
+        if {[string match eco_port_up_* [$net getName]]} {
+            set_load 0 [sta_net $net]
+        }
+    }
     repair_design -slew_margin 10 -cap_margin 10
     if {$setup < 0.02} {
         repair_timing -setup -setup_margin 0.05
@@ -113,7 +217,9 @@ for {set round 0} {$round < 2} {incr round} {
     eco_route [eco_touched_nets $snapshot] 7_eco_hold$round
     extract_apart $level_dir/7_eco_hold$round
 }
-puts [format "after the last round: setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+set offsets [port_register_offsets]
+puts [format "after the last round: setup %.3f ns, hold %.3f ns, port registers %+.3f to %+.3f ns from the mean at ss" \
+    [worst_slack -max] [worst_slack -min] [lindex $offsets end 1] [lindex $offsets 0 1]]
 eco_finish
 write_db $level_dir/7_eco.odb
 write_def $level_dir/7_eco.def
@@ -134,12 +240,7 @@ if {[catch {check_placement -verbose} message]} {
 # EXTRACTED TIMING AFTER THE ECO
 extract_corners $level_dir/7_eco
 file copy -force $level_dir/7_eco_ss_100C_1v60.spef $level_dir/7_eco.spef
-save_report $timing {report_worst_slack -max -digits 3}
-save_report $timing {report_worst_slack -min -digits 3}
-save_report $timing {report_tns -digits 3}
-save_report $timing {report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 5 -fields {slew capacitance} -digits 3}
-save_report $timing {report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 5 -digits 3}
-save_report $timing {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+timing_summary $timing
 save_report $timing {budget_report $budget_pins "after the ECO"}
 budget_clear
 set port_arrivals [lmap name $port_names {clock_arrival [get_pins [string map {[ \\[ ] \\]} $name]]}]

@@ -1,6 +1,7 @@
 source flow/common/setup.tcl
 source flow/kempten_am/corners.tcl
 source flow/common/reports.tcl
+source flow/kempten_am/timing_summary.tcl
 set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
 read_db $level_dir/5_route.odb
@@ -38,12 +39,7 @@ foreach corner $corners {
 
 set timing $reports/6_final_timing.txt
 file delete $timing
-save_report $timing {report_worst_slack -max -digits 3}
-save_report $timing {report_worst_slack -min -digits 3}
-save_report $timing {report_tns -digits 3}
-save_report $timing {report_checks -path_delay max -corner ss_100C_1v60 -group_path_count 5 -fields {slew capacitance} -digits 3}
-save_report $timing {report_checks -path_delay min -corner ff_n40C_1v95 -group_path_count 5 -digits 3}
-save_report $timing {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+timing_summary $timing
 file delete $reports/6_final_clocks.txt
 foreach corner $corners {
     save_report $reports/6_final_clocks.txt "report_clock_latency -scenes $corner -include_internal_latency -digits 3"

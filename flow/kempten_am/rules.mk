@@ -19,7 +19,7 @@ TOP_COMMON := flow/common/setup.tcl flow/common/rc.tcl flow/common/design.tcl fl
 # From the clock tree on, setup is repaired at the slow corner and hold at the
 # fast one, each against the bank view of its own corner.
 TOP_ROUTE_ENV := $(TOP_ENV) CORNERS="ss_100C_1v60 ff_n40C_1v95" MACRO_LIBS="$(SRAM_LIBS)" BANK_VIEW=$(BANK)/am_bank
-TOP_ROUTE_COMMON := $(TOP_COMMON) flow/kempten_am/corners.tcl $(BANK_LIBS)
+TOP_ROUTE_COMMON := $(TOP_COMMON) flow/kempten_am/corners.tcl flow/kempten_am/timing_summary.tcl $(BANK_LIBS)
 
 .PHONY: top-floorplan top-place top-cts top-grt top-route top-final top-gds
 
@@ -115,7 +115,7 @@ top-eco: $(TOP)/7_eco.odb $(TOP)/7_eco.gds $(TOP)/reports/7_eco.png
 TOP_ECO_ENV := $(TOP_ROUTE_ENV) CORNERS="ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80"
 
 $(TOP)/7_eco.inputs: flow/kempten_am/eco.tcl flow/kempten_am/eco_last.tcl flow/kempten_am/port_registers.tcl \
-    flow/kempten_am/port_balance.tcl flow/kempten_am/port_budget.tcl \
+    flow/kempten_am/port_balance.tcl flow/kempten_am/balance_procs.tcl flow/kempten_am/port_budget.tcl \
     flow/common/eco_round.tcl flow/common/extract.tcl flow/common/clock_edits.tcl $(TOP_ROUTE_COMMON) \
     $(BANK)/am_bank_tt_025C_1v80.lib $(BANK)/am_bank_port_latency.tsv $(BANK)/am_bank_port_budget.tsv $(TOP)/6_final.odb
 
