@@ -121,3 +121,4 @@ bank_signoff_19,am_bank,signoff,0.104,0.000,0.047,,0,167580,fb6ab7e
 top_signoff_16,kempten_am,signoff,-0.201,,0.050,,605,157690,fb6ab7e
 project_checks_12,kempten_am,checks,-0.201,,0.047,,,,fb6ab7e
 release_run_05,kempten_am,release,-0.201,,0.047,,605,,fb6ab7e
+top_eco_split_01,kempten_am,eco,0.190,,0.042,,0,,e135c1e
