@@ -82,9 +82,9 @@ u_bank2  10             10                     13
 u_bank3  10             10                     13
 ======== ============== ====================== =======
 
-The RTL figures come from project_checks_11 and the netlist figures from the
-gate-level workload runs of top_signoff_15 (``scripts/latency.py`` on its
-log).
+The RTL figures come from project_checks_13 and the netlist figures from the
+four gate-level workload runs of top_signoff_17 (``scripts/latency.py`` on
+each log), both of release 1.3's release run.
 
 The cost is small. The hit and write registers also serve their own bank, and
 only the west banks' through register has no use in its place. Its input is

@@ -19,11 +19,11 @@ notes, Supply).
 The last column names the test or run that covers each finding. Testbench
 runs are named by their plusargs (``+test=NAME``). Every run of the bench
 passes on the RTL and on the final netlists in the release run's sign-off
-runs bank_signoff_18 and top_signoff_15 (bench, 15 of 15 and 16 of 16 items).
+runs bank_signoff_20 and top_signoff_17 (bench, 15 of 15 and 16 of 16 items).
 Flow findings are covered by a record in ``runs/``, by the CI floorplan check
 or by the project's own checks. The scan shift simulation passes on every
-chain of both routed levels in the release run (``runs/release_run_04.rst``).
-The top's IR run fed at the met5 strap ends reads 0.346% (top_signoff_15).
+chain of both routed levels in the release run (``runs/release_run_06.rst``).
+The top's IR run fed at the met5 strap ends reads 0.245% (top_signoff_17).
 
 .. list-table::
    :header-rows: 1
@@ -209,15 +209,15 @@ The top's IR run fed at the met5 strap ends reads 0.346% (top_signoff_15).
        gates and six stages below the pin.
      - ``runs/bank_cts_02.rst`` (latency by group), bench runs
 
-The covering runs of the third pass do not all pass yet. In the release run
-(project_checks_11) the flat run has no hold miss across a bank boundary
-(C1), the bank budgets hold in all four contexts (C1, C3), and both levels
-pass sign-off's port register skew (C2, C5; bank_signoff_18,
-top_signoff_15). The port registers of any two banks stand
+The covering runs of the third pass do not all pass yet. In release 1.3's
+release run (project_checks_13) the flat run has no hold miss across a bank
+boundary (C1), the bank budgets hold in all four contexts (C1, C3), and both
+levels pass sign-off's port register skew (C2, C5; bank_signoff_20,
+top_signoff_17). The port registers of any two banks stand
 0.215 ns apart at ss (C4, plan window 0.2 ns), and the top's registers at
-the bank pins up to 0.649 ns from the banks' (C3; 0.974 ns before the ECO's
-second-round balance, ``runs/top_port_balance_01.rst``), so
-``clock-checks`` fails on C3 and C4. Open items stand in
+the bank pins up to 0.440 ns from the banks' (C3; 0.649 ns in release 1.2,
+0.974 ns before the ECO's second-round balance,
+``runs/top_port_balance_01.rst``), so ``clock-checks`` fails on C3 and C4. Open items stand in
 ``signoff/pending``.
 
 Fourth pass: root-gated top tree
@@ -255,7 +255,11 @@ rising clock edge could not be established (G3).
        that come from outside the top's registers. Once routed it came out
        0.247 ns short in a trial, since the ECO repaired setup only against
        the bank budgets, and the ECO now repairs setup in any case
-       (``runs/top_tree_03.rst``).
+       (``runs/top_tree_03.rst``). In the release run of the tree at
+       ``fb6ab7e`` it missed by 0.201 ns, since the ECO counted the pins'
+       budget from another reference register than sign-off; the ECO's last
+       round now reads the constraints on its own layout
+       (``runs/top_eco_split_01.rst``).
      - Sign-off slack at ss (clock gating checks), ``flat-timing``
    * - G2
      - The plan put the block at the centre of the top's clock sinks without a
@@ -320,9 +324,10 @@ rising clock edge could not be established (G3).
        column where release 1.2 had its latest registers.
      - medium
      - Measured on the grouped netlist: 4.796 ns flat in the first trial
-       build (``runs/top_tree_03.rst``), 6.041 ns in the release run behind
-       a weak ECO clock stage, which is open (``runs/release_run_05.rst``).
-       The configuration group is not split.
+       build (``runs/top_tree_03.rst``), 6.041 ns in the release run at
+       ``fb6ab7e`` behind a weak ECO clock stage (``runs/release_run_05.rst``),
+       5.246 ns in release 1.3 once the ECO swaps such a stage
+       (``runs/release_run_06.rst``). The configuration group is not split.
      - ``clock-checks`` (insertion delay)
    * - G9
      - The hit bus registers stand behind three gates (superstrip, lookup and
@@ -357,13 +362,23 @@ rising clock edge could not be established (G3).
        touch took about 6.2 mW at idle in release 1.2, which leaves 2.2 to
        2.7 mW for all that the change leaves toggling.
      - low
-     - Measured in the release run: 6.980 of 57.004 mW, a ratio of 0.122.
-       The banks' first flag (0.46 mW a bank at idle) and the configuration
-       gate's acknowledge term were taken out as well.
-     - ``power-ratio`` (project_checks_12)
+     - Measured in release 1.3's release run: 6.998 of 56.352 mW, a ratio of
+       0.124 (0.122 in the run at ``fb6ab7e``). The banks' first flag (0.46 mW
+       a bank at idle) and the configuration gate's acknowledge term were
+       taken out as well.
+     - ``power-ratio`` (project_checks_13)
 
 In the release run of the root-gated top (``runs/release_run_05.rst``) the
 covering runs gave: the strip gate's enable -0.201 ns at ss (G1, open), the
-block beside the pin with no global route overflow (G2), the bench and
+block beside the pin (G2; the global route's few overflowing gcells stand in
+the channel between the bank rows, none at the block), the bench and
 gate-level runs passing (G3 to G7), insertion delay 6.041 ns (G8, open),
 top-to-bank skew 0.309 ns (G9, open) and an idle ratio of 0.122 (G12).
+
+In release 1.3's release run (``runs/release_run_06.rst``, commit
+``e135c1e``) the covering runs gave: the strip gate's enable met, sign-off
+setup +0.181 ns at ss over every gating check (G1), the block beside the pin
+(G2; 15 overflowing gcell edges at global route, in the channel between the
+bank rows, none at the block, and detailed routing clean), the bench and gate-level runs passing (G3 to G7), insertion delay
+5.246 ns (G8), top-to-bank skew 0.440 ns (G9, open) and an idle ratio of
+0.124 (G12).

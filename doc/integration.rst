@@ -23,15 +23,15 @@ both, shift  50 ns     the scan clock, with ``scan_en`` high               south
 The ``clk`` pin is placed on the south edge near the centre line of the block.
 The insertion delay from the ``clk`` pin to any register or SRAM clock pin must
 be at most 6.0 ns, measured flat across both levels. The routed block
-reaches its registers 3.882 to 5.356 ns after the pin at ss_100C_1v60 and
-1.454 to 2.018 ns at ff_n40C_1v95, its SRAM clock pins 3.854 to 5.125 ns at
-ss, and the banks' registers 3.985 to 4.863 ns at ss (flat run
-project_checks_11). The port budgets count from the mean clock arrival at the
-block's registers, 4.437 ns at ss and 1.662 ns at ff (the port reference of
-sign-off run top_signoff_15). The port registers stand within 0.387 ns of that
-mean at ss. ``ring_clk`` reaches its registers 1.866 ns after its pin on
-average at ss, its port registers within 0.179 ns of that mean
-(top_signoff_15).
+reaches its registers 2.803 to 5.246 ns after the pin at ss_100C_1v60 and
+1.034 to 1.971 ns at ff_n40C_1v95, its SRAM clock pins 2.812 to 5.219 ns at
+ss, and the banks' registers 3.095 to 3.880 ns at ss (flat run
+project_checks_13). The port budgets count from the mean clock arrival at the
+block's registers, 3.623 ns at ss and 1.348 ns at ff (the port reference of
+sign-off run top_signoff_17). The port registers stand within 0.407 ns of that
+mean at ss. ``ring_clk`` reaches its registers 2.043 ns after its pin on
+average at ss, its port registers within 0.034 ns of that mean
+(top_signoff_17).
 The receivers and the serializer should be balanced to these figures.
 
 Both clocks must run while either reset is held.
@@ -125,8 +125,8 @@ feed point on the north or south edge.
 The static drop is held to 3% per rail from those feed points, 1.0% inside a
 bank and 2.0% at the top. The chip grid's own drop comes on top of that. The
 analysis assumes 6 mW for each map SRAM and 10 mW for each 32-bit SRAM.
-In the release run the drop is 0.006% of the supply inside a bank and 0.346%
-at the top (bank_signoff_18, top_signoff_15).
+In the release run the drop is 0.005% of the supply inside a bank and 0.245%
+at the top (bank_signoff_20, top_signoff_17).
 
 Power
 -----
@@ -136,35 +136,36 @@ both levels with their sign-off SPEF at tt_025C_1v80 and the switching
 activity of two bench runs on the RTL: idle (no hits, scrubber and ring
 running), the window from 426,520 to 481,398 ns of ``+test=idle``, and the
 sustained workload, the window from 429,577 to 467,376 ns of
-``+test=workload``. Standard-cell power in mW, SRAMs aside (project_checks_11
-of the release run):
+``+test=workload``. Standard-cell power in mW, SRAMs aside (project_checks_13
+of release 1.3's release run):
 
 ======== ======== ======= ========== ============= =======
 Level    Run      Clock   Sequential Combinational Total
 ======== ======== ======= ========== ============= =======
-top      idle     5.669   3.392      0.964         10.025
-top      workload 8.604   6.179      4.360         19.143
-u_bank0  idle     0.198   0.160      0.577         0.935
-u_bank0  workload 2.046   2.187      5.724         9.956
-u_bank1  idle     0.198   0.160      0.583         0.941
-u_bank1  workload 2.108   2.251      5.739         10.098
-u_bank2  idle     0.203   0.165      0.582         0.949
-u_bank2  workload 1.993   2.116      5.666         9.776
-u_bank3  idle     0.203   0.165      0.588         0.956
-u_bank3  workload 2.119   2.273      5.787         10.179
-all      idle     6.471   4.042      3.294         13.806
-all      workload 16.870  15.006     27.276        59.153
+top      idle     2.395   1.497      1.274         5.166
+top      workload 6.906   4.567      4.880         16.353
+u_bank0  idle     0.198   0.142      0.107         0.447
+u_bank0  workload 2.046   2.186      5.719         9.951
+u_bank1  idle     0.198   0.141      0.115         0.454
+u_bank1  workload 2.108   2.251      5.738         10.097
+u_bank2  idle     0.203   0.146      0.112         0.461
+u_bank2  workload 1.993   2.116      5.661         9.771
+u_bank3  idle     0.203   0.147      0.120         0.469
+u_bank3  workload 2.119   2.273      5.788         10.180
+all      idle     3.198   2.072      1.728         6.998
+all      workload 15.172  13.393     27.787        56.352
 ======== ======== ======= ========== ============= =======
 
-These are release 1.2's figures. The root-gated top of the main branch,
-which is not released, takes 6.980 mW at idle and 57.004 mW under the
-workload, a ratio of 0.122 (runs/release_run_05.rst). In release 1.2 idle
-power is 0.233 of the workload's (limit 0.15, open). The top's clock
-trunk of 291 cells, which runs every cycle to the top's registers with no
-gate, takes 5.292 mW in both runs; the gated trees below the top's 14 gates
-take 0.086 mW idle and 2.962 mW under the workload. The chip's supply
-budget should take the workload figure plus the SRAMs (6 mW for each map SRAM
-and 10 mW for each 32-bit SRAM in the IR analysis).
+Idle power is 0.124 of the workload's (limit 0.15; 0.233 in release 1.2, at
+13.806 and 59.153 mW). Over both levels, the clock buffers with no gate
+above them (the top's pin buffer, bank star, root and free tree, the ring's
+tree and each bank's trunk above its gates) take 1.645 mW in both runs, the
+gate cells 0.182 mW idle and 1.059 mW under the workload, and the buffers
+below the gates 1.371 and 12.468 mW. In the idle window the configuration gate stands open in
+16.9% of the cycles, the scrubber's gates in 12.5 to 50%, the golden copy's
+in 25%, and the gates of the hit path and the candidate table in none. The
+chip's supply budget should take the workload figure plus the SRAMs (6 mW
+for each map SRAM and 10 mW for each 32-bit SRAM in the IR analysis).
 
 Hand-off views
 --------------

@@ -708,9 +708,12 @@ the top's registers came out at 3.0 to 5.2 ns at ss at the tree stage, with a
 median of 3.6 ns, against 3.6 to 4.8 ns in release 1.2, the banks' branch
 needed one balance stage where it had five, and the flat insertion delay of
 the first build was 4.796 ns (5.356 ns in release 1.2). In the release run of
-this tree (``runs/release_run_05.rst``) it came out at 6.041 ns, at
-``pin_valid`` registers behind a clkbuf_1 that the ECO left on a long clock
-wire, which is open.
+this tree at ``fb6ab7e`` (``runs/release_run_05.rst``) it came out at
+6.041 ns, at ``pin_valid`` registers behind a clkbuf_1 that the ECO left on a
+long clock wire. The ECO's last round now swaps such a driver for a
+clkbuf_16, and release 1.3 reaches its registers 2.803 to 5.246 ns after the
+pin at ss (project_checks_13, ``runs/release_run_06.rst``); the latest are
+the configuration group's, whose subtree spans the die.
 
 The hit bus registers stand behind three gates: the superstrip bits behind
 the superstrip gate, the valid bits behind the lookup gate and the first bit

@@ -1,10 +1,11 @@
-Release 1.2 of kempten-am
+Release 1.3 of kempten-am
 =========================
 
-Release 1.2 is the design at commit ``cde4e50``: the RTL, the
+Release 1.3 is the design at commit ``e135c1e``: the RTL, the
 constraints, the flow that builds both levels from the RTL, the sign-off
-configuration, the project's own checks and the documents. Views and layouts
-are built, not committed; ``make signoff`` builds them from a clean checkout,
+configuration, the project's own checks and the documents, with the top's
+recorded sign-off figures of commit ``6b06cc8``. Views and layouts are
+built, not committed; ``make signoff`` builds them from a clean checkout,
 and ``make handoff`` writes the views that chip integration takes.
 
 Contents
@@ -13,10 +14,12 @@ Contents
 ============================== ===============================================
 Item                           Where
 ============================== ===============================================
-RTL, ``ROADS`` = 64            ``rtl/``, frozen at ``c796797``, changed once
-                               since in ``46335f0`` (core gate and the two
-                               gates held open)
-Testbench and model            ``tb/``, ``model/``
+RTL, ``ROADS`` = 64            ``rtl/``, frozen at ``c796797``, changed since
+                               in ``46335f0`` (core gate and the two gates held
+                               open), ``dec21da`` (the top's group gates) and
+                               ``5aefac3`` (the banks' first flag, the
+                               configuration gate's acknowledge term)
+Testbench and model            ``tb/``, ``model/``, unchanged since ``71bd85d``
 Constraints, both modes        ``constraints/``
 Flow, both levels              ``flow/``, ``Makefile``
 Sign-off configuration         ``signoff/``; the locked limits are copied
@@ -27,6 +30,70 @@ Hand-off views                 ``make handoff`` (Integration notes, Hand-off
 Specification                  Interface of kempten_am, kempten-am plan, bus
                                plan, integration notes, design review
 ============================== ===============================================
+
+Release 1.3
+-----------
+
+Release 1.3 keeps release 1.2's bank, identical, and rebuilds the top for
+idle power:
+
+- Six group gates for the top's formerly free registers, the SRAM clock
+  pins on group gates, the bitmap gate's enable on the returns' valid bits,
+  and the banks' ``first`` only after a crossing with hits (the kempten-am
+  plan, Top clock groups, Hit bus). 42 top registers stay free, each listed
+  with its reason in the plan.
+- Every top clock gate stands in a block beside the root at the ``clk`` pin
+  with a subtree of its own (the plan, Top tree and balance).
+- The top's ECO runs its last round in a session of its own that reads the
+  constraints on the balanced layout, repairs setup there, keeps the
+  router's patches, and brings the port registers to sign-off's mean
+  (``runs/top_eco_split_01.rst``).
+- The idle-to-full power ratio fell from 0.233 to 0.124 (7.00 of 56.40 mW at
+  tt; the workload from 59.15 mW), and the flat insertion delay from 5.356
+  to 5.246 ns (project_checks_13).
+
+The design review's fourth pass (G1 to G12) covers the changed plan.
+
+Release run
+-----------
+
+``make signoff`` ran in a clean clone at 8 threads at commit e135c1e
+(``runs/release_run_06.rst``). ``signoff run --record`` then renewed the
+top's figures in ``runs/signoff.csv`` (commit 6b06cc8), and
+``signoff run --release`` and ``make handoff`` ran on the same build at that
+commit, whose flow files equal e135c1e's.
+
+============================ ============================= ====================
+Run                          Verdict or figure             Record
+============================ ============================= ====================
+bank_signoff_20              am_bank SIGNOFF PASS, 29      runs/release_run_06.rst
+                             groups passed
+top_signoff_17               kempten_am SIGNOFF OPEN, 30   runs/release_run_06.rst
+                             groups passed, the record
+                             open
+top_record_06                ``signoff run --record`` on   runs/release_run_06.rst
+                             the top
+top_release_bars_04          ``signoff run --release`` on  runs/top_release_bars_04.rst
+                             both levels
+project_checks_13            flat timing, bank budgets,    runs/release_run_06.rst
+                             insertion delay, floorplan
+                             figures, latency, scan shift
+                             and the idle power ratio
+                             pass; port register skew top
+                             to bank and bank to bank fail
+handoff_06                   every view of both levels     runs/release_run_06.rst
+                             built and read back
+============================ ============================= ====================
+
+Open at release
+---------------
+
+Every open item stands in ``signoff/pending`` with its figure, its attempts
+and what limits it, and the README lists them with the known weaknesses. In
+short: the plan's port register skew, 0.440 ns top to bank and 0.215 ns bank
+to bank at ss against 0.2 ns, open since release 1.0; sign-off's own port
+register skew passes at both levels. The top's ECO does not repeat itself
+exactly from run to run (README, Known weaknesses).
 
 Release 1.2
 -----------
@@ -43,23 +110,17 @@ top's final stage, all identical, and adds to the top's ECO stage:
 - The u_bank1 return's budget went from -0.110 to +0.183 ns at ss, and the
   bank budgets check passes in all four contexts (project_checks_11).
 
-Not released: the root-gated top
---------------------------------
+The root-gated top's first release run
+--------------------------------------
 
-The main branch after release 1.2 rebuilds the top's clock tree for idle
-power, and release 1.3 was to carry it. Its release run at commit
-``fb6ab7e`` (``runs/release_run_05.rst``) brought the idle-to-full power
-ratio from 0.233 to 0.122 (6.98 of 57.00 mW at tt) and the top-to-bank port
-register skew from 0.649 to 0.309 ns, with the bank signed off again
-(bank_signoff_19). The top failed sign-off (top_signoff_16: a clock net of
-the ECO with a 2.30 ns edge, setup -0.201 ns on the strip gate's enable, port
-register skew 2.113 ns, 605 met3 minimum-area misses, the record), and the
-flat setup and insertion delay checks failed with it. Release 1.2 therefore
-stays the released design, and ``make handoff`` and ``signoff run --release``
-were not run on the new top.
+After release 1.2 the root-gated top's release run at commit ``fb6ab7e``
+(``runs/release_run_05.rst``) failed the top's sign-off (a clock net of the
+ECO with a 2.30 ns edge, setup -0.201 ns on the strip gate's enable, port
+register skew 2.113 ns, 605 met3 minimum-area misses, the record). Release
+1.3 carries the ECO's fixes for all four.
 
-Release run
------------
+Release 1.2's release run
+-------------------------
 
 ``make signoff`` and ``make handoff`` ran in a clean clone at 8 threads at
 commit cde4e50 (``runs/release_run_04.rst``).
@@ -90,10 +151,10 @@ after the commits that add the table of flat slack at the SRAM pins and top
 ports to ``make bus-slack`` (e2d54df, 2d3fe5c). The commits after that
 change documents, run records and the pending list.
 
-Open at release
----------------
+Open at release 1.2
+-------------------
 
-Every open item stands in ``signoff/pending`` with its figure, its three
+Every open item stood in ``signoff/pending`` with its figure, its three
 attempts and what limits it, and the README lists them with the known
 weaknesses. In short:
 

@@ -122,3 +122,10 @@ top_signoff_16,kempten_am,signoff,-0.201,,0.050,,605,157690,fb6ab7e
 project_checks_12,kempten_am,checks,-0.201,,0.047,,,,fb6ab7e
 release_run_05,kempten_am,release,-0.201,,0.047,,605,,fb6ab7e
 top_eco_split_01,kempten_am,eco,0.190,,0.042,,0,,e135c1e
+bank_signoff_20,am_bank,signoff,0.104,0.000,0.047,,0,167580,e135c1e
+top_signoff_17,kempten_am,signoff,0.181,0.000,0.053,,0,157001,e135c1e
+project_checks_13,kempten_am,checks,0.181,,0.047,,,,e135c1e
+top_record_06,kempten_am,signoff,0.181,0.000,0.053,,0,157001,e135c1e
+top_release_bars_04,kempten_am,signoff,0.181,0.000,0.053,,0,157001,6b06cc8
+bank_release_bars_04,am_bank,signoff,0.104,0.000,0.047,,0,167580,6b06cc8
+release_run_06,kempten_am,release,0.181,,0.047,,0,,e135c1e

@@ -8,79 +8,68 @@ most two candidates per bunch crossing. A SEC-DED golden copy in a 512x32 SRAM
 scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 8-bit ring at 40 MHz loads the tables and registers.
 
-![routed top after its ECO (top_eco_15, release run 04)](runs/kempten_am_eco_07.png)
+![routed top after its ECO (release run 06)](runs/kempten_am_eco_09.png)
 
 ## Status
 
-Release 1.2 (doc/release.rst) is the released design, and both of its levels
-are signed off: `make signoff` from a clean checkout at 8 threads gave SIGNOFF
-PASS for `am_bank` and for `kempten_am` (runs/release_run_04.rst, commit
-`cde4e50`, which stays buildable as it is). The figures in the table below
-are release 1.2's.
+Release 1.3 (doc/release.rst) is the released design, and both of its levels
+are signed off: `make signoff` from a clean checkout of commit `e135c1e` at 8
+threads gave SIGNOFF PASS for `am_bank` and, once `signoff run --record` had
+renewed the top's recorded figures, `signoff run --release` passed on both
+levels (runs/release_run_06.rst). The figures in the table below are release
+1.3's. Release 1.3 rebuilds the top's clock tree for idle power (the
+kempten-am plan, Top tree and balance and Top clock groups): every top clock
+gate stands beside the root with a subtree of its own, the top's formerly
+free registers and the SRAM clock pins stand behind group gates, and the
+banks get the hit bus's `first` only after a crossing with hits. The
+idle-to-full power ratio fell from 0.233 (release 1.2) to 0.124.
 
-The main branch now carries a top rebuilt for idle power (the kempten-am plan,
-Top tree and balance and Top clock groups): every top clock gate stands beside
-the root with a subtree of its own, the top's formerly free registers and the
-SRAM clock pins stand behind group gates, and the banks get the hit bus's
-`first` only after a crossing with hits. It is not signed off. Its release
-run (runs/release_run_05.rst, commit `fb6ab7e`, 8 threads) gave:
+Open: the plan's port register skew between the top's registers at the
+bank pins and the banks' port registers (0.440 ns at ss against 0.2 ns) and
+between banks (0.215 ns), open since release 1.0; sign-off's own port
+register skew passes at both levels. Each open item stands in
+`signoff/pending` with its figure, attempts and cause.
 
-- `am_bank`: SIGNOFF PASS, 29 groups (bank_signoff_19), the same bank as
-  release 1.2 with its recorded power renewed (1.236 mW in the new bench
-  activity).
-- `kempten_am`: SIGNOFF FAIL, 25 groups passed (top_signoff_16). Failed:
-  a clock net of the ECO with a 2.30 ns edge (electrical), setup -0.201 ns
-  on the strip gate's enable from the `hit_valid` pins (slack), port
-  register skew 2.113 ns behind that clock net (clocks), 605 met3
-  minimum-area misses whose cause is not traced (routing, drc), and the
-  record. Hold, lvs, equivalence, gatesim, bench, mutants, coverage,
-  crossings and IR passed.
-- Project checks (project_checks_12): the idle-to-full power ratio passes at
-  0.122 (6.98 of 57.00 mW at tt; 0.233 in release 1.2), and so do the bank
-  budgets (worst +0.159 ns), floorplan figures, latency and the scan shift.
-  Flat setup (-0.201 ns), insertion delay (6.041 ns against 6.0) and the
-  port register skew top to bank (0.309 ns) and bank to bank (0.213 ns)
-  fail.
-
-Each open item stands in `signoff/pending` with its figure and cause. The
-fourth attempt at the idle ratio closes it on this layout, but the layout
-misses the items above, so release 1.3 has not been made.
+Release 1.2 (commit `cde4e50`, runs/release_run_04.rst) stays buildable as it
+is; its top had the free trunk and an idle ratio of 0.233.
 
 RTL freeze: the RTL was frozen at commit `c796797` with `ROADS` = 64. It was
 changed since for the idle-power and insertion-delay records: in commit
 `46335f0` (the bank's core gate and the two gates held open, in release 1.2),
-and on the main branch in `dec21da` (the top's group gates) and `5aefac3`
-(the banks' first flag, the configuration gate's acknowledge term). The
-outline derivation is in the plan (kempten-am plan, Sizing), and both dies are
-under their outline goals (bank 307,315 um2 of 309,000, top 5.501 mm2 of 5.53).
+and for release 1.3 in `dec21da` (the top's group gates) and `5aefac3` (the
+banks' first flag, the configuration gate's acknowledge term). The outline
+derivation is in the plan (kempten-am plan, Sizing), and both dies are under
+their outline goals (bank 307,315 um2 of 309,000, top 5.501 mm2 of 5.53).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.104 ns, hold +0.047 ns | bank_signoff_18 |
-| Core clock, top | same | setup +0.169 ns, hold +0.071 ns | top_signoff_15 |
-| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.169 ns, hold +0.260 ns (ss), +0.047 ns (ff) | project_checks_11 |
-| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.252 ns | bank_signoff_18 |
-| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.387 ns | top_signoff_15 |
-| Slew, top (sign-off) | 0.75 ns, every pin | no pin over | top_signoff_15 |
-| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_18 |
-| Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0, on RTL and on the final netlists | project_checks_11, top_signoff_15 |
-| Clock insertion delay, flat | at most 6.0 ns | 5.356 ns | project_checks_11 |
-| Port register skew, top to bank | 0.2 ns (plan) | 0.649 ns (ss), 0.301 ns (ff) | project_checks_11 |
-| Port register skew, bank to bank | 0.2 ns (plan) | 0.215 ns (ss), 0.101 ns (ff) | project_checks_11 |
-| Bank port budgets, four contexts | >= 0 | +0.183 ns (u_bank1 `road_out[62]` at ss); u_bank3 +0.185 ns, west banks +0.416 ns | project_checks_11 |
-| Idle to full standard-cell power | at most 15% | 23.3% (13.80 / 59.20 mW, tt; 18.6% in a gated trial that did not close) | project_checks_11, top_gating_01 |
-| Static IR drop | 1.0% bank, 2.0% top | 0.006% bank, 0.346% top (fed at the met5 strap ends) | bank_signoff_18, top_signoff_15 |
-| Flat utilization, placed | 45% | 45.7% | project_checks_11 |
-| Bank utilization, placed | 50% | 51.0% (58.4% routed) | project_checks_11 |
-| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_11 |
-| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_11 |
-| Mutants caught, all and control | 85% and 70% | bank 100% and 80%, top 96.7% and 100% | bank_signoff_18, top_signoff_15 |
-| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_18, top_signoff_15 |
+| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.104 ns, hold +0.047 ns | bank_signoff_20 |
+| Core clock, top | same | setup +0.181 ns, hold +0.053 ns | top_signoff_17 |
+| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.181 ns, hold +0.336 ns (ss), +0.047 ns (ff) | project_checks_13 |
+| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.252 ns | bank_signoff_20 |
+| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.407 ns | top_signoff_17 |
+| Slew, top (sign-off) | 0.75 ns, every pin; clock pins 150 ps at tt | no pin over; clock pins 108 ps | top_signoff_17 |
+| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_20 |
+| Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0 | project_checks_13, top_signoff_17 |
+| Clock insertion delay, flat | at most 6.0 ns | 5.246 ns | project_checks_13 |
+| Port register skew, top to bank | 0.2 ns (plan) | 0.440 ns (ss), 0.148 ns (ff) | project_checks_13 |
+| Port register skew, bank to bank | 0.2 ns (plan) | 0.215 ns (ss), 0.101 ns (ff) | project_checks_13 |
+| Bank port budgets, four contexts | >= 0 | +0.166 ns (u_bank1 `road_out[64]` at ss); u_bank3 +0.410 ns, west banks +0.447 ns | project_checks_13 |
+| Idle to full standard-cell power | at most 15% | 12.4% (7.00 / 56.40 mW, tt; 23.3% in release 1.2) | project_checks_13 |
+| Static IR drop | 1.0% bank, 2.0% top | 0.005% bank, 0.245% top (fed at the met5 strap ends) | bank_signoff_20, top_signoff_17 |
+| Flat utilization, placed | 45% | 45.7% | project_checks_13 |
+| Bank utilization, placed | 50% | 51.0% (58.4% routed) | project_checks_13 |
+| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_13 |
+| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_13 |
+| Mutants caught, all and control | 85% and 70% | bank 96.7% and 75.0%, top 93.3% and 95.0% | bank_signoff_20, top_signoff_17 |
+| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_20, top_signoff_17 |
 
-Every figure of the table comes from the release run at commit `cde4e50`
-(runs/release_run_04.rst), a clean clone built at 8 threads. The bank's
-databases and views and the top's up to its final stage are identical to
-release 1.1's and 1.0's; the top's ECO stage and all after it are new.
+Every figure of the table comes from the release run at commit `e135c1e`
+(runs/release_run_06.rst), a clean clone built at 8 threads. The bank's
+databases and views are identical to release 1.2's, and the top's up to its
+final stage to those of the release run of the same tree at `fb6ab7e`
+(runs/release_run_05.rst), whose ECO failed sign-off; the top's ECO stage
+and all after it are new (runs/top_eco_split_01.rst).
 
 The SRAM timing views are typical only and carry a 10% derate, so every figure
 on a path through an SRAM is an estimate. The run table is `runs/runs.csv`, and
@@ -137,19 +126,23 @@ redoes itself when the content of its inputs changes.
 
 ## Known weaknesses
 
-- Release 1.2 leaves two project checks open: the skew between the top's
-  registers at the bank pins and the banks' port registers (0.649 ns against
-  the plan's 0.2 ns) and the idle-to-full power ratio (0.233 against 0.15).
-  The root-gated top of the main branch brings them to 0.309 ns and 0.122,
-  but misses sign-off and three other checks (Status, `signoff/pending`).
-- On the root-gated top the ECO's stages in front of early port registers
-  can leave a clkbuf_1 on a long clock wire, which no later repair mends
-  (repair_design leaves clock nets alone); the strip gate's enable runs
-  about 3 mm from the hit pins to the gate block at the `clk` pin; and the
-  routed top has 605 met3 minimum-area misses whose cause is not traced
-  (runs/release_run_05.rst). The ECO's last round now swaps such a weak
-  clock driver for a clkbuf_16, which cleared every slew and capacitance
-  pin on a trial build, not yet in a release run (runs/top_tree_03.rst).
+- Release 1.3 leaves the plan's port register skew open: the top's
+  registers at the bank pins stand up to 0.440 ns from the banks' port
+  registers (the candidate's bitmap registers behind u_bank3's returns),
+  against 0.2 ns; the ECO's balance measured its own worst at 0.181 ns, and
+  the difference is not traced (`signoff/pending`).
+- The top's ECO does not repeat itself exactly. Its first round sorted the
+  port registers on the timer's pin handles, which name memory addresses,
+  so the order of its clock edits changed from run to run: from one
+  database at 8 threads, the trial build and the release run moved the same
+  port registers in another order and ended on different layouts (hold
+  before the last round -0.658 and -0.279 ns, both closed after it;
+  runs/top_eco_split_01.rst, runs/release_run_06.rst). Rebuilt from
+  `e135c1e`, the top signs off by the same flow but need not equal the
+  released layout.
+- The ECO's last round judges a new clock stage for a port register on
+  estimated wires, as the balance does; the released top's one such stage
+  came out within the limits once routed.
 - The banks now get `first` only after a crossing with hits. That this
   leaves every bank's returns unchanged is argued in the plan (Hit bus) and
   covered by the bench, not proved.
@@ -175,10 +168,11 @@ redoes itself when the content of its inputs changes.
   (runs/top_port_balance_01.rst). The bank's final ECO route stops with
   DRT-0352 where its incremental global route finds overflow, which a bank
   built with other budgets met (runs/bank_budget_02.rst).
-- The release top came out with another tree and ECO than the working
-  build, but the top's flow repeats itself: rebuilt from its floorplan with
-  the same inputs at 8 threads it gives an identical DEF, netlist and SPEF
-  (runs/top_repro_01.rst). The working build had been made stage by stage
+- In release 1.1 the top's flow repeated itself: rebuilt from its
+  floorplan with the same inputs at 8 threads it gave an identical DEF,
+  netlist and SPEF (runs/top_repro_01.rst). In release 1.3 the stages up to
+  the final one still do (identical DEFs in release runs 05 and 06), and the
+  ECO does not (above). The working build had been made stage by stage
   with earlier scripts. In release 1.2 the ECO of the clean release run and
   that of the trial build, from identical inputs and scripts that differ
   only in how a table is read, gave the same netlist but one wire whose via
@@ -209,8 +203,9 @@ redoes itself when the content of its inputs changes.
   ss at the tree stage). Branch balance pads the early ones below their
   gates, and the ECO balances the port registers and the registers at the
   bank pins again on the extracted layout; the configuration group's
-  subtree spans the die, and its threshold registers stay 0.3 ns from the
-  banks' window.
+  subtree spans the die, and its registers stand up to 5.2 ns at ss, about
+  1.6 ns after the mean, so those at the bank pins and ports need the ECO's
+  moves.
 - Both trees are balanced on the placement estimate, which reads 0.2 to 0.5 ns
   less than the extracted layout on long stars; the bank's final stage and the
   top's ECO correct the late ends on the extracted layout.
