@@ -102,12 +102,12 @@ the power straps on met4 outside the macros and banks and on met5 across the
 whole core. The flat slack column gives the worst setup slack at ss_100C_1v60
 and the worst hold slack at ff_n40C_1v95 of the paths through each bus's bank
 pins, over the four bank instances, from the flat run of the routed layouts
-(project_checks_11 of the release run, ``make bus-slack``). Every bus pin
-meets hold flat, the worst by +0.457 ns. For the buses that stay inside the
-top the column gives the worst slack of the paths through the SRAM pins or
-top ports that they end on, from the flat sessions of the same build run
-again at commit ``e2d54df``, which adds that table and changes nothing else
-(``runs/release_run_04.rst``); scan is timed in the shift mode. The ring's
+(``make bus-slack`` on the build of release 1.3's release run,
+``runs/release_run_06.rst``, after its sign-off). Every bus pin meets hold
+flat, the worst by +0.571 ns. For the buses that stay inside the top the
+column gives the worst slack of the paths through the SRAM pins or top ports
+that they end on, from the same flat sessions; scan is timed in the shift
+mode. The ring's
 node-to-controller fields cross from ``ring_clk`` to ``clk`` through
 synchronizers and a maximum delay, and end on neither, so their column stays
 empty.
@@ -129,7 +129,7 @@ empty.
      - top met3, met4. Bank met1 to met4, pins met3.
      - ``hit_in``, ``hit_first_in`` (west) to ``hit_out``,
        ``hit_first_out`` (east)
-     - +4.758 / +0.666
+     - +4.756 / +0.586
    * - Write bus {valid, road[7:0], pattern[41:0]}
      - 51
      - W0 scrubber bus register. W1 east bank write register. W2 west bank
@@ -137,27 +137,27 @@ empty.
        pattern register, east bank pattern flops. W4 west bank pattern flops.
      - top met3, met4. Bank met1 to met4, pins met3.
      - ``wr_in`` (east) to ``wr_out`` (west)
-     - +5.578 / +0.901
+     - +4.801 / +0.882
    * - Returns of ``u_bank1`` and ``u_bank3`` {parity, valid, road[63:0]}
      - 2 x 66
      - E7 road register. E8 top return register.
      - top met3, met4. Bank pins met3.
      - none
-     - +3.158 / +0.472
+     - +3.758 / +0.594
    * - Returns of ``u_bank0`` and ``u_bank2``
      - 2 x 66
      - E6 road register. E7 east bank through register. E8 top return
        register.
      - top met3, met4. Bank met1 to met4, pins met3.
      - ``thru_in`` (west) to ``thru_out`` (east)
-     - +2.937 / +0.457
+     - +3.037 / +0.571
    * - Map lookups, six maps
      - 6 x (10 + 1) out, 6 x 8 in
      - E1 hit pin registers give address and chip select. E2 map port 1 takes
        the address. E3 superstrip register takes the read data.
      - top met3 (east edge of the map), met4 (north edge of the map)
      - none
-     - +1.883 / +0.084
+     - +2.438 / +0.210
    * - Candidate read
      - 8 + 1 out, 32 in
      - E8 top return register. E9 candidate SRAM port 1 takes road A. E10
@@ -165,13 +165,13 @@ empty.
        takes word B.
      - top met3, met4
      - none
-     - +1.750 / +0.670
+     - +2.010 / +0.667
    * - Ring, pins to node
      - 8 in, 8 out
      - ``ring_din`` and ``ring_dout`` registers in ``ring_clk``
      - top met1 to met4, south region
      - none
-     - +9.522 / +0.474
+     - +9.215 / +0.491
    * - Ring, node to controller
      - 56 held, 2 handshake, 2 reset states, 32 + status back
      - Request and acknowledge through two-stage synchronizers. Command,
@@ -186,20 +186,20 @@ empty.
        the SRAM pins.
      - top met3 (west edge of the map), met4 (south edge of the map)
      - none
-     - +2.791 / +0.071
+     - +2.248 / +0.136
    * - Configuration port 0, golden copy and candidate table
      - 47 and 46 out, 2 x 32 in
      - Controller register, then a station register next to the SRAM, then
        the SRAM pins. The golden station also takes the scrubber write-back.
      - top met3 (west edge), met4 (south edge)
      - none
-     - +3.842 / +0.205
+     - +3.732 / +0.262
    * - ``threshold``
      - 3
      - ``THRESHOLD`` register, bank pins
      - top met2 in the vertical channel, met1 and met3 in the central channel
      - none
-     - +0.785 / +0.863, with the bank ``rst_n``
+     - +1.100 / +0.841, with the bank ``rst_n``
    * - Bank ``rst_n``
      - 1 per bank
      - Synchronized core reset, one register stage, bank pins
@@ -211,7 +211,7 @@ empty.
      - Scan ports on the south edge to the bank pins, no station
      - as ``threshold``
      - none
-     - +23.851 / +0.301 in shift mode, over all 20 scan ports and
+     - +23.688 / +0.222 in shift mode, over all 20 scan ports and
        ``scan_en``
 
 Notes on the table:

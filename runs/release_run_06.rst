@@ -136,6 +136,11 @@ both levels written and read back. The timing read-back equals sign-off's
 slack at ss: setup +0.104 ns and hold +0.394 ns for the bank, setup
 +0.181 ns and hold +0.336 ns for the top.
 
+``make bus-slack`` then ran on the same build (flat sessions at 4 jobs) and
+gave the bus plan's flat slack column: worst setup at ss +1.100 ns (reset and
+``threshold``), worst hold at ff +0.136 ns (configuration port 0 to the
+maps), every bus through the bank pins at least +3.037 / +0.571 ns.
+
 The layout picture of this top is ``runs/kempten_am_eco_09.png``, and the
 sign-off excerpts are ``runs/kempten_am_signoff.txt`` and
 ``runs/am_bank_signoff.txt``.
