@@ -90,14 +90,5 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# The timer's pin handles name memory addresses, so a list sorted on them
-# changes order from run to run, and with it the order of the first round's
-# edits (two ECO runs from one database at 8 threads moved the same port
-# registers in another order and ended on different layouts). The list is
-# sorted by name instead.
-set by_name [dict create]
-foreach pin $port_pins {
-    dict set by_name [get_full_name $pin] $pin
-}
-set port_pins [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
+set port_pins [lsort -unique $port_pins]
 set port_names [lmap pin $port_pins {get_full_name $pin}]
