@@ -129,3 +129,4 @@ top_record_06,kempten_am,signoff,0.181,0.000,0.053,,0,157001,e135c1e
 top_release_bars_04,kempten_am,signoff,0.181,0.000,0.053,,0,157001,6b06cc8
 bank_release_bars_04,am_bank,signoff,0.104,0.000,0.047,,0,167580,6b06cc8
 release_run_06,kempten_am,release,0.181,,0.047,,0,,e135c1e
+top_eco_repeat_01,kempten_am,eco,,,,,,,ddb8d0a
