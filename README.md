@@ -138,8 +138,9 @@ redoes itself when the content of its inputs changes.
   port registers in another order and ended on different layouts (hold
   before the last round -0.658 and -0.279 ns, both closed after it;
   runs/top_eco_split_01.rst, runs/release_run_06.rst). Rebuilt from
-  `e135c1e`, the top need not equal the released layout, and whether such
-  a rebuild signs off has not been run. Sorted by name, the first rounds
+  `e135c1e`, the top need not equal the released layout; the trial build's
+  other layout passed sign-off's parasitics, slack, clocks, electrical and
+  routing groups, and no other group was run on it. Sorted by name, the first rounds
   repeated exactly in two runs, but the last round's detailed route then
   stopped in both with DRT-1231 (a golden SRAM pin without an access
   point), so that order was taken back out (runs/top_eco_repeat_01.rst).
