@@ -14,9 +14,10 @@ scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 
 Release 1.3 (doc/release.rst) is the released design, and both of its levels
 are signed off: `make signoff` from a clean checkout of commit `e135c1e` at 8
-threads gave SIGNOFF PASS for `am_bank` and, once `signoff run --record` had
-renewed the top's recorded figures, `signoff run --release` passed on both
-levels (runs/release_run_06.rst). The figures in the table below are release
+threads gave SIGNOFF PASS for `am_bank` and SIGNOFF OPEN for `kempten_am`,
+on its recorded figures alone; once `signoff run --record` had renewed them,
+`signoff run --release` gave SIGNOFF PASS on both levels on the same build
+(runs/release_run_06.rst, runs/top_release_bars_04.rst). The figures in the table below are release
 1.3's. Release 1.3 rebuilds the top's clock tree for idle power (the
 kempten-am plan, Top tree and balance and Top clock groups): every top clock
 gate stands beside the root with a subtree of its own, the top's formerly
