@@ -85,6 +85,12 @@ handoff_06                   every view of both levels     runs/release_run_06.r
                              built and read back
 ============================ ============================= ====================
 
+CI (``.ci/run``, which runs ``make ci``) passed in a fresh clone with an empty
+HOME at commit 4ba6c87 in 476 s. The commits from e135c1e to it change
+documents, run records, the recorded figures and the pending list, and add
+and revert the name order of the ECO's port registers
+(``runs/top_eco_repeat_01.rst``), so the flow there equals e135c1e's.
+
 Open at release
 ---------------
 
