@@ -33,9 +33,25 @@ worktree of its own at that commit with a copy of release run 06's
     Error: eco_last.tcl, 219 DRT-1231
 
 The same stop in both runs shows the flow repeating itself up to that
-point. The stop itself was not traced: the flow has no fallback for a pin
-that the router finds without an access point ('signoff help closing'
-names one: destroy the wires of that pin's net as well and route again).
-Commit ``5c0eb2e`` reverts the name order, so the main branch builds with
-release 1.3's flow, whose ECO does not repeat exactly. Neither trial was
-judged by sign-off.
+point. Commit ``5c0eb2e`` reverts the name order, so the main branch builds
+with release 1.3's flow, whose ECO does not repeat exactly.
+
+A fallback was then tried on a branch that was not kept, from the first
+run's balanced database at 8 threads (17:59 to 18:07): the ECO's detailed
+route caught DRT-1231, took the pin's name from the router's output,
+destroyed the wires of that pin's net and routed again, at most twice, as
+'signoff help closing' describes for this error. Each new attempt stopped
+on another pin of the same SRAM:
+
+::
+
+    [ERROR DRT-1231] Pin u_golden.u_macro/din0[9] does not have access point
+    DRT-1231 at u_golden.u_macro/din0[9]: net8170 loses its wires and is routed again
+    [ERROR DRT-1231] Pin u_golden.u_macro/dout0[3] does not have access point
+    DRT-1231 at u_golden.u_macro/dout0[3]: sram_out_1637840 loses its wires and is routed again
+    [ERROR DRT-1231] Pin u_golden.u_macro/dout0[2] does not have access point
+
+Pins of one macro failing in turn point at something in front of the golden
+SRAM's pins on this layout rather than at single nets, such as a cell that
+the last round placed or moved there; the cause was not traced. Neither
+trial was judged by sign-off.

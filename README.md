@@ -144,7 +144,9 @@ redoes itself when the content of its inputs changes.
   routing groups, and no other group was run on it. Sorted by name, the first rounds
   repeated exactly in two runs, but the last round's detailed route then
   stopped in both with DRT-1231 (a golden SRAM pin without an access
-  point), so that order was taken back out (runs/top_eco_repeat_01.rst).
+  point), and a retry that rerouted the pin's net stopped on the SRAM's
+  next pin each time, so that order was taken back out
+  (runs/top_eco_repeat_01.rst).
 - The ECO's last round judges a new clock stage for a port register on
   estimated wires, as the balance does; the released top's one such stage
   came out within the limits once routed.
