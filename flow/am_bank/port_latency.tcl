@@ -20,6 +20,9 @@ read_spef $level_dir/6_final_ss_100C_1v60.spef
 set ::clock_tree_built 1
 source flow/common/view_constraints.tcl
 set_propagated_clock [all_clocks]
+# The top's bank branch delivers a 0.245 ns edge at the clock pin at ss, which
+# puts the bank's tree 0.110 ns later than an ideal edge (release run 06).
+set_input_transition 0.245 [get_ports clk]
 source flow/common/clock_edits.tcl
 
 proc registers_behind {port} {

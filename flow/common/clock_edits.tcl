@@ -83,6 +83,16 @@ proc sta_pin {iterm} {
     return [get_pins [string map {[ \[ ] \]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
 }
 
+# Timer objects once each, in the order of their names. A handle names a
+# memory address, so a sort on the handles changes from run to run.
+proc by_name {objects} {
+    set named [dict create]
+    foreach object $objects {
+        dict set named [get_full_name $object] $object
+    }
+    return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 # Worst clock arrival at a pin, in ns, or "" where no clock reaches it
 proc clock_arrival {pin} {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
@@ -237,7 +247,7 @@ proc long_net_pins {} {
         }
     }
     dict for {name pins} $nets {
-        dict set nets $name [lsort -unique $pins]
+        dict set nets $name [by_name $pins]
     }
     return $nets
 }

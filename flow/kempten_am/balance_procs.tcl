@@ -73,10 +73,13 @@ proc nets_above {net} {
 # long distance. Until the new wires are routed, each one's capacitance is set
 # from the half-perimeter of its pins. It returns what undoes the edit.
 set wire_ff_per_um 0.18
+# The cell takes the name that eco_finish would give it. A net that shares
+# its name with an instance is misread from the SPEF of the next extraction
+# (STA-1652 on every node of the balance's nets in the last round).
 proc place_cell {cell name x y} {
     global block dbu
     lassign [outside_macros $x $y] x y
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] ${name}_cell]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
     set net [odb::dbNet_create $block $name]

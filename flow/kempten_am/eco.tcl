@@ -300,7 +300,9 @@ budget_clear
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
 eco_legalize $snapshot
-eco_route [lsort -unique [concat [eco_touched_nets $snapshot] $balance_nets]] 7_eco_last
+# By name, since the database's handles are memory addresses
+eco_route [lsort -unique -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [concat [eco_touched_nets $snapshot] $balance_nets]] 7_eco_last
 
 # The last round runs in a session of its own (eco_last.tcl), which reads
 # the constraints again on this layout.

@@ -9,7 +9,13 @@
 # Each register gets the window of the bank registers it meets: the clock
 # arrival at the bank's clock pin plus the bank's own latency behind the pin
 # (am_bank_port_latency.tsv, written from the routed bank). Its deviation is
-# its distance to the farther end of that window. A unit is either a clock
+# its distance to the farther end of that window. Every arrival is taken at
+# ss midway between early and late, as the flat run takes it, and the bank's
+# table gives the late latency, so it is divided by the late derate. Every
+# register that the flat run pairs with a bank register is measured, the
+# top's port registers too, though only the others are moved here.
+#
+# A unit is either a clock
 # cell whose registers below are all such registers (moved as a whole, gates
 # included, since a gate's clock input carries the free clock) or the
 # registers of one leaf net within 150 um of each other. A unit over the
@@ -40,10 +46,30 @@ set balance_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd
     sky130_fd_sc_hd__clkbuf_16+sky130_fd_sc_hd__clkbuf_16}
 
 set bank_latency [read_port_table $::env(BANK_PORT_LATENCY) 2]
+set stream [open $::env(BANK_PORT_LATENCY)]
+set latency_header [gets $stream]
+close $stream
+if {![string match "*late at ss*" $latency_header]} {
+    error "$::env(BANK_PORT_LATENCY): expected late latencies at ss, read '$latency_header'"
+}
+set bank_late_derate 1.05 ;# late cell and net derate of the bank's SDC
+
+# Clock arrival at ss, midway between early and late, in ns
+proc mid_arrival {pin} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times clk]} {
+        return ""
+    }
+    set corner [lsearch -inline -glob [dict keys [dict get $times clk]] ss_*]
+    if {$corner eq ""} {
+        error "no ss corner at [get_full_name $pin]"
+    }
+    return [sta::time_sta_ui [dict get $times clk $corner]]
+}
 
 # Window of the bank registers that a top register meets, or ""
 proc bank_window {name} {
-    global bank_pairs bank_latency
+    global bank_pairs bank_latency bank_late_derate
     set lows {}
     set highs {}
     foreach pair [dict get $bank_pairs $name] {
@@ -51,13 +77,13 @@ proc bank_window {name} {
         if {![dict exists $bank_latency $port]} {
             continue
         }
-        set base [clock_arrival [get_pins $inst/clk]]
+        set base [mid_arrival [get_pins $inst/clk]]
         if {$base eq ""} {
             error "no clock arrival at $inst/clk"
         }
         lassign [dict get $bank_latency $port] fewest most
-        lappend lows [expr {$base + $fewest}]
-        lappend highs [expr {$base + $most}]
+        lappend lows [expr {$base + $fewest / $bank_late_derate}]
+        lappend highs [expr {$base + $most / $bank_late_derate}]
     }
     if {$lows eq ""} {
         return ""
@@ -67,6 +93,15 @@ proc bank_window {name} {
 
 proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Database objects once each, in the order of their names
+proc unique_by_name {objects} {
+    set named [dict create]
+    foreach object $objects {
+        dict set named [expr {[string match *dbITerm* $object] ? [iterm_name $object] : [$object getName]}] $object
+    }
+    return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
 }
 
 # Worst deviation of a list of register clock iterms, the mean signed offset
@@ -81,7 +116,7 @@ proc deviation {iterms} {
     set excess 0.0
     foreach iterm $iterms {
         lassign [dict get $windows [iterm_name $iterm]] low high
-        set arrival [clock_arrival [sta_pin $iterm]]
+        set arrival [mid_arrival [sta_pin $iterm]]
         set deviation [expr {max($arrival - $low, $high - $arrival)}]
         set worst [expr {max($worst, $deviation)}]
         set excess [expr {$excess + max(0.0, $deviation - $balance_limit)}]
@@ -130,7 +165,7 @@ proc balance_unit {label pins registers} {
         if {[$tap getFirstOutput] eq "NULL"} {
             continue
         }
-        set scope [lsort -unique [concat $registers [registers_below_net $tap]]]
+        set scope [unique_by_name [concat $registers [registers_below_net $tap]]]
         set base [lindex [deviation $scope] 2]
         foreach cell $balance_cells {
             set undo [apply_trial $pins $tap $cell eco_port_balance_$balance_index]
@@ -210,28 +245,42 @@ proc balance_gate_size {inst registers} {
 # The session has just read new parasitics, and arrivals are found again.
 sta::find_timing_cmd 0
 
-# Windows of the registers at the bank pins, the top's port registers aside.
+# Windows of every register at the bank pins. The top's port registers are
+# measured but not moved, since the first and last rounds hold them to the
+# mean of the top's registers.
 # The timer's names escape the brackets of bus bits; the database's don't.
 set windows [dict create]
+set measured_registers [dict create]
 set balance_registers [dict create]
-dict for {name pairs} $bank_pairs {
-    if {[dict exists $top_port_registers $name]} {
-        continue
-    }
+foreach name [lsort [dict keys $bank_pairs]] {
     set window [bank_window $name]
     if {$window eq ""} {
         continue
     }
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set iterm [sta::sta_to_db_pin [get_pins [string map {[ \\[ ] \\]} $name]]]
     dict set windows [iterm_name $iterm] $window
-    dict set balance_registers [iterm_name $iterm] $iterm
+    dict set measured_registers [iterm_name $iterm] $iterm
+    if {![dict exists $top_port_registers $name]} {
+        dict set balance_registers [iterm_name $iterm] $iterm
+    }
+}
+if {[dict size $measured_registers] == 0} {
+    error "no register at a bank pin has a window"
+}
+
+# Worst register at the bank pins, as name and deviation, and the count over the limit
+proc balance_summary {} {
+    global measured_registers balance_limit
+    set rows [lmap {name iterm} $measured_registers {list $name [lindex [deviation [list $iterm]] 0]}]
+    set rows [lsort -real -decreasing -index 1 [lsort -index 0 $rows]]
+    set over [llength [lmap row $rows {if {[lindex $row 1] <= $balance_limit} continue; set row}]]
+    return [list {*}[lindex $rows 0] $over [llength $rows]]
 }
 set balance_index 0
 set balance_nets {}
-set before [lmap iterm [dict values $balance_registers] {lindex [deviation [list $iterm]] 0}]
-puts [format "port balance: %d registers at bank pins, worst %.3f ns off their window, %d over %.2f ns" \
-    [llength $before] [tcl::mathfunc::max {*}$before] \
-    [llength [lmap value $before {if {$value <= $balance_limit} continue; set value}]] $balance_limit]
+lassign [balance_summary] worst_name worst count total
+puts [format "port balance: %d registers at bank pins (%d movable), worst %.3f ns off their window (%s), %d over %.2f ns" \
+    $total [dict size $balance_registers] $worst $worst_name $count $balance_limit]
 
 # Clock gates first. A gate whose registers at bank pins stand late on
 # average moves its clock input up the free tree; its other registers move
@@ -240,8 +289,15 @@ puts [format "port balance: %d registers at bank pins, worst %.3f ns off their w
 # configuration gate for its three threshold registers moved 615 others and
 # the mean of all registers with them, which left the top's own port
 # registers 0.96 ns after that mean.
+proc tree_cells {} {
+    global block
+    return [unique_by_name [lmap inst [$block getInsts] {
+        if {![is_tree_cell $inst]} continue
+        set inst
+    }]]
+}
 set gates 0
-foreach inst [$block getInsts] {
+foreach inst [tree_cells] {
     if {![string match *dlclkp* [[$inst getMaster] getName]]} {
         continue
     }
@@ -262,8 +318,8 @@ puts "port balance: $gates gates moved"
 # Then whole subtrees, from the top of the tree down: a tree cell whose
 # sinks are all registers at bank pins, under a cell that has other sinks.
 set pure [dict create]
-foreach inst [$block getInsts] {
-    if {![is_tree_cell $inst] || [[tree_input $inst] getNet] eq "NULL"} {
+foreach inst [tree_cells] {
+    if {[[tree_input $inst] getNet] eq "NULL"} {
         continue
     }
     set sinks [sinks_below $inst]
@@ -302,7 +358,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
             dict lappend by_net [[$iterm getNet] getName] [sta_pin $iterm]
         }
     }
-    dict for {net pins} $by_net {
+    foreach net [lsort [dict keys $by_net]] {
+        set pins [dict get $by_net $net]
         foreach group [pin_groups $pins 150.0] {
             set iterms [lmap pin [lindex $group 0] {sta::sta_to_db_pin $pin}]
             incr leaves [balance_unit "$net leaf" $iterms $iterms]
@@ -310,11 +367,10 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
 }
 puts "port balance: $leaves register groups moved"
-set after [lmap iterm [dict values $balance_registers] {lindex [deviation [list $iterm]] 0}]
-puts [format "port balance: worst %.3f ns off the window after the edits, %d over %.2f ns" \
-    [tcl::mathfunc::max {*}$after] [llength [lmap value $after {if {$value <= $balance_limit} continue; set value}]] \
-    $balance_limit]
-set balance_nets [lsort -unique $balance_nets]
+lassign [balance_summary] worst_name worst count total
+puts [format "port balance: worst %.3f ns off the window after the edits (%s), %d over %.2f ns" \
+    $worst $worst_name $count $balance_limit]
+set balance_nets [unique_by_name $balance_nets]
 # The estimated wire loads give way to the extracted parasitics once the new
 # wires are routed.
 foreach net $balance_nets {

@@ -90,5 +90,5 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set port_pins [lsort -unique $port_pins]
+set port_pins [by_name $port_pins]
 set port_names [lmap pin $port_pins {get_full_name $pin}]
