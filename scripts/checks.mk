@@ -135,3 +135,22 @@ check-selftest:
 	python3 scripts/check_selftest.py --out $(CHECKS)/selftest
 
 project-checks: flat-timing bank-budgets clock-checks floorplan-figures power-ratio latency
+
+# CLOCK-GATE ENABLES
+# Every term of a gate's enable must come from a register of the gate's clock. The netlists
+# are not prerequisites, so the check never starts the flow, and a missing one fails.
+GATE_TOP_NETLIST ?= $(TOP)/8_func_eco.v
+GATE_BANK_NETLIST ?= $(BANK)/6_final.v
+
+.PHONY: gate-enable-check gate-enable-selftest
+
+gate-enable-check:
+	@mkdir -p $(CHECKS)/gate_enable
+	python3 scripts/gate_enable_check.py --top $(GATE_TOP_NETLIST) --bank $(GATE_BANK_NETLIST) \
+	    --work $(CHECKS)/gate_enable > $(CHECKS)/gate_enable/report.txt; \
+	    status=$$?; cat $(CHECKS)/gate_enable/report.txt; exit $$status
+
+gate-enable-selftest:
+	python3 scripts/gate_enable_check.py --top tests/gate_enable/good.v --work $(CHECKS)/gate_enable_good
+	python3 scripts/gate_enable_check.py --top tests/gate_enable/bad_top.v --bank tests/gate_enable/bad_part.v \
+	    --work $(CHECKS)/gate_enable_bad; test $$? -eq 1
