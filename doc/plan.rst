@@ -721,6 +721,92 @@ on the free tree. Each of these subtrees now starts in the block and runs to
 the west on its own, and the ECO's second round balances all three against
 the banks' window as before.
 
+Gate enables at reset
+^^^^^^^^^^^^^^^^^^^^^
+
+A gate latches its enable while ``clk`` is low, so a term that changes
+shortly before a rising edge can cut that edge short or pass a runt pulse to
+its registers and SRAM clock pins. Every term of an enable must therefore
+change only just after a rising edge of the gate's clock: a register of that
+clock, or logic of such registers, which the gating check at the gate times.
+The hit pins are the one input that reaches an enable (``|hit_valid`` at the
+strip gate). They are launched on ``clk`` outside the chip and held to their
+input budget, so they follow the rule too.
+
+Release 1.3 broke the rule at reset. ``core_rst_n`` falls as soon as the pin
+does, and it reached the enables in two ways:
+
+- as a term. ``!rst_n`` opened the configuration gate, the candidate's bitmap
+  and rest gates and the scrubber's group gate, and in each bank the match,
+  core, road and through gates, whose ``rst_n`` is the top's ``bank_rst_n``
+  with an asynchronous clear from ``core_rst_n``;
+- through registers with an asynchronous clear or set whose outputs reach an
+  enable: the controller's acknowledge, arming, request and alive
+  synchronizers, event registers, ``run`` and ``THRESHOLD``, the candidate's
+  valid flags and error counts, the hit path's valid bits and phase error, the
+  hit gate's state and the scrubber's slot, road and result flags.
+
+``make gate-enable-check`` finds both kinds in a netlist. On release 1.3's
+netlists it reports 89 findings on 56 of the 332 gates.
+
+Release 1.4 brings the reset to the enables through a register of ``clk``:
+
+- ``bank_rst_n`` is a plain register of ``clk`` that samples ``core_rst_n``.
+  It falls just after the first edge after the pin falls and rises one edge
+  after ``core_rst_n``, as before. The banks take it as their reset as
+  before, and the top's gates take it as ``gate_rst_n``.
+- Every register whose output reaches an enable resets synchronously on
+  ``core_rst_n``, to its old value. The synchronizers of the ring request and
+  the ring's alive flag keep no reset, because the controller trusts a low
+  from them only after its refill steps, which reset.
+- The four ``!rst_n`` terms become ``!gate_rst_n``. A gate whose registers
+  can hold a nonzero value while it is closed gets the same term, so that
+  they see an edge during the reset.
+
+The table follows a reset whose pin falls between the edges E0 and E1 and
+rises between R0 and R1. ``core_rst_n`` rises just after R2, as the
+synchronizer releases it two edges after the pin.
+
+============= ============== ============ ================================================
+Edge          ``core_rst_n`` ``gate_rst_n`` Configuration group and SRAM port 0
+============= ============== ============ ================================================
+before E1     falls at once  high         Registers outside the enables' cones clear at
+                                          once. No enable term changes.
+E1            low            falls after  The gate opens only for an access in progress
+                                          (a step, a golden pair, a port-0 select). That
+                                          access takes its edge, the stations see
+                                          ``rst_n`` low and issue nothing new, and the
+                                          registers clocked at E1 take their reset.
+E2 to R2      low            low          The gate is open at every edge. Every register
+                                          of the group takes its reset at E2 at the
+                                          latest. The SRAMs' ``clk0`` toggles with every
+                                          select high, so no access starts.
+R3            high           rises after  The gate is still open. The group leaves reset
+                                          and the refill steps start.
+R4 on         high           high         Only the group's own terms open the gate. The
+                                          controller is armed at R5 and takes the first
+                                          request as in release 1.3.
+============= ============== ============ ================================================
+
+This is what the function needs. A write that has started completes, the
+second word of a golden pair too, since its terms were set by registers before
+the reset. No write starts during the reset, because the stations sample
+``core_rst_n``. Every synchronous reset sees at least one edge with ``rst_n``
+low, since the synchronizer keeps ``core_rst_n`` low for at least two edges
+and the minimum reset is 8 cycles. Release and the first ring access are
+timed exactly as in release 1.3, so the ring node sees the core leave reset at
+the same edge. The candidate's flags clear at E1 at the latest, so no
+candidate leaves from the cycle after ``rst_n`` falls.
+
+In scan shift ``scan_en`` opens every gate through its test enable and the
+scan muxes bypass the synchronous resets, so ``gate_rst_n`` carrying shift
+data is harmless. ``bank_rst_n`` stays on its chain.
+
+Release 1.3's RTL and flow stay as they were released, so that make rebuilds
+its routed layout. The change is a patch in ``eco/``, which make applies to a
+copy of the RTL, and a functional ECO stage edits the routed top to match the
+copy's synthesis (Functional ECO).
+
 Port budgets and skew
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -751,3 +837,30 @@ four chains of about 840 flops, stitched by location. The top's ``clk`` flops
 form chains 16 to 18 and its ``ring_clk`` flops chain 19. While ``scan_en`` is
 high the reset synchronizers hold their outputs inactive and every clock gate is
 open.
+
+Functional ECO
+--------------
+
+A change to released RTL reaches the layout as a functional ECO. The start is
+the top's routed database of the released RTL (``7_eco.odb``), rebuilt by make
+from the committed RTL and flow. The stage ``8_func_eco`` reads it and makes
+the netlist change that the patched RTL calls for:
+
+- each object is found by query from the RTL's names (registers, gates, the
+  reset nets);
+- a flop that loses its asynchronous clear or set keeps its place and its scan
+  connections and takes the scan flop of the same drive without the reset
+  pin, and a new two-input gate in front of its data pin applies the
+  synchronous reset;
+- an enable term is moved to ``gate_rst_n`` in the gate's own cone, or added
+  by a new gate in front of the enable pin;
+- new cells go on free sites next to their loads with every start cell locked,
+  only the nets that the edits touched are routed again, and the repair after
+  extraction is limited to hold and slew on those nets.
+
+The clock tree is not touched: the change adds no flop and no clock cell, so
+the insertion delay and the port register skew stay as in the start. No new
+cell is a register, so the scan chains keep their lengths. Sign-off of the
+ECO compares the final layout with the start (``frozen``: ports, pins, pin
+order, outline and placement) and proves the final netlist equal to the
+patched RTL's synthesis (``equiv``) and to the patched RTL (``rtl``).

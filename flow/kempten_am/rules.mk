@@ -137,3 +137,55 @@ $(TOP)/reports/7_eco.png: $(TOP)/7_eco_png.inputs
 	TMPDIR=/tmp QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(TOP)/7_eco.gds -rd png=$@ \
 	    -rd layers="outline met2 met3 met4 met5" -rd size=1800x1000 \
 	    -r flow/common/metal_picture.py > $(TOP)/logs/7_picture.log 2>&1
+
+# FUNCTIONAL ECO
+# The RTL and the flow above stay as they were released, so that make rebuilds
+# the routed start. Each change to the RTL is a patch in eco/, applied to a
+# copy, and the functional ECO stage edits the routed start to match the
+# copy's synthesis.
+ECO := $(BUILD)/eco
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-rtl eco-synth top-func-eco
+eco-rtl: $(ECO)/design.json
+eco-synth: $(ECO)/1_synth.v
+top-func-eco: $(TOP)/8_func_eco.odb $(TOP)/8_func_eco.gds $(TOP)/reports/8_func_eco.png
+
+$(ECO)/rtl.inputs: design.json $(RTL_FILES) $(ECO_PATCHES)
+
+$(ECO)/design.json: $(ECO)/rtl.inputs
+	rm -rf $(ECO)/rtl
+	mkdir -p $(ECO)/rtl
+	cp $(RTL_FILES) $(ECO)/rtl/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO) < $$patch || exit 1; done
+	jq '.files = ["$(ECO)/rtl/*.sv"]' design.json > $@
+
+$(ECO)/1_synth.inputs: flow/common/synth.tcl $(ECO)/rtl.inputs
+
+$(ECO)/1_synth.v: $(ECO)/1_synth.inputs $(ECO)/design.json
+	@mkdir -p $(ECO)/logs
+	TOP=kempten_am LEVEL_DIR=$(ECO) LIB_SS=$(LIB_SS) BLACKBOXES=am_bank RTL_FILES="$(ECO_RTL_FILES)" \
+	    MACRO_LIBS="$(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/lib/$(name)_TT_1p8V_25C.lib)" \
+	    $(YOSYS) -l $(ECO)/logs/1_synth.log -c flow/common/synth.tcl
+
+$(TOP)/8_func_eco.inputs: flow/kempten_am/func_eco.tcl flow/common/extract.tcl $(TOP_ROUTE_COMMON) \
+    $(BANK)/am_bank_tt_025C_1v80.lib $(TOP)/7_eco.odb $(ECO)/1_synth.v
+
+$(TOP)/8_func_eco.odb: $(TOP)/8_func_eco.inputs
+	$(TOP_ECO_ENV) ECO_NETLIST=$(ECO)/1_synth.v $(OPENROAD) -log $(TOP)/logs/8_func_eco.log flow/kempten_am/func_eco.tcl
+
+$(TOP)/8_func_eco_gds.inputs: flow/kempten_am/stream.py $(TOP)/8_func_eco.odb $(TOP_GDS_SOURCES)
+
+$(TOP)/8_func_eco.gds: $(TOP)/8_func_eco_gds.inputs
+	TMPDIR=/tmp klayout -zz -rd def_file=$(TOP)/8_func_eco.def -rd out=$@ \
+	    -rd lefs="$(PLATFORM)/techlef/sky130_fd_sc_hd__nom.tlef $(PLATFORM)/lef/sky130_fd_sc_hd.lef $(SRAM_LEFS) $(TOP_BANK_LEF)" \
+	    -rd gds="$(TOP_GDS_SOURCES)" -rd layer_map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
+	    -r flow/kempten_am/stream.py > $(TOP)/logs/8_gds.log 2>&1
+
+$(TOP)/8_func_eco_png.inputs: flow/common/metal_picture.py $(TOP)/8_func_eco.gds
+
+$(TOP)/reports/8_func_eco.png: $(TOP)/8_func_eco_png.inputs
+	TMPDIR=/tmp QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(TOP)/8_func_eco.gds -rd png=$@ \
+	    -rd layers="outline met2 met3 met4 met5" -rd size=1800x1000 \
+	    -r flow/common/metal_picture.py > $(TOP)/logs/8_picture.log 2>&1
