@@ -119,6 +119,81 @@ puts "golden copy pins by edge: $golden_pins"
 puts "candidate table pins by edge: $table_pins"
 puts [format "bank %.2f x %.2f um" $bank_width $bank_height]
 
+# GLOBAL ROUTING GRID
+# A line of the global router's grid that crosses a macro's pin shapes made
+# the detailed router stop with DRT-1231 on the golden copy's north pins in an
+# ECO route: the line ran 0.17 um inside the pins, a worker's box ended on it,
+# and the worker held the net's wires but none of the pin's access points.
+# The grid is 15 met2 pitches from the die origin, which global_route.tcl
+# checks. Each macro is moved by whole rows or sites, away from the channel
+# that its pins face, until every signal pin clears the lines across it by
+# the margin below.
+set gcell_step [expr {15 * [um [[$tech findLayer met2] getPitch]]}]
+set gcell_margin 0.5
+
+# Worst clearance of a macro's signal pins from the grid lines across them,
+# in um and negative where a line crosses a pin, for pins on the north and
+# south edges (y) and on the east and west edges (x)
+proc gcell_clearance {inst} {
+    set box [$inst getBBox]
+    set worst {y 1e9 x 1e9}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        if {[$pin yMin] <= [$box yMin] || [$pin yMax] >= [$box yMax]} {
+            set axis y
+            set low [um [$pin yMin]]
+            set high [um [$pin yMax]]
+        } elseif {[$pin xMin] <= [$box xMin] || [$pin xMax] >= [$box xMax]} {
+            set axis x
+            set low [um [$pin xMin]]
+            set high [um [$pin xMax]]
+        } else {
+            continue
+        }
+        set line [expr {floor(($low + $high) / 2.0 / $::gcell_step) * $::gcell_step}]
+        foreach line [list $line [expr {$line + $::gcell_step}]] {
+            if {$line >= $low && $line <= $high} {
+                set clearance [expr {-min($line - $low, $high - $line)}]
+            } else {
+                set clearance [expr {min(abs($line - $low), abs($line - $high))}]
+            }
+            dict set worst $axis [expr {min([dict get $worst $axis], $clearance)}]
+        }
+    }
+    return $worst
+}
+
+# Move placed macros together by whole steps along one axis until the pins
+# of each clear the grid, at most four steps, and return the distance moved
+proc clear_gcells {insts axis step} {
+    for {set moves 0} {$moves <= 4} {incr moves} {
+        set clearance [tcl::mathfunc::min {*}[lmap inst $insts {dict get [gcell_clearance $inst] $axis}]]
+        if {$clearance >= $::gcell_margin} {
+            if {$moves > 0} {
+                puts [format "%s moved %d steps of %.2f um in %s, pins %.2f um from the routing grid" \
+                    [join [lmap inst $insts {$inst getName}]] $moves $step $axis $clearance]
+            }
+            return [expr {$moves * $step}]
+        }
+        set delta [expr {round($step * $::dbu)}]
+        foreach inst $insts {
+            set status [$inst getPlacementStatus]
+            $inst setPlacementStatus PLACED
+            lassign [$inst getLocation] x y
+            if {$axis eq "y"} {
+                $inst setLocation $x [expr {$y + $delta}]
+            } else {
+                $inst setLocation [expr {$x + $delta}] $y
+            }
+            $inst setPlacementStatus $status
+        }
+    }
+    error "[join [lmap inst $insts {$inst getName}]]: pins cross the routing grid within 4 steps"
+}
+
 # MAP COLUMNS
 # Two columns of three at the west, R0 above MX above R0, so that the upper gap
 # holds port 0 of two maps (south and mirrored south edges) and the lower gap
@@ -157,6 +232,10 @@ foreach map $maps layer {0 1 2 3 4 5} {
     place_macro -macro_name [$map getName] -orientation [lindex $map_orient $row] \
         -location [list [expr {$core_x + [lindex $map_column_x $column]}] [expr {$core_y + [lindex $map_row_y $row]}]]
 }
+foreach map $maps {
+    clear_gcells $map y $row_height
+    clear_gcells $map x $site_width
+}
 set maps_right [expr {[lindex $map_column_x 1] + $map_width}]
 set maps_bottom [lindex $map_row_y 2]
 
@@ -186,6 +265,8 @@ foreach bank $banks {
     place_macro -macro_name $name -orientation $orient -exact \
         -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]]
 }
+set bank_y [expr {$bank_y + [clear_gcells $banks y $row_height]}]
+set bank_x [expr {$bank_x + [clear_gcells $banks x 0.92]}]
 set banks_right [expr {$bank_x + 2 * $bank_width + $channel_x}]
 set clock_x [expr {$bank_x + $bank_width + $channel_x / 2}]
 set clock_y [expr {$bank_y + $bank_height + $channel_y / 2}]
@@ -210,6 +291,15 @@ place_macro -macro_name [$table getName] -orientation R0 \
     -location [list [expr {$core_x + $table_x}] [expr {$core_y + $table_y}]]
 puts [format "east bands: edge %.2f, port 1 gap %.2f, golden port 0 %.2f, table port 0 %.2f um" \
     $east_band $east_gap $golden_band $table_band]
+
+set golden_y [expr {$golden_y + [clear_gcells $golden y $row_height]}]
+set table_y [expr {$table_y + [clear_gcells $table y -$row_height]}]
+set golden_x [expr {$golden_x + [clear_gcells $golden x -$site_width]}]
+set table_x [expr {$table_x + [clear_gcells $table x -$site_width]}]
+foreach inst [concat $maps $golden $table $banks] {
+    puts [format "%s: pins %.2f um (y) and %.2f um (x) from the routing grid" [$inst getName] \
+        {*}[dict values [gcell_clearance $inst]]]
+}
 
 # Every margin must hold its band.
 set encoder_column [expr {$golden_x - [band [dict get $golden_pins W] met4 $site_width] - $banks_right}]

@@ -28,6 +28,17 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file $reports/5_1_grt_congestion_first.rpt
 
+# The floorplan keeps macro pins clear of this grid, so it must be the one
+# the floorplan assumed: 15 met2 pitches from the die origin.
+set grid [$block getGCellGrid]
+set step [expr {15 * [[[ord::get_db_tech] findLayer met2] getPitch]}]
+foreach axis {X Y} {
+    set lines [$grid getGrid$axis]
+    if {[lindex $lines 0] != 0 || [lindex $lines 1] - [lindex $lines 0] != $step} {
+        error "global routing grid in $axis starts [lrange $lines 0 1], the floorplan assumed 0 and $step"
+    }
+}
+
 # TIMING REPAIR
 # Hold moves from the placement estimate to the global routes, mostly on scan
 # links between neighbouring flops. The repair runs on the first routes and
