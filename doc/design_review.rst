@@ -1,8 +1,8 @@
 Design review
 =============
 
-The plan was reviewed four times by reading it against the requirements, and
-nothing was simulated at the time. The first pass (R1 to R10) covered the
+The plan was reviewed six times by reading it against the requirements, and
+nothing was simulated in the first four passes. The first pass (R1 to R10) covered the
 architecture before the specification was written. The second pass (S1 to S5)
 covered the plan and the interface note. The third pass (C1 to C5) covered
 the reworked clock architecture: the bank's core gate, the latency budget and
@@ -11,8 +11,13 @@ either cycle of a crossing, a crossing with no hits, the road register's
 return to zero, scrubber writes, reset while the gate is closed and scan
 shift, and found no failing case there. The fourth pass (G1 to G12) covered the
 root-gated top tree of release 1.3 (Top tree and balance, Top clock groups)
-before its RTL and flow changed. Each finding was worked through a
-concrete case, and its fix is now part of the specification. The fix of S4 is
+before its RTL and flow changed. The fifth pass (H1 to H6) covered the first
+form of release 1.4's reset change (Gate enables at reset) before its RTL was
+written, and the sixth (K1 to K7) the second form, with read-only timing runs
+on release 1.3's layout and a look at a trial ECO database. The third form,
+which the RTL patch and the functional ECO implement, answers both. Each
+finding was worked through a concrete case, and its fix is now part of the
+specification. The fix of S4 is
 a requirement on the chip and stands in the integration notes (Integration
 notes, Supply).
 
@@ -346,9 +351,13 @@ rising clock edge could not be established (G3).
        configuration group and the SRAM port-0 clocks if it falls just before
        a rising edge. No timing check covers it.
      - low
-     - None in this release. The bitmap and rest gates of release 1.2 had the
-       same term. Listed in the README.
-     - None
+     - Release 1.4 (Gate enables at reset): the synchronizers' second stage has
+       no clear, every register that reaches a gate enable resets
+       synchronously, ``bank_rst_n`` is a plain register and the pass gate
+       gets a reset term. Made as a functional ECO on the routed top. The
+       check found the same hazard at 55 of the 332 gates of release 1.3.
+     - ``gate-enable-check`` (fails on release 1.3's netlists, the listed
+       fault; passes on release 1.4's)
    * - G11
      - The bitmap gate's margin took the bank's 6.30 ns budget outside the
        bank as its time inside (5.80 ns), and left out the derate.
@@ -367,6 +376,109 @@ rising clock edge could not be established (G3).
        a bank at idle) and the configuration gate's acknowledge term were
        taken out as well.
      - ``power-ratio`` (project_checks_13)
+
+   * - H1
+     - First form of the release 1.4 change (synchronous resets in the enables'
+       cones on ``core_rst_n``, a clocked ``gate_rst_n`` term). A candidate is
+       on the pins when ``rst_n`` falls mid-cycle. ``cand_data`` keeps its clear
+       and goes to zero, while ``cand_valid``, now synchronous, stays high, so
+       the next edge captures a false candidate.
+     - high
+     - ``cand_data`` resets synchronously with ``cand_valid``, and both sample a
+       register output (H2), so the candidate leaves whole.
+     - ``+test=reset_core``; ``gatesim`` on the final netlist
+   * - H2
+     - First form. The synchronous resets sample ``core_rst_n``, which still
+       falls asynchronously. A fall just before an edge reaches near registers
+       before the edge and far ones after it, so registers that must agree
+       (``cand_valid`` and ``cand_data``, a station's select and write enable)
+       reset at different edges.
+     - medium
+     - The synchronizer's second stage has no clear, so ``core_rst_n`` is a
+       register output and every synchronous reset samples it at the same edge.
+     - ``slack`` (the reset paths are now register paths)
+   * - H3
+     - A golden pair torn by a fall near an edge: a station's select and write
+       enable sample the reset in separate flops, so the first word can be read
+       instead of written while the second is written. Release 1.3 had the same
+       window.
+     - medium
+     - Removed by the fix of H2: both flops sample one register output.
+     - ``+test=reset_transfer``; ``equiv``
+   * - H4
+     - First form. New gates in front of enables on the top's tightest setup
+       paths, with repair limited to hold and slew.
+     - medium
+     - The final form moves no enable term. The functional ECO repairs setup
+       as well, on new cells and buffers only, since every start cell is held.
+     - ``slack`` of the ECO's sign-off; ``flat-timing``
+   * - H5
+     - First form. The pass gate's enable stays low through a reset while
+       ``opened`` is set, so ``opened``, now synchronous, stays set and the hit
+       gate stays open after the reset.
+     - low
+     - The pass gate gets the term ``!rst_n``.
+     - ``+test=reset_core``
+   * - H6
+     - The flops that lose their clear change type, which moves clock-pin loads
+       and launch times slightly, scan links included.
+     - low
+     - The ECO's hold repair and sign-off's hold and clock checks judge the
+       result on the extracted layout.
+     - ``slack``, ``clocks``, ``clock-checks``, scan shift
+   * - K1
+     - Second form (the synchronizers' second stage without clear, nothing
+       else). The trial ECO reconnected only signal pins of each new flop and
+       left its clock pin open.
+     - high
+     - The ECO stage connects every pin but the freed reset and stops on a
+       changed flop without a clock.
+     - ``equiv``, ``rtl``; the ECO stage's own check
+   * - K2
+     - Second form. The clear launched just after the first edge reaches
+       ``cand_data`` through the reset tree and a hold buffer 2.9 ns after the
+       output budget at ss, so the next edge can capture a torn candidate.
+     - high
+     - The candidate outputs reset synchronously (third form).
+     - ``slack`` on the output paths; ``+test=reset_core``
+   * - K3
+     - Second form. Registers with a clear still change enables through clear
+       arcs, which nothing times. At ss such terms settle up to 4.4 ns after the
+       next edge at the lookup gate, and 2.0 ns late at the banks' reset.
+     - high
+     - Every register that reaches an enable resets synchronously, and
+       ``bank_rst_n`` is a plain register (third form). ``gate-enable-check``
+       counts every clear in an enable's cone, whatever drives it.
+     - ``gate-enable-check``; ``slack``
+   * - K4
+     - The interface note and the plan still said that the reset acts from the
+       pin. It now acts from the first edge after the pin falls: a write taken
+       before that edge is issued at it and completes, and ``ring_dout`` reads
+       0x00 from the second ring edge.
+     - medium
+     - Interface note (Resets) and plan (Resets, Gate enables at reset)
+       amended. The SDC's reset comment describes the start's synchronizer and
+       is left as it is, so that the start rebuilds from the released flow.
+     - ``+test=reset_core``, ``+test=reset_transfer``, ``+test=reset_ring``
+   * - K5
+     - A ring reset that falls while the node launches a request: the request
+       rises at the first ring edge and clears shortly after, and the core's
+       synchronizer can catch it, so a write the node had not yet issued when
+       the pin fell can be done.
+     - low
+     - None in the design. The outcome is still the old or the new word, as the
+       interface note allows.
+     - Not covered by a run; zero-delay RTL cannot reach it
+   * - K6
+     - The plan overstated the second stage's settling time.
+     - low
+     - Restated with the least slack among its loads, about 1 ns at ss.
+     - ``slack``
+   * - K7
+     - Two patches of different forms stood in ``eco/`` at once.
+     - low
+     - One patch, of the final form.
+     - ``make eco-rtl``, the ECO stage
 
 In the release run of the root-gated top (``runs/release_run_05.rst``) the
 covering runs gave: the strip gate's enable -0.201 ns at ss (G1, open), the

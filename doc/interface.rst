@@ -337,8 +337,10 @@ contents through both resets.
 Resets
 ------
 
-Both resets are active low and asserted asynchronously. Each is released
-inside kempten_am through a synchronizer, two edges after the pin rises. The hit
+Both resets are active low and asserted asynchronously: the pin may fall at
+any time. Each acts inside kempten_am from the first rising edge of its clock
+after the pin falls, and is released through a synchronizer, two edges after
+the pin rises. The hit
 pins are sampled normally from the second rising edge of ``clk`` after ``rst_n``
 rises: a hit on the pins in the cycle that ends at that edge is taken. The ring
 node takes ``ring_din`` from the third rising edge of ``ring_clk`` after
@@ -360,11 +362,13 @@ A core reset alone:
 
 - clears ``run`` and ``THRESHOLD`` to their reset values, all counters and the
   held golden word, closes the hit gate and unaligns the phase;
-- drops every crossing in flight: no candidate leaves from the cycle after
-  ``rst_n`` falls until crossings are accepted again;
+- drops every crossing in flight: a candidate launched at the first edge after
+  ``rst_n`` falls leaves whole, and none leaves after it until crossings are
+  accepted again;
 - leaves the SRAM contents alone. A write on an SRAM port that has started
-  completes, the second word of a golden pair too, and no write is started
-  during reset;
+  completes, the second word of a golden pair too, and so does an access that
+  a station issues at the first edge after ``rst_n`` falls. No write is
+  started after that edge;
 - makes the ring node end an access in progress with status 0x07 and refuse
   new ones with status 0x03 until the core is out of reset. The node sees the
   core leave reset up to 4 ``ring_clk`` cycles late, so an access started in

@@ -198,8 +198,10 @@ and status stable while its acknowledge is high.
 Resets
 ------
 
-Each reset pin goes through a synchronizer that asserts asynchronously and
-releases after two edges. While ``scan_en`` is high the synchronizer outputs are
+Each reset pin goes through a synchronizer whose first stage clears as soon
+as the pin falls and whose second stage samples it, so the reset acts from the
+first edge after the pin falls and is released two edges after the pin rises.
+In release 1.3 the second stage cleared at once too (Gate enables at reset). While ``scan_en`` is high the synchronizer outputs are
 forced inactive. The banks' ``rst_n`` is a register of the synchronized core
 reset, since the bank resets synchronously.
 
@@ -729,78 +731,94 @@ shortly before a rising edge can cut that edge short or pass a runt pulse to
 its registers and SRAM clock pins. Every term of an enable must therefore
 change only just after a rising edge of the gate's clock: a register of that
 clock, or logic of such registers, which the gating check at the gate times.
-The hit pins are the one input that reaches an enable (``|hit_valid`` at the
-strip gate). They are launched on ``clk`` outside the chip and held to their
-input budget, so they follow the rule too.
+An asynchronous clear or set counts as such a term where the register's
+output reaches an enable. The hit pins are the one input that reaches an
+enable (``|hit_valid`` at the strip gate). They are launched on ``clk``
+outside the chip and held to their input budget, so they follow the rule too.
 
-Release 1.3 broke the rule at reset. ``core_rst_n`` falls as soon as the pin
-does, and it reached the enables in two ways:
+Release 1.3 broke the rule at reset. Both stages of the reset synchronizer
+cleared as soon as the pin fell, so ``core_rst_n`` fell at any time in the
+cycle. It reached the enables in two ways:
 
-- as a term. ``!rst_n`` opened the configuration gate, the candidate's bitmap
+- as a term. ``!rst_n`` opens the configuration gate, the candidate's bitmap
   and rest gates and the scrubber's group gate, and in each bank the match,
   core, road and through gates, whose ``rst_n`` is the top's ``bank_rst_n``
   with an asynchronous clear from ``core_rst_n``;
 - through registers with an asynchronous clear or set whose outputs reach an
-  enable: the controller's acknowledge, arming, request and alive
-  synchronizers, event registers, ``run`` and ``THRESHOLD``, the candidate's
-  valid flags and error counts, the hit path's valid bits and phase error, the
-  hit gate's state and the scrubber's slot, road and result flags.
+  enable, such as the controller's acknowledge, arming and event registers,
+  ``run`` and ``THRESHOLD``, the candidate's valid flags, the hit path's
+  valid bits and the scrubber's slot.
 
-``make gate-enable-check`` finds both kinds in a netlist. On release 1.3's
-netlists it reports 89 findings on 56 of the 332 gates.
+``make gate-enable-check`` finds both kinds in a netlist, and it counts every
+asynchronous clear or set in an enable's cone. On release 1.3's netlists it
+reports 88 findings on 55 of the 332 gates.
 
-Release 1.4 brings the reset to the enables through a register of ``clk``:
+Release 1.4 takes the reset to the enables through registers of ``clk``:
 
-- ``bank_rst_n`` is a plain register of ``clk`` that samples ``core_rst_n``.
-  It falls just after the first edge after the pin falls and rises one edge
-  after ``core_rst_n``, as before. The banks take it as their reset as
-  before, and the top's gates take it as ``gate_rst_n``.
-- Every register whose output reaches an enable resets synchronously on
-  ``core_rst_n``, to its old value. The synchronizers of the ring request and
-  the ring's alive flag keep no reset, because the controller trusts a low
-  from them only after its refill steps, which reset.
-- The four ``!rst_n`` terms become ``!gate_rst_n``. A gate whose registers
-  can hold a nonzero value while it is closed gets the same term, so that
-  they see an edge during the reset.
+- The second stage of each reset synchronizer (``u_core_reset``,
+  ``u_ring_reset``) has no asynchronous clear. It samples the first stage,
+  which still clears at once, so ``core_rst_n`` is a register output: it falls
+  just after the first edge after the pin falls and rises two edges after the
+  pin rises, as before. Every ``!rst_n`` term and every synchronous reset of
+  the domain then sees the reset at the same edge.
+- Every register whose output reaches an enable resets synchronously, to its
+  old value. The timer does not time a path through a clear or set arc, so a
+  clear, even one driven by a register, could still change an enable at any
+  time at the slow corner. ``cand_data`` resets with ``cand_valid``, so that a
+  candidate on the pins leaves whole.
+- ``bank_rst_n`` is a plain register that samples ``core_rst_n``, so each
+  bank's gates see their reset term from a register too.
+- The synchronizers of the ring request and the ring's alive flag keep no
+  reset. The controller trusts a low from them only after its refill steps,
+  which reset.
+- The hit gate's pass gate gets the term ``!rst_n``, since its registers can
+  hold a set value while it is shut.
 
-The table follows a reset whose pin falls between the edges E0 and E1 and
-rises between R0 and R1. ``core_rst_n`` rises just after R2, as the
-synchronizer releases it two edges after the pin.
+The table follows a core reset whose pin falls between the edges E0 and E1
+and rises between R0 and R1.
 
-============= ============== ============ ================================================
-Edge          ``core_rst_n`` ``gate_rst_n`` Configuration group and SRAM port 0
-============= ============== ============ ================================================
-before E1     falls at once  high         Registers outside the enables' cones clear at
-                                          once. No enable term changes.
-E1            low            falls after  The gate opens only for an access in progress
-                                          (a step, a golden pair, a port-0 select). That
-                                          access takes its edge, the stations see
-                                          ``rst_n`` low and issue nothing new, and the
-                                          registers clocked at E1 take their reset.
-E2 to R2      low            low          The gate is open at every edge. Every register
-                                          of the group takes its reset at E2 at the
-                                          latest. The SRAMs' ``clk0`` toggles with every
-                                          select high, so no access starts.
-R3            high           rises after  The gate is still open. The group leaves reset
-                                          and the refill steps start.
-R4 on         high           high         Only the group's own terms open the gate. The
-                                          controller is armed at R5 and takes the first
-                                          request as in release 1.3.
-============= ============== ============ ================================================
+============= ======================= ===================================================
+Edge          ``core_rst_n``          Configuration group, SRAM port 0 and outputs
+============= ======================= ===================================================
+E1            falls just after E1     Everything clocked at E1 runs as without reset. An
+                                      access in progress takes its edge, and a station
+                                      may issue an access that was taken before E1. A
+                                      candidate may be launched. The registers that keep
+                                      a clear start clearing, and the ``!rst_n`` terms
+                                      open their gates for E2.
+E2            low                     Every register with a synchronous reset takes it,
+                                      the candidate outputs among them, so the candidate
+                                      launched at E1 leaves whole and none follows. An
+                                      access issued at E1 completes, the second word of
+                                      a golden pair too. No station issues a new access.
+E3 to R2      low                     The banks take their reset (``bank_rst_n`` falls
+                                      just after E2). The gates of the group stay open
+                                      and ``clk0`` toggles with every select high.
+R3 on         rises just after R2     The group leaves reset at R3, the refill steps
+                                      run, and the controller is armed at R5 and takes
+                                      the first request as in release 1.3.
+============= ======================= ===================================================
 
-This is what the function needs. A write that has started completes, the
-second word of a golden pair too, since its terms were set by registers before
-the reset. No write starts during the reset, because the stations sample
-``core_rst_n``. Every synchronous reset sees at least one edge with ``rst_n``
-low, since the synchronizer keeps ``core_rst_n`` low for at least two edges
-and the minimum reset is 8 cycles. Release and the first ring access are
-timed exactly as in release 1.3, so the ring node sees the core leave reset at
-the same edge. The candidate's flags clear at E1 at the latest, so no
-candidate leaves from the cycle after ``rst_n`` falls.
+This is what the function needs. A write that has started completes, and no
+write starts after E1. Release and the first ring access are timed exactly as
+in release 1.3. The reset now acts from the first edge after the pin falls,
+where release 1.3 acted from the pin itself, so the interface note states it
+that way (Interface of kempten_am, Resets): the candidate launched at that
+edge leaves whole, and an access that a station issues at that edge
+completes. The ring reset behaves the same way on ``ring_clk``.
 
-In scan shift ``scan_en`` opens every gate through its test enable and the
-scan muxes bypass the synchronous resets, so ``gate_rst_n`` carrying shift
-data is harmless. ``bank_rst_n`` stays on its chain.
+``sync_stage2`` samples the first stage's asynchronous fall, so a pin that
+falls within its setup and hold window at E1 can leave it metastable. Its
+loads sample it at E2 at the earliest, and its least slack among them is
+about 1 ns at ss (the scrubber's group gate), so a metastable stage has about
+1 ns to settle before a load can see it. The registers that keep an
+asynchronous clear see a slow or late fall just after E1. The window is a few
+tens of ps in a 12.475 ns cycle and the reset is applied rarely, so we accept
+the risk and list it among the design's weaknesses.
+
+In scan shift ``scan_en`` holds ``core_rst_n`` high and opens every gate
+through its test enable, as before. The two changed stages are synchronizer
+stages and stay off the chains.
 
 Release 1.3's RTL and flow stay as they were released, so that make rebuilds
 its routed layout. The change is a patch in ``eco/``, which make applies to a
@@ -844,23 +862,19 @@ Functional ECO
 A change to released RTL reaches the layout as a functional ECO. The start is
 the top's routed database of the released RTL (``7_eco.odb``), rebuilt by make
 from the committed RTL and flow. The stage ``8_func_eco`` reads it and makes
-the netlist change that the patched RTL calls for:
+the netlist change that the patched RTL's synthesis calls for. For release 1.4
+that is two flops: each synchronizer stage whose patched type has no reset pin
+is replaced by the flop of its own drive without one, under the same name, in
+the same place and on the same nets. The stage finds them by comparing the
+start's flops with the patched synthesis by name, and stops on any flop that
+loses its reset and is not a synchronizer stage. Only the nets on the two
+flops are routed again, and the repair after extraction runs only if hold,
+slew or capacitance miss, which only the changed nets can.
 
-- each object is found by query from the RTL's names (registers, gates, the
-  reset nets);
-- a flop that loses its asynchronous clear or set keeps its place and its scan
-  connections and takes the scan flop of the same drive without the reset
-  pin, and a new two-input gate in front of its data pin applies the
-  synchronous reset;
-- an enable term is moved to ``gate_rst_n`` in the gate's own cone, or added
-  by a new gate in front of the enable pin;
-- new cells go on free sites next to their loads with every start cell locked,
-  only the nets that the edits touched are routed again, and the repair after
-  extraction is limited to hold and slew on those nets.
-
-The clock tree is not touched: the change adds no flop and no clock cell, so
-the insertion delay and the port register skew stay as in the start. No new
-cell is a register, so the scan chains keep their lengths. Sign-off of the
-ECO compares the final layout with the start (``frozen``: ports, pins, pin
-order, outline and placement) and proves the final netlist equal to the
-patched RTL's synthesis (``equiv``) and to the patched RTL (``rtl``).
+The clock tree is not touched. The new flops are narrower, and their clock
+pins load the leaf nets slightly less, which the ECO's own timing report and
+sign-off measure. No new cell is a register, so the scan chains keep their
+lengths. Sign-off of the ECO compares the final layout with the start
+(``frozen``: ports, pins, pin order, outline and placement) and proves the
+final netlist equal to the patched RTL's synthesis (``equiv``) and to the
+patched RTL (``rtl``).
