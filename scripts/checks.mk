@@ -31,7 +31,7 @@ endif
 flat-views: $(FLAT)/kempten_am.v $(FLAT)/am_bank.v
 
 # The top's final database is its ECO stage.
-$(FLAT)/kempten_am.v: $(TOP)/7_eco.odb scripts/flat_views.tcl
+$(FLAT)/kempten_am.v: $(TOP_FINAL).odb scripts/flat_views.tcl
 	@mkdir -p $(@D)
 	LEVEL=kempten_am ODB=$< OUT=$(@D) THREADS=$(THREADS) $(OPENROAD) -log $(@D)/kempten_am.log scripts/flat_views.tcl
 
@@ -139,7 +139,7 @@ project-checks: flat-timing bank-budgets clock-checks floorplan-figures power-ra
 # CLOCK-GATE ENABLES
 # Every term of a gate's enable must come from a register of the gate's clock. The netlists
 # are not prerequisites, so the check never starts the flow, and a missing one fails.
-GATE_TOP_NETLIST ?= $(TOP)/8_func_eco.v
+GATE_TOP_NETLIST ?= $(TOP_FINAL).v
 GATE_BANK_NETLIST ?= $(BANK)/6_final.v
 
 .PHONY: gate-enable-check gate-enable-selftest

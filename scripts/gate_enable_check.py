@@ -293,10 +293,13 @@ class Checker:
                 continue
             if net in design.ports:
                 label = design.ports[net][1]
-                (allowed if design.ports[net][0] in ALLOWED_PORTS else sources).add(label)
+                if design.ports[net][0] in ALLOWED_PORTS:
+                    allowed.add(label)
+                else:
+                    sources.add((label, None))
                 continue
             if source is None:
-                sources.add(f"undriven net {net}")
+                sources.add((f"undriven net {net}", None))
                 continue
             upstream = design.cell(source[0])
             if upstream["kind"] == "comb":
@@ -305,7 +308,7 @@ class Checker:
                 via.append(source[0])
                 following = self.async_nets(source[0])
             else:
-                sources.add(f"{source[0]} ({self.clock_of(source[0], source[1])})")
+                sources.add((source[0], self.clock_of(source[0], source[1])))
                 following = []
             for nxt in following:
                 if nxt not in seen:
@@ -369,11 +372,15 @@ class Checker:
                 else:
                     findings.append(("domain", path, root, chain(net, path)))
             if self.async_nets(path):
+                # Even a clear from a register of the gate's own clock is a finding: the timer
+                # does not time paths through clear and set arcs, so nothing holds its change
+                # to just after an edge.
                 sources, via, async_allowed = self.async_sources(path)
-                text = "from " + ", ".join(sorted(sources) or ["nothing"])
-                if via:
-                    text += " via " + ", ".join(via)
-                findings.append(("async", path, text, chain(net, path)))
+                if sources:
+                    text = "from " + ", ".join(f"{name} ({root})" if root else name for name, root in sorted(sources))
+                    if via:
+                        text += " via " + ", ".join(via)
+                    findings.append(("async", path, text, chain(net, path)))
                 for label in sorted(async_allowed):
                     allowed.append((label, ALLOWED_PORTS[label.split("[")[0]], f"{label} > clear of {path}"))
         return gate_root, findings, allowed
