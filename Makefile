@@ -3,6 +3,8 @@ THREADS ?= 8
 BUILD := build
 BANK := $(BUILD)/am_bank
 TOP := $(BUILD)/kempten_am
+# The top's final database, after its functional ECO
+TOP_FINAL := $(TOP)/8_func_eco
 
 PLATFORM := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -18,7 +20,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 export THREADS PDK_ROOT
 
-.PHONY: scan-shift all synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-scan top-scan bank-check ci ci-flow signoff signoff-bank signoff-top clean-bank handoff FORCE
+.PHONY: signoff-start scan-shift all synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-scan top-scan bank-check ci ci-flow signoff signoff-bank signoff-top clean-bank handoff FORCE
 .DELETE_ON_ERROR:
 
 all: bank-abstract
@@ -151,11 +153,11 @@ bank-scan: $(BANK)/6_final.odb
 	tests/scan_shift.sh $(BANK)/6_final.v am_bank $(BANK)/scan_chains.txt $(BANK)/scan_shift
 
 # Bank b's chain k is the top's chain 4b+k, with the length that the bank's own list gives.
-# The top is simulated from its ECO's netlist, its final database: the netlist of the final
-# stage before it names some buffers as their own nets, which Icarus rejects.
+# The top is simulated from its final netlist: the netlist of the routing stage names some
+# buffers as their own nets, which Icarus rejects.
 TOP_SCAN := $(BUILD)/checks/top_scan
 
-$(TOP_SCAN)/chains.txt: $(BANK)/6_final.odb $(TOP)/7_eco.odb
+$(TOP_SCAN)/chains.txt: $(BANK)/6_final.odb $(TOP_FINAL).odb
 	@mkdir -p $(@D)
 	for bank in 0 1 2 3; do \
 	    awk -F '[][ ]+' -v bank=$$bank '{ chain = 4 * bank + $$2; printf "scan_in[%d] scan_out[%d] %d\n", chain, chain, $$5 }' \
@@ -172,7 +174,7 @@ $(TOP_SCAN)/%.v: $(SRAM_VIEWS)/verilog/%.v
 	    grep -vF "$$declaration" $< | sed "s/^  reg  csb0_reg;/  $$declaration\n  reg  csb0_reg;/" > $@
 
 top-scan: $(TOP_SCAN)/chains.txt $(foreach name,$(SRAM_NAMES),$(TOP_SCAN)/$(name).v)
-	tests/scan_shift.sh "$(TOP)/7_eco.v $(BANK)/6_final.v $(foreach name,$(SRAM_NAMES),$(TOP_SCAN)/$(name).v)" \
+	tests/scan_shift.sh "$(TOP_FINAL).v $(BANK)/6_final.v $(foreach name,$(SRAM_NAMES),$(TOP_SCAN)/$(name).v)" \
 	    kempten_am $< $(TOP_SCAN) "clk ring_clk" "rst_n=1 ring_rst_n=1"
 
 bank-check: $(BANK)/3_place.odb
@@ -194,11 +196,13 @@ ci:
 	tests/x_check.sh
 	$(MAKE) ci-flow
 	signoff run signoff/kempten_am.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top
+	$(MAKE) eco-rtl
+	signoff run signoff/kempten_am_eco.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_eco
 	signoff run signoff/am_bank.toml -j $(THREADS) --only lock,design --out $(BUILD)/ci/bank
 	signoff run signoff/am_bank.toml -j $(THREADS) --early $(BANK)/3_1_global_place.odb
 	$(MAKE) $(TOP)/1_synth.v $(CI_BANK_VIEWS) ABSTRACT_SOURCE=3_1_global_place
 	signoff run signoff/kempten_am.toml -j $(THREADS) --early $(TOP)/1_synth.v
-	$(MAKE) check-selftest
+	$(MAKE) check-selftest gate-enable-selftest
 
 # SIGN-OFF
 # Every step runs even when an earlier one fails, so that one run lists every miss. Steps that
@@ -207,9 +211,10 @@ ci:
 # and a side step's 4 keep the 15 cores busy. The own checks read the top's sign-off parasitics
 # and run after it. Each side step writes its log to $(BUILD)/logs.
 SIDE_THREADS ?= 4
-SIGNOFF_STEPS := bank-final top-eco signoff-bank signoff-top scan-shift flat-timing bank-budgets \
-    clock-checks floorplan-figures power-ratio latency
-SIGNOFF_PHASES := bank-final "top-eco signoff-bank" "signoff-top scan-shift" \
+SIGNOFF_STEPS := bank-final top-eco signoff-bank top-func-eco handoff-views signoff-top signoff-start \
+    scan-shift gate-enable-check flat-timing bank-budgets clock-checks floorplan-figures power-ratio latency
+SIGNOFF_PHASES := bank-final "top-eco signoff-bank" top-func-eco handoff-views \
+    "signoff-top signoff-start scan-shift gate-enable-check" \
     flat-timing bank-budgets clock-checks floorplan-figures power-ratio latency
 
 # Both scan shifts in one make, since each reads the stages of both levels.
@@ -218,8 +223,13 @@ scan-shift: bank-scan top-scan
 signoff-bank:
 	signoff run signoff/am_bank.toml -j $(THREADS) --out $(BUILD)/signoff/am_bank
 
+# The top's sign-off judges its final layout, after the functional ECO, against the patched RTL.
+# The routed start of the ECO, from the released RTL, is signed off on its own.
 signoff-top:
-	signoff run signoff/kempten_am.toml -j $(THREADS) --out $(BUILD)/signoff/kempten_am
+	signoff run signoff/kempten_am_eco.toml -j $(THREADS) --out $(BUILD)/signoff/kempten_am
+
+signoff-start:
+	signoff run signoff/kempten_am.toml -j $(THREADS) --out $(BUILD)/signoff/kempten_am_start
 
 signoff:
 	@mkdir -p $(BUILD)/logs; rm -f $(BUILD)/logs/signoff_failed; \

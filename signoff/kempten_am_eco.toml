@@ -12,3 +12,40 @@ gds = "build/kempten_am/8_func_eco.gds"
 [frozen]
 start = "build/kempten_am/7_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# COMMITTED VIEWS
+# The small hand-off views of both levels, as make commit-views copied them
+# from a clean build. A rebuild must give the same.
+[[rebuilt]]
+committed = "views/am_bank/*.lef"
+built = "build/handoff/am_bank/*.lef"
+
+[[rebuilt]]
+committed = "views/am_bank/*.lib"
+built = "build/handoff/am_bank/*.lib"
+
+[[rebuilt]]
+committed = "views/am_bank/*.sdc"
+built = "build/handoff/am_bank/*.sdc"
+
+[[rebuilt]]
+committed = "views/kempten_am/*.lef"
+built = "build/handoff/kempten_am/*.lef"
+
+[[rebuilt]]
+committed = "views/kempten_am/*.lib"
+built = "build/handoff/kempten_am/*.lib"
+
+[[rebuilt]]
+committed = "views/kempten_am/*.sdc"
+built = "build/handoff/kempten_am/*.sdc"
+
+# PROJECT CHECKS
+# The clock-gate enable check must fail on the start's netlist, whose reset
+# synchronizers clear both stages at once.
+[[fault]]
+name = "asynchronous_reset_at_gate_enables"
+build = "cp build/kempten_am/7_eco.v build/kempten_am/8_func_eco.v"
+command = "make gate-enable-check"
+says = "FINDING"
+needs = ["build/kempten_am/7_eco.v", "build/kempten_am/8_func_eco.v", "build/am_bank/6_final.v"]

@@ -11,6 +11,18 @@ READBACK_STA := sta -no_init -no_splash -exit
 HANDOFF_BANK := $(HANDOFF)/am_bank
 HANDOFF_TOP := $(HANDOFF)/kempten_am
 
+# The small views that integration takes. They are committed under views/ by make
+# commit-views, and the top's sign-off compares each rebuild with them.
+HANDOFF_VIEWS := $(foreach level,am_bank kempten_am,$(HANDOFF)/$(level)/$(level).lef \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib) \
+    $(HANDOFF)/$(level)/$(level).func.sdc $(HANDOFF)/$(level)/$(level).shift.sdc)
+
+.PHONY: handoff-views commit-views
+handoff-views: $(HANDOFF_VIEWS)
+
+commit-views: $(HANDOFF_VIEWS)
+	for view in $^; do mkdir -p views/$$(basename $$(dirname $$view)); cp $$view views/$$(basename $$(dirname $$view))/; done
+
 handoff: $(HANDOFF_BANK)/readback_views.txt $(HANDOFF_BANK)/readback_timing.txt $(HANDOFF_BANK)/am_bank.gds \
     $(HANDOFF_BANK)/am_bank.shift.sdc \
     $(HANDOFF_TOP)/readback_views.txt $(HANDOFF_TOP)/readback_timing.txt $(HANDOFF_TOP)/kempten_am.gds \
@@ -55,11 +67,11 @@ $(HANDOFF_BANK)/readback_timing.txt: $(HANDOFF_BANK)/readback.inputs
 
 # TOP
 # The top's views hold the banks and SRAMs as macros with the same views that its flow read.
-HANDOFF_TOP_ENV := $(TOP_ROUTE_ENV) LEVEL=kempten_am ODB=$(TOP)/7_eco.odb OUT=$(HANDOFF_TOP)
+HANDOFF_TOP_ENV := $(TOP_ROUTE_ENV) LEVEL=kempten_am ODB=$(TOP_FINAL).odb OUT=$(HANDOFF_TOP)
 HANDOFF_TOP_MACROS := $(SRAM_LEFS) $(SRAM_LIBS) $(TOP_BANK_LEF) $(foreach corner,$(HANDOFF_CORNERS),$(BANK)/am_bank_$(corner).lib)
 
 $(HANDOFF_TOP)/views.inputs: $(HANDOFF_SCRIPTS) $(TOP_COMMON) constraints/kempten_am.shift.sdc $(HANDOFF_TOP_MACROS) \
-    $(TOP)/7_eco.odb
+    $(TOP_FINAL).odb
 
 $(HANDOFF_TOP)/kempten_am.lef $(HANDOFF_TOP)/kempten_am.v $(HANDOFF_TOP)/kempten_am.pg.v &: $(HANDOFF_TOP)/views.inputs
 	@mkdir -p $(HANDOFF_TOP)/logs
@@ -75,10 +87,10 @@ $(HANDOFF_TOP)/kempten_am.%.sdc: $(HANDOFF_TOP)/views.inputs $(HANDOFF_TOP)/kemp
 	    SDC=constraints/kempten_am.$*.sdc SPEF=$(HANDOFF_TOP)/kempten_am_ss_100C_1v60.spef \
 	    $(OPENROAD) -log $(HANDOFF_TOP)/logs/sdc_$*.log flow/handoff/constraints.tcl
 
-$(HANDOFF_TOP)/gds.inputs: $(TOP)/7_eco.gds
+$(HANDOFF_TOP)/gds.inputs: $(TOP_FINAL).gds
 
 $(HANDOFF_TOP)/kempten_am.gds: $(HANDOFF_TOP)/gds.inputs
-	cp $(TOP)/7_eco.gds $@
+	cp $(TOP_FINAL).gds $@
 
 $(HANDOFF_TOP)/readback.inputs: $(READBACK_SCRIPTS) $(HANDOFF_TOP)/kempten_am.lef $(HANDOFF_TOP)/kempten_am.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/kempten_am_$(corner).lib) $(HANDOFF_TOP)/kempten_am_ss_100C_1v60.spef \
