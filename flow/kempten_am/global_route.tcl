@@ -30,7 +30,7 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 
 # The floorplan keeps macro pins clear of this grid, so it must be the one
 # the floorplan assumed: 15 met2 pitches from the die origin.
-set grid [$block getGCellGrid]
+set grid [[ord::get_db_block] getGCellGrid]
 set step [expr {15 * [[[ord::get_db_tech] findLayer met2] getPitch]}]
 foreach axis {X Y} {
     set lines [$grid getGrid$axis]
