@@ -861,20 +861,34 @@ Functional ECO
 
 A change to released RTL reaches the layout as a functional ECO. The start is
 the top's routed database of the released RTL (``7_eco.odb``), rebuilt by make
-from the committed RTL and flow. The stage ``8_func_eco`` reads it and makes
-the netlist change that the patched RTL's synthesis calls for. For release 1.4
-that is two flops: each synchronizer stage whose patched type has no reset pin
-is replaced by the flop of its own drive without one, under the same name, in
-the same place and on the same nets. The stage finds them by comparing the
-start's flops with the patched synthesis by name, and stops on any flop that
-loses its reset and is not a synchronizer stage. Only the nets on the two
-flops are routed again, and the repair after extraction runs only if hold,
-slew or capacitance miss, which only the changed nets can.
+from the committed RTL and flow. The stage ``8_func_eco``
+(``flow/kempten_am/func_eco.tcl``) reads it, compares its flops by name with
+the synthesis of the patched RTL, and makes the change that the patch calls
+for:
 
-The clock tree is not touched. The new flops are narrower, and their clock
-pins load the leaf nets slightly less, which the ECO's own timing report and
-sign-off measure. No new cell is a register, so the scan chains keep their
-lengths. Sign-off of the ECO compares the final layout with the start
-(``frozen``: ports, pins, pin order, outline and placement) and proves the
-final netlist equal to the patched RTL's synthesis (``equiv``) and to the
-patched RTL (``rtl``).
+- each flop whose patched type has no reset pin is replaced, under the same
+  name, in the same place and on the same nets, by the flop of its own kind
+  and drive without one (126 flops for release 1.4);
+- such a flop samples its old reset net through a new gate in front of its
+  data pin, an and2 for a clear and an or2b for a set (119 gates), except the
+  synchronizer stages, which keep no reset, and ``bank_rst_n``, whose data
+  was tied high and now is the reset net;
+- the pass gate's new reset term is an or2b in front of its enable pin.
+
+The new gates are the _4 sizes, whose inputs carry about the gate area of
+the pins whose nets they take over: with _1 sizes, 22 of the rerouted reset
+and data nets broke the antenna rule. New cells go on free sites next to
+their flops with every start cell locked, the fill gives way and is placed
+again, and only the nets that the edits touched are routed again. Diodes for a
+net over the antenna ratio are placed with every other cell locked. After
+extraction the stage repairs slew, capacitance, setup and hold with every
+start cell but the diodes held, so that it can only size new cells and add
+buffers.
+
+The clock tree is not touched. A flop without a reset pin is narrower, and
+its clock pin loads the leaf net slightly less, which the stage's timing
+report and sign-off measure. No new cell is a register, so the scan chains
+keep their lengths. Sign-off of the ECO compares the final layout with the
+start (``frozen``: ports, pins, pin order, outline and placement, with the
+fill and the removed tie cell excepted), and proves the final netlist equal
+to the patched RTL's synthesis (``equiv``) and to the patched RTL (``rtl``).

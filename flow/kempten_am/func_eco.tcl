@@ -52,6 +52,16 @@ proc master {name} {
     return $found
 }
 
+# A new cell where a start cell stands; the legalizer finds it a free site
+proc new_cell {master_name name x y} {
+    global block new_cells
+    set inst [odb::dbInst_create $block [master $master_name] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    lappend new_cells $inst
+    return $inst
+}
+
 proc iterm_net {inst pin} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -78,7 +88,9 @@ global_route -start_incremental
 # same nets, the clock included. A synchronizer stage keeps no reset. Any
 # other flop samples its old reset net through a gate in front of D, an and2
 # for a clear and an or2b for a set, and a flop whose data was tied high
-# takes the reset net as its data.
+# takes the reset net as its data. The gates are the _4 sizes, whose inputs
+# carry about the gate area of the reset pins and data pins that they take
+# over: with _1 sizes, 22 rerouted reset and data nets broke the antenna rule.
 set changed_flops {}
 set freed_nets [dict create]
 set new_cells {}
@@ -126,12 +138,9 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         odb::dbInst_destroy $tie
         odb::dbNet_destroy $data_net
     } else {
-        set cell [expr {$pin eq "RESET_B" ? "sky130_fd_sc_hd__and2_1" : "sky130_fd_sc_hd__or2b_1"}]
+        set cell [expr {$pin eq "RESET_B" ? "sky130_fd_sc_hd__and2_4" : "sky130_fd_sc_hd__or2b_4"}]
         set gate_name eco_reset_gate_[llength $new_cells]
-        set gate [odb::dbInst_create $block [master $cell] $gate_name]
-        $gate setLocation $x $y
-        $gate setPlacementStatus PLACED
-        lappend new_cells $gate
+        set gate [new_cell $cell $gate_name $x $y]
         set gated [odb::dbNet_create $block eco_reset_[llength $new_cells]]
         [$flop findITerm D] disconnect
         [$gate findITerm A] connect $data_net
@@ -160,10 +169,7 @@ foreach {gate_name register} {u_gate.u_pass_gate u_gate.opened_reg} {
     set enable [iterm_net $gate GATE]
     lassign [$gate getLocation] x y
     set cell_name eco_reset_term_[llength $new_cells]
-    set cell [odb::dbInst_create $block [master sky130_fd_sc_hd__or2b_1] $cell_name]
-    $cell setLocation $x $y
-    $cell setPlacementStatus PLACED
-    lappend new_cells $cell
+    set cell [new_cell sky130_fd_sc_hd__or2b_4 $cell_name $x $y]
     set net [odb::dbNet_create $block eco_reset_term_[llength $new_cells]]
     [$gate findITerm GATE] disconnect
     [$cell findITerm A] connect $enable
@@ -201,10 +207,39 @@ foreach inst $new_cells {
 }
 
 # ROUTING
-# Only the nets that the edits touched lose their wires.
+# Only the nets that the edits touched lose their wires. Diodes for any net
+# left over the antenna ratio are placed with every other cell locked, and
+# their reroute may run over congested gcells as the global route does, since
+# otherwise the detailed router stops on the guides (DRT-0352).
+proc route_touched {nets name} {
+    global block reports
+    foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
+    for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10 -allow_congestion
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
+    }
+    check_antennas -report_violating_nets -report_file $reports/${name}_antennas.txt
+}
+
 set touched [eco_touched_nets $snapshot]
 note "nets rerouted: [llength $touched]"
-eco_route [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $touched] 8_func_eco
+route_touched $touched 8_func_eco
 
 # TIMING
 # The start was clean, so a miss now lies on a path through the edits, and
@@ -229,11 +264,18 @@ note [format "after the edits: setup %.3f ns, hold %.3f ns" [worst_slack -max] [
 timing_summary $reports/8_func_eco_edits_timing.txt
 
 # Start cells are held as they are: the repair may only size the new cells
-# and add buffers.
+# and add buffers. Antenna diodes are left free, since a buffer in front of
+# some loads of a net takes the net's diodes along, which it cannot do for a
+# held diode (RSZ-3006).
 set slew_over [sta::max_slew_violation_count]
 set cap_over [sta::max_capacitance_violation_count]
 if {[worst_slack -max] < 0.02 || [worst_slack -min] < 0.02 || $slew_over > 0 || $cap_over > 0} {
-    set held [lmap inst [$block getInsts] {if {$inst in $new_cells} continue; set inst}]
+    set held [lmap inst [$block getInsts] {
+        if {$inst in $new_cells || [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+            continue
+        }
+        set inst
+    }]
     foreach inst $held {
         $inst setDoNotTouch 1
     }
@@ -248,7 +290,7 @@ if {[worst_slack -max] < 0.02 || [worst_slack -min] < 0.02 || $slew_over > 0 || 
         $inst setDoNotTouch 0
     }
     eco_legalize $snapshot
-    eco_route [eco_touched_nets $snapshot] 8_func_eco_repair
+    route_touched [eco_touched_nets $snapshot] 8_func_eco_repair
     extract_apart $level_dir/8_func_eco_repair
     note [format "after the repair: setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
 }

@@ -91,20 +91,22 @@ $(TOP)/6_final.odb: $(TOP)/6_final.inputs
 # and merges the kit's cells, the SRAMs and the bank's own GDS.
 TOP_GDS_SOURCES := $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/gds/$(name).gds) $(BANK_GDS)
 
-$(TOP)/6_final_gds.inputs: flow/kempten_am/stream.py $(TOP)/6_final.odb $(TOP_GDS_SOURCES)
+# Each of the top's final stages (6_final, 7_eco, 8_func_eco) is streamed and
+# pictured the same way.
+TOP_STREAMED := 6_final 7_eco 8_func_eco
+$(foreach stage,$(TOP_STREAMED),$(eval $(TOP)/$(stage)_gds.inputs: flow/kempten_am/stream.py $(TOP)/$(stage).odb $(TOP_GDS_SOURCES)))
+$(foreach stage,$(TOP_STREAMED),$(eval $(TOP)/$(stage)_png.inputs: flow/common/metal_picture.py $(TOP)/$(stage).gds))
 
-$(TOP)/6_final.gds: $(TOP)/6_final_gds.inputs
-	TMPDIR=/tmp klayout -zz -rd def_file=$(TOP)/6_final.def -rd out=$@ \
+$(TOP)/%.gds: $(TOP)/%_gds.inputs
+	TMPDIR=/tmp klayout -zz -rd def_file=$(TOP)/$*.def -rd out=$@ \
 	    -rd lefs="$(PLATFORM)/techlef/sky130_fd_sc_hd__nom.tlef $(PLATFORM)/lef/sky130_fd_sc_hd.lef $(SRAM_LEFS) $(TOP_BANK_LEF)" \
 	    -rd gds="$(TOP_GDS_SOURCES)" -rd layer_map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
-	    -r flow/kempten_am/stream.py > $(TOP)/logs/6_gds.log 2>&1
+	    -r flow/kempten_am/stream.py > $(TOP)/logs/$*_gds.log 2>&1
 
-$(TOP)/6_final_png.inputs: flow/common/metal_picture.py $(TOP)/6_final.gds
-
-$(TOP)/reports/6_final.png: $(TOP)/6_final_png.inputs
-	TMPDIR=/tmp QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(TOP)/6_final.gds -rd png=$@ \
+$(TOP)/reports/%.png: $(TOP)/%_png.inputs
+	TMPDIR=/tmp QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(TOP)/$*.gds -rd png=$@ \
 	    -rd layers="outline met2 met3 met4 met5" -rd size=1800x1000 \
-	    -r flow/common/metal_picture.py > $(TOP)/logs/6_picture.log 2>&1
+	    -r flow/common/metal_picture.py > $(TOP)/logs/$*_picture.log 2>&1
 
 # ECO ON THE ROUTED TOP
 # Clock leaves, SRAM outputs and slew repair on the extracted layout. It is
@@ -122,21 +124,6 @@ $(TOP)/7_eco.inputs: flow/kempten_am/eco.tcl flow/kempten_am/eco_last.tcl flow/k
 $(TOP)/7_eco.odb: $(TOP)/7_eco.inputs
 	$(TOP_ECO_ENV) BANK_PORT_LATENCY=$(BANK)/am_bank_port_latency.tsv BANK_PORT_BUDGET=$(BANK)/am_bank_port_budget.tsv $(OPENROAD) -log $(TOP)/logs/7_eco.log flow/kempten_am/eco.tcl
 	$(TOP_ECO_ENV) BANK_PORT_LATENCY=$(BANK)/am_bank_port_latency.tsv BANK_PORT_BUDGET=$(BANK)/am_bank_port_budget.tsv $(OPENROAD) -log $(TOP)/logs/7_eco_last.log flow/kempten_am/eco_last.tcl
-
-$(TOP)/7_eco_gds.inputs: flow/kempten_am/stream.py $(TOP)/7_eco.odb $(TOP_GDS_SOURCES)
-
-$(TOP)/7_eco.gds: $(TOP)/7_eco_gds.inputs
-	TMPDIR=/tmp klayout -zz -rd def_file=$(TOP)/7_eco.def -rd out=$@ \
-	    -rd lefs="$(PLATFORM)/techlef/sky130_fd_sc_hd__nom.tlef $(PLATFORM)/lef/sky130_fd_sc_hd.lef $(SRAM_LEFS) $(TOP_BANK_LEF)" \
-	    -rd gds="$(TOP_GDS_SOURCES)" -rd layer_map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
-	    -r flow/kempten_am/stream.py > $(TOP)/logs/7_gds.log 2>&1
-
-$(TOP)/7_eco_png.inputs: flow/common/metal_picture.py $(TOP)/7_eco.gds
-
-$(TOP)/reports/7_eco.png: $(TOP)/7_eco_png.inputs
-	TMPDIR=/tmp QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(TOP)/7_eco.gds -rd png=$@ \
-	    -rd layers="outline met2 met3 met4 met5" -rd size=1800x1000 \
-	    -r flow/common/metal_picture.py > $(TOP)/logs/7_picture.log 2>&1
 
 # FUNCTIONAL ECO
 # The RTL and the flow above stay as they were released, so that make rebuilds
@@ -174,18 +161,3 @@ $(TOP)/8_func_eco.inputs: flow/kempten_am/func_eco.tcl flow/common/extract.tcl $
 
 $(TOP)/8_func_eco.odb: $(TOP)/8_func_eco.inputs
 	$(TOP_ECO_ENV) ECO_NETLIST=$(ECO)/1_synth.v $(OPENROAD) -log $(TOP)/logs/8_func_eco.log flow/kempten_am/func_eco.tcl
-
-$(TOP)/8_func_eco_gds.inputs: flow/kempten_am/stream.py $(TOP)/8_func_eco.odb $(TOP_GDS_SOURCES)
-
-$(TOP)/8_func_eco.gds: $(TOP)/8_func_eco_gds.inputs
-	TMPDIR=/tmp klayout -zz -rd def_file=$(TOP)/8_func_eco.def -rd out=$@ \
-	    -rd lefs="$(PLATFORM)/techlef/sky130_fd_sc_hd__nom.tlef $(PLATFORM)/lef/sky130_fd_sc_hd.lef $(SRAM_LEFS) $(TOP_BANK_LEF)" \
-	    -rd gds="$(TOP_GDS_SOURCES)" -rd layer_map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
-	    -r flow/kempten_am/stream.py > $(TOP)/logs/8_gds.log 2>&1
-
-$(TOP)/8_func_eco_png.inputs: flow/common/metal_picture.py $(TOP)/8_func_eco.gds
-
-$(TOP)/reports/8_func_eco.png: $(TOP)/8_func_eco_png.inputs
-	TMPDIR=/tmp QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(TOP)/8_func_eco.gds -rd png=$@ \
-	    -rd layers="outline met2 met3 met4 met5" -rd size=1800x1000 \
-	    -r flow/common/metal_picture.py > $(TOP)/logs/8_picture.log 2>&1
