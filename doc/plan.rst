@@ -866,29 +866,33 @@ from the committed RTL and flow. The stage ``8_func_eco``
 the synthesis of the patched RTL, and makes the change that the patch calls
 for:
 
-- each flop whose patched type has no reset pin is replaced, under the same
-  name, in the same place and on the same nets, by the flop of its own kind
-  and drive without one (126 flops for release 1.4);
+- each flop whose patched type has no reset pin keeps its cell, place and
+  nets, and its reset pin is tied inactive by a new tie cell beside it (126
+  flops for release 1.4);
 - such a flop samples its old reset net through a new gate in front of its
-  data pin, an and2 for a clear and an or2b for a set (119 gates), except the
+  data pin, an and2 for a clear and an or2b for a set, except the
   synchronizer stages, which keep no reset, and ``bank_rst_n``, whose data
-  was tied high and now is the reset net;
-- the pass gate's new reset term is an or2b in front of its enable pin.
+  was tied high: it takes the reset net as its data and gives that tie to its
+  reset pin;
+- the pass gate's new reset term is an or2b in front of its enable pin, fed
+  from the core reset net nearest the gate.
 
-The new gates are the _4 sizes, whose inputs carry about the gate area of
-the pins whose nets they take over: with _1 sizes, 22 of the rerouted reset
-and data nets broke the antenna rule. New cells go on free sites next to
-their flops with every start cell locked, the fill gives way and is placed
-again, and only the nets that the edits touched are routed again. Diodes for a
-net over the antenna ratio are placed with every other cell locked. After
-extraction the stage repairs slew, capacitance, setup and hold with every
-start cell but the diodes held, so that it can only size new cells and add
-buffers.
+Swapping each flop for the cell without a reset pin would have moved all of
+its pins, so that its clock, scan enable, scan and reset nets were routed
+again whole. In a trial that took scan enable nets from 0.08 to 0.46 pF and
+broke the slew limit on them. The new gates are the _4 sizes, whose inputs
+carry about the gate area of the pins whose nets they take over: with _1
+sizes, 22 of the rerouted reset and data nets broke the antenna rule.
 
-The clock tree is not touched. A flop without a reset pin is narrower, and
-its clock pin loads the leaf net slightly less, which the stage's timing
-report and sign-off measure. No new cell is a register, so the scan chains
+New cells go on free sites next to their flops with every start cell locked,
+the fill gives way and is placed again, and only the nets that the edits
+touched are routed again. Diodes for a net over the antenna ratio are placed
+with every other cell locked. After extraction a net over the slew or
+capacitance limit gets a buffer in front of its new gates, and hold misses
+get delay buffers in front of their endpoints, so that no start cell changes.
+
+The clock tree is not touched. No new cell is a register, so the scan chains
 keep their lengths. Sign-off of the ECO compares the final layout with the
 start (``frozen``: ports, pins, pin order, outline and placement, with the
-fill and the removed tie cell excepted), and proves the final netlist equal
-to the patched RTL's synthesis (``equiv``) and to the patched RTL (``rtl``).
+fill excepted), and proves the final netlist equal to the patched RTL's
+synthesis (``equiv``) and to the patched RTL (``rtl``).

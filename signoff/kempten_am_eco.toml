@@ -12,8 +12,21 @@ gds = "build/kempten_am/8_func_eco.gds"
 [frozen]
 start = "build/kempten_am/7_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*", "bank_rst_n_reg_*"]
-reason = "fill cells give way to the new reset gates and are placed again; the tie cell that held bank_rst_n's data high is removed, since the flop now samples the core reset"
+
+# TARGETS OF THE ECO
+# The change adds cells and wires only: no start cell is removed, resized or
+# moved.
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 # COMMITTED VIEWS
 # The small hand-off views of both levels, as make commit-views copied them

@@ -10,7 +10,9 @@ set reports $level_dir/reports
 read_db $level_dir/7_eco.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 source flow/common/eco_round.tcl
+source flow/common/clock_edits.tcl
 
 set log $reports/8_func_eco.txt
 file delete $log
@@ -83,16 +85,20 @@ set snapshot [eco_snapshot]
 global_route -start_incremental
 
 # FLOPS THAT LOSE THEIR ASYNCHRONOUS RESET
-# A flop whose patched type has no reset pin takes the flop of its own kind
-# and drive without one, in the same place, under the same name and on the
-# same nets, the clock included. A synchronizer stage keeps no reset. Any
-# other flop samples its old reset net through a gate in front of D, an and2
+# A flop whose patched type has no reset pin keeps its cell, place and nets,
+# and its reset pin is tied inactive by a new tie cell beside it. Replacing it
+# by the flop without the pin would move every pin and reroute its clock,
+# scan enable and reset nets whole, which took the scan enable nets from
+# 0.08 to 0.46 pF in a trial. A synchronizer stage keeps no reset. Any other
+# flop samples its old reset net through a new gate in front of D, an and2
 # for a clear and an or2b for a set, and a flop whose data was tied high
-# takes the reset net as its data. The gates are the _4 sizes, whose inputs
-# carry about the gate area of the reset pins and data pins that they take
-# over: with _1 sizes, 22 rerouted reset and data nets broke the antenna rule.
+# takes the reset net as its data and gives its tie to the reset pin. The
+# gates are the _4 sizes, whose inputs carry about the gate area of the reset
+# and data pins that they take over: with _1 sizes, 22 rerouted reset and data
+# nets broke the antenna rule.
 set changed_flops {}
 set freed_nets [dict create]
+set rewired_nets {}
 set new_cells {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
     set name [$inst getName]
@@ -100,83 +106,144 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     if {$pin eq "" || ![dict exists $synth_flops $name] || [regexp {df[rs]} [dict get $synth_flops $name]]} {
         continue
     }
-    set old_master [[$inst getMaster] getName]
-    if {![regexp {^sky130_fd_sc_hd__(s?)df[rs]tp_(\d+)$} $old_master -> scan drive]} {
-        error "$name: no plain twin for $old_master"
-    }
-    set reset_net [iterm_net $inst $pin]
-    set nets [dict create]
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        set term [[$iterm getMTerm] getName]
-        if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND} && $term ne $pin} {
-            dict set nets $term $net
-        }
-    }
-    if {![dict exists $nets CLK] || ![dict exists $nets D]} {
-        error "$name: no clock or data net"
+    set reset_iterm [$inst findITerm $pin]
+    set reset_net [$reset_iterm getNet]
+    set data_net [iterm_net $inst D]
+    if {$reset_net eq "NULL" || $data_net eq "NULL"} {
+        error "$name: no reset or data net"
     }
     lassign [$inst getLocation] x y
-    set orient [$inst getOrient]
-    $inst rename ${name}_start
-    set flop [odb::dbInst_create $block [master sky130_fd_sc_hd__${scan}dfxtp_$drive] $name]
-    $flop setOrient $orient
-    $flop setLocation $x $y
-    $flop setPlacementStatus PLACED
-    dict for {term net} $nets {
-        [$flop findITerm $term] connect $net
-    }
-    odb::dbInst_destroy $inst
+    $reset_iterm disconnect
+    lappend rewired_nets $reset_net
 
-    set data_net [dict get $nets D]
     set tie [[$data_net getFirstOutput] getInst]
-    if {$name in $synchronizers} {
-        set action "no reset"
-    } elseif {[[$tie getMaster] getName] eq "sky130_fd_sc_hd__conb_1" && [llength [$data_net getITerms]] == 2} {
-        set action "data from the reset net, tie [$tie getName] removed"
-        [$flop findITerm D] connect $reset_net
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $data_net
+    if {[[$tie getMaster] getName] eq "sky130_fd_sc_hd__conb_1" && [llength [$data_net getITerms]] == 2
+            && $name ni $synchronizers} {
+        [$inst findITerm D] disconnect
+        [$inst findITerm D] connect $reset_net
+        $reset_iterm connect $data_net
+        lappend rewired_nets $data_net
+        set action "data from the reset net, its tie [$tie getName] on $pin"
     } else {
-        set cell [expr {$pin eq "RESET_B" ? "sky130_fd_sc_hd__and2_4" : "sky130_fd_sc_hd__or2b_4"}]
-        set gate_name eco_reset_gate_[llength $new_cells]
-        set gate [new_cell $cell $gate_name $x $y]
-        set gated [odb::dbNet_create $block eco_reset_[llength $new_cells]]
-        [$flop findITerm D] disconnect
-        [$gate findITerm A] connect $data_net
-        [$gate findITerm [expr {$pin eq "RESET_B" ? "B" : "B_N"}]] connect $reset_net
-        [$gate findITerm X] connect $gated
-        [$flop findITerm D] connect $gated
-        set action "$cell $gate_name on D"
+        set tie_cell [new_cell sky130_fd_sc_hd__conb_1 eco_reset_tie_[llength $new_cells] $x $y]
+        set tie_net [odb::dbNet_create $block eco_reset_tie_[llength $new_cells]]
+        [$tie_cell findITerm HI] connect $tie_net
+        $reset_iterm connect $tie_net
+        set action "$pin tied high by [$tie_cell getName]"
+        if {$name ni $synchronizers} {
+            set cell [expr {$pin eq "RESET_B" ? "sky130_fd_sc_hd__and2_4" : "sky130_fd_sc_hd__or2b_4"}]
+            set gate [new_cell $cell eco_reset_gate_[llength $new_cells] $x $y]
+            set gated [odb::dbNet_create $block eco_reset_[llength $new_cells]]
+            [$inst findITerm D] disconnect
+            [$gate findITerm A] connect $data_net
+            [$gate findITerm [expr {$pin eq "RESET_B" ? "B" : "B_N"}]] connect $reset_net
+            [$gate findITerm X] connect $gated
+            [$inst findITerm D] connect $gated
+            append action ", $cell [$gate getName] on D"
+        }
     }
     lappend changed_flops $name
     dict set freed_nets $name $reset_net
-    note "flop $name: $old_master -> [[$flop getMaster] getName], $pin freed from [$reset_net getName], $action"
+    note "flop $name: $pin freed from [$reset_net getName], $action"
 }
 if {[llength $changed_flops] == 0} {
     error "no flop changes between the start and $::env(ECO_NETLIST)"
 }
 
+# CORE RESET NETS
+# Nets that carry core_rst_n in functional mode (polarity 1) or its inverse
+# (0): the synchronizer's last stage through buffers and inverters, and
+# through a two-input gate whose other input is scan_en, low in that mode.
+proc net_tree {net polarity side_nets} {
+    set found [dict create [$net getName] [list $net $polarity]]
+    set queue [list [list $net $polarity]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue item]
+        lassign $item net polarity
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            set flip -1
+            if {[regexp {__(clk)?buf_} $cell]} {
+                set flip 0
+            } elseif {[regexp {__(clk)?inv_} $cell]} {
+                set flip 1
+            } elseif {[regexp {__(n?or)2_} $cell -> kind]} {
+                foreach other [$inst getITerms] {
+                    if {$other ne $iterm && [$other isInputSignal] && [$other getNet] ne "NULL"
+                            && [dict exists $side_nets [[$other getNet] getName]]} {
+                        set flip [expr {$kind eq "nor"}]
+                    }
+                }
+            }
+            set out [$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]]
+            if {$flip < 0 || $out eq "NULL" || [$out getNet] eq "NULL" || [dict exists $found [[$out getNet] getName]]} {
+                continue
+            }
+            set next [$out getNet]
+            set next_polarity [expr {$flip ? 1 - $polarity : $polarity}]
+            dict set found [$next getName] [list $next $next_polarity]
+            lappend queue [list $next $next_polarity]
+        }
+    }
+    return $found
+}
+
+set scan_nets [net_tree [[$block findBTerm scan_en] getNet] 1 {}]
+set stage2 [$block findInst u_core_reset.sync_stage2_reg]
+if {$stage2 eq "NULL"} {
+    error "no u_core_reset.sync_stage2_reg"
+}
+set reset_nets [net_tree [iterm_net $stage2 Q] 1 $scan_nets]
+
+# The core reset net of polarity 1 whose driver stands nearest a cell
+proc nearest_reset_net {inst} {
+    global reset_nets
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach {name item} $reset_nets {
+        lassign $item net polarity
+        set driver [$net getFirstOutput]
+        if {$polarity != 1 || $driver eq "NULL"} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $net]
+        }
+    }
+    if {$best eq ""} {
+        error "no core reset net"
+    }
+    return [lindex $best 1]
+}
+
 # NEW ENABLE TERMS
 # The patch opens the hit gate's pass gate in reset too (!rst_n), since its
 # registers can hold a set value while the gate is shut. An or2b in front of
-# GATE adds the term, fed by the reset net that the gate's own registers left.
-foreach {gate_name register} {u_gate.u_pass_gate u_gate.opened_reg} {
+# GATE adds the term, from the core reset net nearest the gate, which stands
+# in the clock block by the pin.
+foreach gate_name {u_gate.u_pass_gate} {
     set gate [$block findInst $gate_name.u_cell]
-    if {$gate eq "NULL" || ![dict exists $freed_nets $register]} {
-        error "no gate $gate_name or no freed reset net at $register"
+    if {$gate eq "NULL"} {
+        error "no gate $gate_name"
     }
     set enable [iterm_net $gate GATE]
+    set reset_net [nearest_reset_net $gate]
     lassign [$gate getLocation] x y
-    set cell_name eco_reset_term_[llength $new_cells]
-    set cell [new_cell sky130_fd_sc_hd__or2b_4 $cell_name $x $y]
+    set cell [new_cell sky130_fd_sc_hd__or2b_4 eco_reset_term_[llength $new_cells] $x $y]
     set net [odb::dbNet_create $block eco_reset_term_[llength $new_cells]]
     [$gate findITerm GATE] disconnect
     [$cell findITerm A] connect $enable
-    [$cell findITerm B_N] connect [dict get $freed_nets $register]
+    [$cell findITerm B_N] connect $reset_net
     [$cell findITerm X] connect $net
     [$gate findITerm GATE] connect $net
-    note "gate $gate_name: or2b $cell_name adds the reset term from [[dict get $freed_nets $register] getName]"
+    lappend rewired_nets $enable $reset_net
+    note "gate $gate_name: or2b [$cell getName] adds the reset term from [$reset_net getName]"
 }
 note "flops without an asynchronous reset: [llength $changed_flops], new cells: [llength $new_cells]"
 
@@ -237,7 +304,11 @@ proc route_touched {nets name} {
     check_antennas -report_violating_nets -report_file $reports/${name}_antennas.txt
 }
 
-set touched [eco_touched_nets $snapshot]
+set touched [dict create]
+foreach net [concat [eco_touched_nets $snapshot] $rewired_nets] {
+    dict set touched [$net getName] $net
+}
+set touched [dict values $touched]
 note "nets rerouted: [llength $touched]"
 route_touched $touched 8_func_eco
 
@@ -263,37 +334,85 @@ file delete $timing
 note [format "after the edits: setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
 timing_summary $reports/8_func_eco_edits_timing.txt
 
-# Start cells are held as they are: the repair may only size the new cells
-# and add buffers. Antenna diodes are left free, since a buffer in front of
-# some loads of a net takes the net's diodes along, which it cannot do for a
-# held diode (RSZ-3006).
-set slew_over [sta::max_slew_violation_count]
-set cap_over [sta::max_capacitance_violation_count]
-if {[worst_slack -max] < 0.02 || [worst_slack -min] < 0.02 || $slew_over > 0 || $cap_over > 0} {
-    set held [lmap inst [$block getInsts] {
-        if {$inst in $new_cells || [[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-            continue
+# REPAIR
+# A net over the slew or capacitance limit drives new gates that the edits
+# added, or runs beside their wires, since the start had none. A buffer of its
+# own then drives those gates, at their centre, or the one load over the limit,
+# and the other loads stay on the old driver. The
+# buffering repairs of the tool cannot serve here: they stop on a net whose
+# other loads are held (RSZ-3006), and unheld they would resize start cells.
+proc new_loads_of {pin_name} {
+    global new_cells
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} {
+        return {}
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] in $new_cells} {
+            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         }
-        set inst
-    }]
-    foreach inst $held {
-        $inst setDoNotTouch 1
     }
-    set snapshot [eco_snapshot]
-    global_route -start_incremental
-    repair_design -slew_margin 10 -cap_margin 10
-    if {[worst_slack -max] < 0.02} {
-        repair_timing -setup -setup_margin 0.05 -skip_pin_swap -skip_gate_cloning
+    return $loads
+}
+
+tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
+set buffered 0
+set buffered_drivers {}
+set snapshot [eco_snapshot]
+global_route -start_incremental
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $electrical] {
+    set name [string map {[ \\[ ] \\]} $name]
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+        continue
     }
-    repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
-    foreach inst $held {
-        $inst setDoNotTouch 0
+    if {[get_property $pin direction] eq "input"} {
+        set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     }
+    if {[get_full_name $pin] in $buffered_drivers} {
+        continue
+    }
+    lappend buffered_drivers [get_full_name $pin]
+    set loads [new_loads_of [get_full_name $pin]]
+    if {[llength $loads] == 0 && [get_property [get_pins $name] direction] eq "input"} {
+        set loads [get_pins $name]
+    }
+    if {[llength $loads] == 0} {
+        note "over the limit at $name, with no new gate on its net"
+        continue
+    }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+        -location [inside_core {*}[pins_centre $loads]] -buffer_name eco_reset_buffer -net_name eco_reset_buffer
+    set buffer [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+    lappend new_cells $buffer
+    incr buffered
+    note "buffer [$buffer getName] in front of [llength $loads] loads, from [get_full_name $pin]"
+}
+if {$buffered > 0} {
     eco_legalize $snapshot
     route_touched [eco_touched_nets $snapshot] 8_func_eco_repair
     extract_apart $level_dir/8_func_eco_repair
-    note [format "after the repair: setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+    note [format "after the buffers: setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
 }
+
+# Hold misses can only stand on paths through the edits. The repair puts
+# delay buffers in front of the endpoints, which leaves start cells as they
+# are.
+if {[worst_slack -min] < 0.0} {
+    set snapshot [eco_snapshot]
+    global_route -start_incremental
+    repair_timing -hold -hold_margin 0.02 -max_buffer_percent 1
+    eco_legalize $snapshot
+    route_touched [eco_touched_nets $snapshot] 8_func_eco_hold
+    extract_apart $level_dir/8_func_eco_hold
+    note [format "after the hold repair: setup %.3f ns, hold %.3f ns" [worst_slack -max] [worst_slack -min]]
+}
+save_report $timing {report_check_types -max_slew -max_capacitance -violators}
 
 # FINAL DATABASE
 eco_finish
