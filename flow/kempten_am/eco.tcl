@@ -260,6 +260,22 @@ foreach net [$block getNets] {
         lappend signal_nets $net
     }
 }
+
+# With every wire gone the guides come from a full global route. The
+# incremental route marks its guides congested where it overflows, even under
+# the congestion allowance, and the detailed router then stops (DRT-0352 on
+# the floorplan that keeps macro pins off the routing grid). The full route
+# under the allowance leaves no such marks, and the incremental session that
+# the routing step closes has no net left to route.
+foreach net $signal_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental -allow_congestion
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file $reports/7_eco_congestion.rpt
+global_route -start_incremental
 eco_route $signal_nets 7_eco
 
 # LAST VIOLATIONS
