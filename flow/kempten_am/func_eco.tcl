@@ -286,6 +286,22 @@ proc route_touched {nets name} {
         }
     }
     global_route -end_incremental -allow_congestion
+    # The incremental route marks its guides congested where it overflows, even
+    # under the allowance, and the detailed router then stops (DRT-0352). A full
+    # global route under the allowance leaves no such marks.
+    set congested 0
+    foreach net $nets {
+        foreach guide [$net getGuides] {
+            if {[$guide isCongested]} {
+                incr congested
+                break
+            }
+        }
+    }
+    if {$congested > 0} {
+        note "$congested rerouted nets have congested guides: full global route"
+        global_route -congestion_iterations 50 -allow_congestion -verbose
+    }
     detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
     for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
         set locked {}
