@@ -108,7 +108,8 @@ proc eco_touched_nets {snapshot} {
 # guides. The incremental global route is given no congestion report file:
 # with one it wrote the report to a file with a garbled name in the working
 # folder. Nets that the router leaves over the antenna ratio get diodes and
-# are routed again, at most twice.
+# are routed again, at most twice, under the congestion allowance: without it
+# the repair marks its guides congested and the router stops (DRT-0352).
 proc eco_route {nets name} {
     global reports
     foreach net $nets {
@@ -119,7 +120,7 @@ proc eco_route {nets name} {
     global_route -end_incremental -allow_congestion
     detailed_route -output_drc $reports/${name}_drc.rpt -drc_report_iter_step 5 -verbose 1
     for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
-        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+        repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10 -allow_congestion
         detailed_route -output_drc $reports/${name}_drc.rpt -drc_report_iter_step 5 -verbose 1
     }
     tee -file $reports/${name}_antennas.txt -quiet check_antennas

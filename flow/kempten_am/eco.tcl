@@ -275,6 +275,12 @@ foreach net $signal_nets {
 global_route -end_incremental -allow_congestion
 global_route -congestion_iterations 50 -allow_congestion -verbose \
     -congestion_report_file $reports/7_eco_congestion.rpt
+
+# The new guides break the antenna rule where the global route stage's had been
+# repaired (246 nets after the detailed route in a rebuild), so they are
+# repaired here as that stage does it.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+check_placement
 global_route -start_incremental
 eco_route $signal_nets 7_eco
 

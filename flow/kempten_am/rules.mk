@@ -156,7 +156,8 @@ $(ECO)/1_synth.v: $(ECO)/1_synth.inputs $(ECO)/design.json
 	    MACRO_LIBS="$(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/lib/$(name)_TT_1p8V_25C.lib)" \
 	    $(YOSYS) -l $(ECO)/logs/1_synth.log -c flow/common/synth.tcl
 
-$(TOP)/8_func_eco.inputs: flow/kempten_am/func_eco.tcl flow/common/extract.tcl $(TOP_ROUTE_COMMON) \
+$(TOP)/8_func_eco.inputs: flow/kempten_am/func_eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl \
+    flow/common/clock_edits.tcl $(TOP_ROUTE_COMMON) \
     $(BANK)/am_bank_tt_025C_1v80.lib $(TOP)/7_eco.odb $(ECO)/1_synth.v
 
 $(TOP)/8_func_eco.odb: $(TOP)/8_func_eco.inputs
