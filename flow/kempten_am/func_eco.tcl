@@ -1,6 +1,3 @@
-# FUNCTIONAL ECO
-# Edits the routed start (7_eco.odb, from the released RTL) to match the
-# synthesis of the patched RTL (ECO_NETLIST). Every start cell keeps its place.
 source flow/common/setup.tcl
 source flow/kempten_am/corners.tcl
 source flow/common/reports.tcl
@@ -9,7 +6,6 @@ set level_dir $::env(LEVEL_DIR)
 set reports $level_dir/reports
 read_db $level_dir/7_eco.odb
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 source flow/common/eco_round.tcl
 source flow/common/clock_edits.tcl
