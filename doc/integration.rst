@@ -63,8 +63,11 @@ start every two cycles. ``cand_data`` is zero whenever ``cand_valid`` is low.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released inside the
-block through a two-stage synchronizer.
+Both resets are active low and may be asserted at any time. Inside the block
+each acts from the first rising edge of its clock after the pin falls and is
+released through a two-stage synchronizer, two edges after the pin rises
+(release 1.4; release 1.3 acted from the pin itself). A candidate launched at
+that first edge leaves whole.
 
 ================ ============================================ ================
 Reset            Minimum low time                             Clock domain
@@ -172,7 +175,10 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/am_bank/``
 and ``build/handoff/kempten_am/``. They come from the final database of each
-level, which is the bank's final stage and the top's ECO stage. The top is
+level, which is the bank's final stage and the top's functional ECO stage. The
+small views (LEF, Liberty and SDC of both levels) are also committed under
+``views/`` by ``make commit-views``, and the top's sign-off checks that every
+rebuild gives the same (``rebuilt``). The top is
 handed off as one hard macro with the four banks and the eight SRAMs inside.
 
 ============== ======= ============================ ==========================================
@@ -180,7 +186,7 @@ View           Target  File in ``build/handoff/L/`` Read back with
 ============== ======= ============================ ==========================================
 GDS            handoff ``am_bank.gds``,             not read back by ``make handoff``. They
                        ``kempten_am.gds``           are copies of ``6_final.gds`` and
-                                                    ``7_eco.gds``, the files that sign-off
+                                                    ``8_func_eco.gds``, the files that sign-off
                                                     reads for DRC and LVS.
 LEF            handoff ``L.lef``                    OpenROAD, with the kit's LEF. The macro
                                                     must have a pin for every port of the
