@@ -1,12 +1,15 @@
-Release 1.3 of kempten-am
-=========================
+Releases of kempten-am
+======================
 
-Release 1.3 is the design at commit ``e135c1e``: the RTL, the
-constraints, the flow that builds both levels from the RTL, the sign-off
-configuration, the project's own checks and the documents, with the top's
-recorded sign-off figures of commit ``6b06cc8``. Views and layouts are
-built, not committed; ``make signoff`` builds them from a clean checkout,
-and ``make handoff`` writes the views that chip integration takes.
+Release 1.3 (commit ``e135c1e``, recorded at ``6b06cc8``) is the released
+design. Release 1.4 is in progress: the RTL of release 1.3 with the patch in
+``eco/``, the constraints, the flow that builds both levels from the RTL and
+makes the patch's change as a functional ECO on the top's routed start, the
+sign-off configurations, the project's own checks and the documents. Views
+and layouts are built, not committed; ``make signoff`` builds them from a
+clean checkout, and ``make handoff`` writes the views that chip integration
+takes. Once released, the small hand-off views are committed under
+``views/``.
 
 Contents
 --------
@@ -14,22 +17,62 @@ Contents
 ============================== ===============================================
 Item                           Where
 ============================== ===============================================
-RTL, ``ROADS`` = 64            ``rtl/``, frozen at ``c796797``, changed since
-                               in ``46335f0`` (core gate and the two gates held
-                               open), ``dec21da`` (the top's group gates) and
-                               ``5aefac3`` (the banks' first flag, the
-                               configuration gate's acknowledge term)
+RTL, ``ROADS`` = 64            ``rtl/``, unchanged since release 1.3 (frozen at
+                               ``c796797``, changed in ``46335f0``,
+                               ``dec21da`` and ``5aefac3``)
+RTL change of release 1.4      ``eco/reset.patch``, which make applies to a
+                               copy (``make eco-rtl``)
 Testbench and model            ``tb/``, ``model/``, unchanged since ``71bd85d``
 Constraints, both modes        ``constraints/``
-Flow, both levels              ``flow/``, ``Makefile``
-Sign-off configuration         ``signoff/``; the locked limits are copied
-                               unchanged
-Own checks and their self-test ``scripts/``, ``make check-selftest``
-Hand-off views                 ``make handoff`` (Integration notes, Hand-off
+Flow, both levels              ``flow/``, ``Makefile``; the functional ECO is
+                               ``flow/kempten_am/func_eco.tcl``
+Sign-off configuration         ``signoff/``: ``kempten_am_eco.toml`` for the
+                               final top, ``kempten_am.toml`` for its routed
+                               start, ``am_bank.toml``; the locked limits are
+                               copied unchanged
+Own checks and their self-test ``scripts/``, ``make check-selftest``,
+                               ``make gate-enable-selftest``
+Hand-off views                 ``views/`` (LEF, Liberty, SDC), ``make handoff``
+                               for the rest (Integration notes, Hand-off
                                views)
 Specification                  Interface of kempten_am, kempten-am plan, bus
                                plan, integration notes, design review
 ============================== ===============================================
+
+Release 1.4
+-----------
+
+Release 1.4 keeps release 1.3's RTL and bank and changes the top:
+
+- Every clock gate's enable now changes only just after a rising edge of its
+  clock (the kempten-am plan, Gate enables at reset; design review, G10). The
+  reset synchronizers' second stage has no clear, so the internal resets act
+  from the first edge after the pin falls; 119 registers that reach a gate
+  enable, or the candidate outputs, reset synchronously; six synchronizer
+  stages keep no reset; ``bank_rst_n`` samples the core reset; the pass gate
+  opens in reset. The change is a patch in ``eco/`` and reaches the layout as
+  a functional ECO on the top's routed start, which keeps every start cell in
+  place (the plan, Functional ECO).
+- ``make gate-enable-check`` finds a gate enable with a path from a reset or
+  a port that passes no register of the gate's clock. It reports 88 findings
+  on 55 of the 332 gates of release 1.3 and none on release 1.4.
+- The top's flow repeats exactly: its objects are ordered by name, not by
+  the timer's handles, and two builds give identical results
+  (``runs/top_repro_02.rst``). The floorplan keeps every macro's pins off
+  the global routing grid, which removed the DRT-1231 stop on the golden
+  copy's pins (``runs/top_drt1231_trace_01.rst``); it moves the bank block up
+  two rows. The ECO's balance measures the bank-pin registers as the flat
+  check does (``runs/top_port_skew_trace_01.rst``).
+
+Release 1.4 has not had its release run. ``make signoff`` in a clean clone
+(release run 07, started at ``9b3d7fe`` and moved to ``2c432dc`` before the
+top's ECO) had built both levels through the top's ECO when the session
+ended; up to the top's final stage it equals build A byte for byte
+(``runs/top_repro_02.rst``). Build A's routed start was signed off once and
+failed on three diode pins over the slew limit, one clock pin over the slew
+limit at tt and the bank's sign-off missing from its folder
+(``runs/top_start_signoff_01.rst``). The README gives what stands.
+
 
 Release 1.3
 -----------
