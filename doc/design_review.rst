@@ -494,3 +494,12 @@ setup +0.181 ns at ss over every gating check (G1), the block beside the pin
 bank rows, none at the block, and detailed routing clean), the bench and gate-level runs passing (G3 to G7), insertion delay
 5.246 ns (G8), top-to-bank skew 0.440 ns (G9, open) and an idle ratio of
 0.124 (G12).
+
+For release 1.4 the covering runs so far gave: ``gate-enable-check`` with 88
+findings on 55 gates of release 1.3's netlists and of the rebuilt start, and
+none on the patched synthesis and on build A's final netlist (G10, K3); the
+bench 16 of 16 on the patched RTL (H1, H3, H5, K4), ``equiv`` and ``rtl`` on
+the ECO's final netlist (K1), ``slack`` +0.064 ns and hold +0.053 ns there
+(H2, H4), and ``clocks`` failing on one clock pin that the start's ECO left
+at 198 ps at tt (H6; ``runs/top_func_eco_02.rst``). The release run of
+release 1.4 has not finished.

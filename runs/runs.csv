@@ -130,3 +130,8 @@ top_release_bars_04,kempten_am,signoff,0.181,0.000,0.053,,0,157001,6b06cc8
 bank_release_bars_04,am_bank,signoff,0.104,0.000,0.047,,0,167580,6b06cc8
 release_run_06,kempten_am,release,0.181,,0.047,,0,,e135c1e
 top_eco_repeat_01,kempten_am,eco,,,,,,,ddb8d0a
+top_drt1231_trace_01,kempten_am,eco,,,,,,,e6dd67a
+top_func_eco_01,kempten_am,func_eco,0.185,,0.056,,0,158701,3a0e540
+top_repro_02,kempten_am,final,,,,62,0,,2c432dc
+top_start_signoff_01,kempten_am,signoff,0.066,0.000,0.051,,0,159910,2c432dc
+top_func_eco_02,kempten_am,func_eco,0.064,0.000,0.053,,0,161610,2c432dc

@@ -8,37 +8,72 @@ most two candidates per bunch crossing. A SEC-DED golden copy in a 512x32 SRAM
 scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 8-bit ring at 40 MHz loads the tables and registers.
 
-![routed top after its ECO (release run 06)](runs/kempten_am_eco_09.png)
+![routed top after its functional ECO (build A of release 1.4)](runs/kempten_am_func_eco_01.png)
 
 ## Status
 
 Release 1.3 (doc/release.rst) is the released design, and both of its levels
 are signed off: `make signoff` from a clean checkout of commit `e135c1e` at 8
-threads gave SIGNOFF PASS for `am_bank` and SIGNOFF OPEN for `kempten_am`,
-on its recorded figures alone; once `signoff run --record` had renewed them,
-`signoff run --release` gave SIGNOFF PASS on both levels on the same build
-(runs/release_run_06.rst, runs/top_release_bars_04.rst). The figures in the table below are release
-1.3's. Release 1.3 rebuilds the top's clock tree for idle power (the
-kempten-am plan, Top tree and balance and Top clock groups): every top clock
-gate stands beside the root with a subtree of its own, the top's formerly
-free registers and the SRAM clock pins stand behind group gates, and the
-banks get the hit bus's `first` only after a crossing with hits. The
-idle-to-full power ratio fell from 0.233 (release 1.2) to 0.124.
+threads gave SIGNOFF PASS for `am_bank` and, once `signoff run --record` had
+renewed the top's recorded figures, `signoff run --release` gave SIGNOFF
+PASS on both levels (runs/release_run_06.rst, runs/top_release_bars_04.rst).
+The figures in the table below are release 1.3's.
+
+Release 1.4 is in progress and not released. It fixes the clock-gate
+enables at reset (design review, G10; the kempten-am plan, Gate enables at
+reset) by a patch in `eco/` that a functional ECO carries onto the top's
+routed start (the plan, Functional ECO), and makes the top's build repeat
+exactly. What stands now:
+
+- The RTL change and its check: `make gate-enable-check` reports 88 findings
+  on 55 of the 332 clock gates of release 1.3's netlists, and of the rebuilt
+  start, and none on the patched RTL's synthesis. On the patched RTL the
+  bench passes 16 of 16, coverage is 100%, and mutants are caught at 100%
+  and 90% (control); CI passed at `a9ab68b` in 15 min.
+- The top's build repeats: two builds from empty build folders at 8 threads
+  gave byte-identical databases, DEF, netlists and SPEF for both levels up
+  to the top's final stage and through its ECO's first extraction
+  (runs/top_repro_02.rst). The rest of the ECO's log matched as far as the
+  second run had come when the session ended.
+- The routed start (build A's `7_eco`, release 1.3's RTL on the new
+  floorplan) was signed off once: SIGNOFF FAIL, 26 groups passed, setup
+  +0.066 ns, hold +0.051 ns, with three diode pins of one net at 0.94 ns of
+  slew, one clock pin at 198 ps at tt, and `lvs` and `levels` waiting for the
+  bank's own sign-off in that folder (runs/top_start_signoff_01.rst).
+- The functional ECO passed `equiv`, `rtl`, `structure`, `slack`, `clocks`,
+  `routing`, `antenna` and `placement` on release 1.3's own routed top, with
+  245 cells added and none removed, resized or moved
+  (runs/top_func_eco_01.rst). On build A's start it passed `frozen` (252
+  cells added, none removed, resized or moved), `equiv`, `rtl`,
+  `structure`, `crossings`, `slack` (+0.064 ns, hold +0.053 ns),
+  `electrical`, `routing`, `antenna`, `placement` and `faults` (the gate
+  check fails on the start's netlist), and failed `clocks` on the start's one
+  clock pin at 200.6 ps at tt; `drc`, `lvs` and the rest were not run on it
+  (runs/top_func_eco_02.rst).
+- Not done: the release run of release 1.4 (`make signoff` in a clean
+  clone) had built both levels through the top's ECO when the session ended,
+  so no full sign-off, `--record`, `--release` or hand-off of release 1.4
+  exists, and `views/` holds no committed views yet, so the `rebuilt` group
+  of `signoff/kempten_am_eco.toml` cannot pass.
 
 Open: the plan's port register skew between the top's registers at the
-bank pins and the banks' port registers (0.440 ns at ss against 0.2 ns) and
-between banks (0.215 ns), open since release 1.0; sign-off's own port
-register skew passes at both levels. Each open item stands in
-`signoff/pending` with its figure, attempts and cause.
+bank pins and the banks' port registers (0.440 ns at ss in release 1.3
+against 0.2 ns) and between banks (0.215 ns), open since release 1.0;
+sign-off's own port register skew passes at both levels. Each open item
+stands in `signoff/pending` with its figure, attempts and cause.
 
 Release 1.2 (commit `cde4e50`, runs/release_run_04.rst) stays buildable as it
-is; its top had the free trunk and an idle ratio of 0.233.
+is; its top had the free trunk and an idle ratio of 0.233. Release 1.3's
+commit `e135c1e` stays buildable as it is too; its top's ECO ordered its
+registers by memory address, so a rebuild need not equal the released
+layout.
 
 RTL freeze: the RTL was frozen at commit `c796797` with `ROADS` = 64. It was
 changed since for the idle-power and insertion-delay records: in commit
 `46335f0` (the bank's core gate and the two gates held open, in release 1.2),
 and for release 1.3 in `dec21da` (the top's group gates) and `5aefac3` (the
-banks' first flag, the configuration gate's acknowledge term). The outline
+banks' first flag, the configuration gate's acknowledge term). Release 1.4
+leaves `rtl/` as it is and changes it by `eco/reset.patch`. The outline
 derivation is in the plan (kempten-am plan, Sizing), and both dies are under
 their outline goals (bank 307,315 um2 of 309,000, top 5.501 mm2 of 5.53).
 
@@ -87,7 +122,9 @@ each run that decided something has a record in `runs/`.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks (flat timing, budgets, clocks, floorplan, power ratio) |
 | `tests/` | scan shift simulation, floorplan check, four-state check, vector files |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `eco/` | RTL changes to the released design, as patches that make applies to a copy |
+| `views/` | the small hand-off views of both levels (LEF, Liberty, SDC), generated by `make commit-views` |
+| `signoff/` | sign-off configurations (the top's final layout, its routed start, the bank), locked limits and open items |
 | `doc/` | plan, interface note, bus plan, integration notes, review table |
 | `runs/` | run table, run records, pictures and report excerpts |
 
@@ -96,7 +133,7 @@ each run that decided something has a record in `runs/`.
 The project needs the installed `signoff` command, which is its sign-off: only
 `SIGNOFF PASS` is signed off. It also needs Yosys with `read_slang`, OpenROAD,
 OpenSTA, Verilator 5, Icarus Verilog, KLayout with its Python module, Python
-3.11 with pytest, GNU make and jq, and the sky130A PDK with `sky130_fd_sc_hd`
+3.11 with pytest, GNU make, jq and patch, and the sky130A PDK with `sky130_fd_sc_hd`
 and the sky130 SRAM macros under `$PDK_ROOT`.
 
 ## Use
@@ -107,15 +144,20 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's tests, the four-state check, the bank flow through global
 placement with its constraint, supply and floorplan checks, the top's sign-off
-groups `lock`, `design`, `bench`, `mutants` and `coverage`, the bank's `lock` and
-`design`, the early sign-off run of each level and the self-test of the
-project's own checks.
+groups `lock`, `design`, `bench`, `mutants` and `coverage` on the released RTL
+and again on the patched RTL of `eco/`, the bank's `lock` and `design`, the
+early sign-off run of each level and the self-test of the project's own
+checks, the clock-gate enable check among them.
 
 Other targets:
 
     make synth            # both levels
     make bank-final       # am_bank to GDS
     make top-gds          # kempten_am to GDS
+    make top-eco          # the top's routed start, from the released RTL
+    make top-func-eco     # the functional ECO on it, from the patched RTL (make eco-rtl, eco-synth)
+    make gate-enable-check  # every clock-gate enable from registers of its clock, on the final netlists
+    make handoff-views    # LEF, Liberty and SDC of both levels; make commit-views copies them to views/
     make signoff          # both levels from a clean checkout, sign-off and own checks
     make handoff          # LEF, Liberty, netlists, SPEF, SDC and GDS of both levels, read back
     make check-selftest   # each own check on a bad input
@@ -127,26 +169,25 @@ redoes itself when the content of its inputs changes.
 
 ## Known weaknesses
 
-- Release 1.3 leaves the plan's port register skew open: the top's
-  registers at the bank pins stand up to 0.440 ns from the banks' port
+- The plan's port register skew is open: in release 1.3 the top's
+  registers at the bank pins stood up to 0.440 ns from the banks' port
   registers (the candidate's bitmap registers behind u_bank3's returns),
-  against 0.2 ns; the ECO's balance measured its own worst at 0.181 ns, and
-  the difference is not traced (`signoff/pending`).
-- The top's ECO does not repeat itself exactly. Its first round sorted the
-  port registers on the timer's pin handles, which name memory addresses,
-  so the order of its clock edits changed from run to run: from one
-  database at 8 threads, the trial build and the release run moved the same
-  port registers in another order and ended on different layouts (hold
-  before the last round -0.658 and -0.279 ns, both closed after it;
-  runs/top_eco_split_01.rst, runs/release_run_06.rst). Rebuilt from
-  `e135c1e`, the top need not equal the released layout; the trial build's
-  other layout passed sign-off's parasitics, slack, clocks, electrical and
-  routing groups, and no other group was run on it. Sorted by name, the first rounds
-  repeated exactly in two runs, but the last round's detailed route then
-  stopped in both with DRT-1231 (a golden SRAM pin without an access
-  point), and a retry that rerouted the pin's net stopped on the SRAM's
-  next pin each time, so that order was taken back out
-  (runs/top_eco_repeat_01.rst).
+  against 0.2 ns. The ECO's balance had measured its own worst at 0.181 ns
+  on estimated wires, with a late arrival, without the top's own port
+  registers and with the bank's table timed from an ideal edge; it now
+  measures as the flat check does, and the estimated wires are the one
+  difference left (runs/top_port_skew_trace_01.rst, `signoff/pending`).
+- Release 1.3's top ECO did not repeat itself exactly: it sorted its port
+  registers on the timer's pin handles, which name memory addresses
+  (runs/top_eco_split_01.rst, runs/release_run_06.rst). The flow now orders
+  by name (runs/top_eco_repeat_01.rst). The name order had made the last
+  round stop with DRT-1231 on the golden copy's pins; the likely cause, a
+  global routing grid line 0.17 um inside those pins, was traced on the
+  layout but not confirmed in the router itself, and the floorplan now keeps
+  every macro's pins 0.5 um off the grid (runs/top_drt1231_trace_01.rst).
+  That moved the bank block up two rows, so the top of release 1.4 is not
+  release 1.3's layout, and on it the ECO's first round needed a full global
+  route (DRT-0352 from the incremental one) and a guide-level antenna repair.
 - The ECO's last round judges a new clock stage for a port register on
   estimated wires, as the balance does; the released top's one such stage
   came out within the limits once routed.
@@ -158,11 +199,24 @@ redoes itself when the content of its inputs changes.
   and are balanced as a branch; the kit's model drives read data to X one
   time unit after a rising edge, and its Liberty has only falling-edge arcs
   (design review, G3).
-- The configuration gate's reset term falls with `rst_n` at once and can
-  pass a runt pulse to the configuration group and the SRAM port-0 clocks
-  if it falls just before a rising edge; no timing check covers it (design
-  review, G10). The candidate's parity error flags stay free, and the bench
+- Release 1.4 brings every reset to the clock-gate enables through registers
+  of the gates' clock (design review, G10). The reset synchronizers' second
+  stage now samples the first stage's asynchronous fall, so a pin that falls
+  within its setup and hold window can leave it metastable, and the
+  registers that keep a clear then see a slow fall; the plan argues the risk
+  small, and no run measures it. A ring reset that falls while the node
+  launches a request can still let the core take that request (design
+  review, K5). The functional SDC's reset comment describes the start's
+  synchronizer and is left as it is, so that the start rebuilds from the
+  released flow. The candidate's parity error flags stay free, and the bench
   cannot reach a return with bad parity (G4).
+- Mutants of the patched RTL that the bench leaves: 100 (the scrubber slot's
+  new synchronous reset value 7 read as 6), listed; 105 (the configuration
+  gate's event term stuck at 1), proved unobservable with abc pdr on the
+  patched RTL (tests/proofs/eco_config_gate_mutants.sby). A mutant of the
+  pass gate's new reset term held at 0 is observable (the hit gate's status
+  bit reads 1 after a reset taken while `run` is clear) but was not drawn in
+  the sign-off runs; the locked bench does not cover that case.
 - The bank output budgets hold because the top's ECO repairs its side of
   each path against the budget edge. The top's flow before the ECO does not
   time against that edge, so a change that moves the ECO's starting point
@@ -175,16 +229,17 @@ redoes itself when the content of its inputs changes.
   (runs/top_port_balance_01.rst). The bank's final ECO route stops with
   DRT-0352 where its incremental global route finds overflow, which a bank
   built with other budgets met (runs/bank_budget_02.rst).
-- In release 1.1 the top's flow repeated itself: rebuilt from its
-  floorplan with the same inputs at 8 threads it gave an identical DEF,
-  netlist and SPEF (runs/top_repro_01.rst). In release 1.3 the stages up to
-  the final one still do (identical DEFs in release runs 05 and 06), and the
-  ECO does not (above). The working build had been made stage by stage
-  with earlier scripts. In release 1.2 the ECO of the clean release run and
-  that of the trial build, from identical inputs and scripts that differ
-  only in how a table is read, gave the same netlist but one wire whose via
-  stands 0.68 um apart, which moved one flat hold figure by 0.002 ns
-  (runs/release_run_04.rst); the cause was not traced.
+- Two builds of release 1.4's flow from empty folders gave byte-identical
+  databases up to the top's final stage and its ECO's first extraction
+  (runs/top_repro_02.rst); the rest of the ECO, the functional ECO and the
+  GDS were not compared, since the second build had not finished them. In
+  release 1.2 two ECO runs from identical inputs once gave one via 0.68 um
+  apart (runs/release_run_04.rst); the cause was not traced.
+- On the new floorplan the top's ECO is slower to close: its detailed route
+  needed up to 57 iterations, its last round ended at setup +0.066 ns, and it
+  left one clock pin at 198 ps at tt, which the functional ECO does not
+  touch (runs/top_start_signoff_01.rst). The functional ECO's slew repair
+  can put a second buffer behind its first on one net.
 - The top's flow took the grouped netlist without edits made for it: the
   ECO now finds unbuffered output ports by query and the tree holds its new
   buffers inside the core. After a one-line RTL change in release 1.2's
