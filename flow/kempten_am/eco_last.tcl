@@ -137,6 +137,96 @@ set_global_routing_layer_adjustment met4 0.10
 set_global_routing_layer_adjustment met5 0.10
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2 */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2}]
 
+# CLOCK EDGES AT THE TYPICAL CORNER
+# Sign-off holds the clock pins of registers and clock gates (the macros'
+# aside) within 0.15 ns of slew at tt. The balance judges a new buffer's wire
+# from its half-perimeter at 0.18 fF/um and without resistance: routed, the
+# 405 um wire from eco_port_balance_8 to u_scrub.bus_valid_reg took 151 fF
+# and gave that one clock pin a 0.198 ns edge at tt (0.315 ns at ss) on
+# build A of release 1.4, which the slew checks below, against the cells'
+# own limits at ss, do not see. Every such pin is measured at tt. Where one
+# is over 0.145 ns and a weak clock buffer drives it, that buffer becomes a
+# clkbuf_16. Where at most four pins of one net are over and each stands
+# more than 100 um from the driver, a long wire is what slows them: a
+# clkbuf_4 of their own beside them (beside their centre) cuts it off. The
+# rest are listed and left to sign-off's judgement: in the same trial the
+# 19 gates on the top's clock root read 0.149 or 0.150 ns, and a stage in
+# front of all of them would move every gated clock.
+set clock_slew_limit 0.145
+proc clock_sink_pins {} {
+    global block
+    set pins {}
+    foreach pin [all_registers -clock_pins] {
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+            lappend pins $pin
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[string match sky130_fd_sc_hd__*dlclkp* [[$inst getMaster] getName]]} {
+            lappend pins [sta_pin [$inst findITerm CLK]]
+        }
+    }
+    return [by_name $pins]
+}
+proc clock_pins_over_tt {} {
+    global corners clock_slew_limit
+    set keys(-scenes) [lsearch -inline -glob $corners tt_*]
+    set scenes [sta::parse_scenes_or_all keys]
+    set over {}
+    foreach pin [clock_sink_pins] {
+        set slew 0.0
+        foreach vertex [$pin vertices] {
+            foreach rf {rise fall} {
+                set text [$vertex slew_scenes_string $rf $scenes max 0 4]
+                if {![string is double -strict $text]} {
+                    error "clock pin [get_full_name $pin]: no slew at tt ($text)"
+                }
+                set slew [expr {max($slew, $text)}]
+            }
+        }
+        if {$slew > $clock_slew_limit} {
+            lappend over [list $pin $slew]
+        }
+    }
+    return $over
+}
+set clock_stage_index 0
+proc repair_clock_pins {over} {
+    global clock_stage_index dbu
+    set groups [dict create]
+    foreach item $over {
+        lassign $item pin slew
+        puts [format "clock pin %s: %.3f ns at tt" [get_full_name $pin] $slew]
+        dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {name pins} $groups {
+        set driver [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            puts "clock net $name: no single driver, left"
+            continue
+        }
+        set inst [[sta::sta_to_db_pin $driver] getInst]
+        if {[regexp {^sky130_fd_sc_hd__clkbuf_[124]$} [[$inst getMaster] getName]]} {
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+            puts "clock net $name: driver [$inst getName] is now a clkbuf_16"
+            continue
+        }
+        lassign [pin_location $driver $dbu] driver_x driver_y
+        set near [lmap pin $pins {
+            lassign [pin_location $pin $dbu] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > 100} continue
+            set pin
+        }]
+        if {[llength $pins] > 4 || $near ne ""} {
+            puts "clock net $name: [llength $pins] pins over, [llength $near] within 100 um of the driver, left"
+            continue
+        }
+        insert_stage $pins eco_clock_edge_$clock_stage_index sky130_fd_sc_hd__clkbuf_4
+        puts "clock net $name: eco_clock_edge_$clock_stage_index in front of [llength $pins] pins"
+        incr clock_stage_index
+    }
+}
+
 # HOLD AND SLEW ON THE BALANCED CLOCKS
 # The second round balances clocks on estimated wires and repairs before
 # those wires are routed. In the first trials of the balance on the release
@@ -163,11 +253,13 @@ for {set round 0} {$round < 2} {incr round} {
     puts [format "before last round %d: setup %.3f ns, hold %.3f ns, %d slew or capacitance pins over" \
         $round $setup $hold $over]
     puts $electrical
+    set clock_over [clock_pins_over_tt]
+    puts [format "clock pins over %.3f ns of slew at tt: %d" $clock_slew_limit [llength $clock_over]]
     set offsets [port_register_offsets]
     set late [lmap item $offsets {if {[lindex $item 1] <= 0.42} continue; set item}]
     puts [format "port registers: %d, %+.3f to %+.3f ns from the mean at ss, %d over +0.42 ns" [llength $offsets] \
         [lindex $offsets end 1] [lindex $offsets 0 1] [llength $late]]
-    if {$setup >= 0.02 && $hold >= 0.02 && $over == 0 && $late eq ""} {
+    if {$setup >= 0.02 && $hold >= 0.02 && $over == 0 && $late eq "" && $clock_over eq ""} {
         break
     }
     set snapshot [eco_snapshot]
@@ -195,6 +287,8 @@ for {set round 0} {$round < 2} {incr round} {
         }
     }
 
+    repair_clock_pins $clock_over
+
     # The port registers are measured again after the swap, since a weak
     # driver in front of them puts them late (pin_valid at +2.2 ns).
     foreach item [port_register_offsets] {
@@ -218,8 +312,9 @@ for {set round 0} {$round < 2} {incr round} {
     extract_apart $level_dir/7_eco_hold$round
 }
 set offsets [port_register_offsets]
-puts [format "after the last round: setup %.3f ns, hold %.3f ns, port registers %+.3f to %+.3f ns from the mean at ss" \
-    [worst_slack -max] [worst_slack -min] [lindex $offsets end 1] [lindex $offsets 0 1]]
+puts [format "after the last round: setup %.3f ns, hold %.3f ns, port registers %+.3f to %+.3f ns from the mean at ss,\
+    %d clock pins over %.3f ns of slew at tt" [worst_slack -max] [worst_slack -min] [lindex $offsets end 1] \
+    [lindex $offsets 0 1] [llength [clock_pins_over_tt]] $clock_slew_limit]
 eco_finish
 write_db $level_dir/7_eco.odb
 write_def $level_dir/7_eco.def

@@ -116,18 +116,26 @@ top-eco: $(TOP)/7_eco.odb $(TOP)/7_eco.gds $(TOP)/reports/7_eco.png
 
 TOP_ECO_ENV := $(TOP_ROUTE_ENV) CORNERS="ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80"
 
-$(TOP)/7_eco.inputs: flow/kempten_am/eco.tcl flow/kempten_am/eco_last.tcl flow/kempten_am/port_registers.tcl \
-    flow/kempten_am/port_balance.tcl flow/kempten_am/balance_procs.tcl flow/kempten_am/port_budget.tcl \
+# The ECO's first rounds (eco.tcl) end with the balanced database; its last
+# round (eco_last.tcl) is a stage of its own, redone alone when only it changes.
+ECO_COMMON := flow/kempten_am/port_registers.tcl flow/kempten_am/balance_procs.tcl flow/kempten_am/port_budget.tcl \
     flow/common/eco_round.tcl flow/common/extract.tcl flow/common/clock_edits.tcl $(TOP_ROUTE_COMMON) \
-    $(BANK)/am_bank_tt_025C_1v80.lib $(BANK)/am_bank_port_latency.tsv $(BANK)/am_bank_port_budget.tsv $(TOP)/6_final.odb
+    $(BANK)/am_bank_tt_025C_1v80.lib $(BANK)/am_bank_port_latency.tsv $(BANK)/am_bank_port_budget.tsv
+TOP_ECO_RUN := $(TOP_ECO_ENV) BANK_PORT_LATENCY=$(BANK)/am_bank_port_latency.tsv BANK_PORT_BUDGET=$(BANK)/am_bank_port_budget.tsv
+
+$(TOP)/7_eco_balanced.inputs: flow/kempten_am/eco.tcl flow/kempten_am/port_balance.tcl $(ECO_COMMON) $(TOP)/6_final.odb
+
+$(TOP)/7_eco_balanced.odb: $(TOP)/7_eco_balanced.inputs
+	$(TOP_ECO_RUN) $(OPENROAD) -log $(TOP)/logs/7_eco.log flow/kempten_am/eco.tcl
+
+$(TOP)/7_eco.inputs: flow/kempten_am/eco_last.tcl $(ECO_COMMON) $(TOP)/7_eco_balanced.odb
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.inputs
-	$(TOP_ECO_ENV) BANK_PORT_LATENCY=$(BANK)/am_bank_port_latency.tsv BANK_PORT_BUDGET=$(BANK)/am_bank_port_budget.tsv $(OPENROAD) -log $(TOP)/logs/7_eco.log flow/kempten_am/eco.tcl
-	$(TOP_ECO_ENV) BANK_PORT_LATENCY=$(BANK)/am_bank_port_latency.tsv BANK_PORT_BUDGET=$(BANK)/am_bank_port_budget.tsv $(OPENROAD) -log $(TOP)/logs/7_eco_last.log flow/kempten_am/eco_last.tcl
+	$(TOP_ECO_RUN) $(OPENROAD) -log $(TOP)/logs/7_eco_last.log flow/kempten_am/eco_last.tcl
 
 # FUNCTIONAL ECO
-# The RTL and the flow above stay as they were released, so that make rebuilds
-# the routed start. Each change to the RTL is a patch in eco/, applied to a
+# The RTL stays as it was released, and the flow above builds the routed start
+# from it. Each change to the RTL is a patch in eco/, applied to a
 # copy, and the functional ECO stage edits the routed start to match the
 # copy's synthesis.
 ECO := $(BUILD)/eco
