@@ -372,24 +372,31 @@ proc new_loads_of {pin_name} {
     return $loads
 }
 
+# The report lists a driver and its loads each on a line of their own, all
+# from before the first buffer: a pin that an earlier line has buffered is
+# passed over, where it had taken a second buffer behind the first (seven
+# buffers, three of them chained, on build A). Each buffer cell is named apart
+# from its net at once, as eco_finish would name it, since an instance that
+# shares its net's name is misread from the SPEF of the next extraction
+# (STA-1652), and the repair's timing then ran without those nets' wires.
 tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
 set buffered 0
-set buffered_drivers {}
+set handled {}
 set snapshot [eco_snapshot]
 global_route -start_incremental
 foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $electrical] {
     set name [string map {[ \\[ ] \\]} $name]
     set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
+    if {[llength $pin] != 1 || [get_full_name $pin] in $handled} {
         continue
     }
     if {[get_property $pin direction] eq "input"} {
         set pin [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     }
-    if {[get_full_name $pin] in $buffered_drivers} {
+    if {[get_full_name $pin] in $handled} {
         continue
     }
-    lappend buffered_drivers [get_full_name $pin]
+    lappend handled [get_full_name $pin]
     set loads [new_loads_of [get_full_name $pin]]
     if {[llength $loads] == 0 && [get_property [get_pins $name] direction] eq "input"} {
         set loads [get_pins $name]
@@ -398,9 +405,13 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0
         note "over the limit at $name, with no new gate on its net"
         continue
     }
+    foreach load $loads {
+        lappend handled [get_full_name $load]
+    }
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
         -location [inside_core {*}[pins_centre $loads]] -buffer_name eco_reset_buffer -net_name eco_reset_buffer
     set buffer [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+    $buffer rename [$buffer getName]_cell
     lappend new_cells $buffer
     incr buffered
     note "buffer [$buffer getName] in front of [llength $loads] loads, from [get_full_name $pin]"
