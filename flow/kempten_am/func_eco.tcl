@@ -375,10 +375,11 @@ proc new_loads_of {pin_name} {
 # The report lists a driver and its loads each on a line of their own, all
 # from before the first buffer: a pin that an earlier line has buffered is
 # passed over, where it had taken a second buffer behind the first (seven
-# buffers, three of them chained, on build A). Each buffer cell is named apart
-# from its net at once, as eco_finish would name it, since an instance that
-# shares its net's name is misread from the SPEF of the next extraction
-# (STA-1652), and the repair's timing then ran without those nets' wires.
+# buffers, three of them chained, on build A). The buffer and its net take
+# names of their own, since an instance that shares its net's name is misread
+# from the SPEF of the next extraction (STA-1652), and the repair's timing then
+# ran without those nets' wires. Renamed after insertion, the cell was lost to
+# the detailed router (DRT-0297).
 tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
 set buffered 0
 set handled {}
@@ -409,9 +410,8 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0
         lappend handled [get_full_name $load]
     }
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
-        -location [inside_core {*}[pins_centre $loads]] -buffer_name eco_reset_buffer -net_name eco_reset_buffer
+        -location [inside_core {*}[pins_centre $loads]] -buffer_name eco_reset_buffer -net_name eco_reset_net
     set buffer [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
-    $buffer rename [$buffer getName]_cell
     lappend new_cells $buffer
     incr buffered
     note "buffer [$buffer getName] in front of [llength $loads] loads, from [get_full_name $pin]"
