@@ -717,6 +717,20 @@ clkbuf_16, and release 1.3 reaches its registers 2.803 to 5.246 ns after the
 pin at ss (project_checks_13, ``runs/release_run_06.rst``); the latest are
 the configuration group's, whose subtree spans the die.
 
+Sign-off holds the clock pins of the registers and clock gates within
+0.15 ns of slew at tt, a corner at which the ECO's slew checks, against the
+cells' own limits at ss, look at nothing. The ECO's second round judges a
+new buffer's wire from its half-perimeter at 0.18 fF/um, and on the floorplan
+of release 1.4 one such wire, 405 um from a clkbuf_16 to
+``u_scrub.bus_valid_reg``, took 151 fF once routed and left that pin at
+0.198 ns at tt. The ECO's last round therefore measures every such pin at tt
+after each extraction. A pin over 0.145 ns behind a weak clock buffer gets a
+clkbuf_16 in that buffer's place; at most four pins of one net, each more than
+100 um from a strong driver, get a clkbuf_4 of their own beside them, which
+cuts the long wire off the pins. Pins near their driver are left: the 19
+gates on the root net read 0.147 ns, and a stage in front of them would move
+every gated clock (``runs/release_run_08.rst``).
+
 The hit bus registers stand behind three gates: the superstrip bits behind
 the superstrip gate, the valid bits behind the lookup gate and the first bit
 on the free tree. Each of these subtrees now starts in the block and runs to
@@ -888,7 +902,9 @@ New cells go on free sites next to their flops with every start cell locked,
 the fill gives way and is placed again, and only the nets that the edits
 touched are routed again. Diodes for a net over the antenna ratio are placed
 with every other cell locked. After extraction a net over the slew or
-capacitance limit gets a buffer in front of its new gates, and hold misses
+capacitance limit gets one buffer in front of its new gates (each net
+once, and the buffer named apart from its net, so that the next
+extraction's SPEF reads back), and hold misses
 get delay buffers in front of their endpoints, so that no start cell changes.
 
 The clock tree is not touched. No new cell is a register, so the scan chains

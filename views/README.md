@@ -1,11 +1,13 @@
 # Hand-off views
 
 The LEF, Liberty (ss, tt and ff) and SDC (func and shift) views of `am_bank`
-and `kempten_am`, as integration takes them, will stand here. They are
-generated files: `make handoff-views` builds them from the final database of
-each level, and `make commit-views` copies them here. The top's sign-off
-compares every rebuild with these copies (`rebuilt` in
-`signoff/kempten_am_eco.toml`).
+and `kempten_am`, as integration takes them. They are generated files, and
+none is edited by hand: `make handoff-views` builds them from the final
+database of each level (`flow/handoff/`), and `make commit-views` copies them
+here. The top's sign-off compares every rebuild with these copies (`rebuilt`
+in `signoff/kempten_am_eco.toml`); Liberty and LEF carry no comment of their
+own that says so, since a header added here would differ from every rebuild.
 
-None is committed yet: they are to be copied from the clean release run of
-release 1.4, which has not finished.
+The copies here come from build A of release 1.4 at commit `dc30cfe`
+(runs/release_run_08.rst), whose views equal byte for byte those of the
+release run built beside it from another empty build folder.
