@@ -243,13 +243,22 @@
      else
 --- a/rtl/am_reset_sync.sv
 +++ b/rtl/am_reset_sync.sv
-@@ -1,4 +1,4 @@
+@@ -1,5 +1,12 @@
 -// Reset synchronizer with asynchronous assertion and two-edge release.
-+// Reset synchronizer that asserts at the first edge and releases after two.
- module am_reset_sync (
+-module am_reset_sync (
++// Reset synchronizer with two-edge release. With EDGE_ASSERT set, the reset
++// asserts just after the first edge after the pin falls; without it, at once.
++module am_reset_sync #(
++  // A domain whose clock gates take the reset in their enables sets it, so
++  // that every gate enable and every asynchronous clear in the domain changes
++  // only just after an edge. A domain without clock gates keeps the
++  // asynchronous assertion, which clears its outputs while the pin is low.
++  parameter bit EDGE_ASSERT = 1'b0
++) (
    input  logic clk,
    input  logic rst_pin_n,
-@@ -17,12 +17,11 @@
+   input  logic scan_en,
+@@ -17,12 +24,19 @@
      end
    end
  
@@ -257,13 +266,19 @@
 -    if (!rst_pin_n) begin
 -      sync_stage2 <= 1'b0;
 -    end else begin
--      sync_stage2 <= sync_stage1;
--    end
-+  // The second stage has no asynchronous clear, so the reset asserts just
-+  // after the first edge after the pin falls. Every clock gate enable and every
-+  // asynchronous clear in the domain then changes only just after an edge.
-+  always_ff @(posedge clk) begin : stage2
-+    sync_stage2 <= sync_stage1;
++  if (EDGE_ASSERT) begin : g_edge
++    // No asynchronous clear: the stage samples the first stage's fall.
++    always_ff @(posedge clk) begin : stage2
+       sync_stage2 <= sync_stage1;
+     end
++  end else begin : g_pin
++    always_ff @(posedge clk or negedge rst_pin_n) begin : stage2
++      if (!rst_pin_n) begin
++        sync_stage2 <= 1'b0;
++      end else begin
++        sync_stage2 <= sync_stage1;
++      end
++    end
    end
  
    // Hold the reset inactive during shift so scan flops keep their load.
@@ -309,7 +324,18 @@
        corrected <= 1'b0;
 --- a/rtl/kempten_am.sv
 +++ b/rtl/kempten_am.sv
-@@ -38,12 +38,10 @@
+@@ -24,7 +24,9 @@
+   logic bank_rst_n;
+   logic ring_alive;
+ 
+-  am_reset_sync u_core_reset (
++  // The core domain has clock gates whose enables take its reset (design
++  // review, G10); the ring domain has none.
++  am_reset_sync #(.EDGE_ASSERT(1'b1)) u_core_reset (
+     .clk       (clk),
+     .rst_pin_n (rst_n),
+     .scan_en   (scan_en),
+@@ -38,12 +40,10 @@
      .rst_n     (ring_rst_sync_n)
    );
  
