@@ -351,8 +351,8 @@ rising clock edge could not be established (G3).
        configuration group and the SRAM port-0 clocks if it falls just before
        a rising edge. No timing check covers it.
      - low
-     - Release 1.4 (Gate enables at reset): the synchronizers' second stage has
-       no clear, every register that reaches a gate enable resets
+     - Release 1.4 (Gate enables at reset): the core reset synchronizer's
+       second stage has no clear, every register that reaches a gate enable resets
        synchronously, ``bank_rst_n`` is a plain register and the pass gate
        gets a reset term. Made as a functional ECO on the routed top. The
        check found the same hazard at 55 of the 332 gates of release 1.3.
@@ -452,9 +452,9 @@ rising clock edge could not be established (G3).
      - ``gate-enable-check``; ``slack``
    * - K4
      - The interface note and the plan still said that the reset acts from the
-       pin. It now acts from the first edge after the pin falls: a write taken
-       before that edge is issued at it and completes, and ``ring_dout`` reads
-       0x00 from the second ring edge.
+       pin. The core reset now acts from the first edge after the pin falls: a
+       write taken before that edge is issued at it and completes. The ring
+       reset acts from the pin again (K8).
      - medium
      - Interface note (Resets) and plan (Resets, Gate enables at reset)
        amended. The SDC's reset comment describes the start's synchronizer and
@@ -479,6 +479,18 @@ rising clock edge could not be established (G3).
      - low
      - One patch, of the final form.
      - ``make eco-rtl``, the ECO stage
+   * - K8
+     - Found by sign-off's gate-level simulation, not by the review: with the
+       ring's second synchronizer stage sampling as the core's does,
+       ``ring_dout`` still read 0xff one ring cycle into the first ring reset
+       when the registers started at ones or at random, where the interface
+       clears it while the pin is held. The zero-delay RTL bench starts at
+       zero and cannot see it.
+     - medium
+     - The ring domain has no clock gate, so its synchronizer keeps the
+       asynchronous assertion (``am_reset_sync`` without ``EDGE_ASSERT``);
+       only the core's samples the first stage.
+     - ``gatesim`` (``+test=ecc`` from ones and a random start state)
 
 In the release run of the root-gated top (``runs/release_run_05.rst``) the
 covering runs gave: the strip gate's enable -0.201 ns at ss (G1, open), the

@@ -64,10 +64,11 @@ Resets
 ------
 
 Both resets are active low and may be asserted at any time. Inside the block
-each acts from the first rising edge of its clock after the pin falls and is
-released through a two-stage synchronizer, two edges after the pin rises
-(release 1.4; release 1.3 acted from the pin itself). A candidate launched at
-that first edge leaves whole.
+the core reset acts from the first rising edge of ``clk`` after ``rst_n``
+falls (release 1.4; release 1.3 acted from the pin itself), and the ring
+reset from the pin; each is released through a two-stage synchronizer, two
+edges after the pin rises. A candidate launched at the core reset's first
+edge leaves whole.
 
 ================ ============================================ ================
 Reset            Minimum low time                             Clock domain

@@ -338,9 +338,9 @@ Resets
 ------
 
 Both resets are active low and asserted asynchronously: the pin may fall at
-any time. Each acts inside kempten_am from the first rising edge of its clock
-after the pin falls, and is released through a synchronizer, two edges after
-the pin rises. The hit
+any time. The core reset acts inside kempten_am from the first rising edge of
+``clk`` after ``rst_n`` falls, and the ring reset from the pin itself; each is
+released through a synchronizer, two edges after the pin rises. The hit
 pins are sampled normally from the second rising edge of ``clk`` after ``rst_n``
 rises: a hit on the pins in the cycle that ends at that edge is taken. The ring
 node takes ``ring_din`` from the third rising edge of ``ring_clk`` after

@@ -199,9 +199,10 @@ Resets
 ------
 
 Each reset pin goes through a synchronizer whose first stage clears as soon
-as the pin falls and whose second stage samples it, so the reset acts from the
-first edge after the pin falls and is released two edges after the pin rises.
-In release 1.3 the second stage cleared at once too (Gate enables at reset). While ``scan_en`` is high the synchronizer outputs are
+as the pin falls and which is released two edges after the pin rises. The
+core's second stage samples the first, so the core reset acts from the first
+edge after the pin falls; the ring's second stage clears at once, as both did
+in release 1.3 (Gate enables at reset). While ``scan_en`` is high the synchronizer outputs are
 forced inactive. The banks' ``rst_n`` is a register of the synchronized core
 reset, since the bank resets synchronously.
 
@@ -769,8 +770,9 @@ reports 88 findings on 55 of the 332 gates.
 
 Release 1.4 takes the reset to the enables through registers of ``clk``:
 
-- The second stage of each reset synchronizer (``u_core_reset``,
-  ``u_ring_reset``) has no asynchronous clear. It samples the first stage,
+- The second stage of the core reset synchronizer (``u_core_reset``,
+  ``am_reset_sync`` with ``EDGE_ASSERT``) has no asynchronous clear. It
+  samples the first stage,
   which still clears at once, so ``core_rst_n`` is a register output: it falls
   just after the first edge after the pin falls and rises two edges after the
   pin rises, as before. Every ``!rst_n`` term and every synchronous reset of
@@ -819,7 +821,16 @@ in release 1.3. The reset now acts from the first edge after the pin falls,
 where release 1.3 acted from the pin itself, so the interface note states it
 that way (Interface of kempten_am, Resets): the candidate launched at that
 edge leaves whole, and an access that a station issues at that edge
-completes. The ring reset behaves the same way on ``ring_clk``.
+completes.
+
+The ring reset keeps its asynchronous assertion (``u_ring_reset`` without
+``EDGE_ASSERT``). The ring domain has no clock gate, and its reset reaches
+the core only through the synchronizers of the ring's alive flag and
+request, which keep no reset, so the gate check finds nothing on it. The
+interface clears ``ring_dout`` while the pin is held: with the ring's second
+stage sampling as the core's does, sign-off's gate-level simulation from a
+ones and a random start state found ``ring_dout`` still 0xff one ring cycle
+into the first ring reset (``runs/release_run_08.rst``).
 
 ``sync_stage2`` samples the first stage's asynchronous fall, so a pin that
 falls within its setup and hold window at E1 can leave it metastable. Its
