@@ -27,7 +27,18 @@
      if (!rst_n) begin
        road_a_valid <= 1'b0;
        road_b_valid <= 1'b0;
-@@ -191,14 +193,16 @@
+@@ -184,21 +186,26 @@
+   assign out_valid = road_a_valid || road_b_valid;
+   assign out_data = out_valid ? {crossing_hold, road_a_valid ? road_a : road_b, cand_dout1} : 48'd0;
+ 
++  // The gate opens in reset, so that cand_data takes its synchronous reset
++  // whatever state it started in; without the term a start with cand_data set
++  // and both valid flags clear kept the data on the pins.
+   am_clock_gate u_out_gate (
+     .clk         (clk),
+-    .enable      (out_valid || cand_valid),
++    .enable      (!rst_n || out_valid || cand_valid),
+     .test_enable (scan_en),
      .gated_clk   (out_clk)
    );
  
@@ -46,7 +57,7 @@
      if (!rst_n)
        cand_data <= 48'd0;
      else
-@@ -253,7 +257,7 @@
+@@ -253,7 +260,7 @@
  
    assign total = 9'(sum_bank[0]) + 9'(sum_bank[1]) + 9'(sum_bank[2]) + 9'(sum_bank[3]);
  

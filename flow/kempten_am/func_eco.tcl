@@ -219,11 +219,13 @@ proc nearest_reset_net {inst} {
 }
 
 # NEW ENABLE TERMS
-# The patch opens the hit gate's pass gate in reset too (!rst_n), since its
-# registers can hold a set value while the gate is shut. An or2b in front of
-# GATE adds the term, from the core reset net nearest the gate, which stands
-# in the clock block by the pin.
-foreach gate_name {u_gate.u_pass_gate} {
+# The patch opens two gates in reset too (!rst_n): the hit gate's pass gate,
+# since its registers can hold a set value while the gate is shut, and the
+# candidate's output gate, since cand_data resets synchronously behind it and
+# holds its gate open only through the valid flags. An or2b in front of GATE
+# adds the term, from the core reset net nearest the gate; the gates stand in
+# the clock block by the pin.
+foreach gate_name {u_cand.u_out_gate u_gate.u_pass_gate} {
     set gate [$block findInst $gate_name.u_cell]
     if {$gate eq "NULL"} {
         error "no gate $gate_name"
@@ -349,8 +351,11 @@ timing_summary $reports/8_func_eco_edits_timing.txt
 # REPAIR
 # A net over the slew or capacitance limit drives new gates that the edits
 # added, or runs beside their wires, since the start had none. A buffer of its
-# own then drives those gates, at their centre, or the one load over the limit,
-# and the other loads stay on the old driver. The
+# own then drives those gates, or the one load over the limit, and the other
+# loads stay on the old driver. The buffer stands beside the driver, so that
+# the driver no longer sees the new wire: at the new gates' centre it left
+# the wire on a start gate, which then drove 52.6 fF against 50.4 fF and gave
+# the buffer a 1.53 ns edge at ss (release run 08). The
 # buffering repairs of the tool cannot serve here: they stop on a net whose
 # other loads are held (RSZ-3006), and unheld they would resize start cells.
 proc new_loads_of {pin_name} {
@@ -410,7 +415,7 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0
         lappend handled [get_full_name $load]
     }
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
-        -location [inside_core {*}[pins_centre $loads]] -buffer_name eco_reset_buffer -net_name eco_reset_net
+        -location [inside_core {*}[pin_location $pin $dbu]] -buffer_name eco_reset_buffer -net_name eco_reset_net
     set buffer [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
     lappend new_cells $buffer
     incr buffered
