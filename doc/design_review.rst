@@ -354,7 +354,7 @@ rising clock edge could not be established (G3).
      - Release 1.4 (Gate enables at reset): the core reset synchronizer's
        second stage has no clear, every register that reaches a gate enable resets
        synchronously, ``bank_rst_n`` is a plain register and the pass gate
-       gets a reset term. Made as a functional ECO on the routed top. The
+       and the candidate's output gate get a reset term. Made as a functional ECO on the routed top. The
        check found the same hazard at 55 of the 332 gates of release 1.3.
      - ``gate-enable-check`` (fails on release 1.3's netlists, the listed
        fault; passes on release 1.4's)
@@ -491,6 +491,18 @@ rising clock edge could not be established (G3).
        asynchronous assertion (``am_reset_sync`` without ``EDGE_ASSERT``);
        only the core's samples the first stage.
      - ``gatesim`` (``+test=ecc`` from ones and a random start state)
+   * - K9
+     - Found by sign-off's gate-level simulation, not by the review: from a
+       random start state with ``cand_data`` set and both valid flags clear,
+       the patched synthesis kept ``cand_data`` on the pins after reset in
+       every test. ``cand_data`` resets synchronously behind the output gate,
+       whose enable held only the valid flags.
+     - high
+     - The output gate's enable gets ``!rst_n``, as the pass gate's does. The
+       other registers that reset synchronously behind a gate were read for
+       the same hole: each opens its gate with a reset term or holds it open
+       while set (the plan, Gate enables at reset).
+     - ``gatesim`` (every test from a random start state)
 
 In the release run of the root-gated top (``runs/release_run_05.rst``) the
 covering runs gave: the strip gate's enable -0.201 ns at ss (G1, open), the

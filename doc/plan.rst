@@ -788,7 +788,13 @@ Release 1.4 takes the reset to the enables through registers of ``clk``:
   reset. The controller trusts a low from them only after its refill steps,
   which reset.
 - The hit gate's pass gate gets the term ``!rst_n``, since its registers can
-  hold a set value while it is shut.
+  hold a set value while it is shut, and so does the candidate's output gate,
+  since ``cand_data`` resets behind it and holds it open only through the
+  valid flags. Every other register that resets synchronously behind a gate
+  either opens that gate with such a term (the bitmap, rest, configuration
+  and scrubber group gates) or holds it open while it is set (the
+  candidate's group gate and the lookup gate), so each takes its reset from
+  any start state.
 
 The table follows a core reset whose pin falls between the edges E0 and E1
 and rises between R0 and R1.
@@ -899,8 +905,9 @@ for:
   synchronizer stages, which keep no reset, and ``bank_rst_n``, whose data
   was tied high: it takes the reset net as its data and gives that tie to its
   reset pin;
-- the pass gate's new reset term is an or2b in front of its enable pin, fed
-  from the core reset net nearest the gate.
+- the new reset terms of the pass gate and the candidate's output gate are
+  an or2b in front of each gate's enable pin, fed from the core reset net
+  nearest the gate.
 
 Swapping each flop for the cell without a reset pin would have moved all of
 its pins, so that its clock, scan enable, scan and reset nets were routed
