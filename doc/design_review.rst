@@ -519,11 +519,13 @@ bank rows, none at the block, and detailed routing clean), the bench and gate-le
 5.246 ns (G8), top-to-bank skew 0.440 ns (G9, open) and an idle ratio of
 0.124 (G12).
 
-For release 1.4 the covering runs so far gave: ``gate-enable-check`` with 88
-findings on 55 gates of release 1.3's netlists and of the rebuilt start, and
-none on the patched synthesis and on build A's final netlist (G10, K3); the
-bench 16 of 16 on the patched RTL (H1, H3, H5, K4), ``equiv`` and ``rtl`` on
-the ECO's final netlist (K1), ``slack`` +0.064 ns and hold +0.053 ns there
-(H2, H4), and ``clocks`` failing on one clock pin that the start's ECO left
-at 198 ps at tt (H6; ``runs/top_func_eco_02.rst``). The release run of
-release 1.4 has not finished.
+For release 1.4, release run 08 (``runs/release_run_08.rst``) gave:
+``gate-enable-check`` with 88 findings on 55 gates of release 1.3's netlists
+and of the rebuilt start, and none on the final netlists (G10, K3); the
+bench 16 of 16 and ``gatesim`` 24 of 24 from ones and three random start
+states on the patched synthesis and the final netlist (H1, H3, H5, K4, K8,
+K9); ``equiv`` and ``rtl`` on the ECO's final netlist (K1); ``slack``
++0.054 ns and hold +0.054 ns (H2, H4, K6); ``clocks`` with the clock-pin
+slew at 131 ps at tt (H6); top-to-bank skew 0.471 ns (G9, open), insertion
+delay 6.428 ns (G8, open again on the new floorplan) and an idle ratio of
+0.127 (G12).

@@ -2,13 +2,13 @@ Releases of kempten-am
 ======================
 
 Release 1.3 (commit ``e135c1e``, recorded at ``6b06cc8``) is the released
-design. Release 1.4 is in progress: the RTL of release 1.3 with the patch in
+design. Release 1.4 is built but not released: the RTL of release 1.3 with the patch in
 ``eco/``, the constraints, the flow that builds both levels from the RTL and
 makes the patch's change as a functional ECO on the top's routed start, the
 sign-off configurations, the project's own checks and the documents. Views
 and layouts are built, not committed; ``make signoff`` builds them from a
 clean checkout, and ``make handoff`` writes the views that chip integration
-takes. Once released, the small hand-off views are committed under
+takes. The small hand-off views of release 1.4's build are committed under
 ``views/``.
 
 Contents
@@ -46,32 +46,39 @@ Release 1.4 keeps release 1.3's RTL and bank and changes the top:
 
 - Every clock gate's enable now changes only just after a rising edge of its
   clock (the kempten-am plan, Gate enables at reset; design review, G10). The
-  reset synchronizers' second stage has no clear, so the internal resets act
+  core reset synchronizer's second stage has no clear, so the core reset acts
   from the first edge after the pin falls; 119 registers that reach a gate
-  enable, or the candidate outputs, reset synchronously; six synchronizer
-  stages keep no reset; ``bank_rst_n`` samples the core reset; the pass gate
-  opens in reset. The change is a patch in ``eco/`` and reaches the layout as
-  a functional ECO on the top's routed start, which keeps every start cell in
-  place (the plan, Functional ECO).
+  enable, or the candidate outputs, reset synchronously; five synchronizer
+  stages keep no reset (that second stage and both stages of the ring
+  request's and the ring alive flag's synchronizers); ``bank_rst_n``
+  samples the core reset; the pass gate and the candidate's output gate
+  open in reset. The ring reset keeps
+  its asynchronous assertion (K8). The change is a patch in ``eco/`` and
+  reaches the layout as a functional ECO on the top's routed start, which
+  keeps every start cell in place (the plan, Functional ECO).
 - ``make gate-enable-check`` finds a gate enable with a path from a reset or
   a port that passes no register of the gate's clock. It reports 88 findings
   on 55 of the 332 gates of release 1.3 and none on release 1.4.
 - The top's flow repeats exactly: its objects are ordered by name, not by
-  the timer's handles, and two builds give identical results
-  (``runs/top_repro_02.rst``). The floorplan keeps every macro's pins off
-  the global routing grid, which removed the DRT-1231 stop on the golden
-  copy's pins (``runs/top_drt1231_trace_01.rst``); it moves the bank block up
-  two rows. The ECO's balance measures the bank-pin registers as the flat
-  check does (``runs/top_port_skew_trace_01.rst``).
+  the timer's handles, and two builds give identical databases, netlists,
+  SPEF, GDS shapes and hand-off views through the functional ECO
+  (``runs/top_repro_02.rst``, ``runs/release_run_08.rst``). The floorplan
+  keeps every macro's pins off the global routing grid, which removed the
+  DRT-1231 stop on the golden copy's pins (``runs/top_drt1231_trace_01.rst``);
+  it moves the bank block up two rows. The ECO's balance measures the
+  bank-pin registers as the flat check does
+  (``runs/top_port_skew_trace_01.rst``), and its last round holds the clock
+  pins within the slew limit at tt.
+- The small hand-off views of both levels are committed under ``views/``,
+  and the top's sign-off compares every rebuild with them.
 
-Release 1.4 has not had its release run. ``make signoff`` in a clean clone
-(release run 07, started at ``9b3d7fe`` and moved to ``2c432dc`` before the
-top's ECO) had built both levels through the top's ECO when the session
-ended; up to the top's final stage it equals build A byte for byte
-(``runs/top_repro_02.rst``). Build A's routed start was signed off once and
-failed on three diode pins over the slew limit, one clock pin over the slew
-limit at tt and the bank's sign-off missing from its folder
-(``runs/top_start_signoff_01.rst``). The README gives what stands.
+Release 1.4 is not released. Its release run (``runs/release_run_08.rst``)
+gave SIGNOFF PASS for the bank and SIGNOFF FAIL for the top: everything
+passed, ``frozen``, ``rebuilt``, ``gatesim``, ``drc`` and ``lvs`` among
+it, but ``electrical`` on four pins of one net, with the record open. The
+project checks found the flat insertion delay at 6.428 ns against 6.0 ns and
+two bank output budgets missed by up to 0.323 ns. Each stands in
+``signoff/pending`` with its cause; the README gives what stands.
 
 
 Release 1.3

@@ -135,3 +135,8 @@ top_func_eco_01,kempten_am,func_eco,0.185,,0.056,,0,158701,3a0e540
 top_repro_02,kempten_am,final,,,,62,0,,2c432dc
 top_start_signoff_01,kempten_am,signoff,0.066,0.000,0.051,,0,159910,2c432dc
 top_func_eco_02,kempten_am,func_eco,0.064,0.000,0.053,,0,161610,2c432dc
+bank_signoff_21,am_bank,signoff,0.104,0.000,0.047,,0,167580,3afb96a
+top_signoff_18,kempten_am,signoff,0.054,0.000,0.054,,0,161675,3afb96a
+top_start_signoff_02,kempten_am,signoff,0.056,0.000,0.053,,0,159920,3afb96a
+project_checks_14,kempten_am,checks,0.054,,0.047,,,,3afb96a
+release_run_08,kempten_am,release,0.054,,0.047,,0,,3afb96a

@@ -8,7 +8,7 @@ most two candidates per bunch crossing. A SEC-DED golden copy in a 512x32 SRAM
 scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 8-bit ring at 40 MHz loads the tables and registers.
 
-![routed top after its functional ECO (build A of release 1.4)](runs/kempten_am_func_eco_01.png)
+![routed top after its functional ECO (release run 08 of release 1.4, metal 2 to 5)](runs/kempten_am_func_eco_02.png)
 
 ## Status
 
@@ -19,48 +19,50 @@ renewed the top's recorded figures, `signoff run --release` gave SIGNOFF
 PASS on both levels (runs/release_run_06.rst, runs/top_release_bars_04.rst).
 The figures in the table below are release 1.3's.
 
-Release 1.4 is in progress and not released. It fixes the clock-gate
-enables at reset (design review, G10; the kempten-am plan, Gate enables at
-reset) by a patch in `eco/` that a functional ECO carries onto the top's
-routed start (the plan, Functional ECO), and makes the top's build repeat
-exactly. What stands now:
+Release 1.4 is built and signed off in part, and not released. It fixes the
+clock-gate enables at reset (design review, G10; the kempten-am plan, Gate
+enables at reset) by a patch in `eco/` that a functional ECO carries onto
+the top's routed start (the plan, Functional ECO), and makes the top's build
+repeat exactly. Release run 08 (runs/release_run_08.rst), whose last
+`make signoff` ran at commit `3afb96a`, gave:
 
-- The RTL change and its check: `make gate-enable-check` reports 88 findings
-  on 55 of the 332 clock gates of release 1.3's netlists, and of the rebuilt
-  start, and none on the patched RTL's synthesis. On the patched RTL the
-  bench passes 16 of 16, coverage is 100%, and mutants are caught at 100%
-  and 90% (control); CI passed at `a9ab68b` in 15 min.
-- The top's build repeats: two builds from empty build folders at 8 threads
-  gave byte-identical databases, DEF, netlists and SPEF for both levels up
-  to the top's final stage and through its ECO's first extraction
-  (runs/top_repro_02.rst). The rest of the ECO's log matched as far as the
-  second run had come when the session ended.
-- The routed start (build A's `7_eco`, release 1.3's RTL on the new
-  floorplan) was signed off once: SIGNOFF FAIL, 26 groups passed, setup
-  +0.066 ns, hold +0.051 ns, with three diode pins of one net at 0.94 ns of
-  slew, one clock pin at 198 ps at tt, and `lvs` and `levels` waiting for the
-  bank's own sign-off in that folder (runs/top_start_signoff_01.rst).
-- The functional ECO passed `equiv`, `rtl`, `structure`, `slack`, `clocks`,
-  `routing`, `antenna` and `placement` on release 1.3's own routed top, with
-  245 cells added and none removed, resized or moved
-  (runs/top_func_eco_01.rst). On build A's start it passed `frozen` (252
-  cells added, none removed, resized or moved), `equiv`, `rtl`,
-  `structure`, `crossings`, `slack` (+0.064 ns, hold +0.053 ns),
-  `electrical`, `routing`, `antenna`, `placement` and `faults` (the gate
-  check fails on the start's netlist), and failed `clocks` on the start's one
-  clock pin at 200.6 ps at tt; `drc`, `lvs` and the rest were not run on it
-  (runs/top_func_eco_02.rst).
-- Not done: the release run of release 1.4 (`make signoff` in a clean
-  clone) had built both levels through the top's ECO when the session ended,
-  so no full sign-off, `--record`, `--release` or hand-off of release 1.4
-  exists, and `views/` holds no committed views yet, so the `rebuilt` group
-  of `signoff/kempten_am_eco.toml` cannot pass.
+- `am_bank`: SIGNOFF PASS, 29 groups (setup +0.104 ns, hold +0.047 ns);
+  the bank is release 1.3's, unchanged.
+- The final top (`signoff/kempten_am_eco.toml`): SIGNOFF FAIL, 32 groups
+  passed, among them `frozen` (250 cells added, none removed, resized or
+  moved; 734 nets routed again), `equiv` and `rtl` against the patched RTL,
+  `rebuilt` (all 12 committed views equal the rebuild), `gatesim` from ones
+  and three random start states, `mutants` (100% and 90%), `clocks`
+  (clock-pin slew 131 ps at tt), `slack` (setup +0.054 ns, hold +0.054 ns),
+  `drc`, `lvs` and `faults` (the gate check fails on release 1.3's
+  netlist). It failed `electrical` on four pins of one net at up to
+  0.979 ns against 0.75 ns, and `record` is open.
+- The routed start (`signoff/kempten_am.toml`, release 1.3's RTL on the new
+  floorplan): SIGNOFF FAIL on `electrical` (three of those diodes at
+  0.943 ns) and on the pending record row, which it does not need.
+- Two builds gave identical databases, netlists, SPEF, GDS shapes and
+  hand-off views through the functional ECO (how their folders were carried
+  is under Known weaknesses).
+- Project checks: flat setup +0.054 ns and hold +0.394 ns at ss, +0.047 ns
+  at ff; floorplan figures as in release 1.3; scan shift and the gate-enable
+  check pass; clock insertion 6.428 ns at ss (limit 6.0) and two bank output
+  budgets short by up to 0.323 ns (u_bank1 `thru_out[14]`) fail; idle
+  over workload 0.127 (7.29 of 57.39 mW at tt, limit 0.15); latency 10
+  cycles in every bank, spread 0.
 
-Open: the plan's port register skew between the top's registers at the
-bank pins and the banks' port registers (0.440 ns at ss in release 1.3
-against 0.2 ns) and between banks (0.215 ns), open since release 1.0;
-sign-off's own port register skew passes at both levels. Each open item
-stands in `signoff/pending` with its figure, attempts and cause.
+Open for release 1.4, each in `signoff/pending` with its figure and cause:
+the flat clock insertion delay, 6.428 ns against the specification's 6.0 ns
+(5.246 ns in release 1.3), two bank output budgets, and the slew on the one
+net, which stop the release; the top's record, to be renewed by
+`signoff run --record` once the rest passes; and the plan's port register
+skew between the top's registers at the bank pins and the banks' port
+registers, open since release 1.0 (0.2 ns in the plan, not in the
+specification). The rows for the slew were added to `signoff/pending` after
+release run 08, which read them as failures. Sign-off's own port register
+skew passes at both levels. A trial that puts the ECO's buffer for a far
+clock group halfway to it brought the configuration registers to 5.546 ns
+after the ECO's second round, but its last round stopped with DRT-1231; it
+is not in the flow (runs/release_run_08.rst).
 
 Release 1.2 (commit `cde4e50`, runs/release_run_04.rst) stays buildable as it
 is; its top had the free trunk and an idle ratio of 0.233. Release 1.3's
@@ -188,9 +190,13 @@ redoes itself when the content of its inputs changes.
   That moved the bank block up two rows, so the top of release 1.4 is not
   release 1.3's layout, and on it the ECO's first round needed a full global
   route (DRT-0352 from the incremental one) and a guide-level antenna repair.
-- The ECO's last round judges a new clock stage for a port register on
-  estimated wires, as the balance does; the released top's one such stage
-  came out within the limits once routed.
+- The ECO's second round judges a new clock buffer's wire from its
+  half-perimeter, without resistance; one came out at 0.198 ns of slew at
+  tt once routed, which the last round now measures and cuts off with a
+  stage of its own (the plan, Top tree and balance). The zero-delay RTL
+  bench starts from zero, so a reset from a random start state is seen only
+  by sign-off's gate-level runs, which found the ring output late to clear
+  in a first form of release 1.4's patch (design review, K8).
 - The banks now get `first` only after a crossing with hits. That this
   leaves every bank's returns unchanged is argued in the plan (Hit bus) and
   covered by the bench, not proved.
@@ -200,8 +206,8 @@ redoes itself when the content of its inputs changes.
   time unit after a rising edge, and its Liberty has only falling-edge arcs
   (design review, G3).
 - Release 1.4 brings every reset to the clock-gate enables through registers
-  of the gates' clock (design review, G10). The reset synchronizers' second
-  stage now samples the first stage's asynchronous fall, so a pin that falls
+  of the gates' clock (design review, G10). The core reset synchronizer's
+  second stage now samples the first stage's asynchronous fall, so a pin that falls
   within its setup and hold window can leave it metastable, and the
   registers that keep a clear then see a slow fall; the plan argues the risk
   small, and no run measures it. A ring reset that falls while the node
@@ -230,16 +236,24 @@ redoes itself when the content of its inputs changes.
   DRT-0352 where its incremental global route finds overflow, which a bank
   built with other budgets met (runs/bank_budget_02.rst).
 - Two builds of release 1.4's flow from empty folders gave byte-identical
-  databases up to the top's final stage and its ECO's first extraction
-  (runs/top_repro_02.rst); the rest of the ECO, the functional ECO and the
-  GDS were not compared, since the second build had not finished them. In
-  release 1.2 two ECO runs from identical inputs once gave one via 0.68 um
-  apart (runs/release_run_04.rst); the cause was not traced.
+  databases, DEF, netlists and SPEF, GDS equal in every shape, and identical
+  hand-off views, through the functional ECO (runs/top_repro_02.rst,
+  runs/release_run_08.rst). Both builds were carried across commits whose
+  flow files read the same by hash, and release run 08 took release run 07's
+  folder up to the ECO's balanced database, so no single build ran from an
+  empty folder at one commit to the end. In release 1.2 two ECO runs from
+  identical inputs once gave one via 0.68 um apart
+  (runs/release_run_04.rst); the cause was not traced.
 - On the new floorplan the top's ECO is slower to close: its detailed route
-  needed up to 57 iterations, its last round ended at setup +0.066 ns, and it
-  left one clock pin at 198 ps at tt, which the functional ECO does not
-  touch (runs/top_start_signoff_01.rst). The functional ECO's slew repair
-  can put a second buffer behind its first on one net.
+  needed up to 57 iterations and its last round ends at setup +0.056 ns. Its
+  tree reaches the configuration registers 0.4 ns later than release 1.3's
+  at the final stage, and the ECO's trunk buffer for a far group adds 0.8 ns
+  more, so the insertion delay misses the specification (Status). The routed
+  start fails sign-off's slew check on three antenna diodes of one net at
+  0.943 ns: the last round moves the net's late loads to a new buffer and
+  leaves their diodes on the driver's long wire; the final layout passes the
+  same check (runs/release_run_08.rst). The last round leaves the 19 gates
+  on the clock root at 0.147 to 0.150 ns of slew at tt, against 0.15 ns.
 - The top's flow took the grouped netlist without edits made for it: the
   ECO now finds unbuffered output ports by query and the tree holds its new
   buffers inside the core. After a one-line RTL change in release 1.2's
