@@ -63,6 +63,12 @@ set timing $reports/7_eco_timing.txt
 # the first round moves registers, that register took a 0.384 ns edge at tt
 # from the long new wire, where sign-off allows 0.15 ns.
 source flow/kempten_am/balance_procs.tcl
+source flow/kempten_am/eco_last_procs.tcl
+# Registers later than 5.8 ns at ss get a relay that brings them to 5.6 ns
+# or as near as the trials come: the routed relay has come out up to 0.1 ns
+# later than its estimate, and the specification's limit is 6.0 ns.
+set insertion_limit 5.8
+set insertion_target 5.6
 proc port_register_offsets {} {
     global top_port_registers
     lassign [::clock_arrival::measure clk] name pins means
@@ -259,13 +265,18 @@ for {set round 0} {$round < 2} {incr round} {
     set late [lmap item $offsets {if {[lindex $item 1] <= 0.42} continue; set item}]
     puts [format "port registers: %d, %+.3f to %+.3f ns from the mean at ss, %d over +0.42 ns" [llength $offsets] \
         [lindex $offsets end 1] [lindex $offsets 0 1] [llength $late]]
-    if {$setup >= 0.02 && $hold >= 0.02 && $over == 0 && $late eq "" && $clock_over eq ""} {
+    set late_clocks [late_register_pins $insertion_limit]
+    puts [format "register clock pins later than %.2f ns at ss: %d%s" $insertion_limit [llength $late_clocks] \
+        [expr {$late_clocks eq "" ? "" : [format ", the latest %.3f ns" [lindex $late_clocks 0 1]]}]]
+    if {$setup >= 0.02 && $hold >= 0.02 && $over == 0 && $late eq "" && $clock_over eq "" && $late_clocks eq ""} {
         break
     }
     set snapshot [eco_snapshot]
     set long_nets [long_net_pins]
     global_route -start_incremental -allow_congestion
     repair_long_nets $long_nets eco_hold${round}_long
+    move_stranded_diodes $electrical
+    set relay_nets [repair_insertion $insertion_limit $insertion_target]
 
     # repair_design leaves clock nets alone, and a clkbuf_1 stage in front of
     # early port registers drove 130 fF of wire with a 2.3 ns edge at ss in
@@ -303,18 +314,33 @@ for {set round 0} {$round < 2} {incr round} {
         }
     }
     repair_design -slew_margin 10 -cap_margin 10
-    if {$setup < 0.02} {
-        repair_timing -setup -setup_margin 0.05
+    # The relay moves a group of registers earlier, and paths into them lose
+    # that much setup: setup is measured again after the edits, and repaired
+    # against the banks' output budgets as in the first round (port_budget.tcl).
+    sta::find_timing_cmd 0
+    budget_assign $budget_pins
+    set budget [lindex [budget_worst $budget_pins] 0]
+    set setup_now [worst_slack -max]
+    puts [format "after the edits: setup %.3f ns, bank outputs %.3f ns from their budget edge" $setup_now $budget]
+    if {$setup < 0.02 || $setup_now < 0.05 || $budget < 0.1} {
+        repair_timing -setup -setup_margin 0.1
+        puts [format "after the setup repair: setup %.3f ns, bank outputs %.3f ns from their budget edge" \
+            [worst_slack -max] [lindex [budget_worst $budget_pins] 0]]
     }
+    budget_clear
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
+    foreach net $relay_nets {
+        set_load 0 [sta_net $net]
+    }
     eco_legalize $snapshot
     eco_route [eco_touched_nets $snapshot] 7_eco_hold$round
     extract_apart $level_dir/7_eco_hold$round
 }
 set offsets [port_register_offsets]
+set late_clocks [late_register_pins 0.0]
 puts [format "after the last round: setup %.3f ns, hold %.3f ns, port registers %+.3f to %+.3f ns from the mean at ss,\
-    %d clock pins over %.3f ns of slew at tt" [worst_slack -max] [worst_slack -min] [lindex $offsets end 1] \
-    [lindex $offsets 0 1] [llength [clock_pins_over_tt]] $clock_slew_limit]
+    %d clock pins over %.3f ns of slew at tt, latest register clock %.3f ns at ss" [worst_slack -max] [worst_slack -min] \
+    [lindex $offsets end 1] [lindex $offsets 0 1] [llength [clock_pins_over_tt]] $clock_slew_limit [lindex $late_clocks 0 1]]
 eco_finish
 write_db $level_dir/7_eco.odb
 write_def $level_dir/7_eco.def

@@ -271,6 +271,80 @@ foreach inst $new_cells {
         [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
+# DETOURS
+# The incremental global route counts the start's guides as used tracks, and
+# where the bank's corner meets the channel between banks 1 and 3 it found
+# no room: in release run 08 it sent the 22 um net from eco_reset_gate_139
+# to parity_errors[1]_reg's D pin round a loop of 655 um (0.142 pF, 0.99 ns
+# at ss), and that path then missed the banks' output budget by 0.377 ns,
+# while the detailed router had room for the direct wire. A net of a new cell
+# with at most three pins whose guides run longer than four times its pins'
+# half-perimeter plus 100 um takes guides over the box of its pins instead,
+# on the gcell grid, on li1 to met3.
+proc detour_guides {nets} {
+    global block new_cells
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set grid [$block getGCellGrid]
+    set grid_x [$grid getGridX]
+    set grid_y [$grid getGridY]
+    foreach net $nets {
+        set iterms [$net getITerms]
+        if {[llength $iterms] > 3 || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set new 0
+        set xs {}
+        set ys {}
+        foreach iterm $iterms {
+            if {[$iterm getInst] in $new_cells} {
+                set new 1
+            }
+            set box [$iterm getBBox]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
+        }
+        if {!$new || [llength $iterms] < 2} {
+            continue
+        }
+        set x0 [tcl::mathfunc::min {*}$xs]
+        set x1 [tcl::mathfunc::max {*}$xs]
+        set y0 [tcl::mathfunc::min {*}$ys]
+        set y1 [tcl::mathfunc::max {*}$ys]
+        set span [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
+        set length 0.0
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set length [expr {$length + double([$box dx] + [$box dy]) / $dbu}]
+        }
+        if {$length <= 4.0 * $span + 100.0} {
+            continue
+        }
+        # The grid lines around the pins' box
+        set gx0 [lindex $grid_x 0]
+        set gx1 [lindex $grid_x end]
+        foreach line $grid_x {
+            if {$line <= $x0} { set gx0 $line }
+            if {$line >= $x1} { set gx1 $line; break }
+        }
+        set gy0 [lindex $grid_y 0]
+        set gy1 [lindex $grid_y end]
+        foreach line $grid_y {
+            if {$line <= $y0} { set gy0 $line }
+            if {$line >= $y1} { set gy1 $line; break }
+        }
+        foreach guide [$net getGuides] {
+            odb::dbGuide_destroy $guide
+        }
+        foreach name {li1 met1 met2 met3} {
+            set layer [$tech findLayer $name]
+            odb::dbGuide_create $net $layer $layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
+        }
+        note [format "net %s: guides of %.1f um for pins %.1f um apart, replaced by the box of its pins" \
+            [$net getName] $length $span]
+    }
+}
+
 # ROUTING
 # Only the nets that the edits touched lose their wires. Diodes for any net
 # left over the antenna ratio are placed with every other cell locked, and
@@ -300,6 +374,7 @@ proc route_touched {nets name} {
         note "$congested rerouted nets have congested guides: full global route"
         global_route -congestion_iterations 50 -allow_congestion -verbose
     }
+    detour_guides $nets
     detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
     for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
         set locked {}
@@ -355,7 +430,10 @@ timing_summary $reports/8_func_eco_edits_timing.txt
 # loads stay on the old driver. The buffer stands beside the driver, so that
 # the driver no longer sees the new wire: at the new gates' centre it left
 # the wire on a start gate, which then drove 52.6 fF against 50.4 fF and gave
-# the buffer a 1.53 ns edge at ss (release run 08). The
+# the buffer a 1.53 ns edge at ss (release run 08). It is a buf_8: a buf_4
+# beside wire8160 drove the wire to its gate with a 0.79 ns edge, over the
+# 0.75 ns limit (release run 08), and the buf_8's 6.9 fF of input weighs
+# little against the wire that it takes off the driver. The
 # buffering repairs of the tool cannot serve here: they stop on a net whose
 # other loads are held (RSZ-3006), and unheld they would resize start cells.
 proc new_loads_of {pin_name} {
@@ -414,7 +492,7 @@ foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0
     foreach load $loads {
         lappend handled [get_full_name $load]
     }
-    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
         -location [inside_core {*}[pin_location $pin $dbu]] -buffer_name eco_reset_buffer -net_name eco_reset_net
     set buffer [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
     lappend new_cells $buffer
@@ -449,4 +527,9 @@ write_def $level_dir/8_func_eco.def
 write_verilog $level_dir/8_func_eco.v
 extract_corners $level_dir/8_func_eco
 timing_summary $timing
+# The banks' output budgets, which the flat run checks (port_budget.tcl)
+source flow/kempten_am/port_budget.tcl
+set budget_pins [budget_pins]
+save_report $timing {budget_report $budget_pins "after the functional ECO"}
+budget_clear
 report_design_area

@@ -128,7 +128,7 @@ $(TOP)/7_eco_balanced.inputs: flow/kempten_am/eco.tcl flow/kempten_am/port_balan
 $(TOP)/7_eco_balanced.odb: $(TOP)/7_eco_balanced.inputs
 	$(TOP_ECO_RUN) $(OPENROAD) -log $(TOP)/logs/7_eco.log flow/kempten_am/eco.tcl
 
-$(TOP)/7_eco.inputs: flow/kempten_am/eco_last.tcl $(ECO_COMMON) $(TOP)/7_eco_balanced.odb
+$(TOP)/7_eco.inputs: flow/kempten_am/eco_last.tcl flow/kempten_am/eco_last_procs.tcl $(ECO_COMMON) $(TOP)/7_eco_balanced.odb
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.inputs
 	$(TOP_ECO_RUN) $(OPENROAD) -log $(TOP)/logs/7_eco_last.log flow/kempten_am/eco_last.tcl
@@ -165,8 +165,8 @@ $(ECO)/1_synth.v: $(ECO)/1_synth.inputs $(ECO)/design.json
 	    $(YOSYS) -l $(ECO)/logs/1_synth.log -c flow/common/synth.tcl
 
 $(TOP)/8_func_eco.inputs: flow/kempten_am/func_eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl \
-    flow/common/clock_edits.tcl $(TOP_ROUTE_COMMON) \
-    $(BANK)/am_bank_tt_025C_1v80.lib $(TOP)/7_eco.odb $(ECO)/1_synth.v
+    flow/common/clock_edits.tcl flow/kempten_am/port_budget.tcl $(TOP_ROUTE_COMMON) \
+    $(BANK)/am_bank_tt_025C_1v80.lib $(BANK)/am_bank_port_budget.tsv $(TOP)/7_eco.odb $(ECO)/1_synth.v
 
 $(TOP)/8_func_eco.odb: $(TOP)/8_func_eco.inputs
-	$(TOP_ECO_ENV) ECO_NETLIST=$(ECO)/1_synth.v $(OPENROAD) -log $(TOP)/logs/8_func_eco.log flow/kempten_am/func_eco.tcl
+	$(TOP_ECO_ENV) BANK_PORT_BUDGET=$(BANK)/am_bank_port_budget.tsv ECO_NETLIST=$(ECO)/1_synth.v $(OPENROAD) -log $(TOP)/logs/8_func_eco.log flow/kempten_am/func_eco.tcl
