@@ -572,6 +572,42 @@ a session apart (``extract_apart``), since OpenRCX drops the detailed
 router's patches from the wires it extracts: the release run's top lost all
 of them and sign-off found 605 met3 shapes under the minimum area.
 
+The last session also holds the clock's insertion delay to the
+specification's 6.0 ns at ss. On release 1.4's floorplan the configuration
+clock's tree wanders from its gate beside the clock pin up to
+``clkbuf_2_0_0_config_clk`` at (1016, 1066) um, back to (1087, 775) um and
+then over two 600 um wires to a group of 50 registers at (2290, 860) um,
+which the flat check found at 6.428 ns (release run 08). Each register clock
+pin later than 5.8 ns at ss is traced up its tree to the highest buffer below
+which every register is late too, and that buffer's loads are hung on a relay
+of clkbuf_16 stages, 150 to 400 um apart, from the buffer's input net or one
+of the five nets above it (``flow/kempten_am/eco_last_procs.tcl``). The
+relay follows the one of the two L-shaped paths from the tap's driver to the
+loads that runs less through the relay zones, every macro grown by 12 um and
+every channel under 40 um between two macros, and each stage takes the
+nearest point of the path outside them; a trial with a stage left in a zone
+is not taken. Each tap and spacing is timed with the new wires' capacitance
+from their half-perimeter; the trial kept is the latest one at or under
+5.6 ns whose new buffers stay within 0.5 ns of slew, and the buffer left
+without loads is removed. The relay that is kept carries no such estimate,
+since a load set on a net stands in the timer in place of its extracted
+parasitics: in a trial the last session read no slew over the limit on a
+relay hop that the router had sent round 5 mm (0.69 pF), which the
+functional ECO, in a session of its own, read at 1.39 ns. Setup is then
+measured again and repaired against the banks' output budgets, since the
+relay moves a group of registers earlier. In the trials a relay stage on the
+edge of ``u_bank3``, and one in the channel above that bank's clock pin,
+left the router a fault on the banks' clock net at that pin for 50
+iterations, and stages pushed into the channel from the banks on a straight
+line took the 5 mm detour (``runs/top_eco_relay_01.rst``).
+
+The long-net buffers of the first rounds take a net's late loads and leave
+its antenna diodes on the driver's wire: on release run 08's ``net8159``
+three diodes stayed 475 um from their buf_16 at up to 0.979 ns of slew. The
+last session moves each diode over the slew limit to the net, among its own
+and those of the buffers on it, whose nearest load stands nearest the diode;
+the route's antenna check adds a diode wherever a gate then needs one.
+
 The balance undoes an edit when setup falls below 0.1 ns and below the
 setup that the layout had before the edit. A late register at a bank pin can
 itself cause the setup miss: in a trial the move of the two late threshold
@@ -920,10 +956,22 @@ New cells go on free sites next to their flops with every start cell locked,
 the fill gives way and is placed again, and only the nets that the edits
 touched are routed again. Diodes for a net over the antenna ratio are placed
 with every other cell locked. After extraction a net over the slew or
-capacitance limit gets one buffer in front of its new gates (each net
-once, and the buffer named apart from its net, so that the next
-extraction's SPEF reads back), and hold misses
+capacitance limit gets one buf_8 beside its driver in front of its new gates
+(each net once, and the buffer named apart from its net, so that the next
+extraction's SPEF reads back; a buf_4 there drove its wire with a 0.79 ns
+edge in release run 08), and hold misses
 get delay buffers in front of their endpoints, so that no start cell changes.
+
+The incremental global route counts the start's guides as used tracks, and
+at the corner of ``u_bank3`` by the channel between the banks it found no
+room for the 22 um net from a new and2 to ``parity_errors[1]_reg``'s data
+pin: its guides ran a loop of 655 um (0.142 pF, 0.99 ns at ss), and the
+paths from ``u_bank1`` and ``u_bank3`` into that register then missed the
+banks' output budgets by up to 0.377 ns (release run 08). A new net of at
+most three pins whose guides run longer than four times its pins'
+half-perimeter plus 100 um gets guides over the box of its pins on the gcell
+grid, on li1 to met3, and the detailed router finds its tracks there. The
+stage reports the banks' output budgets on its final layout.
 
 The clock tree is not touched. No new cell is a register, so the scan chains
 keep their lengths. Sign-off of the ECO compares the final layout with the

@@ -276,7 +276,7 @@ for {set round 0} {$round < 2} {incr round} {
     global_route -start_incremental -allow_congestion
     repair_long_nets $long_nets eco_hold${round}_long
     move_stranded_diodes $electrical
-    set relay_nets [repair_insertion $insertion_limit $insertion_target]
+    repair_insertion $insertion_limit $insertion_target
 
     # repair_design leaves clock nets alone, and a clkbuf_1 stage in front of
     # early port registers drove 130 fF of wire with a 2.3 ns edge at ss in
@@ -322,16 +322,16 @@ for {set round 0} {$round < 2} {incr round} {
     set budget [lindex [budget_worst $budget_pins] 0]
     set setup_now [worst_slack -max]
     puts [format "after the edits: setup %.3f ns, bank outputs %.3f ns from their budget edge" $setup_now $budget]
+    # Buffer removal is left out: it stopped the session with a segmentation
+    # fault (in the resizer's slew estimate after a removal) in the second
+    # run of this repair in a trial of the relay.
     if {$setup < 0.02 || $setup_now < 0.05 || $budget < 0.1} {
-        repair_timing -setup -setup_margin 0.1
+        repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
         puts [format "after the setup repair: setup %.3f ns, bank outputs %.3f ns from their budget edge" \
             [worst_slack -max] [lindex [budget_worst $budget_pins] 0]]
     }
     budget_clear
     repair_timing -hold -hold_margin 0.05 -max_buffer_percent 1
-    foreach net $relay_nets {
-        set_load 0 [sta_net $net]
-    }
     eco_legalize $snapshot
     eco_route [eco_touched_nets $snapshot] 7_eco_hold$round
     extract_apart $level_dir/7_eco_hold$round

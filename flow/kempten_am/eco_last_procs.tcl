@@ -13,13 +13,13 @@
 #
 # A register clock pin whose late arrival at ss is over the limit is traced up
 # its tree to the highest buffer below which every register is late as well
-# (the head). The head's loads are hung on a relay of clkbuf_16 stages, about
-# 300 or 400 um apart on the straight line, from a tap net: the head's input
-# net or one of the five nets above it. Each tap and spacing is tried with the
-# new wires' capacitance from their half-perimeter; the trial kept is the
-# latest one within the target, or else the earliest, where every new
-# buffer's pins stay within 0.5 ns of slew. The head, left without loads, is
-# removed.
+# (the head). The head's loads are hung on a relay of clkbuf_16 stages, 150
+# to 400 um apart along an L-shaped path (apply_relay), from a tap net: the
+# head's input net or one of the five nets above it. Each tap and spacing is
+# tried with the new wires' capacitance from their half-perimeter; the trial
+# kept is the latest one within the target, or else the earliest, where every
+# stage stands outside the relay zones and every new buffer's pins stay
+# within 0.5 ns of slew. The head, left without loads, is removed.
 proc late_register_pins {limit} {
     set late {}
     foreach pin [all_registers -clock_pins] {
@@ -73,41 +73,53 @@ proc late_head {iterm floor} {
     return $head
 }
 
-# A relay stage keeps 12 um from every macro's edge: one 3 um past the top
-# edge of u_bank3, where the banks' clock net reaches its pin, left the router
-# with a short between that net and the bank that no iteration removed. The
-# channels between the banks are 29.4 and 29.9 um wide, so a stage there
-# stands in their middle.
-proc clear_of_macros {x y margin} {
+# Relay stages stand off the macros and out of the channels between them.
+# One stage 3 um above u_bank3's top edge, and in a second trial one in the
+# middle of the channel above u_bank3's clock pin, left the router a short or
+# a spacing fault on the banks' clock net at that pin for 50 iterations. The
+# zones are every macro grown by 12 um, and every gap of less than 40 um
+# between two macros that face each other, grown by 12 um at its mouths.
+proc relay_zones {} {
     global block dbu
-    for {set pass 0} {$pass < 4} {incr pass} {
-        set moved 0
-        foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isBlock]} {
-                continue
-            }
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
             set box [$inst getBBox]
-            set x0 [expr {[$box xMin] / double($dbu) - $margin}]
-            set y0 [expr {[$box yMin] / double($dbu) - $margin}]
-            set x1 [expr {[$box xMax] / double($dbu) + $margin}]
-            set y1 [expr {[$box yMax] / double($dbu) + $margin}]
-            if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} {
-                continue
-            }
-            set moves [list [list $x0 $y [expr {$x - $x0}]] [list $x1 $y [expr {$x1 - $x}]] \
-                [list $x $y0 [expr {$y - $y0}]] [list $x $y1 [expr {$y1 - $y}]]]
-            lassign [lindex [lsort -real -index 2 $moves] 0] x y
-            set moved 1
-        }
-        if {!$moved} {
-            break
+            lappend boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
         }
     }
-    return [inside_core $x $y]
+    set zones [lmap box $boxes {
+        lassign $box x0 y0 x1 y1
+        list [expr {$x0 - 12}] [expr {$y0 - 12}] [expr {$x1 + 12}] [expr {$y1 + 12}]
+    }]
+    foreach a $boxes {
+        lassign $a ax0 ay0 ax1 ay1
+        foreach b $boxes {
+            lassign $b bx0 by0 bx1 by1
+            # b above a, or b right of a, by less than 40 um
+            if {$by0 >= $ay1 && $by0 - $ay1 < 40 && min($ax1, $bx1) > max($ax0, $bx0)} {
+                lappend zones [list [expr {max($ax0, $bx0) - 12}] $ay1 [expr {min($ax1, $bx1) + 12}] $by0]
+            }
+            if {$bx0 >= $ax1 && $bx0 - $ax1 < 40 && min($ay1, $by1) > max($ay0, $by0)} {
+                lappend zones [list $ax1 [expr {max($ay0, $by0) - 12}] $bx0 [expr {min($ay1, $by1) + 12}]]
+            }
+        }
+    }
+    return $zones
+}
+proc in_zones {zones x y} {
+    foreach zone $zones {
+        lassign $zone x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
 }
 proc place_relay_cell {name x y} {
     global block dbu
-    lassign [clear_of_macros $x $y 12.0] x y
+    lassign [inside_core $x $y] x y
     set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${name}_cell]
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
@@ -118,10 +130,66 @@ proc place_relay_cell {name x y} {
 }
 
 set relay_index 0
+# Share of a path's sample points, one every 20 um, that fall in the zones
+proc path_in_zones {zones corners} {
+    set inside 0
+    set samples 0
+    foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+        lassign $a ax ay
+        lassign $b bx by
+        set steps [expr {max(1, int((abs($bx - $ax) + abs($by - $ay)) / 20.0))}]
+        for {set k 0} {$k <= $steps} {incr k} {
+            incr samples
+            incr inside [in_zones $zones [expr {$ax + ($bx - $ax) * $k / double($steps)}] \
+                [expr {$ay + ($by - $ay) * $k / double($steps)}]]
+        }
+    }
+    return [expr {double($inside) / $samples}]
+}
+# The nearest point along the path, within 150 um of the given distance,
+# that lies outside the zones, with 1; the given point and 0 where there is
+# none
+proc path_point_clear {zones corners distance length} {
+    for {set step 0} {$step <= 150} {incr step 5} {
+        foreach d [list [expr {$distance + $step}] [expr {$distance - $step}]] {
+            if {$d < 0 || $d > $length} {
+                continue
+            }
+            lassign [path_point $corners $d] x y
+            if {![in_zones $zones $x $y]} {
+                return [list $x $y 1]
+            }
+        }
+    }
+    return [concat [path_point $corners $distance] 0]
+}
+# The point at a distance along a path of corners
+proc path_point {corners distance} {
+    foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+        lassign $a ax ay
+        lassign $b bx by
+        set length [expr {abs($bx - $ax) + abs($by - $ay)}]
+        if {$distance <= $length || $b eq [lindex $corners end]} {
+            set f [expr {$length > 0 ? min(1.0, $distance / $length) : 0.0}]
+            return [list [expr {$ax + $f * ($bx - $ax)}] [expr {$ay + $f * ($by - $ay)}]]
+        }
+        set distance [expr {$distance - $length}]
+    }
+}
+
 # Trial relay: the pins onto a chain of clkbuf_16 from the tap's driver to
-# the pins' centre, with hops of at most the given length. Returns what
-# undoes it.
-proc apply_relay {pins tap hop name} {
+# the pins' centre, with hops of at most the given length. The chain follows
+# the one of the two L-shaped paths between them that runs less through the
+# zones above, and each stage takes the nearest point of the path outside
+# them: on the straight line, the stages that fell on the banks were pushed
+# into the channel between them, where the global route sent the first hop
+# round a loop of 5 mm (0.69 pF) in a trial. With estimate 1 the new wires'
+# capacitance is set from their half-perimeter; the relay that is kept has
+# none, since a load set on a net stands in the timer in place of the
+# extracted one (in that trial the last round read no slew over the limit on
+# the 0.69 pF net, and the functional ECO, in a session of its own, read
+# 1.39 ns). Returns what undoes it.
+proc apply_relay {pins tap hop name {estimate 1}} {
     global dbu wire_ff_per_um
     set old [lmap iterm $pins {$iterm getNet}]
     lassign [[[$tap getFirstOutput] getInst] getLocation] x y
@@ -133,21 +201,27 @@ proc apply_relay {pins tap hop name} {
     }
     set end [list [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}] \
         [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points] + 2.72}]]
+    set zones [relay_zones]
+    set across [list $start [list [lindex $end 0] [lindex $start 1]] $end]
+    set upward [list $start [list [lindex $start 0] [lindex $end 1]] $end]
+    set path [expr {[path_in_zones $zones $upward] < [path_in_zones $zones $across] ? $upward : $across}]
     set distance [expr {abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
     set stages [expr {max(1, int(ceil($distance / $hop)))}]
     set made {}
     set input $tap
     set driver_point $start
+    set clear 1
     for {set stage 0} {$stage < $stages} {incr stage} {
-        set fraction [expr {double($stage) / $stages}]
-        set x [expr {[lindex $start 0] + $fraction * ([lindex $end 0] - [lindex $start 0])}]
-        set y [expr {[lindex $start 1] + $fraction * ([lindex $end 1] - [lindex $start 1])}]
+        lassign [path_point_clear $zones $path [expr {$distance * $stage / double($stages)}] $distance] x y ok
+        set clear [expr {$clear && $ok}]
         lassign [place_relay_cell ${name}_$stage $x $y] inst net
         [$inst findITerm A] connect $input
         if {$stage > 0} {
             lassign [$inst getLocation] cx cy
             set here [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
-            set_load [expr {[half_perimeter [list $driver_point $here]] * $wire_ff_per_um / 1000.0}] [sta_net $input]
+            if {$estimate} {
+                set_load [expr {[half_perimeter [list $driver_point $here]] * $wire_ff_per_um / 1000.0}] [sta_net $input]
+            }
             set driver_point $here
         }
         lappend made $inst $net
@@ -157,8 +231,11 @@ proc apply_relay {pins tap hop name} {
         $iterm disconnect
         $iterm connect $input
     }
-    set_load [expr {[half_perimeter [concat [list $driver_point] $points]] * $wire_ff_per_um / 1000.0}] [sta_net $input]
-    return [list $pins $old $made $stages]
+    if {$estimate} {
+        set_load [expr {[half_perimeter [concat [list $driver_point] $points]] * $wire_ff_per_um / 1000.0}] \
+            [sta_net $input]
+    }
+    return [list $pins $old $made $stages $clear]
 }
 
 proc relay_slew {undo} {
@@ -203,15 +280,16 @@ proc repair_insertion {limit target} {
         set in_net [[$head findITerm A] getNet]
         set best ""
         foreach tap [concat [list $in_net] [nets_above $in_net]] {
-            foreach hop {300.0 400.0} {
+            foreach hop {150.0 200.0 300.0 400.0} {
                 set undo [apply_relay $pins $tap $hop eco_relay_$relay_index]
                 set after [sinks_arrival $sinks]
                 set slew [relay_slew $undo]
-                set stages [lindex $undo 3]
+                lassign [lrange $undo 3 4] stages clear
                 undo_trial [lrange $undo 0 2]
-                puts [format "  trial %s from %s, %d stages of %.0f um: %.3f ns, new pins %.3f ns of slew" \
-                    [$head getName] [$tap getName] $stages $hop $after $slew]
-                if {$slew > 0.5} {
+                puts [format "  trial %s from %s, %d stages of %.0f um%s: %.3f ns, new pins %.3f ns of slew" \
+                    [$head getName] [$tap getName] $stages $hop [expr {$clear ? "" : " (a stage in a zone)"}] \
+                    $after $slew]
+                if {$slew > 0.5 || !$clear} {
                     continue
                 }
                 set fits [expr {$after <= $target}]
@@ -233,11 +311,10 @@ proc repair_insertion {limit target} {
             continue
         }
         lassign $best fits after tap hop
-        set undo [apply_relay $pins $tap $hop eco_relay_$relay_index]
+        set undo [apply_relay $pins $tap $hop eco_relay_$relay_index 0]
         incr relay_index
-        set after [sinks_arrival $sinks]
-        puts [format "clock insertion: %s (%d registers) %.3f -> %.3f ns, %d clkbuf_16 from %s" [$head getName] \
-            [llength $sinks] $before $after [lindex $undo 3] [$tap getName]]
+        puts [format "clock insertion: %s (%d registers) %.3f -> %.3f ns estimated, %d clkbuf_16 from %s" \
+            [$head getName] [llength $sinks] $before $after [lindex $undo 3] [$tap getName]]
         foreach {inst net} [lindex $undo 2] {
             lappend edited $net
         }

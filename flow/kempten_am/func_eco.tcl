@@ -273,30 +273,26 @@ foreach inst $new_cells {
 
 # DETOURS
 # The incremental global route counts the start's guides as used tracks, and
-# where the bank's corner meets the channel between banks 1 and 3 it found
-# no room: in release run 08 it sent the 22 um net from eco_reset_gate_139
-# to parity_errors[1]_reg's D pin round a loop of 655 um (0.142 pF, 0.99 ns
-# at ss), and that path then missed the banks' output budget by 0.377 ns,
-# while the detailed router had room for the direct wire. A net of a new cell
-# with at most three pins whose guides run longer than four times its pins'
-# half-perimeter plus 100 um takes guides over the box of its pins instead,
-# on the gcell grid, on li1 to met3.
-proc detour_guides {nets} {
+# where the corner of u_bank3 meets the channel between the banks it found
+# no room: in release run 08 it sent the 22 um net from eco_reset_gate_139 to
+# parity_errors[1]_reg's D pin round a loop (guides over a box of 345 um of
+# half-perimeter, a routed wire of 655 um, 0.142 pF and 0.99 ns at ss), and
+# the paths from u_bank1 and u_bank3 into that register then missed the
+# banks' output budgets by up to 0.377 ns. Guides laid over each pin's box
+# instead kept 170 violations in the detailed route of a trial. A global
+# route of the unrouted nets alone, on that database, gave the same net
+# guides over a box of 48 um. A net with a new cell's pin whose guides span
+# a box more than 40 um larger in half-perimeter than its pins' box counts as
+# a detour, and the touched nets then take the full global route below.
+proc detoured_nets {nets} {
     global block new_cells
-    set tech [ord::get_db_tech]
     set dbu [$block getDbUnitsPerMicron]
-    set grid [$block getGCellGrid]
-    set grid_x [$grid getGridX]
-    set grid_y [$grid getGridY]
+    set found {}
     foreach net $nets {
-        set iterms [$net getITerms]
-        if {[llength $iterms] > 3 || [llength [$net getBTerms]] > 0} {
-            continue
-        }
         set new 0
         set xs {}
         set ys {}
-        foreach iterm $iterms {
+        foreach iterm [$net getITerms] {
             if {[$iterm getInst] in $new_cells} {
                 set new 1
             }
@@ -304,45 +300,27 @@ proc detour_guides {nets} {
             lappend xs [$box xMin] [$box xMax]
             lappend ys [$box yMin] [$box yMax]
         }
-        if {!$new || [llength $iterms] < 2} {
+        set guides [$net getGuides]
+        if {!$new || [llength $xs] < 4 || [llength [$net getBTerms]] > 0 || $guides eq ""} {
             continue
         }
-        set x0 [tcl::mathfunc::min {*}$xs]
-        set x1 [tcl::mathfunc::max {*}$xs]
-        set y0 [tcl::mathfunc::min {*}$ys]
-        set y1 [tcl::mathfunc::max {*}$ys]
-        set span [expr {double($x1 - $x0 + $y1 - $y0) / $dbu}]
-        set length 0.0
-        foreach guide [$net getGuides] {
+        set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        set xs {}
+        set ys {}
+        foreach guide $guides {
             set box [$guide getBox]
-            set length [expr {$length + double([$box dx] + [$box dy]) / $dbu}]
+            lappend xs [$box xMin] [$box xMax]
+            lappend ys [$box yMin] [$box yMax]
         }
-        if {$length <= 4.0 * $span + 100.0} {
-            continue
+        set reach [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+        if {$reach > $span + 40.0} {
+            note [format "net %s: guides over %.1f um for pins over %.1f um" [$net getName] $reach $span]
+            lappend found $net
         }
-        # The grid lines around the pins' box
-        set gx0 [lindex $grid_x 0]
-        set gx1 [lindex $grid_x end]
-        foreach line $grid_x {
-            if {$line <= $x0} { set gx0 $line }
-            if {$line >= $x1} { set gx1 $line; break }
-        }
-        set gy0 [lindex $grid_y 0]
-        set gy1 [lindex $grid_y end]
-        foreach line $grid_y {
-            if {$line <= $y0} { set gy0 $line }
-            if {$line >= $y1} { set gy1 $line; break }
-        }
-        foreach guide [$net getGuides] {
-            odb::dbGuide_destroy $guide
-        }
-        foreach name {li1 met1 met2 met3} {
-            set layer [$tech findLayer $name]
-            odb::dbGuide_create $net $layer $layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
-        }
-        note [format "net %s: guides of %.1f um for pins %.1f um apart, replaced by the box of its pins" \
-            [$net getName] $length $span]
     }
+    return $found
 }
 
 # ROUTING
@@ -370,11 +348,11 @@ proc route_touched {nets name} {
             }
         }
     }
-    if {$congested > 0} {
-        note "$congested rerouted nets have congested guides: full global route"
+    set detours [llength [detoured_nets $nets]]
+    if {$congested > 0 || $detours > 0} {
+        note "$congested rerouted nets have congested guides, $detours new nets run detours: full global route"
         global_route -congestion_iterations 50 -allow_congestion -verbose
     }
-    detour_guides $nets
     detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
     for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
         set locked {}
