@@ -77,6 +77,27 @@ proc reset_pin {inst} {
     return ""
 }
 
+# Whether a flop's data pin is the one load of its net, antenna diodes
+# aside, and the net is driven by a cell
+proc sole_load {net flop} {
+    if {[llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+            continue
+        }
+        if {[$iterm getInst] ne $flop} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set snapshot [eco_snapshot]
 global_route -start_incremental
 
@@ -88,7 +109,16 @@ global_route -start_incremental
 # 0.08 to 0.46 pF in a trial. A synchronizer stage keeps no reset. Any other
 # flop samples its old reset net through a new gate in front of D, an and2
 # for a clear and an or2b for a set, and a flop whose data was tied high
-# takes the reset net as its data and gives its tie to the reset pin. The
+# takes the reset net as its data and gives its tie to the reset pin. Where
+# the flop is its data net's one load, the gate stands beside the net's
+# driver and drives the net, which keeps its route to the flop: beside the
+# flop, at the corner of u_bank3 by the channel between the banks, the
+# incremental global route found no room for the gate's 22 um net to
+# parity_errors[1]_reg's D pin and sent it round a loop of 655 um (0.142 pF,
+# 0.99 ns at ss), and the paths from u_bank1 and u_bank3 into that register
+# then missed the banks' output budgets by up to 0.377 ns (release run 08);
+# a full global route of the touched nets in a trial sent another such net
+# round 0.46 pF. A net whose old route is freed finds its own room again. The
 # gates are the _4 sizes, whose inputs carry about the gate area of the reset
 # and data pins that they take over: with _1 sizes, 22 rerouted reset and data
 # nets broke the antenna rule.
@@ -128,14 +158,29 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         set action "$pin tied high by [$tie_cell getName]"
         if {$name ni $synchronizers} {
             set cell [expr {$pin eq "RESET_B" ? "sky130_fd_sc_hd__and2_4" : "sky130_fd_sc_hd__or2b_4"}]
-            set gate [new_cell $cell eco_reset_gate_[llength $new_cells] $x $y]
-            set gated [odb::dbNet_create $block eco_reset_[llength $new_cells]]
-            [$inst findITerm D] disconnect
-            [$gate findITerm A] connect $data_net
-            [$gate findITerm [expr {$pin eq "RESET_B" ? "B" : "B_N"}]] connect $reset_net
-            [$gate findITerm X] connect $gated
-            [$inst findITerm D] connect $gated
-            append action ", $cell [$gate getName] on D"
+            set driver [$data_net getFirstOutput]
+            if {[sole_load $data_net $inst] && $driver ne "NULL"} {
+                # The gate stands beside the data net's driver and drives the
+                # data net, which keeps its route to D.
+                lassign [[$driver getInst] getLocation] gx gy
+                set gate [new_cell $cell eco_reset_gate_[llength $new_cells] $gx $gy]
+                set feed [odb::dbNet_create $block eco_reset_[llength $new_cells]]
+                $driver disconnect
+                $driver connect $feed
+                [$gate findITerm A] connect $feed
+                [$gate findITerm [expr {$pin eq "RESET_B" ? "B" : "B_N"}]] connect $reset_net
+                [$gate findITerm X] connect $data_net
+                append action ", $cell [$gate getName] beside the driver [[$driver getInst] getName]"
+            } else {
+                set gate [new_cell $cell eco_reset_gate_[llength $new_cells] $x $y]
+                set gated [odb::dbNet_create $block eco_reset_[llength $new_cells]]
+                [$inst findITerm D] disconnect
+                [$gate findITerm A] connect $data_net
+                [$gate findITerm [expr {$pin eq "RESET_B" ? "B" : "B_N"}]] connect $reset_net
+                [$gate findITerm X] connect $gated
+                [$inst findITerm D] connect $gated
+                append action ", $cell [$gate getName] on D"
+            }
         }
     }
     lappend changed_flops $name
@@ -279,11 +324,12 @@ foreach inst $new_cells {
 # half-perimeter, a routed wire of 655 um, 0.142 pF and 0.99 ns at ss), and
 # the paths from u_bank1 and u_bank3 into that register then missed the
 # banks' output budgets by up to 0.377 ns. Guides laid over each pin's box
-# instead kept 170 violations in the detailed route of a trial. A global
-# route of the unrouted nets alone, on that database, gave the same net
-# guides over a box of 48 um. A net with a new cell's pin whose guides span
-# a box more than 40 um larger in half-perimeter than its pins' box counts as
-# a detour, and the touched nets then take the full global route below.
+# instead kept 170 violations in the detailed route of a trial, and a full
+# global route of the touched nets, which does not count the start's wires,
+# let the detailed router send another new net round 0.46 pF (2.65 ns at
+# ss). The gates now stand beside their data net's driver where they can
+# (above), and a net with a new cell's pin whose guides span a box more than
+# 40 um larger in half-perimeter than its pins' box is listed as a detour.
 proc detoured_nets {nets} {
     global block new_cells
     set dbu [$block getDbUnitsPerMicron]
@@ -348,11 +394,11 @@ proc route_touched {nets name} {
             }
         }
     }
-    set detours [llength [detoured_nets $nets]]
-    if {$congested > 0 || $detours > 0} {
-        note "$congested rerouted nets have congested guides, $detours new nets run detours: full global route"
+    if {$congested > 0} {
+        note "$congested rerouted nets have congested guides: full global route"
         global_route -congestion_iterations 50 -allow_congestion -verbose
     }
+    detoured_nets $nets
     detailed_route -output_drc $reports/${name}_drc.rpt -verbose 1
     for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
         set locked {}
