@@ -962,16 +962,26 @@ extraction's SPEF reads back; a buf_4 there drove its wire with a 0.79 ns
 edge in release run 08), and hold misses
 get delay buffers in front of their endpoints, so that no start cell changes.
 
-The incremental global route counts the start's guides as used tracks, and
-at the corner of ``u_bank3`` by the channel between the banks it found no
-room for the 22 um net from a new and2 to ``parity_errors[1]_reg``'s data
-pin: its guides ran a loop of 655 um (0.142 pF, 0.99 ns at ss), and the
-paths from ``u_bank1`` and ``u_bank3`` into that register then missed the
-banks' output budgets by up to 0.377 ns (release run 08). A new net of at
-most three pins whose guides run longer than four times its pins'
-half-perimeter plus 100 um gets guides over the box of its pins on the gcell
-grid, on li1 to met3, and the detailed router finds its tracks there. The
-stage reports the banks' output budgets on its final layout.
+Where a flop is the one load of its data net (antenna diodes aside) and the
+driver stands within 30 um of it, its new gate stands beside the driver
+instead and drives the data net,
+which keeps its route to the flop's D pin; the driver feeds the gate by a
+new net beside it. In release run 08 every gate stood beside its flop, and
+at the corner of ``u_bank3`` by the channel between the banks the
+incremental global route, which counts the start's guides as used tracks,
+found no room for the 22 um net from a new and2 to
+``parity_errors[1]_reg``'s D pin: its guides ran a loop of 345 um of
+half-perimeter, its wire 655 um (0.142 pF, 0.99 ns at ss), and the paths
+from ``u_bank1`` and ``u_bank3`` into that register then missed the banks'
+output budgets by up to 0.377 ns. A rerouted net whose old route is freed
+finds its own room again. Guides laid over such a net's pin box kept 170
+violations in a trial's detailed route, and a full global route of the
+touched nets, which does not count the start's wires, let the router send
+another new net round 0.46 pF; with every such gate beside its driver,
+whatever the distance, reset nets had to follow the gates and reached
+0.25 pF and 1.9 ns of slew on buf_2 drivers (``runs/top_eco_relay_01.rst``). New nets
+whose guides span a box more than 40 um larger than their pins' are listed,
+and the stage reports the banks' output budgets on its final layout.
 
 The clock tree is not touched. No new cell is a register, so the scan chains
 keep their lengths. Sign-off of the ECO compares the final layout with the

@@ -110,8 +110,11 @@ global_route -start_incremental
 # flop samples its old reset net through a new gate in front of D, an and2
 # for a clear and an or2b for a set, and a flop whose data was tied high
 # takes the reset net as its data and gives its tie to the reset pin. Where
-# the flop is its data net's one load, the gate stands beside the net's
-# driver and drives the net, which keeps its route to the flop: beside the
+# the flop is its data net's one load and the driver stands within 30 um of
+# it, the gate stands beside the driver and drives the net, which keeps its
+# route to the flop; farther away, the reset net would have to follow the
+# gate (with every such gate beside its driver, reset nets on buf_2 drivers
+# reached 0.25 pF and 1.9 ns of slew at ss in a trial). Beside the
 # flop, at the corner of u_bank3 by the channel between the banks, the
 # incremental global route found no room for the gate's 22 um net to
 # parity_errors[1]_reg's D pin and sent it round a loop of 655 um (0.142 pF,
@@ -159,10 +162,14 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         if {$name ni $synchronizers} {
             set cell [expr {$pin eq "RESET_B" ? "sky130_fd_sc_hd__and2_4" : "sky130_fd_sc_hd__or2b_4"}]
             set driver [$data_net getFirstOutput]
-            if {[sole_load $data_net $inst] && $driver ne "NULL"} {
+            set near 0
+            if {[sole_load $data_net $inst]} {
+                lassign [[$driver getInst] getLocation] gx gy
+                set near [expr {abs($gx - $x) + abs($gy - $y) <= 30 * [$block getDbUnitsPerMicron]}]
+            }
+            if {$near} {
                 # The gate stands beside the data net's driver and drives the
                 # data net, which keeps its route to D.
-                lassign [[$driver getInst] getLocation] gx gy
                 set gate [new_cell $cell eco_reset_gate_[llength $new_cells] $gx $gy]
                 set feed [odb::dbNet_create $block eco_reset_[llength $new_cells]]
                 $driver disconnect
