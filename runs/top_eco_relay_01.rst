@@ -76,14 +76,22 @@ Trials of the last round
 Functional ECO trials
 ---------------------
 
-On the result of trial 3 of the last round:
+On the results of trials 3 and 5 of the last round:
 
 - Guides over each detoured new net's pin box, on li1 to met3: the detailed
   route kept 170 violations from its fourth to its eighth iteration. Stopped.
 - A full global route of the touched nets when a new net runs a detour (the
   stage's existing answer to congested guides): in a session on release run
   08's final layout, the unrouted nets alone took guides over a box of 48 um
-  for ``eco_reset_140`` (345 before). In the trial, 17 new nets counted as
-  detours and the route of the 388 touched nets converged (0 violations at
-  its 14th iteration, and again after two antenna rounds that took about
-  25 minutes).
+  for ``eco_reset_140`` (345 um before). In the trial the route of the 388
+  touched nets converged, after the edits setup was +0.074 ns and hold
+  +0.051 ns, but the slew check then found ``eco_reset_gate_183``'s new net
+  to ``u_config.parity_errors_q[0]_reg`` routed round 0.46 pF (2.65 ns at
+  ss): that global route does not count the start's wires, and the detailed
+  router had to find its own way. Stopped.
+- Every reset gate of a flop that is its data net's one load beside the
+  net's driver (92 of 119), so that the data net keeps its route to D: the
+  reset nets had to follow the gates, reached 0.25 pF and 1.9 ns of slew on
+  buf_2 drivers, and setup fell to -0.461 ns after the edits. Stopped.
+- The same within 30 um of the flop only: the rule of the release run
+  (``runs/release_run_09.rst``).

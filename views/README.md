@@ -8,6 +8,6 @@ here. The top's sign-off compares every rebuild with these copies (`rebuilt`
 in `signoff/kempten_am_eco.toml`); Liberty and LEF carry no comment of their
 own that says so, since a header added here would differ from every rebuild.
 
-The copies here come from build A of release 1.4 at commit `f1cc9d1`
-(runs/release_run_08.rst), whose views equal byte for byte those of the
-release run built beside it from another empty build folder.
+The copies here come from build B of release 1.4 at commit `4938b42`
+(runs/release_run_09.rst), built beside the release run from another empty
+build folder; the release run's sign-off compares its own rebuild with them.
