@@ -332,7 +332,10 @@ rising clock edge could not be established (G3).
        build (``runs/top_tree_03.rst``), 6.041 ns in the release run at
        ``fb6ab7e`` behind a weak ECO clock stage (``runs/release_run_05.rst``),
        5.246 ns in release 1.3 once the ECO swaps such a stage
-       (``runs/release_run_06.rst``). The configuration group is not split.
+       (``runs/release_run_06.rst``); 6.428 ns on release 1.4's floorplan
+       (``runs/release_run_08.rst``) and 5.894 ns once the ECO's last round
+       relays the configuration group's far registers
+       (``runs/release_run_09.rst``). The configuration group is not split.
      - ``clock-checks`` (insertion delay)
    * - G9
      - The hit bus registers stand behind three gates (superstrip, lookup and
@@ -529,3 +532,12 @@ K9); ``equiv`` and ``rtl`` on the ECO's final netlist (K1); ``slack``
 slew at 131 ps at tt (H6); top-to-bank skew 0.471 ns (G9, open), insertion
 delay 6.428 ns (G8, open again on the new floorplan) and an idle ratio of
 0.127 (G12).
+
+Release run 09 (``runs/release_run_09.rst``) gave: ``gate-enable-check``
+with no finding on 332 gates of the final netlists (G10, K3); the bench 16
+of 16 and ``gatesim`` 24 of 24 (H1, H3, H5, K4, K8, K9); ``equiv`` and
+``rtl`` on the ECO's final netlist (K1); ``slack`` +0.074 ns and hold
++0.051 ns (H2, H4, K6); ``clocks`` with the clock-pin slew at 130 ps at tt
+(H6); top-to-bank skew 0.466 ns (G9, open), insertion delay 5.894 ns (G8,
+met again: the ECO's last round relays the configuration group, the plan,
+Top tree and balance) and an idle ratio of 0.127 (G12).

@@ -23,15 +23,15 @@ both, shift  50 ns     the scan clock, with ``scan_en`` high               south
 The ``clk`` pin is placed on the south edge near the centre line of the block.
 The insertion delay from the ``clk`` pin to any register or SRAM clock pin must
 be at most 6.0 ns, measured flat across both levels. The routed block
-reaches its registers 2.803 to 5.246 ns after the pin at ss_100C_1v60 and
-1.034 to 1.971 ns at ff_n40C_1v95, its SRAM clock pins 2.812 to 5.219 ns at
-ss, and the banks' registers 3.095 to 3.880 ns at ss (flat run
-project_checks_13). The port budgets count from the mean clock arrival at the
-block's registers, 3.623 ns at ss and 1.348 ns at ff (the port reference of
-sign-off run top_signoff_17). The port registers stand within 0.407 ns of that
-mean at ss. ``ring_clk`` reaches its registers 2.043 ns after its pin on
-average at ss, its port registers within 0.034 ns of that mean
-(top_signoff_17).
+reaches its registers 3.405 to 5.894 ns after the pin at ss_100C_1v60 and
+1.240 to 2.202 ns at ff_n40C_1v95, its SRAM clock pins 3.474 to 5.625 ns at
+ss, and the banks' registers 3.399 to 4.213 ns at ss (flat run
+project_checks_15 of release 1.4). The port budgets count from the mean clock
+arrival at the block's registers, 4.220 ns at ss and 1.557 ns at ff (the port
+reference of sign-off run top_signoff_19). The port registers stand within
+0.326 ns of that mean at ss. ``ring_clk`` reaches its port registers 2.025 ns
+after its pin on average at ss, each within 0.089 ns of that mean
+(top_signoff_19).
 The receivers and the serializer should be balanced to these figures.
 
 Both clocks must run while either reset is held.
@@ -140,32 +140,34 @@ both levels with their sign-off SPEF at tt_025C_1v80 and the switching
 activity of two bench runs on the RTL: idle (no hits, scrubber and ring
 running), the window from 426,520 to 481,398 ns of ``+test=idle``, and the
 sustained workload, the window from 429,577 to 467,376 ns of
-``+test=workload``. Standard-cell power in mW, SRAMs aside (project_checks_13
-of release 1.3's release run):
+``+test=workload``. Standard-cell power in mW, SRAMs aside (project_checks_15
+of release 1.4's release run):
 
 ======== ======== ======= ========== ============= =======
 Level    Run      Clock   Sequential Combinational Total
 ======== ======== ======= ========== ============= =======
-top      idle     2.395   1.497      1.274         5.166
-top      workload 6.906   4.567      4.880         16.353
+top      idle     2.706   1.495      1.257         5.459
+top      workload 8.106   4.604      4.651         17.361
 u_bank0  idle     0.198   0.142      0.107         0.447
-u_bank0  workload 2.046   2.186      5.719         9.951
-u_bank1  idle     0.198   0.141      0.115         0.454
-u_bank1  workload 2.108   2.251      5.738         10.097
+u_bank0  workload 2.046   2.186      5.720         9.951
+u_bank1  idle     0.198   0.141      0.114         0.454
+u_bank1  workload 2.108   2.251      5.737         10.096
 u_bank2  idle     0.203   0.146      0.112         0.461
-u_bank2  workload 1.993   2.116      5.661         9.771
-u_bank3  idle     0.203   0.147      0.120         0.469
-u_bank3  workload 2.119   2.273      5.788         10.180
-all      idle     3.198   2.072      1.728         6.998
-all      workload 15.172  13.393     27.787        56.352
+u_bank2  workload 1.993   2.116      5.661         9.770
+u_bank3  idle     0.203   0.147      0.119         0.469
+u_bank3  workload 2.119   2.273      5.786         10.178
+all      idle     3.509   2.071      1.710         7.289
+all      workload 16.372  13.430     27.554        57.356
 ======== ======== ======= ========== ============= =======
 
-Idle power is 0.124 of the workload's (limit 0.15; 0.233 in release 1.2, at
-13.806 and 59.153 mW). Over both levels, the clock buffers with no gate
-above them (the top's pin buffer, bank star, root and free tree, the ring's
-tree and each bank's trunk above its gates) take 1.645 mW in both runs, the
-gate cells 0.182 mW idle and 1.059 mW under the workload, and the buffers
-below the gates 1.371 and 12.468 mW. In the idle window the configuration gate stands open in
+Idle power is 0.127 of the workload's (limit 0.15; 0.124 in release 1.3,
+0.233 in release 1.2, at 13.806 and 59.153 mW). Over both levels, the clock
+buffers with no gate above them (the top's pin buffer, bank star, root and
+free tree, the ring's tree and each bank's trunk above its gates) take
+1.859 mW in both runs, the gate cells 0.182 mW idle and 1.052 mW under the
+workload, and the buffers below the gates 1.468 and 13.461 mW. The top's idle
+clock power rose from 2.395 mW in release 1.3 to 2.706 mW with the new
+floorplan's tree and the last round's relay. In the idle window the configuration gate stands open in
 16.9% of the cycles, the scrubber's gates in 12.5 to 50%, the golden copy's
 in 25%, and the gates of the hit path and the candidate table in none. The
 chip's supply budget should take the workload figure plus the SRAMs (6 mW

@@ -599,7 +599,11 @@ relay moves a group of registers earlier. In the trials a relay stage on the
 edge of ``u_bank3``, and one in the channel above that bank's clock pin,
 left the router a fault on the banks' clock net at that pin for 50
 iterations, and stages pushed into the channel from the banks on a straight
-line took the 5 mm detour (``runs/top_eco_relay_01.rst``).
+line took the 5 mm detour (``runs/top_eco_relay_01.rst``). In release run 09 the
+configuration group hung on eight stages from ``clknet_0_config_clk`` along
+the bottom and up the east side of the banks, and the flat insertion delay
+was 5.894 ns, at a map group that found no relay clear of the zones
+(``runs/release_run_09.rst``).
 
 The long-net buffers of the first rounds take a net's late loads and leave
 its antenna diodes on the driver's wire: on release run 08's ``net8159``

@@ -1,8 +1,9 @@
 Releases of kempten-am
 ======================
 
-Release 1.3 (commit ``e135c1e``, recorded at ``6b06cc8``) is the released
-design. Release 1.4 is built but not released: the RTL of release 1.3 with the patch in
+Release 1.4 (release run 09, ``runs/release_run_09.rst``, recorded at
+``a0ff4db``) is the released design; release 1.3 (commit ``e135c1e``, recorded
+at ``6b06cc8``) stays buildable as it is. Release 1.4 is the RTL of release 1.3 with the patch in
 ``eco/``, the constraints, the flow that builds both levels from the RTL and
 makes the patch's change as a functional ECO on the top's routed start, the
 sign-off configurations, the project's own checks and the documents. Views
@@ -72,13 +73,24 @@ Release 1.4 keeps release 1.3's RTL and bank and changes the top:
 - The small hand-off views of both levels are committed under ``views/``,
   and the top's sign-off compares every rebuild with them.
 
-Release 1.4 is not released. Its release run (``runs/release_run_08.rst``)
-gave SIGNOFF PASS for the bank and SIGNOFF FAIL for the top: everything
-passed, ``frozen``, ``rebuilt``, ``gatesim``, ``drc`` and ``lvs`` among
-it, but ``electrical`` on four pins of one net, with the record open. The
-project checks found the flat insertion delay at 6.428 ns against 6.0 ns and
-two bank output budgets missed by up to 0.323 ns. Each stands in
-``signoff/pending`` with its cause; the README gives what stands.
+- The ECO's last round holds the clock's insertion delay under the
+  specification's 6.0 ns: a group of registers later than 5.8 ns at ss gets
+  a relay of clkbuf_16 stages, clear of the macros and the channels, from an
+  earlier net of its tree (5.894 ns flat, 6.428 ns in release run 08). It
+  also moves an antenna diode left over the slew limit on a long net to the
+  net of the gate that it guards, and repairs setup against the banks'
+  output budgets. The functional ECO puts a reset gate beside its data net's
+  driver where that stands within 30 um of the flop, uses buf_8 slew
+  buffers and reports the bank budgets (the plan, Top tree and balance,
+  Functional ECO; ``runs/top_eco_relay_01.rst``).
+
+Release run 08 (``runs/release_run_08.rst``) failed the top's ``electrical``
+on one net and two project checks (insertion delay, bank budgets). Release
+run 09 (``runs/release_run_09.rst``) gave SIGNOFF PASS for the bank and for
+the final top with its record renewed, and ``signoff run --release`` at ``a0ff4db`` gave SIGNOFF PASS on both levels; every project check
+that passed in release 1.3 passes, and the plan's port register skew stays
+open in ``signoff/pending``, as in release 1.3. Two builds from empty folders
+gave identical layouts and views.
 
 
 Release 1.3

@@ -140,3 +140,13 @@ top_signoff_18,kempten_am,signoff,0.054,0.000,0.054,,0,161675,3afb96a
 top_start_signoff_02,kempten_am,signoff,0.056,0.000,0.053,,0,159920,3afb96a
 project_checks_14,kempten_am,checks,0.054,,0.047,,,,3afb96a
 release_run_08,kempten_am,release,0.054,,0.047,,0,,3afb96a
+top_eco_relay_01,kempten_am,eco,0.072,0.000,0.050,,0,,0221138
+bank_signoff_22,am_bank,signoff,0.104,0.000,0.047,,0,167580,4938b42
+top_signoff_19,kempten_am,signoff,0.074,0.000,0.051,,0,161733,2880359
+top_start_signoff_03,kempten_am,signoff,0.074,0.000,0.050,,0,160010,2880359
+project_checks_15,kempten_am,checks,0.074,,0.047,,,,2880359
+top_record_07,kempten_am,signoff,0.074,0.000,0.051,,0,161733,4b4ca89
+release_run_09,kempten_am,release,0.074,,0.047,,0,,2880359
+bank_release_bars_05,am_bank,signoff,0.104,0.000,0.047,,0,167580,4b4ca89
+top_release_bars_05,kempten_am,signoff,0.074,0.000,0.051,,0,161733,a0ff4db
+handoff_07,kempten_am,handoff,0.074,,0.459,,,,2880359

@@ -8,61 +8,51 @@ most two candidates per bunch crossing. A SEC-DED golden copy in a 512x32 SRAM
 scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 8-bit ring at 40 MHz loads the tables and registers.
 
-![routed top after its functional ECO (release run 08 of release 1.4, metal 2 to 5)](runs/kempten_am_func_eco_02.png)
+![routed top after its functional ECO (release run 09 of release 1.4, metal 2 to 5)](runs/kempten_am_func_eco_03.png)
 
 ## Status
 
-Release 1.3 (doc/release.rst) is the released design, and both of its levels
-are signed off: `make signoff` from a clean checkout of commit `e135c1e` at 8
-threads gave SIGNOFF PASS for `am_bank` and, once `signoff run --record` had
-renewed the top's recorded figures, `signoff run --release` gave SIGNOFF
-PASS on both levels (runs/release_run_06.rst, runs/top_release_bars_04.rst).
-The figures in the table below are release 1.3's.
-
-Release 1.4 is built and signed off in part, and not released. It fixes the
-clock-gate enables at reset (design review, G10; the kempten-am plan, Gate
-enables at reset) by a patch in `eco/` that a functional ECO carries onto
-the top's routed start (the plan, Functional ECO), and makes the top's build
-repeat exactly. Release run 08 (runs/release_run_08.rst), whose last
-`make signoff` ran at commit `3afb96a`, gave:
+Release 1.4 (doc/release.rst) is the design as built and signed off in
+release run 09 (runs/release_run_09.rst): two builds at 8 threads from empty
+folders, at commits whose flow files equal `2880359`'s for every stage they
+built, gave identical databases, netlists, SPEF, GDS shapes and hand-off
+views; `make signoff` in the release run gave:
 
 - `am_bank`: SIGNOFF PASS, 29 groups (setup +0.104 ns, hold +0.047 ns);
   the bank is release 1.3's, unchanged.
-- The final top (`signoff/kempten_am_eco.toml`): SIGNOFF FAIL, 32 groups
-  passed, among them `frozen` (250 cells added, none removed, resized or
-  moved; 734 nets routed again), `equiv` and `rtl` against the patched RTL,
-  `rebuilt` (all 12 committed views equal the rebuild), `gatesim` from ones
-  and three random start states, `mutants` (100% and 90%), `clocks`
-  (clock-pin slew 131 ps at tt), `slack` (setup +0.054 ns, hold +0.054 ns),
-  `drc`, `lvs` and `faults` (the gate check fails on release 1.3's
-  netlist). It failed `electrical` on four pins of one net at up to
-  0.979 ns against 0.75 ns, and `record` is open.
+- The final top (`signoff/kempten_am_eco.toml`): SIGNOFF OPEN in
+  `make signoff`, 33 groups passed with `record` open on its pending row, among them `frozen` (249 cells added, none
+  removed, resized or moved; 710 nets routed again), `equiv` and `rtl`
+  against the patched RTL, `rebuilt` (all 12 committed views equal the
+  rebuild), `gatesim` (24 of 24), `mutants` (100% and 90%), `electrical`
+  (no pin over; worst 0.685 ns against 0.75), `clocks` (clock-pin slew
+  130 ps at tt, port skew 0.326 ns), `slack` (setup +0.074 ns, hold
+  +0.051 ns), `drc`, `lvs`, `levels` and `faults`. The record's figures
+  (cell area, power, excepted endpoints) moved with the new floorplan and the
+  functional ECO, and `signoff run --record` on the same build renewed them
+  (commit `a0ff4db`). `signoff run --release` then gave SIGNOFF PASS
+  on both levels (`am_bank` 29 groups; the top 34 groups, `record` within
+  its renewed figures), and `make handoff` read every view of both levels
+  back within the record's tolerance of the sign-off runs.
 - The routed start (`signoff/kempten_am.toml`, release 1.3's RTL on the new
-  floorplan): SIGNOFF FAIL on `electrical` (three of those diodes at
-  0.943 ns) and on the pending record row, which it does not need.
-- Two builds gave identical databases, netlists, SPEF, GDS shapes and
-  hand-off views through the functional ECO (how their folders were carried
-  is under Known weaknesses).
-- Project checks: flat setup +0.054 ns and hold +0.394 ns at ss, +0.047 ns
-  at ff; floorplan figures as in release 1.3; scan shift and the gate-enable
-  check pass; clock insertion 6.428 ns at ss (limit 6.0) and two bank output
-  budgets short by up to 0.323 ns (u_bank1 `thru_out[14]`) fail; idle
-  over workload 0.127 (7.29 of 57.39 mW at tt, limit 0.15); latency 10
-  cycles in every bank, spread 0.
+  floorplan): 30 groups passed (setup +0.074 ns, hold +0.050 ns, no pin over
+  the slew limit, clock-pin slew 130 ps), `record` failed. In `make signoff`
+  every figure lay within release 1.3's record and only the top's pending
+  record row, under which nothing failed, failed it; after the top's record
+  was renewed the start's 540 excepted endpoints fail against the final
+  top's 536 (top_start_signoff_03). The start and the final top are both
+  signed off under the name `kempten_am` and share one record.
+- Project checks: flat setup +0.074 ns and hold +0.394 ns at ss, +0.047 ns
+  at ff; bank budgets pass (worst +0.232 ns, u_bank1 `road_out[37]` hold at
+  ff); clock insertion 5.894 ns at ss (limit 6.0; 6.428 ns in release run
+  08); floorplan figures as in release 1.3; scan shift and the gate-enable
+  check pass; idle over workload 0.127 (7.29 of 57.36 mW at tt, limit 0.15; 0.124 in release 1.3); latency 10 cycles in every bank, spread 0. `clock-checks` fails on the plan's
+  port register skew alone (below), as in release 1.3.
 
-Open for release 1.4, each in `signoff/pending` with its figure and cause:
-the flat clock insertion delay, 6.428 ns against the specification's 6.0 ns
-(5.246 ns in release 1.3), two bank output budgets, and the slew on the one
-net, which stop the release; the top's record, to be renewed by
-`signoff run --record` once the rest passes; and the plan's port register
-skew between the top's registers at the bank pins and the banks' port
-registers, open since release 1.0 (0.2 ns in the plan, not in the
-specification). The rows for the slew were added to `signoff/pending` after
-release run 08, which read them as failures. Sign-off's own port register
-skew passes at both levels. A trial that puts the ECO's buffer for a far
-clock group halfway to it brought the configuration registers to 5.546 ns
-after the ECO's second round, but its last round stopped with DRT-1231; it
-is not in the flow (runs/release_run_08.rst).
+Open, in `signoff/pending`: the plan's port register skew between the top's
+registers at the bank pins and the banks' port registers, open since release
+1.0 (0.466 ns at ss against the plan's 0.2 ns, not a figure of the
+specification). Sign-off's own port register skew passes at both levels.
 
 Release 1.2 (commit `cde4e50`, runs/release_run_04.rst) stays buildable as it
 is; its top had the free trunk and an idle ratio of 0.233. Release 1.3's
@@ -81,33 +71,33 @@ their outline goals (bank 307,315 um2 of 309,000, top 5.501 mm2 of 5.53).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.104 ns, hold +0.047 ns | bank_signoff_20 |
-| Core clock, top | same | setup +0.181 ns, hold +0.053 ns | top_signoff_17 |
-| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.181 ns, hold +0.336 ns (ss), +0.047 ns (ff) | project_checks_13 |
-| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.252 ns | bank_signoff_20 |
-| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.407 ns | top_signoff_17 |
-| Slew, top (sign-off) | 0.75 ns, every pin; clock pins 150 ps at tt | no pin over; clock pins 108 ps | top_signoff_17 |
-| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_20 |
-| Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0 | project_checks_13, top_signoff_17 |
-| Clock insertion delay, flat | at most 6.0 ns | 5.246 ns | project_checks_13 |
-| Port register skew, top to bank | 0.2 ns (plan) | 0.440 ns (ss), 0.148 ns (ff) | project_checks_13 |
-| Port register skew, bank to bank | 0.2 ns (plan) | 0.215 ns (ss), 0.101 ns (ff) | project_checks_13 |
-| Bank port budgets, four contexts | >= 0 | +0.166 ns (u_bank1 `road_out[64]` at ss); u_bank3 +0.410 ns, west banks +0.447 ns | project_checks_13 |
-| Idle to full standard-cell power | at most 15% | 12.4% (7.00 / 56.40 mW, tt; 23.3% in release 1.2) | project_checks_13 |
-| Static IR drop | 1.0% bank, 2.0% top | 0.005% bank, 0.245% top (fed at the met5 strap ends) | bank_signoff_20, top_signoff_17 |
-| Flat utilization, placed | 45% | 45.7% | project_checks_13 |
-| Bank utilization, placed | 50% | 51.0% (58.4% routed) | project_checks_13 |
-| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_13 |
-| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_13 |
-| Mutants caught, all and control | 85% and 70% | bank 96.7% and 75.0%, top 93.3% and 95.0% | bank_signoff_20, top_signoff_17 |
-| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_20, top_signoff_17 |
+| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.104 ns, hold +0.047 ns | bank_signoff_22 |
+| Core clock, top | same | setup +0.074 ns, hold +0.051 ns | top_signoff_19 |
+| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.074 ns, hold +0.394 ns (ss), +0.047 ns (ff) | project_checks_15 |
+| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.252 ns | bank_signoff_22 |
+| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.326 ns | top_signoff_19 |
+| Slew, top (sign-off) | 0.75 ns, every pin; clock pins 150 ps at tt | no pin over (worst 0.685 ns); clock pins 130 ps | top_signoff_19 |
+| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_22 |
+| Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0 | project_checks_15, top_signoff_19 |
+| Clock insertion delay, flat | at most 6.0 ns | 5.894 ns | project_checks_15 |
+| Port register skew, top to bank | 0.2 ns (plan) | 0.466 ns (ss), 0.210 ns (ff) | project_checks_15 |
+| Port register skew, bank to bank | 0.2 ns (plan) | 0.213 ns (ss), 0.101 ns (ff) | project_checks_15 |
+| Bank port budgets, four contexts | >= 0 | +0.232 ns (u_bank1 `road_out[37]`, hold at ff); u_bank3 +0.240 ns, west banks +0.412 ns | project_checks_15 |
+| Idle to full standard-cell power | at most 15% | 12.7% (7.29 / 57.36 mW, tt; 12.4% in release 1.3) | project_checks_15 |
+| Static IR drop | 1.0% bank, 2.0% top | 0.005% bank, 0.29% top (fed at the met5 strap ends) | bank_signoff_22, top_signoff_19 |
+| Flat utilization, placed | 45% | 45.7% | project_checks_15 |
+| Bank utilization, placed | 50% | 51.0% (58.4% routed) | project_checks_15 |
+| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_15 |
+| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_15 |
+| Mutants caught, all and control | 85% and 70% | bank 96.7% and 75.0%, top 100% and 90% (patched RTL) | bank_signoff_22, top_signoff_19 |
+| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_22, top_signoff_19 |
 
-Every figure of the table comes from the release run at commit `e135c1e`
-(runs/release_run_06.rst), a clean clone built at 8 threads. The bank's
-databases and views are identical to release 1.2's, and the top's up to its
-final stage to those of the release run of the same tree at `fb6ab7e`
-(runs/release_run_05.rst), whose ECO failed sign-off; the top's ECO stage
-and all after it are new (runs/top_eco_split_01.rst).
+Every figure of the table comes from release run 09 (runs/release_run_09.rst,
+make signoff at commit `4938b42`, sign-off on views of `2880359`), built at 8
+threads from an empty folder. The bank's databases and views are identical
+to release 1.3's; the top's up to its final stage equal release run 08's,
+and its ECO's last round and functional ECO are new
+(runs/top_eco_relay_01.rst).
 
 The SRAM timing views are typical only and carry a 10% derate, so every figure
 on a path through an SRAM is an estimate. The run table is `runs/runs.csv`, and
@@ -237,23 +227,47 @@ redoes itself when the content of its inputs changes.
   built with other budgets met (runs/bank_budget_02.rst).
 - Two builds of release 1.4's flow from empty folders gave byte-identical
   databases, DEF, netlists and SPEF, GDS equal in every shape, and identical
-  hand-off views, through the functional ECO (runs/top_repro_02.rst,
-  runs/release_run_08.rst). Both builds were carried across commits whose
-  flow files read the same by hash, and release run 08 took release run 07's
-  folder up to the ECO's balanced database, so no single build ran from an
+  hand-off views, through the functional ECO (runs/release_run_09.rst). Both
+  were carried across commits while the last round and the functional ECO
+  were being fixed: every stage was made from inputs equal by content to
+  those of the commit that the record names, but no single build ran from an
   empty folder at one commit to the end. In release 1.2 two ECO runs from
   identical inputs once gave one via 0.68 um apart
   (runs/release_run_04.rst); the cause was not traced.
-- On the new floorplan the top's ECO is slower to close: its detailed route
-  needed up to 57 iterations and its last round ends at setup +0.056 ns. Its
-  tree reaches the configuration registers 0.4 ns later than release 1.3's
-  at the final stage, and the ECO's trunk buffer for a far group adds 0.8 ns
-  more, so the insertion delay misses the specification (Status). The routed
-  start fails sign-off's slew check on three antenna diodes of one net at
-  0.943 ns: the last round moves the net's late loads to a new buffer and
-  leaves their diodes on the driver's long wire; the final layout passes the
-  same check (runs/release_run_08.rst). The last round leaves the 19 gates
-  on the clock root at 0.147 to 0.150 ns of slew at tt, against 0.15 ns.
+- On the new floorplan the configuration clock's tree wanders, and the
+  insertion delay (5.894 ns, limit 6.0) holds because the ECO's last round
+  hangs the configuration group on a relay of eight clkbuf_16 from the
+  configuration clock's first net; the map group behind
+  `clkbuf_leaf_6_config_clk` found no relay clear of the macros and channels
+  and stays at about 5.9 ns, the latest register of the top
+  (runs/top_eco_relay_01.rst). The last round's detailed route keeps one
+  met5 spacing fault between the banks' clock net and a VPWR strap above
+  u_bank3's clock pin for some 50 iterations before it clears, in release run
+  08 as in 09. It leaves the 19 gates on the clock root at 0.149 to
+  0.150 ns of slew at tt by its own measure, against 0.15 ns; sign-off reads
+  130 ps as the worst clock pin.
+- The last round sets the capacitance of the port-register stages that it
+  adds (`eco_port_up_*`) to zero before routing them, and a load set on a net
+  stands in the timer in place of its extracted parasitics, so the round's
+  own second pass does not see those wires; sign-off does. The relay's nets
+  carry no such setting. The relay's trial procedure repeats the first lines
+  of the balance's (`apply_trial`), since sharing one procedure would change
+  the first rounds' inputs and redo them.
+- The routed start and the final top are signed off under one name,
+  `kempten_am`, and so share one pending list and one record in
+  runs/signoff.csv. Once the final top's figures are recorded, the start's
+  record fails on its 540 excepted endpoints against the final's 536, and a
+  pending row for it would fail the final top's record; the start's sign-off
+  is read group by group (runs/release_run_09.rst).
+- The functional ECO's incremental global route counts the start's guides as
+  used tracks and sends some new nets round detours (18 listed in release
+  run 09's log); the gates that stand beside a near driver keep the worst of
+  them off the bank budget paths, and the budgets pass, but no check bounds
+  a new net's length. An ECO's detailed route on this layout can stop with
+  DRT-1231 on a register's RESET_B pin: in a probe that routed the final
+  layout again, and in a trial of the last round, a gcell grid line crossed
+  the last 0.055 um of such a pin. No rule keeps standard-cell pins off the
+  grid, as the floorplan does for the macros.
 - The top's flow took the grouped netlist without edits made for it: the
   ECO now finds unbuffered output ports by query and the tree holds its new
   buffers inside the core. After a one-line RTL change in release 1.2's
