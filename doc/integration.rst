@@ -129,8 +129,8 @@ feed point on the north or south edge.
 The static drop is held to 3% per rail from those feed points, 1.0% inside a
 bank and 2.0% at the top. The chip grid's own drop comes on top of that. The
 analysis assumes 6 mW for each map SRAM and 10 mW for each 32-bit SRAM.
-In the release run the drop is 0.005% of the supply inside a bank and 0.245%
-at the top (bank_signoff_20, top_signoff_17).
+In release 1.4's release run the drop is 0.005% of the supply inside a bank
+and 0.29% at the top (bank_signoff_22, top_signoff_19).
 
 Power
 -----
@@ -246,10 +246,10 @@ with the flow's own final reports, as before, missed on the bank by 0.065 ns,
 because those reports read the SDC before extraction and so count the port
 budgets from another register.
 
-In the release run (handoff_05) both levels' views were built and read back.
-The timing read-back gave setup +0.104 ns and hold +0.394 ns at ss for the
-bank, and +0.169 ns and +0.260 ns for the top, each equal to its sign-off
-run.
+In release 1.4's release run (handoff_07) both levels' views were built and
+read back. The timing read-back gave setup +0.104 ns and hold +0.394 ns at ss
+for the bank, and +0.074 ns and +0.459 ns for the top, each equal to its
+sign-off run.
 
 The SRAM Liberty views are typical only and are derated by 10%. Timing figures
 that depend on them, the Liberty view of the top included, are estimates.
