@@ -1,4 +1,9 @@
 include = ["signoff/kempten_am.limits.toml", "signoff/kempten_am_common.toml"]
+# The routed start keeps a record of its own: under the final top's name it
+# shared that top's pending list and record, and once the final top's figures
+# were recorded it failed on the excepted endpoints that the functional ECO
+# changes (540 against 536, release run 09).
+name = "kempten_am_start"
 design = "design.json"
 patience = 4
 
