@@ -113,7 +113,7 @@ Sign-off
   passed and ``record`` failed on 540 excepted endpoints against 536. The
   top's record had been renewed at ``a0ff4db`` while the run was going, and
   the clone had moved to that commit (the record file only); the start and
-  the final top share the name ``kempten_am`` and so one record. Against
+  the final top then shared the name ``kempten_am`` and so one record. Against
   release 1.3's record every figure of the start lay within its bounds
   (cell area 160,010 against 157,001 um2 within 3,140; power 72.39 against
   72.00 mW; 540 excepted endpoints).
@@ -175,6 +175,12 @@ Record, release and hand-off
   as signed off (setup +0.104 ns, hold +0.394 ns at ss) and the top's too
   (setup +0.074 ns, hold +0.459 ns at ss), GDS of both levels copied.
 
+- top_start_record_01: the start's configuration took a name of its own,
+  ``kempten_am_start`` (``65383d1``), so that its record and pending list
+  are no longer the final top's; ``signoff run signoff/kempten_am.toml
+  --record`` on the same build (``--out build/signoff/kempten_am_start_record``)
+  gave SIGNOFF PASS, 30 groups, and wrote the start's figures to
+  ``runs/signoff.csv``.
+
 Release 1.4 is released from this run. What stays open is the plan's port
-register skew (``signoff/pending``) and the routed start's record, which it
-shares with the final top (the README, Known weaknesses).
+register skew (``signoff/pending``).

@@ -150,3 +150,4 @@ release_run_09,kempten_am,release,0.074,,0.047,,0,,2880359
 bank_release_bars_05,am_bank,signoff,0.104,0.000,0.047,,0,167580,4b4ca89
 top_release_bars_05,kempten_am,signoff,0.074,0.000,0.051,,0,161733,a0ff4db
 handoff_07,kempten_am,handoff,0.074,,0.459,,,,2880359
+top_start_record_01,kempten_am,signoff,0.074,0.000,0.050,,0,160010,65383d1

@@ -38,3 +38,23 @@ kempten_am,setup_slack_ns,0.074234
 kempten_am,synth_cells,7989
 kempten_am,timed_endpoints,10436
 kempten_am,wire_length_um,1.33565e+06
+kempten_am_start,bench_crossing_cycles,2
+kempten_am_start,bench_idle_end_ns,481360
+kempten_am_start,bench_idle_start_ns,426483
+kempten_am_start,bench_latency_cycles,10
+kempten_am_start,bench_latency_spread_cycles,0
+kempten_am_start,bench_workload_end_ns,467376
+kempten_am_start,bench_workload_start_ns,429577
+kempten_am_start,cell_area_um2,160012
+kempten_am_start,core_area_um2,5.39766e+06
+kempten_am_start,die_area_um2,5.50101e+06
+kempten_am_start,excepted_endpoints,540
+kempten_am_start,exceptions,18
+kempten_am_start,hold_slack_ns,0.050425
+kempten_am_start,max_delays_ns,37.475
+kempten_am_start,period_ns,12.475
+kempten_am_start,power_mw,72.393
+kempten_am_start,setup_slack_ns,0.074163
+kempten_am_start,synth_cells,7904
+kempten_am_start,timed_endpoints,10561
+kempten_am_start,wire_length_um,1.32958e+06

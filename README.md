@@ -35,13 +35,12 @@ views; `make signoff` in the release run gave:
   its renewed figures), and `make handoff` read every view of both levels
   back within the record's tolerance of the sign-off runs.
 - The routed start (`signoff/kempten_am.toml`, release 1.3's RTL on the new
-  floorplan): 30 groups passed (setup +0.074 ns, hold +0.050 ns, no pin over
-  the slew limit, clock-pin slew 130 ps), `record` failed. In `make signoff`
-  every figure lay within release 1.3's record and only the top's pending
-  record row, under which nothing failed, failed it; after the top's record
-  was renewed the start's 540 excepted endpoints fail against the final
-  top's 536 (top_start_signoff_03). The start and the final top are both
-  signed off under the name `kempten_am` and share one record.
+  floorplan): every group passed in `make signoff` (setup +0.074 ns, hold
+  +0.050 ns, no pin over the slew limit, clock-pin slew 130 ps) but
+  `record`, which it then shared with the final top under the name
+  `kempten_am`. It now has a name and a record of its own
+  (`kempten_am_start`, commit `65383d1`): `signoff run --record` on the same
+  build gave SIGNOFF PASS, 30 groups (top_start_record_01).
 - Project checks: flat setup +0.074 ns and hold +0.394 ns at ss, +0.047 ns
   at ff; bank budgets pass (worst +0.232 ns, u_bank1 `road_out[37]` hold at
   ff); clock insertion 5.894 ns at ss (limit 6.0; 6.428 ns in release run
@@ -253,12 +252,6 @@ redoes itself when the content of its inputs changes.
   carry no such setting. The relay's trial procedure repeats the first lines
   of the balance's (`apply_trial`), since sharing one procedure would change
   the first rounds' inputs and redo them.
-- The routed start and the final top are signed off under one name,
-  `kempten_am`, and so share one pending list and one record in
-  runs/signoff.csv. Once the final top's figures are recorded, the start's
-  record fails on its 540 excepted endpoints against the final's 536, and a
-  pending row for it would fail the final top's record; the start's sign-off
-  is read group by group (runs/release_run_09.rst).
 - The functional ECO's incremental global route counts the start's guides as
   used tracks and sends some new nets round detours (18 listed in release
   run 09's log); the gates that stand beside a near driver keep the worst of
