@@ -15,14 +15,16 @@ scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 Release 1.4 (doc/release.rst) is the design as built and signed off in
 release run 09 (runs/release_run_09.rst): two builds at 8 threads from empty
 folders, at commits whose flow files equal `2880359`'s for every stage they
-built, gave identical databases, netlists, SPEF, GDS shapes and hand-off
-views; `make signoff` in the release run gave:
+built (both carried across those commits; see Known weaknesses), gave
+identical databases, netlists, SPEF, GDS shapes and hand-off views;
+`make signoff` in the release run gave:
 
 - `am_bank`: SIGNOFF PASS, 29 groups (setup +0.104 ns, hold +0.047 ns);
   the bank is release 1.3's, unchanged.
 - The final top (`signoff/kempten_am_eco.toml`): SIGNOFF OPEN in
-  `make signoff`, 33 groups passed with `record` open on its pending row, among them `frozen` (249 cells added, none
-  removed, resized or moved; 710 nets routed again), `equiv` and `rtl`
+  `make signoff`, 33 groups passed with `record` open on its pending row,
+  among them `frozen` (249 cells added, none removed, resized or moved; 710
+  nets routed again), `equiv` and `rtl`
   against the patched RTL, `rebuilt` (all 12 committed views equal the
   rebuild), `gatesim` (24 of 24), `mutants` (100% and 90%), `electrical`
   (no pin over; worst 0.685 ns against 0.75), `clocks` (clock-pin slew
@@ -45,8 +47,10 @@ views; `make signoff` in the release run gave:
   at ff; bank budgets pass (worst +0.232 ns, u_bank1 `road_out[37]` hold at
   ff); clock insertion 5.894 ns at ss (limit 6.0; 6.428 ns in release run
   08); floorplan figures as in release 1.3; scan shift and the gate-enable
-  check pass; idle over workload 0.127 (7.29 of 57.36 mW at tt, limit 0.15; 0.124 in release 1.3); latency 10 cycles in every bank, spread 0. `clock-checks` fails on the plan's
-  port register skew alone (below), as in release 1.3.
+  check pass; idle over workload 0.127 (7.29 of 57.36 mW at tt, limit
+  0.15; 0.124 in release 1.3); latency 10 cycles in every bank, spread 0.
+  `clock-checks` fails on the plan's port register skew alone (below), as
+  in release 1.3.
 
 Open, in `signoff/pending`: the plan's port register skew between the top's
 registers at the bank pins and the banks' port registers, open since release
