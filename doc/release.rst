@@ -2,7 +2,8 @@ Releases of kempten-am
 ======================
 
 Release 1.4 (release run 09, ``runs/release_run_09.rst``, recorded at
-``a0ff4db``) is the released design; release 1.3 (commit ``e135c1e``, recorded
+``a0ff4db``; built again from empty folders at ``afb0900`` in release run 10,
+``runs/release_run_10.rst``) is the released design; release 1.3 (commit ``e135c1e``, recorded
 at ``6b06cc8``) stays buildable as it is. Release 1.4 is the RTL of release 1.3 with the patch in
 ``eco/``, the constraints, the flow that builds both levels from the RTL and
 makes the patch's change as a functional ECO on the top's routed start, the
@@ -91,6 +92,19 @@ the final top with its record renewed, and ``signoff run --release`` at ``a0ff4d
 that passed in release 1.3 passes, and the plan's port register skew stays
 open in ``signoff/pending``, as in release 1.3. Two builds from empty folders
 gave identical layouts and views.
+
+Release run 10 (``runs/release_run_10.rst``) built release 1.4 twice more,
+each from an empty folder at one commit (``afb0900``) to the end, where
+release run 09's two builds had been carried across the commits that fixed
+the last round and the functional ECO. Both builds gave identical
+databases, DEF, netlists and SPEF, GDS equal in every shape and views equal
+to those committed, each equal to release run 09's. ``make signoff`` in it
+gave SIGNOFF PASS for the bank (29 groups), the final top (34 groups,
+``record`` within release run 09's figures) and the routed start (31
+groups); every project check passed but ``clock-checks``, on the plan's port
+register skew alone; ``signoff run --release`` gave SIGNOFF PASS on both
+levels and ``make handoff`` read both levels back. No figure moved, so the
+record stays ``a0ff4db``'s.
 
 
 Release 1.3

@@ -151,3 +151,11 @@ bank_release_bars_05,am_bank,signoff,0.104,0.000,0.047,,0,167580,4b4ca89
 top_release_bars_05,kempten_am,signoff,0.074,0.000,0.051,,0,161733,a0ff4db
 handoff_07,kempten_am,handoff,0.074,,0.459,,,,2880359
 top_start_record_01,kempten_am,signoff,0.074,0.000,0.050,,0,160010,65383d1
+bank_signoff_23,am_bank,signoff,0.104,0.000,0.047,,0,167579,afb0900
+top_signoff_20,kempten_am,signoff,0.074,0.000,0.051,,0,161733,afb0900
+top_start_signoff_04,kempten_am,signoff,0.074,0.000,0.050,,0,160012,afb0900
+project_checks_16,kempten_am,checks,0.074,,0.047,,,,afb0900
+release_run_10,kempten_am,release,0.074,,0.047,,0,,afb0900
+bank_release_bars_06,am_bank,signoff,0.104,0.000,0.047,,0,167579,afb0900
+top_release_bars_06,kempten_am,signoff,0.074,0.000,0.051,,0,161733,afb0900
+handoff_08,kempten_am,handoff,0.074,,0.459,,,,afb0900

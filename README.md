@@ -12,45 +12,41 @@ scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 
 ## Status
 
-Release 1.4 (doc/release.rst) is the design as built and signed off in
-release run 09 (runs/release_run_09.rst): two builds at 8 threads from empty
-folders, at commits whose flow files equal `2880359`'s for every stage they
-built (both carried across those commits; see Known weaknesses), gave
-identical databases, netlists, SPEF, GDS shapes and hand-off views;
-`make signoff` in the release run gave:
+Release 1.4 (doc/release.rst) is the design as signed off in release run 09
+(runs/release_run_09.rst) and built again from nothing in release run 10
+(runs/release_run_10.rst): two clones at commit `afb0900`, each with an
+empty build folder, at 8 threads; one ran `make signoff` and the release
+bars, the other `make bank-final top-eco top-func-eco handoff-views`. The
+two gave identical databases, DEF, netlists and SPEF, GDS equal in every
+shape, and hand-off views equal to those committed in `views/`, and every
+one of them equals release run 09's. `make signoff` in release run 10 gave:
 
 - `am_bank`: SIGNOFF PASS, 29 groups (setup +0.104 ns, hold +0.047 ns);
   the bank is release 1.3's, unchanged.
-- The final top (`signoff/kempten_am_eco.toml`): SIGNOFF OPEN in
-  `make signoff`, 33 groups passed with `record` open on its pending row,
+- The final top (`signoff/kempten_am_eco.toml`): SIGNOFF PASS, 34 groups,
   among them `frozen` (249 cells added, none removed, resized or moved; 710
-  nets routed again), `equiv` and `rtl`
-  against the patched RTL, `rebuilt` (all 12 committed views equal the
-  rebuild), `gatesim` (24 of 24), `mutants` (100% and 90%), `electrical`
-  (no pin over; worst 0.685 ns against 0.75), `clocks` (clock-pin slew
-  130 ps at tt, port skew 0.326 ns), `slack` (setup +0.074 ns, hold
-  +0.051 ns), `drc`, `lvs`, `levels` and `faults`. The record's figures
-  (cell area, power, excepted endpoints) moved with the new floorplan and the
-  functional ECO, and `signoff run --record` on the same build renewed them
-  (commit `a0ff4db`). `signoff run --release` then gave SIGNOFF PASS
-  on both levels (`am_bank` 29 groups; the top 34 groups, `record` within
-  its renewed figures), and `make handoff` read every view of both levels
-  back within the record's tolerance of the sign-off runs.
-- The routed start (`signoff/kempten_am.toml`, release 1.3's RTL on the new
-  floorplan): every group passed in `make signoff` (setup +0.074 ns, hold
-  +0.050 ns, no pin over the slew limit, clock-pin slew 130 ps) but
-  `record`, which it then shared with the final top under the name
-  `kempten_am`. It now has a name and a record of its own
-  (`kempten_am_start`, commit `65383d1`): `signoff run --record` on the same
-  build gave SIGNOFF PASS, 30 groups (top_start_record_01).
+  nets routed again; ports, pins, pin order, outline and placement
+  unchanged), `equiv` and `rtl` against the patched RTL, `rebuilt` (all 12
+  committed views equal the rebuild), `gatesim` (24 of 24), `mutants` (100%
+  and 90%), `electrical` (no pin over; worst 0.685 ns against 0.75),
+  `clocks` (clock-pin slew 130 ps at tt, port skew 0.326 ns), `slack`
+  (setup +0.074 ns, hold +0.051 ns), `drc`, `lvs`, `levels`, `faults` and
+  `record` (within the figures that release run 09 recorded at `a0ff4db`).
+  `signoff run --release` on the same build: SIGNOFF PASS on both levels
+  (`am_bank` 29 groups, the top 34 groups), and `make handoff` read every
+  view of both levels back within the record's tolerance of the sign-off
+  runs.
+- The routed start (`signoff/kempten_am.toml`, name `kempten_am_start`,
+  release 1.3's RTL on the new floorplan): SIGNOFF PASS, 31 groups (setup
+  +0.074 ns, hold +0.050 ns), `record` within its own figures
+  (top_start_record_01).
 - Project checks: flat setup +0.074 ns and hold +0.394 ns at ss, +0.047 ns
   at ff; bank budgets pass (worst +0.232 ns, u_bank1 `road_out[37]` hold at
-  ff); clock insertion 5.894 ns at ss (limit 6.0; 6.428 ns in release run
-  08); floorplan figures as in release 1.3; scan shift and the gate-enable
-  check pass; idle over workload 0.127 (7.29 of 57.36 mW at tt, limit
-  0.15; 0.124 in release 1.3); latency 10 cycles in every bank, spread 0.
-  `clock-checks` fails on the plan's port register skew alone (below), as
-  in release 1.3.
+  ff); clock insertion 5.894 ns at ss (limit 6.0); floorplan figures as in
+  release 1.3; scan shift and the gate-enable check pass; idle over workload
+  0.127 (7.29 of 57.36 mW at tt, limit 0.15; 0.124 in release 1.3); latency
+  10 cycles in every bank, spread 0. `clock-checks` fails on the plan's
+  port register skew alone (below), as in release 1.3.
 
 Open, in `signoff/pending`: the plan's port register skew between the top's
 registers at the bank pins and the banks' port registers, open since release
@@ -74,30 +70,30 @@ their outline goals (bank 307,315 um2 of 309,000, top 5.501 mm2 of 5.53).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.104 ns, hold +0.047 ns | bank_signoff_22 |
-| Core clock, top | same | setup +0.074 ns, hold +0.051 ns | top_signoff_19 |
-| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.074 ns, hold +0.394 ns (ss), +0.047 ns (ff) | project_checks_15 |
-| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.252 ns | bank_signoff_22 |
-| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.326 ns | top_signoff_19 |
-| Slew, top (sign-off) | 0.75 ns, every pin; clock pins 150 ps at tt | no pin over (worst 0.685 ns); clock pins 130 ps | top_signoff_19 |
-| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_22 |
-| Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0 | project_checks_15, top_signoff_19 |
-| Clock insertion delay, flat | at most 6.0 ns | 5.894 ns | project_checks_15 |
-| Port register skew, top to bank | 0.2 ns (plan) | 0.466 ns (ss), 0.210 ns (ff) | project_checks_15 |
-| Port register skew, bank to bank | 0.2 ns (plan) | 0.213 ns (ss), 0.101 ns (ff) | project_checks_15 |
-| Bank port budgets, four contexts | >= 0 | +0.232 ns (u_bank1 `road_out[37]`, hold at ff); u_bank3 +0.240 ns, west banks +0.412 ns | project_checks_15 |
-| Idle to full standard-cell power | at most 15% | 12.7% (7.29 / 57.36 mW, tt; 12.4% in release 1.3) | project_checks_15 |
-| Static IR drop | 1.0% bank, 2.0% top | 0.005% bank, 0.29% top (fed at the met5 strap ends) | bank_signoff_22, top_signoff_19 |
-| Flat utilization, placed | 45% | 45.7% | project_checks_15 |
-| Bank utilization, placed | 50% | 51.0% (58.4% routed) | project_checks_15 |
-| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_15 |
-| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_15 |
-| Mutants caught, all and control | 85% and 70% | bank 96.7% and 75.0%, top 100% and 90% (patched RTL) | bank_signoff_22, top_signoff_19 |
-| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_22, top_signoff_19 |
+| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.104 ns, hold +0.047 ns | bank_signoff_23 |
+| Core clock, top | same | setup +0.074 ns, hold +0.051 ns | top_signoff_20 |
+| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.074 ns, hold +0.394 ns (ss), +0.047 ns (ff) | project_checks_16 |
+| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.252 ns | bank_signoff_23 |
+| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.326 ns | top_signoff_20 |
+| Slew, top (sign-off) | 0.75 ns, every pin; clock pins 150 ps at tt | no pin over (worst 0.685 ns); clock pins 130 ps | top_signoff_20 |
+| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_23 |
+| Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0 | project_checks_16, top_signoff_20 |
+| Clock insertion delay, flat | at most 6.0 ns | 5.894 ns | project_checks_16 |
+| Port register skew, top to bank | 0.2 ns (plan) | 0.466 ns (ss), 0.210 ns (ff) | project_checks_16 |
+| Port register skew, bank to bank | 0.2 ns (plan) | 0.213 ns (ss), 0.101 ns (ff) | project_checks_16 |
+| Bank port budgets, four contexts | >= 0 | +0.232 ns (u_bank1 `road_out[37]`, hold at ff); u_bank3 +0.240 ns, west banks +0.412 ns | project_checks_16 |
+| Idle to full standard-cell power | at most 15% | 12.7% (7.29 / 57.36 mW, tt; 12.4% in release 1.3) | project_checks_16 |
+| Static IR drop | 1.0% bank, 2.0% top | 0.005% bank, 0.29% top (fed at the met5 strap ends) | bank_signoff_23, top_signoff_20 |
+| Flat utilization, placed | 45% | 45.7% | project_checks_16 |
+| Bank utilization, placed | 50% | 51.0% (58.4% routed) | project_checks_16 |
+| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_16 |
+| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_16 |
+| Mutants caught, all and control | 85% and 70% | bank 96.7% and 75.0%, top 100% and 90% (patched RTL) | bank_signoff_23, top_signoff_20 |
+| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_23, top_signoff_20 |
 
-Every figure of the table comes from release run 09 (runs/release_run_09.rst,
-make signoff at commit `4938b42`, sign-off on views of `2880359`), built at 8
-threads from an empty folder. The bank's databases and views are identical
+Every figure of the table comes from release run 10 (runs/release_run_10.rst,
+make signoff at commit `afb0900`), built at 8 threads from an empty folder;
+each equals release run 09's. The bank's databases and views are identical
 to release 1.3's; the top's up to its final stage equal release run 08's,
 and its ECO's last round and functional ECO are new
 (runs/top_eco_relay_01.rst).
@@ -228,14 +224,15 @@ redoes itself when the content of its inputs changes.
   (runs/top_port_balance_01.rst). The bank's final ECO route stops with
   DRT-0352 where its incremental global route finds overflow, which a bank
   built with other budgets met (runs/bank_budget_02.rst).
-- Two builds of release 1.4's flow from empty folders gave byte-identical
-  databases, DEF, netlists and SPEF, GDS equal in every shape, and identical
-  hand-off views, through the functional ECO (runs/release_run_09.rst). Both
-  were carried across commits while the last round and the functional ECO
-  were being fixed: every stage was made from inputs equal by content to
-  those of the commit that the record names, but no single build ran from an
-  empty folder at one commit to the end. In release 1.2 two ECO runs from
-  identical inputs once gave one via 0.68 um apart
+- Two builds of release 1.4 from empty folders at one commit (`afb0900`)
+  gave byte-identical databases, DEF, netlists and SPEF, GDS equal in every
+  shape, and identical hand-off views (runs/release_run_10.rst); that shows
+  two runs on one machine at 8 threads, not every host or thread count,
+  since the results depend on the thread count. The GDS files carry their
+  write dates, and the stage sums of the top's GDS and picture stages
+  include a GDS file, so those stages run again whenever the GDS they read
+  is written again, even with the same shapes. In release 1.2 two ECO runs
+  from identical inputs once gave one via 0.68 um apart
   (runs/release_run_04.rst); the cause was not traced.
 - On the new floorplan the configuration clock's tree wanders, and the
   insertion delay (5.894 ns, limit 6.0) holds because the ECO's last round
