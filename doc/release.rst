@@ -103,8 +103,13 @@ gave SIGNOFF PASS for the bank (29 groups), the final top (34 groups,
 ``record`` within release run 09's figures) and the routed start (31
 groups); every project check passed but ``clock-checks``, on the plan's port
 register skew alone; ``signoff run --release`` gave SIGNOFF PASS on both
-levels and ``make handoff`` read both levels back. No figure moved, so the
-record stays ``a0ff4db``'s.
+levels and ``make handoff`` read both levels back. No figure moved: ``signoff run
+--record`` on the same build wrote a ``runs/signoff.csv`` equal to the one
+recorded at ``a0ff4db``.
+
+CI (``.ci/run``, which runs ``make ci``) passed in a fresh clone with an empty
+HOME at commit ``f8b2466`` in 613 s; the commits after it change run records
+and documents only.
 
 
 Release 1.3

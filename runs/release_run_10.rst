@@ -143,6 +143,13 @@ Release and hand-off
   hold +0.459 ns at ss), within the record's tolerance; GDS of both levels
   copied.
 
-No figure moved, so no ``--record`` was run. Release 1.4 stays as released
+- top_record_08: ``signoff run signoff/kempten_am_eco.toml --record -j 8``
+  (``--out build/signoff/kempten_am_record``), 16:03 to 16:16: SIGNOFF PASS,
+  33 groups (``record`` not compared while recording); it wrote 20 figures
+  to ``runs/signoff.csv``, and the file came out equal to the committed one
+  (``git status`` clean in the clone), so the top's record is this build's
+  as well as release run 09's.
+
+No figure moved. Release 1.4 stays as released
 in release run 09; this run shows that its commit rebuilds it from empty
 folders, twice, to the same layout, and signs it off.

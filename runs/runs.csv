@@ -159,3 +159,4 @@ release_run_10,kempten_am,release,0.074,,0.047,,0,,afb0900
 bank_release_bars_06,am_bank,signoff,0.104,0.000,0.047,,0,167579,afb0900
 top_release_bars_06,kempten_am,signoff,0.074,0.000,0.051,,0,161733,afb0900
 handoff_08,kempten_am,handoff,0.074,,0.459,,,,afb0900
+top_record_08,kempten_am,signoff,0.074,0.000,0.051,,0,161733,afb0900

@@ -32,7 +32,8 @@ one of them equals release run 09's. `make signoff` in release run 10 gave:
   `clocks` (clock-pin slew 130 ps at tt, port skew 0.326 ns), `slack`
   (setup +0.074 ns, hold +0.051 ns), `drc`, `lvs`, `levels`, `faults` and
   `record` (within the figures that release run 09 recorded at `a0ff4db`).
-  `signoff run --release` on the same build: SIGNOFF PASS on both levels
+  `signoff run --record` on the same build wrote a record equal to the
+  committed one. `signoff run --release`: SIGNOFF PASS on both levels
   (`am_bank` 29 groups, the top 34 groups), and `make handoff` read every
   view of both levels back within the record's tolerance of the sign-off
   runs.
