@@ -3,8 +3,8 @@ THREADS ?= 8
 BUILD := build
 BANK := $(BUILD)/am_bank
 TOP := $(BUILD)/kempten_am
-# The top's final database, after its functional ECO
-TOP_FINAL := $(TOP)/8_func_eco
+# The top's final database, after its ECO on the routed layout
+TOP_FINAL := $(TOP)/7_eco
 
 PLATFORM := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -20,17 +20,18 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 export THREADS PDK_ROOT
 
-.PHONY: signoff-start scan-shift all synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-scan top-scan bank-check ci ci-flow signoff signoff-bank signoff-top clean-bank handoff FORCE
+.PHONY: scan-shift all synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-scan top-scan bank-check ci ci-flow signoff signoff-bank signoff-top clean-bank handoff FORCE
 .DELETE_ON_ERROR:
 
 all: bank-abstract
 
 # CONTENT HASHES
 # A stage depends on its .inputs file, which is rewritten only when the sums of its inputs
-# change, so a touched but unchanged file redoes nothing.
+# change, so a touched but unchanged file redoes nothing. A GDS is summed with its BGNLIB and
+# BGNSTR dates cleared, because every stream write stamps them anew.
 %.inputs: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo "pdk $(PDK_ROOT)"; } > $@.new
+	@{ python3 scripts/content_sum.py $(filter-out FORCE,$^) && echo "pdk $(PDK_ROOT)"; } > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # SYNTHESIS
@@ -196,13 +197,11 @@ ci:
 	tests/x_check.sh
 	$(MAKE) ci-flow
 	signoff run signoff/kempten_am.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top
-	$(MAKE) eco-rtl
-	signoff run signoff/kempten_am_eco.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_eco
 	signoff run signoff/am_bank.toml -j $(THREADS) --only lock,design --out $(BUILD)/ci/bank
 	signoff run signoff/am_bank.toml -j $(THREADS) --early $(BANK)/3_1_global_place.odb
 	$(MAKE) $(TOP)/1_synth.v $(CI_BANK_VIEWS) ABSTRACT_SOURCE=3_1_global_place
 	signoff run signoff/kempten_am.toml -j $(THREADS) --early $(TOP)/1_synth.v
-	$(MAKE) check-selftest gate-enable-selftest
+	$(MAKE) check-selftest gate-enable-selftest spare-selftest
 
 # SIGN-OFF
 # Every step runs even when an earlier one fails, so that one run lists every miss. Steps that
@@ -211,10 +210,10 @@ ci:
 # and a side step's 4 keep the 15 cores busy. The own checks read the top's sign-off parasitics
 # and run after it. Each side step writes its log to $(BUILD)/logs.
 SIDE_THREADS ?= 4
-SIGNOFF_STEPS := bank-final top-eco signoff-bank top-func-eco handoff-views signoff-top signoff-start \
-    scan-shift gate-enable-check flat-timing bank-budgets clock-checks floorplan-figures power-ratio latency
-SIGNOFF_PHASES := bank-final "top-eco signoff-bank" top-func-eco handoff-views \
-    "signoff-top signoff-start scan-shift gate-enable-check" \
+SIGNOFF_STEPS := bank-final top-eco signoff-bank handoff-views signoff-top \
+    scan-shift gate-enable-check spare-check flat-timing bank-budgets clock-checks floorplan-figures power-ratio latency
+SIGNOFF_PHASES := bank-final "top-eco signoff-bank" handoff-views \
+    "signoff-top scan-shift gate-enable-check spare-check" \
     flat-timing bank-budgets clock-checks floorplan-figures power-ratio latency
 
 # Both scan shifts in one make, since each reads the stages of both levels.
@@ -223,13 +222,8 @@ scan-shift: bank-scan top-scan
 signoff-bank:
 	signoff run signoff/am_bank.toml -j $(THREADS) --out $(BUILD)/signoff/am_bank
 
-# The top's sign-off judges its final layout, after the functional ECO, against the patched RTL.
-# The routed start of the ECO, from the released RTL, is signed off on its own.
 signoff-top:
-	signoff run signoff/kempten_am_eco.toml -j $(THREADS) --out $(BUILD)/signoff/kempten_am
-
-signoff-start:
-	signoff run signoff/kempten_am.toml -j $(THREADS) --out $(BUILD)/signoff/kempten_am_start
+	signoff run signoff/kempten_am.toml -j $(THREADS) --out $(BUILD)/signoff/kempten_am
 
 signoff:
 	@mkdir -p $(BUILD)/logs; rm -f $(BUILD)/logs/signoff_failed; \

@@ -421,45 +421,75 @@ beyond the bank's own latency, which the top's tree allows for.
 Top tree and balance
 ~~~~~~~~~~~~~~~~~~~~
 
-The top's tree has two branches below a clkbuf_16 at the ``clk`` pin
-(``flow/kempten_am/cts.tcl``):
+Every clock gate of the top stands in one block beside the ``clk`` pin,
+directly on the root net, so that a closed gate stops its whole branch and an
+idle cycle toggles only the pin buffer, the root and the free registers'
+branch. Up to release 1.4 each gate got the tree builder's subtree from its
+output. The builder roots a subtree at the centre of its sinks, and the
+configuration group's registers and SRAMs stand from the west maps to the
+east macros, so its tree ran from the block up over the bank block and back
+(10 stages and 4.55 mm of routed net to a sink 2.72 mm away,
+``runs/top_clock_trace_01.rst``). Its latest register reached 6.428 ns at ss
+in release run 08 and needed a relay after routing.
 
-- the banks' branch: one clkbuf_16 at the centre of the four bank clock pins,
-  which face the crossing of the bank block's channels, drives them in a star
-  of four equal arms of about 290 um;
-- the register branch: a clkbuf_16 beside the pin (``top_clock_root``)
-  drives a block of clock gates beside it, rows of eight at 20 um starting
-  21.76 um above the core's bottom edge, clear of the bank block and its
-  channels. Every clock gate of the top stands in that block, directly on the
-  root net, and each gate gets a subtree of its own that the builder makes
-  from the gate's output (``clock_tree_synthesis -clk_nets``). The free
-  registers get the builder's tree from the root net, built while the gates'
-  clock pins are off it, so that no gate ends up as a leaf of that tree. The
-  builder puts that tree's root at the centre of its registers, and it is
-  moved into the block.
+The top's tree is now built in three parts (``flow/kempten_am/cts.tcl``):
 
-Every register of the top therefore stands behind the same first stages:
+- Regions. The core is cut into a 6 x 3 lattice of about 520 x 577 um. Each
+  root net (the free registers on ``clk`` and each gate's output) gets one
+  tap buffer for each region that holds its sinks, at the centre of those
+  sinks and clear of the macros. The banks' clock pins and the SRAM clock
+  pins stay off the taps (Bank tree, SRAM pins below).
+- Trunk. A clkbuf_16 beside the root heads a trunk of clkbuf_16 stages to the
+  taps. The farthest tap is reached first, and each later one starts from the
+  trunk stage that gives it the shortest path from the root, preferring the
+  stage farthest along the trunk where two paths are within 50 um. A path
+  runs along the start's row to a column that is clear of the macros, up or
+  down it and along the tap's row, with a stage at least every 1,000 um. A
+  stage drives one long wire: a second branch from the same place gets a
+  buffer of its own beside the stage, on the same input. Two such wires on
+  one stage gave a 0.57 ns edge at ss in a trial.
+- Local trees. The tree builder makes a tree below each tap only
+  (``clock_tree_synthesis -clk_nets``), with a buffer at least every 400 um.
+  It skips a net whose driver is in its buffer list, so the taps are buf_16
+  while it runs and clkbuf_16 after it.
 
-========= ================================== ==================================
-Stage     Gated register                     Free register
-========= ================================== ==================================
-1         pin buffer (clkbuf_16)             same
-2         ``top_clock_root`` (clkbuf_16)     same
-3         its gate (sdlclkp_4), in the       the free tree's root (clkbuf_16),
-          block                              in the block
-4 and on  balance stages below the gate,     the builder's free tree, long-net
-          the builder's subtree, long-net    buffers and balance stages
-          buffers
-========= ================================== ==================================
+The stage count from the pin to a register is therefore set by its place, not
+by the builder's choice of root:
 
-A gate that is closed stops its whole subtree, so in a cycle without work
-only stages 1 to 3, the free tree and the banks' branch toggle. In release 1.2
-the builder's single tree ran to every flop and SRAM clock pin, and the gates
-stood among their registers, deep in it. Its trunk of 291 cells took 5.3 mW
-of the 13.8 mW idle total (project_checks_11). The third attempt
-(``runs/top_gating_01.rst``) kept that trunk and hung 18 more gates in it,
-which put each gate's subtree below a full trunk and moved the top's
-registers about 1 ns later.
+========= ===================================== ==================================
+Stage     Register behind a gate                Free register
+========= ===================================== ==================================
+1         pin buffer (clkbuf_16)                same
+2         ``top_clock_root`` (clkbuf_16)        same
+3         its gate (sdlclkp_4), in the block    the free trunk's head
+4         the trunk's head (clkbuf_16)          trunk stages, one per 1,000 um
+5 and on  trunk stages, one per 1,000 um, the   the tap and the builder's
+          tap and the builder's local tree      local tree
+========= ===================================== ==================================
+
+A clkbuf_16 stage with 1,000 um of wire takes about 0.5 ns at ss on the
+placement estimate, so the trunk costs about 0.5 ns per mm of path. The
+farthest taps (the north-west maps, about 2,600 um of path from the block)
+take three trunk stages. The budget at ss, from the tree stage of the first
+2.0 trial (``runs/top_tree_01.rst``):
+
+================================= =========== =====================================
+Segment                           Budget (ns) Trial, latest register
+================================= =========== =====================================
+pin buffer and ``top_clock_root`` 1.0         0.97
+gate and trunk head               0.5         0.40
+trunk, three stages               1.6         1.92 (2,600 um)
+tap and local tree                1.0         0.94
+balance stages below the gate     0.3         0
+total at the tree stage           4.4         4.22
+routing, extraction and ECO       1.3
+plan figure (final, flat)         5.7
+================================= =========== =====================================
+
+The plan's figure is 5.7 ns, 0.3 ns (5%) under the specification's 6.0 ns, and
+the tree stage must leave at least 1.0 ns to it. In release 1.4 the latest
+register moved 0.78 ns from the tree stage to the final layout, 0.36 ns of it
+from balance stages that the ECO added in front of every gate.
 
 The SRAM clock pins are taken off before the tree is built and join the
 nearest leaf net of their own gate's subtree (of the free tree for a pin on
@@ -572,38 +602,17 @@ a session apart (``extract_apart``), since OpenRCX drops the detailed
 router's patches from the wires it extracts: the release run's top lost all
 of them and sign-off found 605 met3 shapes under the minimum area.
 
-The last session also holds the clock's insertion delay to the
-specification's 6.0 ns at ss. On release 1.4's floorplan the configuration
-clock's tree wanders from its gate beside the clock pin up to
-``clkbuf_2_0_0_config_clk`` at (1016, 1066) um, back to (1087, 775) um and
-then over two 600 um wires to a group of 50 registers at (2290, 860) um,
-which the flat check found at 6.428 ns (release run 08). Each register clock
-pin later than 5.8 ns at ss is traced up its tree to the highest buffer below
-which every register is late too, and that buffer's loads are hung on a relay
-of clkbuf_16 stages, 150 to 400 um apart, from the buffer's input net or one
-of the five nets above it (``flow/kempten_am/eco_last_procs.tcl``). The
-relay follows the one of the two L-shaped paths from the tap's driver to the
-loads that runs less through the relay zones, every macro grown by 12 um and
-every channel under 40 um between two macros, and each stage takes the
-nearest point of the path outside them; a trial with a stage left in a zone
-is not taken. Each tap and spacing is timed with the new wires' capacitance
-from their half-perimeter; the trial kept is the latest one at or under
-5.6 ns whose new buffers stay within 0.5 ns of slew, and the buffer left
-without loads is removed. The relay that is kept carries no such estimate,
-since a load set on a net stands in the timer in place of its extracted
-parasitics: in a trial the last session read no slew over the limit on a
-relay hop that the router had sent round 5 mm (0.69 pF), which the
-functional ECO, in a session of its own, read at 1.39 ns. Setup is then
-measured again and repaired against the banks' output budgets, since the
-relay moves a group of registers earlier. In the trials a relay stage on the
-edge of ``u_bank3``, and one in the channel above that bank's clock pin,
-left the router a fault on the banks' clock net at that pin for 50
-iterations, and stages pushed into the channel from the banks on a straight
-line took the 5 mm detour (``runs/top_eco_relay_01.rst``). In release run 09 the
-configuration group hung on eight stages from ``clknet_0_config_clk`` along
-the bottom and up the east side of the banks, and the flat insertion delay
-was 5.894 ns, at a map group that found no relay clear of the zones
-(``runs/release_run_09.rst``).
+The last session reports the latest register clock at ss and adds nothing
+for the insertion delay. Release 1.4 hung its late configuration group on a
+relay of clkbuf_16 stages after routing, with the new wires' capacitance set
+from their half-perimeter in the trials. A load set on a net stands in the
+timer in place of its extracted parasitics, and the last session read the
+relay's and the port registers' new nets at zero load after routing them.
+Each edit that the last session keeps is now made again without an estimate
+once its trial is judged. The second round's balance sets its estimates to
+zero before its repairs, which see those nets unrouted, and that session
+writes its database without timing them again. Every repair on routed nets
+therefore sees the wires that sign-off sees.
 
 The long-net buffers of the first rounds take a net's late loads and leave
 its antenna diodes on the driver's wire: on release run 08's ``net8159``
@@ -927,68 +936,112 @@ form chains 16 to 18 and its ``ring_clk`` flops chain 19. While ``scan_en`` is
 high the reset synchronizers hold their outputs inactive and every clock gate is
 open.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a fix found after the base layers are
+made can be wired in with new metal masks alone. The changes this design has
+needed so far set the kinds: synchronous reset terms and reset gates (release
+1.4: an and2 or or2b in front of a register and a term at two gate enables), a
+status register with its capture mux, and a term in a clock gate's enable. A
+metal-only fix is small, so each level holds about 1 to 2% of its standard
+cells as spares, in groups spread over the core so that every register has a
+group of every kind within a stated distance.
+
+Every group is the same 13 cells in two rows, the registers in the lower row:
+
+============ ========================== ===== ===========================================
+Cell name    Cell                       Count Use
+============ ========================== ===== ===========================================
+``reg_0/1``  sky130_fd_sc_hd__dfrtp_1   2     register with asynchronous reset
+``scan_reg`` sky130_fd_sc_hd__sdfrtp_1  1     scan register (data and scan inputs, reset)
+``gate``     sky130_fd_sc_hd__sdlclkp_1 1     clock gate with test enable
+``inv_0/1``  sky130_fd_sc_hd__inv_2     2     inverter
+``nand``     sky130_fd_sc_hd__nand2_2   1     NAND
+``nor``      sky130_fd_sc_hd__nor2_2    1     NOR
+``aoi``      sky130_fd_sc_hd__a21oi_2   1     and-or-invert
+``mux``      sky130_fd_sc_hd__mux2_2    1     2:1 mux
+``buf``      sky130_fd_sc_hd__buf_4     1     buffer or repeater
+``tie``      sky130_fd_sc_hd__conb_1    1     tie cell for the group's inputs
+============ ========================== ===== ===========================================
+
+Cells are named ``spare_NN_<name>`` after their group ``NN``. Every input of
+a group is tied to the LO output of its own tie cell (net ``spare_NN_lo``),
+the HI output and every spare output stay open, and the register clock and
+reset pins are tied low as well, so a spare register sits in reset with its
+clock stopped.
+
+Placement
+~~~~~~~~~
+
+The groups are inserted after global placement and before the first
+legalization (``flow/common/spares.tcl``), from the registers' places:
+
+- the core is cut into a lattice, 4 x 4 in the bank and 8 x 4 at the top;
+- each lattice cell with at least 10 registers gets a group at the mean place
+  of its registers, moved to the nearest point on a 10 um grid that clears
+  every macro and the core's edge by 15 um;
+- while any register stands farther than a target distance from every group
+  (140 um in the bank, 350 um at the top, Manhattan), the registers within
+  half that distance of the farthest one get a group of their own at their
+  mean.
+
+Legalization spreads a group's cells over about 40 x 20 um. After it the
+spares are FIRM, so that no later legalization, tree or ECO step moves them.
+The limits that the project's check holds each final database to are:
+
+=============================== ============== ================
+Figure                          ``am_bank``    ``kempten_am``
+=============================== ============== ================
+groups, at least                16             18
+register to nearest group       150 um         400 um
+spare share of standard cells   1.0 to 2.5%    1.0 to 2.5%
+=============================== ============== ================
+
+Fill, decap and tap cells are counted out of the share. Each of the four bank
+instances carries the bank's groups, so the chip holds 64 bank groups besides
+the top's.
+
+Keeping spares out of the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No spare carries ``dont_touch``: the sign-off notes for sky130hd record that
+a spare register with it stops the tree builder. The ties keep them out
+instead:
+
+- a spare register's or gate's clock pin is on its tie net, never on a clock
+  net, so the tree builder never reaches it; the bank's own tree script skips
+  cells named ``spare_*`` as well, because it picks its gates by cell type;
+- inputs are constant and outputs open, so no timed path starts or ends at a
+  spare and timing repair has nothing to do there, and a tie net spans only
+  its group, so slew and capacitance repair leave it alone;
+- the spares are inserted after the scan chains are stitched, so no spare
+  register is on a chain. A spare on a chain would have to be cut out of it
+  before it could be used, and it would shift a constant;
+- FIRM placement keeps them where the plan puts them.
+
+Scripts that collect registers take them by clock (``all_registers -clock``),
+which leaves the spare registers out.
+
+A metal-only change
+~~~~~~~~~~~~~~~~~~~
+
+A change that uses spares keeps every base-layer shape: the same cells in the
+same places, fill, decap and taps included, as sign-off's ``frozen`` table
+judges with ``keep = ["base_layers"]``. It may change mcon, met1 to met4 and
+via to via3 in the bank, and up to met5 and via4 at the top. li1 and every
+layer below it stay. A spare input is freed by removing the met1 wire and
+mcon that tie it, and its new net is routed to the pin; an output pin has no
+wire to remove. The fill cells need no change, because the change adds no
+cell. Release 1.4's change of 249 cells would not have fitted in spares: it
+touched 126 registers. The spares are meant for a change of a few gates and
+registers in one place.
+
 Functional ECO
 --------------
 
-A change to released RTL reaches the layout as a functional ECO. The start is
-the top's routed database of the released RTL (``7_eco.odb``), rebuilt by make
-from the committed RTL and flow. The stage ``8_func_eco``
-(``flow/kempten_am/func_eco.tcl``) reads it, compares its flops by name with
-the synthesis of the patched RTL, and makes the change that the patch calls
-for:
-
-- each flop whose patched type has no reset pin keeps its cell, place and
-  nets, and its reset pin is tied inactive by a new tie cell beside it (126
-  flops for release 1.4);
-- such a flop samples its old reset net through a new gate in front of its
-  data pin, an and2 for a clear and an or2b for a set, except the
-  synchronizer stages, which keep no reset, and ``bank_rst_n``, whose data
-  was tied high: it takes the reset net as its data and gives that tie to its
-  reset pin;
-- the new reset terms of the pass gate and the candidate's output gate are
-  an or2b in front of each gate's enable pin, fed from the core reset net
-  nearest the gate.
-
-Swapping each flop for the cell without a reset pin would have moved all of
-its pins, so that its clock, scan enable, scan and reset nets were routed
-again whole. In a trial that took scan enable nets from 0.08 to 0.46 pF and
-broke the slew limit on them. The new gates are the _4 sizes, whose inputs
-carry about the gate area of the pins whose nets they take over: with _1
-sizes, 22 of the rerouted reset and data nets broke the antenna rule.
-
-New cells go on free sites next to their flops with every start cell locked,
-the fill gives way and is placed again, and only the nets that the edits
-touched are routed again. Diodes for a net over the antenna ratio are placed
-with every other cell locked. After extraction a net over the slew or
-capacitance limit gets one buf_8 beside its driver in front of its new gates
-(each net once, and the buffer named apart from its net, so that the next
-extraction's SPEF reads back; a buf_4 there drove its wire with a 0.79 ns
-edge in release run 08), and hold misses
-get delay buffers in front of their endpoints, so that no start cell changes.
-
-Where a flop is the one load of its data net (antenna diodes aside) and the
-driver stands within 30 um of it, its new gate stands beside the driver
-instead and drives the data net,
-which keeps its route to the flop's D pin; the driver feeds the gate by a
-new net beside it. In release run 08 every gate stood beside its flop, and
-at the corner of ``u_bank3`` by the channel between the banks the
-incremental global route, which counts the start's guides as used tracks,
-found no room for the 22 um net from a new and2 to
-``parity_errors[1]_reg``'s D pin: its guides ran a loop of 345 um of
-half-perimeter, its wire 655 um (0.142 pF, 0.99 ns at ss), and the paths
-from ``u_bank1`` and ``u_bank3`` into that register then missed the banks'
-output budgets by up to 0.377 ns. A rerouted net whose old route is freed
-finds its own room again. Guides laid over such a net's pin box kept 170
-violations in a trial's detailed route, and a full global route of the
-touched nets, which does not count the start's wires, let the router send
-another new net round 0.46 pF; with every such gate beside its driver,
-whatever the distance, reset nets had to follow the gates and reached
-0.25 pF and 1.9 ns of slew on buf_2 drivers (``runs/top_eco_relay_01.rst``). New nets
-whose guides span a box more than 40 um larger than their pins' are listed,
-and the stage reports the banks' output budgets on its final layout.
-
-The clock tree is not touched. No new cell is a register, so the scan chains
-keep their lengths. Sign-off of the ECO compares the final layout with the
-start (``frozen``: ports, pins, pin order, outline and placement, with the
-fill excepted), and proves the final netlist equal to the patched RTL's
-synthesis (``equiv``) and to the patched RTL (``rtl``).
+Release 1.4 carried its change to the reset terms as a patch that a
+functional ECO applied to the routed top of release 1.3's RTL. Release 2.0
+takes that patch into the RTL (design review, G10) and builds both levels
+from it, so the top has no functional ECO stage. Release 1.4's commit
+(``afb0900``) still builds its layout and holds that stage's description.

@@ -44,7 +44,7 @@ module am_candidate (
     assign bitmap_in[64*b +: 64] = return_good[b] ? returns[66*b +: 64] : 64'd0;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n)
       parity_errors <= 3'd0;
     else
@@ -146,6 +146,8 @@ module am_candidate (
   // GROUP CLOCK
   // cand_clk1 also clocks port 1 of the candidate table, so the enable must
   // hold in every cycle in which cand_csb1 is low, not only when a flag moves.
+  // The flags reach gate enables and reset synchronously. Each holds the gate
+  // open while it is set, so it needs no reset term of its own.
   logic        count_valid;
   logic        sum_valid;
   logic        group_enable;
@@ -160,7 +162,7 @@ module am_candidate (
     .gated_clk   (cand_clk1)
   );
 
-  always_ff @(posedge cand_clk1 or negedge rst_n) begin
+  always_ff @(posedge cand_clk1) begin
     if (!rst_n) begin
       road_a_valid <= 1'b0;
       road_b_valid <= 1'b0;
@@ -184,21 +186,26 @@ module am_candidate (
   assign out_valid = road_a_valid || road_b_valid;
   assign out_data = out_valid ? {crossing_hold, road_a_valid ? road_a : road_b, cand_dout1} : 48'd0;
 
+  // The gate opens in reset, so that cand_data takes its synchronous reset
+  // whatever state it started in; without the term a start with cand_data set
+  // and both valid flags clear kept the data on the pins.
   am_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_valid || cand_valid),
+    .enable      (!rst_n || out_valid || cand_valid),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
-  always_ff @(posedge cand_clk1 or negedge rst_n) begin
+  always_ff @(posedge cand_clk1) begin
     if (!rst_n)
       cand_valid <= 1'b0;
     else
       cand_valid <= out_valid;
   end
 
-  always_ff @(posedge out_clk or negedge rst_n) begin
+  // The data resets at the same edge as cand_valid, so that a candidate on the
+  // pins in the cycle in which the reset falls leaves whole.
+  always_ff @(posedge out_clk) begin
     if (!rst_n)
       cand_data <= 48'd0;
     else
@@ -253,7 +260,7 @@ module am_candidate (
 
   assign total = 9'(sum_bank[0]) + 9'(sum_bank[1]) + 9'(sum_bank[2]) + 9'(sum_bank[3]);
 
-  always_ff @(posedge cand_clk1 or negedge rst_n) begin
+  always_ff @(posedge cand_clk1) begin
     if (!rst_n) begin
       count_valid <= 1'b0;
       sum_valid <= 1'b0;

@@ -71,33 +71,34 @@ module am_config #(
   localparam logic [31:0] ID_VALUE = {16'h4B41, 8'h00, 8'(ROADS)};
 
   // SYNCHRONIZERS
+  // Both reach the group gate's enable, so they take no reset at all.
 
   logic req_seen;
   logic ring_ready;
 
   am_sync u_req_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (req),
     .q     (req_seen)
   );
 
   am_sync u_ring_alive_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (ring_alive),
     .q     (ring_ready)
   );
 
   // ARMING AFTER RESET
-  // The request synchronizer leaves reset at 0. A low is trusted only after two
-  // edges have refilled it from the pin. Reporting the core alive only once it
-  // is armed keeps the node from raising a request that would never be served.
+  // The core is armed from the third edge after reset, once the request
+  // synchronizer shows no request. Reporting the core alive only once it is
+  // armed keeps the node from raising a request that would never be served.
 
   logic [1:0] refill;
   logic       armed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       refill <= 2'b00;
       armed <= 1'b0;
@@ -114,6 +115,8 @@ module am_config #(
   // GROUP CLOCK
   // Every register from here on runs on config_clk. The enable must cover each
   // cycle in which one of them can change, so a new register needs its term.
+  // Registers that reach the enable reset synchronously, and the reset term
+  // holds the gate open for them, so that no term changes between edges.
 
   logic [4:1] step;
   logic       take;
@@ -404,7 +407,7 @@ module am_config #(
     end
   end
 
-  always_ff @(posedge config_clk or negedge rst_n) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       run <= 1'b0;
       threshold <= THRESHOLD_RESET;
@@ -435,7 +438,7 @@ module am_config #(
   assign events_held = phase_error_q || parity_errors_q != 3'd0 || dropped_roads_q != 9'd0
                     || corrected_q || double_error_q || pass_end_q;
 
-  always_ff @(posedge config_clk or negedge rst_n) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       phase_error_q <= 1'b0;
       parity_errors_q <= 3'd0;
@@ -595,7 +598,7 @@ module am_config #(
     end
   end
 
-  always_ff @(posedge config_clk or negedge rst_n) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       ack <= 1'b0;
     end else begin

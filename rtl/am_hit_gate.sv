@@ -26,28 +26,26 @@ module am_hit_gate (
   assign drained = (drain == 4'd8);
 
   // Once the gate has opened, the count and the drain are complete, and only
-  // a change of run can move these registers.
+  // a change of run can move these registers. opened and run_last reach the
+  // enable and reset synchronously, and opened can stay set with run clear
+  // while the gate is shut, so reset must open it.
   am_clock_gate u_pass_gate (
     .clk         (clk),
-    .enable      (!opened || run != run_last),
+    .enable      (!rst_n || !opened || run != run_last),
     .test_enable (scan_en),
     .gated_clk   (pass_clk)
   );
 
   always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_last <= 1'b0;
       counting <= 1'b0;
       visits <= 9'd0;
       drain <= 4'd0;
-      opened <= 1'b0;
     end else begin
-      run_last <= run;
       if (run_rise) begin
         counting <= 1'b0;
         visits <= 9'd0;
         drain <= 4'd0;
-        opened <= 1'b0;
       end else begin
         if (slot_end)
           counting <= 1'b1;
@@ -55,9 +53,20 @@ module am_hit_gate (
           visits <= visits + 9'd1;
         if (visits[8] && !drained)
           drain <= drain + 4'd1;
-        if (drained && boundary)
-          opened <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge pass_clk) begin
+    if (!rst_n) begin
+      run_last <= 1'b0;
+      opened <= 1'b0;
+    end else begin
+      run_last <= run;
+      if (run_rise)
+        opened <= 1'b0;
+      else if (drained && boundary)
+        opened <= 1'b1;
     end
   end
 

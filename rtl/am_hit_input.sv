@@ -75,13 +75,19 @@ module am_hit_input (
       aligned <= 1'b0;
       phase_second <= 1'b0;
       accept_last <= 1'b0;
-      phase_error <= 1'b0;
     end else begin
       aligned <= aligned_next;
       phase_second <= second_next;
       accept_last <= accept_now;
-      phase_error <= mismatch;
     end
+  end
+
+  // Reaches the configuration's group gate, so the reset is synchronous.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      phase_error <= 1'b0;
+    else
+      phase_error <= mismatch;
   end
 
   // Drives the map selects, so the reset is synchronous.
@@ -112,7 +118,9 @@ module am_hit_input (
     .gated_clk   (map_clk1)
   );
 
-  always_ff @(posedge map_clk1 or negedge rst_n) begin
+  // The valid registers reach gate enables, so their reset is synchronous. Each
+  // holds the lookup gate open while it is set, so the gate needs no reset term.
+  always_ff @(posedge map_clk1) begin
     if (!rst_n)
       lookup_valid <= 6'd0;
     else
@@ -148,7 +156,7 @@ module am_hit_input (
     .gated_clk   (superstrip_clk)
   );
 
-  always_ff @(posedge map_clk1 or negedge rst_n) begin
+  always_ff @(posedge map_clk1) begin
     if (!rst_n)
       superstrip_valid <= 6'd0;
     else

@@ -36,7 +36,9 @@ module am_scrubber (
   assign result_load = (slot == 3'd3);
 
   // Reset lands on the last cycle of road 255, so the first full slot reads road 0.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The slot and the other registers that reach a gate enable reset
+  // synchronously, and reset holds the group gate open for them.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot <= 3'd7;
       pass_end <= 1'b0;
@@ -61,7 +63,7 @@ module am_scrubber (
     .gated_clk   (group_clk)
   );
 
-  always_ff @(posedge group_clk or negedge rst_n) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       road <= 8'd255;
       slot_live <= 1'b0;
@@ -145,7 +147,7 @@ module am_scrubber (
   assign ring_hit = !cfg_csb0 && !cfg_web0 && (cfg_addr0[8:1] == road);
   assign cancel_now = canceled || ring_hit;
 
-  always_ff @(posedge group_clk or negedge rst_n) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n)
       canceled <= 1'b0;
     else if (slot_end)
@@ -219,7 +221,7 @@ module am_scrubber (
     .gated_clk   (bus_clk)
   );
 
-  always_ff @(posedge group_clk or negedge rst_n) begin
+  always_ff @(posedge group_clk) begin
     if (!rst_n) begin
       bus_valid <= 1'b0;
       corrected <= 1'b0;

@@ -24,7 +24,9 @@ module kempten_am #(
   logic bank_rst_n;
   logic ring_alive;
 
-  am_reset_sync u_core_reset (
+  // The core domain has clock gates whose enables take its reset (design
+  // review, G10); the ring domain has none.
+  am_reset_sync #(.EDGE_ASSERT(1'b1)) u_core_reset (
     .clk       (clk),
     .rst_pin_n (rst_n),
     .scan_en   (scan_en),
@@ -38,12 +40,10 @@ module kempten_am #(
     .rst_n     (ring_rst_sync_n)
   );
 
-  // The banks reset synchronously, one edge after the core.
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n)
-      bank_rst_n <= 1'b0;
-    else
-      bank_rst_n <= 1'b1;
+  // The banks reset synchronously, one edge after the core. The flop has no
+  // clear, so that the banks' gate enables change only just after an edge.
+  always_ff @(posedge clk) begin
+    bank_rst_n <= core_rst_n;
   end
 
   always_ff @(posedge ring_clk or negedge ring_rst_sync_n) begin

@@ -154,3 +154,26 @@ gate-enable-selftest:
 	python3 scripts/gate_enable_check.py --top tests/gate_enable/good.v --work $(CHECKS)/gate_enable_good
 	python3 scripts/gate_enable_check.py --top tests/gate_enable/bad_top.v --bank tests/gate_enable/bad_part.v \
 	    --work $(CHECKS)/gate_enable_bad; test $$? -eq 1
+
+# SPARE CELLS
+# Every group's kinds and place on each level's final database, against the plan's counts,
+# share and distance. The databases are not prerequisites, so the check never starts the flow,
+# and a missing one fails. Both levels run even when the first fails.
+SPARE_SHARE := SHARE_MIN=1.0 SHARE_MAX=2.5
+
+.PHONY: spare-check spare-selftest content-sum-selftest
+
+spare-check:
+	@status=0; \
+	ODB=$(BANK)/6_final.odb LEVEL=am_bank MIN_GROUPS=16 DISTANCE=150 $(SPARE_SHARE) $(OPENROAD) scripts/spare_check.tcl || status=1; \
+	ODB=$(TOP_FINAL).odb LEVEL=kempten_am MIN_GROUPS=18 DISTANCE=400 $(SPARE_SHARE) $(OPENROAD) scripts/spare_check.tcl || status=1; \
+	exit $$status
+
+# The globally placed bank must fail as it is, pass with its groups inserted and fixed, and fail
+# again with one input untied or one kind removed.
+spare-selftest:
+	tests/spares/selftest.sh $(BANK)/3_1_global_place.odb $(CHECKS)/spare_selftest
+
+# The content sums of the stage hashes, on small streams written by KLayout's Python module
+content-sum-selftest:
+	$(or $(PYTHON_EXE),python3) tests/content_sum/selftest.py --out $(CHECKS)/content_sum

@@ -1,14 +1,54 @@
 include = ["signoff/kempten_am.limits.toml", "signoff/kempten_am_common.toml"]
-# The routed start keeps a record of its own: under the final top's name it
-# shared that top's pending list and record, and once the final top's figures
-# were recorded it failed on the excepted endpoints that the functional ECO
-# changes (540 against 536, release run 09).
-name = "kempten_am_start"
+name = "kempten_am"
 design = "design.json"
 patience = 4
 
-# The routed start of the functional ECO, from the released RTL
 [files]
 synth = "build/kempten_am/1_synth.v"
 odb = "build/kempten_am/7_eco.odb"
 gds = "build/kempten_am/7_eco.gds"
+
+# COMMITTED VIEWS
+# The small hand-off views of both levels, as make commit-views copied them
+# from a clean build. A rebuild must give the same.
+[[rebuilt]]
+committed = "views/am_bank/*.lef"
+built = "build/handoff/am_bank/*.lef"
+
+[[rebuilt]]
+committed = "views/am_bank/*.lib"
+built = "build/handoff/am_bank/*.lib"
+
+[[rebuilt]]
+committed = "views/am_bank/*.sdc"
+built = "build/handoff/am_bank/*.sdc"
+
+[[rebuilt]]
+committed = "views/kempten_am/*.lef"
+built = "build/handoff/kempten_am/*.lef"
+
+[[rebuilt]]
+committed = "views/kempten_am/*.lib"
+built = "build/handoff/kempten_am/*.lib"
+
+[[rebuilt]]
+committed = "views/kempten_am/*.sdc"
+built = "build/handoff/kempten_am/*.sdc"
+
+# PROJECT CHECKS
+# The clock-gate enable check must fail on netlists whose gate enables take a
+# reset pin through logic alone.
+[[fault]]
+name = "asynchronous_reset_at_gate_enables"
+build = "cp tests/gate_enable/bad_top.v build/kempten_am/7_eco.v && cp tests/gate_enable/bad_part.v build/am_bank/6_final.v"
+command = "make gate-enable-check"
+says = "FINDING"
+needs = ["build/kempten_am/7_eco.v", "build/am_bank/6_final.v"]
+
+# The spare check must fail on a final bank in which one spare input has lost its tie.
+[[fault]]
+name = "spare_input_untied"
+build = "env IN=build/am_bank/6_final.odb OUT=build/am_bank/6_final.odb FAULT=tie openroad -no_init -no_splash -exit tests/spares/damage.tcl"
+command = "make spare-check"
+says = "spare_00_nand/A is on no net"
+needs = ["build/am_bank/6_final.odb", "build/kempten_am/7_eco.odb"]

@@ -145,7 +145,7 @@ proc gate_output {inst} {
 set root_gates {}
 set leaf_gates {}
 foreach inst [$block getInsts] {
-    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     if {[$inst getName] eq "u_core_gate.u_cell"} {
@@ -255,7 +255,7 @@ foreach corner $corners {
 # Port registers against the mean, at the slow corner
 proc register_latency_summary {} {
     set groups {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
         set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
         set latency [expr {[$path arrival] * 1e9}]
         set name [get_full_name $pin]

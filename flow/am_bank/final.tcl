@@ -36,7 +36,7 @@ extract_apart $level_dir/6_final_routed
 proc leaf_arrivals {} {
     set leaves [dict create]
     set all {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
         set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
         set arrival [expr {[$path arrival] * 1e9}]
         lappend all $arrival
@@ -55,68 +55,80 @@ proc register_range {} {
         [tcl::mathfunc::max {*}$values] $mean]
 }
 
-set snapshot [eco_snapshot]
-global_route -start_incremental
-report_worst_slack -max
-puts "before the late leaves: [register_range]"
-lassign [leaf_arrivals] mean leaves
-set late_by_buffer [dict create]
-dict for {name values} $leaves {
-    set latest [tcl::mathfunc::max {*}$values]
-    if {![regexp {^gate\d+_leaf_} $name] || $latest <= $mean + 0.2} {
-        continue
-    }
-    set leaf_input [[$block findInst $name] findITerm A]
-    set gate_buffer [[[$leaf_input getNet] getFirstOutput] getInst]
-    dict lappend late_by_buffer [$gate_buffer getName] $leaf_input
-    puts [format "late leaf %s, %.3f ns" $name $latest]
-}
+# A second round repairs what the first round's routes leave: on the first bank with spare
+# cells a moved leaf came out 0.18 ns later once routed, and a data net detoured to 126 fF.
 set clkbuf_16 [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set larger [dict create sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 \
     sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4]
 set late 0
-dict for {name leaf_inputs} $late_by_buffer {
-    set gate_buffer [$block findInst $name]
-    set gate_net [[$gate_buffer findITerm A] getNet]
-    set gate [[$gate_net getFirstOutput] getInst]
-    set master [[$gate getMaster] getName]
-    # A gate buffer whose leaves are all late keeps them: a second buffer would carry the same star.
-    set leaf_count 0
-    foreach iterm [[[$gate_buffer findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr leaf_count
+for {set round 0} {$round < 2} {incr round} {
+    set snapshot [eco_snapshot]
+    global_route -start_incremental
+    report_worst_slack -max
+    tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
+    set over [regexp -all {VIOLATED} $electrical]
+    puts "round $round before the late leaves: [register_range], hold [format %.3f [worst_slack -min]] ns, $over slew or capacitance pins over"
+    lassign [leaf_arrivals] mean leaves
+    set late_before $late
+    set late_by_buffer [dict create]
+    dict for {name values} $leaves {
+        set latest [tcl::mathfunc::max {*}$values]
+        if {![regexp {^gate\d+_leaf_} $name] || $latest <= $mean + 0.2} {
+            continue
         }
+        set leaf_input [[$block findInst $name] findITerm A]
+        set gate_buffer [[[$leaf_input getNet] getFirstOutput] getInst]
+        dict lappend late_by_buffer [$gate_buffer getName] $leaf_input
+        puts [format "late leaf %s, %.3f ns" $name $latest]
     }
-    if {![string match *dlclkp* $master] || [llength $leaf_inputs] == $leaf_count} {
-        continue
+    dict for {name leaf_inputs} $late_by_buffer {
+        set gate_buffer [$block findInst $name]
+        set gate_net [[$gate_buffer findITerm A] getNet]
+        set gate [[$gate_net getFirstOutput] getInst]
+        set master [[$gate getMaster] getName]
+        # A gate buffer whose leaves are all late keeps them: a second buffer would carry the same star.
+        set leaf_count 0
+        foreach iterm [[[$gate_buffer findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr leaf_count
+            }
+        }
+        if {![string match *dlclkp* $master] || [llength $leaf_inputs] == $leaf_count} {
+            continue
+        }
+        if {[dict exists $larger $master]} {
+            $gate swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+        }
+        set buffer [odb::dbInst_create $block $clkbuf_16 late_leaf_buffer_$late]
+        set net [odb::dbNet_create $block late_leaf_$late]
+        $net setSigType CLOCK
+        lassign [$gate_buffer getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $gate_net
+        [$buffer findITerm X] connect $net
+        foreach leaf_input $leaf_inputs {
+            $leaf_input disconnect
+            $leaf_input connect $net
+        }
+        puts "[$gate getName]: [llength $leaf_inputs] of $leaf_count leaves on a buffer of their own"
+        incr late
     }
-    if {[dict exists $larger $master]} {
-        $gate swapMaster [[ord::get_db] findMaster [dict get $larger $master]]
+    puts "gate buffers added for late leaves: $late"
+    if {$late == $late_before && $over == 0 && [worst_slack -min] >= 0.01} {
+        global_route -end_incremental
+        break
     }
-    set buffer [odb::dbInst_create $block $clkbuf_16 late_leaf_buffer_$late]
-    set net [odb::dbNet_create $block late_leaf_$late]
-    $net setSigType CLOCK
-    lassign [$gate_buffer getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $gate_net
-    [$buffer findITerm X] connect $net
-    foreach leaf_input $leaf_inputs {
-        $leaf_input disconnect
-        $leaf_input connect $net
-    }
-    puts "[$gate getName]: [llength $leaf_inputs] of $leaf_count leaves on a buffer of their own"
-    incr late
+    global_connect
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
+    eco_legalize $snapshot
+    eco_route [eco_touched_nets $snapshot] 6_final_eco$round
+    extract_apart $level_dir/6_final_eco$round
+    report_worst_slack -max
+    report_worst_slack -min
+    puts "after the late leaves: [register_range]"
 }
-puts "gate buffers added for late leaves: $late"
-global_connect
-repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
-eco_legalize $snapshot
-eco_route [eco_touched_nets $snapshot] 6_final_eco
-extract_apart $level_dir/6_final_eco
-report_worst_slack -max
-report_worst_slack -min
-puts "after the late leaves: [register_range]"
 
 # FILLER CELLS
 # Plain fill only: decap cells placed after routing can break spacing to the wires.

@@ -9,6 +9,10 @@ source flow/common/design.tcl
 # channel sees one small load and the bank's own fanout stays inside the bank.
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
+# SPARE CELLS
+source flow/common/spares.tcl
+insert_spares [spare_centres 4 4 10 15 140]
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
@@ -16,6 +20,7 @@ repair_design
 # LEGALIZATION
 detailed_placement
 check_placement
+fix_spares
 
 # TIMING REPAIR
 estimate_parasitics -placement

@@ -93,7 +93,7 @@ proc half_perimeter {points} {
     return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
         [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
-proc apply_trial {pins tap cells name} {
+proc apply_trial {pins tap cells name {estimate 1}} {
     global dbu wire_ff_per_um
     set old [lmap iterm $pins {$iterm getNet}]
     lassign [[[$tap getFirstOutput] getInst] getLocation] x y
@@ -114,7 +114,9 @@ proc apply_trial {pins tap cells name} {
     if {$second ne ""} {
         lassign [place_cell $second ${name}_leaf {*}$centre] leaf leaf_net
         [$leaf findITerm A] connect $net
-        set_load [expr {[half_perimeter [list $tap_point $centre]] * $wire_ff_per_um / 1000.0}] [sta_net $net]
+        if {$estimate} {
+            set_load [expr {[half_perimeter [list $tap_point $centre]] * $wire_ff_per_um / 1000.0}] [sta_net $net]
+        }
         lappend made $leaf $leaf_net
         set net $leaf_net
         set driver_point $centre
@@ -123,8 +125,10 @@ proc apply_trial {pins tap cells name} {
         $iterm disconnect
         $iterm connect $net
     }
-    set_load [expr {[half_perimeter [concat [list $driver_point] $load_points]] * $wire_ff_per_um / 1000.0}] \
-        [sta_net $net]
+    if {$estimate} {
+        set_load [expr {[half_perimeter [concat [list $driver_point] $load_points]] * $wire_ff_per_um / 1000.0}] \
+            [sta_net $net]
+    }
     return [list $pins $old $made]
 }
 proc undo_trial {undo} {

@@ -91,46 +91,240 @@ detailed_placement
 foreach iterm $gate_clock_pins {
     $iterm disconnect
 }
-set tree_nets [list clk ring_clk]
+set tree_nets [list clk]
 foreach gate $root_gates {
     lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
 }
 
+# REGIONAL TAPS
+# The builder roots a subtree at the centre of its sinks, and a group whose
+# registers and SRAMs stand from the west maps to the east macros got a tree
+# that wandered over the bank block (6.4 ns at ss after routing). Each root
+# net here, the free registers on clk and each gate's output, has its sinks
+# cut by place into regions of at most 700 um in x plus y. Every region gets a
+# tap buffer at the centre of its sinks, fed by a trunk of clkbuf_16 from the
+# root. The builder makes a tree below each tap only.
+proc region_of {x y} {
+    global block dbu
+    set core [$block getCoreArea]
+    set column [expr {min(5, max(0, int(($x * $dbu - [$core xMin]) * 6 / [$core dx])))}]
+    set row [expr {min(2, max(0, int(($y * $dbu - [$core yMin]) * 3 / [$core dy])))}]
+    return [expr {$row * 6 + $column}]
+}
+
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] / double($dbu) - 10}] [expr {[$box yMin] / double($dbu) - 10}] \
+            [expr {[$box xMax] / double($dbu) + 10}] [expr {[$box yMax] / double($dbu) + 10}]]
+    }
+}
+
+# Points every 20 um of a path that fall on a macro grown by 10 um
+proc blocked_samples {corners} {
+    set count 0
+    foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        set steps [expr {max(1, int((abs($x1 - $x0) + abs($y1 - $y0)) / 20.0))}]
+        for {set step 0} {$step <= $steps} {incr step} {
+            set x [expr {$x0 + ($x1 - $x0) * $step / double($steps)}]
+            set y [expr {$y0 + ($y1 - $y0) * $step / double($steps)}]
+            foreach box $::macro_boxes {
+                lassign $box bx0 by0 bx1 by1
+                if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} {
+                    incr count
+                    break
+                }
+            }
+        }
+    }
+    return $count
+}
+
+# Nearest x to the given one whose column from y0 to y1 is clear of macros
+proc clear_column {x y0 y1} {
+    global block dbu
+    set core [$block getCoreArea]
+    for {set offset 0} {$offset <= 1500} {incr offset 10} {
+        foreach candidate [list [expr {$x + $offset}] [expr {$x - $offset}]] {
+            if {$candidate > [$core xMin] / double($dbu) + 5 && $candidate < [$core xMax] / double($dbu) - 5
+                    && [blocked_samples [list [list $candidate $y0] [list $candidate $y1]]] == 0} {
+                return $candidate
+            }
+        }
+    }
+    return $x
+}
+
+# A trunk runs along the start's row to a clear column, up or down it, and
+# along the tap's row, or up or down a clear column near the start and then
+# along the tap's row, whichever crosses fewer macros, then the shorter.
+proc trunk_path {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set column [clear_column $x1 $y0 $y1]
+    set first [list $from [list $column $y0] [list $column $y1] $to]
+    set column [clear_column $x0 $y0 $y1]
+    set second [list $from [list $column $y0] [list $column $y1] $to]
+    set best {}
+    foreach path [list $first $second] {
+        set length 0.0
+        foreach a [lrange $path 0 end-1] b [lrange $path 1 end] {
+            set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+        }
+        set key [list [blocked_samples $path] $length]
+        if {$best eq "" || [lindex $key 0] < [lindex $best 0 0]
+                || ([lindex $key 0] == [lindex $best 0 0] && $length < [lindex $best 0 1])} {
+            set best [list $key $path]
+        }
+    }
+    return [list [lindex $best 0 1] [lindex $best 1]]
+}
+
+# The point at a distance along a path of corners
+proc point_along {corners distance} {
+    foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+        set leg [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+        if {$distance <= $leg || $b eq [lindex $corners end]} {
+            set fraction [expr {$leg > 0 ? min(1.0, $distance / $leg) : 0.0}]
+            return [list [expr {[lindex $a 0] + ([lindex $b 0] - [lindex $a 0]) * $fraction}] \
+                [expr {[lindex $a 1] + ([lindex $b 1] - [lindex $a 1]) * $fraction}]]
+        }
+        set distance [expr {$distance - $leg}]
+    }
+}
+
+# A stage in front of one load pin, returned as {instance x y}
+proc trunk_stage {load x y} {
+    global trunk_stages
+    lassign [outside_macros $x $y] x y
+    set name clock_trunk_$trunk_stages
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets -of_objects $load] -load_pins [list $load] \
+        -location [list $x $y] -buffer_name $name -net_name $name
+    incr trunk_stages
+    set inst [[[[sta::sta_to_db_pin $load] getNet] getFirstOutput] getInst]
+    return [list $inst $x $y]
+}
+
+set clock_pin_x [expr {double([[[$block findBTerm clk] getBBox] xMin]) / $dbu}]
+set tap_index 0
+set trunk_stages 0
+set trunk_spacing 1000.0
+set builder_nets [list ring_clk]
+set taps {}
+foreach root_name $tree_nets {
+    set net [$block findNet $root_name]
+    if {$root_name eq "clk"} {
+        set root [list $clock_pin_x [expr {$core_bottom + 21.76}]]
+    } else {
+        lassign [[[$net getFirstOutput] getInst] getLocation] x y
+        set root [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    set regions [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [$iterm getBBox]
+            set region [region_of [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            dict lappend regions $region [sta_pin $iterm]
+        }
+    }
+    if {[dict size $regions] == 0} {
+        continue
+    }
+
+    # One tap for each region, all on a head beside the root
+    set root_taps {}
+    foreach region [lsort -integer [dict keys $regions]] {
+        set pins [by_name [dict get $regions $region]]
+        lassign [outside_macros {*}[pins_centre $pins]] tap_x tap_y
+        insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [sta_net $net] -load_pins $pins \
+            -location [list $tap_x $tap_y] -buffer_name clock_tap_$tap_index -net_name clock_tap_$tap_index
+        set tap_net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+        lappend builder_nets [$tap_net getName]
+        lappend taps [$tap_net getFirstOutput]
+        lassign $root root_x root_y
+        lappend root_taps [list [[$tap_net getFirstOutput] getInst] $tap_x $tap_y \
+            [expr {abs($tap_x - $root_x) + abs($tap_y - $root_y)}] $region [llength $pins]]
+        incr tap_index
+    }
+    set head [trunk_stage [sta_pin [[lindex $root_taps 0 0] findITerm A]] [expr {[lindex $root 0] + 10.0}] [lindex $root 1]]
+    foreach item [lrange $root_taps 1 end] {
+        set input [[lindex $item 0] findITerm A]
+        $input disconnect
+        $input connect [[[lindex $head 0] findITerm X] getNet]
+    }
+
+    # Farthest tap first. Each starts from the stage of this root's trunk that
+    # gives it the shortest path from the root, and of those within 50 um of
+    # the shortest, from the one farthest along the trunk. A stage drives one
+    # long wire: where the stage chosen has one, a second buffer beside it, on
+    # the same input, takes the new one (two such wires from one stage gave
+    # a 0.57 ns edge at ss).
+    set stages [list [concat $head 0.0 0]]
+    foreach item [lsort -real -decreasing -index 3 $root_taps] {
+        lassign $item tap tap_x tap_y distance region sinks
+        set best {}
+        foreach stage $stages {
+            lassign $stage inst x y along
+            set total [expr {$along + abs($x - $tap_x) + abs($y - $tap_y)}]
+            if {$best eq "" || $total < [lindex $best 0] - 50.0
+                    || ($total <= [lindex $best 0] + 50.0 && $along > [lindex $best 1 3])} {
+                set best [list [expr {$best eq "" ? $total : min($total, [lindex $best 0])}] $stage]
+            }
+        }
+        set from [lindex $best 1]
+        set index [lsearch -exact $stages $from]
+        if {[lindex $from 4] >= 1} {
+            lassign $from inst x y along
+            set name clock_trunk_$trunk_stages
+            set sibling [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+            $sibling setLocation [expr {round(($x + 10.0) * $dbu)}] [expr {round($y * $dbu)}]
+            $sibling setPlacementStatus PLACED
+            [$sibling findITerm A] connect [[$inst findITerm A] getNet]
+            set sibling_net [odb::dbNet_create $block ${name}_net]
+            $sibling_net setSigType CLOCK
+            [$sibling findITerm X] connect $sibling_net
+            incr trunk_stages
+            set from [list $sibling [expr {$x + 10.0}] $y $along 0]
+            lappend stages $from
+            set index [expr {[llength $stages] - 1}]
+        }
+        lset stages $index 4 [expr {[lindex $stages $index 4] + 1}]
+        set input [$tap findITerm A]
+        $input disconnect
+        $input connect [[[lindex $from 0] findITerm X] getNet]
+        lassign [trunk_path [lrange $from 1 2] [list $tap_x $tap_y]] length path
+        set count [expr {int(ceil($length / $trunk_spacing))}]
+        set load [sta_pin $input]
+        set new_stages {}
+        for {set stage [expr {$count - 1}]} {$stage >= 1} {incr stage -1} {
+            set along [expr {$length * $stage / $count}]
+            set made [trunk_stage $load {*}[point_along $path $along]]
+            lappend new_stages [concat $made [expr {[lindex $from 3] + $along}] 1]
+            set load [sta_pin [[lindex $made 0] findITerm A]]
+        }
+        lappend stages {*}$new_stages
+        puts [format "tap %s in region %d at (%.1f %.1f): %d sinks of %s, %d new stages from %s" \
+            [$tap getName] $region $tap_x $tap_y $sinks $root_name [llength $new_stages] [[lindex $from 0] getName]]
+    }
+}
+puts "regional taps: $tap_index, trunk stages: $trunk_stages"
+
 # CLOCK TREES
+# The builder skips a net driven by a cell of its buffer list, so the taps are
+# buf_16 while it runs and clkbuf_16, which fits in their place, after it.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 # The builder's dummy loads, 102 cells on the first routed top, toggle every
 # cycle and took part of the idle clock power, so they are not used.
-# Macros cover most of the core, and the builder left level buffers up to
-# 1.4 mm from the leaves they drive, with a 0.99 ns edge at ss on the global
-# routes. It is asked for a buffer every 400 um of trunk.
-clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf sky130_fd_sc_hd__clkbuf_16 \
+clock_tree_synthesis -clk_nets [join $builder_nets] -root_buf sky130_fd_sc_hd__clkbuf_16 \
     -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
     -sink_clustering_enable -dont_use_dummy_load -distance_between_buffers 400
-
-# BACK TO THE BLOCK
-# The builder moves every gate to the centre of its subtree's first net, and
-# puts the free tree's root at the centre of its registers. Both go back into
-# the block, so that the root net stays short and every gate sees a sharp
-# edge. The first buffer below a gate goes beside it, since the gate's output
-# stage is weak, and the long wires below that buffer are cut by the long-net
-# step.
-foreach gate $root_gates {
-    lassign [dict get $gate_slots [$gate getName]] x y
-    $gate setLocation $x $y
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
-            $inst setLocation [expr {$x + round(10.0 * $dbu)}] $y
-        }
-    }
+foreach iterm $taps {
+    replace_cell [get_cells [string map {[ \[ ] \]} [[$iterm getInst] getName]]] sky130_fd_sc_hd__clkbuf_16
 }
-foreach iterm [$clk_net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
-        $inst setLocation [expr {round(($pin_x - 90.0) * $dbu)}] [expr {round(($core_bottom + 21.76) * $dbu)}]
-        puts "free tree root [$inst getName] moved into the gate block"
-    }
-}
+estimate_parasitics -placement
 
 # PIN BUFFERS
 # Both clock pins stand on the south edge, far from the roots that the builder
@@ -297,19 +491,19 @@ foreach item $sram_clock_pins {
 # the new buffers again, before the branches are balanced.
 set long_index 0
 for {set pass 0} {$pass < 2} {incr pass} {
-    set builder_nets {}
+    set long_candidates {}
     foreach net [$block getNets] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             continue
         }
         set name [[$driver getInst] getName]
-        if {$pass == 0 && ([string match clkbuf_* $name] || [$net getName] in $tree_nets)
+        if {$pass == 0 && ([string match clkbuf_* $name] || [string match clock_tap_* $name] || [$net getName] in $tree_nets)
             || $pass == 1 && [string match cts_clock_trunk_* $name]} {
-            lappend builder_nets $net
+            lappend long_candidates $net
         }
     }
-    foreach net $builder_nets {
+    foreach net $long_candidates {
         set loads [get_pins -of_objects [sta_net $net] -filter "direction == input"]
         set driver_pin [get_pins -of_objects [sta_net $net] -filter "direction == output"]
         lassign [pin_location $driver_pin $dbu] driver_x driver_y

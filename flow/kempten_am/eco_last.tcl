@@ -64,11 +64,6 @@ set timing $reports/7_eco_timing.txt
 # from the long new wire, where sign-off allows 0.15 ns.
 source flow/kempten_am/balance_procs.tcl
 source flow/kempten_am/eco_last_procs.tcl
-# Registers later than 5.8 ns at ss get a relay that brings them to 5.6 ns
-# or as near as the trials come: the routed relay has come out up to 0.1 ns
-# later than its estimate, and the specification's limit is 6.0 ns.
-set insertion_limit 5.8
-set insertion_target 5.6
 proc port_register_offsets {} {
     global top_port_registers
     lassign [::clock_arrival::measure clk] name pins means
@@ -126,11 +121,15 @@ proc port_register_up {pin offset} {
     set undo [apply_trial [list $iterm] $tap $cells eco_port_up_$port_up_index]
     set after [port_register_offset $iterm $mean]
     set setup [worst_slack -max]
+    undo_trial $undo
     if {$setup < $floor} {
-        undo_trial $undo
         puts [format "port register %s at %+.3f ns: %s on %s undone, setup %.3f ns" $label $offset $cells [$tap getName] $setup]
         return
     }
+
+    # The edit that stays carries no estimated load, which would stand in
+    # the timer in place of its extracted wires once routed.
+    apply_trial [list $iterm] $tap $cells eco_port_up_$port_up_index 0
     puts [format "port register %s: %+.3f -> %+.3f ns from the mean, %s on %s" $label $offset $after $cells [$tap getName]]
     incr port_up_index
 }
@@ -265,10 +264,8 @@ for {set round 0} {$round < 2} {incr round} {
     set late [lmap item $offsets {if {[lindex $item 1] <= 0.42} continue; set item}]
     puts [format "port registers: %d, %+.3f to %+.3f ns from the mean at ss, %d over +0.42 ns" [llength $offsets] \
         [lindex $offsets end 1] [lindex $offsets 0 1] [llength $late]]
-    set late_clocks [late_register_pins $insertion_limit]
-    puts [format "register clock pins later than %.2f ns at ss: %d%s" $insertion_limit [llength $late_clocks] \
-        [expr {$late_clocks eq "" ? "" : [format ", the latest %.3f ns" [lindex $late_clocks 0 1]]}]]
-    if {$setup >= 0.02 && $hold >= 0.02 && $over == 0 && $late eq "" && $clock_over eq "" && $late_clocks eq ""} {
+    puts [format "latest register clock %.3f ns at ss" [lindex [late_register_pins 0.0] 0 1]]
+    if {$setup >= 0.02 && $hold >= 0.02 && $over == 0 && $late eq "" && $clock_over eq ""} {
         break
     }
     set snapshot [eco_snapshot]
@@ -276,7 +273,6 @@ for {set round 0} {$round < 2} {incr round} {
     global_route -start_incremental -allow_congestion
     repair_long_nets $long_nets eco_hold${round}_long
     move_stranded_diodes $electrical
-    repair_insertion $insertion_limit $insertion_target
 
     # repair_design leaves clock nets alone, and a clkbuf_1 stage in front of
     # early port registers drove 130 fF of wire with a 2.3 ns edge at ss in
@@ -307,15 +303,9 @@ for {set round 0} {$round < 2} {incr round} {
             port_register_up {*}$item
         }
     }
-    # The estimated loads give way to the extracted parasitics once routed.
-    foreach net [$block getNets] {
-        if {[string match eco_port_up_* [$net getName]]} {
-            set_load 0 [sta_net $net]
-        }
-    }
     repair_design -slew_margin 10 -cap_margin 10
-    # The relay moves a group of registers earlier, and paths into them lose
-    # that much setup: setup is measured again after the edits, and repaired
+    # A register moved to an earlier clock takes that much setup from the
+    # paths into it: setup is measured again after the edits, and repaired
     # against the banks' output budgets as in the first round (port_budget.tcl).
     sta::find_timing_cmd 0
     budget_assign $budget_pins
@@ -323,8 +313,8 @@ for {set round 0} {$round < 2} {incr round} {
     set setup_now [worst_slack -max]
     puts [format "after the edits: setup %.3f ns, bank outputs %.3f ns from their budget edge" $setup_now $budget]
     # Buffer removal is left out: it stopped the session with a segmentation
-    # fault (in the resizer's slew estimate after a removal) in the second
-    # run of this repair in a trial of the relay.
+    # fault (in the resizer's slew estimate after a removal) in a trial of
+    # release 1.4's last round.
     if {$setup < 0.02 || $setup_now < 0.05 || $budget < 0.1} {
         repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
         puts [format "after the setup repair: setup %.3f ns, bank outputs %.3f ns from their budget edge" \

@@ -55,6 +55,10 @@ puts "sram outputs: $sram_buffers buffers"
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 
+# SPARE CELLS
+source flow/common/spares.tcl
+insert_spares [spare_centres 8 4 10 15 350]
+
 # ELECTRICAL REPAIR
 # Long nets are cut at 700 um. A buf_4 driving 700 um of met2 or met3 with its
 # loads and a few antenna diodes gives about 0.45 ns of slew at the slow
@@ -68,6 +72,7 @@ repair_design -max_wire_length 700 -slew_margin 30 -cap_margin 20
 # LEGALIZATION
 detailed_placement
 check_placement
+fix_spares
 
 # TIMING REPAIR
 estimate_parasitics -placement

@@ -91,9 +91,8 @@ $(TOP)/6_final.odb: $(TOP)/6_final.inputs
 # and merges the kit's cells, the SRAMs and the bank's own GDS.
 TOP_GDS_SOURCES := $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/gds/$(name).gds) $(BANK_GDS)
 
-# Each of the top's final stages (6_final, 7_eco, 8_func_eco) is streamed and
-# pictured the same way.
-TOP_STREAMED := 6_final 7_eco 8_func_eco
+# Both of the top's final stages are streamed and pictured the same way.
+TOP_STREAMED := 6_final 7_eco
 $(foreach stage,$(TOP_STREAMED),$(eval $(TOP)/$(stage)_gds.inputs: flow/kempten_am/stream.py $(TOP)/$(stage).odb $(TOP_GDS_SOURCES)))
 $(foreach stage,$(TOP_STREAMED),$(eval $(TOP)/$(stage)_png.inputs: flow/common/metal_picture.py $(TOP)/$(stage).gds))
 
@@ -132,41 +131,3 @@ $(TOP)/7_eco.inputs: flow/kempten_am/eco_last.tcl flow/kempten_am/eco_last_procs
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.inputs
 	$(TOP_ECO_RUN) $(OPENROAD) -log $(TOP)/logs/7_eco_last.log flow/kempten_am/eco_last.tcl
-
-# FUNCTIONAL ECO
-# The RTL stays as it was released, and the flow above builds the routed start
-# from it. Each change to the RTL is a patch in eco/, applied to a
-# copy, and the functional ECO stage edits the routed start to match the
-# copy's synthesis.
-ECO := $(BUILD)/eco
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL_FILES))
-
-.PHONY: eco-rtl eco-synth top-func-eco
-eco-rtl: $(ECO)/design.json
-eco-synth: $(ECO)/1_synth.v
-top-func-eco: $(TOP)/8_func_eco.odb $(TOP)/8_func_eco.gds $(TOP)/reports/8_func_eco.png
-
-$(ECO)/rtl.inputs: design.json $(RTL_FILES) $(ECO_PATCHES)
-
-$(ECO)/design.json: $(ECO)/rtl.inputs
-	rm -rf $(ECO)/rtl
-	mkdir -p $(ECO)/rtl
-	cp $(RTL_FILES) $(ECO)/rtl/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO) < $$patch || exit 1; done
-	jq '.files = ["$(ECO)/rtl/*.sv"]' design.json > $@
-
-$(ECO)/1_synth.inputs: flow/common/synth.tcl $(ECO)/rtl.inputs
-
-$(ECO)/1_synth.v: $(ECO)/1_synth.inputs $(ECO)/design.json
-	@mkdir -p $(ECO)/logs
-	TOP=kempten_am LEVEL_DIR=$(ECO) LIB_SS=$(LIB_SS) BLACKBOXES=am_bank RTL_FILES="$(ECO_RTL_FILES)" \
-	    MACRO_LIBS="$(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/lib/$(name)_TT_1p8V_25C.lib)" \
-	    $(YOSYS) -l $(ECO)/logs/1_synth.log -c flow/common/synth.tcl
-
-$(TOP)/8_func_eco.inputs: flow/kempten_am/func_eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl \
-    flow/common/clock_edits.tcl flow/kempten_am/port_budget.tcl $(TOP_ROUTE_COMMON) \
-    $(BANK)/am_bank_tt_025C_1v80.lib $(BANK)/am_bank_port_budget.tsv $(TOP)/7_eco.odb $(ECO)/1_synth.v
-
-$(TOP)/8_func_eco.odb: $(TOP)/8_func_eco.inputs
-	$(TOP_ECO_ENV) BANK_PORT_BUDGET=$(BANK)/am_bank_port_budget.tsv ECO_NETLIST=$(ECO)/1_synth.v $(OPENROAD) -log $(TOP)/logs/8_func_eco.log flow/kempten_am/func_eco.tcl
