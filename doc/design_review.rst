@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed six times by reading it against the requirements, and
+The plan was reviewed seven times by reading it against the requirements, and
 nothing was simulated in the first four passes. The first pass (R1 to R10) covered the
 architecture before the specification was written. The second pass (S1 to S5)
 covered the plan and the interface note. The third pass (C1 to C5) covered
@@ -541,3 +541,102 @@ of 16 and ``gatesim`` 24 of 24 (H1, H3, H5, K4, K8, K9); ``equiv`` and
 (H6); top-to-bank skew 0.466 ns (G9, open), insertion delay 5.894 ns (G8,
 met again: the ECO's last round relays the configuration group, the plan,
 Top tree and balance) and an idle ratio of 0.127 (G12).
+
+Seventh pass: release 2.0
+-------------------------
+
+This pass covered the plan's changes for release 2.0 (Spare cells, Top tree
+and balance, Functional ECO) and the changed scripts, with read-only
+sessions on trial databases: a bank with spares through its first final
+stage and its sign-off log, and the top through its tree stage on bank
+views from the bank's tree stage. Nothing after the top's tree stage existed
+yet. Checked without a finding: every bank tie net is routed on met1 and met2
+with mcon to the li1 pins, so an input is freed in metal alone, and signal
+wires use 11 to 42% of the tracks within 10 um of a bank group; the free
+trunk adds about 0.42 mW at tt to the idle power (ratio about 0.133); at ff
+the top's registers at the bank pins stand inside the bank's -0.30 ns input
+budget with 0.08 ns to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Flat timing took its clock pins from every register, and the spare
+       registers' pins have no arrival, so the session stopped and
+       ``clock-checks`` and ``bank-budgets`` could not run.
+     - high
+     - Every script that collects registers by their clock pins takes them
+       by clock (``all_registers -clock``).
+     - ``make flat-timing clock-checks bank-budgets``
+   * - P2
+     - The scan shift test counted the spare scan registers (3,369 scan
+       flops against 3,353 on the chains) and failed before shifting.
+     - high
+     - Cells named ``spare_*`` are left out of the count. A spare on a chain
+       still fails, since the chain then holds more flops than counted.
+     - ``make scan-shift``
+   * - P3
+     - The bank's floorplan check on ``3_place`` read 52.3% against 50 +- 2
+       and 32 plain flops.
+     - medium
+     - Spare cells are counted apart from the utilization and reported
+       beside it, as fill is (the plan, Utilization); the plain-flop rule
+       leaves them out. The placed bank reads 51.5% and 0.82% of spares.
+     - ``make bank-check``, ``floorplan-figures``
+   * - P4
+     - Antenna repair at global route put 25 diodes on three tie nets (the
+       met1 wire to a register's RESET_B breaks the side-area ratio) and
+       left five spares PLACED.
+     - medium
+     - Every antenna repair is followed by ``fix_spares``; the spare check
+       accepts diodes on a tie net and reports them.
+     - ``make spare-check``
+   * - P5
+     - The tree stage moves the top's gates into the block beside the pin,
+       430 um and more from the nearest group.
+     - medium
+     - Clock gates are left out of the distance; the plan says so (Spare
+       cells, Placement).
+     - ``make spare-check``
+   * - P6
+     - A spare register 400 um from its leaf cannot be clocked from the leaf
+       within the 0.15 ns clock-pin limit, nor drive its load within 0.75 ns.
+     - medium
+     - Each group gets a clkbuf_4 for a spare register's leaf; a distant
+       load is driven through the group's buf_4 (Spare cells).
+     - none yet: a trial metal-only change on the final top
+   * - P7
+     - The bank's first final stage left a late leaf at 3.113 ns against a
+       mean of 2.6 ns (sign-off port skew 0.513 ns, limit 0.3).
+     - medium
+     - The final stage repairs late leaves, slew and hold twice, each on a
+       fresh extraction.
+     - bank sign-off (``clocks``)
+   * - P8
+     - The final bank view puts the banks' port registers 0.43 ns later than
+       the tree-stage view, so the tree stage adds about 0.33 ns in front of
+       ``top_clock_root``, and the latest register may reach about 5.3 ns.
+     - low
+     - The latency budget names the bank balance; the figure is judged on a
+       top built on the final bank view.
+     - ``clock-checks`` (insertion delay)
+   * - P9
+     - A port-register buffer kept in the last round's second pass is routed
+       and never repaired on its wires.
+     - low
+     - Only the first pass adds such buffers, so the second repairs them.
+     - sign-off ``electrical``
+   * - P10
+     - The plan gave 13 cells per group where the groups held 12, and cited
+       a run record that was not in ``runs/``.
+     - low
+     - With the clock buffer of P6 a group holds 13; ``runs/top_tree_01.rst``
+       is committed.
+     - reading
+

@@ -224,8 +224,9 @@ Utilization
 ~~~~~~~~~~~
 
 Utilization of an outline is the standard-cell area, taps and tie cells
-included and fill and decap left out, over the core area, read on the placed
-database after its repair (``3_place``). That is where the outline is set. The
+included and fill, decap and spare cells left out, over the core area, read on
+the placed database after its repair (``3_place``). The spares' own share is
+reported beside it (Spare cells). That is where the outline is set. The
 clock tree, hold buffers and antenna diodes come later and are reported beside
 it as the routed figure, not held to the target.
 
@@ -950,20 +951,21 @@ group of every kind within a stated distance.
 
 Every group is the same 13 cells in two rows, the registers in the lower row:
 
-============ ========================== ===== ===========================================
-Cell name    Cell                       Count Use
-============ ========================== ===== ===========================================
-``reg_0/1``  sky130_fd_sc_hd__dfrtp_1   2     register with asynchronous reset
-``scan_reg`` sky130_fd_sc_hd__sdfrtp_1  1     scan register (data and scan inputs, reset)
-``gate``     sky130_fd_sc_hd__sdlclkp_1 1     clock gate with test enable
-``inv_0/1``  sky130_fd_sc_hd__inv_2     2     inverter
-``nand``     sky130_fd_sc_hd__nand2_2   1     NAND
-``nor``      sky130_fd_sc_hd__nor2_2    1     NOR
-``aoi``      sky130_fd_sc_hd__a21oi_2   1     and-or-invert
-``mux``      sky130_fd_sc_hd__mux2_2    1     2:1 mux
-``buf``      sky130_fd_sc_hd__buf_4     1     buffer or repeater
-``tie``      sky130_fd_sc_hd__conb_1    1     tie cell for the group's inputs
-============ ========================== ===== ===========================================
+============= ========================== ===== ===========================================
+Cell name     Cell                       Count Use
+============= ========================== ===== ===========================================
+``reg_0/1``   sky130_fd_sc_hd__dfrtp_1   2     register with asynchronous reset
+``scan_reg``  sky130_fd_sc_hd__sdfrtp_1  1     scan register (data and scan inputs, reset)
+``gate``      sky130_fd_sc_hd__sdlclkp_1 1     clock gate with test enable
+``clock_buf`` sky130_fd_sc_hd__clkbuf_4  1     clock buffer for a spare register's leaf
+``inv_0/1``   sky130_fd_sc_hd__inv_2     2     inverter
+``nand``      sky130_fd_sc_hd__nand2_2   1     NAND
+``nor``       sky130_fd_sc_hd__nor2_2    1     NOR
+``aoi``       sky130_fd_sc_hd__a21oi_2   1     and-or-invert
+``mux``       sky130_fd_sc_hd__mux2_2    1     2:1 mux
+``buf``       sky130_fd_sc_hd__buf_4     1     buffer or repeater
+``tie``       sky130_fd_sc_hd__conb_1    1     tie cell for the group's inputs
+============= ========================== ===== ===========================================
 
 Cells are named ``spare_NN_<name>`` after their group ``NN``. Every input of
 a group is tied to the LO output of its own tie cell (net ``spare_NN_lo``),
@@ -998,7 +1000,14 @@ register to nearest group       150 um         400 um
 spare share of standard cells   1.0 to 2.5%    1.0 to 2.5%
 =============================== ============== ================
 
-Fill, decap and tap cells are counted out of the share. Each of the four bank
+Fill, decap and tap cells are counted out of the share, and clock gates out of
+the distance, since the top's stand in one block beside the clock pin. At the
+top a spare can stand 400 um from the logic it serves. A spare register's
+output drives about 290 um of wire within the 0.75 ns slew limit at ss, and a
+clock stub of that length on a leaf net breaks the 0.15 ns clock-pin limit,
+so a change that takes a distant spare register clocks it through the
+group's clock buffer, fed from the net above its leaf, and drives a distant
+load through the group's buffer. Each of the four bank
 instances carries the bank's groups, so the chip holds 64 bank groups besides
 the top's.
 

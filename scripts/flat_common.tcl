@@ -49,7 +49,7 @@ proc clock_arrivals {pin} {
 proc mean_arrival {prefix} {
     set sum 0.0
     set count 0
-    foreach pin [all_registers -edge_triggered -clock_pins] {
+    foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
         if {![string match $prefix* [get_full_name $pin]]} {
             continue
         }

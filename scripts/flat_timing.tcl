@@ -60,7 +60,7 @@ puts [format "FIGURE flat_hold_slack_%s_%s_ns %.3f" $mode $corner [ns [sta::wors
 # CLOCK PINS
 # Every edge-triggered register and every SRAM clock pin.
 set clock_pins {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
     dict set clock_pins [get_full_name $pin] $pin
 }
 foreach instance [get_cells -filter "ref_name =~ sky130_sram_*"] {

@@ -22,12 +22,14 @@ proc um2 {block width height} {
 }
 
 # Standard cells count whole, fill and decap do not, since they only take up space that is left over.
-proc cell_area {block} {
+# Spare cells are counted apart (spares 1), since they hold no function until a change
+# wires them in.
+proc cell_area {block {spares 0}} {
     set area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW CORE_WELLTAP CORE_ANTENNACELL} &&
-            ![regexp {__(fill|decap)} [$master getName]]} {
+            ![regexp {__(fill|decap)} [$master getName]] && [string match spare_* [$inst getName]] == $spares} {
             set area [expr {$area + [um2 $block [$master getWidth] [$master getHeight]]}]
         }
     }
@@ -68,6 +70,7 @@ judge {[placed_only $bank]} "every am_bank instance placed in [file tail $bank_o
 set bank_cells [cell_area $bank]
 set bank_utilization [expr {100.0 * $bank_cells / [core_area $bank]}]
 figure bank_cell_area_um2 $bank_cells %.0f
+figure bank_spare_area_um2 [cell_area $bank 1] %.0f
 figure bank_utilization_pct $bank_utilization %.1f
 judge {abs($bank_utilization - 50.0) <= 3.0} [format "bank utilization %.1f%%, target 50 +- 3" $bank_utilization]
 
@@ -126,6 +129,7 @@ set core_area [core_area $top]
 set flat_area [expr {$top_cells + 4 * $bank_cells + $sram_area}]
 set flat_utilization [expr {100.0 * $flat_area / $core_area}]
 figure top_cell_area_um2 $top_cells %.0f
+figure top_spare_area_um2 [cell_area $top 1] %.0f
 figure sram_area_um2 $sram_area %.0f
 figure core_area_um2 $core_area %.0f
 figure flat_utilization_pct $flat_utilization %.1f

@@ -64,7 +64,7 @@ set unit [expr {double([$block getDbUnitsPerMicron])}]
 
 # SPARE KINDS
 set spare_masters {
-    reg_0 dfrtp_1 reg_1 dfrtp_1 scan_reg sdfrtp_1 gate sdlclkp_1
+    reg_0 dfrtp_1 reg_1 dfrtp_1 scan_reg sdfrtp_1 gate sdlclkp_1 clock_buf clkbuf_4
     inv_0 inv_2 inv_1 inv_2 nand nand2_2 nor nor2_2 aoi a21oi_2
     mux mux2_2 buf buf_4 tie conb_1
 }
@@ -123,6 +123,7 @@ set standard_area 0.0
 set spare_cells 0
 set spare_area 0.0
 set registers {}
+set covered {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$inst getName]
@@ -137,6 +138,9 @@ foreach inst [$block getInsts] {
             set spare_area [expr {$spare_area + $area}]
         } elseif {$class in {register gate}} {
             lappend registers $inst
+        }
+        if {!$spare && $class eq "register"} {
+            lappend covered $inst
         }
     }
     if {!$spare} {
@@ -263,13 +267,21 @@ foreach group [lsort [array names members]] {
         }
     }
 
-    # Tie net reaches this group alone
+    # Tie net reaches this group alone. Antenna diodes may hang on it: the short
+    # met1 wire to a register's RESET_B breaks the side-area ratio.
     if {$tie_net ne "NULL"} {
         set strangers {}
+        set diodes 0
         foreach iterm [$tie_net getITerms] {
-            if {![string match spare_${group}_* [[$iterm getInst] getName]]} {
+            set inst [$iterm getInst]
+            if {[string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]} {
+                incr diodes
+            } elseif {![string match spare_${group}_* [$inst getName]]} {
                 lappend strangers [pin_name $iterm]
             }
+        }
+        if {$diodes > 0} {
+            puts "info  $tie_name carries $diodes antenna diodes"
         }
         foreach bterm [$tie_net getBTerms] {
             lappend strangers [$bterm getName]
@@ -295,14 +307,15 @@ set group_count [llength $centres]
 check {$group_count >= $expected_groups} "$group_count spare groups in $level, expected at least $expected_groups"
 
 # REGISTER COVERAGE
-if {[llength $registers] == 0} {
+# Clock gates are left out: the top's stand in one block beside the clock pin.
+if {[llength $covered] == 0} {
     stop "no registers found in $level"
 }
 set farthest_register none
 set farthest_group none
 set farthest_distance 0.0
 set far_registers {}
-foreach inst $registers {
+foreach inst $covered {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $unit}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $unit}]
@@ -326,7 +339,7 @@ foreach inst $registers {
     }
 }
 check {[llength $far_registers] == 0} [string trim \
-    "[llength $far_registers] of [llength $registers] registers farther than $distance_limit um from every group [join [lrange $far_registers 0 4]]"]
+    "[llength $far_registers] of [llength $covered] registers farther than $distance_limit um from every group [join [lrange $far_registers 0 4]]"]
 if {$group_count > 0} {
     puts [format "info  farthest register %s, %.1f um from group %s" $farthest_register $farthest_distance $farthest_group]
 }

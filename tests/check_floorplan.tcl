@@ -37,12 +37,20 @@ check {[lindex $signal_layers end] eq $targets($top,top_signal_layer)} \
 # Cells, taps and macros over the core, as sign-off counts it.
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / $unit / $unit}]
+# Spare cells are counted apart, since they hold no function until a change wires them in.
 set cell_area 0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $unit / $unit}]
+    set area [expr {[$master getWidth] * [$master getHeight] / $unit / $unit}]
+    if {[string match spare_* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
 }
 set utilization [expr {100.0 * $cell_area / $core_area}]
+puts [format "note  spare cells %.2f%% of the core" [expr {100.0 * $spare_area / $core_area}]]
 if {[info exists targets($top,utilization)]} {
     check {abs($utilization - $targets($top,utilization)) <= $utilization_tolerance} \
         [format "utilization %.1f%%, target %.0f%% +- %.0f" $utilization $targets($top,utilization) $utilization_tolerance]
@@ -177,7 +185,7 @@ check {[llength $supply_pins] >= 2 && $supply_layers eq [list $targets($top,supp
 
 # SCAN
 # Every flop is a scan flop with its enable tied, except the synchronizer stages that
-# synthesis listed, which must stay plain.
+# synthesis listed, which must stay plain, and the spare registers, which stay off the chains.
 set synchronizers {}
 set stream [open [file join [file dirname $::env(ODB)] 1_synth.sync]]
 foreach line [split [read $stream] \n] {
@@ -194,6 +202,9 @@ set scan_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     set name [plain [$inst getName]]
+    if {[string match spare_* $name]} {
+        continue
+    }
     if {[regexp {^sky130_fd_sc_hd__df} $master]} {
         if {$name ni $synchronizers} {
             lappend plain_flops $name

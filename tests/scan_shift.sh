@@ -88,8 +88,9 @@ flops=$(awk -v top="$top" '
         defined[module] = 1
         next
     }
+    # Spare registers stay off the chains.
     /^ *sky130_fd_sc_hd__sdf/ {
-        flops[module]++
+        if ($2 !~ /^spare_/) flops[module]++
         next
     }
     /^ *[A-Za-z_][A-Za-z0-9_]* +[^ ]+ *\(/ && $1 !~ /^sky130_fd_sc_hd__/ {

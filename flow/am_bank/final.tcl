@@ -11,6 +11,7 @@ source flow/common/design.tcl
 # ratio. Each round puts diodes on the nets that still break the rule and routes again.
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    fix_spares
     detailed_route -output_drc $reports/6_final_drc.rpt -verbose 1
 }
 check_antennas -report_file $reports/6_final_antennas.txt

@@ -21,6 +21,7 @@ global_route -congestion_iterations 30 -verbose
 
 # ANTENNAS
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+fix_spares
 
 # REPAIR ON ROUTED WIRES
 # The first routed bank, extracted, broke the 1.5 ns slew limit on 235 pins (up to 3.45 ns on

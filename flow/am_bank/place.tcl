@@ -10,7 +10,6 @@ source flow/common/design.tcl
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
 # SPARE CELLS
-source flow/common/spares.tcl
 insert_spares [spare_centres 4 4 10 15 140]
 
 # ELECTRICAL REPAIR

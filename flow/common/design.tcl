@@ -11,6 +11,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 source [file dirname [info script]]/rc.tcl
+source [file dirname [info script]]/spares.tcl
 
 # CONSTRAINTS
 # The reader only warns about a constraint that matches nothing, so the run stops here instead.

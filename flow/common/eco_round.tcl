@@ -121,6 +121,7 @@ proc eco_route {nets name} {
     detailed_route -output_drc $reports/${name}_drc.rpt -drc_report_iter_step 5 -verbose 1
     for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
         repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10 -allow_congestion
+        fix_spares
         detailed_route -output_drc $reports/${name}_drc.rpt -drc_report_iter_step 5 -verbose 1
     }
     tee -file $reports/${name}_antennas.txt -quiet check_antennas

@@ -2,7 +2,7 @@
 # Cells of a group in two rows: the registers below, the gate and logic above.
 set spare_rows {
     {reg_0 dfrtp_1 reg_1 dfrtp_1 scan_reg sdfrtp_1}
-    {gate sdlclkp_1 inv_0 inv_2 inv_1 inv_2 nand nand2_2 nor nor2_2 aoi a21oi_2 mux mux2_2 buf buf_4 tie conb_1}
+    {gate sdlclkp_1 clock_buf clkbuf_4 inv_0 inv_2 inv_1 inv_2 nand nand2_2 nor nor2_2 aoi a21oi_2 mux mux2_2 buf buf_4 tie conb_1}
 }
 
 # Nearest point to x y on a 10 um grid that lies in the core, clear of its

@@ -5,7 +5,8 @@
 # them. Needs: block, dbu and the procedures of clock_edits.tcl.
 
 proc is_tree_cell {inst} {
-    return [regexp {^sky130_fd_sc_hd__(clkbuf_|buf_|clkdlybuf|.*dlclkp)} [[$inst getMaster] getName]]
+    return [expr {[regexp {^sky130_fd_sc_hd__(clkbuf_|buf_|clkdlybuf|.*dlclkp)} [[$inst getMaster] getName]]
+        && ![string match spare_* [$inst getName]]}]
 }
 proc is_buffer {inst} {
     return [regexp {^sky130_fd_sc_hd__(clkbuf_|buf_)} [[$inst getMaster] getName]]

@@ -101,8 +101,8 @@ foreach gate $root_gates {
 # registers and SRAMs stand from the west maps to the east macros got a tree
 # that wandered over the bank block (6.4 ns at ss after routing). Each root
 # net here, the free registers on clk and each gate's output, has its sinks
-# cut by place into regions of at most 700 um in x plus y. Every region gets a
-# tap buffer at the centre of its sinks, fed by a trunk of clkbuf_16 from the
+# cut by a 6 x 3 lattice of regions over the core. Every region gets a tap
+# buffer at the centre of its sinks, fed by a trunk of clkbuf_16 from the
 # root. The builder makes a tree below each tap only.
 proc region_of {x y} {
     global block dbu

@@ -128,7 +128,7 @@ puts "port register stages: $port_stages"
 # are about 1.4 times as slow, so the worst edge over all corners is held
 # to 170 ps here.
 set slow_clock_pins [dict create]
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock [all_clocks] -clock_pins] {
     if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
         continue
     }
@@ -280,6 +280,7 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 # repaired (246 nets after the detailed route in a rebuild), so they are
 # repaired here as that stage does it.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+fix_spares
 check_placement
 global_route -start_incremental
 eco_route $signal_nets 7_eco

@@ -161,13 +161,13 @@ set clock_slew_limit 0.145
 proc clock_sink_pins {} {
     global block
     set pins {}
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [all_registers -clock [all_clocks] -clock_pins] {
         if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
             lappend pins $pin
         }
     }
     foreach inst [$block getInsts] {
-        if {[string match sky130_fd_sc_hd__*dlclkp* [[$inst getMaster] getName]]} {
+        if {[string match sky130_fd_sc_hd__*dlclkp* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lappend pins [sta_pin [$inst findITerm CLK]]
         }
     }
@@ -297,10 +297,14 @@ for {set round 0} {$round < 2} {incr round} {
     repair_clock_pins $clock_over
 
     # The port registers are measured again after the swap, since a weak
-    # driver in front of them puts them late (pin_valid at +2.2 ns).
-    foreach item [port_register_offsets] {
-        if {[lindex $item 1] > 0.42} {
-            port_register_up {*}$item
+    # driver in front of them puts them late (pin_valid at +2.2 ns). Only the
+    # first round adds buffers here, so that the second repairs their routed
+    # wires.
+    if {$round == 0} {
+        foreach item [port_register_offsets] {
+            if {[lindex $item 1] > 0.42} {
+                port_register_up {*}$item
+            }
         }
     }
     repair_design -slew_margin 10 -cap_margin 10

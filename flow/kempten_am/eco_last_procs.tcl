@@ -5,7 +5,7 @@
 # Register clock pins later than a limit at ss, latest first
 proc late_register_pins {limit} {
     set late {}
-    foreach pin [all_registers -clock_pins] {
+    foreach pin [all_registers -clock [all_clocks] -clock_pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {[[[$iterm getInst] getMaster] isBlock]} {
             continue

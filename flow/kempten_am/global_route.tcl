@@ -61,6 +61,7 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 # guides and the detailed routes. Repair reroutes under the same congestion
 # allowance as the global route, or it stops on the gcells at the SRAM edges.
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
+fix_spares
 check_placement
 
 write_db $level_dir/5_1_grt.odb

@@ -56,7 +56,6 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 
 # SPARE CELLS
-source flow/common/spares.tcl
 insert_spares [spare_centres 8 4 10 15 350]
 
 # ELECTRICAL REPAIR

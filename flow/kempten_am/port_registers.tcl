@@ -15,7 +15,7 @@
 
 proc tree_registers {} {
     set pins {}
-    foreach pin [all_registers -edge_triggered -clock_pins] {
+    foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
         set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
         if {![$master isBlock] && ![string match *dlclkp* [$master getName]]} {
             lappend pins $pin

@@ -17,6 +17,7 @@ detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -ver
 # rounds are allowed, since each costs a detailed route.
 for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
+    fix_spares
     detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 }
 tee -file $reports/5_route_antennas.txt -quiet check_antennas
