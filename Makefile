@@ -55,7 +55,7 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
 # AM_BANK
 BANK_ENV := LEVEL_DIR=$(BANK) MACRO_LEFS= MACRO_LIBS= CORNERS=ss_100C_1v60 SDC=constraints/am_bank.func.sdc \
     SIGNAL_LAYERS=met1-met4 CLOCK_LAYERS=met3-met4
-BANK_COMMON := flow/common/setup.tcl flow/common/design.tcl flow/common/rc.tcl flow/common/spares.tcl constraints/am_bank.func.sdc
+BANK_COMMON := flow/common/setup.tcl flow/common/design.tcl flow/common/rc.tcl flow/common/spares.tcl flow/common/gcell_grid.tcl constraints/am_bank.func.sdc
 
 bank-floorplan: $(BANK)/2_floorplan.odb
 bank-place: $(BANK)/3_place.odb

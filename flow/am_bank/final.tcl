@@ -5,6 +5,7 @@ set reports $level_dir/reports
 read_db $level_dir/5_route.odb
 set ::clock_tree_built 1
 source flow/common/design.tcl
+source flow/common/gcell_grid.tcl
 
 # ANTENNAS AFTER ROUTING
 # The detailed routes are not the global ones, and the first routed bank had 18 nets over the
@@ -12,6 +13,7 @@ source flow/common/design.tcl
 for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     fix_spares
+    match_gcell_grid
     detailed_route -output_drc $reports/6_final_drc.rpt -verbose 1
 }
 check_antennas -report_file $reports/6_final_antennas.txt
@@ -56,15 +58,15 @@ proc register_range {} {
         [tcl::mathfunc::max {*}$values] $mean]
 }
 
-# A second round repairs what the first round's routes leave: on the first bank with spare
-# cells a moved leaf came out 0.18 ns later once routed, and a data net detoured to 126 fF.
+# A second round repairs the slew, capacitance and hold that the first round's routes leave:
+# on a trial bank a data net detoured to 126 fF and a scan link missed hold by 0.03 ns.
 set clkbuf_16 [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set larger [dict create sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 \
     sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4]
 set late 0
 for {set round 0} {$round < 2} {incr round} {
     set snapshot [eco_snapshot]
-    global_route -start_incremental
+    global_route -start_incremental -grid_origin [gcell_grid_origin]
     report_worst_slack -max
     tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
     set over [regexp -all {VIOLATED} $electrical]
@@ -72,6 +74,11 @@ for {set round 0} {$round < 2} {incr round} {
     lassign [leaf_arrivals] mean leaves
     set late_before $late
     set late_by_buffer [dict create]
+    # Leaves move in the first round only: on a trial bank a second round of
+    # moves put the latest register 0.36 ns later once routed.
+    if {$round > 0} {
+        set leaves {}
+    }
     dict for {name values} $leaves {
         set latest [tcl::mathfunc::max {*}$values]
         if {![regexp {^gate\d+_leaf_} $name] || $latest <= $mean + 0.2} {
@@ -117,7 +124,7 @@ for {set round 0} {$round < 2} {incr round} {
     }
     puts "gate buffers added for late leaves: $late"
     if {$late == $late_before && $over == 0 && [worst_slack -min] >= 0.01} {
-        global_route -end_incremental
+        global_route -end_incremental -grid_origin [gcell_grid_origin]
         break
     }
     global_connect

@@ -7,6 +7,7 @@ set ::clock_tree_built 1
 source flow/common/design.tcl
 source flow/common/corner_rc.tcl
 set_propagated_clock [all_clocks]
+source flow/common/gcell_grid.tcl
 
 # LAYER ADJUSTMENTS
 # met1 is mostly taken by pin access and met2 by the cells' vertical hops, so both are cut
@@ -17,7 +18,7 @@ set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.10
 
 # GLOBAL ROUTE
-global_route -congestion_iterations 30 -verbose
+global_route -congestion_iterations 30 -verbose -grid_origin [gcell_grid_origin]
 
 # ANTENNAS
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
@@ -29,15 +30,16 @@ fix_spares
 # had passed. Slew and capacitance are therefore repaired with half their limit as margin,
 # after the diodes are in.
 estimate_parasitics -global_routing
-global_route -start_incremental
+global_route -start_incremental -grid_origin [gcell_grid_origin]
 repair_design -slew_margin 50 -cap_margin 50
 repair_timing -setup -setup_margin 0.5 -repair_tns 100
 repair_timing -hold -hold_margin 0.08
 detailed_placement
-global_route -end_incremental -congestion_iterations 30
+global_route -end_incremental -congestion_iterations 30 -grid_origin [gcell_grid_origin]
 check_placement
 
 global_connect
+match_gcell_grid
 write_db $level_dir/5_1_grt.odb
 
 # REPORTS

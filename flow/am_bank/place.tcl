@@ -10,7 +10,14 @@ source flow/common/design.tcl
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
 # SPARE CELLS
-insert_spares [spare_centres 4 4 10 15 140]
+# The tree stage puts every clock gate in a grid at the core's centre, where a spare group
+# displaced the gates and their buffers, and the routed leaves behind them came out late.
+set core [[ord::get_db_block] getCoreArea]
+set unit [[ord::get_db_block] getDbUnitsPerMicron]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $unit}]
+set centre_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $unit}]
+set gate_grid [list [expr {$centre_x - 100}] [expr {$centre_y - 60}] [expr {$centre_x + 100}] [expr {$centre_y + 60}]]
+insert_spares [spare_centres 4 4 10 15 140 [list $gate_grid]]
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement

@@ -4,6 +4,7 @@
 # and the incremental global route.
 
 set ::eco_round_dir [file dirname [info script]]
+source [file join $::eco_round_dir gcell_grid.tcl]
 
 # BANK TABLES
 # A table that a bank step writes for the top's ECO: per line a port and its
@@ -117,11 +118,13 @@ proc eco_route {nets name} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion -grid_origin [gcell_grid_origin]
+    match_gcell_grid
     detailed_route -output_drc $reports/${name}_drc.rpt -drc_report_iter_step 5 -verbose 1
     for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
         repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10 -allow_congestion
         fix_spares
+        match_gcell_grid
         detailed_route -output_drc $reports/${name}_drc.rpt -drc_report_iter_step 5 -verbose 1
     }
     tee -file $reports/${name}_antennas.txt -quiet check_antennas

@@ -41,17 +41,18 @@ proc spare_free_point {x y boxes core halo} {
 
 # Group centres for the placed registers. Each cell of a columns x rows
 # lattice over the core that holds at least min_registers registers gets a
-# group at their mean, moved off the macros. Then, while some register stands
-# farther than max_distance from every group, the registers within half that
-# distance of the farthest one get a group of their own at their mean.
-proc spare_centres {columns rows min_registers halo max_distance} {
+# group at their mean, moved off the macros and the keep-out boxes (in um).
+# Then, while some register stands farther than max_distance from every
+# group, the registers within half that distance of the farthest one get a
+# group of their own at their mean.
+proc spare_centres {columns rows min_registers halo max_distance {keep_out {}}} {
     set block [ord::get_db_block]
     set unit [$block getDbUnitsPerMicron]
     set area [$block getCoreArea]
     set core [list [expr {[$area xMin] / double($unit)}] [expr {[$area yMin] / double($unit)}] \
         [expr {[$area xMax] / double($unit)}] [expr {[$area yMax] / double($unit)}]]
     lassign $core x0 y0 x1 y1
-    set boxes {}
+    set boxes $keep_out
     set registers {}
     foreach inst [$block getInsts] {
         set box [$inst getBBox]

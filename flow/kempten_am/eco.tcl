@@ -32,7 +32,7 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 set_global_routing_layer_adjustment met5 0.10
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -grid_origin [gcell_grid_origin]
 repair_long_nets $long_nets eco_long
 
 # PORT REGISTERS
@@ -173,9 +173,10 @@ dict for {net pins} $slow_clock_pins {
 # gets a clkbuf_16 at its load nearest the group's centre. Every load of the
 # net moves one stage down, so the net stays balanced in itself. The trunk
 # buffers that the tree stage adds for long nets count as well: two of them
-# kept 0.79 ns inputs at ss to sign-off in the release run.
+# kept 0.79 ns inputs at ss to sign-off in the release run. So do the
+# regional trunk and its taps, whose stages stand up to 1,000 um apart.
 set long_nets [dict create]
-foreach cell [get_cells {clkbuf_* cts_clock_trunk_*}] {
+foreach cell [get_cells {clkbuf_* cts_clock_trunk_* clock_trunk_* clock_tap_*}] {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
         if {[get_property $pin slew_max] > 0.6} {
             dict set long_nets [get_full_name [get_nets -of_objects $pin]] 1
@@ -272,8 +273,8 @@ foreach net $signal_nets {
         odb::dbWire_destroy [$net getWire]
     }
 }
-global_route -end_incremental -allow_congestion
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+global_route -end_incremental -allow_congestion -grid_origin [gcell_grid_origin]
+global_route -congestion_iterations 50 -allow_congestion -verbose -grid_origin [gcell_grid_origin] \
     -congestion_report_file $reports/7_eco_congestion.rpt
 
 # The new guides break the antenna rule where the global route stage's had been
@@ -282,7 +283,7 @@ global_route -congestion_iterations 50 -allow_congestion -verbose \
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 fix_spares
 check_placement
-global_route -start_incremental
+global_route -start_incremental -grid_origin [gcell_grid_origin]
 eco_route $signal_nets 7_eco
 
 # LAST VIOLATIONS
@@ -295,7 +296,7 @@ eco_route $signal_nets 7_eco
 extract_apart $level_dir/7_eco_first
 set snapshot [eco_snapshot]
 set long_nets [long_net_pins]
-global_route -start_incremental -allow_congestion
+global_route -start_incremental -allow_congestion -grid_origin [gcell_grid_origin]
 repair_long_nets $long_nets eco_last_long
 source flow/kempten_am/port_balance.tcl
 

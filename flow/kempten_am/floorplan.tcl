@@ -124,11 +124,12 @@ puts [format "bank %.2f x %.2f um" $bank_width $bank_height]
 # the detailed router stop with DRT-1231 on the golden copy's north pins in an
 # ECO route: the line ran 0.17 um inside the pins, a worker's box ended on it,
 # and the worker held the net's wires but none of the pin's access points.
-# The grid is 15 met2 pitches from the die origin, which global_route.tcl
-# checks. Each macro is moved by whole rows or sites, away from the channel
-# that its pins face, until every signal pin clears the lines across it by
-# the margin below.
-set gcell_step [expr {15 * [um [[$tech findLayer met2] getPitch]]}]
+# The grid is the one that gcell_grid.tcl writes for the detailed router
+# after every global route. Each macro is moved by whole rows or sites, away
+# from the channel that its pins face, until every signal pin clears the
+# lines across it by the margin below.
+source flow/common/gcell_grid.tcl
+set gcell_grid [lmap value [gcell_grid_lines] {um $value}]
 set gcell_margin 0.5
 
 # Worst clearance of a macro's signal pins from the grid lines across them,
@@ -153,8 +154,9 @@ proc gcell_clearance {inst} {
         } else {
             continue
         }
-        set line [expr {floor(($low + $high) / 2.0 / $::gcell_step) * $::gcell_step}]
-        foreach line [list $line [expr {$line + $::gcell_step}]] {
+        lassign $::gcell_grid origin(x) origin(y) step(x) step(y)
+        set line [expr {$origin($axis) + floor((($low + $high) / 2.0 - $origin($axis)) / $step($axis)) * $step($axis)}]
+        foreach line [list $line [expr {$line + $step($axis)}]] {
             if {$line >= $low && $line <= $high} {
                 set clearance [expr {-min($line - $low, $high - $line)}]
             } else {

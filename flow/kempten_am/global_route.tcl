@@ -9,6 +9,7 @@ set ::clock_tree_built 1
 source flow/common/design.tcl
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+source flow/common/gcell_grid.tcl
 
 # LAYER CAPACITY
 # Part of each layer is held back for what the detailed router needs around
@@ -25,19 +26,8 @@ set_global_routing_layer_adjustment met5 0.10
 # adjustment, and one or two nets overflow there. The run goes on, and the
 # detailed router is judged on its own violation count.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+global_route -congestion_iterations 50 -allow_congestion -verbose -grid_origin [gcell_grid_origin] \
     -congestion_report_file $reports/5_1_grt_congestion_first.rpt
-
-# The floorplan keeps macro pins clear of this grid, so it must be the one
-# the floorplan assumed: 15 met2 pitches from the die origin.
-set grid [[ord::get_db_block] getGCellGrid]
-set step [expr {15 * [[[ord::get_db_tech] findLayer met2] getPitch]}]
-foreach axis {X Y} {
-    set lines [$grid getGrid$axis]
-    if {[lindex $lines 0] != 0 || [lindex $lines 1] - [lindex $lines 0] != $step} {
-        error "global routing grid in $axis starts [lrange $lines 0 1], the floorplan assumed 0 and $step"
-    }
-}
 
 # TIMING REPAIR
 # Hold moves from the placement estimate to the global routes, mostly on scan
@@ -52,7 +42,7 @@ repair_timing -setup -repair_tns 100 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement
 check_placement
-global_route -congestion_iterations 50 -allow_congestion -verbose \
+global_route -congestion_iterations 50 -allow_congestion -verbose -grid_origin [gcell_grid_origin] \
     -congestion_report_file $reports/5_1_grt_congestion.rpt
 
 # ANTENNAS
@@ -64,6 +54,8 @@ repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_c
 fix_spares
 check_placement
 
+# The floorplan kept macro pins clear of this grid.
+match_gcell_grid
 write_db $level_dir/5_1_grt.odb
 
 # REPORTS

@@ -56,7 +56,11 @@ repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 
 # SPARE CELLS
-insert_spares [spare_centres 8 4 10 15 350]
+# The tree stage puts every clock gate in a block beside the clk pin, which the groups keep clear of.
+set pin_x [expr {double([[[$block findBTerm clk] getBBox] xMin]) / $unit}]
+set core_bottom [expr {double([[$block getCoreArea] yMin]) / $unit}]
+set gate_block [list [expr {$pin_x - 130}] $core_bottom [expr {$pin_x + 130}] [expr {$core_bottom + 100}]]
+insert_spares [spare_centres 8 4 10 15 350 [list $gate_block]]
 
 # ELECTRICAL REPAIR
 # Long nets are cut at 700 um. A buf_4 driving 700 um of met2 or met3 with its

@@ -13,7 +13,7 @@ BANK_LIBS := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(BANK)/am_bank_$(corner
 TOP_ENV := LEVEL_DIR=$(TOP) NETLIST=$(TOP_NETLIST) CORNERS=ss_100C_1v60 SDC=constraints/kempten_am.func.sdc \
     SIGNAL_LAYERS=met1-met5 CLOCK_LAYERS=met3-met5 QT_QPA_PLATFORM=offscreen \
     MACRO_LEFS="$(SRAM_LEFS) $(TOP_BANK_LEF)" MACRO_LIBS="$(SRAM_LIBS) $(BANK_LIB)"
-TOP_COMMON := flow/common/setup.tcl flow/common/rc.tcl flow/common/design.tcl flow/common/spares.tcl flow/common/scan.tcl \
+TOP_COMMON := flow/common/setup.tcl flow/common/rc.tcl flow/common/design.tcl flow/common/spares.tcl flow/common/gcell_grid.tcl flow/common/scan.tcl \
     constraints/kempten_am.func.sdc
 
 # From the clock tree on, setup is repaired at the slow corner and hold at the
