@@ -124,6 +124,15 @@ proc segment_of {name clock gate level gating} {
     if {[string match top_clock_root* $name]} {
         return "register root"
     }
+    if {[string match clock_trunk_* $name]} {
+        return "free trunk"
+    }
+    if {[string match clock_tap_* $name]} {
+        return "free taps"
+    }
+    if {[string match clkbuf_*clock_tap_* $name]} {
+        return "free tap trees"
+    }
     if {[string match delaybuf_* $name]} {
         return "builder padding"
     }

@@ -342,8 +342,8 @@ foreach port {clk ring_clk} {
 }
 
 # ROOTS OF THE TWO BRANCHES
-# The pin buffer drives two buffers. The top's root stands beside it and drives
-# the builder's tree. The banks' root stands at the centre of the four bank
+# The pin buffer drives the top's roots beside it, which drive the gates and
+# the free trunk. The banks' root stands at the centre of the four bank
 # clock pins, which face the crossing of the bank block's channels, and drives
 # them in a star of four equal arms.
 proc pin_net {port} {
@@ -359,16 +359,27 @@ set trunk [pin_net clk]
 foreach iterm $gate_clock_pins {
     $iterm connect $trunk
 }
+# The gates and trunk heads in the block share the top's root in groups of at
+# most nine by place: one root for all 26 gave their clock pins up to 0.19 ns
+# of slew at tt on the placement estimate, against the 0.15 ns limit.
 set top_loads {}
 foreach iterm [$trunk getITerms] {
     if {[$iterm isInputSignal]} {
-        lappend top_loads [sta_pin $iterm]
+        lassign [pin_location [sta_pin $iterm] $dbu] x y
+        lappend top_loads [list [sta_pin $iterm] $x $y]
     }
 }
-set pin_location [list [expr {double([[[$block findBTerm clk] getBBox] xMin]) / $dbu}] \
-    [expr {double($core_bottom) / $dbu + 5.44}]]
-insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [sta_net $trunk] -load_pins $top_loads \
-    -location $pin_location -buffer_name top_clock_root -net_name top_clock
+set top_loads [lsort -real -index 1 [lsort -index 0 -command {apply {{a b} {
+    string compare [get_full_name $a] [get_full_name $b]}}} $top_loads]]
+set root_count [expr {int(ceil([llength $top_loads] / 9.0))}]
+set root_y [expr {double($core_bottom) / $dbu + 5.44}]
+for {set index 0} {$index < $root_count} {incr index} {
+    set group [lrange $top_loads [expr {$index * [llength $top_loads] / $root_count}] \
+        [expr {($index + 1) * [llength $top_loads] / $root_count - 1}]]
+    set root_x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [sta_net $trunk] -load_pins [lmap item $group {lindex $item 0}] \
+        -location [list $root_x $root_y] -buffer_name top_clock_root_$index -net_name top_clock_$index
+}
 set sum_x 0.0
 set sum_y 0.0
 foreach iterm $bank_clock_pins {
@@ -661,13 +672,27 @@ for {set round 0} {$round < 30} {incr round} {
     if {abs($mean - $target) <= 0.1} {
         break
     }
-    set root [expr {$mean < $target ? "top_clock_root*" : "bank_clock_root*"}]
-    set input [get_pins -of_objects [get_cells $root] -filter "direction == input"]
-    lassign [[$block findInst [get_full_name [get_cells $root]]] getLocation] x y
-    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -net [get_nets -of_objects $input] -load_pins $input \
+    set roots [get_cells [expr {$mean < $target ? "top_clock_root*" : "bank_clock_root*"}]]
+    set input [get_pins -of_objects $roots -filter "direction == input"]
+    lassign [[$block findInst [get_full_name [lindex $roots 0]]] getLocation] x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_1 -net [get_nets -of_objects [lindex $input 0]] -load_pins $input \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.72 * (1 + $stages % 8)}]] \
         -buffer_name clock_balance_$stages -net_name clock_balance_$stages
-    puts "balance: one stage in front of [get_full_name [get_cells $root]]"
+    # The stage takes the size that brings the two nearest: a clkbuf_1 in
+    # front of the top's three roots moved them 0.89 ns for a gap of 0.44 ns.
+    set stage [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $input 0]] -filter "direction == output"]]
+    set best {}
+    foreach size {1 2 4 8 16} {
+        replace_cell $stage sky130_fd_sc_hd__clkbuf_$size
+        estimate_parasitics -placement
+        sta::find_timing_cmd 0
+        set gap [expr {abs([mean_arrival $port_clock_pins] - [mean_arrival $bank_pins] - $bank_latency)}]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap $size]
+        }
+    }
+    replace_cell $stage sky130_fd_sc_hd__clkbuf_[lindex $best 1]
+    puts "balance: one clkbuf_[lindex $best 1] in front of [join [lmap root $roots {get_full_name $root}]]"
     incr stages
     estimate_parasitics -placement
     report_worst_slack -max
