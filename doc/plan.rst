@@ -461,34 +461,43 @@ by the builder's choice of root:
 Stage     Register behind a gate                Free register
 ========= ===================================== ==================================
 1         pin buffer (clkbuf_16)                same
-2         ``top_clock_root`` (clkbuf_16)        same
-3         its gate (sdlclkp_4), in the block    the free trunk's head
-4         the trunk's head (clkbuf_16)          trunk stages, one per 1,000 um
-5 and on  trunk stages, one per 1,000 um, the   the tap and the builder's
+2         bank balance stage, where needed      same
+3         one of three ``top_clock_root``       same
+          buffers (clkbuf_16)
+4         its gate (sdlclkp_4), in the block    the free trunk's head
+5         the trunk's head (clkbuf_16)          trunk stages, one per 1,000 um
+6 and on  trunk stages, one per 1,000 um, the   the tap and the builder's
           tap and the builder's local tree      local tree
 ========= ===================================== ==================================
+
+The gates and the free trunk's heads share three root buffers, at most nine
+loads each: one root for all 26 gave the gates' clock pins 0.190 ns of slew
+at tt on the tree stage, against the 0.15 ns limit. The balance against the
+banks puts one stage in front of the three roots or of the banks' root, of
+the size (clkbuf_1 to clkbuf_16) that brings the two nearest.
 
 A clkbuf_16 stage with 1,000 um of wire takes about 0.5 ns at ss on the
 placement estimate, so the trunk costs about 0.5 ns per mm of path. The
 farthest taps (the north-west maps, about 2,600 um of path from the block)
-take three trunk stages. The budget at ss, from the tree stage of the first
-2.0 trial (``runs/top_tree_01.rst``):
+take three trunk stages. The budget at ss, with the tree stage of build A of
+release 2.0 (``runs/top_tree_01.rst``):
 
-================================= =========== =====================================
-Segment                           Budget (ns) Trial, latest register
-================================= =========== =====================================
-pin buffer and ``top_clock_root`` 1.0         0.97
-gate and trunk head               0.5         0.40
-trunk, three stages               1.6         1.92 (2,600 um)
-tap and local tree                1.0         0.94
-balance stages below the gate     0.3         0
-total at the tree stage           4.4         4.22
-routing, extraction and ECO       1.3
-plan figure (final, flat)         5.7
-================================= =========== =====================================
+=============================== =========== ===================================
+Segment                         Budget (ns) Build A tree stage, latest register
+=============================== =========== ===================================
+pin buffer, bank balance, roots 1.4         1.291
+gate and trunk head             0.5         0.343
+trunk, three stages             1.6         1.925 (2,600 um)
+tap and local tree              1.1         1.019
+total at the tree stage         4.6         4.578
+routing, extraction and ECO     1.1
+plan figure (final, flat)       5.7
+=============================== =========== ===================================
 
 The plan's figure is 5.7 ns, 0.3 ns (5%) under the specification's 6.0 ns, and
-the tree stage must leave at least 1.0 ns to it. In release 1.4 the latest
+the tree stage must leave at least 1.0 ns to it. Every register and gate clock
+pin must be within the 0.15 ns limit at tt on the tree stage (0.144 ns on
+build A). In release 1.4 the latest
 register moved 0.78 ns from the tree stage to the final layout, 0.36 ns of it
 from balance stages that the ECO added in front of every gate.
 

@@ -46,9 +46,39 @@ The trunk edge is the worst slew at ss on a trunk stage's input.
   0.57 ns edge; one wire a stage, with a second buffer beside the stage for
   a second branch, keeps it at 0.33 ns.
 
-The last form is the flow's. Its latest register is a map address register
+On the bank's tree-stage views the last form's latest register was a map address register
 of the north-west maps behind the strip gate, 4.223 ns: pin buffer and
 ``top_clock_root`` 0.97 ns, the gate 0.40 ns, the head and three trunk
 stages over 2,600 um 1.92 ns, the tap and two levels of the local tree
 0.94 ns. The tree stage's repair left setup at +0.127 ns and hold at
 +0.021 ns on the estimate. No layout was routed in these trials.
+
+On the final bank views
+-----------------------
+
+Build A of release 2.0 placed the top on the final bank's views, whose port
+registers stand 0.43 ns later after the bank pin than the tree-stage views'.
+The balance against the banks then puts a stage in front of the top's root,
+and with one root buffer for the 20 gates and six trunk heads in the block
+the gates' clock pins read up to 0.190 ns of slew at tt (20 pins over the
+0.15 ns limit). Split over three roots of at most nine loads, and with the
+balance stage sized to the gap, on the same placement:
+
+=================================== ============== ==============
+Figure (tree stage, estimate)       one root       three roots
+=================================== ============== ==============
+balance stage in front of the roots clkbuf_1       clkbuf_4
+top port registers, mean at ss      3.476 ns       3.461 ns
+banks' port registers at ss         3.450 ns       3.466 ns
+latest register clock at ss         4.581 ns       4.578 ns
+worst clock pin slew at tt          0.190 ns       0.144 ns
+clock pins over 0.15 ns at tt       20             0
+=================================== ============== ==============
+
+A clkbuf_1 in front of the three roots moved them 0.89 ns against a gap of
+0.44 ns, so the balance tries every size and keeps the nearest. The latest
+register of build A's tree stage (``g_map[1].u_map.addr1[9]_reg``) takes
+1.291 ns to its gate (pin buffer, balance stage, root), 0.343 ns through the
+gate, 1.925 ns along the head and three trunk stages over 2,600 um and
+1.019 ns through its tap and local tree. Builds A and B gave the same
+``4_cts.odb``.
