@@ -41,6 +41,34 @@ Specification                  Interface of kempten_am, kempten-am plan, bus
                                plan, integration notes, design review
 ============================== ===============================================
 
+Release 2.0
+-----------
+
+Release 2.0 is the base of the block's next revision. It is not released
+yet: its release run has not finished (the README says how far it got).
+
+- ``rtl/`` is release 1.3's RTL with release 1.4's ``eco/reset.patch``
+  applied and nothing else; it equals the output of release 1.4's
+  ``make eco-rtl`` at ``afb0900`` (``diff -r``, no difference). The top is
+  built from it, so the functional ECO stage, its sign-off configuration and
+  the patch are gone. The function is release 1.4's.
+- Spare cells at both levels: groups of 13 cells (two registers with
+  asynchronous reset, a scan register, a clock gate, a clock buffer, two
+  inverters, NAND, NOR, and-or-invert, mux, buffer and a tie cell) on a
+  lattice over the core, tied low and FIRM (the plan, Spare cells).
+  ``make spare-check`` reads each final database.
+- The top's clock tree: a tap for each region of a 6 x 3 lattice and each
+  root net, a trunk of clkbuf_16 from the gate block beside the pin, the
+  tree builder below the taps only, and three root buffers (the plan, Top
+  tree and balance). The ECO's last round no longer relays late registers,
+  and no load estimate stands on a routed net.
+- The routing grid that the detailed router reads keeps its lines off every
+  signal pin (``runs/routing_grid_01.rst``), and the stage sums read a GDS
+  without its dates (``runs/content_sums_01.rst``).
+
+Release 1.4's commit ``afb0900`` stays buildable as it is, with its
+functional ECO.
+
 Release 1.4
 -----------
 
