@@ -117,5 +117,12 @@ the insertion delay and measured the latest register clock at 4.809 ns at ss,
 the flat check's figure. By its own measure 12 clock pins stayed over
 0.145 ns of slew at tt; sign-off's worst is 147 ps.
 
-Not run in this record: ``signoff run --record`` and ``--release``, and the
-hand-off read-back (``make handoff``).
+Record
+------
+
+With the views renewed (``1d85d69``), ``signoff run
+signoff/kempten_am.toml --record`` on build A gave SIGNOFF PASS, 32 groups
+(``rebuilt`` 12 of 12), and wrote the top's 20 figures to
+``runs/signoff.csv``: setup +0.079 ns, hold +0.078 ns, 161,858 um2 of cells,
+72.53 mW, 1.305 mm of wire. The rows of release 1.4's routed start
+(``kempten_am_start``) stay in the file; no configuration reads them now.
