@@ -124,5 +124,5 @@ With the views renewed (``1d85d69``), ``signoff run
 signoff/kempten_am.toml --record`` on build A gave SIGNOFF PASS, 32 groups
 (``rebuilt`` 12 of 12), and wrote the top's 20 figures to
 ``runs/signoff.csv``: setup +0.079 ns, hold +0.078 ns, 161,858 um2 of cells,
-72.53 mW, 1.305 mm of wire. The rows of release 1.4's routed start
+72.53 mW, 1,305,138 um of wire. The rows of release 1.4's routed start
 (``kempten_am_start``) stay in the file; no configuration reads them now.
