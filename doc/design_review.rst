@@ -640,3 +640,13 @@ budget with 0.08 ns to spare.
        is committed.
      - reading
 
+Build A of release run 11 (``runs/release_run_11.rst``) gave: flat timing,
+``bank-budgets`` (+0.224 ns) and ``clock-checks`` ran, and the last fails only
+on the plan's port register skew (P1); the scan shift passed on every chain
+of both levels (P2); the floorplan check on the placed bank read 51.5%, with
+the spares counted apart at 0.86% of the core (P3); ``make spare-check``
+passed at both levels, every spare FIRM (P4, P5); the bank's sign-off passed
+``clocks`` with a port skew of 0.257 ns (P7); the flat insertion delay was
+4.809 ns at ss (P8); the top's sign-off passed ``electrical`` (P9). No trial
+metal-only change was made (P6, open).
+

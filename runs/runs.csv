@@ -160,3 +160,9 @@ bank_release_bars_06,am_bank,signoff,0.104,0.000,0.047,,0,167579,afb0900
 top_release_bars_06,kempten_am,signoff,0.074,0.000,0.051,,0,161733,afb0900
 handoff_08,kempten_am,handoff,0.074,,0.459,,,,afb0900
 top_record_08,kempten_am,signoff,0.074,0.000,0.051,,0,161733,afb0900
+top_tree_01,kempten_am,cts,0.127,,0.021,,,,8521e8a
+bank_signoff_24,am_bank,signoff,0.070,0.000,0.037,,0,170491,498ad15
+top_signoff_21,kempten_am,signoff,0.079,0.000,0.078,,0,161858,498ad15
+project_checks_17,kempten_am,checks,0.079,,0.037,,,,498ad15
+top_record_09,kempten_am,signoff,0.079,0.000,0.078,,0,161858,1d85d69
+release_run_11,kempten_am,release,0.079,,0.037,0,0,,498ad15
