@@ -6,18 +6,18 @@ am_bank,bench_latency_cycles,10
 am_bank,bench_latency_spread_cycles,0
 am_bank,bench_workload_end_ns,467376
 am_bank,bench_workload_start_ns,429577
-am_bank,cell_area_um2,167579
+am_bank,cell_area_um2,170491
 am_bank,core_area_um2,295283
 am_bank,die_area_um2,307315
 am_bank,excepted_endpoints,0
 am_bank,exceptions,1
-am_bank,hold_slack_ns,0.047119
+am_bank,hold_slack_ns,0.036899
 am_bank,period_ns,12.475
-am_bank,power_mw,1.23595
-am_bank,setup_slack_ns,0.10424
+am_bank,power_mw,1.24403
+am_bank,setup_slack_ns,0.070416
 am_bank,synth_cells,9721
 am_bank,timed_endpoints,17467
-am_bank,wire_length_um,823356
+am_bank,wire_length_um,832035
 kempten_am,bench_crossing_cycles,2
 kempten_am,bench_idle_end_ns,481360
 kempten_am,bench_idle_start_ns,426483
