@@ -1,16 +1,15 @@
 Releases of kempten-am
 ======================
 
-Release 1.4 (release run 09, ``runs/release_run_09.rst``, recorded at
-``a0ff4db``; built again from empty folders at ``afb0900`` in release run 10,
-``runs/release_run_10.rst``) is the released design; release 1.3 (commit ``e135c1e``, recorded
-at ``6b06cc8``) stays buildable as it is. Release 1.4 is the RTL of release 1.3 with the patch in
-``eco/``, the constraints, the flow that builds both levels from the RTL and
-makes the patch's change as a functional ECO on the top's routed start, the
+Release 2.0 (release run 11, ``runs/release_run_11.rst``; both levels signed
+off and recorded on build A, release bars passed at ``741b4aa``) is the
+released design. Release 1.4 (commit ``afb0900``, ``runs/release_run_10.rst``)
+and release 1.3 (``e135c1e``) stay buildable as they are. Release 2.0 is the
+RTL, the constraints, the flow that builds both levels from the RTL, the
 sign-off configurations, the project's own checks and the documents. Views
 and layouts are built, not committed; ``make signoff`` builds them from a
 clean checkout, and ``make handoff`` writes the views that chip integration
-takes. The small hand-off views of release 1.4's build are committed under
+takes. The small hand-off views of release 2.0's build are committed under
 ``views/``.
 
 Contents
@@ -19,21 +18,19 @@ Contents
 ============================== ===============================================
 Item                           Where
 ============================== ===============================================
-RTL, ``ROADS`` = 64            ``rtl/``, unchanged since release 1.3 (frozen at
-                               ``c796797``, changed in ``46335f0``,
-                               ``dec21da`` and ``5aefac3``)
-RTL change of release 1.4      ``eco/reset.patch``, which make applies to a
-                               copy (``make eco-rtl``)
+RTL, ``ROADS`` = 64            ``rtl/``, release 1.3's with release 1.4's
+                               reset change taken in (``8521e8a``)
 Testbench and model            ``tb/``, ``model/``, unchanged since ``71bd85d``
 Constraints, both modes        ``constraints/``
-Flow, both levels              ``flow/``, ``Makefile``; the functional ECO is
-                               ``flow/kempten_am/func_eco.tcl``
-Sign-off configuration         ``signoff/``: ``kempten_am_eco.toml`` for the
-                               final top, ``kempten_am.toml`` for its routed
-                               start, ``am_bank.toml``; the locked limits are
-                               copied unchanged
+Flow, both levels              ``flow/``, ``Makefile``; spare cells in
+                               ``flow/common/spares.tcl``, the routing grid in
+                               ``flow/common/gcell_grid.tcl``
+Sign-off configuration         ``signoff/``: ``kempten_am.toml`` for the top,
+                               ``am_bank.toml``; the locked limits are copied
+                               unchanged
 Own checks and their self-test ``scripts/``, ``make check-selftest``,
-                               ``make gate-enable-selftest``
+                               ``make gate-enable-selftest``,
+                               ``make spare-selftest``
 Hand-off views                 ``views/`` (LEF, Liberty, SDC), ``make handoff``
                                for the rest (Integration notes, Hand-off
                                views)
@@ -44,8 +41,10 @@ Specification                  Interface of kempten_am, kempten-am plan, bus
 Release 2.0
 -----------
 
-Release 2.0 is the base of the block's next revision. It is not released
-yet: its release run has not finished (the README says how far it got).
+Release 2.0 is the base of the block's next revision: the same function as
+release 1.4, built from the RTL at both levels, with spare cells for
+metal-only changes and a top clock tree whose insertion delay holds by
+design (4.809 ns at ss on the final flat layout, 5.894 ns in release 1.4).
 
 - ``rtl/`` is release 1.3's RTL with release 1.4's ``eco/reset.patch``
   applied and nothing else; it equals the output of release 1.4's
@@ -66,8 +65,12 @@ yet: its release run has not finished (the README says how far it got).
   signal pin (``runs/routing_grid_01.rst``), and the stage sums read a GDS
   without its dates (``runs/content_sums_01.rst``).
 
-Release 1.4's commit ``afb0900`` stays buildable as it is, with its
-functional ECO.
+On build A of release run 11, ``signoff run --release`` gave SIGNOFF PASS on
+both levels at ``741b4aa`` (``am_bank`` 29 groups, ``kempten_am`` 33), after
+``--record`` had written both levels' figures. The project's checks pass but
+for the plan's port register skew (0.470 ns at ss against the plan's 0.2 ns,
+``signoff/pending``). Release 1.4's commit ``afb0900`` stays buildable as it
+is, with its functional ECO.
 
 Release 1.4
 -----------

@@ -126,3 +126,15 @@ signoff/kempten_am.toml --record`` on build A gave SIGNOFF PASS, 32 groups
 ``runs/signoff.csv``: setup +0.079 ns, hold +0.078 ns, 161,858 um2 of cells,
 72.53 mW, 1,305,138 um of wire. The rows of release 1.4's routed start
 (``kempten_am_start``) stay in the file; no configuration reads them now.
+
+The bank's ``signoff run --record`` on the same build gave SIGNOFF PASS (28
+groups) and wrote its 19 figures (``1d85d69``).
+
+Release bars and hand-off
+-------------------------
+
+With both records committed (``741b4aa``), ``signoff run --release`` on
+build A gave SIGNOFF PASS on both levels: ``am_bank`` 29 groups and
+``kempten_am`` 33. ``make handoff`` then read both levels' views back:
+``am_bank`` setup +0.070 ns and hold +0.337 ns at ss, ``kempten_am`` setup
++0.079 ns and hold +0.349 ns at ss, each equal to its sign-off run.

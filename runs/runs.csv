@@ -167,3 +167,6 @@ project_checks_17,kempten_am,checks,0.079,,0.037,,,,498ad15
 top_record_09,kempten_am,signoff,0.079,0.000,0.078,,0,161858,1d85d69
 release_run_11,kempten_am,release,0.079,,0.037,0,0,,498ad15
 bank_record_01,am_bank,signoff,0.070,0.000,0.037,,0,170491,1d85d69
+bank_release_bars_07,am_bank,signoff,0.070,0.000,0.037,,0,170491,741b4aa
+top_release_bars_07,kempten_am,signoff,0.079,0.000,0.078,,0,161858,741b4aa
+handoff_09,kempten_am,handoff,0.079,,0.349,,,,741b4aa

@@ -12,10 +12,11 @@ scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 
 ## Status
 
-Release 2.0 is signed off at both levels and not yet released. It folds
-release 1.4's reset change into `rtl/` (equal to release 1.4's patched copy),
-adds spare cells at both levels, builds the top's clock tree from regional
-taps and a trunk, and keeps the routing grid off every signal pin
+Release 2.0 is the released design, signed off at both levels with its
+release bars. It folds release 1.4's reset change into `rtl/` (equal to
+release 1.4's patched copy), adds spare cells at both levels, builds the
+top's clock tree from regional taps and a trunk, and keeps the routing grid
+off every signal pin
 (doc/release.rst, Release 2.0). Release run 11 (runs/release_run_11.rst)
 built it twice from empty folders, build A with `make signoff` and build B
 with `make bank-final top-eco handoff-views`, at 8 threads; the two gave the
@@ -39,14 +40,16 @@ sums and hand-off views). Both banks were built at `759b5e1` and both tops at
   fails on the plan's port register skew alone (0.470 ns at ss), the one
   row in `signoff/pending`.
 
-Not done yet for release 2.0: `signoff run --release` on both levels, the
-hand-off read-back (`make handoff`), and two builds from empty folders at one
-commit throughout (builds G and H at `1d85d69` were started).
+After both records were committed (`741b4aa`), `signoff run --release` on
+build A gave SIGNOFF PASS on both levels (`am_bank` 29 groups, `kempten_am`
+33), and `make handoff` read both levels' views back equal to their sign-off
+runs. Builds G and H from empty folders at `1d85d69`, to show the rebuild at
+one commit throughout, were started and had not finished when this was
+written.
 
-Release 1.4 (commit `afb0900`, runs/release_run_10.rst) is the released
-design until 2.0's release bars pass, and stays buildable as it is, with its
-functional ECO. Release 1.3 (`e135c1e`) and 1.2 (`cde4e50`) stay buildable
-as well.
+Release 1.4 (commit `afb0900`, runs/release_run_10.rst) stays buildable as
+it is, with its functional ECO. Release 1.3 (`e135c1e`) and 1.2
+(`cde4e50`) stay buildable as well.
 
 RTL freeze: the RTL was frozen at commit `c796797` with `ROADS` = 64. It was
 changed since for the idle-power and insertion-delay records: in commit
