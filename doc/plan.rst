@@ -497,7 +497,16 @@ plan figure (final, flat)       5.7
 The plan's figure is 5.7 ns, 0.3 ns (5%) under the specification's 6.0 ns, and
 the tree stage must leave at least 1.0 ns to it. Every register and gate clock
 pin must be within the 0.15 ns limit at tt on the tree stage (0.144 ns on
-build A). In release 1.4 the latest
+build A).
+
+The gates stay in the block beside the pin, so a closed gate still stops its
+whole trunk and an idle cycle toggles only the ungated network: the pin
+buffer, the roots, the free registers' trunk, taps and trees, and the banks'
+star. On build A that is 114 cells at the top and 1.86 mW of the 7.41 mW idle
+total at tt, the whole ungated network 0.14 mW more than release 1.4's, and
+the idle ratio is 0.131 against the limit of 0.15 (``runs/release_run_11.rst``).
+Gates cloned at the regional taps would have put the trunks of all gated
+groups on the ungated network. In release 1.4 the latest
 register moved 0.78 ns from the tree stage to the final layout, 0.36 ns of it
 from balance stages that the ECO added in front of every gate.
 
