@@ -138,3 +138,19 @@ build A gave SIGNOFF PASS on both levels: ``am_bank`` 29 groups and
 ``kempten_am`` 33. ``make handoff`` then read both levels' views back:
 ``am_bank`` setup +0.070 ns and hold +0.337 ns at ss, ``kempten_am`` setup
 +0.079 ns and hold +0.349 ns at ss, each equal to its sign-off run.
+
+Builds G and H
+--------------
+
+To show the rebuild at one commit throughout, two more clones at ``1d85d69``,
+each with an empty build folder, ran ``make bank-final top-eco
+handoff-views`` at 8 threads side by side (20:07 to 21:28, beside the release
+bars on build A). Neither checkout moved during the run. G and H gave the same
+133 files as each other and as build A, byte for byte, and their 12 views
+equal those committed in ``views/``. The ten files of ``make handoff`` (the
+GDS copies and read-back reports) exist in build A only.
+
+In each of the five clones OpenROAD left one file with a garbled name in the
+checkout's root (``\001`` or ``sky130_fd_sc_hd__tapvpwrvgnd_1``), holding
+the congestion report of an incremental global route; its name differs from
+run to run, and no stage reads it.

@@ -170,3 +170,4 @@ bank_record_01,am_bank,signoff,0.070,0.000,0.037,,0,170491,1d85d69
 bank_release_bars_07,am_bank,signoff,0.070,0.000,0.037,,0,170491,741b4aa
 top_release_bars_07,kempten_am,signoff,0.079,0.000,0.078,,0,161858,741b4aa
 handoff_09,kempten_am,handoff,0.079,,0.349,,,,741b4aa
+release_run_11_gh,kempten_am,release,0.079,,0.037,0,0,,1d85d69

@@ -43,9 +43,10 @@ sums and hand-off views). Both banks were built at `759b5e1` and both tops at
 After both records were committed (`741b4aa`), `signoff run --release` on
 build A gave SIGNOFF PASS on both levels (`am_bank` 29 groups, `kempten_am`
 33), and `make handoff` read both levels' views back equal to their sign-off
-runs. Builds G and H from empty folders at `1d85d69`, to show the rebuild at
-one commit throughout, were started and had not finished when this was
-written.
+runs. Builds G and H, two more clones at `1d85d69` with empty build folders, built
+both levels side by side at 8 threads without moving their checkouts, and
+gave the same 133 files as each other and as build A, their views equal to
+`views/`.
 
 Release 1.4 (commit `afb0900`, runs/release_run_10.rst) stays buildable as
 it is, with its functional ECO. Release 1.3 (`e135c1e`) and 1.2
@@ -151,14 +152,12 @@ redoes itself when the content of its inputs changes.
 
 ## Known weaknesses
 
-- Release run 11's two builds were not made at one commit throughout: both
-  banks were built at `759b5e1` and both tops at `498ad15`, whose bank-stage
-  inputs are the same. A second make was started in each folder while the
-  first one's top was still running, so both tops were deleted and built
-  again from synthesis; the banks were built by one make alone. Builds G and
-  H from empty folders at `1d85d69` were started to close this, and had not
-  finished when this was written. Identical builds are shown on one machine
-  at 8 threads only, since results depend on the thread count.
+- Builds A and B of release run 11 moved from `759b5e1` to `498ad15`
+  between the bank and the top, and each had its top built again after two
+  makes ran in its folder at once; builds G and H at `1d85d69` ran from empty
+  folders at one commit and gave the same files. Identical builds are shown
+  on one machine at 8 threads only, since results depend on the thread
+  count.
 - The plan's port register skew is open: 0.470 ns at ss between
   `hit_bus[9]_reg` and the port registers of u_bank0 and u_bank2, against
   0.2 ns (0.466 ns in release 1.4). The ECO's second round left every
