@@ -69,8 +69,10 @@ On build A of release run 11, ``signoff run --release`` gave SIGNOFF PASS on
 both levels at ``741b4aa`` (``am_bank`` 29 groups, ``kempten_am`` 33), after
 ``--record`` had written both levels' figures. The project's checks pass but
 for the plan's port register skew (0.470 ns at ss against the plan's 0.2 ns,
-``signoff/pending``). Release 1.4's commit ``afb0900`` stays buildable as it
-is, with its functional ECO.
+``signoff/pending``). Two more builds from empty folders at ``1d85d69`` gave
+the same databases, DEF, netlists, SPEF, GDS and views as build A, byte for
+byte. Release 1.4's commit ``afb0900`` stays buildable as it is, with its
+functional ECO.
 
 Release 1.4
 -----------
