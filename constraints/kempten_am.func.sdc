@@ -73,19 +73,22 @@ for {set chain 0} {$chain < 20} {incr chain} {
 }
 
 # RESETS
-# rst_n and ring_rst_n assert asynchronously and are released inside through
-# two-flop synchronizers, so their pin timing has no clock relation. The zero
-# input delay only gives each port a clock for the checker. An assertion must
-# reach the synchronizers and, through the second stage, every register of the
-# domain within one period of the domain's clock. Removal is left to the
-# synchronizers.
+# Neither reset pin has a clock relation. The zero input delay only gives each
+# port a clock for the checker, and the maximum delay bounds an assertion to
+# one period of the pin's own domain. Removal is left to the synchronizers.
 
 # Core reset, bounded by one clk period
+# rst_n clears only the first synchronizer stage. The second stage takes the
+# fall at the next clk edge, so the core's registers and gate enables enter
+# reset just after an edge. The bound covers the pin to the first stage and
+# its clear through to the second stage's input.
 set_input_delay -clock clk 0.000 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 12.475 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # Ring reset, bounded by one ring_clk period
+# ring_rst_n clears both stages at once, and the second stage's clear reaches
+# every register of the ring domain, which has no clock gate.
 set_input_delay -clock ring_clk 0.000 [get_ports ring_rst_n]
 set_max_delay -ignore_clock_latency 25.000 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]

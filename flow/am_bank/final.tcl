@@ -66,6 +66,7 @@ set larger [dict create sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 \
 set late 0
 for {set round 0} {$round < 2} {incr round} {
     set snapshot [eco_snapshot]
+    congestion_report 6_final_round${round}_congestion.rpt
     global_route -start_incremental -grid_origin [gcell_grid_origin]
     report_worst_slack -max
     tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}

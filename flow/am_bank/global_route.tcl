@@ -18,6 +18,7 @@ set_global_routing_layer_adjustment met3 0.15
 set_global_routing_layer_adjustment met4 0.10
 
 # GLOBAL ROUTE
+congestion_report 5_1_grt_congestion.rpt
 global_route -congestion_iterations 30 -verbose -grid_origin [gcell_grid_origin]
 
 # ANTENNAS
@@ -30,6 +31,7 @@ fix_spares
 # had passed. Slew and capacitance are therefore repaired with half their limit as margin,
 # after the diodes are in.
 estimate_parasitics -global_routing
+congestion_report 5_1_grt_repair_congestion.rpt
 global_route -start_incremental -grid_origin [gcell_grid_origin]
 repair_design -slew_margin 50 -cap_margin 50
 repair_timing -setup -setup_margin 0.5 -repair_tns 100

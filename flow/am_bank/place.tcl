@@ -75,4 +75,5 @@ exec klayout -zz -r flow/common/picture.py -rd cell_file=$level_dir/3_place.cell
 
 # CONGESTION
 # A global route that is not kept gives the congestion estimate.
+congestion_report 3_place_congestion.rpt
 save_report $reports/3_place_congestion.txt {global_route -allow_congestion -verbose}

@@ -106,9 +106,7 @@ proc eco_touched_nets {snapshot} {
 
 # ROUTING
 # The given nets lose their wires and are routed again from the updated
-# guides. The incremental global route is given no congestion report file:
-# with one it wrote the report to a file with a garbled name in the working
-# folder. Nets that the router leaves over the antenna ratio get diodes and
+# guides. Nets that the router leaves over the antenna ratio get diodes and
 # are routed again, at most twice, under the congestion allowance: without it
 # the repair marks its guides congested and the router stops (DRT-0352).
 proc eco_route {nets name} {
@@ -118,6 +116,7 @@ proc eco_route {nets name} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+    congestion_report ${name}_congestion.rpt
     global_route -end_incremental -allow_congestion -grid_origin [gcell_grid_origin]
     match_gcell_grid
     detailed_route -output_drc $reports/${name}_drc.rpt -drc_report_iter_step 5 -verbose 1

@@ -29,3 +29,14 @@ if {[llength $corners] > 1} {
         read_liberty $lib
     }
 }
+
+# CONGESTION REPORTS
+# The global router keeps the report's file name as a pointer into the Tcl
+# string that gave it, so a name given on the command line dangles once the
+# command returns, and a later route with overflow writes its report to a file
+# named from stale memory in the working folder. The name is held in a global
+# for the whole session instead, and set before every global route.
+proc congestion_report {name} {
+    set ::congestion_report_file [file join $::reports $name]
+    grt::set_congestion_report_file $::congestion_report_file
+}

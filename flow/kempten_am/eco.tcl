@@ -32,6 +32,7 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 set_global_routing_layer_adjustment met5 0.10
+congestion_report 7_eco_long_congestion.rpt
 global_route -start_incremental -allow_congestion -grid_origin [gcell_grid_origin]
 repair_long_nets $long_nets eco_long
 
@@ -274,12 +275,13 @@ foreach net $signal_nets {
     }
 }
 global_route -end_incremental -allow_congestion -grid_origin [gcell_grid_origin]
-global_route -congestion_iterations 50 -allow_congestion -verbose -grid_origin [gcell_grid_origin] \
-    -congestion_report_file $reports/7_eco_congestion.rpt
+congestion_report 7_eco_congestion.rpt
+global_route -congestion_iterations 50 -allow_congestion -verbose -grid_origin [gcell_grid_origin]
 
 # The new guides break the antenna rule where the global route stage's had been
 # repaired (246 nets after the detailed route in a rebuild), so they are
 # repaired here as that stage does it.
+congestion_report 7_eco_antenna_congestion.rpt
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 fix_spares
 check_placement
@@ -296,6 +298,7 @@ eco_route $signal_nets 7_eco
 extract_apart $level_dir/7_eco_first
 set snapshot [eco_snapshot]
 set long_nets [long_net_pins]
+congestion_report 7_eco_last_long_congestion.rpt
 global_route -start_incremental -allow_congestion -grid_origin [gcell_grid_origin]
 repair_long_nets $long_nets eco_last_long
 source flow/kempten_am/port_balance.tcl

@@ -270,6 +270,7 @@ for {set round 0} {$round < 2} {incr round} {
     }
     set snapshot [eco_snapshot]
     set long_nets [long_net_pins]
+    congestion_report 7_eco_hold${round}_congestion.rpt
     global_route -start_incremental -allow_congestion -grid_origin [gcell_grid_origin]
     repair_long_nets $long_nets eco_hold${round}_long
     move_stranded_diodes $electrical

@@ -26,8 +26,8 @@ set_global_routing_layer_adjustment met5 0.10
 # adjustment, and one or two nets overflow there. The run goes on, and the
 # detailed router is judged on its own violation count.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -congestion_iterations 50 -allow_congestion -verbose -grid_origin [gcell_grid_origin] \
-    -congestion_report_file $reports/5_1_grt_congestion_first.rpt
+congestion_report 5_1_grt_congestion_first.rpt
+global_route -congestion_iterations 50 -allow_congestion -verbose -grid_origin [gcell_grid_origin]
 
 # TIMING REPAIR
 # Hold moves from the placement estimate to the global routes, mostly on scan
@@ -42,14 +42,15 @@ repair_timing -setup -repair_tns 100 -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 detailed_placement
 check_placement
-global_route -congestion_iterations 50 -allow_congestion -verbose -grid_origin [gcell_grid_origin] \
-    -congestion_report_file $reports/5_1_grt_congestion.rpt
+congestion_report 5_1_grt_congestion.rpt
+global_route -congestion_iterations 50 -allow_congestion -verbose -grid_origin [gcell_grid_origin]
 
 # ANTENNAS
 # The SRAM and bank views carry 0.06 um2 of gate area on every input, so nets
 # into them are repaired too. The margin covers the difference between the
 # guides and the detailed routes. Repair reroutes under the same congestion
 # allowance as the global route, or it stops on the gcells at the SRAM edges.
+congestion_report 5_1_grt_antenna_congestion.rpt
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 fix_spares
 check_placement

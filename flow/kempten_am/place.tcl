@@ -95,7 +95,8 @@ report_checks -path_delay min -group_path_count 5 -digits 3 >> $timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $timing
 
 # The congestion estimate comes from a global route that is not kept.
-global_route -allow_congestion -verbose -congestion_report_file $reports/3_place_congestion.rpt
+congestion_report 3_place_congestion.rpt
+global_route -allow_congestion -verbose
 
 report_design_area
 tee -file $reports/3_place_area.txt -quiet report_cell_usage
