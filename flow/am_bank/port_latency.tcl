@@ -20,9 +20,14 @@ read_spef $level_dir/6_final_ss_100C_1v60.spef
 set ::clock_tree_built 1
 source flow/common/view_constraints.tcl
 set_propagated_clock [all_clocks]
-# The top's bank branch delivers a 0.245 ns edge at the clock pin at ss, which
-# puts the bank's tree 0.110 ns later than an ideal edge (release run 06).
-set_input_transition 0.245 [get_ports clk]
+# The table is timed with the 0.245 ns edge that release 1.3's top delivered
+# at the bank's clock pin at ss. Release 2.0's top delivers 0.31 ns, which
+# puts every port register 0.03 ns later than the table. A new edge would
+# move the ECO's windows and so the top's layout, so it is left for the next
+# layout change. The edge is written into the table's header, and the top's
+# ECO prints it beside the edge that it measures at the bank pins.
+set clock_edge 0.245
+set_input_transition $clock_edge [get_ports clk]
 source flow/common/clock_edits.tcl
 
 proc registers_behind {port} {
@@ -60,7 +65,7 @@ foreach port [get_ports $control_patterns] {
 
 report_worst_slack -max
 set out [open $level_dir/am_bank_port_latency.tsv w]
-puts $out "# port\tfewest_ns\tmost_ns (clock latency of the port registers, late at ss)"
+puts $out "# port\tfewest_ns\tmost_ns (clock latency of the port registers, late at ss, clock edge $clock_edge ns)"
 set count 0
 foreach row $rows {
     lassign $row port pins

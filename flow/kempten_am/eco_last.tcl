@@ -358,6 +358,7 @@ extract_corners $level_dir/7_eco
 file copy -force $level_dir/7_eco_ss_100C_1v60.spef $level_dir/7_eco.spef
 timing_summary $timing
 save_report $timing {budget_report $budget_pins "after the ECO"}
+save_report $timing {bank_pin_report "after the ECO"}
 budget_clear
 set port_arrivals [lmap name $port_names {clock_arrival [get_pins [string map {[ \\[ ] \\]} $name]]}]
 save_report $timing "puts {[format {port registers after the ECO: %.3f to %.3f ns (late arrival at ss), mean of all clk registers %.3f ns} \

@@ -30,7 +30,8 @@
 #
 # Needs: block, dbu, bank_pairs (register clock pin -> {bank instance, pin}),
 # top_port_registers (dict of the top's port registers, left to the first
-# balance) and the procedures of clock_edits.tcl.
+# balance), bank_window and mid_arrival (port_registers.tcl) and the
+# procedures of clock_edits.tcl.
 
 set balance_limit 0.17
 set balance_gain 0.03
@@ -44,52 +45,6 @@ set balance_cells {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
     sky130_fd_sc_hd__clkbuf_16+sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_16+sky130_fd_sc_hd__clkbuf_8
     sky130_fd_sc_hd__clkbuf_16+sky130_fd_sc_hd__clkbuf_16}
-
-set bank_latency [read_port_table $::env(BANK_PORT_LATENCY) 2]
-set stream [open $::env(BANK_PORT_LATENCY)]
-set latency_header [gets $stream]
-close $stream
-if {![string match "*late at ss*" $latency_header]} {
-    error "$::env(BANK_PORT_LATENCY): expected late latencies at ss, read '$latency_header'"
-}
-set bank_late_derate 1.05 ;# late cell and net derate of the bank's SDC
-
-# Clock arrival at ss, midway between early and late, in ns
-proc mid_arrival {pin} {
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $times clk]} {
-        return ""
-    }
-    set corner [lsearch -inline -glob [dict keys [dict get $times clk]] ss_*]
-    if {$corner eq ""} {
-        error "no ss corner at [get_full_name $pin]"
-    }
-    return [sta::time_sta_ui [dict get $times clk $corner]]
-}
-
-# Window of the bank registers that a top register meets, or ""
-proc bank_window {name} {
-    global bank_pairs bank_latency bank_late_derate
-    set lows {}
-    set highs {}
-    foreach pair [dict get $bank_pairs $name] {
-        lassign $pair inst port
-        if {![dict exists $bank_latency $port]} {
-            continue
-        }
-        set base [mid_arrival [get_pins $inst/clk]]
-        if {$base eq ""} {
-            error "no clock arrival at $inst/clk"
-        }
-        lassign [dict get $bank_latency $port] fewest most
-        lappend lows [expr {$base + $fewest / $bank_late_derate}]
-        lappend highs [expr {$base + $most / $bank_late_derate}]
-    }
-    if {$lows eq ""} {
-        return ""
-    }
-    return [list [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs]]
-}
 
 proc iterm_name {iterm} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
