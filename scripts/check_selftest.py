@@ -93,6 +93,34 @@ def power_run(folder, gated_rate=0.001, clock_sum_mw=1.0):
             "--spef", str(folder / "{level}.spef"), "--out", folder, "judge"]
 
 
+# SRAM read windows of all eight macros, one capture register per port, with the golden copy's port-0
+# register clocked late by the given figure at the slow corner. Every register shares the SRAM's clock
+# path down to one pin, where early and late arrivals are 0.05 ns apart.
+def sram_tables(folder, golden_late_ns=3.3):
+    folder.mkdir()
+    macros = [(f"g_map[{layer}].u_map.u_macro", "sky130_sram_1kbyte_1rw1r_8x1024_8", 8) for layer in range(6)]
+    macros += [("u_golden.u_macro", "sky130_sram_2kbyte_1rw1r_32x512_8", 32),
+               ("u_cand_table.u_macro", "sky130_sram_1kbyte_1rw1r_32x256_8", 32)]
+    for corner in CORNERS:
+        rows = ["# parasitics extracted", f"# macros {len(macros)}"]
+        for instance, kind, width in macros:
+            for port in (0, 1):
+                late = golden_late_ns if corner == "ss_100C_1v60" and instance == "u_golden.u_macro" and port == 0 else 3.3
+                rows.append(f"port\t{instance}\t{kind}\tclk{port}\t{width}\t1\t3.0000\t3.3000")
+                rows.append(f"capture\t{instance}\tclk{port}\tread{port}_reg/CLK\tread{port}_reg/D\t"
+                            f"sky130_fd_sc_hd__sdfxtp_1\t3.0000\t{late:.4f}\t-0.1000\t3.0000\t0.4000\t3.0000\t"
+                            f"clock_root/X\t1.0000\t1.0500")
+        rows.append("# end")
+        (folder / f"sram_window_{corner}.tsv").write_text("\n".join(rows) + "\n")
+    for level in ("kempten_am", "am_bank"):
+        (folder / f"{level}.v").write_text("")
+        for corner in CORNERS:
+            (folder / f"{level}_{corner}.spef").write_text("")
+    return ["python3", SCRIPTS / "sram_window.py", "--top-netlist", folder / "kempten_am.v",
+            "--bank-netlist", folder / "am_bank.v", "--spef", str(folder / "{level}_{corner}.spef"),
+            "--out", folder, "judge"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
@@ -154,6 +182,19 @@ def main():
                   "u_hit.u_strip_gate.u_cell is annotated at 1.000 of the root clock's rate"))
     cases.append(("groups apart", power_run(out / "groups_apart", clock_sum_mw=0.5),
                   "the cells of group clock add up to 0.500 mW"))
+
+    # SRAM READ WINDOW
+    # The golden copy's port-0 register clocked 1.1 ns after the others: the macro's dout turns unknown
+    # 1 ns after its own edge, before that register has sampled, and the common-path credit does not
+    # close the gap.
+    cases.append(("sram clock early", sram_tables(out / "sram_window", golden_late_ns=4.4),
+                  "u_golden.u_macro/clk0 is 0.300 ns too early for read0_reg/CLK"))
+
+    # One register whose clock path shares no pin with its SRAM's gets no credit and fails.
+    no_common = sram_tables(out / "sram_window_no_common")
+    table = out / "sram_window_no_common" / "sram_window_ff_n40C_1v95.tsv"
+    table.write_text(table.read_text().replace("\tclock_root/X\t1.0000\t1.0500", "\t\t\t", 1))
+    cases.append(("sram no common pin", no_common, "share no clock pin"))
 
     # FLOORPLAN
     # The bank's database given for the top. CI places only the bank, so its database stands for both.
