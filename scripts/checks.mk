@@ -160,17 +160,20 @@ gate-enable-selftest:
 # share and distance. The databases are not prerequisites, so the check never starts the flow,
 # and a missing one fails. Both levels run even when the first fails.
 SPARE_SHARE := SHARE_MIN=1.0 SHARE_MAX=2.5
+# The metal-only change writes the spares that it uses beside its database.
+TOP_USED_SPARES ?= $(TOP_FINAL).spares
 
 .PHONY: spare-check spare-selftest content-sum-selftest
 
 spare-check:
 	@status=0; \
 	ODB=$(BANK)/6_final.odb LEVEL=am_bank MIN_GROUPS=16 DISTANCE=150 $(SPARE_SHARE) $(OPENROAD) scripts/spare_check.tcl || status=1; \
-	ODB=$(TOP_FINAL).odb LEVEL=kempten_am MIN_GROUPS=18 DISTANCE=400 $(SPARE_SHARE) $(OPENROAD) scripts/spare_check.tcl || status=1; \
+	ODB=$(TOP_FINAL).odb USED=$(TOP_USED_SPARES) LEVEL=kempten_am MIN_GROUPS=18 DISTANCE=400 $(SPARE_SHARE) $(OPENROAD) scripts/spare_check.tcl || status=1; \
 	exit $$status
 
 # The globally placed bank must fail as it is, pass with its groups inserted and fixed, and fail
-# again with one input untied or one kind removed.
+# again with one input untied or one kind removed. A spare wired into the logic must fail unless
+# it is listed as used, and a listed spare that is still tied or is not a spare must fail.
 spare-selftest:
 	tests/spares/selftest.sh $(BANK)/3_1_global_place.odb $(CHECKS)/spare_selftest
 

@@ -62,6 +62,35 @@ if {$block eq "NULL" || [$block getName] ne $level} {
 }
 set unit [expr {double([$block getDbUnitsPerMicron])}]
 
+# USED SPARES
+# USED names a file of spares taken by a metal-only change, one instance a line.
+set used_names {}
+if {[info exists ::env(USED)] && [string trim $::env(USED)] ne ""} {
+    set used_file [string trim $::env(USED)]
+    if {![file readable $used_file]} {
+        stop "USED list $used_file is missing"
+    }
+    set stream [open $used_file]
+    set lines [split [read $stream] \n]
+    close $stream
+    set number 0
+    foreach line $lines {
+        incr number
+        set line [string trim [lindex [split $line #] 0]]
+        if {$line eq ""} {
+            continue
+        }
+        if {![regexp {^\S+$} $line]} {
+            stop "USED line $number is not one instance name: $line"
+        }
+        lappend used_names $line
+    }
+    set used_names [lsort -unique $used_names]
+}
+foreach name $used_names {
+    set used($name) 1
+}
+
 # SPARE KINDS
 set spare_masters {
     reg_0 dfrtp_1 reg_1 dfrtp_1 scan_reg sdfrtp_1 gate sdlclkp_1 clock_buf clkbuf_4
@@ -153,11 +182,22 @@ foreach inst [$block getInsts] {
     }
     lappend members($group) $inst
     dict incr kinds($group) $kind
+    set spare_names([plain $name]) 1
+}
+
+set used_count 0
+foreach name $used_names {
+    if {[info exists spare_names($name)]} {
+        incr used_count
+    } else {
+        fail "$name is listed as used but is not a spare instance"
+    }
 }
 
 # CLOCK NETS
 # A net is a clock net when it carries a clock pin of a register or clock gate, or when it
-# is reached from clk or ring_clk through buffers, inverters and clock gates.
+# is reached from clk or ring_clk through buffers, inverters and clock gates. A used spare
+# counts as an ordinary cell here.
 set pending {}
 foreach name {clk ring_clk} {
     set net [$block findNet $name]
@@ -182,7 +222,8 @@ while {[llength $pending] > 0} {
     set clock_nets([$net getId]) [$net getName]
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || [string match spare_* [$inst getName]]} {
+        set name [$inst getName]
+        if {![$iterm isInputSignal] || ([string match spare_* $name] && ![info exists used([plain $name])])} {
             continue
         }
         lassign [master_class [$inst getMaster]] class clock_pins
@@ -238,6 +279,43 @@ foreach group [lsort [array names members]] {
         set box [$inst getBBox]
         set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $unit}]
         set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $unit}]
+
+        # A used spare keeps the master and place rules but leaves the tie, open-output and
+        # clock rules. A used tie cell must still drive its net for the rest of the group.
+        if {[info exists used([plain $name])]} {
+            set input_nets {}
+            set tied {}
+            foreach iterm [$inst getITerms] {
+                if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+                    continue
+                }
+                set net [$iterm getNet]
+                set pin [[$iterm getMTerm] getName]
+                if {$kind eq "tie" && $pin eq "LO"} {
+                    if {$net eq "NULL" || $net ne $tie_net} {
+                        fail "[pin_name $iterm] does not drive $tie_name"
+                    }
+                } elseif {[$iterm isInputSignal]} {
+                    if {$net eq "NULL"} {
+                        fail "[pin_name $iterm] of a used spare is on no net"
+                        continue
+                    }
+                    lappend input_nets [plain [$net getName]]
+                    if {$net eq $tie_net} {
+                        lappend tied $pin
+                    }
+                }
+            }
+            if {[llength $tied] > 0} {
+                fail "[plain $name] is listed as used but still tied at [join $tied {, }]"
+            }
+            set input_nets [join [lsort -unique $input_nets] ", "]
+            if {$input_nets eq ""} {
+                set input_nets "no net"
+            }
+            puts "info  used: [plain $name] (inputs on $input_nets)"
+            continue
+        }
 
         # Pins
         foreach iterm [$inst getITerms] {
@@ -354,6 +432,7 @@ figure spare_groups $group_count %d
 figure spare_cells $spare_cells %d
 figure spare_cell_share_pct [expr {100.0 * $spare_cells / $standard_cells}] %.2f
 figure spare_area_share_pct [expr {100.0 * $spare_area / $standard_area}] %.2f
+figure spare_used $used_count %d
 if {$group_count > 0} {
     figure register_spare_distance_max_um $farthest_distance %.1f
 }
