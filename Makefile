@@ -3,8 +3,8 @@ THREADS ?= 8
 BUILD := build
 BANK := $(BUILD)/am_bank
 TOP := $(BUILD)/kempten_am
-# The top's final database, after its ECO on the routed layout
-TOP_FINAL := $(TOP)/7_eco
+# The top's final database, after the metal-only change on release 2.0's layout
+TOP_FINAL := $(TOP)/8_metal_eco
 
 PLATFORM := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -20,7 +20,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 export THREADS PDK_ROOT
 
-.PHONY: scan-shift all synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-scan top-scan bank-check ci ci-flow signoff signoff-bank signoff-top clean-bank handoff FORCE
+.PHONY: scan-shift all synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-scan top-scan bank-check ci ci-flow signoff signoff-bank signoff-top signoff-base clean-bank handoff FORCE
 .DELETE_ON_ERROR:
 
 all: bank-abstract
@@ -201,7 +201,7 @@ ci:
 	signoff run signoff/am_bank.toml -j $(THREADS) --early $(BANK)/3_1_global_place.odb
 	$(MAKE) $(TOP)/1_synth.v $(CI_BANK_VIEWS) ABSTRACT_SOURCE=3_1_global_place
 	signoff run signoff/kempten_am.toml -j $(THREADS) --early $(TOP)/1_synth.v
-	$(MAKE) check-selftest gate-enable-selftest spare-selftest
+	$(MAKE) check-selftest gate-enable-selftest spare-selftest parity parity-selftest
 
 # SIGN-OFF
 # Every step runs even when an earlier one fails, so that one run lists every miss. Steps that
@@ -210,11 +210,12 @@ ci:
 # and a side step's 4 keep the 15 cores busy. The own checks read the top's sign-off parasitics
 # and run after it. Each side step writes its log to $(BUILD)/logs.
 SIDE_THREADS ?= 4
-SIGNOFF_STEPS := bank-final top-eco signoff-bank handoff-views signoff-top \
-    scan-shift gate-enable-check spare-check flat-timing bank-budgets clock-checks floorplan-figures power-ratio latency
-SIGNOFF_PHASES := bank-final "top-eco signoff-bank" handoff-views \
-    "signoff-top scan-shift gate-enable-check spare-check" \
-    flat-timing bank-budgets clock-checks floorplan-figures power-ratio latency
+SIGNOFF_STEPS := bank-final top-eco signoff-bank top-metal-eco handoff-views signoff-top \
+    scan-shift gate-enable-check spare-check parity-netlist flat-timing sram-window bank-budgets clock-checks floorplan-figures \
+    power-ratio latency
+SIGNOFF_PHASES := bank-final "top-eco signoff-bank" top-metal-eco handoff-views \
+    "signoff-top scan-shift gate-enable-check spare-check parity-netlist" \
+    "flat-timing sram-window" bank-budgets clock-checks floorplan-figures power-ratio latency
 
 # Both scan shifts in one make, since each reads the stages of both levels.
 scan-shift: bank-scan top-scan
@@ -222,8 +223,13 @@ scan-shift: bank-scan top-scan
 signoff-bank:
 	signoff run signoff/am_bank.toml -j $(THREADS) --out $(BUILD)/signoff/am_bank
 
+# The top's sign-off judges release 2.1's layout against release 2.0's. Release 2.0's own
+# layout, the start of the change, is signed off apart by signoff-base.
 signoff-top:
-	signoff run signoff/kempten_am.toml -j $(THREADS) --out $(BUILD)/signoff/kempten_am
+	signoff run signoff/kempten_am_metal.toml -j $(THREADS) --out $(BUILD)/signoff/kempten_am
+
+signoff-base:
+	signoff run signoff/kempten_am.toml -j $(THREADS) --out $(BUILD)/signoff/kempten_am_base
 
 signoff:
 	@mkdir -p $(BUILD)/logs; rm -f $(BUILD)/logs/signoff_failed; \
@@ -252,3 +258,5 @@ include flow/kempten_am/rules.mk
 include flow/handoff/rules.mk
 
 include scripts/checks.mk
+include scripts/sram_window.mk
+include tests/parity/parity.mk

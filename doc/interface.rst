@@ -251,6 +251,12 @@ counts every pass that finds a double-error road, so it grows by one each pass
 while such a road stays in the golden copy. Addresses 11 to 14 read as zero; a write to
 them, to ``STATUS``, ``DOUBLE_ROAD`` or ``ID`` gets status 0x06.
 
+Each bank return whose 66 bits have odd parity adds one to
+``PARITY_ERRORS``, whatever its valid bit, so one crossing can add up to four.
+The road bits of such a return are not used. They give no candidate and are
+not counted in ``DROPPED_ROADS``, and the other banks' roads leave as if that
+bank had fired none.
+
 Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
 

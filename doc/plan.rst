@@ -924,6 +924,119 @@ its routed layout. The change is a patch in ``eco/``, which make applies to a
 copy of the RTL, and a functional ECO stage edits the routed top to match the
 copy's synthesis (Functional ECO).
 
+SRAM read window
+~~~~~~~~~~~~~~~~
+
+An SRAM port takes its address at the rising edge of its clock pin and gives
+dout after the falling edge, and the capture register takes the data at the
+next rising edge. The kit's Liberty has falling-edge arcs from the clock to
+dout only. The kit's Verilog model also drives dout unknown ``T_HOLD`` = 1
+time unit after every rising edge of the port's clock, whether the port is
+selected or not. The model has no timescale of its own, so the unit is the
+bench's 1 ns. Static timing times the falling-edge arc against the next
+edge, and its hold check against the edge before is half a cycle wide, so it
+never sees where the data ends. We therefore hold every SRAM clock pin to a
+window against each register whose D cone reaches that port's dout.
+
+With t_S the rising clock arrival at the SRAM clock pin and t_R the one at the
+capture register, the skew s = t_S - t_R must lie within::
+
+    s_early = t_S(early) - t_R(late) + c  >=  t_hold + U_hold - T_X
+    s_late  = t_S(late) - t_R(early) - c  <=  T/2 - t_cq - d - t_setup - U_setup
+
+    c = t_C(late) - t_C(early)
+
+========= ================ ================================================
+Term      Value            Source
+========= ================ ================================================
+T         12.475 ns        ``clk`` period
+T_X       1.0 ns           ``T_HOLD`` of the kit's model
+t_cq      0.53 to 0.58 ns  falling-edge arc at the largest load (0.484,
+                           0.508 and 0.529 ns for the 256x32, 1024x8 and
+                           512x32 macros) with the SRAM's late derate 1.10
+t_hold    see below        sky130_fd_sc_hd Liberty at the corner
+t_setup   see below        sky130_fd_sc_hd Liberty at the corner
+U_hold    0.050 ns         hold uncertainty of the SDC
+U_setup   0.375 ns         setup uncertainty of the SDC
+d         per path         wires and logic from dout to D
+c         per register     common-path credit at pin C
+========= ================ ================================================
+
+The clock arrivals carry the SDC's derates of 0.95 early and 1.05 late. C is
+the last pin that the SRAM clock pin's early path and the register's late path
+share, found by walking both back to the ``clk`` port. One clock edge cannot be
+early and late at once on that shared part, so the spread of the rising
+arrivals at C is credited back, as the timer removes common-path pessimism at
+sign-off. A register whose clock path shares no pin with the SRAM's gets no
+credit and fails. The lower edge takes no credit for the path from dout to D,
+so it holds for any path. Every capture register on build A is an sdfxtp cell,
+whose setup and hold the timer reads from the ss and ff Liberty at the paths'
+own slews:
+
+====== ================ ============== ========== ==================
+Corner t_hold           t_setup        Lower edge Upper edge (d = 0)
+====== ================ ============== ========== ==================
+ss     -0.32 to -0.16   0.37 to 0.56   -1.11 ns   +4.73 ns
+ff     -0.10 to -0.04   0.08 to 0.16   -0.99 ns   +5.12 ns
+====== ================ ============== ========== ==================
+
+An SRAM clock pin can therefore trail its capture registers by several ns,
+but lead them by about 1 ns at most. The upper edge is the falling-edge path,
+which sign-off's setup check already times with its own common-path credit.
+The check takes the upper margin as that setup slack and does not add c a
+second time. The lower edge is held by this check alone. Both edges are
+estimates, because the SRAM arcs are typical only and the model's own comment
+calls ``T_HOLD`` arbitrary. In a zero-delay simulation the model's read delay
+of 3 ns puts the data at 9.24 ns, before the next edge, so the bench never
+samples the unknown.
+
+The check assumes that the SRAM clock rises at the capture edge. A closed
+gate would remove that edge, but the golden copy's gate is open while either
+port is selected, so a ring read on port 0 followed by a scrubber read on
+port 1 gives it.
+
+``make sram-window`` times the top's sign-off netlists and parasitics at ss
+and ff in ``func`` mode. For each port of the eight macros it searches forward
+from the dout pins through wires and combinational cells to the data pins that
+a clock pin checks, and reads the rising clock arrivals, pin C with its
+arrivals, the hold time of each register and the setup slack of the path from
+dout. It prints a table per SRAM and corner and fails on a pin outside its
+window, a register without pin C, a port without capture registers, a missing
+or cut-off table, or a model whose ``T_HOLD`` it cannot read. Its self-test
+clocks the golden copy's port-0 register 1.1 ns late against a credit of
+0.05 ns.
+
+On build A of release 2.0 the worst port of each kind at ss is:
+
+================================ ==== ================================ ====== ===== ===================================== ====== =======
+SRAM clock pin                   Regs Worst register                   Skew   c     Pin C                                 Lower  Margin
+================================ ==== ================================ ====== ===== ===================================== ====== =======
+``u_golden.u_macro/clk0``        32   ``u_config.gold_read[21]_reg``   -1.248 0.093 ``clock_balance_09053/X``             -1.112 -0.044
+``u_cand_table.u_macro/clk0``    32   ``u_config.cand_read[1]_reg``    -1.045 0.172 ``u_config.u_group_gate.u_cell/GCLK`` -1.119 +0.246
+``u_cand_table.u_macro/clk1``    32   ``cand_data[29]_reg``            -0.625 0.126 ``top_clock_root_08987/X``            -1.114 +0.615
+``u_golden.u_macro/clk1``        49   ``u_scrub.u_decode.word[2]_reg`` -0.566 0.093 ``clock_balance_09053/X``             -1.175 +0.701
+``g_map[5].u_map.u_macro/clk0``  8    ``u_config.map_read[47]_reg``    -0.427 0.172 ``u_config.u_group_gate.u_cell/GCLK`` -1.106 +0.850
+``g_map[5].u_map.u_macro/clk1``  8    ``hit_bus[47]_reg``              -0.334 0.162 ``u_hit.u_lookup_gate.u_cell/GCLK``   -1.166 +0.993
+================================ ==== ================================ ====== ===== ===================================== ====== =======
+
+Skew is t_S(early) - t_R(late) before the credit, and the margin is
+s_early less the lower edge. At ff the worst is again the golden copy's
+``clk0``, 0.525 ns inside against ``u_config.gold_read[20]_reg`` with c =
+0.035 ns. The least margin at the upper edge is 2.687 ns (``g_map[4]``
+``clk0`` at ss).
+
+Build A therefore misses the window at the golden copy's port 0 by 0.044 ns
+at ss, and by 0.136 ns without the credit. The golden copy's clock pins are a
+branch of their own (Top tree and balance) and arrive at 3.16 to 3.49 ns,
+while the configuration group's ``gold_read`` registers arrive at 3.99 to
+4.41 ns. The two paths part at ``clock_balance_09053/X``, 0.88 to 0.97 ns from
+``clk``, so about 2.3 ns of the SRAM's path and 3.4 ns of the register's are
+derated apart. With mean arrivals the skew is -0.873 ns, 0.239 ns inside, so
+the miss comes from those derates. The fix is to balance that branch against
+the registers that take the golden copy's read data, and it has not been
+made. The candidate table's port 0 shares the configuration group's gate with
+its registers and keeps 0.246 ns.
+
 Port budgets and skew
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -1063,6 +1176,51 @@ wire to remove. The fill cells need no change, because the change adds no
 cell. Release 1.4's change of 249 cells would not have fitted in spares: it
 touched 126 registers. The spares are meant for a change of a few gates and
 registers in one place.
+
+Release 2.1: the golden copy's port-0 clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 misses the SRAM read window at one pin (SRAM read window): at ss
+the golden copy's ``clk0`` leads the configuration group's ``gold_read``
+registers by 0.044 ns more than the window allows. Its branch ends in one
+clkbuf_16 (``clock_tap_208916``) beside the pin, which drives ``clk0`` alone
+from a trunk net that reaches it 640 um from the south. Release 2.1 delays
+the pin in metal alone.
+
+- The clock buffer of spare group 18 (``spare_18_clock_buf``, a clkbuf_4 at
+  2,301 um, 1,314 um) goes in front of the tap. The trunk net ends at the
+  buffer's input instead of the tap's, and a new net (``eco_golden_tap``)
+  takes the buffer's output to the tap, about 120 um east. Group 18 is the
+  group nearest the pin (137 um, the next is 262 um away).
+- The tap keeps driving the 9 um net to the pin, so the pin keeps its sharp
+  edge. A buffer driving the pin itself would have given it about 0.28 ns of
+  slew at ss over 137 um of met3, and its wire broke the antenna rule against
+  the pin's gate area in a trial.
+- The buffer's input gate (0.213 um2) is too small for the trunk's long met3
+  and met4 wires, which broke the side-area ratio in a trial. The antenna
+  diode that the last repair placed beside that input on the tie net
+  (``ANTENNA_2483``) therefore moves to the trunk net with it. Diodes are
+  cells of the base layers, so a metal-only change can move a diode from one
+  net to another but never add one.
+- The trunk net, the new net and ``spare_18_lo`` lose their wires and are
+  routed again by an incremental global route and the detailed router. The
+  tie net keeps its other 19 diodes. A net over the antenna ratio stops the
+  stage, since no diode can be added.
+- In a trial on build A of release 2.0, the change put ``clk0`` 0.29 ns later
+  at ss (early arrival 3.450 ns). The window's margin at ss went from
+  -0.044 to +0.251 ns and its upper edge from 4.114 to 3.799 ns, and the
+  least hold slack at the golden copy's port-0 inputs at ff from 0.327 to
+  0.211 ns (``addr0[3]``). The changed nets carry no bank pin, so the bank
+  port budgets do not see the change, and port 1 keeps its own tap.
+- The RTL does not change, so no patch is needed. The change is a stage on
+  release 2.0's final database (``8_metal_eco``,
+  ``flow/kempten_am/metal_eco.tcl``) that make rebuilds from the same RTL and
+  scripts. It writes the spares that it uses beside the database.
+- Sign-off judges the stage with ``signoff/kempten_am_metal.toml``: the same
+  limits, ``[frozen]`` against ``7_eco.odb`` with ``base_layers``, ``pins``,
+  ``pin_order`` and ``outline`` kept and the top's contact, metal and via
+  layers open, ``equiv`` against the same synthesis, ``rtl`` and ``gatesim``.
+  The spare check counts the buffer as used.
 
 Functional ECO
 --------------

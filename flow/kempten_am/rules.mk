@@ -91,8 +91,8 @@ $(TOP)/6_final.odb: $(TOP)/6_final.inputs
 # and merges the kit's cells, the SRAMs and the bank's own GDS.
 TOP_GDS_SOURCES := $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/gds/$(name).gds) $(BANK_GDS)
 
-# Both of the top's final stages are streamed and pictured the same way.
-TOP_STREAMED := 6_final 7_eco
+# The top's final stages are streamed and pictured the same way.
+TOP_STREAMED := 6_final 7_eco 8_metal_eco
 $(foreach stage,$(TOP_STREAMED),$(eval $(TOP)/$(stage)_gds.inputs: flow/kempten_am/stream.py $(TOP)/$(stage).odb $(TOP_GDS_SOURCES)))
 $(foreach stage,$(TOP_STREAMED),$(eval $(TOP)/$(stage)_png.inputs: flow/common/metal_picture.py $(TOP)/$(stage).gds))
 
@@ -131,3 +131,15 @@ $(TOP)/7_eco.inputs: flow/kempten_am/eco_last.tcl flow/kempten_am/eco_last_procs
 
 $(TOP)/7_eco.odb: $(TOP)/7_eco.inputs
 	$(TOP_ECO_RUN) $(OPENROAD) -log $(TOP)/logs/7_eco_last.log flow/kempten_am/eco_last.tcl
+
+# METAL-ONLY CHANGE
+# Release 2.1 changes release 2.0's final database in wires, vias and
+# contacts alone, on a spare cell.
+.PHONY: top-metal-eco
+top-metal-eco: $(TOP)/8_metal_eco.odb $(TOP)/8_metal_eco.gds $(TOP)/reports/8_metal_eco.png
+
+$(TOP)/8_metal_eco.inputs: flow/kempten_am/metal_eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl \
+    $(TOP_ROUTE_COMMON) $(BANK)/am_bank_tt_025C_1v80.lib $(TOP)/7_eco.odb
+
+$(TOP)/8_metal_eco.odb: $(TOP)/8_metal_eco.inputs
+	$(TOP_ECO_ENV) $(OPENROAD) -log $(TOP)/logs/8_metal_eco.log flow/kempten_am/metal_eco.tcl

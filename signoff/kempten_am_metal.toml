@@ -1,0 +1,62 @@
+include = ["signoff/kempten_am.limits.toml", "signoff/kempten_am_common.toml"]
+name = "kempten_am"
+design = "design.json"
+patience = 4
+
+# Release 2.1: a metal-only change on release 2.0's final top. The RTL is
+# unchanged, so equiv compares with the same synthesis.
+[files]
+synth = "build/kempten_am/1_synth.v"
+odb = "build/kempten_am/8_metal_eco.odb"
+gds = "build/kempten_am/8_metal_eco.gds"
+
+[frozen]
+start = "build/kempten_am/7_eco.odb"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
+reason = "the golden copy's port-0 clock takes a spare clock buffer, in metal alone"
+
+# COMMITTED VIEWS
+# The small hand-off views of both levels, as make commit-views copied them
+# from a clean build. A rebuild must give the same.
+[[rebuilt]]
+committed = "views/am_bank/*.lef"
+built = "build/handoff/am_bank/*.lef"
+
+[[rebuilt]]
+committed = "views/am_bank/*.lib"
+built = "build/handoff/am_bank/*.lib"
+
+[[rebuilt]]
+committed = "views/am_bank/*.sdc"
+built = "build/handoff/am_bank/*.sdc"
+
+[[rebuilt]]
+committed = "views/kempten_am/*.lef"
+built = "build/handoff/kempten_am/*.lef"
+
+[[rebuilt]]
+committed = "views/kempten_am/*.lib"
+built = "build/handoff/kempten_am/*.lib"
+
+[[rebuilt]]
+committed = "views/kempten_am/*.sdc"
+built = "build/handoff/kempten_am/*.sdc"
+
+# PROJECT CHECKS
+# The clock-gate enable check must fail on netlists whose gate enables take a
+# reset pin through logic alone.
+[[fault]]
+name = "asynchronous_reset_at_gate_enables"
+build = "cp tests/gate_enable/bad_top.v build/kempten_am/8_metal_eco.v && cp tests/gate_enable/bad_part.v build/am_bank/6_final.v"
+command = "make gate-enable-check"
+says = "FINDING"
+needs = ["build/kempten_am/8_metal_eco.v", "build/am_bank/6_final.v"]
+
+# The spare check must fail on a final bank in which one spare input has lost its tie.
+[[fault]]
+name = "spare_input_untied"
+build = "env IN=build/am_bank/6_final.odb OUT=build/am_bank/6_final.odb FAULT=tie openroad -no_init -no_splash -exit tests/spares/damage.tcl"
+command = "make spare-check"
+says = "spare_00_nand/A is on no net"
+needs = ["build/am_bank/6_final.odb", "build/kempten_am/8_metal_eco.odb"]
