@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed seven times by reading it against the requirements, and
+The plan was reviewed eight times by reading it against the requirements, and
 nothing was simulated in the first four passes. The first pass (R1 to R10) covered the
 architecture before the specification was written. The second pass (S1 to S5)
 covered the plan and the interface note. The third pass (C1 to C5) covered
@@ -15,7 +15,11 @@ before its RTL and flow changed. The fifth pass (H1 to H6) covered the first
 form of release 1.4's reset change (Gate enables at reset) before its RTL was
 written, and the sixth (K1 to K7) the second form, with read-only timing runs
 on release 1.3's layout and a look at a trial ECO database. The third form,
-which the RTL patch and the functional ECO implement, answers both. Each
+which the RTL patch and the functional ECO implement, answers both. The
+seventh pass (P1 to P10) covered release 2.0's spare cells, regional taps and
+routing grid before its build. The eighth (Q1 to Q8) covered the plan of
+release 2.1's metal-only change before it was built, with read-only database
+queries and timer sessions on release 2.0's final top. Each
 finding was worked through a concrete case, and its fix is now part of the
 specification. The fix of S4 is
 a requirement on the chip and stands in the integration notes (Integration
@@ -639,6 +643,67 @@ budget with 0.08 ns to spare.
      - With the clock buffer of P6 a group holds 13; ``runs/top_tree_01.rst``
        is committed.
      - reading
+   * - Q1
+     - The plan rerouted ``spare_18_lo`` whole. Its driver, a conb_1 LO pin,
+       has no diffusion, and its 20 diodes were placed for its old wires, so
+       a new route could leave a gate on a piece without one and stop the
+       stage, which may add no diode.
+     - high
+     - The diode beside the freed input (``ANTENNA_2483``) moves with the
+       buffer, and the stage fails on any antenna violation of the three
+       nets. The tie net is still routed afresh, because the router cannot
+       cut one stub of a wire; its other 19 diodes stay on it.
+     - ``check_antennas`` in the stage, sign-off ``antenna``
+   * - Q2
+     - The detailed router can move wires of nets that the change does not
+       touch, so the changed region need not be three nets.
+     - medium
+     - Sign-off's ``frozen`` check counts the nets rerouted and judges every
+       layer outside the open ones; flat timing and the bank budgets run on
+       the changed layout.
+     - sign-off ``frozen`` (``nets_rerouted``), ``flat-timing``,
+       ``bank-budgets``
+   * - Q3
+     - The plan's first form put the buffer at the pin and estimated 0.2 ns.
+       A timer session gave 0.38 to 0.42 ns at ss, 0.28 ns of slew at
+       ``clk0`` and an upper edge of 3.72 ns.
+     - low
+     - The buffer drives the tap instead, and the plan gives the figures of
+       the routed trial (0.29 ns later at ss, margin +0.251 ns).
+     - ``make sram-window``
+   * - Q4
+     - With the buffer at the pin, ``clk0`` would see 0.15 to 0.22 ns of
+       slew at tt, held by no clock-pin limit of sign-off, and the SRAM's
+       tables stop at 0.04 ns.
+     - medium
+     - The tap keeps driving the pin, so its slew stays at release 2.0's.
+     - sign-off ``timing`` (slew), the stage's timing report
+   * - Q5
+     - A later ``clk0`` takes hold slack off the port-0 inputs at ff (0.327
+       ns on release 2.0, about 0.16 ns estimated), and metal alone could
+       not add a delay there.
+     - low
+     - None needed; 0.211 ns in the routed trial.
+     - sign-off hold at ff, both modes
+   * - Q6
+     - The tap's load changes, which changes its own delay and slew.
+     - low
+     - The tap now drives the pin as before and is driven by the spare; its
+       input slew is part of the delay that the window check reads.
+     - ``make sram-window``
+   * - Q7
+     - New contacts on the spare's pins bring li1 enclosures; one beyond the
+       cell's li1 pin would change a frozen layer.
+     - low
+     - None in the plan; sign-off judges it.
+     - sign-off ``frozen`` (``base_layers``)
+   * - Q8
+     - Routing room and pin access around the spare, the tap and the golden
+       copy's west edge.
+     - low
+     - No overflow gcell lies within 2,280 to 2,440 um by 1,280 to 1,340 um
+       in release 2.0's congestion report; the route is judged DRC clean.
+     - detailed-route DRC, sign-off ``drc``
 
 Build A of release run 11 (``runs/release_run_11.rst``) gave: flat timing,
 ``bank-budgets`` (+0.224 ns) and ``clock-checks`` ran, and the last fails only
