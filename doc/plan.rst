@@ -1169,8 +1169,10 @@ A metal-only change
 A change that uses spares keeps every base-layer shape: the same cells in the
 same places, fill, decap and taps included, as sign-off's ``frozen`` table
 judges with ``keep = ["base_layers"]``. It may change mcon, met1 to met4 and
-via to via3 in the bank, and up to met5 and via4 at the top. li1 and every
-layer below it stay. A spare input is freed by removing the met1 wire and
+via to via3 in the bank, and up to met5 and via4 at the top. The cells' own
+li1 stays, but every new contact on a cell pin brings a li1 enclosure of its
+own, which sign-off's ``frozen`` table counts as a change of li1, so li1 is
+not listed as kept. A spare input is freed by removing the met1 wire and
 mcon that tie it, and its new net is routed to the pin; an output pin has no
 wire to remove. The fill cells need no change, because the change adds no
 cell. Release 1.4's change of 249 cells would not have fitted in spares: it
@@ -1218,9 +1220,12 @@ the pin in metal alone.
   scripts. It writes the spares that it uses beside the database.
 - Sign-off judges the stage with ``signoff/kempten_am_metal.toml``: the same
   limits, ``[frozen]`` against ``7_eco.odb`` with ``base_layers``, ``pins``,
-  ``pin_order`` and ``outline`` kept and the top's contact, metal and via
-  layers open, ``equiv`` against the same synthesis, ``rtl`` and ``gatesim``.
-  The spare check counts the buffer as used.
+  ``pin_order`` and ``outline`` kept, ``equiv`` against the same synthesis,
+  ``rtl`` and ``gatesim``. The spare check counts the buffer as used.
+- The detailed router moves the wires of neighbouring nets to clear its own
+  violations. In the trial it rerouted 164 nets along the trunk's new path,
+  and their new pin contacts changed li1 in 87 places, each an enclosure
+  under a new contact.
 
 Functional ECO
 --------------

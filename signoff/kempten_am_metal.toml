@@ -3,8 +3,9 @@ name = "kempten_am"
 design = "design.json"
 patience = 4
 
-# Release 2.1: a metal-only change on release 2.0's final top. The RTL is
-# unchanged, so equiv compares with the same synthesis.
+# Release 2.1: a metal-only change on release 2.0's final top. The cells stay.
+# li1 is not kept: every new contact on a cell pin brings its own li1
+# enclosure. The RTL is unchanged, so equiv compares with the same synthesis.
 [files]
 synth = "build/kempten_am/1_synth.v"
 odb = "build/kempten_am/8_metal_eco.odb"
@@ -13,7 +14,6 @@ gds = "build/kempten_am/8_metal_eco.gds"
 [frozen]
 start = "build/kempten_am/7_eco.odb"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["mcon", "met1", "via", "met2", "via2", "met3", "via3", "met4", "via4", "met5"]
 reason = "the golden copy's port-0 clock takes a spare clock buffer, in metal alone"
 
 # COMMITTED VIEWS
