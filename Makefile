@@ -201,7 +201,7 @@ ci:
 	signoff run signoff/am_bank.toml -j $(THREADS) --early $(BANK)/3_1_global_place.odb
 	$(MAKE) $(TOP)/1_synth.v $(CI_BANK_VIEWS) ABSTRACT_SOURCE=3_1_global_place
 	signoff run signoff/kempten_am.toml -j $(THREADS) --early $(TOP)/1_synth.v
-	$(MAKE) check-selftest gate-enable-selftest spare-selftest parity parity-selftest
+	$(MAKE) check-selftest gate-enable-selftest spare-selftest parity parity-selftest mutant-tests proofs-selftest
 
 # SIGN-OFF
 # Every step runs even when an earlier one fails, so that one run lists every miss. Steps that
@@ -260,3 +260,4 @@ include flow/handoff/rules.mk
 include scripts/checks.mk
 include scripts/sram_window.mk
 include tests/parity/parity.mk
+include tests/tests.mk

@@ -19,7 +19,8 @@ which the RTL patch and the functional ECO implement, answers both. The
 seventh pass (P1 to P10) covered release 2.0's spare cells, regional taps and
 routing grid before its build. The eighth (Q1 to Q8) covered the plan of
 release 2.1's metal-only change before it was built, with read-only database
-queries and timer sessions on release 2.0's final top. Each
+queries and timer sessions on release 2.0's final top. Rows U1 to U3 are
+cases that release 2.0 left untested, with the tests that now cover them. Each
 finding was worked through a concrete case, and its fix is now part of the
 specification. The fix of S4 is
 a requirement on the chip and stands in the integration notes (Integration
@@ -290,18 +291,27 @@ rising clock edge could not be established (G3).
      - high
      - SRAM clock pins count in branch balance, and the golden copy's pins
        form a branch of their own with stages below their gate up to the
-       median arrival. A window for each SRAM pin against its capture
-       registers is not checked by any script.
-     - ``runs/top_tree_03.rst`` (SRAM pin arrivals), sign-off bench on the
-       final netlist (``gatesim``)
+       median arrival. The window of each SRAM clock pin against the
+       registers that take its ``dout`` is derived in the plan (SRAM read
+       window). Release 2.0 missed it by 0.044 ns at ss on the golden copy's
+       ``clk0``, and release 2.1 delays that pin with a spare clock buffer,
+       in metal alone (plan, Release 2.1).
+     - ``make sram-window`` at ss and ff on the final layout, in
+       ``make signoff`` (release run 12); ``make check-selftest`` (two
+       cases); ``runs/top_metal_eco_01.rst``
    * - G4
      - ``parity_errors`` behind the candidate gate would stick at 1 after a
        bad-parity return with valid set, so ``PARITY_ERRORS`` counts every
        cycle, and a bad return with valid clear would never be counted.
      - high
      - ``parity_errors`` stays free (Top clock groups).
-     - ``+test=workload``. The bench cannot reach bad parity, so the case
-       itself is not simulated.
+     - ``+test=workload``; ``make parity`` forces each bank's ``road_out``
+       pins to odd parity for one return, with valid set and clear, in one
+       bank and in all four in one crossing, and checks ``PARITY_ERRORS``,
+       ``DROPPED_ROADS`` and every candidate, at RTL (CI) and on the final
+       netlists of both levels (``make parity-netlist``, in
+       ``make signoff``); ``make parity-selftest`` fails on a wrong count
+       and on even parity
    * - G5
      - The candidate gate's "pipeline holds work" was undefined. An enable
        from the stage bits alone leaves ``cand_valid`` high after E12, so a
@@ -425,7 +435,8 @@ rising clock edge could not be established (G3).
        gate stays open after the reset.
      - low
      - The pass gate gets the term ``!rst_n``.
-     - ``+test=reset_core``
+     - ``+test=reset_core``; ``make mutant-tests`` (``gate_reset`` fails on a
+       copy whose pass gate lacks the term)
    * - H6
      - The flops that lose their clear change type, which moves clock-pin loads
        and launch times slightly, scan links included.
@@ -614,7 +625,9 @@ budget with 0.08 ns to spare.
      - medium
      - Each group gets a clkbuf_4 for a spare register's leaf; a distant
        load is driven through the group's buf_4 (Spare cells).
-     - none yet: a trial metal-only change on the final top
+     - release 2.1's metal-only change on the final top, which takes a
+       group's clock buffer 137 um from its load and moves the group's
+       diode with it (``runs/top_metal_eco_01.rst``, release run 12)
    * - P7
      - The bank's first final stage left a late leaf at 3.113 ns against a
        mean of 2.6 ns (sign-off port skew 0.513 ns, limit 0.3).
@@ -704,6 +717,31 @@ budget with 0.08 ns to spare.
      - No overflow gcell lies within 2,280 to 2,440 um by 1,280 to 1,340 um
        in release 2.0's congestion report; the route is judged DRC clean.
      - detailed-route DRC, sign-off ``drc``
+   * - U1
+     - Release 2.0's mutant 100, the scrubber slot's reset value 7 read as
+       6, survives sign-off's mutant run: every slot ends one cycle later,
+       and no bench run checks the cycle at which the hit gate opens.
+     - medium
+     - None in the design. The interface note gives the slot phase after a
+       reset (Scrubber).
+     - ``make mutant-tests`` (``scrub_phase`` sweeps the ``run`` write over
+       nine ring cycles and checks the first accepted crossing modulo 4;
+       it fails on the mutated copy)
+   * - U2
+     - A mutant of the pass gate's reset term held at 0 is observable, but
+       sign-off's draw never picked it.
+     - low
+     - None in the design.
+     - ``make mutant-tests`` (``gate_reset``)
+   * - U3
+     - Two proofs stopped in Yosys on the folded RTL, whose registers they
+       tied to an asynchronous load that release 1.4 removed, and no target
+       ran the proofs.
+     - low
+     - The harnesses mutate the synchronous resets, check first that the
+       register exists, and ``make proofs`` runs every harness and fails on
+       a crash, a time-out or any status but PASS.
+     - ``make proofs``, ``make proofs-selftest`` (CI)
 
 Build A of release run 11 (``runs/release_run_11.rst``) gave: flat timing,
 ``bank-budgets`` (+0.224 ns) and ``clock-checks`` ran, and the last fails only

@@ -302,7 +302,10 @@ Scrubber
 ~~~~~~~~
 
 The scrubber reads one road every eight cycles, so a full pass of the 256
-roads takes 2,048 cycles (25.5 us). It decodes the road word as follows, with s
+roads takes 2,048 cycles (25.5 us). After a core reset its slots end at the
+rising edges 8k + 3 of ``clk`` after ``rst_n`` rises, counting the first edge
+after the rise as 1. The first full slot is road 0's, so in the first pass
+road r reaches the banks at edge 8r + 11. It decodes the road word as follows, with s
 the syndrome and e the parity of W[48:0]:
 
 ============================ ================================================

@@ -2,7 +2,6 @@
 module dropped_roads_reset (
   input logic         clk,
   input logic         rst_n,
-  input logic         scan_en,
   input logic         req,
   input logic [7:0]   req_command,
   input logic [15:0]  req_address,
@@ -24,8 +23,8 @@ module dropped_roads_reset (
   input logic [31:0]  cand_dout1
 );
 
-  // FUNCTIONAL MODE
-  always @(*) assume (!scan_en);
+  // Every proof step is one clk cycle.
+  always @(*) assume (clk);
 
   // CORE RESET AND CANDIDATE STAGE
   logic       core_rst_n;
@@ -34,16 +33,17 @@ module dropped_roads_reset (
   am_reset_sync u_core_reset (
     .clk       (clk),
     .rst_pin_n (rst_n),
-    .scan_en   (scan_en),
+    .scan_en   (1'b0),
     .rst_n     (core_rst_n)
   );
 
   am_candidate u_cand (
     .clk           (clk),
     .rst_n         (core_rst_n),
-    .scan_en       (scan_en),
+    .scan_en       (1'b0),
     .returns       (returns),
     .hit_bus_first (hit_bus_first),
+    .cand_clk1     (),
     .cand_csb1     (),
     .cand_addr1    (),
     .cand_dout1    (cand_dout1),
@@ -54,7 +54,8 @@ module dropped_roads_reset (
   );
 
   // BOTH CONTROLLERS
-  // Index 0 is the original, index 1 the copy without the reset.
+  // Index 0 is the original, index 1 the copy without the reset. Scan is off
+  // in functional mode.
   logic        ack [2];
   logic [31:0] ack_data [2];
   logic [2:0]  ack_status [2];
@@ -73,9 +74,10 @@ module dropped_roads_reset (
   logic        gold_web0 [2];
   logic [8:0]  gold_addr0 [2];
   logic [31:0] gold_din0 [2];
+  logic        config_clk [2];
 
   am_config u_original (
-    .clk, .rst_n (core_rst_n), .scan_en, .req, .req_command, .req_address, .req_data,
+    .clk, .rst_n (core_rst_n), .scan_en (1'b0), .req, .req_command, .req_address, .req_data,
     .ring_alive, .map_dout0, .cand_dout0, .gold_dout0, .phase_error, .parity_errors,
     .dropped_roads, .corrected, .double_error, .double_road, .pass_end, .gate_open,
     .phase_aligned,
@@ -84,11 +86,12 @@ module dropped_roads_reset (
     .map_csb0 (map_csb0[0]), .map_web0 (map_web0[0]), .map_addr0 (map_addr0[0]),
     .map_din0 (map_din0[0]), .cand_csb0 (cand_csb0[0]), .cand_web0 (cand_web0[0]),
     .cand_addr0 (cand_addr0[0]), .cand_din0 (cand_din0[0]), .gold_csb0 (gold_csb0[0]),
-    .gold_web0 (gold_web0[0]), .gold_addr0 (gold_addr0[0]), .gold_din0 (gold_din0[0])
+    .gold_web0 (gold_web0[0]), .gold_addr0 (gold_addr0[0]), .gold_din0 (gold_din0[0]),
+    .config_clk (config_clk[0])
   );
 
   am_config_mutant u_mutant (
-    .clk, .rst_n (core_rst_n), .scan_en, .req, .req_command, .req_address, .req_data,
+    .clk, .rst_n (core_rst_n), .scan_en (1'b0), .req, .req_command, .req_address, .req_data,
     .ring_alive, .map_dout0, .cand_dout0, .gold_dout0, .phase_error, .parity_errors,
     .dropped_roads, .corrected, .double_error, .double_road, .pass_end, .gate_open,
     .phase_aligned,
@@ -97,7 +100,8 @@ module dropped_roads_reset (
     .map_csb0 (map_csb0[1]), .map_web0 (map_web0[1]), .map_addr0 (map_addr0[1]),
     .map_din0 (map_din0[1]), .cand_csb0 (cand_csb0[1]), .cand_web0 (cand_web0[1]),
     .cand_addr0 (cand_addr0[1]), .cand_din0 (cand_din0[1]), .gold_csb0 (gold_csb0[1]),
-    .gold_web0 (gold_web0[1]), .gold_addr0 (gold_addr0[1]), .gold_din0 (gold_din0[1])
+    .gold_web0 (gold_web0[1]), .gold_addr0 (gold_addr0[1]), .gold_din0 (gold_din0[1]),
+    .config_clk (config_clk[1])
   );
 
   // EQUAL OUTPUTS
@@ -120,6 +124,7 @@ module dropped_roads_reset (
     assert (gold_web0[0] == gold_web0[1]);
     assert (gold_addr0[0] == gold_addr0[1]);
     assert (gold_din0[0] == gold_din0[1]);
+    assert (config_clk[0] == config_clk[1]);
   end
 
 endmodule

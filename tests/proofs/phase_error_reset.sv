@@ -30,6 +30,7 @@ module phase_error_reset (
   logic [59:0] map_addr1 [2];
   logic [47:0] hit_bus [2];
   logic        hit_bus_first [2];
+  logic        bank_first [2];
   logic        phase_error [2];
   logic        phase_aligned [2];
   logic        boundary [2];
@@ -38,29 +39,31 @@ module phase_error_reset (
     .clk, .rst_n (core_rst_n), .scan_en (1'b0), .hit_valid, .hit_strip, .hit_first, .run,
     .gate_open, .map_clk1 (map_clk1[0]), .map_csb1 (map_csb1[0]), .map_addr1 (map_addr1[0]),
     .map_dout1, .hit_bus (hit_bus[0]), .hit_bus_first (hit_bus_first[0]),
-    .phase_error (phase_error[0]), .phase_aligned (phase_aligned[0]), .boundary (boundary[0])
+    .bank_first (bank_first[0]), .phase_error (phase_error[0]), .phase_aligned (phase_aligned[0]),
+    .boundary (boundary[0])
   );
 
   am_hit_input_mutant u_mutant (
     .clk, .rst_n (core_rst_n), .scan_en (1'b0), .hit_valid, .hit_strip, .hit_first, .run,
     .gate_open, .map_clk1 (map_clk1[1]), .map_csb1 (map_csb1[1]), .map_addr1 (map_addr1[1]),
     .map_dout1, .hit_bus (hit_bus[1]), .hit_bus_first (hit_bus_first[1]),
-    .phase_error (phase_error[1]), .phase_aligned (phase_aligned[1]), .boundary (boundary[1])
+    .bank_first (bank_first[1]), .phase_error (phase_error[1]), .phase_aligned (phase_aligned[1]),
+    .boundary (boundary[1])
   );
 
   // EQUAL OUTPUTS
-  // phase_error may differ only while the core reset is asserted. Its one
-  // reader, the configuration controller, holds phase_error_q in that reset
-  // and has its group gate open in reset anyway.
+  // phase_error takes mismatch, which the asynchronous reset of aligned holds
+  // low through the whole core reset, so the copy never differs.
   always @(*) begin
     assert (map_clk1[0] == map_clk1[1]);
     assert (map_csb1[0] == map_csb1[1]);
     assert (map_addr1[0] == map_addr1[1]);
     assert (hit_bus[0] == hit_bus[1]);
     assert (hit_bus_first[0] == hit_bus_first[1]);
+    assert (bank_first[0] == bank_first[1]);
     assert (phase_aligned[0] == phase_aligned[1]);
     assert (boundary[0] == boundary[1]);
-    assert (!core_rst_n || phase_error[0] == phase_error[1]);
+    assert (phase_error[0] == phase_error[1]);
   end
 
 endmodule
