@@ -178,7 +178,8 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels into ``build/handoff/am_bank/``
 and ``build/handoff/kempten_am/``. They come from the final database of each
-level, which is the bank's final stage and the top's ECO stage. The
+level, which is the bank's final stage and the top's metal-only stage
+(``8_metal_eco``, release 2.1's change on release 2.0's final database). The
 small views (LEF, Liberty and SDC of both levels) are also committed under
 ``views/`` by ``make commit-views``, and the top's sign-off checks that every
 rebuild gives the same (``rebuilt``). The top is
@@ -189,8 +190,8 @@ View           Target  File in ``build/handoff/L/`` Read back with
 ============== ======= ============================ ==========================================
 GDS            handoff ``am_bank.gds``,             not read back by ``make handoff``. They
                        ``kempten_am.gds``           are copies of ``6_final.gds`` and
-                                                    ``7_eco.gds``, the files that sign-off
-                                                    reads for DRC and LVS.
+                                                    ``8_metal_eco.gds``, the files that
+                                                    sign-off reads for DRC and LVS.
 LEF            handoff ``L.lef``                    OpenROAD, with the kit's LEF. The macro
                                                     must have a pin for every port of the
                                                     netlist, a power and a ground pin, and

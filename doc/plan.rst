@@ -1032,10 +1032,12 @@ while the configuration group's ``gold_read`` registers arrive at 3.99 to
 4.41 ns. The two paths part at ``clock_balance_09053/X``, 0.88 to 0.97 ns from
 ``clk``, so about 2.3 ns of the SRAM's path and 3.4 ns of the register's are
 derated apart. With mean arrivals the skew is -0.873 ns, 0.239 ns inside, so
-the miss comes from those derates. The fix is to balance that branch against
-the registers that take the golden copy's read data, and it has not been
-made. The candidate table's port 0 shares the configuration group's gate with
-its registers and keeps 0.246 ns.
+the miss comes from those derates. Release 2.1 delays that pin in metal
+alone (Release 2.1: the golden copy's port-0 clock), which leaves it 0.251 ns
+inside at ss. The candidate table's port 0 shares the configuration group's
+gate with its registers and keeps 0.246 ns (0.248 ns on release 2.1), the
+least margin at ss of release 2.1. A base change would rather balance the
+golden copy's branch against the registers that take its read data.
 
 Port budgets and skew
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1,15 +1,16 @@
 Releases of kempten-am
 ======================
 
-Release 2.0 (release run 11, ``runs/release_run_11.rst``; both levels signed
-off and recorded on build A, release bars passed at ``741b4aa``) is the
-released design. Release 1.4 (commit ``afb0900``, ``runs/release_run_10.rst``)
-and release 1.3 (``e135c1e``) stay buildable as they are. Release 2.0 is the
-RTL, the constraints, the flow that builds both levels from the RTL, the
+Release 2.1 (release run 12, ``runs/release_run_12.rst``) is the released
+design. Release 2.0 (commit ``1c5dfc7``, release run 11,
+``runs/release_run_11.rst``) stays buildable as it is, and release 2.1's
+top is built from release 2.0's final database. Release 1.4 (commit
+``afb0900``, ``runs/release_run_10.rst``) and release 1.3 (``e135c1e``) stay
+buildable as they are. A release is the RTL, the constraints, the flow that builds both levels from the RTL, the
 sign-off configurations, the project's own checks and the documents. Views
 and layouts are built, not committed; ``make signoff`` builds them from a
 clean checkout, and ``make handoff`` writes the views that chip integration
-takes. The small hand-off views of release 2.0's build are committed under
+takes. The small hand-off views of release 2.1's build are committed under
 ``views/``.
 
 Contents
@@ -24,19 +25,66 @@ Testbench and model            ``tb/``, ``model/``, unchanged since ``71bd85d``
 Constraints, both modes        ``constraints/``
 Flow, both levels              ``flow/``, ``Makefile``; spare cells in
                                ``flow/common/spares.tcl``, the routing grid in
-                               ``flow/common/gcell_grid.tcl``
-Sign-off configuration         ``signoff/``: ``kempten_am.toml`` for the top,
-                               ``am_bank.toml``; the locked limits are copied
-                               unchanged
+                               ``flow/common/gcell_grid.tcl``, the metal-only
+                               change in ``flow/kempten_am/metal_eco.tcl``
+Sign-off configuration         ``signoff/``: ``kempten_am_metal.toml`` for
+                               release 2.1's top, ``kempten_am.toml`` for
+                               release 2.0's, ``am_bank.toml``; the locked
+                               limits are copied unchanged
 Own checks and their self-test ``scripts/``, ``make check-selftest``,
                                ``make gate-enable-selftest``,
                                ``make spare-selftest``
+Tests beside the bench         ``tests/parity``, ``tests/mutants``,
+                               ``tests/proofs``: ``make parity``,
+                               ``make mutant-tests``, ``make proofs``
 Hand-off views                 ``views/`` (LEF, Liberty, SDC), ``make handoff``
                                for the rest (Integration notes, Hand-off
                                views)
 Specification                  Interface of kempten_am, kempten-am plan, bus
                                plan, integration notes, design review
 ============================== ===============================================
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with one metal-only change on the top and the
+tests and checks that found it. Its RTL, constraints and bank are release
+2.0's, and its top is release 2.0's final database (``7_eco``), rebuilt
+byte for byte, with one more stage (``8_metal_eco``).
+
+- ``make sram-window`` holds every SRAM clock pin against the registers
+  that take its ``dout``, at ss and ff with the derates and the common
+  path's credit (the plan, SRAM read window; design review, G3). Release
+  2.0 misses the window at the golden copy's ``clk0`` by 0.044 ns at ss
+  (``u_config.gold_read[21]_reg``).
+- The metal-only change puts the clock buffer of spare group 18 in front of
+  the tap that drives that pin, and moves the antenna diode beside the
+  buffer's input from the group's tie net to the trunk net with it. No cell
+  is added, removed, resized or moved (the plan, Release 2.1;
+  ``runs/top_metal_eco_01.rst``). Its sign-off configuration,
+  ``signoff/kempten_am_metal.toml``, keeps ``base_layers``, ``pins``,
+  ``pin_order`` and ``outline`` against release 2.0's final database.
+- Tests of release 2.0's untested cases: ``make parity`` (bad-parity bank
+  returns, at RTL and on the final netlists), ``make mutant-tests`` (mutant
+  100 and the pass gate's reset term), ``make proofs`` (every proof, the
+  two that crashed brought to the synchronous resets). The spare check
+  counts a used spare as used.
+- Flow: every global route names its congestion report in the level's
+  reports folder, which ends the stray files in the checkout; the ECO's
+  last round reports the registers at the bank pins against their windows
+  on the final extraction (``runs/top_port_skew_trace_02.rst``); the
+  functional SDC's reset comment describes release 2.0's synchronizers.
+
+Release run 12 built release 2.1 twice from empty folders at ``ce723c5``
+(``runs/release_run_12.rst``), and the two builds gave the same 144 files,
+with every database, DEF, netlist, SPEF and GDS up to release 2.0's final top
+equal to release run 11's. In ``make signoff`` the bank passed, the top
+failed ``rebuilt`` alone until ``views/`` was renewed (``2b0dd04``), and every
+project check passed but ``clock-checks``, on the plan's port register skew
+alone (0.469 ns at ss, ``signoff/pending``). ``signoff run --release`` then
+gave SIGNOFF PASS on both levels (``am_bank`` 29 groups, ``kempten_am`` 34),
+and ``make handoff`` read both levels back. The SRAM read window holds at
+every pin (least margin +0.248 ns at ss, +0.630 ns at ff).
 
 Release 2.0
 -----------

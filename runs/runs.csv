@@ -171,3 +171,12 @@ bank_release_bars_07,am_bank,signoff,0.070,0.000,0.037,,0,170491,741b4aa
 top_release_bars_07,kempten_am,signoff,0.079,0.000,0.078,,0,161858,741b4aa
 handoff_09,kempten_am,handoff,0.079,,0.349,,,,741b4aa
 release_run_11_gh,kempten_am,release,0.079,,0.037,0,0,,1d85d69
+top_metal_eco_01,kempten_am,eco,0.076,,0.077,,0,,61da736
+bank_signoff_25,am_bank,signoff,0.070,0.000,0.037,,0,170491,ce723c5
+top_signoff_22,kempten_am,signoff,0.076,0.000,0.077,,0,161858,ce723c5
+project_checks_18,kempten_am,checks,0.076,,0.037,,,,ce723c5
+release_run_12,kempten_am,release,0.076,,0.037,0,0,,ce723c5
+bank_release_bars_08,am_bank,signoff,0.070,0.000,0.037,,0,170491,2b0dd04
+top_release_bars_08,kempten_am,signoff,0.076,0.000,0.077,,0,161858,2b0dd04
+handoff_10,kempten_am,handoff,0.076,,,,,,2b0dd04
+release_run_12_ij,kempten_am,release,0.076,,0.037,0,0,,ce723c5

@@ -8,49 +8,55 @@ most two candidates per bunch crossing. A SEC-DED golden copy in a 512x32 SRAM
 scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 8-bit ring at 40 MHz loads the tables and registers.
 
-![routed top of release 2.0 (build A of release run 11, metal 2 to 5)](runs/kempten_am_eco_10.png)
+![routed top of release 2.1 (build I of release run 12, metal 2 to 5)](runs/kempten_am_metal_eco_01.png)
 
 ## Status
 
-Release 2.0 is the released design, signed off at both levels with its
-release bars. It folds release 1.4's reset change into `rtl/` (equal to
-release 1.4's patched copy), adds spare cells at both levels, builds the
-top's clock tree from regional taps and a trunk, and keeps the routing grid
-off every signal pin
-(doc/release.rst, Release 2.0). Release run 11 (runs/release_run_11.rst)
-built it twice from empty folders, build A with `make signoff` and build B
-with `make bank-final top-eco handoff-views`, at 8 threads; the two gave the
-same 133 files byte for byte (databases, DEF, netlists, SPEF, GDS, stage
-sums and hand-off views). Both banks were built at `759b5e1` and both tops at
-`498ad15`; no input of the bank's stages differs between the two commits.
+Release 2.1 is the released design (doc/release.rst, Release 2.1). It is
+release 2.0 with one metal-only change on the top: the clock buffer of a
+spare group now stands in front of the tap that drives the golden copy's
+port-0 clock pin, because the new SRAM read window check (the plan, SRAM
+read window) found that pin 0.044 ns too early at ss on release 2.0. No cell
+was added, removed, resized or moved; the wires of 164 nets changed
+(runs/top_metal_eco_01.rst, and the shapes that changed in
+runs/kempten_am_metal_change_01.png). Release 2.1 also brings tests of the
+cases that release 2.0 left untested: bad-parity bank returns, mutant 100,
+the pass gate's reset term, and the proofs.
 
-- `am_bank`: SIGNOFF PASS, 29 groups, in `make signoff` at `498ad15`
-  (setup +0.070 ns, hold +0.037 ns, port skew 0.257 ns).
-- `kempten_am`: in `make signoff` every group passed but `rebuilt` (the
-  committed views were release 1.4's) and `record` (the top has 2.3% less
-  wire than release 1.4's record). With the views renewed from build A
-  (`1d85d69`), `signoff run --record` on build A gave SIGNOFF PASS, 32
-  groups, and wrote the record: setup +0.079 ns, hold +0.078 ns, clock pin
-  slew 147 ps at tt, port skew 0.342 ns, `equiv` and `rtl` against `rtl/`,
-  `gatesim` 24 of 24, `mutants` 100% and 90%, `drc`, `lvs`, `faults` 2 of 2.
-- Project checks of build A: flat setup +0.079 ns and hold +0.337 ns at ss,
-  +0.037 ns at ff; clock insertion 4.809 ns at ss (5.894 ns in release 1.4);
-  idle over workload 0.131; bank budgets +0.224 ns; scan shift, gate-enable
-  check and spare check pass; latency 10 cycles, spread 0. `clock-checks`
-  fails on the plan's port register skew alone (0.470 ns at ss), the one
-  row in `signoff/pending`.
+Release run 12 (runs/release_run_12.rst) built it twice from empty folders
+at `ce723c5`, build I with `make signoff` and build J with
+`make bank-final top-eco top-metal-eco handoff-views`, side by side at 8
+threads. The two gave the same 144 files byte for byte, and every database,
+DEF, netlist, SPEF and GDS of both levels up to release 2.0's final top
+equals release run 11's.
 
-After both records were committed (`741b4aa`), `signoff run --release` on
-build A gave SIGNOFF PASS on both levels (`am_bank` 29 groups, `kempten_am`
-33), and `make handoff` read both levels' views back equal to their sign-off
-runs. Builds G and H, two more clones at `1d85d69` with empty build folders, built
-both levels side by side at 8 threads without moving their checkouts, and
-gave the same 133 files as each other and as build A, their views equal to
-`views/`.
+- `am_bank`: SIGNOFF PASS, 29 groups, in `make signoff` (setup +0.070 ns,
+  hold +0.037 ns, port skew 0.257 ns), on a bank identical to release 2.0's.
+- `kempten_am` (`signoff/kempten_am_metal.toml`, `[frozen]` against
+  release 2.0's final database with `base_layers`, pins, pin order and
+  outline kept): in `make signoff` every group passed but `rebuilt`, since
+  `views/` still held release 2.0's top views; they were renewed from build
+  I (`2b0dd04`). Setup +0.076 ns, hold +0.077 ns, clock pin slew 147 ps at
+  tt, port skew 0.342 ns, `frozen` with no cell changed, `equiv` and `rtl`
+  against `rtl/`, `gatesim` 24 of 24, `mutants` 100% and 90%, `drc`, `lvs`,
+  `faults` 2 of 2, `record` within release 2.0's figures.
+- Project checks of build I: flat setup +0.076 ns and hold +0.337 ns at ss,
+  +0.037 ns at ff; clock insertion 4.809 ns at ss; SRAM read window +0.248
+  ns at ss and +0.630 ns at ff; idle over workload 0.131; bank budgets
+  +0.223 ns; scan shift, gate-enable check, spare check (one spare used)
+  and the bad-parity test on the final netlists pass; latency 10 cycles,
+  spread 0. `clock-checks` fails on the plan's port register skew alone
+  (0.469 ns at ss), the one row in `signoff/pending`.
 
-Release 1.4 (commit `afb0900`, runs/release_run_10.rst) stays buildable as
-it is, with its functional ECO. Release 1.3 (`e135c1e`) and 1.2
-(`cde4e50`) stay buildable as well.
+With the views renewed, `signoff run --release` on build I at `2b0dd04`
+gave SIGNOFF PASS on both levels (`am_bank` 29 groups, `kempten_am` 34, no
+figure outside release 2.0's record), and `make handoff` read both levels'
+views back equal to their sign-off runs. The top's record was not written
+again, since `record` passed 22 of 22 items.
+
+Release 2.0 (commit `1c5dfc7`, runs/release_run_11.rst) stays buildable as
+it is; release 2.1's top starts from its final database. Release 1.4
+(`afb0900`), 1.3 (`e135c1e`) and 1.2 (`cde4e50`) stay buildable as well.
 
 RTL freeze: the RTL was frozen at commit `c796797` with `ROADS` = 64. It was
 changed since for the idle-power and insertion-delay records: in commit
@@ -64,31 +70,31 @@ Sizing), and both dies are under their outline goals (bank 307,315 um2 of
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.070 ns, hold +0.037 ns | bank_signoff_24 |
-| Core clock, top | same | setup +0.079 ns, hold +0.078 ns | top_record_09 |
-| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.079 ns, hold +0.337 ns (ss), +0.037 ns (ff) | project_checks_17 |
-| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.257 ns | bank_signoff_24 |
-| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.342 ns | top_record_09 |
-| Clock pin slew, top (sign-off) | 150 ps at tt | 147 ps | top_record_09 |
-| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_24 |
-| Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0 | project_checks_17, top_record_09 |
-| Clock insertion delay, flat | at most 6.0 ns (plan: 5.7 ns) | 4.809 ns | project_checks_17 |
-| Port register skew, top to bank | 0.2 ns (plan) | 0.470 ns (ss), 0.137 ns (ff) | project_checks_17 |
-| Port register skew, bank to bank | 0.2 ns (plan) | 0.207 ns (ss), 0.088 ns (ff) | project_checks_17 |
-| Bank port budgets, four contexts | >= 0 | +0.224 ns (u_bank1) | project_checks_17 |
-| Idle to full standard-cell power | at most 15% | 13.1% (7.41 / 56.70 mW, tt) | project_checks_17 |
-| Static IR drop | 1.0% bank, 2.0% top | 0.006% bank, 0.246% top (fed at the met5 strap ends) | bank_signoff_24, top_record_09 |
-| Flat utilization, placed | 45% | 45.7% | project_checks_17 |
-| Bank utilization, placed | 50% | 51.0%, spares apart (58.5% routed) | project_checks_17 |
-| Spare cells, bank and top | 1 to 2.5% of cells; every register within 150 um (bank), 400 um (top) | 16 groups, 1.54%, 128.6 um; 23 groups, 2.00%, 296.4 um | project_checks_17 |
-| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_17 |
-| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_17 |
-| Mutants caught, all and control | 85% and 70% | bank 96.7% and 75.0%, top 100% and 90% | bank_signoff_24, top_record_09 |
-| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_24, top_record_09 |
+| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.070 ns, hold +0.037 ns | bank_signoff_25 |
+| Core clock, top | same | setup +0.076 ns, hold +0.077 ns | top_signoff_22 |
+| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.076 ns, hold +0.337 ns (ss), +0.037 ns (ff) | project_checks_18 |
+| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.257 ns | bank_signoff_25 |
+| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.342 ns | top_signoff_22 |
+| Clock pin slew, top (sign-off) | 150 ps at tt | 147 ps | top_signoff_22 |
+| SRAM read window (plan) | clock pin within its window | +0.248 ns (ss), +0.630 ns (ff) | project_checks_18 |
+| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_25 |
+| Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0 | project_checks_18, top_signoff_22 |
+| Clock insertion delay, flat | at most 6.0 ns (plan: 5.7 ns) | 4.809 ns | project_checks_18 |
+| Port register skew, top to bank | 0.2 ns (plan) | 0.469 ns (ss), 0.137 ns (ff) | project_checks_18 |
+| Port register skew, bank to bank | 0.2 ns (plan) | 0.207 ns (ss), 0.088 ns (ff) | project_checks_18 |
+| Bank port budgets, four contexts | >= 0 | +0.223 ns (u_bank1) | project_checks_18 |
+| Idle to full standard-cell power | at most 15% | 13.1% (7.42 / 56.67 mW, tt) | project_checks_18 |
+| Static IR drop | 1.0% bank, 2.0% top | 0.006% bank, 0.246% top (fed at the met5 strap ends) | bank_signoff_25, top_signoff_22 |
+| Flat utilization, placed | 45% | 45.7% | project_checks_18 |
+| Bank utilization, placed | 50% | 51.0%, spares apart (58.5% routed) | project_checks_18 |
+| Spare cells, bank and top | 1 to 2.5% of cells; every register within 150 um (bank), 400 um (top) | 16 groups, 1.54%, 128.6 um; 23 groups, 2.00%, 296.4 um, one spare used | project_checks_18 |
+| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_18 |
+| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_18 |
+| Mutants caught, all and control | 85% and 70% | bank 96.7% and 75.0%, top 100% and 90% | bank_signoff_25, top_signoff_22 |
+| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_25, top_signoff_22 |
 
-Every figure of the table comes from build A of release run 11
-(runs/release_run_11.rst): `make signoff` at `498ad15` and the top's
-`signoff run --record` at `1d85d69`, on the same build.
+Every figure of the table comes from `make signoff` at `ce723c5` on build I
+of release run 12 (runs/release_run_12.rst).
 
 The SRAM timing views are typical only and carry a 10% derate, so every figure
 on a path through an SRAM is an estimate. The run table is `runs/runs.csv`, and
@@ -103,8 +109,8 @@ each run that decided something has a record in `runs/`.
 | `model/` | Python reference model and the generator of the bench's vector files |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks (flat timing, budgets, clocks, floorplan, power ratio, spare cells, gate enables) and the stage sums |
-| `tests/` | scan shift simulation, floorplan check, four-state check, vector files, proofs, self-tests |
+| `scripts/` | the project's own checks (flat timing, budgets, clocks, floorplan, power ratio, spare cells, gate enables, SRAM read window) and the stage sums |
+| `tests/` | scan shift simulation, floorplan check, four-state check, vector files, proofs, mutant tests, bad-parity test, self-tests |
 | `views/` | the small hand-off views of both levels (LEF, Liberty, SDC), generated by `make commit-views` |
 | `signoff/` | sign-off configurations (the top and the bank), locked limits and open items |
 | `doc/` | plan, interface note, bus plan, integration notes, review table |
@@ -128,8 +134,9 @@ It runs the model's tests, the four-state check, the bank flow through global
 placement with its constraint, supply and floorplan checks, the top's sign-off
 groups `lock`, `design`, `bench`, `mutants` and `coverage`, the bank's `lock`
 and `design`, the early sign-off run of each level and the self-tests of the
-project's own checks, the clock-gate enable check and the spare-cell check
-among them.
+project's own checks, the clock-gate enable check, the spare-cell check and
+the SRAM read window among them, the bad-parity test at RTL, the mutant tests
+and the proofs' self-test.
 
 Other targets:
 
@@ -137,10 +144,16 @@ Other targets:
     make bank-final       # am_bank to GDS
     make top-gds          # kempten_am to GDS
     make top-eco          # the top's final layout, after its ECO rounds
+    make top-metal-eco    # release 2.1's metal-only change on release 2.0's final top
     make spare-check      # every spare group's kinds and place, on both final databases
+    make sram-window      # every SRAM clock pin against the registers that take its dout
+    make parity           # bad-parity bank returns at RTL; parity-netlist on the final netlists
+    make mutant-tests     # directed tests of mutants that the sign-off draw leaves
+    make proofs           # every proof in tests/proofs (about 42 minutes)
     make gate-enable-check  # every clock-gate enable from registers of its clock, on the final netlists
     make handoff-views    # LEF, Liberty and SDC of both levels; make commit-views copies them to views/
     make signoff          # both levels from a clean checkout, sign-off and own checks
+    make signoff-base     # release 2.0's final top, the start of the metal-only change
     make handoff          # LEF, Liberty, netlists, SPEF, SDC and GDS of both levels, read back
     make check-selftest   # each own check on a bad input
     make content-sum-selftest  # the stage sums of a GDS (needs KLayout's Python module)
@@ -152,24 +165,46 @@ redoes itself when the content of its inputs changes.
 
 ## Known weaknesses
 
-- Builds A and B of release run 11 moved from `759b5e1` to `498ad15`
-  between the bank and the top, and each had its top built again after two
-  makes ran in its folder at once; builds G and H at `1d85d69` ran from empty
-  folders at one commit and gave the same files. Identical builds are shown
-  on one machine at 8 threads only, since results depend on the thread
-  count.
+- Identical builds are shown on one machine at 8 threads only, since
+  results depend on the thread count.
 - The plan's port register skew is open: 0.470 ns at ss between
   `hit_bus[9]_reg` and the port registers of u_bank0 and u_bank2, against
-  0.2 ns (0.466 ns in release 1.4). The ECO's second round left every
-  register at a bank pin within 0.161 ns of its window by its own measure,
-  so its measure and the flat check's differ on this layout, and that
-  difference is not traced (`signoff/pending`).
-- No metal-only change has been made on release 2.0's layout: the spares'
-  reach, their ties and a change's sign-off with `[frozen] keep =
-  ["base_layers"]` rest on the plan, the spare check and the review (P6), not
-  on a trial. At the top a spare can stand 400 um from its logic, so a
-  change takes the group's clock buffer and buffer as well. Antenna repair
-  put up to 20 diodes on one tie net; they stay when an input is freed.
+  0.2 ns. The trace on release 2.0 (runs/top_port_skew_trace_02.rst) shows
+  the flat figure right: the ECO's last round made the balance's clkbuf_1
+  in front of the superstrip gate a clkbuf_16 for the clock-pin slew at tt,
+  which took the 42 hit bus registers behind it 0.312 ns earlier. The last
+  round now reports its own measure on the final extraction (0.443 ns),
+  which still reads 0.028 ns low, because the bank's latency table is timed
+  with a 0.245 ns clock edge where the top delivers 0.31 ns. A new edge
+  would move the top's layout, so it waits for the next layout change.
+- The metal-only change of release 2.1 keeps every cell, but the detailed
+  router moved the wires of 161 nets besides the three it changed, along the
+  trunk's new path, and their new pin contacts changed li1 in 87 places
+  (each an enclosure under a new contact). Sign-off's `frozen` keeps
+  `base_layers`, not `li1` (runs/top_metal_eco_01.rst). Freeing a spare's
+  input also reroutes its group's whole tie net, since the router cannot
+  cut one stub; the diode beside the input moves with it.
+- The SRAM read window rests on the kit's model (dout unknown 1 ns after the
+  rising edge, a figure its own comment calls arbitrary) and on typical SRAM
+  views with a 10% derate, so its margins are estimates. The worst at ss on
+  release 2.1 is the candidate table's `clk0` (+0.248 ns, release run 12),
+  which the change did not touch.
+- Sign-off's mutant run still lists mutant 100 (the scrubber slot's reset
+  value 7 read as 6) as survived, since the locked bench never checks the
+  cycle at which the hit gate opens. The directed test `scrub_phase`
+  (`make mutant-tests`) kills it; the slot phase that it relies on is given
+  in the interface note (Scrubber). Mutant 105 stays proved unobservable by
+  `config_gate_mutants.sby`.
+- `make proofs` takes about 42 minutes at 2 threads (`bank_row_mutants`
+  alone 24 minutes) and runs outside CI; CI runs only its self-test.
+- The bad-parity test runs the final netlists on Icarus with cell models
+  from the typical Liberty and every cell register starting at 0. With the
+  kit's own cell models and an unknown start, `cand_valid` stayed unknown
+  for 10,000 cycles after reset; that was read as four-state pessimism on
+  the candidate group gate's self-holding enable and not analysed further.
+  Verilator keeps a released net at its forced value, so the RTL runs on
+  Verilator and the netlists on Icarus. Saturation of `PARITY_ERRORS` and a
+  bad return outside its return cycle are not tested.
 - Utilization counts spare cells apart (the plan, Utilization). With them
   the placed bank would read 52.4% in the floorplan check, over its 50% +- 2,
   and 51.9% in the floorplan figures (spares 0.86% of the core, build A).
@@ -181,31 +216,11 @@ redoes itself when the content of its inputs changes.
   the pins' geometry; a DRT-1231 on a y line was not reproduced, so the y
   rule is shown not to fail rather than to cure (runs/routing_grid_01.rst).
   A full bank route takes about 38% longer on it.
-- OpenROAD writes the congestion report of some incremental global routes
-  with overflow to a file with a garbled name (`\001`,
-  `sky130_fd_sc_hd__tapvpwrvgnd_1`) in the working folder; the files are
-  left there and are not part of the build.
-- Two proofs in `tests/proofs` (`phase_error_reset.sby`,
-  `dropped_roads_reset.sby`) stop in Yosys with a segmentation fault on the
-  folded RTL, whose registers they tie to an asynchronous load that these
-  registers no longer have. They served release 1.3's survivors, which
-  release 2.0's mutant run no longer leaves; they are kept as they are.
-  Release 2.0's survivors are 100 (the scrubber slot's synchronous reset
-  value 7 read as 6), listed, and 105 (the configuration gate's event term
-  stuck at 1), proved unobservable by `config_gate_mutants.sby` (abc pdr, both
-  tasks pass on the folded RTL). The other proofs pass on it.
-- The functional SDC's reset comment describes release 1.3's synchronizer;
-  the constraints it explains hold for release 2.0's, and the comment is
-  left until the constraints change next, since an edit would rebuild the
-  top.
 - The core reset synchronizer's second stage samples the first stage's
   asynchronous fall, so a pin that falls within its setup and hold window can
   leave it metastable; the plan argues the risk small, and no run measures
   it. A ring reset that falls while the node launches a request can still
-  let the core take that request (design review, K5). The candidate's parity
-  error flags stay free, and the bench cannot reach a return with bad parity
-  (G4). A mutant of the pass gate's reset term held at 0 is observable but
-  was not drawn in the sign-off runs.
+  let the core take that request (design review, K5).
 - The ECO's second-round balance trials new clock buffers on estimated
   wires. Once routed, some came out 0.1 to 0.3 ns later than estimated
   (runs/top_port_balance_01.rst). The bank's final stage moves late leaves in
@@ -213,8 +228,6 @@ redoes itself when the content of its inputs changes.
   later; a leaf that comes out late once routed stays so.
 - The bank output budgets hold because the top's ECO repairs its side of
   each path against the budget edge (runs/top_budget_repair_01.rst).
-- No check holds an SRAM clock pin within a window of the registers that
-  take its read data (design review, G3).
 - The banks get `first` only after a crossing with hits. That this leaves
   every bank's returns unchanged is argued in the plan (Hit bus) and covered
   by the bench, not proved.
