@@ -726,13 +726,13 @@ budget with 0.08 ns to spare.
        reset (Scrubber).
      - ``make mutant-tests`` (``scrub_phase`` sweeps the ``run`` write over
        nine ring cycles and checks the first accepted crossing modulo 4;
-       it fails on the mutated copy)
+       it fails on the mutated copy), ``runs/untested_cases_01.rst``
    * - U2
      - A mutant of the pass gate's reset term held at 0 is observable, but
        sign-off's draw never picked it.
      - low
      - None in the design.
-     - ``make mutant-tests`` (``gate_reset``)
+     - ``make mutant-tests`` (``gate_reset``), ``runs/untested_cases_01.rst``
    * - U3
      - Two proofs stopped in Yosys on the folded RTL, whose registers they
        tied to an asynchronous load that release 1.4 removed, and no target
