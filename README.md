@@ -52,7 +52,14 @@ With the views renewed, `signoff run --release` on build I at `2b0dd04`
 gave SIGNOFF PASS on both levels (`am_bank` 29 groups, `kempten_am` 34, no
 figure outside release 2.0's record), and `make handoff` read both levels'
 views back equal to their sign-off runs. The top's record was not written
-again, since `record` passed 22 of 22 items.
+again, since `record` passed 22 of 22 items. The commits after `ce723c5`
+change `views/`, tests beside the bench and documents only.
+
+Closed in release 2.1: the SRAM read window (design review, G3), the
+bad-parity returns (G4), a trial of a metal-only change on the spares (P6),
+mutant 100 and the pass gate's reset term (U1, U2), and the proofs (U3).
+Open: the plan's port register skew (`signoff/pending`), and the weaknesses
+listed below.
 
 Release 2.0 (commit `1c5dfc7`, runs/release_run_11.rst) stays buildable as
 it is; release 2.1's top starts from its final database. Release 1.4
