@@ -83,8 +83,11 @@ failed ``rebuilt`` alone until ``views/`` was renewed (``2b0dd04``), and every
 project check passed but ``clock-checks``, on the plan's port register skew
 alone (0.469 ns at ss, ``signoff/pending``). ``signoff run --release`` then
 gave SIGNOFF PASS on both levels (``am_bank`` 29 groups, ``kempten_am`` 34),
-and ``make handoff`` read both levels back. The SRAM read window holds at
-every pin (least margin +0.248 ns at ss, +0.630 ns at ff).
+and ``make handoff`` read both levels back. A third build from an empty
+folder at ``9125046``, with the renewed views, gave SIGNOFF PASS on both
+levels in ``make signoff`` itself and the same files as the first. The SRAM
+read window holds at every pin (least margin +0.248 ns at ss, +0.630 ns at
+ff).
 
 Release 2.0
 -----------

@@ -121,6 +121,24 @@ after the bank's.
 rerouted. The full outputs are in ``runs/kempten_am_signoff.txt`` and
 ``runs/am_bank_signoff.txt``.
 
+Build K: make signoff at the final views
+----------------------------------------
+
+A third clone, at ``9125046`` with ``views/`` renewed, ran ``make signoff``
+from an empty build folder at 8 threads, alone on the machine:
+
+::
+
+    SIGNOFF PASS am_bank: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS kempten_am: 34 passed
+    FAIL  clock-checks
+    make signoff: failed: clock-checks
+
+``clock-checks`` failed on the plan's port register skew alone (0.469 ns at
+ss), and every other figure of the table above came out the same. Its 144
+files equal build I's byte for byte, and its hand-off views equal
+``views/``.
+
 Pictures
 --------
 

@@ -180,3 +180,6 @@ bank_release_bars_08,am_bank,signoff,0.070,0.000,0.037,,0,170491,2b0dd04
 top_release_bars_08,kempten_am,signoff,0.076,0.000,0.077,,0,161858,2b0dd04
 handoff_10,kempten_am,handoff,0.076,,,,,,2b0dd04
 release_run_12_ij,kempten_am,release,0.076,,0.037,0,0,,ce723c5
+bank_signoff_26,am_bank,signoff,0.070,0.000,0.037,,0,170491,9125046
+top_signoff_23,kempten_am,signoff,0.076,0.000,0.077,,0,161858,9125046
+release_run_12_k,kempten_am,release,0.076,,0.037,0,0,,9125046

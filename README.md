@@ -53,7 +53,11 @@ gave SIGNOFF PASS on both levels (`am_bank` 29 groups, `kempten_am` 34, no
 figure outside release 2.0's record), and `make handoff` read both levels'
 views back equal to their sign-off runs. The top's record was not written
 again, since `record` passed 22 of 22 items. The commits after `ce723c5`
-change `views/`, tests beside the bench and documents only.
+change `views/`, tests beside the bench and documents only. Build K, a
+third clone with an empty build folder at `9125046`, then ran `make signoff`
+at 8 threads: SIGNOFF PASS on both levels (`am_bank` 29 groups,
+`kempten_am` 34), every project check as in build I, and the same 144 files
+as build I byte for byte.
 
 Closed in release 2.1: the SRAM read window (design review, G3), the
 bad-parity returns (G4), a trial of a metal-only change on the spares (P6),
