@@ -34,6 +34,7 @@ READ_ONLY = (STATUS, DOUBLE_ROAD, ID, 11, 12, 13, 14)
 DONE = 0x01
 REFUSED_RUN = 0x02
 BAD_COMMAND = 0x06
+CUT = 0x07
 
 UNUSED_ROAD = (UNUSED,) * LAYERS
 
@@ -81,6 +82,7 @@ class KemptenAm:
         self.counters = dict.fromkeys(COUNTERS, 0)
         self.double_road = 0
         self.held = None
+        self.reset_mark = True
         self.gate_open = False
         self.aligned = False
         self.phase_first = True
@@ -109,7 +111,7 @@ class KemptenAm:
         if target < LAYERS:
             self.maps[target][address] = data & 0xFF
         elif target == GOLDEN:
-            self._write_golden(address, data)
+            return self._write_golden(address, data)
         elif target == CANDIDATES:
             self.candidates[address] = data
         elif address == THRESHOLD:
@@ -124,15 +126,22 @@ class KemptenAm:
             self.gate_open = False
         self.run = run
 
+    # An odd word is cut while the reset mark is set, because it could complete
+    # a pair whose even word a core reset dropped.
     def _write_golden(self, address, data):
         if address & 1 == 0:
             self.held = (address, data)
-            return
+            self.reset_mark = False
+            return DONE
+
+        if self.reset_mark:
+            return CUT
 
         if self.held is not None and self.held[0] == address - 1:
             self.golden[address - 1] = self.held[1]
             self.held = None
         self.golden[address] = data
+        return DONE
 
     def ring_read(self, target, address):
         if target not in TARGET_SIZE or not 0 <= address < TARGET_SIZE[target]:

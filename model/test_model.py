@@ -475,6 +475,78 @@ def test_reset_clears_held_word():
     assert chip.ring_read(GOLDEN, 10) == (am_model.DONE, golden_pair((127,) * 6)[0])
 
 
+# RESET MARK
+def test_power_up_sets_the_mark():
+    chip = KemptenAm()
+    assert chip.ring_write(GOLDEN, 7, 0x1234) == am_model.CUT
+    with pytest.raises(am_model.ModelError):
+        chip.ring_read(GOLDEN, 7)
+
+
+def test_reset_between_even_and_odd_cuts_the_odd_word():
+    chip = loaded_chip({1: ROAD_A})
+    old_even, old_odd = golden_pair(ROAD_A)
+    new_even, new_odd = golden_pair(ROAD_B)
+
+    assert chip.ring_write(GOLDEN, 2, new_even) == am_model.DONE
+    chip.reset()
+    assert chip.register(am_model.STATUS) & 8 == 0
+    assert chip.ring_write(GOLDEN, 3, new_odd) == am_model.CUT
+    assert chip.ring_write(GOLDEN, 3, new_odd) == am_model.CUT
+    assert chip.ring_read(GOLDEN, 2) == (am_model.DONE, old_even)
+    assert chip.ring_read(GOLDEN, 3) == (am_model.DONE, old_odd)
+
+    assert chip.ring_write(GOLDEN, 2, new_even) == am_model.DONE
+    assert chip.ring_write(GOLDEN, 3, new_odd) == am_model.DONE
+    assert chip.ring_read(GOLDEN, 2) == (am_model.DONE, new_even)
+    assert chip.ring_read(GOLDEN, 3) == (am_model.DONE, new_odd)
+
+
+def test_even_write_clears_the_mark():
+    chip = loaded_chip({1: ROAD_A, 2: ROAD_A})
+    new_even, new_odd = golden_pair(ROAD_B)
+    chip.reset()
+
+    assert chip.ring_write(GOLDEN, 5, new_odd) == am_model.CUT
+    assert chip.ring_write(GOLDEN, 2, new_even) == am_model.DONE
+    assert chip.ring_write(GOLDEN, 5, new_odd) == am_model.DONE
+    assert chip.ring_read(GOLDEN, 5) == (am_model.DONE, new_odd)
+    assert chip.ring_write(GOLDEN, 3, new_odd) == am_model.DONE
+    assert chip.ring_write(GOLDEN, 5, new_odd) == am_model.DONE
+
+
+def test_mark_leaves_refused_and_bad_writes_alone():
+    chip = loaded_chip({1: ROAD_A})
+    old_even, old_odd = golden_pair(ROAD_A)
+    chip.reset()
+
+    chip.ring_write(REGISTERS, am_model.CONTROL, 1)
+    assert chip.ring_write(GOLDEN, 3, 0x1111) == am_model.REFUSED_RUN
+    assert chip.register(am_model.REFUSED_WRITES) == 1
+    assert chip.ring_write(GOLDEN, 513, 0x1111) == am_model.BAD_COMMAND
+    chip.ring_write(REGISTERS, am_model.CONTROL, 0)
+    assert chip.ring_write(GOLDEN, 3, 0x1111) == am_model.CUT
+    assert chip.ring_read(GOLDEN, 3) == (am_model.DONE, old_odd)
+    assert chip.ring_read(GOLDEN, 2) == (am_model.DONE, old_even)
+
+
+def test_odd_word_of_another_road_leaves_the_held_word():
+    chip = loaded_chip({1: ROAD_A, 2: ROAD_A})
+    old_even, old_odd = golden_pair(ROAD_A)
+    new_even, new_odd = golden_pair(ROAD_B)
+
+    chip.ring_write(GOLDEN, 2, new_even)
+    assert chip.ring_write(GOLDEN, 5, new_odd) == am_model.DONE
+    assert chip.register(am_model.STATUS) & 8
+    assert chip.ring_read(GOLDEN, 4) == (am_model.DONE, old_even)
+    assert chip.ring_read(GOLDEN, 5) == (am_model.DONE, new_odd)
+
+    assert chip.ring_write(GOLDEN, 3, new_odd) == am_model.DONE
+    assert chip.register(am_model.STATUS) & 8 == 0
+    assert chip.ring_read(GOLDEN, 2) == (am_model.DONE, new_even)
+    assert chip.ring_read(GOLDEN, 3) == (am_model.DONE, new_odd)
+
+
 # SCRUBBER
 def test_single_error_is_corrected_at_pass_level():
     chip = loaded_chip({30: ROAD_A})
