@@ -3,8 +3,8 @@ THREADS ?= 8
 BUILD := build
 BANK := $(BUILD)/am_bank
 TOP := $(BUILD)/kempten_am
-# The top's final database, after the metal-only change on release 2.0's layout
-TOP_FINAL := $(TOP)/8_metal_eco
+# The top's final database, after the functional ECO on release 2.1's layout
+TOP_FINAL := $(TOP)/9_func_eco
 
 PLATFORM := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
@@ -20,7 +20,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 
 export THREADS PDK_ROOT
 
-.PHONY: scan-shift all synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-scan top-scan bank-check ci ci-flow signoff signoff-bank signoff-top signoff-base clean-bank handoff FORCE
+.PHONY: scan-shift all synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-scan top-scan bank-check ci ci-flow signoff signoff-bank signoff-top signoff-metal signoff-base clean-bank handoff FORCE
 .DELETE_ON_ERROR:
 
 all: bank-abstract
@@ -164,7 +164,7 @@ $(TOP_SCAN)/chains.txt: $(BANK)/6_final.odb $(TOP_FINAL).odb
 	    awk -F '[][ ]+' -v bank=$$bank '{ chain = 4 * bank + $$2; printf "scan_in[%d] scan_out[%d] %d\n", chain, chain, $$5 }' \
 	        $(BANK)/scan_chains.txt; \
 	done > $@.new
-	cat $(TOP)/scan_chains.txt >> $@.new
+	cat $(TOP)/9_func_eco_scan_chains.txt >> $@.new
 	mv $@.new $@
 
 # Icarus rejects the kit's SRAM models, which read mem before declaring it, so the copies
@@ -194,13 +194,14 @@ CI_BANK_VIEWS = $(BANK)/am_bank.lef $(foreach corner,$(ABSTRACT_CORNERS),$(BANK)
 
 ci:
 	python3 -m pytest -q model
-	tests/x_check.sh
+	$(MAKE) eco-rtl
+	RTL_DIR=$(ECO)/rtl tests/x_check.sh
 	$(MAKE) ci-flow
-	signoff run signoff/kempten_am.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top
+	signoff run signoff/kempten_am_eco.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top
 	signoff run signoff/am_bank.toml -j $(THREADS) --only lock,design --out $(BUILD)/ci/bank
 	signoff run signoff/am_bank.toml -j $(THREADS) --early $(BANK)/3_1_global_place.odb
-	$(MAKE) $(TOP)/1_synth.v $(CI_BANK_VIEWS) ABSTRACT_SOURCE=3_1_global_place
-	signoff run signoff/kempten_am.toml -j $(THREADS) --early $(TOP)/1_synth.v
+	$(MAKE) $(ECO)/1_synth.v $(CI_BANK_VIEWS) ABSTRACT_SOURCE=3_1_global_place
+	signoff run signoff/kempten_am_eco.toml -j $(THREADS) --early $(ECO)/1_synth.v
 	$(MAKE) check-selftest gate-enable-selftest spare-selftest parity parity-selftest mutant-tests proofs-selftest
 
 # SIGN-OFF
@@ -210,23 +211,27 @@ ci:
 # and a side step's 4 keep the 15 cores busy. The own checks read the top's sign-off parasitics
 # and run after it. Each side step writes its log to $(BUILD)/logs.
 SIDE_THREADS ?= 4
-SIGNOFF_STEPS := bank-final top-eco signoff-bank top-metal-eco handoff-views signoff-top \
+SIGNOFF_STEPS := bank-final top-eco signoff-bank top-metal-eco top-func-eco handoff-views signoff-top \
     scan-shift gate-enable-check spare-check parity-netlist flat-timing sram-window bank-budgets clock-checks floorplan-figures \
     power-ratio latency
-SIGNOFF_PHASES := bank-final "top-eco signoff-bank" top-metal-eco handoff-views \
+SIGNOFF_PHASES := bank-final "top-eco signoff-bank" top-metal-eco top-func-eco handoff-views \
     "signoff-top scan-shift gate-enable-check spare-check parity-netlist" \
     "flat-timing sram-window" bank-budgets clock-checks floorplan-figures power-ratio latency
 
 # Both scan shifts in one make, since each reads the stages of both levels.
 scan-shift: bank-scan top-scan
 
-signoff-bank:
+signoff-bank: eco-rtl
 	signoff run signoff/am_bank.toml -j $(THREADS) --out $(BUILD)/signoff/am_bank
 
-# The top's sign-off judges release 2.1's layout against release 2.0's. Release 2.0's own
-# layout, the start of the change, is signed off apart by signoff-base.
-signoff-top:
-	signoff run signoff/kempten_am_metal.toml -j $(THREADS) --out $(BUILD)/signoff/kempten_am
+# The top's sign-off judges the functional ECO against release 2.1's final layout and the
+# patched RTL. The ECO's starts, release 2.1's and 2.0's layouts, are judged against rtl/
+# by signoff-metal and signoff-base.
+signoff-top: eco-rtl
+	signoff run signoff/kempten_am_eco.toml -j $(THREADS) --out $(BUILD)/signoff/kempten_am
+
+signoff-metal:
+	signoff run signoff/kempten_am_metal.toml -j $(THREADS) --out $(BUILD)/signoff/kempten_am_metal
 
 signoff-base:
 	signoff run signoff/kempten_am.toml -j $(THREADS) --out $(BUILD)/signoff/kempten_am_base

@@ -1,5 +1,5 @@
 include = "signoff/am_bank.limits.toml"
-design = "designs/am_bank.json"
+design = "build/eco/am_bank.json"
 
 [files]
 synth = "build/am_bank/1_synth.v"

@@ -1,8 +1,9 @@
 #!/bin/bash
-# Usage: tests/x_check.sh [iverilog options], from the project's root.
+# Usage: [RTL_DIR=dir] tests/x_check.sh [iverilog options], from the project's root.
 set -u
 
 out=build/x_check
+rtl=${RTL_DIR:-rtl}
 cells=${PDK_ROOT:-}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 srams=${PDK_ROOT:-}/sky130A/libs.ref/sky130_sram_macros/verilog
 
@@ -19,7 +20,7 @@ for file in "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
             "$srams/sky130_sram_1kbyte_1rw1r_8x1024_8.v" \
             "$srams/sky130_sram_2kbyte_1rw1r_32x512_8.v" \
             "$srams/sky130_sram_1kbyte_1rw1r_32x256_8.v" \
-            rtl/kempten_am.sv tb/x_check_tb.sv; do
+            "$rtl/kempten_am.sv" tb/x_check_tb.sv; do
   [ -f "$file" ] || fail "missing $file"
 done
 
@@ -40,7 +41,7 @@ done
 # BUILD
 iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -s x_check_tb -o "$out/x_check.vvp" "$@" \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" "${models[@]}" \
-  rtl/*.sv tb/x_check_tb.sv > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; fail "iverilog could not build the design"; }
+  "$rtl"/*.sv tb/x_check_tb.sv > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; fail "iverilog could not build the design"; }
 
 # RUN
 # The SRAM models print every access, so only the bench's own lines are shown.

@@ -92,7 +92,7 @@ $(TOP)/6_final.odb: $(TOP)/6_final.inputs
 TOP_GDS_SOURCES := $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/gds/$(name).gds) $(BANK_GDS)
 
 # The top's final stages are streamed and pictured the same way.
-TOP_STREAMED := 6_final 7_eco 8_metal_eco
+TOP_STREAMED := 6_final 7_eco 8_metal_eco 9_func_eco
 $(foreach stage,$(TOP_STREAMED),$(eval $(TOP)/$(stage)_gds.inputs: flow/kempten_am/stream.py $(TOP)/$(stage).odb $(TOP_GDS_SOURCES)))
 $(foreach stage,$(TOP_STREAMED),$(eval $(TOP)/$(stage)_png.inputs: flow/common/metal_picture.py $(TOP)/$(stage).gds))
 
@@ -143,3 +143,45 @@ $(TOP)/8_metal_eco.inputs: flow/kempten_am/metal_eco.tcl flow/common/eco_round.t
 
 $(TOP)/8_metal_eco.odb: $(TOP)/8_metal_eco.inputs
 	$(TOP_ECO_ENV) $(OPENROAD) -log $(TOP)/logs/8_metal_eco.log flow/kempten_am/metal_eco.tcl
+
+# FUNCTIONAL ECO
+# The RTL change is a patch in eco/, applied to a copy of rtl/. The bank's
+# bench runs inside the patched top, so its design file is copied with the
+# bench's RTL taken from the copy. The top's synthesis
+# gives the registers that the change adds and the netlist that equivalence
+# compares with. The ECO adds cells on release 2.1's final database.
+ECO := $(BUILD)/eco
+ECO_PATCHES := eco/held_mark.patch
+ECO_RTL_FILES := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL_FILES))
+
+.PHONY: eco-rtl eco-synth top-func-eco
+eco-rtl: $(ECO)/design.json
+eco-synth: $(ECO)/1_synth.v
+top-func-eco: $(TOP)/9_func_eco.odb $(TOP)/9_func_eco.gds $(TOP)/reports/9_func_eco.png
+
+$(ECO)/rtl.inputs: design.json designs/am_bank.json $(RTL_FILES) $(ECO_PATCHES)
+
+$(ECO)/design.json: $(ECO)/rtl.inputs
+	rm -rf $(ECO)/rtl
+	mkdir -p $(ECO)/rtl
+	cp $(RTL_FILES) $(ECO)/rtl/
+	for patch in $(ECO_PATCHES); do patch -s -p1 --fuzz=0 -d $(ECO) < $$patch || exit 1; done
+	jq '.files = ["$(ECO)/rtl/*.sv"]' design.json > $@
+	jq '.bench.files |= map(sub("^rtl/"; "$(ECO)/rtl/"))' designs/am_bank.json > $(ECO)/am_bank.json
+
+$(ECO_RTL_FILES): $(ECO)/design.json
+	@test -f $@
+
+$(ECO)/1_synth.inputs: flow/common/synth.tcl $(ECO)/rtl.inputs
+
+$(ECO)/1_synth.v: $(ECO)/1_synth.inputs $(ECO)/design.json
+	@mkdir -p $(ECO)/logs
+	TOP=kempten_am LEVEL_DIR=$(ECO) LIB_SS=$(LIB_SS) BLACKBOXES=am_bank RTL_FILES="$(ECO_RTL_FILES)" \
+	    MACRO_LIBS="$(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/lib/$(name)_TT_1p8V_25C.lib)" \
+	    $(YOSYS) -l $(ECO)/logs/1_synth.log -c flow/common/synth.tcl
+
+$(TOP)/9_func_eco.inputs: flow/kempten_am/func_eco.tcl flow/common/eco_round.tcl flow/common/extract.tcl \
+    $(TOP_ROUTE_COMMON) $(BANK)/am_bank_tt_025C_1v80.lib $(TOP)/8_metal_eco.odb $(ECO)/1_synth.v
+
+$(TOP)/9_func_eco.odb: $(TOP)/9_func_eco.inputs
+	$(TOP_ECO_ENV) ECO_NETLIST=$(ECO)/1_synth.v $(OPENROAD) -log $(TOP)/logs/9_func_eco.log flow/kempten_am/func_eco.tcl

@@ -8,7 +8,7 @@ PARITY_LINES := '^(configuration|hit gate|case|PARITY)'
 # The RTL drives road_out by several continuous assignments, which Icarus cannot force, so this
 # run uses Verilator as the bench does.
 PARITY_RTL := $(PARITY_OUT)/rtl
-PARITY_SOURCES := tests/parity/parity_tb.sv $(wildcard rtl/*.sv) scripts/clock_gate_models.v $(SRAM_MODELS)
+PARITY_SOURCES := tests/parity/parity_tb.sv $(ECO_RTL_FILES) scripts/clock_gate_models.v $(SRAM_MODELS)
 
 $(PARITY_RTL)/obj/Vparity_tb: $(PARITY_SOURCES) tests/parity/rtl/returns.svh
 	@mkdir -p $(@D)
