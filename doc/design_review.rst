@@ -20,7 +20,8 @@ seventh pass (P1 to P10) covered release 2.0's spare cells, regional taps and
 routing grid before its build. The eighth (Q1 to Q8) covered the plan of
 release 2.1's metal-only change before it was built, with read-only database
 queries and timer sessions on release 2.0's final top. Rows U1 to U3 are
-cases that release 2.0 left untested, with the tests that now cover them. Each
+cases that release 2.0 left untested, with the tests that now cover them, and
+rows V1 to V4 are faults of release 2.1's golden copy and of its bench. Each
 finding was worked through a concrete case, and its fix is now part of the
 specification. The fix of S4 is
 a requirement on the chip and stands in the integration notes (Integration
@@ -742,6 +743,40 @@ budget with 0.08 ns to spare.
        register exists, and ``make proofs`` runs every harness and fails on
        a crash, a time-out or any status but PASS.
      - ``make proofs``, ``make proofs-selftest`` (CI)
+   * - V1
+     - A core reset between the two frames of a golden pair, or early in the
+       odd word's frame, dropped the held even word, and the odd word was
+       then stored alone with status 0x01. The road was torn, and the
+       scrubber sent it to the banks as unused from the next pass on.
+     - high
+     - The reset mark (interface note, Golden copy): a core reset sets it,
+       a held even word clears it, and an odd golden write while it is set
+       stores nothing and ends with 0x07. Release 2.2's functional ECO.
+     - ``+test=reset_transfer`` (its closing sweep ``reset_pair``), which
+       fails on release 2.1's RTL
+   * - V2
+     - The bench's model cleared the held even word on every odd golden
+       write, where the RTL keeps it on an odd write of another road.
+     - low
+     - The model keeps it.
+     - ``+test=reset_pair`` (held word kept across an odd write of another
+       road)
+   * - V3
+     - ``reset_transfer``'s golden-pair sweep never put the reset in the odd
+       frame's first ring cycle, since its offsets were counted at the
+       rising edge at which the frame sender also runs, so it passed on the
+       torn road.
+     - medium
+     - ``reset_pair`` counts its offsets at falling edges and covers two
+       cycles before the frame to cycle 26. The old sweep is left as it is.
+     - ``+test=reset_pair``
+   * - V4
+     - The bench may hold at most twelve runs, so the new sweep cannot have
+       a run of its own in the sign-off bench.
+     - low
+     - ``reset_transfer`` ends with ``reset_pair``; ``+test=reset_pair``
+       runs it alone.
+     - sign-off ``design`` and ``bench``
 
 Build A of release run 11 (``runs/release_run_11.rst``) gave: flat timing,
 ``bank-budgets`` (+0.224 ns) and ``clock-checks`` ran, and the last fails only

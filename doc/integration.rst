@@ -57,8 +57,9 @@ Minimum delays are 0 ns. Every port is timed with a
 ``sky130_fd_sc_hd__buf_2`` driver and a 20 fF load.
 
 The first candidate of a crossing is on the pins 10 ``clk`` cycles after the
-last hit of that crossing, and the second one cycle later. A new crossing can
-start every two cycles. ``cand_data`` is zero whenever ``cand_valid`` is low.
+crossing's second cycle, whether or not that cycle carries hits, and the second
+one cycle later. A new crossing can start every two cycles. ``cand_data`` is
+zero whenever ``cand_valid`` is low.
 
 Resets
 ------
@@ -77,10 +78,11 @@ Reset            Minimum low time                             Clock domain
 ``ring_rst_n``   8 ``clk`` cycles and 4 ``ring_clk`` cycles   ring node
 ================ ============================================ ================
 
-The SRAM contents survive both resets, so no table has to be reloaded. A core
+The SRAM contents survive both resets, so no table has to be reloaded. A golden
+pair whose odd frame got status 0x07 is written again, even word first. A core
 reset clears ``CONTROL`` and sets ``THRESHOLD`` to 4, so the host must set
-``run`` again before candidates flow. After ``run`` rises, hits stay dropped
-for up to 2,100 cycles while one scrub pass completes.
+``run`` again before candidates flow. After ``run`` rises, hits stay dropped for
+up to 2,100 cycles while one scrub pass completes.
 
 A ring reset drives ``ring_dout`` to 0x00 while it is held. Every frame that
 passes through the block in that time is lost for the nodes further down the
@@ -95,7 +97,7 @@ with a fixed delay of 16 ``ring_clk`` cycles, and the hop byte of every frame
 is decremented. A frame is served by the node that receives it with a hop byte
 of 0, so the host addresses this block by the number of nodes ahead of it in
 the chain. Frames for this block must start at least 16 ``ring_clk`` cycles
-apart.
+apart, and a read frame at least 18 cycles after a write frame.
 
 Scan
 ----

@@ -34,7 +34,8 @@ Port           Dir   Width Clock      Function
 ============== ===== ===== ========== ==========================================
 
 ``cand_data`` is zero in every cycle in which ``cand_valid`` is low. ``scan_out``
-is low until the chains are stitched in the layout.
+is low until the chains are stitched in the layout. The ring timing holds for
+``ring_clk`` within 0.2% of 25 ns, at any phase to ``clk``.
 
 Normal operation
 ----------------
@@ -68,11 +69,11 @@ Bits         Field      Meaning
 Latency
 ~~~~~~~
 
-Let the last hit of a crossing be on the pins in cycle T (so that it is sampled
-at the rising edge that ends cycle T). The first candidate of that crossing is
-on the pins in cycle T+10 and the second in cycle T+11. The latency is 10
-cycles for roads of every bank. A new crossing can start every two cycles, with
-no gap.
+Let the second cycle of a crossing be on the pins in cycle T (so that it is
+sampled at the rising edge that ends cycle T), whether or not it carries hits.
+The first candidate of that crossing is on the pins in cycle T+10 and the second
+in cycle T+11. The latency is 10 cycles for roads of every bank. A new crossing
+can start every two cycles, with no gap.
 
 Superstrips
 ~~~~~~~~~~~
@@ -94,9 +95,10 @@ Crossing phase
 kempten_am keeps its own crossing phase and does not follow ``hit_first``
 blindly. After the core reset the phase is unaligned and every hit is dropped.
 The first cycle with ``hit_first`` high starts crossing number 0 and aligns the
-phase. From then on the phase alternates between a first cycle and a second
-cycle, and the crossing number increases by one (modulo 256) at each first
-cycle, whether the crossing is accepted or dropped.
+phase. This crossing is always dropped. From then on the phase alternates
+between a first cycle and a second cycle, and the crossing number increases by
+one (modulo 256) at each first cycle, whether the crossing is accepted or
+dropped.
 
 While the phase is aligned, ``hit_first`` is compared with it in every cycle:
 
@@ -139,11 +141,14 @@ open, and no mismatch drops it later. A dropped crossing gives no candidate but
 still takes its crossing number.
 
 The hit gate closes at the core reset and at every rise of ``run``. It opens
-again at the first crossing boundary after a full scrub pass that began after
-that event has ended and its last road has reached every bank (see `Scrubber`_).
-A full pass is 256 roads visited, so a road with a double error cannot hold the
-gate shut. The gate opens within 2,100 cycles of the event. ``STATUS`` shows the
-gate.
+again at the first crossing boundary at least nine edges after the end of the
+slot of the last road of a full scrub pass that began after that event (see
+`Scrubber`_). The first crossing accepted then has its first cycle on the pins
+10 or 11 cycles after the end of that slot (cycle 2061 or 2062 after a core
+reset, counted as in `Scrubber`_). While the phase is unaligned, every cycle
+counts as a crossing boundary. A full pass is 256 roads visited, so a road with
+a double error cannot hold the gate shut. The gate opens within 2,100 cycles of
+the event. ``STATUS`` shows the gate.
 
 When ``run`` clears, the crossings that start from then on are dropped.
 Crossings already accepted still complete, so candidates can leave for up to 11
@@ -173,8 +178,9 @@ Byte   Field        Meaning
 2      command      [7:4] operation (1 read, 2 write), [3:0] target
 3      address high address [15:8]
 4      address low  address [7:0]
-5 to 8 data         data [31:24], [23:16], [15:8], [7:0]; a read returns its
-                    data here, a write passes it unchanged
+5 to 8 data         data [31:24], [23:16], [15:8], [7:0]; a read that is done
+                    (status 0x01) returns its data here, and any other read or
+                    a write passes them unchanged
 9      status       sent as 0x00; set by the serving node
 ====== ============ ============================================================
 
@@ -206,8 +212,12 @@ Code   Meaning
 0x05   not finished when the status byte left; the access still completes
 0x06   bad command: unknown operation or target, address out of range, or a
        write to a read-only register
-0x07   cut off by a core reset while in progress
+0x07   cut off by a core reset while in progress, or an odd golden word written
+       while the reset mark is set, with nothing stored (see `Golden copy`_)
 ====== ===========================================================================
+
+While the node sees the core in reset every access gets 0x03, whatever its
+command.
 
 Frame timing
 ~~~~~~~~~~~~
@@ -218,7 +228,9 @@ bytes 5 to 8 and the status fills byte 9 on their way out. A node starts a new
 access only when the previous one has finished in both clock domains, which
 takes at most 14 ``ring_clk`` cycles from the request. Frames for one node must
 therefore start at least 16 ``ring_clk`` cycles apart (ten frame bytes and six
-idle bytes). A frame for another node can follow at once.
+idle bytes), and a read frame at least 18 cycles after a write frame, because a
+read is requested four bytes earlier in its frame. A frame for another node can
+follow at once.
 
 Registers
 ---------
@@ -247,8 +259,8 @@ Addr  Name                Access Reset      Bits
 
 Counters (rc) stop at 0xFFFF. Reading a counter leaves it alone. A write of any
 value clears it, and is a configuration write like any other. ``DOUBLE_ERRORS``
-counts every pass that finds a double-error road, so it grows by one each pass
-while such a road stays in the golden copy. Addresses 11 to 14 read as zero; a write to
+counts each double-error road in every pass, so it grows each pass by the number
+of such roads in the golden copy. Addresses 11 to 14 read as zero; a write to
 them, to ``STATUS``, ``DOUBLE_ROAD`` or ``ID`` gets status 0x06.
 
 Each bank return whose 66 bits have odd parity adds one to
@@ -292,21 +304,43 @@ pattern bits whose position has bit j set. p is the XOR of W[47:0], so that
 W[48:0] has even parity. The ring writes words raw, check bits included, so
 single and double errors can be planted.
 
-A write of an even word 2r is held inside kempten_am and not yet stored. The
-following write of word 2r+1 stores both words in consecutive cycles. A write
-of an odd word with no held even word of the same road stores that word alone.
-An even write replaces a held word of another road, which is then lost.
-``STATUS`` bit 3 shows a held word.
+A write of an even word 2r is held inside kempten_am and not yet stored.
+``STATUS`` bit 3 shows a held word. The following write of word 2r+1 stores
+both words in consecutive cycles. An odd write of another road is stored alone
+and leaves the held word in place. An even write replaces a held word of
+another road, which is then lost. With no word held, an odd write is stored
+alone unless the reset mark is set.
+
+A core reset drops the held word and sets the reset mark. Power-up passes
+through a core reset, so the mark is set after it too. Only an even write that
+is done (status 0x01) clears the mark. While the mark is set, an odd write with
+``run`` clear and a valid address stores nothing and ends with status 0x07.
+The mark stays set, and every such write gets 0x07 until an even word is held.
+This keeps an odd word from completing a pair whose even word a reset dropped.
+With ``run`` set the write is refused with 0x02 as usual, a bad command still
+gets 0x06, and reads are not affected.
+
+For the host the outcome of a core reset during a pair is as follows:
+
+- A core reset between the even word's frame and the odd word's frame gives
+  0x07 on the odd frame, and the road keeps both old words.
+- A core reset during the odd word's frame gives 0x01 with both new words,
+  0x03 or 0x07 with both old words, or 0x07 with both new words. A pair that
+  has started is always written whole.
+
+The road is never torn. After any status other than 0x01 on either frame of a
+pair, the host writes the pair again, even word first.
 
 Scrubber
 ~~~~~~~~
 
-The scrubber reads one road every eight cycles, so a full pass of the 256
-roads takes 2,048 cycles (25.5 us). After a core reset its slots end at the
-rising edges 8k + 3 of ``clk`` after ``rst_n`` rises, counting the first edge
-after the rise as 1. The first full slot is road 0's, so in the first pass
-road r reaches the banks at edge 8r + 11. It decodes the road word as follows, with s
-the syndrome and e the parity of W[48:0]:
+The scrubber reads one road every eight cycles, so a full pass of the 256 roads
+takes 2,048 cycles (25.5 us). After a core reset its slots end at the rising
+edges 8k + 3 of ``clk`` after ``rst_n`` rises, counting the first edge after the
+rise as 1. The first full slot is road 0's, so in the first pass road r goes out
+on the write bus at edge 8r + 11 and is in every bank by edge 8r + 15. It
+decodes the road word as follows, with s the syndrome and e the parity of
+W[48:0]:
 
 ============================ ================================================
 Syndrome                     Action
@@ -370,7 +404,8 @@ Reset           Minimum low time                           Clears
 A core reset alone:
 
 - clears ``run`` and ``THRESHOLD`` to their reset values, all counters and the
-  held golden word, closes the hit gate and unaligns the phase;
+  held golden word, sets the reset mark of `Golden copy`_, closes the hit gate
+  and unaligns the phase;
 - drops every crossing in flight: a candidate launched at the first edge after
   ``rst_n`` falls leaves whole, and none leaves after it until crossings are
   accepted again;
@@ -380,15 +415,18 @@ A core reset alone:
   started after that edge;
 - makes the ring node end an access in progress with status 0x07 and refuse
   new ones with status 0x03 until the core is out of reset. The node sees the
-  core leave reset up to 4 ``ring_clk`` cycles late, so an access started in
-  that window can still get 0x03;
+  core enter reset up to 4 ``ring_clk`` cycles after the first ``clk`` edge
+  after ``rst_n`` falls, and an access that it requests in that time ends with
+  0x07. It sees the core leave reset up to 4 ``ring_clk`` cycles late, so an
+  access started in that window can still get 0x03;
 - never serves, after the reset, an access that the node requested before or
   during it.
 
 A ring reset alone:
 
 - sets ``ring_dout`` to 0x00 while held, so frames in the node are lost, and
-  clears the node's frame state;
+  clears the node's frame state. After the release ``ring_dout`` stays 0x00
+  until the first byte taken comes out;
 - leaves the core running and crossings flowing;
 - lets an access that the core had already taken complete, with the address and
   data that the frame gave, and cancels one that it had not. A write therefore
@@ -505,10 +543,11 @@ the case. Outcomes that the sections above already give are only referred to.
      - ``reset_transfer`` sweeps the resets over every ring cycle of a
        candidate table write and read.
    * - Core reset during the write of a golden pair
-     - The pair is written whole or not at all. The road keeps both old words
-       or takes both new ones.
-     - ``reset_transfer`` sweeps core resets over every ring cycle of the odd
-       word's frame and reads both words back.
+     - As in `Golden copy`_.
+     - ``reset_transfer`` ends with the sweep ``reset_pair`` (also run alone
+       by ``+test=reset_pair``): a core reset of minimum length between the
+       even word's frame and the odd word's frame, and with ``rst_n`` falling
+       in each ring cycle of the odd word's frame. Both words are read back.
    * - Both resets together
      - As in `Resets`_.
      - ``reset_both``
@@ -542,3 +581,7 @@ Chain     Flops
 16 to 18  the top's ``clk`` flops
 19        the top's ``ring_clk`` flops
 ========= ==================================================================
+
+Shift mode keeps no state. Shifting overwrites every register, the port 0
+controls of the SRAMs among them, so SRAM words can change too. Both resets and
+a reload of the tables and registers must follow it.

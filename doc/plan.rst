@@ -1232,8 +1232,39 @@ the pin in metal alone.
 Functional ECO
 --------------
 
-Release 1.4 carried its change to the reset terms as a patch that a
-functional ECO applied to the routed top of release 1.3's RTL. Release 2.0
-takes that patch into the RTL (design review, G10) and builds both levels
-from it, so the top has no functional ECO stage. Release 1.4's commit
-(``afb0900``) still builds its layout and holds that stage's description.
+Release 2.2 adds the golden copy's reset mark (interface note, Golden copy)
+as a functional ECO on release 2.1's final top. The RTL of the frozen design
+stays in ``rtl/``, so that make rebuilds release 2.1's database, and the
+change is the patch ``eco/held_mark.patch``, which ``make eco-rtl`` applies
+to a copy in ``build/eco/rtl``. The bench, the model, the RTL tests, the
+proofs and the top's sign-off read that copy.
+
+The patch was written so that the layout takes it with few cells:
+
+- One register is added, ``u_config.held_mark_reg``. A core reset sets it
+  and a held even word clears it.
+- An odd golden write while it is set is not issued to the station, and its
+  status is 0x07. The address and data registers load as for a refused
+  write, so their next state is unchanged.
+- The next state of the station's select and write enable
+  (``cfg_gold_csb0_reg``, ``cfg_gold_web0_reg``) becomes the old one OR'd
+  with the cut term, except while the second word of a pair is issued. The
+  next state of ``status_held[1]`` and ``status_held[2]`` becomes the old
+  one OR'd with the cut term, since 0x07 differs from 0x01 in those bits
+  alone. Each of these is an exact identity on the RTL, so the start's
+  logic stays and one OR gate goes in front of each D pin.
+
+The ECO stage (``flow/kempten_am/func_eco.tcl``, ``9_func_eco``) decodes the
+golden odd and even writes afresh from the configuration registers (command
+0x26, address bits 15 to 9 low, step 1, ``run`` clear) with 18 new cells
+and the register, takes the core reset from the nearest buffer of its
+active-high tree, and stitches the register into the scan chain of
+``status_held[2]``, in front of it. Every start cell keeps its master and
+place, and only new cells are legalized. Sign-off judges it with
+``signoff/kempten_am_eco.toml``: ``[frozen]`` against release 2.1's final
+database keeps ports, pins, pin order, outline and placement, with no cell
+removed, resized or moved, and ``equiv`` compares with the synthesis of the
+patched RTL.
+
+Release 1.4's functional ECO (``afb0900``) and its description stay at that
+commit.
