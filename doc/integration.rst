@@ -22,17 +22,19 @@ both, shift  50 ns     the scan clock, with ``scan_en`` high               south
 
 The ``clk`` pin is placed on the south edge near the centre line of the block.
 The insertion delay from the ``clk`` pin to any register or SRAM clock pin must
-be at most 6.0 ns, measured flat across both levels. The routed block
-reaches its registers 3.405 to 5.894 ns after the pin at ss_100C_1v60 and
-1.240 to 2.202 ns at ff_n40C_1v95, its SRAM clock pins 3.474 to 5.625 ns at
-ss, and the banks' registers 3.399 to 4.213 ns at ss (flat run
-project_checks_15 of release 1.4). The port budgets count from the mean clock
-arrival at the block's registers, 4.220 ns at ss and 1.557 ns at ff (the port
-reference of sign-off run top_signoff_19). The port registers stand within
-0.326 ns of that mean at ss. ``ring_clk`` reaches its port registers 2.025 ns
-after its pin on average at ss, each within 0.089 ns of that mean
-(top_signoff_19).
-The receivers and the serializer should be balanced to these figures.
+be at most 6.0 ns, measured flat across both levels. The routed block reaches
+its own registers 2.458 to 4.809 ns after the pin at ss_100C_1v60 and 0.905 to
+1.797 ns at ff_n40C_1v95, its SRAM clock pins 3.042 to 4.413 ns at ss and
+1.129 to 1.644 ns at ff, and the banks' registers 3.198 to 4.024 ns at ss and
+1.169 to 1.461 ns at ff (flat run project_checks_19).
+
+The port budgets of ``clk`` count from one register,
+``u_cand.count_group[73]_reg``, which the clock reaches 3.596 ns after the pin
+at ss and 1.331 ns at ff. Those of ``ring_clk`` count from
+``u_ring.line_tag[17]_reg``, 2.013 ns after its pin at ss and 0.775 ns at ff.
+The hand-off SDC names both. The port registers of the block lie within
+0.341 ns of their mean arrival at ss (top_signoff_24). The receivers and the
+serializer should be balanced to these figures.
 
 Both clocks must run while either reset is held.
 
@@ -40,7 +42,7 @@ Data ports and budgets
 ----------------------
 
 All budgets hold in the functional mode at the ss corner (1.60 V, 100 C). They
-count from the mean arrival of the clock at the block's port registers, not
+count from the clock's arrival at the reference registers given in Clocks, not
 from the clock pin, so the chip side must be timed against that arrival.
 
 =============== ======= ============ ================ ========================
@@ -66,7 +68,7 @@ Resets
 
 Both resets are active low and may be asserted at any time. Inside the block
 the core reset acts from the first rising edge of ``clk`` after ``rst_n``
-falls (release 1.4; release 1.3 acted from the pin itself), and the ring
+falls, and the ring
 reset from the pin; each is released through a two-stage synchronizer, two
 edges after the pin rises. A candidate launched at the core reset's first
 edge leaves whole.
@@ -131,57 +133,54 @@ feed point on the north or south edge.
 The static drop is held to 3% per rail from those feed points, 1.0% inside a
 bank and 2.0% at the top. The chip grid's own drop comes on top of that. The
 analysis assumes 6 mW for each map SRAM and 10 mW for each 32-bit SRAM.
-In release 1.4's release run the drop is 0.005% of the supply inside a bank
-and 0.29% at the top (bank_signoff_22, top_signoff_19).
+The drop is 0.006% of the supply inside a bank and 0.246% at the top
+(bank_signoff_27, top_signoff_24).
 
 Power
 -----
 
 The project's power check (``make power-ratio``) times the final netlists of
 both levels with their sign-off SPEF at tt_025C_1v80 and the switching
-activity of two bench runs on the RTL: idle (no hits, scrubber and ring
+activity of two bench runs on the patched RTL: idle (no hits, scrubber and ring
 running), the window from 426,520 to 481,398 ns of ``+test=idle``, and the
 sustained workload, the window from 429,577 to 467,376 ns of
-``+test=workload``. Standard-cell power in mW, SRAMs aside (project_checks_15
-of release 1.4's release run):
+``+test=workload``. Standard-cell power in mW, SRAMs aside (project_checks_19):
 
 ======== ======== ======= ========== ============= =======
 Level    Run      Clock   Sequential Combinational Total
 ======== ======== ======= ========== ============= =======
-top      idle     2.706   1.495      1.257         5.459
-top      workload 8.106   4.604      4.651         17.361
-u_bank0  idle     0.198   0.142      0.107         0.447
-u_bank0  workload 2.046   2.186      5.720         9.951
-u_bank1  idle     0.198   0.141      0.114         0.454
-u_bank1  workload 2.108   2.251      5.737         10.096
-u_bank2  idle     0.203   0.146      0.112         0.461
-u_bank2  workload 1.993   2.116      5.661         9.770
-u_bank3  idle     0.203   0.147      0.119         0.469
-u_bank3  workload 2.119   2.273      5.786         10.178
-all      idle     3.509   2.071      1.710         7.289
-all      workload 16.372  13.430     27.554        57.356
+top      idle     2.948   1.484      1.145         5.577
+top      workload 7.956   4.567      3.891         16.413
+u_bank0  idle     0.205   0.144      0.101         0.450
+u_bank0  workload 2.054   2.196      5.766         10.016
+u_bank1  idle     0.205   0.144      0.108         0.457
+u_bank1  workload 2.118   2.260      5.784         10.163
+u_bank2  idle     0.209   0.149      0.105         0.463
+u_bank2  workload 2.005   2.125      5.708         9.838
+u_bank3  idle     0.210   0.149      0.113         0.472
+u_bank3  workload 2.126   2.283      5.836         10.245
+all      idle     3.777   2.069      1.573         7.419
+all      workload 16.260  13.431     26.985        56.675
 ======== ======== ======= ========== ============= =======
 
-Idle power is 0.127 of the workload's (limit 0.15; 0.124 in release 1.3,
-0.233 in release 1.2, at 13.806 and 59.153 mW). Over both levels, the clock
-buffers with no gate above them (the top's pin buffer, bank star, root and
-free tree, the ring's tree and each bank's trunk above its gates) take
-1.859 mW in both runs, the gate cells 0.182 mW idle and 1.052 mW under the
-workload, and the buffers below the gates 1.468 and 13.461 mW. The top's idle
-clock power rose from 2.395 mW in release 1.3 to 2.706 mW with the new
-floorplan's tree and the last round's relay. In the idle window the configuration gate stands open in
-16.9% of the cycles, the scrubber's gates in 12.5 to 50%, the golden copy's
-in 25%, and the gates of the hit path and the candidate table in none. The
-chip's supply budget should take the workload figure plus the SRAMs (6 mW
-for each map SRAM and 10 mW for each 32-bit SRAM in the IR analysis).
+Idle power is 0.131 of the workload's (limit 0.15). Over both levels, the
+clock buffers with no gate above them (the top's pin buffer, bank star, root
+and free tree, the ring's tree and each bank's trunk above its gates) take
+2.003 mW in both runs, the gate cells 0.186 mW idle and 1.066 mW under the
+workload, and the buffers below the gates 1.590 and 13.192 mW. In the idle
+window the configuration gate stands open in 16.9% of the cycles, the
+scrubber's gates in 12.5 to 50%, the golden copy's in 25%, and the gates of
+the hit path and the candidate table in none. The chip's supply budget should
+take the workload figure plus the SRAMs (6 mW for each map SRAM and 10 mW for
+each 32-bit SRAM in the IR analysis).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff/am_bank/``
 and ``build/handoff/kempten_am/``. They come from the final database of each
-level, which is the bank's final stage and the top's metal-only stage
-(``8_metal_eco``, release 2.1's change on release 2.0's final database). The
+level, which is the bank's final stage and the top's functional ECO stage
+(``9_func_eco``, the reset mark on release 2.1's final database). The
 small views (LEF, Liberty and SDC of both levels) are also committed under
 ``views/`` by ``make commit-views``, and the top's sign-off checks that every
 rebuild gives the same (``rebuilt``). The top is
@@ -192,7 +191,7 @@ View           Target  File in ``build/handoff/L/`` Read back with
 ============== ======= ============================ ==========================================
 GDS            handoff ``am_bank.gds``,             not read back by ``make handoff``. They
                        ``kempten_am.gds``           are copies of ``6_final.gds`` and
-                                                    ``8_metal_eco.gds``, the files that
+                                                    ``9_func_eco.gds``, the files that
                                                     sign-off reads for DRC and LVS.
 LEF            handoff ``L.lef``                    OpenROAD, with the kit's LEF. The macro
                                                     must have a pin for every port of the
@@ -244,15 +243,11 @@ SDC in OpenSTA at ss_100C_1v60, and the worst setup and hold slack must lie
 within the record's tolerance (2% of the period, 0.249 ns) of the level's own
 sign-off run at the same corner and mode (``build/signoff/L/report.json``,
 which ``make signoff-bank`` and ``make signoff-top`` write). It was seen to
-fail on a sign-off report whose setup slack differed by 4.956 ns. Comparing
-with the flow's own final reports, as before, missed on the bank by 0.065 ns,
-because those reports read the SDC before extraction and so count the port
-budgets from another register.
+fail on a sign-off report whose setup slack differed by 4.956 ns. The flow's
+own final reports would not serve as the reference, because they read the SDC
+before extraction and so count the port budgets from another register.
 
-In release 1.4's release run (handoff_07) both levels' views were built and
-read back. The timing read-back gave setup +0.104 ns and hold +0.394 ns at ss
-for the bank, and +0.074 ns and +0.459 ns for the top, each equal to its
-sign-off run.
-
-The SRAM Liberty views are typical only and are derated by 10%. Timing figures
-that depend on them, the Liberty view of the top included, are estimates.
+In run handoff_11 (``7a3fe2c``) both levels' views were built and read back.
+The timing read-back gave setup +0.070 ns and hold +0.337 ns at ss for the
+bank, and +0.052 ns and +0.349 ns for the top, each equal to its sign-off
+run.

@@ -1256,10 +1256,13 @@ The patch was written so that the layout takes it with few cells:
 
 The ECO stage (``flow/kempten_am/func_eco.tcl``, ``9_func_eco``) decodes the
 golden odd and even writes afresh from the configuration registers (command
-0x26, address bits 15 to 9 low, step 1, ``run`` clear) with 18 new cells
-and the register, takes the core reset from the nearest buffer of its
+0x26, address bits 15 to 9 low, step 1, ``run`` clear) with 16 new gates
+beside the register, takes the core reset from the nearest buffer of its
 active-high tree, and stitches the register into the scan chain of
-``status_held[2]``, in front of it. Every start cell keeps its master and
+``status_held[2]``, in front of it (chain 17, 567 flops). The station's two
+gates stand beside the station, some 250 um north of the status registers,
+and drive at size 2, since at size 1 their nets reached 0.80 and 1.12 ns of
+slew against the 0.75 ns limit. Every start cell keeps its master and
 place, and only new cells are legalized. Sign-off judges it with
 ``signoff/kempten_am_eco.toml``: ``[frozen]`` against release 2.1's final
 database keeps ports, pins, pin order, outline and placement, with no cell

@@ -1,17 +1,16 @@
 Releases of kempten-am
 ======================
 
-Release 2.1 (release run 12, ``runs/release_run_12.rst``) is the released
-design. Release 2.0 (commit ``1c5dfc7``, release run 11,
-``runs/release_run_11.rst``) stays buildable as it is, and release 2.1's
-top is built from release 2.0's final database. Release 1.4 (commit
-``afb0900``, ``runs/release_run_10.rst``) and release 1.3 (``e135c1e``) stay
-buildable as they are. A release is the RTL, the constraints, the flow that builds both levels from the RTL, the
-sign-off configurations, the project's own checks and the documents. Views
-and layouts are built, not committed; ``make signoff`` builds them from a
-clean checkout, and ``make handoff`` writes the views that chip integration
-takes. The small hand-off views of release 2.1's build are committed under
-``views/``.
+Release 2.2 is the design that the current commit holds. It is release 2.1
+(commit ``f0fd5c6``, release run 12, ``runs/release_run_12.rst``) with a
+functional ECO on the top, and release 2.1 stays buildable at its commit.
+Release 2.0 (``1c5dfc7``), 1.4 (``afb0900``) and 1.3 (``e135c1e``) stay
+buildable as they are. A release is the RTL, the constraints, the flow that
+builds both levels from the RTL, the sign-off configurations, the project's
+own checks and the documents. Views and layouts are built, not committed;
+``make signoff`` builds them from a clean checkout, and ``make handoff``
+writes the views that chip integration takes. The small hand-off views of
+release 2.2's build are committed under ``views/``.
 
 Contents
 --------
@@ -19,16 +18,20 @@ Contents
 ============================== ===============================================
 Item                           Where
 ============================== ===============================================
-RTL, ``ROADS`` = 64            ``rtl/``, release 1.3's with release 1.4's
-                               reset change taken in (``8521e8a``)
-Testbench and model            ``tb/``, ``model/``, unchanged since ``71bd85d``
+RTL, ``ROADS`` = 64            ``rtl/`` (release 2.1's) with the patch
+                               ``eco/held_mark.patch``, applied by
+                               ``make eco-rtl``
+Testbench and model            ``tb/``, ``model/``, with the reset mark
 Constraints, both modes        ``constraints/``
 Flow, both levels              ``flow/``, ``Makefile``; spare cells in
                                ``flow/common/spares.tcl``, the routing grid in
                                ``flow/common/gcell_grid.tcl``, the metal-only
-                               change in ``flow/kempten_am/metal_eco.tcl``
-Sign-off configuration         ``signoff/``: ``kempten_am_metal.toml`` for
-                               release 2.1's top, ``kempten_am.toml`` for
+                               change in ``flow/kempten_am/metal_eco.tcl``,
+                               the functional ECO in
+                               ``flow/kempten_am/func_eco.tcl``
+Sign-off configuration         ``signoff/``: ``kempten_am_eco.toml`` for
+                               release 2.2's top, ``kempten_am_metal.toml``
+                               for release 2.1's, ``kempten_am.toml`` for
                                release 2.0's, ``am_bank.toml``; the locked
                                limits are copied unchanged
 Own checks and their self-test ``scripts/``, ``make check-selftest``,
@@ -43,6 +46,37 @@ Hand-off views                 ``views/`` (LEF, Liberty, SDC), ``make handoff``
 Specification                  Interface of kempten_am, kempten-am plan, bus
                                plan, integration notes, design review
 ============================== ===============================================
+
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with the golden copy's reset mark as a
+functional ECO on the top (design review, V1).
+
+- A core reset between the two frames of a golden pair, or early in the odd
+  word's frame, dropped the held even word on release 2.1, and the odd word
+  was stored alone with 0x01. The reset mark (interface note, Golden copy)
+  makes such an odd write store nothing and end with 0x07, so the road keeps
+  both old words and the host writes the pair again.
+- The change is ``eco/held_mark.patch`` on release 2.1's RTL, and
+  ``9_func_eco`` adds it to release 2.1's final top with one register and
+  16 gates (the plan, Functional ECO; ``runs/top_func_eco_03.rst``).
+  ``signoff/kempten_am_eco.toml`` keeps ports, pins, pin order, outline and
+  placement against release 2.1's final database.
+- The bench's ``reset_transfer`` ends with the sweep ``reset_pair``, which
+  fails on release 2.1's RTL; the bench's model keeps a held word across an
+  odd write of another road, as the RTL does (V2 to V4).
+- The interface and integration notes give thirteen rules that release 2.1
+  left out or stated wrongly, and the integration notes give release 2.2's
+  clock, supply and power figures.
+
+The bank and release 2.1's top through ``8_metal_eco`` were rebuilt from an
+empty folder at ``f0fd5c6``. On that build, at ``c2d2406`` with the views
+renewed (``7a3fe2c``), both levels gave SIGNOFF PASS (``am_bank`` 29 groups,
+bank_signoff_27; ``kempten_am`` 34, top_signoff_24), and every project
+check passed but ``clock-checks``, on the plan's port register skew alone
+(0.469 ns at ss, ``signoff/pending``), and ``make handoff`` read both
+levels back (``runs/top_func_eco_03.rst``).
 
 Release 2.1
 -----------

@@ -183,3 +183,12 @@ release_run_12_ij,kempten_am,release,0.076,,0.037,0,0,,ce723c5
 bank_signoff_26,am_bank,signoff,0.070,0.000,0.037,,0,170491,9125046
 top_signoff_23,kempten_am,signoff,0.076,0.000,0.077,,0,161858,9125046
 release_run_12_k,kempten_am,release,0.076,,0.037,0,0,,9125046
+top_func_eco_03,kempten_am,func_eco,,,,,,,9411cb3-dirty
+top_func_eco_04,kempten_am,func_eco,,,,,,,9411cb3-dirty
+top_func_eco_05,kempten_am,func_eco,0.051,,0.078,,0,,9411cb3-dirty
+top_func_eco_06,kempten_am,func_eco,0.050,,0.078,,0,,9411cb3-dirty
+top_func_eco_07,kempten_am,func_eco,0.052,,0.078,,0,,c2d2406
+bank_signoff_27,am_bank,signoff,0.070,0.000,0.037,,0,170491,c2d2406
+top_signoff_24,kempten_am,signoff,0.052,0.000,0.078,,0,162007,7a3fe2c
+project_checks_19,kempten_am,checks,0.052,,0.037,,,,7a3fe2c
+handoff_11,kempten_am,handoff,0.052,,,,,,7a3fe2c

@@ -80,10 +80,11 @@ floorplan-figures:
 	    BANK_ROUTED_ODB=$(FLOORPLAN_BANK_ROUTED_ODB) $(OPENROAD) scripts/floorplan_figures.tcl
 
 # RTL BENCH RUNS
-# The bench's idle and workload runs give the latency table and the windows for power.
+# The bench's idle and workload runs on the patched RTL give the latency table and the windows
+# for power.
 BENCH_FILES := $(wildcard tb/kempten_am_model_pkg.sv tb/kempten_am_bench_pkg.sv) $(shell jq -r '.bench.files[]' design.json)
 SRAM_MODELS := $(foreach name,$(SRAM_NAMES),$(SRAM_VIEWS)/verilog/$(name).v)
-BENCH_SOURCES := $(wildcard rtl/*.sv) $(SRAM_MODELS) scripts/clock_gate_models.v $(BENCH_FILES)
+BENCH_SOURCES := $(ECO_RTL_FILES) $(SRAM_MODELS) scripts/clock_gate_models.v $(BENCH_FILES)
 
 $(CHECKS)/bench/obj/Vkempten_am_tb: $(BENCH_SOURCES)
 	@mkdir -p $(@D)

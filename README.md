@@ -8,66 +8,69 @@ most two candidates per bunch crossing. A SEC-DED golden copy in a 512x32 SRAM
 scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 8-bit ring at 40 MHz loads the tables and registers.
 
-![routed top of release 2.1 (build I of release run 12, metal 2 to 5)](runs/kempten_am_metal_eco_01.png)
+![routed top of release 2.2 (9_func_eco at c2d2406, metal 2 to 5)](runs/kempten_am_func_eco_04.png)
 
 ## Status
 
-Release 2.1 is the released design (doc/release.rst, Release 2.1). It is
-release 2.0 with one metal-only change on the top: the clock buffer of a
-spare group now stands in front of the tap that drives the golden copy's
-port-0 clock pin, because the new SRAM read window check (the plan, SRAM
-read window) found that pin 0.044 ns too early at ss on release 2.0. No cell
-was added, removed, resized or moved; the wires of 164 nets changed
-(runs/top_metal_eco_01.rst, and the shapes that changed in
-runs/kempten_am_metal_change_01.png). Release 2.1 also brings tests of the
-cases that release 2.0 left untested: bad-parity bank returns, mutant 100,
-the pass gate's reset term, and the proofs.
+Release 2.2 is the design that this commit holds (doc/release.rst, Release
+2.2). It is release 2.1 with one functional ECO on the top: the golden
+copy's reset mark. On release 2.1 a core reset between the two frames of a
+golden pair, or early in the odd word's frame, dropped the held even word,
+and the odd word was then stored alone with status 0x01, which tore the
+road. Now a core reset sets the mark, a held even word clears it, and an odd
+golden write while it is set stores nothing and ends with 0x07 (interface
+note, Golden copy). Since the layout is released, `rtl/` stays release
+2.1's and the change is the patch `eco/held_mark.patch`, which `make
+eco-rtl` applies to a copy in `build/eco/rtl`. The top's sign-off, the
+bank's bench, the model, the RTL tests and the proofs read that copy.
 
-Release run 12 (runs/release_run_12.rst) built it twice from empty folders
-at `ce723c5`, build I with `make signoff` and build J with
-`make bank-final top-eco top-metal-eco handoff-views`, side by side at 8
-threads. The two gave the same 144 files byte for byte, and every database,
-DEF, netlist, SPEF and GDS of both levels up to release 2.0's final top
-equals release run 11's.
+The ECO stage `9_func_eco` (`flow/kempten_am/func_eco.tcl`) adds the
+register and 16 gates to release 2.1's final top and routes the 45 nets
+that they touch. No start cell was removed, resized or moved; sign-off's
+`frozen` counts 17 cells added and 197 nets rerouted
+(runs/top_func_eco_03.rst, and the shapes that changed in
+runs/kempten_am_func_change_01.png).
 
-- `am_bank`: SIGNOFF PASS, 29 groups, in `make signoff` (setup +0.070 ns,
-  hold +0.037 ns, port skew 0.257 ns), on a bank identical to release 2.0's.
-- `kempten_am` (`signoff/kempten_am_metal.toml`, `[frozen]` against
-  release 2.0's final database with `base_layers`, pins, pin order and
-  outline kept): in `make signoff` every group passed but `rebuilt`, since
-  `views/` still held release 2.0's top views; they were renewed from build
-  I (`2b0dd04`). Setup +0.076 ns, hold +0.077 ns, clock pin slew 147 ps at
-  tt, port skew 0.342 ns, `frozen` with no cell changed, `equiv` and `rtl`
-  against `rtl/`, `gatesim` 24 of 24, `mutants` 100% and 90%, `drc`, `lvs`,
-  `faults` 2 of 2, `record` within release 2.0's figures.
-- Project checks of build I: flat setup +0.076 ns and hold +0.337 ns at ss,
-  +0.037 ns at ff; clock insertion 4.809 ns at ss; SRAM read window +0.248
-  ns at ss and +0.630 ns at ff; idle over workload 0.131; bank budgets
-  +0.223 ns; scan shift, gate-enable check, spare check (one spare used)
-  and the bad-parity test on the final netlists pass; latency 10 cycles,
-  spread 0. `clock-checks` fails on the plan's port register skew alone
-  (0.469 ns at ss), the one row in `signoff/pending`.
+The figures below come from one build at `c2d2406` (views renewed at
+`7a3fe2c`): release 2.1's bank and top through `8_metal_eco` were rebuilt
+from an empty folder at release 2.1's commit `f0fd5c6`, and the ECO stage,
+the views and every check ran on that build.
 
-With the views renewed, `signoff run --release` on build I at `2b0dd04`
-gave SIGNOFF PASS on both levels (`am_bank` 29 groups, `kempten_am` 34, no
-figure outside release 2.0's record), and `make handoff` read both levels'
-views back equal to their sign-off runs. The top's record was not written
-again, since `record` passed 22 of 22 items. The commits after `ce723c5`
-change `views/`, tests beside the bench and documents only. Build K, a
-third clone with an empty build folder at `9125046`, then ran `make signoff`
-at 8 threads: SIGNOFF PASS on both levels (`am_bank` 29 groups,
-`kempten_am` 34), every project check as in build I, and the same 144 files
-as build I byte for byte.
+- `am_bank`: SIGNOFF PASS, 29 groups (bank_signoff_27): setup +0.070 ns,
+  hold +0.037 ns, port skew 0.257 ns, as in release 2.1. Its bench runs
+  inside the patched top.
+- `kempten_am` (`signoff/kempten_am_eco.toml`, `[frozen]` against release
+  2.1's final database with ports, pins, pin order, outline and placement
+  kept): SIGNOFF PASS, 34 groups (top_signoff_24): setup +0.052 ns, hold
+  +0.078 ns, clock pin slew 147 ps at tt, port skew 0.341 ns, `equiv`
+  against the patched RTL's synthesis and `rtl` against the patched RTL,
+  `bench` 16 of 16, `gatesim` 24 of 24, `mutants` 100% and 90%, `drc`,
+  `lvs`, `faults` 2 of 2, `record` 22 of 22.
+- Project checks (project_checks_19): flat setup +0.052 ns and hold +0.337
+  ns at ss, +0.037 ns at ff; clock insertion 4.809 ns at ss; SRAM read
+  window +0.248 ns at ss and +0.629 ns at ff; idle over workload 0.131 (7.42 / 56.68 mW at tt);
+  bank budgets +0.226 ns; scan shift on every chain (chain 17 now 567
+  flops), gate-enable check, spare check (one spare used) and the
+  bad-parity test on the final netlists pass; latency 10 cycles, spread 0.
+  `clock-checks` fails on the plan's port register skew alone (0.469 ns at
+  ss), the one row in `signoff/pending`.
+- Setup at ss fell from +0.076 to +0.052 ns on the candidate group gate's
+  enable path, whose wires the ECO left as they were (runs/top_func_eco_03.rst).
 
-Closed in release 2.1: the SRAM read window (design review, G3), the
-bad-parity returns (G4), a trial of a metal-only change on the spares (P6),
-mutant 100 and the pass gate's reset term (U1, U2), and the proofs (U3).
-Open: the plan's port register skew (`signoff/pending`), and the weaknesses
-listed below.
+No build has yet run the whole of release 2.2 from an empty folder in one
+`make signoff`: the figures above come from the build just described, whose
+base was built from empty at release 2.1's commit.
 
-Release 2.0 (commit `1c5dfc7`, runs/release_run_11.rst) stays buildable as
-it is; release 2.1's top starts from its final database. Release 1.4
-(`afb0900`), 1.3 (`e135c1e`) and 1.2 (`cde4e50`) stay buildable as well.
+Closed in release 2.2: the torn golden pair (design review, V1) and the
+bench's faults around it (V2 to V4). Open: the plan's port register skew
+(`signoff/pending`), and the weaknesses listed below.
+
+Release 2.1 (commit `f0fd5c6`, runs/release_run_12.rst) stays buildable as
+it is: release 2.2's top starts from its final database, and `make
+signoff-metal` signs it off against `rtl/`. Its `bench` now fails at this
+commit, since the bench holds the reset mark. Release 2.0 (`1c5dfc7`), 1.4
+(`afb0900`), 1.3 (`e135c1e`) and 1.2 (`cde4e50`) stay buildable at their
+commits.
 
 RTL freeze: the RTL was frozen at commit `c796797` with `ROADS` = 64. It was
 changed since for the idle-power and insertion-delay records: in commit
@@ -75,37 +78,37 @@ changed since for the idle-power and insertion-delay records: in commit
 for release 1.3 in `dec21da` (the top's group gates) and `5aefac3` (the
 banks' first flag, the configuration gate's acknowledge term), and for
 release 2.0 in `8521e8a`, which takes in release 1.4's reset patch (design
-review, G10). The outline derivation is in the plan (kempten-am plan,
-Sizing), and both dies are under their outline goals (bank 307,315 um2 of
-309,000, top 5.501 mm2 of 5.53).
+review, G10). Release 2.2's change is the ECO patch above. The outline
+derivation is in the plan (kempten-am plan, Sizing), and both dies are under
+their outline goals (bank 307,315 um2 of 309,000, top 5.501 mm2 of 5.53).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.070 ns, hold +0.037 ns | bank_signoff_25 |
-| Core clock, top | same | setup +0.076 ns, hold +0.077 ns | top_signoff_22 |
-| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.076 ns, hold +0.337 ns (ss), +0.037 ns (ff) | project_checks_18 |
-| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.257 ns | bank_signoff_25 |
-| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.342 ns | top_signoff_22 |
-| Clock pin slew, top (sign-off) | 150 ps at tt | 147 ps | top_signoff_22 |
-| SRAM read window (plan) | clock pin within its window | +0.248 ns (ss), +0.630 ns (ff) | project_checks_18 |
-| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_25 |
-| Latency, last hit to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0 | project_checks_18, top_signoff_22 |
-| Clock insertion delay, flat | at most 6.0 ns (plan: 5.7 ns) | 4.809 ns | project_checks_18 |
-| Port register skew, top to bank | 0.2 ns (plan) | 0.469 ns (ss), 0.137 ns (ff) | project_checks_18 |
-| Port register skew, bank to bank | 0.2 ns (plan) | 0.207 ns (ss), 0.088 ns (ff) | project_checks_18 |
-| Bank port budgets, four contexts | >= 0 | +0.223 ns (u_bank1) | project_checks_18 |
-| Idle to full standard-cell power | at most 15% | 13.1% (7.42 / 56.67 mW, tt) | project_checks_18 |
-| Static IR drop | 1.0% bank, 2.0% top | 0.006% bank, 0.246% top (fed at the met5 strap ends) | bank_signoff_25, top_signoff_22 |
-| Flat utilization, placed | 45% | 45.7% | project_checks_18 |
-| Bank utilization, placed | 50% | 51.0%, spares apart (58.5% routed) | project_checks_18 |
-| Spare cells, bank and top | 1 to 2.5% of cells; every register within 150 um (bank), 400 um (top) | 16 groups, 1.54%, 128.6 um; 23 groups, 2.00%, 296.4 um, one spare used | project_checks_18 |
-| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_18 |
-| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_18 |
-| Mutants caught, all and control | 85% and 70% | bank 96.7% and 75.0%, top 100% and 90% | bank_signoff_25, top_signoff_22 |
-| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_25, top_signoff_22 |
+| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.070 ns, hold +0.037 ns | bank_signoff_27 |
+| Core clock, top | same | setup +0.052 ns, hold +0.078 ns | top_signoff_24 |
+| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.052 ns, hold +0.337 ns (ss), +0.037 ns (ff) | project_checks_19 |
+| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.257 ns | bank_signoff_27 |
+| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.341 ns | top_signoff_24 |
+| Clock pin slew, top (sign-off) | 150 ps at tt | 147 ps | top_signoff_24 |
+| SRAM read window (plan) | clock pin within its window | +0.248 ns (ss), +0.629 ns (ff) | project_checks_19 |
+| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_27 |
+| Latency, second cycle of a crossing to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0 | project_checks_19, top_signoff_24 |
+| Clock insertion delay, flat | at most 6.0 ns (plan: 5.7 ns) | 4.809 ns | project_checks_19 |
+| Port register skew, top to bank | 0.2 ns (plan) | 0.469 ns (ss), 0.137 ns (ff) | project_checks_19 |
+| Port register skew, bank to bank | 0.2 ns (plan) | 0.207 ns (ss), 0.088 ns (ff) | project_checks_19 |
+| Bank port budgets, four contexts | >= 0 | +0.226 ns (u_bank1) | project_checks_19 |
+| Idle to full standard-cell power | at most 15% | 13.1% (7.42 / 56.68 mW, tt) | project_checks_19 |
+| Static IR drop | 1.0% bank, 2.0% top | 0.006% bank, 0.246% top (fed at the met5 strap ends) | bank_signoff_27, top_signoff_24 |
+| Flat utilization, placed | 45% | 45.7% | project_checks_19 |
+| Bank utilization, placed | 50% | 51.0%, spares apart (58.5% routed) | project_checks_19 |
+| Spare cells, bank and top | 1 to 2.5% of cells; every register within 150 um (bank), 400 um (top) | 16 groups, 1.54%, 128.6 um; 23 groups, 2.00%, 296.4 um, one spare used | project_checks_19 |
+| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_19 |
+| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_19 |
+| Mutants caught, all and control | 85% and 70% | bank 96.7% and 75.0%, top 100% and 90% | bank_signoff_27, top_signoff_24 |
+| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_27, top_signoff_24 |
 
-Every figure of the table comes from `make signoff` at `ce723c5` on build I
-of release run 12 (runs/release_run_12.rst).
+Every figure of the table comes from the build at `c2d2406` described above
+(runs/top_func_eco_03.rst).
 
 The SRAM timing views are typical only and carry a 10% derate, so every figure
 on a path through an SRAM is an estimate. The run table is `runs/runs.csv`, and
@@ -141,10 +144,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's tests, the four-state check, the bank flow through global
-placement with its constraint, supply and floorplan checks, the top's sign-off
-groups `lock`, `design`, `bench`, `mutants` and `coverage`, the bank's `lock`
-and `design`, the early sign-off run of each level and the self-tests of the
+It runs the model's tests, the four-state check on the patched RTL, the bank
+flow through global placement with its constraint, supply and floorplan
+checks, the top's sign-off groups `lock`, `design`, `bench`, `mutants` and
+`coverage` on the patched RTL, the bank's `lock` and `design`, the early
+sign-off run of each level and the self-tests of the
 project's own checks, the clock-gate enable check, the spare-cell check and
 the SRAM read window among them, the bad-parity test at RTL, the mutant tests
 and the proofs' self-test.
@@ -156,14 +160,17 @@ Other targets:
     make top-gds          # kempten_am to GDS
     make top-eco          # the top's final layout, after its ECO rounds
     make top-metal-eco    # release 2.1's metal-only change on release 2.0's final top
+    make eco-rtl          # the patched RTL in build/eco/rtl, from rtl/ and eco/*.patch
+    make top-func-eco     # release 2.2's functional ECO on release 2.1's final top
     make spare-check      # every spare group's kinds and place, on both final databases
     make sram-window      # every SRAM clock pin against the registers that take its dout
     make parity           # bad-parity bank returns at RTL; parity-netlist on the final netlists
     make mutant-tests     # directed tests of mutants that the sign-off draw leaves
-    make proofs           # every proof in tests/proofs (about 42 minutes)
+    make proofs           # every proof in tests/proofs, on the patched RTL (about 42 minutes)
     make gate-enable-check  # every clock-gate enable from registers of its clock, on the final netlists
     make handoff-views    # LEF, Liberty and SDC of both levels; make commit-views copies them to views/
     make signoff          # both levels from a clean checkout, sign-off and own checks
+    make signoff-metal    # release 2.1's final top against rtl/, the start of the functional ECO
     make signoff-base     # release 2.0's final top, the start of the metal-only change
     make handoff          # LEF, Liberty, netlists, SPEF, SDC and GDS of both levels, read back
     make check-selftest   # each own check on a bad input
@@ -178,7 +185,7 @@ redoes itself when the content of its inputs changes.
 
 - Identical builds are shown on one machine at 8 threads only, since
   results depend on the thread count.
-- The plan's port register skew is open: 0.470 ns at ss between
+- The plan's port register skew is open: 0.469 ns at ss between
   `hit_bus[9]_reg` and the port registers of u_bank0 and u_bank2, against
   0.2 ns. The trace on release 2.0 (runs/top_port_skew_trace_02.rst) shows
   the flat figure right: the ECO's last round made the balance's clkbuf_1
@@ -188,6 +195,32 @@ redoes itself when the content of its inputs changes.
   which still reads 0.028 ns low, because the bank's latency table is timed
   with a 0.245 ns clock edge where the top delivers 0.31 ns. A new edge
   would move the top's layout, so it waits for the next layout change.
+- `rtl/` is release 2.1's RTL and the design is `rtl/` with
+  `eco/held_mark.patch`. The release 2.1 configurations
+  (`kempten_am_metal.toml`, `kempten_am.toml`) judge `rtl/` with the
+  current bench, whose `reset_transfer` fails there by design, so their
+  `bench`, `gatesim` and `mutants` groups only pass at release 2.1's commit.
+- After a core reset, an odd golden word written alone is refused with
+  0x07 until some even word has been held; a host that writes odd words
+  alone must write an even word first. This is the mend's chosen outcome,
+  stated in the interface note.
+- The bench's `reset_pair` never reached the 0x03 outcome of a frame sent
+  while `rst_n` is low between the frames (24 seeds); the sweep reaches it.
+  Not covered: an odd write answered 0x05 while the mark is set, and an even
+  frame whose status returns after `rst_n` has fallen, where the model's
+  mark would be wrong. The older sweep in `reset_transfer` never puts the
+  reset in the odd frame's first ring cycle, which is why it passed on the
+  torn road; it is left as it is. The bench sends every frame 16 ring
+  cycles after the last, a read after a write too, where the interface note
+  asks for 18.
+- The ECO took 0.024 ns of setup at ss from the candidate group gate's
+  enable path (+0.076 to +0.052 ns). The path's wires are unchanged, and
+  the cause was read as coupling to rerouted neighbours, not traced.
+- `make proofs` ran on the patched RTL in a loaded machine, and
+  `bank_row_mutants` stopped at its 3,600 s time-out there (a fail); every
+  other proof passed. Its RTL is release 2.1's bank, on which it passed in
+  24 minutes; a second run of it alone, with a 5,400 s time-out, had not
+  ended when this was written.
 - The metal-only change of release 2.1 keeps every cell, but the detailed
   router moved the wires of 161 nets besides the three it changed, along the
   trunk's new path, and their new pin contacts changed li1 in 87 places
