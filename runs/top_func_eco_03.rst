@@ -119,6 +119,18 @@ On the same build, with the views renewed from it (``7a3fe2c``):
   plan's port register skew alone (0.469 ns at ss), as in release 2.1.
 - ``make handoff`` (handoff_11): both levels read back equal to their
   sign-off runs.
+- ``make proofs`` on the patched RTL, at 2 threads beside the layout runs:
+  every task passed but ``bank_row_mutants``, which stopped at the 3,600 s
+  time-out. Run alone again with ``PROOF_TIMEOUT=5400``, both its tasks
+  passed (2,758 s for the file):
+
+  ::
+
+      PROOF FAIL bank_row_mutants: stopped after the 3600 s time-out
+      PROOF PASS config_gate_mutants:events_in_stuck (64 s for the file)
+      PROOF PASS config_gate_mutants:group_enable_stuck (64 s for the file)
+      PROOF PASS bank_row_mutants:write_valid_reset (2758 s for the file)
+      PROOF PASS bank_row_mutants:write_valid_inverted (2758 s for the file)
 
 The changed shapes between ``8_metal_eco.gds`` and ``9_func_eco.gds`` in
 the window from 2,150 to 2,500 um by 650 to 1,100 um are drawn in

@@ -218,9 +218,10 @@ redoes itself when the content of its inputs changes.
   the cause was read as coupling to rerouted neighbours, not traced.
 - `make proofs` ran on the patched RTL in a loaded machine, and
   `bank_row_mutants` stopped at its 3,600 s time-out there (a fail); every
-  other proof passed. Its RTL is release 2.1's bank, on which it passed in
-  24 minutes; a second run of it alone, with a 5,400 s time-out, had not
-  ended when this was written.
+  other proof passed. Run again alone with `PROOF_TIMEOUT=5400`, beside the
+  sign-off runs, both of its tasks passed in 2,758 s, against 24 minutes on
+  an idle machine in release 2.1. The time-out leaves little room on a
+  loaded machine.
 - The metal-only change of release 2.1 keeps every cell, but the detailed
   router moved the wires of 161 nets besides the three it changed, along the
   trunk's new path, and their new pin contacts changed li1 in 87 places
