@@ -76,7 +76,11 @@ renewed (``7a3fe2c``), both levels gave SIGNOFF PASS (``am_bank`` 29 groups,
 bank_signoff_27; ``kempten_am`` 34, top_signoff_24), and every project
 check passed but ``clock-checks``, on the plan's port register skew alone
 (0.469 ns at ss, ``signoff/pending``), and ``make handoff`` read both
-levels back (``runs/top_func_eco_03.rst``).
+levels back (``runs/top_func_eco_03.rst``). A second build, ``make
+signoff`` in a fresh clone with an empty folder at ``79f9403``, gave the same
+databases, netlists and layouts through ``9_func_eco`` and the views
+committed at ``7a3fe2c``; there the top failed ``rebuilt`` alone, on the
+views that commit still held.
 
 Release 2.1
 -----------

@@ -192,3 +192,4 @@ bank_signoff_27,am_bank,signoff,0.070,0.000,0.037,,0,170491,c2d2406
 top_signoff_24,kempten_am,signoff,0.052,0.000,0.078,,0,162007,7a3fe2c
 project_checks_19,kempten_am,checks,0.052,,0.037,,,,7a3fe2c
 handoff_11,kempten_am,handoff,0.052,,,,,,7a3fe2c
+release_run_13,kempten_am,release,0.052,,0.037,0,0,,79f9403

@@ -135,3 +135,28 @@ On the same build, with the views renewed from it (``7a3fe2c``):
 The changed shapes between ``8_metal_eco.gds`` and ``9_func_eco.gds`` in
 the window from 2,150 to 2,500 um by 650 to 1,100 um are drawn in
 ``runs/kempten_am_func_change_01.png`` (``scripts/change_picture.py``).
+
+Build from an empty folder
+--------------------------
+
+Build C (release_run_13): a fresh clone at ``79f9403`` with an empty build
+folder ran ``make signoff THREADS=8 SIDE_THREADS=4`` from 17:48 to 20:07,
+beside the runs above.
+
+::
+
+    ok    bank-final            ok    top-func-eco          FAIL  signoff-top
+    ok    top-eco               ok    handoff-views         FAIL  clock-checks
+    ok    signoff-bank          ok    top-metal-eco         (every other step ok)
+
+- Every database, DEF and netlist of both levels through ``9_func_eco``
+  equals the build above byte for byte, the GDS by content and the SPEF but
+  for its date line.
+- ``signoff-top`` failed ``rebuilt`` alone (32 groups passed, ``lock`` not
+  applicable), since ``79f9403`` held release 2.1's views. Its 12 hand-off
+  views equal those committed at ``7a3fe2c``.
+- ``clock-checks`` fails on the plan's port register skew (0.469 ns).
+  Flat setup +0.052 ns and hold +0.337 ns at ss, +0.037 ns at ff, SRAM
+  window +0.248 and +0.629 ns, bank budgets +0.226 ns, idle ratio 0.131,
+  latency 10 cycles: as above. At ``79f9403`` the power check's bench still
+  read ``rtl/``.

@@ -57,9 +57,17 @@ the views and every check ran on that build.
 - Setup at ss fell from +0.076 to +0.052 ns on the candidate group gate's
   enable path, whose wires the ECO left as they were (runs/top_func_eco_03.rst).
 
-No build has yet run the whole of release 2.2 from an empty folder in one
-`make signoff`: the figures above come from the build just described, whose
-base was built from empty at release 2.1's commit.
+Build C, a fresh clone at `79f9403` with an empty build folder, then ran
+`make signoff` at 8 threads (release_run_13, runs/top_func_eco_03.rst). Its
+databases, DEF, netlists and GDS of both levels (GDS by content, SPEF but
+for the date line) equal the build above at every stage through
+`9_func_eco`, and its 12 hand-off views equal those committed at
+`7a3fe2c`. In that run the bank gave SIGNOFF PASS (28 groups, `lock` not
+applicable in a clone without the lock folder), the top failed `rebuilt`
+alone, since `79f9403` still held release 2.1's views, and every project
+check passed but `clock-checks`, with the same figures as above. No run
+from an empty folder was made at `7a3fe2c` or later; the commits after
+`79f9403` change `views/`, the power check's bench sources and documents.
 
 Closed in release 2.2: the torn golden pair (design review, V1) and the
 bench's faults around it (V2 to V4). Open: the plan's port register skew
