@@ -240,8 +240,8 @@ redoes itself when the content of its inputs changes.
 - The SRAM read window rests on the kit's model (dout unknown 1 ns after the
   rising edge, a figure its own comment calls arbitrary) and on typical SRAM
   views with a 10% derate, so its margins are estimates. The worst at ss on
-  release 2.1 is the candidate table's `clk0` (+0.248 ns, release run 12),
-  which the change did not touch.
+  release 2.2 is the candidate table's `clk0` (+0.248 ns, project_checks_19),
+  which neither the metal-only change nor the functional ECO touched.
 - Sign-off's mutant run still lists mutant 100 (the scrubber slot's reset
   value 7 read as 6) as survived, since the locked bench never checks the
   cycle at which the hit gate opens. The directed test `scrub_phase`
