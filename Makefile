@@ -53,9 +53,22 @@ $(TOP)/1_synth.v: $(TOP)/1_synth.inputs
 	    $(YOSYS) -l $(TOP)/logs/1_synth.log -c flow/common/synth.tcl
 
 # AM_BANK
+# RUN-TIME CELL LEF
+# The kit's LEF gives the diode's DIODE pin 0.4347 um2 of gate area besides its diffusion, so
+# the antenna checker divides by every diode it adds and passes nets that break the rule in the
+# GDS. The flow reads a copy in which antenna cells have diffusion only.
+CELL_LEF := $(BUILD)/cells/sky130_fd_sc_hd.lef
+
+$(CELL_LEF): $(PLATFORM)/lef/sky130_fd_sc_hd.lef
+	@mkdir -p $(@D)
+	awk '/^MACRO / { antenna = 0 } /CLASS CORE ANTENNACELL/ { antenna = 1 } !(antenna && /ANTENNAGATEAREA/)' $< > $@.new
+	test $$(grep -c ANTENNAGATEAREA $<) -eq $$(( $$(grep -c ANTENNAGATEAREA $@.new) + 1 ))
+	mv $@.new $@
+
 BANK_ENV := LEVEL_DIR=$(BANK) MACRO_LEFS= MACRO_LIBS= CORNERS=ss_100C_1v60 SDC=constraints/am_bank.func.sdc \
-    SIGNAL_LAYERS=met1-met4 CLOCK_LAYERS=met3-met4
-BANK_COMMON := flow/common/setup.tcl flow/common/design.tcl flow/common/rc.tcl flow/common/spares.tcl flow/common/gcell_grid.tcl constraints/am_bank.func.sdc
+    SIGNAL_LAYERS=met1-met4 CLOCK_LAYERS=met3-met4 CELL_LEF=$(CELL_LEF)
+BANK_COMMON := flow/common/setup.tcl flow/common/design.tcl flow/common/rc.tcl flow/common/spares.tcl flow/common/gcell_grid.tcl constraints/am_bank.func.sdc \
+    $(CELL_LEF)
 
 bank-floorplan: $(BANK)/2_floorplan.odb
 bank-place: $(BANK)/3_place.odb
@@ -202,7 +215,7 @@ ci:
 	signoff run signoff/am_bank.toml -j $(THREADS) --early $(BANK)/3_1_global_place.odb
 	$(MAKE) $(ECO)/1_synth.v $(CI_BANK_VIEWS) ABSTRACT_SOURCE=3_1_global_place
 	signoff run signoff/kempten_am_eco.toml -j $(THREADS) --early $(ECO)/1_synth.v
-	$(MAKE) check-selftest gate-enable-selftest spare-selftest parity parity-selftest mutant-tests proofs-selftest
+	$(MAKE) check-selftest gate-enable-selftest spare-selftest parity parity-selftest mutant-tests proofs-selftest antenna-gds-selftest
 
 # SIGN-OFF
 # Every step runs even when an earlier one fails, so that one run lists every miss. Steps that
@@ -212,10 +225,10 @@ ci:
 # and run after it. Each side step writes its log to $(BUILD)/logs.
 SIDE_THREADS ?= 4
 SIGNOFF_STEPS := bank-final top-eco signoff-bank top-metal-eco top-func-eco handoff-views signoff-top \
-    scan-shift gate-enable-check spare-check parity-netlist flat-timing sram-window bank-budgets clock-checks floorplan-figures \
-    power-ratio latency
+    scan-shift gate-enable-check spare-check parity-netlist antenna-gds flat-timing sram-window bank-budgets clock-checks \
+    floorplan-figures power-ratio latency
 SIGNOFF_PHASES := bank-final "top-eco signoff-bank" top-metal-eco top-func-eco handoff-views \
-    "signoff-top scan-shift gate-enable-check spare-check parity-netlist" \
+    "signoff-top scan-shift gate-enable-check spare-check parity-netlist antenna-gds" \
     "flat-timing sram-window" bank-budgets clock-checks floorplan-figures power-ratio latency
 
 # Both scan shifts in one make, since each reads the stages of both levels.

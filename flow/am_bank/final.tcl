@@ -10,7 +10,7 @@ source flow/common/gcell_grid.tcl
 # ANTENNAS AFTER ROUTING
 # The detailed routes are not the global ones, and the first routed bank had 18 nets over the
 # ratio. Each round puts diodes on the nets that still break the rule and routes again.
-for {set round 0} {$round < 3 && [check_antennas] > 0} {incr round} {
+for {set round 0} {$round < 4 && [check_antennas] > 0} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
     fix_spares
     match_gcell_grid
@@ -63,7 +63,10 @@ proc register_range {} {
 set clkbuf_16 [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
 set larger [dict create sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 \
     sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4]
+set smaller [dict create sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 \
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4]
 set late 0
+set early 0
 for {set round 0} {$round < 2} {incr round} {
     set snapshot [eco_snapshot]
     congestion_report 6_final_round${round}_congestion.rpt
@@ -74,6 +77,7 @@ for {set round 0} {$round < 2} {incr round} {
     puts "round $round before the late leaves: [register_range], hold [format %.3f [worst_slack -min]] ns, $over slew or capacitance pins over"
     lassign [leaf_arrivals] mean leaves
     set late_before $late
+    set early_before $early
     set late_by_buffer [dict create]
     # Leaves move in the first round only: on a trial bank a second round of
     # moves put the latest register 0.36 ns later once routed.
@@ -124,12 +128,35 @@ for {set round 0} {$round < 2} {incr round} {
         incr late
     }
     puts "gate buffers added for late leaves: $late"
-    if {$late == $late_before && $over == 0 && [worst_slack -min] >= 0.01} {
+
+    # EARLY LEAVES
+    # Port registers must lie within 0.3 ns of their mean at sign-off, which
+    # reads up to 0.03 ns more spread than this estimate. A leaf whose
+    # registers all stand more than 0.25 ns before the mean is made one size
+    # smaller, which delays them without moving them.
+    dict for {name values} $leaves {
+        if {![regexp {^gate\d+_leaf_} $name] || [tcl::mathfunc::max {*}$values] >= $mean - 0.25} {
+            continue
+        }
+        set leaf [$block findInst $name]
+        set master [[$leaf getMaster] getName]
+        if {[dict exists $smaller $master]} {
+            $leaf swapMaster [[ord::get_db] findMaster [dict get $smaller $master]]
+            incr early
+            puts [format "early leaf %s, %.3f ns, now %s" $name [tcl::mathfunc::max {*}$values] [dict get $smaller $master]]
+        }
+    }
+    if {$late == $late_before && $early == $early_before && $over == 0 && [worst_slack -min] >= 0.01 \
+        && [worst_slack -max] >= 0} {
         global_route -end_incremental -grid_origin [gcell_grid_origin]
         break
     }
     global_connect
     repair_design -slew_margin 10 -cap_margin 10
+
+    # The input paths into the clock gates carry the hold buffers that the
+    # input budgets need, so setup is repaired by sizing alone.
+    repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning
     repair_timing -hold -hold_margin 0.03 -max_buffer_percent 1
     eco_legalize $snapshot
     eco_route [eco_touched_nets $snapshot] 6_final_eco$round

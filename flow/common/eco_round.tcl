@@ -107,7 +107,7 @@ proc eco_touched_nets {snapshot} {
 # ROUTING
 # The given nets lose their wires and are routed again from the updated
 # guides. Nets that the router leaves over the antenna ratio get diodes and
-# are routed again, at most twice, under the congestion allowance: without it
+# are routed again, at most four times, under the congestion allowance: without it
 # the repair marks its guides congested and the router stops (DRT-0352).
 proc eco_route {nets name} {
     global reports
@@ -120,7 +120,7 @@ proc eco_route {nets name} {
     global_route -end_incremental -allow_congestion -grid_origin [gcell_grid_origin]
     match_gcell_grid
     detailed_route -output_drc $reports/${name}_drc.rpt -drc_report_iter_step 5 -verbose 1
-    for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+    for {set round 0} {$round < 4 && [check_antennas] > 0} {incr round} {
         repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10 -allow_congestion
         fix_spares
         match_gcell_grid

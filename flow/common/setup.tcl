@@ -7,7 +7,7 @@ puts "threads: [thread_count]"
 # TECHNOLOGY AND CELLS
 if {![ord::db_has_tech]} {
     read_lef $platform/techlef/sky130_fd_sc_hd__nom.tlef
-    read_lef $platform/lef/sky130_fd_sc_hd.lef
+    read_lef $::env(CELL_LEF)
     foreach lef [split [string trim $::env(MACRO_LEFS)]] {
         read_lef $lef
     }

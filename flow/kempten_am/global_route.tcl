@@ -53,6 +53,23 @@ global_route -congestion_iterations 50 -allow_congestion -verbose -grid_origin [
 congestion_report 5_1_grt_antenna_congestion.rpt
 repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30 -allow_congestion
 fix_spares
+
+# The repair legalizes its own diodes and can put one inside a tie cell's
+# padding. Only the diodes may move out of it, and their nets follow.
+set block [ord::get_db_block]
+set locked {}
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+global_route -start_incremental -allow_congestion -grid_origin [gcell_grid_origin]
+detailed_placement
+global_route -end_incremental -allow_congestion -grid_origin [gcell_grid_origin]
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement
 
 # The floorplan kept macro pins clear of this grid.

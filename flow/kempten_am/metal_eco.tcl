@@ -62,30 +62,25 @@ puts [format "spare %s at %.1f um from u_golden.u_macro/clk0, in front of %s on 
 # The antenna repair hung diodes on the tie net beside the spare's inputs.
 # The one nearest the buffer's input goes with it, because the buffer's
 # input gate alone is too small for the trunk's long wires, and a metal-only
-# change can add no diode.
+# change can add no diode. A diode gives diffusion only, so where the trunk
+# still breaks the rule once routed, the next nearest joins it too.
 lassign [$spare_input getAvgXY] found input_x input_y
-set diode NULL
-set best 1e12
+set diodes {}
 foreach inst [by_name [lmap iterm [$tie_net getITerms] {$iterm getInst}]] {
-    if {![string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set distance [centre_distance $inst $input_x $input_y]
-    if {$distance < $best} {
-        set best $distance
-        set diode [$inst findITerm DIODE]
+    if {[string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]} {
+        lappend diodes [list [centre_distance $inst $input_x $input_y] [$inst findITerm DIODE]]
     }
 }
-if {$diode eq "NULL"} {
+set diodes [lmap pair [lsort -integer -index 0 $diodes] {lindex $pair 1}]
+if {[llength $diodes] == 0} {
     error "no antenna diode on [$tie_net getName]"
 }
-puts [format "diode %s at %.1f um from the buffer's input" [[$diode getInst] getName] [expr {$best / double($dbu)}]]
 
 # NETLIST CHANGE
 congestion_report 8_metal_eco_congestion.rpt
 global_route -start_incremental -grid_origin [gcell_grid_origin]
 $tap_input disconnect
-foreach iterm [list $spare_input $diode] {
+foreach iterm [list $spare_input [lindex $diodes 0]] {
     $iterm disconnect
     $iterm connect $trunk_net
 }
@@ -96,16 +91,31 @@ $tap_input connect $tap_net
 
 # ROUTING
 # The three nets are routed again from fresh guides. A metal-only change can
-# add no antenna diode, so a net over the ratio stops the stage.
+# add no antenna diode, so a net over the ratio with every diode of the tie
+# net in use stops the stage.
 set changed [list $trunk_net $tap_net $tie_net]
-foreach net $changed {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+set used 1
+while 1 {
+    foreach net $changed {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
+    global_route -end_incremental -grid_origin [gcell_grid_origin]
+    match_gcell_grid
+    detailed_route -output_drc $reports/8_metal_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+    if {[check_antennas -net [$trunk_net getName]] == 0 || $used == [llength $diodes]} {
+        break
+    }
+    global_route -start_incremental -grid_origin [gcell_grid_origin]
+    set diode [lindex $diodes $used]
+    $diode disconnect
+    $diode connect $trunk_net
+    incr used
 }
-global_route -end_incremental -grid_origin [gcell_grid_origin]
-match_gcell_grid
-detailed_route -output_drc $reports/8_metal_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
+foreach diode [lrange $diodes 0 [expr {$used - 1}]] {
+    puts [format "diode %s on the trunk" [[$diode getInst] getName]]
+}
 tee -file $reports/8_metal_eco_antennas.txt -quiet check_antennas
 foreach net $changed {
     if {[$net getWire] eq "NULL"} {

@@ -14,9 +14,10 @@ set_propagated_clock [all_clocks]
 detailed_route -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # ANTENNAS
-# Diodes for what the guides did not foresee, then the router again. Two
-# rounds are allowed, since each costs a detailed route.
-for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
+# Diodes for what the guides did not foresee, then the router again. Each
+# round costs a detailed route, and a net that needs more diffusion than one
+# round gives takes another.
+for {set round 0} {$round < 4 && [check_antennas] > 0} {incr round} {
     repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 10
     fix_spares
     match_gcell_grid

@@ -11,10 +11,10 @@ TOP_BANK_LEF := $(TOP_MACROS)/am_bank.lef
 BANK_LIBS := $(foreach corner,ss_100C_1v60 ff_n40C_1v95,$(BANK)/am_bank_$(corner).lib)
 
 TOP_ENV := LEVEL_DIR=$(TOP) NETLIST=$(TOP_NETLIST) CORNERS=ss_100C_1v60 SDC=constraints/kempten_am.func.sdc \
-    SIGNAL_LAYERS=met1-met5 CLOCK_LAYERS=met3-met5 QT_QPA_PLATFORM=offscreen \
+    SIGNAL_LAYERS=met1-met5 CLOCK_LAYERS=met3-met5 QT_QPA_PLATFORM=offscreen CELL_LEF=$(CELL_LEF) \
     MACRO_LEFS="$(SRAM_LEFS) $(TOP_BANK_LEF)" MACRO_LIBS="$(SRAM_LIBS) $(BANK_LIB)"
 TOP_COMMON := flow/common/setup.tcl flow/common/rc.tcl flow/common/design.tcl flow/common/spares.tcl flow/common/gcell_grid.tcl flow/common/scan.tcl \
-    constraints/kempten_am.func.sdc
+    constraints/kempten_am.func.sdc $(CELL_LEF)
 
 # From the clock tree on, setup is repaired at the slow corner and hold at the
 # fast one, each against the bank view of its own corner.
