@@ -181,3 +181,51 @@ spare-selftest:
 # The content sums of the stage hashes, on small streams written by KLayout's Python module
 content-sum-selftest:
 	$(or $(PYTHON_EXE),python3) tests/content_sum/selftest.py --out $(CHECKS)/content_sum
+
+# GDS ANTENNAS
+# The kit's antenna rule measured on the streamed layouts, with the transistors and metal inside
+# the SRAMs and bank instances, which the router's own check does not see. The top runs as drawn
+# and again with the pin purpose merged into the metal, because the bank's block pins are streamed
+# on the pin purpose alone. The layouts are not prerequisites, so the check never starts the flow,
+# and a missing one fails. Every run goes ahead when an earlier one fails.
+ANTENNA_PYTHON := $(or $(PYTHON_EXE),python3)
+ANTENNA_CELL_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.lef
+ANTENNA_GDS := $(CHECKS)/antenna_gds
+ANTENNA_BANK_ARGS = --gds $(BANK)/6_final.gds --top am_bank --def $(BANK)/6_final.def --lef $(ANTENNA_CELL_LEF)
+ANTENNA_TOP_ARGS = --gds $(TOP_FINAL).gds --top kempten_am --def $(TOP_FINAL).def --def $(BANK)/6_final.def \
+    $(foreach lef,$(ANTENNA_CELL_LEF) $(SRAM_LEFS) $(TOP_BANK_LEF),--lef $(lef))
+ANTENNA_RUNS = "am_bank $(ANTENNA_BANK_ARGS)" "kempten_am $(ANTENNA_TOP_ARGS)" \
+    "kempten_am_pins $(ANTENNA_TOP_ARGS) --pin-purpose"
+
+.PHONY: antenna-gds antenna-gds-selftest
+
+antenna-gds:
+	@mkdir -p $(ANTENNA_GDS); status=0; \
+	for run in $(ANTENNA_RUNS); do \
+	    set -- $$run; name=$$1; shift; \
+	    $(ANTENNA_PYTHON) scripts/antenna_gds.py "$$@" --threads $(THREADS) --out $(ANTENNA_GDS)/$$name.tsv \
+	        > $(ANTENNA_GDS)/$$name.log 2>&1; \
+	    code=$$?; \
+	    case $$code in 0) verdict=PASS;; 1) verdict=FAIL;; *) verdict="FAIL (exit $$code)";; esac; \
+	    echo "ANTENNA GDS $$name $$verdict: $$(tail -n 1 $(ANTENNA_GDS)/$$name.log)"; \
+	    [ $$code -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# The kit's cells are placed and wired at run time into a gate on a long met3 wire, which must
+# fail, and two repairs of it, which must pass. A missing input must end the check with exit 2.
+ANTENNA_SELFTEST := $(CHECKS)/antenna_gds_selftest
+ANTENNA_CASE = $(ANTENNA_PYTHON) scripts/antenna_gds.py --top long_wire --lef $(ANTENNA_CELL_LEF) --threads $(THREADS) \
+    --gds $(ANTENNA_SELFTEST)/$(1).gds --def $(ANTENNA_SELFTEST)/$(1).def --out $(ANTENNA_SELFTEST)/$(2).tsv
+
+antenna-gds-selftest:
+	$(ANTENNA_PYTHON) tests/antenna_gds/write_layouts.py --platform $(PLATFORM) \
+	    --layer-map $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map --out $(ANTENNA_SELFTEST)
+	$(call ANTENNA_CASE,bad,bad); test $$? -eq 1
+	grep -qP '^met3\t.*\tlong\trcv/A\t' $(ANTENNA_SELFTEST)/bad.tsv
+	$(call ANTENNA_CASE,bad,bad_pins) --pin-purpose; test $$? -eq 1
+	$(call ANTENNA_CASE,hop,hop)
+	$(call ANTENNA_CASE,diode,diode)
+	$(call ANTENNA_CASE,missing,missing) > $(ANTENNA_SELFTEST)/missing.log 2>&1; test $$? -eq 2
+	grep -q '^ERROR: .*/missing.def: no such file' $(ANTENNA_SELFTEST)/missing.log
+	@echo "ANTENNA GDS SELFTEST PASS"
