@@ -411,11 +411,16 @@ def main():
                     gates.append((gate_shapes.area() * dbu * dbu, f"{prefix}{instance}/{pin}", point))
             return [prefix + name for name in net_names], sorted(gates, key=lambda entry: entry[:2])
 
+        # The cluster nearest its limit among those that meet it is named as well, since
+        # another measure of the same rule may read a few percent higher.
         over = 0
+        nearest = None
         for (circuit_name, cluster_id), cluster in clusters.items():
             ratio = cluster["side"] / cluster["gate"]
             limit = limit_at(pwl, cluster["diff"])
             if ratio <= limit:
+                if nearest is None or ratio / limit > nearest[0]:
+                    nearest = (ratio / limit, circuit_name, cluster_id)
                 continue
             over += 1
             net = netlist.circuit_by_name(circuit_name).net_by_cluster_id(cluster_id)
@@ -440,6 +445,15 @@ def main():
                     rows.append((metal, ratio, limit, cluster, name, gates))
         worst = max((row for row in rows if row[0] == metal), key=lambda row: row[1] / row[2], default=None)
         worst = f" (worst {worst[1] / worst[2]:.3f} of the limit on {worst[4]})" if worst else ""
+        if nearest is not None:
+            share, circuit_name, cluster_id = nearest
+            net = netlist.circuit_by_name(circuit_name).net_by_cluster_id(cluster_id)
+            if circuit_name == options.top:
+                net_names, _ = describe(net, designs[options.top], "")
+                name = net_names[0] if net_names else net.expanded_name()
+            else:
+                name = f"{circuit_name}:{net.expanded_name()}"
+            worst += f", nearest within it {share:.3f} of the limit on {name}"
         print(f"{metal}: {len(clusters)} clusters over a ratio of {lowest:g}, {over} over their limit{worst}, "
               f"{time.time() - layer_started:.0f} s", flush=True)
 

@@ -1,6 +1,7 @@
 # METAL-ONLY CHANGE ON THE FINAL TOP
 # Release 2.0's final database takes one spare clock buffer in front of the
-# clock tap that drives the golden copy's port-0 clock pin. Cells keep their
+# clock tap that drives the golden copy's port-0 clock pin, and one spare
+# inverter as an antenna load on the buffer's input. Cells keep their
 # masters and places, so only wires, vias and contacts change.
 source flow/common/setup.tcl
 source flow/kempten_am/corners.tcl
@@ -59,28 +60,25 @@ if {[$spare_input getNet] ne $tie_net || [$spare_output getNet] ne "NULL"} {
 puts [format "spare %s at %.1f um from u_golden.u_macro/clk0, in front of %s on %s" [$spare getName] \
     [expr {$best / double($dbu)}] [$tap getName] [$trunk_net getName]]
 
-# The antenna repair hung diodes on the tie net beside the spare's inputs.
-# The one nearest the buffer's input goes with it, because the buffer's
-# input gate alone is too small for the trunk's long wires, and a metal-only
-# change can add no diode. A diode gives diffusion only, so where the trunk
-# still breaks the rule once routed, the next nearest joins it too.
-lassign [$spare_input getAvgXY] found input_x input_y
-set diodes {}
-foreach inst [by_name [lmap iterm [$tie_net getITerms] {$iterm getInst}]] {
-    if {[string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]]} {
-        lappend diodes [list [centre_distance $inst $input_x $input_y] [$inst findITerm DIODE]]
-    }
+# The buffer's input gate (0.213 um2) is too small for the trunk's long met4
+# wires: routed with it alone, the trunk broke the side-area ratio. A
+# metal-only change can add no diode, and the tie net has none, so the
+# group's first spare inverter (0.495 um2 of gate) joins the trunk as a load
+# with its output open. Its input leaves the tie net.
+set load [$block findInst spare_${spare_group}_inv_0]
+if {$load eq "NULL"} {
+    error "group $spare_group has no spare_${spare_group}_inv_0"
 }
-set diodes [lmap pair [lsort -integer -index 0 $diodes] {lindex $pair 1}]
-if {[llength $diodes] == 0} {
-    error "no antenna diode on [$tie_net getName]"
+set load_input [$load findITerm A]
+if {[$load_input getNet] ne $tie_net || [[$load findITerm Y] getNet] ne "NULL"} {
+    error "[$load getName] is not free"
 }
 
 # NETLIST CHANGE
 congestion_report 8_metal_eco_congestion.rpt
 global_route -start_incremental -grid_origin [gcell_grid_origin]
 $tap_input disconnect
-foreach iterm [list $spare_input [lindex $diodes 0]] {
+foreach iterm [list $spare_input $load_input] {
     $iterm disconnect
     $iterm connect $trunk_net
 }
@@ -90,39 +88,24 @@ $spare_output connect $tap_net
 $tap_input connect $tap_net
 
 # ROUTING
-# The three nets are routed again from fresh guides. A metal-only change can
-# add no antenna diode, so a net over the ratio with every diode of the tie
-# net in use stops the stage.
+# The three nets are routed again from fresh guides. A net over the antenna
+# ratio stops the stage.
 set changed [list $trunk_net $tap_net $tie_net]
-set used 1
-while 1 {
-    foreach net $changed {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+foreach net $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
     }
-    global_route -end_incremental -grid_origin [gcell_grid_origin]
-    match_gcell_grid
-    detailed_route -output_drc $reports/8_metal_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
-    if {[check_antennas -net [$trunk_net getName]] == 0 || $used == [llength $diodes]} {
-        break
-    }
-    global_route -start_incremental -grid_origin [gcell_grid_origin]
-    set diode [lindex $diodes $used]
-    $diode disconnect
-    $diode connect $trunk_net
-    incr used
 }
-foreach diode [lrange $diodes 0 [expr {$used - 1}]] {
-    puts [format "diode %s on the trunk" [[$diode getInst] getName]]
-}
+global_route -end_incremental -grid_origin [gcell_grid_origin]
+match_gcell_grid
+detailed_route -output_drc $reports/8_metal_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 tee -file $reports/8_metal_eco_antennas.txt -quiet check_antennas
 foreach net $changed {
     if {[$net getWire] eq "NULL"} {
         error "[$net getName] has no wire after routing"
     }
+    check_antennas -verbose -net [$net getName]
     if {[check_antennas -net [$net getName]] > 0} {
-        check_antennas -verbose -net [$net getName]
         error "[$net getName] breaks the antenna rule"
     }
 }
@@ -130,6 +113,7 @@ foreach net $changed {
 # USED SPARES
 set stream [open $level_dir/8_metal_eco.spares w]
 puts $stream [$spare getName]
+puts $stream [$load getName]
 close $stream
 
 write_db $level_dir/8_metal_eco.odb
