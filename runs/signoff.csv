@@ -25,19 +25,19 @@ kempten_am,bench_latency_cycles,10
 kempten_am,bench_latency_spread_cycles,0
 kempten_am,bench_workload_end_ns,467376
 kempten_am,bench_workload_start_ns,429577
-kempten_am,cell_area_um2,161858
+kempten_am,cell_area_um2,165938
 kempten_am,core_area_um2,5.39766e+06
 kempten_am,die_area_um2,5.50101e+06
 kempten_am,excepted_endpoints,536
 kempten_am,exceptions,18
-kempten_am,hold_slack_ns,0.077574
+kempten_am,hold_slack_ns,0.069003
 kempten_am,max_delays_ns,37.475
 kempten_am,period_ns,12.475
-kempten_am,power_mw,72.5278
-kempten_am,setup_slack_ns,0.07875
-kempten_am,synth_cells,7989
-kempten_am,timed_endpoints,10436
-kempten_am,wire_length_um,1.30514e+06
+kempten_am,power_mw,72.5172
+kempten_am,setup_slack_ns,0.110886
+kempten_am,synth_cells,7971
+kempten_am,timed_endpoints,10440
+kempten_am,wire_length_um,1.28391e+06
 kempten_am_start,bench_crossing_cycles,2
 kempten_am_start,bench_idle_end_ns,481360
 kempten_am_start,bench_idle_start_ns,426483
