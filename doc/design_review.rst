@@ -21,7 +21,9 @@ routing grid before its build. The eighth (Q1 to Q8) covered the plan of
 release 2.1's metal-only change before it was built, with read-only database
 queries and timer sessions on release 2.0's final top. Rows U1 to U3 are
 cases that release 2.0 left untested, with the tests that now cover them, and
-rows V1 to V4 are faults of release 2.1's golden copy and of its bench. Each
+rows V1 to V4 are faults of release 2.1's golden copy and of its bench, and
+rows W1 to W4 faults of release 2.2's antenna repair, found on its streamed
+layouts. Each
 finding was worked through a concrete case, and its fix is now part of the
 specification. The fix of S4 is
 a requirement on the chip and stands in the integration notes (Integration
@@ -663,10 +665,11 @@ budget with 0.08 ns to spare.
        a new route could leave a gate on a piece without one and stop the
        stage, which may add no diode.
      - high
-     - The diode beside the freed input (``ANTENNA_2483``) moves with the
-       buffer, and the stage fails on any antenna violation of the three
-       nets. The tie net is still routed afresh, because the router cannot
-       cut one stub of a wire; its other 19 diodes stay on it.
+     - The stage fails on any antenna violation of the three nets. The tie
+       net is still routed afresh, because the router cannot cut one stub
+       of a wire. Releases 2.1 and 2.2 moved the diode beside the freed
+       input (``ANTENNA_2483``) with the buffer; on release 2.3's layout the
+       tie net has no diode, and the trunk takes a spare inverter (W3).
      - ``check_antennas`` in the stage, sign-off ``antenna``
    * - Q2
      - The detailed router can move wires of nets that the change does not
@@ -777,6 +780,44 @@ budget with 0.08 ns to spare.
      - ``reset_transfer`` ends with ``reset_pair``; ``+test=reset_pair``
        runs it alone.
      - sign-off ``design`` and ``bench``
+   * - W1
+     - The kit's cell LEF gives the antenna diode's DIODE pin 0.4347 um2 of
+       gate area. The router's antenna check and repair counted every diode
+       as a gate, so release 2.2 passed them and sign-off's antenna check
+       while its GDS broke the side-area ratio on 6 bank nets and 25 top
+       nets.
+     - high
+     - The flow reads a copy of the cell LEF whose antenna cells have
+       diffusion only, and both levels were rebuilt on it (release 2.3).
+     - ``make antenna-gds`` (antenna_gds_02, release run 14), sign-off
+       ``antenna`` on both levels, ``runs/antenna_01.rst``
+   * - W2
+     - The router's check sees the SRAMs and banks through their LEF, with
+       0.06 um2 of gate on each input, and not the metal and transistors
+       inside them.
+     - medium
+     - The rule is measured on the streamed GDS of both levels with the
+       macros' contents, as a step of ``make signoff``.
+     - ``make antenna-gds``, ``make antenna-gds-selftest`` (CI)
+   * - W3
+     - Release 2.1's metal-only change took a diode that the repair had left
+       on spare group 18's tie net. With the corrected view the tie net has
+       none, and the trunk broke the met4 ratio against the spare buffer's
+       input alone.
+     - medium
+     - The group's first spare inverter joins the trunk as a load with its
+       output open and is listed as used.
+     - ``8_metal_eco`` (its antenna check of the changed nets),
+       ``make spare-check``
+   * - W4
+     - The bank's block pins are streamed on the pin purpose alone, and the
+       top's wires end on them without meeting drawn bank metal. If the pin
+       purpose is not a mask layer, these are opens that ``drc`` and
+       ``lvs`` do not show.
+     - medium
+     - None in release 2.3; listed among the known weaknesses.
+     - ``make antenna-gds`` runs the top as drawn and with the pin purpose
+       merged; no check of the connection itself
 
 Build A of release run 11 (``runs/release_run_11.rst``) gave: flat timing,
 ``bank-budgets`` (+0.224 ns) and ``clock-checks`` ran, and the last fails only

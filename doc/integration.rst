@@ -23,17 +23,18 @@ both, shift  50 ns     the scan clock, with ``scan_en`` high               south
 The ``clk`` pin is placed on the south edge near the centre line of the block.
 The insertion delay from the ``clk`` pin to any register or SRAM clock pin must
 be at most 6.0 ns, measured flat across both levels. The routed block reaches
-its own registers 2.458 to 4.809 ns after the pin at ss_100C_1v60 and 0.905 to
-1.797 ns at ff_n40C_1v95, its SRAM clock pins 3.042 to 4.413 ns at ss and
-1.129 to 1.644 ns at ff, and the banks' registers 3.198 to 4.024 ns at ss and
-1.169 to 1.461 ns at ff (flat run project_checks_19).
+its own registers 2.864 to 4.704 ns after the pin at ss_100C_1v60 and 1.062 to
+1.762 ns at ff_n40C_1v95, its SRAM clock pins 3.038 to 4.323 ns at ss and
+1.126 to 1.618 ns at ff, and the banks' registers 3.213 to 4.024 ns at ss and
+1.173 to 1.466 ns at ff (flat run project_checks_20).
 
 The port budgets of ``clk`` count from one register,
-``u_cand.count_group[73]_reg``, which the clock reaches 3.596 ns after the pin
-at ss and 1.331 ns at ff. Those of ``ring_clk`` count from
-``u_ring.line_tag[17]_reg``, 2.013 ns after its pin at ss and 0.775 ns at ff.
+``u_cand.bitmap[219]_reg``, which the clock reaches 3.614 ns after the pin
+at ss and 1.345 ns at ff. Those of ``ring_clk`` count from
+``u_ring.line_slot[7]_reg``, 2.051 ns after its pin at ss and 0.791 ns at ff
+(each the mean of its early and late arrival, project_checks_20).
 The hand-off SDC names both. The port registers of the block lie within
-0.341 ns of their mean arrival at ss (top_signoff_24). The receivers and the
+0.318 ns of their mean arrival at ss (top_signoff_27). The receivers and the
 serializer should be balanced to these figures.
 
 Both clocks must run while either reset is held.
@@ -133,8 +134,8 @@ feed point on the north or south edge.
 The static drop is held to 3% per rail from those feed points, 1.0% inside a
 bank and 2.0% at the top. The chip grid's own drop comes on top of that. The
 analysis assumes 6 mW for each map SRAM and 10 mW for each 32-bit SRAM.
-The drop is 0.006% of the supply inside a bank and 0.246% at the top
-(bank_signoff_27, top_signoff_24).
+The drop is 0.0065% of the supply inside a bank and 0.246% at the top
+(bank_signoff_28, top_signoff_27).
 
 Power
 -----
@@ -144,30 +145,30 @@ both levels with their sign-off SPEF at tt_025C_1v80 and the switching
 activity of two bench runs on the patched RTL: idle (no hits, scrubber and ring
 running), the window from 426,520 to 481,398 ns of ``+test=idle``, and the
 sustained workload, the window from 429,577 to 467,376 ns of
-``+test=workload``. Standard-cell power in mW, SRAMs aside (project_checks_19):
+``+test=workload``. Standard-cell power in mW, SRAMs aside (project_checks_20):
 
 ======== ======== ======= ========== ============= =======
 Level    Run      Clock   Sequential Combinational Total
 ======== ======== ======= ========== ============= =======
-top      idle     2.948   1.484      1.145         5.577
-top      workload 7.956   4.567      3.891         16.413
-u_bank0  idle     0.205   0.144      0.101         0.450
-u_bank0  workload 2.054   2.196      5.766         10.016
-u_bank1  idle     0.205   0.144      0.108         0.457
-u_bank1  workload 2.118   2.260      5.784         10.163
-u_bank2  idle     0.209   0.149      0.105         0.463
-u_bank2  workload 2.005   2.125      5.708         9.838
-u_bank3  idle     0.210   0.149      0.113         0.472
-u_bank3  workload 2.126   2.283      5.836         10.245
-all      idle     3.777   2.069      1.573         7.419
-all      workload 16.260  13.431     26.985        56.675
+top      idle     2.852   1.481      1.165         5.498
+top      workload 7.861   4.542      3.958         16.361
+u_bank0  idle     0.209   0.140      0.112         0.461
+u_bank0  workload 2.060   2.186      5.828         10.075
+u_bank1  idle     0.209   0.140      0.119         0.468
+u_bank1  workload 2.122   2.251      5.850         10.222
+u_bank2  idle     0.214   0.145      0.116         0.475
+u_bank2  workload 2.010   2.116      5.771         9.897
+u_bank3  idle     0.214   0.145      0.124         0.484
+u_bank3  workload 2.131   2.273      5.902         10.306
+all      idle     3.699   2.050      1.637         7.386
+all      workload 16.184  13.369     27.309        56.861
 ======== ======== ======= ========== ============= =======
 
-Idle power is 0.131 of the workload's (limit 0.15). Over both levels, the
+Idle power is 0.130 of the workload's (limit 0.15). Over both levels, the
 clock buffers with no gate above them (the top's pin buffer, bank star, root
 and free tree, the ring's tree and each bank's trunk above its gates) take
-2.003 mW in both runs, the gate cells 0.186 mW idle and 1.066 mW under the
-workload, and the buffers below the gates 1.590 and 13.192 mW. In the idle
+1.932 mW in both runs, the gate cells 0.187 mW idle and 1.064 mW under the
+workload, and the buffers below the gates 1.580 and 13.188 mW. In the idle
 window the configuration gate stands open in 16.9% of the cycles, the
 scrubber's gates in 12.5 to 50%, the golden copy's in 25%, and the gates of
 the hit path and the candidate table in none. The chip's supply budget should
@@ -247,7 +248,7 @@ fail on a sign-off report whose setup slack differed by 4.956 ns. The flow's
 own final reports would not serve as the reference, because they read the SDC
 before extraction and so count the port budgets from another register.
 
-In run handoff_11 (``7a3fe2c``) both levels' views were built and read back.
-The timing read-back gave setup +0.070 ns and hold +0.337 ns at ss for the
-bank, and +0.052 ns and +0.349 ns for the top, each equal to its sign-off
+In run handoff_12 (``8d578d4``) both levels' views were built and read back.
+The timing read-back gave setup +0.195 ns and hold +0.337 ns at ss for the
+bank, and +0.111 ns and +0.355 ns for the top, each equal to its sign-off
 run.

@@ -1061,6 +1061,28 @@ fed at those strap ends, and chip integration must connect there. The IR-drop
 limit of 3% per rail is shared out as 1.0% inside a bank and 2.0% at the top,
 since the drops add.
 
+Antenna rule
+------------
+
+The kit's rule limits, per metal, the side area of the metal that a gate
+sees while that metal is etched, over the gate's area, with a limit that
+grows with the diffusion joined to it by that metal or a lower one.
+
+- The flow reads a copy of the kit's cell LEF whose antenna diode has
+  diffusion only. The kit gives its DIODE pin a gate area as well, with
+  which the router's check counted each added diode as a gate (design
+  review, W1). Every other input of the kit's cells has its gate area;
+  the SRAM and bank LEF copies give each input 0.06 um2, since the views
+  have none.
+- Diodes are added after global routing with a 30% ratio margin, and after
+  each detailed route in up to four rounds: with a 10% margin at the top's
+  route and in the ECO routing, 30% in the bank's final stage.
+- The router's check sees macros through their LEF. ``make antenna-gds``
+  measures the rule on the streamed GDS of both levels, with the metal and
+  transistors inside the SRAMs and the bank instances, once as drawn and
+  once with the pin purpose merged into each metal, and reports the cluster
+  nearest its limit on each metal.
+
 Scan
 ----
 
@@ -1200,16 +1222,19 @@ the pin in metal alone.
   edge. A buffer driving the pin itself would have given it about 0.28 ns of
   slew at ss over 137 um of met3, and its wire broke the antenna rule against
   the pin's gate area in a trial.
-- The buffer's input gate (0.213 um2) is too small for the trunk's long met3
-  and met4 wires, which broke the side-area ratio in a trial. The antenna
-  diode that the last repair placed beside that input on the tie net
-  (``ANTENNA_2483``) therefore moves to the trunk net with it. Diodes are
-  cells of the base layers, so a metal-only change can move a diode from one
-  net to another but never add one.
+- The buffer's input gate (0.213 um2) is too small for the trunk's long met4
+  wires: on release 2.3's layout the trunk, routed with that input alone,
+  broke the side-area ratio (4880 against 3872). Diodes are cells of the base
+  layers, so a metal-only change can add none, and the group's tie net
+  carries none. The group's first spare inverter (``spare_18_inv_0``, an
+  inv_2 with 0.495 um2 of gate) therefore joins the trunk net as a load with
+  its output open. Releases 2.1 and 2.2 moved a diode that the antenna
+  repair had put on the tie net instead; that repair counted each diode as a
+  gate (design review, W1), and with the corrected cell view it leaves the
+  tie net without one.
 - The trunk net, the new net and ``spare_18_lo`` lose their wires and are
-  routed again by an incremental global route and the detailed router. The
-  tie net keeps its other 19 diodes. A net over the antenna ratio stops the
-  stage, since no diode can be added.
+  routed again by an incremental global route and the detailed router. A
+  net over the antenna ratio stops the stage.
 - In a trial on build A of release 2.0, the change put ``clk0`` 0.29 ns later
   at ss (early arrival 3.450 ns). The window's margin at ss went from
   -0.044 to +0.251 ns and its upper edge from 4.114 to 3.799 ns, and the
@@ -1223,7 +1248,8 @@ the pin in metal alone.
 - Sign-off judges the stage with ``signoff/kempten_am_metal.toml``: the same
   limits, ``[frozen]`` against ``7_eco.odb`` with ``base_layers``, ``pins``,
   ``pin_order`` and ``outline`` kept, ``equiv`` against the same synthesis,
-  ``rtl`` and ``gatesim``. The spare check counts the buffer as used.
+  ``rtl`` and ``gatesim``. The spare check counts the buffer and the
+  inverter as used.
 - The detailed router moves the wires of neighbouring nets to clear its own
   violations. In the trial it rerouted 164 nets along the trunk's new path,
   and their new pin contacts changed li1 in 87 places, each an enclosure

@@ -1,16 +1,16 @@
 Releases of kempten-am
 ======================
 
-Release 2.2 is the design that the current commit holds. It is release 2.1
-(commit ``f0fd5c6``, release run 12, ``runs/release_run_12.rst``) with a
-functional ECO on the top, and release 2.1 stays buildable at its commit.
-Release 2.0 (``1c5dfc7``), 1.4 (``afb0900``) and 1.3 (``e135c1e``) stay
-buildable as they are. A release is the RTL, the constraints, the flow that
+Release 2.3 is the design that the current commit holds. It is release 2.2
+(commit ``2d33efe``) with both layouts rebuilt on a corrected view of the
+antenna diode, and release 2.2 stays buildable at its commit. Release 2.1
+(``f0fd5c6``), 2.0 (``1c5dfc7``), 1.4 (``afb0900``) and 1.3 (``e135c1e``)
+stay buildable as they are. A release is the RTL, the constraints, the flow that
 builds both levels from the RTL, the sign-off configurations, the project's
 own checks and the documents. Views and layouts are built, not committed;
 ``make signoff`` builds them from a clean checkout, and ``make handoff``
 writes the views that chip integration takes. The small hand-off views of
-release 2.2's build are committed under ``views/``.
+release 2.3's build are committed under ``views/``.
 
 Contents
 --------
@@ -30,13 +30,16 @@ Flow, both levels              ``flow/``, ``Makefile``; spare cells in
                                the functional ECO in
                                ``flow/kempten_am/func_eco.tcl``
 Sign-off configuration         ``signoff/``: ``kempten_am_eco.toml`` for
-                               release 2.2's top, ``kempten_am_metal.toml``
-                               for release 2.1's, ``kempten_am.toml`` for
-                               release 2.0's, ``am_bank.toml``; the locked
-                               limits are copied unchanged
+                               the top's final stage (``9_func_eco``),
+                               ``kempten_am_metal.toml`` for
+                               ``8_metal_eco`` and ``kempten_am.toml`` for
+                               ``7_eco`` against ``rtl/``,
+                               ``am_bank.toml``; the locked limits are
+                               copied unchanged
 Own checks and their self-test ``scripts/``, ``make check-selftest``,
                                ``make gate-enable-selftest``,
-                               ``make spare-selftest``
+                               ``make spare-selftest``,
+                               ``make antenna-gds-selftest``
 Tests beside the bench         ``tests/parity``, ``tests/mutants``,
                                ``tests/proofs``: ``make parity``,
                                ``make mutant-tests``, ``make proofs``
@@ -46,6 +49,45 @@ Hand-off views                 ``views/`` (LEF, Liberty, SDC), ``make handoff``
 Specification                  Interface of kempten_am, kempten-am plan, bus
                                plan, integration notes, design review
 ============================== ===============================================
+
+Release 2.3
+-----------
+
+Release 2.3 is release 2.2 with its layouts rebuilt on a corrected view of
+the antenna diode (design review, W1 to W3). The RTL, the patch, the
+constraints and the three ECO stages are release 2.2's; the ECO stages ran
+again on the new starts.
+
+- Release 2.2 passed the router's antenna check and sign-off's, yet its
+  streamed GDS broke the kit's antenna rule on 6 bank nets and 25 top nets.
+  The kit's LEF gives the antenna diode a gate area, so every diode that
+  the repair added was counted as a gate. The flow now reads a copy of the
+  cell LEF in which the diode has diffusion only, and both levels were
+  rebuilt from the floorplan on it (``runs/antenna_01.rst``).
+- Antenna rounds after detailed routing go up to four; the top's diodes are
+  legalized again after the repair; the bank's final stage makes a leaf one
+  size smaller when all its registers stand 0.25 ns early, and repairs setup
+  by sizing in its rounds.
+- The metal-only change takes spare group 18's first inverter as a load on
+  the trunk, since the tie net no longer has a diode to move (the plan,
+  Release 2.1: the golden copy's port-0 clock).
+- ``make antenna-gds`` measures the rule on both streamed layouts with the
+  SRAMs' and banks' contents, as a step of ``make signoff``; its self-test
+  runs in CI.
+
+Both levels were built from an empty folder at ``a0830b1`` through
+``7_eco``, and ``8_metal_eco`` and ``9_func_eco`` again at ``2c39920``; the
+views were renewed at ``8d578d4``. On that build ``make signoff`` at 8
+threads (release run 14) gave SIGNOFF PASS for the bank (29 groups,
+bank_signoff_28), 33 passing groups for the top with ``record`` failing
+alone on the cell area that the added diodes raise (top_signoff_25), no net
+over the antenna limit on either streamed layout, and every project check
+but ``clock-checks``, on the plan's port register skew (0.229 ns top to bank
+and 0.274 ns bank to bank at ss, ``signoff/pending``; project_checks_20).
+The top's record was written again (top_signoff_26), after which ``make
+signoff-top`` gave SIGNOFF PASS with 34 groups (top_signoff_27), and ``make
+handoff`` read both levels back (handoff_12). No second build from an empty
+folder was made for release 2.3.
 
 Release 2.2
 -----------

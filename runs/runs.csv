@@ -193,3 +193,14 @@ top_signoff_24,kempten_am,signoff,0.052,0.000,0.078,,0,162007,7a3fe2c
 project_checks_19,kempten_am,checks,0.052,,0.037,,,,7a3fe2c
 handoff_11,kempten_am,handoff,0.052,,,,,,7a3fe2c
 release_run_13,kempten_am,release,0.052,,0.037,0,0,,79f9403
+antenna_gds_01,kempten_am,antenna,,,,,,,2d33efe
+top_metal_eco_02,kempten_am,eco,0.125,,0.069,,0,,2c39920
+top_func_eco_08,kempten_am,func_eco,0.111,,0.069,,0,,2c39920
+antenna_gds_02,kempten_am,antenna,,,,,,,2c39920
+bank_signoff_28,am_bank,signoff,0.195,0.000,0.036,,0,172460,8d578d4
+top_signoff_25,kempten_am,signoff,0.111,0.000,0.069,,0,165938,8d578d4
+project_checks_20,kempten_am,checks,0.111,,0.036,,,,8d578d4
+release_run_14,kempten_am,release,0.111,,0.036,0,0,,8d578d4
+handoff_12,kempten_am,handoff,0.111,,,,,,8d578d4
+top_signoff_26,kempten_am,signoff,0.111,0.000,0.069,,0,165938,8d578d4
+top_signoff_27,kempten_am,signoff,0.111,0.000,0.069,,0,165938,2446323

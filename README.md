@@ -8,77 +8,83 @@ most two candidates per bunch crossing. A SEC-DED golden copy in a 512x32 SRAM
 scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 8-bit ring at 40 MHz loads the tables and registers.
 
-![routed top of release 2.2 (9_func_eco at c2d2406, metal 2 to 5)](runs/kempten_am_func_eco_04.png)
+![routed top of release 2.3 (9_func_eco at 2c39920, metal 2 to 5)](runs/kempten_am_func_eco_05.png)
 
 ## Status
 
-Release 2.2 is the design that this commit holds (doc/release.rst, Release
-2.2). It is release 2.1 with one functional ECO on the top: the golden
-copy's reset mark. On release 2.1 a core reset between the two frames of a
-golden pair, or early in the odd word's frame, dropped the held even word,
-and the odd word was then stored alone with status 0x01, which tore the
-road. Now a core reset sets the mark, a held even word clears it, and an odd
-golden write while it is set stores nothing and ends with 0x07 (interface
-note, Golden copy). Since the layout is released, `rtl/` stays release
-2.1's and the change is the patch `eco/held_mark.patch`, which `make
-eco-rtl` applies to a copy in `build/eco/rtl`. The top's sign-off, the
-bank's bench, the model, the RTL tests and the proofs read that copy.
+Release 2.3 is the design that this commit holds (doc/release.rst, Release
+2.3). It is release 2.2 with both layouts rebuilt on a corrected view of the
+antenna diode. The kit's cell LEF gives the diode's pin a gate area, so the
+router's antenna check and repair counted every added diode as a gate:
+release 2.2 passed them and sign-off's antenna check, while its streamed GDS
+broke the kit's antenna rule on 6 bank nets and 25 top nets. The flow now
+reads a copy of the cell LEF in which the diode has diffusion only, and
+`make antenna-gds` measures the rule on both streamed layouts with the
+SRAMs' and banks' contents (runs/antenna_01.rst).
 
-The ECO stage `9_func_eco` (`flow/kempten_am/func_eco.tcl`) adds the
-register and 16 gates to release 2.1's final top and routes the 45 nets
-that they touch. No start cell was removed, resized or moved; sign-off's
-`frozen` counts 17 cells added and 197 nets rerouted
-(runs/top_func_eco_03.rst, and the shapes that changed in
-runs/kempten_am_func_change_01.png).
+The RTL, the ECO patch, the constraints and the ECO stages are release
+2.2's. `rtl/` is release 2.1's RTL, and `eco/held_mark.patch` adds the
+golden copy's reset mark (interface note, Golden copy); `make eco-rtl`
+applies it to a copy in `build/eco/rtl`, which the top's sign-off, the
+bank's bench, the model, the RTL tests and the proofs read. The top's
+routed layout goes through three ECO stages: `7_eco` (timing and clock
+rounds), `8_metal_eco` (release 2.1's metal-only change at the golden
+copy's port-0 clock, which now takes a spare inverter as the trunk's antenna
+load) and `9_func_eco` (release 2.2's reset mark, one register and 16
+gates; sign-off's `frozen` counts 17 cells added and 218 nets rerouted).
 
-The figures below come from one build at `c2d2406` (views renewed at
-`7a3fe2c`): release 2.1's bank and top through `8_metal_eco` were rebuilt
-from an empty folder at release 2.1's commit `f0fd5c6`, and the ECO stage,
-the views and every check ran on that build.
+The figures below come from one build: both levels from an empty folder at
+`a0830b1` through `7_eco`, `8_metal_eco` and `9_func_eco` again at
+`2c39920`, the views renewed at `8d578d4`, and `make signoff` at 8 threads
+on that build at `8d578d4` (release_run_14).
 
-- `am_bank`: SIGNOFF PASS, 29 groups (bank_signoff_27): setup +0.070 ns,
-  hold +0.037 ns, port skew 0.257 ns, as in release 2.1. Its bench runs
-  inside the patched top.
-- `kempten_am` (`signoff/kempten_am_eco.toml`, `[frozen]` against release
-  2.1's final database with ports, pins, pin order, outline and placement
-  kept): SIGNOFF PASS, 34 groups (top_signoff_24): setup +0.052 ns, hold
-  +0.078 ns, clock pin slew 147 ps at tt, port skew 0.341 ns, `equiv`
-  against the patched RTL's synthesis and `rtl` against the patched RTL,
-  `bench` 16 of 16, `gatesim` 24 of 24, `mutants` 100% and 90%, `drc`,
-  `lvs`, `faults` 2 of 2, `record` 22 of 22.
-- Project checks (project_checks_19): flat setup +0.052 ns and hold +0.337
-  ns at ss, +0.037 ns at ff; clock insertion 4.809 ns at ss; SRAM read
-  window +0.248 ns at ss and +0.629 ns at ff; idle over workload 0.131 (7.42 / 56.68 mW at tt);
-  bank budgets +0.226 ns; scan shift on every chain (chain 17 now 567
-  flops), gate-enable check, spare check (one spare used) and the
-  bad-parity test on the final netlists pass; latency 10 cycles, spread 0.
-  `clock-checks` fails on the plan's port register skew alone (0.469 ns at
-  ss), the one row in `signoff/pending`.
-- Setup at ss fell from +0.076 to +0.052 ns on the candidate group gate's
-  enable path, whose wires the ECO left as they were (runs/top_func_eco_03.rst).
+- `am_bank`: SIGNOFF PASS, 29 groups (bank_signoff_28): setup +0.195 ns,
+  hold +0.036 ns, port skew 0.241 ns, clock pin slew 126 ps, `antenna`
+  passes.
+- `kempten_am` (`signoff/kempten_am_eco.toml`, `[frozen]` against the
+  build's `8_metal_eco` with ports, pins, pin order, outline and placement
+  kept): in release_run_14, 33 groups passed and `record` failed alone, on
+  the cell area (165,938 um2 against the 161,858 recorded on release 2.0's
+  build; the added diodes). With the record written again
+  (top_signoff_26), `make signoff-top` gave SIGNOFF PASS, 34 groups (top_signoff_27): setup +0.111 ns, hold +0.069
+  ns, clock pin slew 127 ps at tt, port skew 0.318 ns, `equiv` against the
+  patched RTL's synthesis and `rtl` against the patched RTL, `bench` 16 of
+  16, `gatesim` 24 of 24, `mutants` 100% and 90%, `drc`, `lvs`, `antenna`,
+  `faults` 2 of 2, `record` 22 of 22.
+- GDS antenna check (`make antenna-gds` in release_run_14): no net over the
+  limit in the bank, the top as drawn or the top with the pin purpose
+  merged; the cluster nearest its limit stands at 0.841 of it at both
+  levels.
+- Project checks (project_checks_20): flat setup +0.111 ns and hold +0.337
+  ns at ss, +0.036 ns at ff; clock insertion 4.704 ns at ss; SRAM read
+  window +0.288 ns at ss and +0.658 ns at ff; idle over workload 0.130
+  (7.39 / 56.86 mW at tt); bank budgets +0.229 ns; scan shift on every
+  chain, gate-enable check (419 gates), spare check (two spares used) and
+  the bad-parity test on the final netlists pass; latency 10 cycles, spread
+  0. `clock-checks` fails on the plan's port register skew alone (0.229 ns
+  top to bank and 0.274 ns bank to bank at ss), the one row in
+  `signoff/pending`.
+- `make handoff` (handoff_12): both levels' views built and read back;
+  the timing read-back equals each sign-off run (bank setup +0.195 ns, hold
+  +0.337 ns at ss; top +0.111 ns and +0.355 ns).
 
-Build C, a fresh clone at `79f9403` with an empty build folder, then ran
-`make signoff` at 8 threads (release_run_13, runs/top_func_eco_03.rst). Its
-databases, DEF, netlists and GDS of both levels (GDS by content, SPEF but
-for the date line) equal the build above at every stage through
-`9_func_eco`, and its 12 hand-off views equal those committed at
-`7a3fe2c`. In that run the bank gave SIGNOFF PASS (28 groups, `lock` not
-applicable in a clone without the lock folder), the top failed `rebuilt`
-alone, since `79f9403` still held release 2.1's views, and every project
-check passed but `clock-checks`, with the same figures as above. No run
-from an empty folder was made at `7a3fe2c` or later; the commits after
-`79f9403` change `views/`, the power check's bench sources and documents.
+CI (`.ci/run` in a fresh clone at `8d578d4` with an empty HOME) passed. No
+second build from an empty folder was made for release 2.3, so its
+repeatability rests on release 2.2's (release_run_13) and on the thread
+count being pinned.
 
-Closed in release 2.2: the torn golden pair (design review, V1) and the
-bench's faults around it (V2 to V4). Open: the plan's port register skew
-(`signoff/pending`), and the weaknesses listed below.
+Closed in release 2.3: the antenna faults of both streamed layouts (design
+review, W1 to W3). Open: the plan's port register skew (`signoff/pending`),
+the bank's block pins streamed on the pin purpose alone (W4), and the
+weaknesses listed below.
 
-Release 2.1 (commit `f0fd5c6`, runs/release_run_12.rst) stays buildable as
-it is: release 2.2's top starts from its final database, and `make
-signoff-metal` signs it off against `rtl/`. Its `bench` now fails at this
-commit, since the bench holds the reset mark. Release 2.0 (`1c5dfc7`), 1.4
-(`afb0900`), 1.3 (`e135c1e`) and 1.2 (`cde4e50`) stay buildable at their
-commits.
+Release 2.2 (commit `2d33efe`) stays buildable as it is, with its antenna
+faults. Release 2.1 (`f0fd5c6`, runs/release_run_12.rst), 2.0 (`1c5dfc7`),
+1.4 (`afb0900`), 1.3 (`e135c1e`) and 1.2 (`cde4e50`) stay buildable at
+their commits. `make signoff-metal` and `make signoff-base` judge this
+build's `8_metal_eco` and `7_eco` against `rtl/`; their `bench`, `gatesim`
+and `mutants` groups fail there by design, since the bench holds the reset
+mark.
 
 RTL freeze: the RTL was frozen at commit `c796797` with `ROADS` = 64. It was
 changed since for the idle-power and insertion-delay records: in commit
@@ -86,37 +92,38 @@ changed since for the idle-power and insertion-delay records: in commit
 for release 1.3 in `dec21da` (the top's group gates) and `5aefac3` (the
 banks' first flag, the configuration gate's acknowledge term), and for
 release 2.0 in `8521e8a`, which takes in release 1.4's reset patch (design
-review, G10). Release 2.2's change is the ECO patch above. The outline
-derivation is in the plan (kempten-am plan, Sizing), and both dies are under
-their outline goals (bank 307,315 um2 of 309,000, top 5.501 mm2 of 5.53).
+review, G10). Release 2.2's change is the ECO patch above; release 2.3
+changes no RTL. The outline derivation is in the plan (kempten-am plan,
+Sizing), and both dies are under their outline goals (bank 307,315 um2 of
+309,000, top 5.501 mm2 of 5.53).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.070 ns, hold +0.037 ns | bank_signoff_27 |
-| Core clock, top | same | setup +0.052 ns, hold +0.078 ns | top_signoff_24 |
-| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.052 ns, hold +0.337 ns (ss), +0.037 ns (ff) | project_checks_19 |
-| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.257 ns | bank_signoff_27 |
-| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.341 ns | top_signoff_24 |
-| Clock pin slew, top (sign-off) | 150 ps at tt | 147 ps | top_signoff_24 |
-| SRAM read window (plan) | clock pin within its window | +0.248 ns (ss), +0.629 ns (ff) | project_checks_19 |
-| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_27 |
-| Latency, second cycle of a crossing to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0 | project_checks_19, top_signoff_24 |
-| Clock insertion delay, flat | at most 6.0 ns (plan: 5.7 ns) | 4.809 ns | project_checks_19 |
-| Port register skew, top to bank | 0.2 ns (plan) | 0.469 ns (ss), 0.137 ns (ff) | project_checks_19 |
-| Port register skew, bank to bank | 0.2 ns (plan) | 0.207 ns (ss), 0.088 ns (ff) | project_checks_19 |
-| Bank port budgets, four contexts | >= 0 | +0.226 ns (u_bank1) | project_checks_19 |
-| Idle to full standard-cell power | at most 15% | 13.1% (7.42 / 56.68 mW, tt) | project_checks_19 |
-| Static IR drop | 1.0% bank, 2.0% top | 0.006% bank, 0.246% top (fed at the met5 strap ends) | bank_signoff_27, top_signoff_24 |
-| Flat utilization, placed | 45% | 45.7% | project_checks_19 |
-| Bank utilization, placed | 50% | 51.0%, spares apart (58.5% routed) | project_checks_19 |
-| Spare cells, bank and top | 1 to 2.5% of cells; every register within 150 um (bank), 400 um (top) | 16 groups, 1.54%, 128.6 um; 23 groups, 2.00%, 296.4 um, one spare used | project_checks_19 |
-| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_19 |
-| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_19 |
-| Mutants caught, all and control | 85% and 70% | bank 96.7% and 75.0%, top 100% and 90% | bank_signoff_27, top_signoff_24 |
-| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_27, top_signoff_24 |
+| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.195 ns, hold +0.036 ns | bank_signoff_28 |
+| Core clock, top | same | setup +0.111 ns, hold +0.069 ns | top_signoff_27 |
+| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.111 ns, hold +0.337 ns (ss), +0.036 ns (ff) | project_checks_20 |
+| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.241 ns | bank_signoff_28 |
+| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.318 ns | top_signoff_27 |
+| Clock pin slew, top (sign-off) | 150 ps at tt | 127 ps | top_signoff_27 |
+| Antenna rule on the streamed GDS | kit's side-area ratio | 0 nets over; nearest 0.841 of the limit | release_run_14 (antenna-gds) |
+| SRAM read window (plan) | clock pin within its window | +0.288 ns (ss), +0.658 ns (ff) | project_checks_20 |
+| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_28 |
+| Latency, second cycle of a crossing to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0 | project_checks_20, top_signoff_27 |
+| Clock insertion delay, flat | at most 6.0 ns (plan: 5.7 ns) | 4.704 ns | project_checks_20 |
+| Port register skew, top to bank | 0.2 ns (plan) | 0.229 ns (ss), 0.140 ns (ff) | project_checks_20 |
+| Port register skew, bank to bank | 0.2 ns (plan) | 0.274 ns (ss), 0.099 ns (ff) | project_checks_20 |
+| Bank port budgets, four contexts | >= 0 | +0.229 ns (u_bank1) | project_checks_20 |
+| Idle to full standard-cell power | at most 15% | 13.0% (7.39 / 56.86 mW, tt) | project_checks_20 |
+| Static IR drop | 1.0% bank, 2.0% top | 0.0065% bank, 0.246% top (fed at the met5 strap ends) | bank_signoff_28, top_signoff_27 |
+| Flat utilization, placed | 45% | 45.7% | project_checks_20 |
+| Bank utilization, placed | 50% | 51.0%, spares apart (59.2% routed) | project_checks_20 |
+| Spare cells, bank and top | 1 to 2.5% of cells; every register within 150 um (bank), 400 um (top) | 16 groups, 1.46%, 128.6 um; 23 groups, 1.80%, 297.7 um, two spares used | project_checks_20 |
+| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_20 |
+| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_20 |
+| Mutants caught, all and control | 85% and 70% | bank 96.7% and 75.0%, top 100% and 90% | bank_signoff_28, top_signoff_27 |
+| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_28, top_signoff_27 |
 
-Every figure of the table comes from the build at `c2d2406` described above
-(runs/top_func_eco_03.rst).
+Every figure of the table comes from the build described above.
 
 The SRAM timing views are typical only and carry a 10% derate, so every figure
 on a path through an SRAM is an estimate. The run table is `runs/runs.csv`, and
@@ -131,7 +138,7 @@ each run that decided something has a record in `runs/`.
 | `model/` | Python reference model and the generator of the bench's vector files |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks (flat timing, budgets, clocks, floorplan, power ratio, spare cells, gate enables, SRAM read window) and the stage sums |
+| `scripts/` | the project's own checks (flat timing, budgets, clocks, floorplan, power ratio, spare cells, gate enables, SRAM read window, antenna rule on the GDS) and the stage sums |
 | `tests/` | scan shift simulation, floorplan check, four-state check, vector files, proofs, mutant tests, bad-parity test, self-tests |
 | `views/` | the small hand-off views of both levels (LEF, Liberty, SDC), generated by `make commit-views` |
 | `signoff/` | sign-off configurations (the top and the bank), locked limits and open items |
@@ -158,8 +165,8 @@ checks, the top's sign-off groups `lock`, `design`, `bench`, `mutants` and
 `coverage` on the patched RTL, the bank's `lock` and `design`, the early
 sign-off run of each level and the self-tests of the
 project's own checks, the clock-gate enable check, the spare-cell check and
-the SRAM read window among them, the bad-parity test at RTL, the mutant tests
-and the proofs' self-test.
+the SRAM read window among them, the bad-parity test at RTL, the mutant tests,
+the proofs' self-test and the self-test of the GDS antenna check.
 
 Other targets:
 
@@ -171,6 +178,8 @@ Other targets:
     make eco-rtl          # the patched RTL in build/eco/rtl, from rtl/ and eco/*.patch
     make top-func-eco     # release 2.2's functional ECO on release 2.1's final top
     make spare-check      # every spare group's kinds and place, on both final databases
+    make antenna-gds      # the kit's antenna rule on both streamed layouts, macros' contents included
+    make antenna-gds-selftest  # the antenna check on small layouts written at run time
     make sram-window      # every SRAM clock pin against the registers that take its dout
     make parity           # bad-parity bank returns at RTL; parity-netlist on the final netlists
     make mutant-tests     # directed tests of mutants that the sign-off draw leaves
@@ -193,16 +202,19 @@ redoes itself when the content of its inputs changes.
 
 - Identical builds are shown on one machine at 8 threads only, since
   results depend on the thread count.
-- The plan's port register skew is open: 0.469 ns at ss between
-  `hit_bus[9]_reg` and the port registers of u_bank0 and u_bank2, against
-  0.2 ns. The trace on release 2.0 (runs/top_port_skew_trace_02.rst) shows
-  the flat figure right: the ECO's last round made the balance's clkbuf_1
-  in front of the superstrip gate a clkbuf_16 for the clock-pin slew at tt,
-  which took the 42 hit bus registers behind it 0.312 ns earlier. The last
-  round now reports its own measure on the final extraction (0.443 ns),
-  which still reads 0.028 ns low, because the bank's latency table is timed
-  with a 0.245 ns clock edge where the top delivers 0.31 ns. A new edge
-  would move the top's layout, so it waits for the next layout change.
+- The plan's port register skew is open: at ss 0.229 ns top to bank
+  (`u_cand.bitmap[125]_reg` and `u_bank1/road_valid_reg`) and 0.274 ns bank
+  to bank (`u_bank2/write_valid_reg` and `u_bank1/hit_out[19]_reg`), against
+  0.2 ns (project_checks_20). On release 2.2 they read 0.469 and 0.207 ns;
+  the rebuilt layouts moved them, and the bank to bank figure follows the
+  bank's own port register spread (0.241 ns about the mean in
+  bank_signoff_28). The trace on release 2.0
+  (runs/top_port_skew_trace_02.rst) found the ECO's last round making the
+  balance's clkbuf_1 in front of the superstrip gate a clkbuf_16 for the
+  clock-pin slew at tt, and the bank's latency table timed with a 0.245 ns
+  clock edge where the top delivers 0.31 ns. Release 2.3 rebuilt the
+  layouts with that edge unchanged, since its change was limited to the
+  antenna rule; the new figures were not traced.
 - `rtl/` is release 2.1's RTL and the design is `rtl/` with
   `eco/held_mark.patch`. The release 2.1 configurations
   (`kempten_am_metal.toml`, `kempten_am.toml`) judge `rtl/` with the
@@ -221,9 +233,13 @@ redoes itself when the content of its inputs changes.
   torn road; it is left as it is. The bench sends every frame 16 ring
   cycles after the last, a read after a write too, where the interface note
   asks for 18.
-- The ECO took 0.024 ns of setup at ss from the candidate group gate's
-  enable path (+0.076 to +0.052 ns). The path's wires are unchanged, and
-  the cause was read as coupling to rerouted neighbours, not traced.
+- The functional ECO takes setup at ss from the paths near its changes: on
+  release 2.2 0.024 ns from the candidate group gate's enable path (+0.076
+  to +0.052 ns), read as coupling to rerouted neighbours and not traced; on
+  release 2.3 0.014 ns (+0.125 ns in `8_metal_eco`'s own report, +0.111 ns
+  at sign-off), where the worst path again ends at that gate's enable
+  (`u_cand.u_find_a.g_rest[1].below_reg` to `u_cand.u_group_gate.u_cell/GATE`,
+  handoff_12); the cause was not traced.
 - `make proofs` ran on the patched RTL in a loaded machine, and
   `bank_row_mutants` stopped at its 3,600 s time-out there (a fail); every
   other proof passed. Run again alone with `PROOF_TIMEOUT=5400`, beside the
@@ -236,12 +252,15 @@ redoes itself when the content of its inputs changes.
   (each an enclosure under a new contact). Sign-off's `frozen` keeps
   `base_layers`, not `li1` (runs/top_metal_eco_01.rst). Freeing a spare's
   input also reroutes its group's whole tie net, since the router cannot
-  cut one stub; the diode beside the input moves with it.
+  cut one stub. Since release 2.3 the change also takes the group's spare
+  inverter as an antenna load on the trunk (design review, W3); its output
+  is open and it switches with the clock, a load of 0.495 um2 of gate whose
+  power was not measured apart.
 - The SRAM read window rests on the kit's model (dout unknown 1 ns after the
   rising edge, a figure its own comment calls arbitrary) and on typical SRAM
   views with a 10% derate, so its margins are estimates. The worst at ss on
-  release 2.2 is the candidate table's `clk0` (+0.248 ns, project_checks_19),
-  which neither the metal-only change nor the functional ECO touched.
+  release 2.3 is the golden copy's `clk0` against `u_config.gold_read[1]_reg`
+  (+0.288 ns, project_checks_20), the pin that the metal-only change delays.
 - Sign-off's mutant run still lists mutant 100 (the scrubber slot's reset
   value 7 read as 6) as survived, since the locked bench never checks the
   cycle at which the hit gate opens. The directed test `scrub_phase`
@@ -261,10 +280,6 @@ redoes itself when the content of its inputs changes.
 - Utilization counts spare cells apart (the plan, Utilization). With them
   the placed bank would read 52.4% in the floorplan check, over its 50% +- 2,
   and 51.9% in the floorplan figures (spares 0.86% of the core, build A).
-- The clock-pin slew at tt passes sign-off at 147 ps against 150 ps. The
-  ECO's last round measures 12 clock pins over its own 0.145 ns and leaves
-  them: map registers at 0.147 ns on one leaf buffer of the ECO
-  (`eco_clock_leaf_59460`), eight of them within 100 um of it.
 - The routing grid's y lines lie on row boundaries by the router's code and
   the pins' geometry; a DRT-1231 on a y line was not reproduced, so the y
   rule is shown not to fail rather than to cure (runs/routing_grid_01.rst).
@@ -293,5 +308,23 @@ redoes itself when the content of its inputs changes.
 - The ring's node-to-controller fields have no flat slack in the bus plan:
   they cross clock domains through synchronizers under a maximum delay and
   end on no SRAM pin or port, which is what `make bus-slack` reports on.
+- The bank's block pins are streamed on the pin purpose alone, and the
+  top's wires end on them. Measured once on release 2.2's top with a KLayout
+  query that is not part of the project, 1,324 bank pins meet no drawn metal
+  of the top's wires. If the pin purpose is not a mask layer, these are
+  opens in the GDS that sign-off's `drc` and `lvs` do not show, since they
+  count pins as metal (design review, W4). Not changed in release 2.3.
+- `make antenna-gds` reads ratios 1.7 to 2.6% below those of another
+  measure of the same rule on release 2.2's bank (3892 against 3967 on
+  `net408`, same limits), and finds 32 top nets over the limit on release
+  2.2 where that measure counts 25. The cause was not found. On release 2.3
+  the cluster nearest its limit stands at 0.841 of it at both levels
+  (antenna_gds_02, runs/antenna_01.rst).
+- The antenna repair never takes a diode away once the net is routed
+  again. The final top carries 4,411 diodes and the bank 1,940 (2,750 and
+  1,272 on release 2.2); 172 top nets carry 10 or more, and `net8579`,
+  routed on met1 and met2 at a ratio of 180 against 18,093, carries 85. No
+  jumper to a higher metal is used. The diodes' load is in every timing
+  figure, and no run measured what removing them would give.
 - A stage sum reads a GDS record by record, about 1.5 s for the top's GDS
   against 0.15 s for sha256sum.
