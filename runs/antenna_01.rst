@@ -20,19 +20,18 @@ the final database, whose masters came from the same LEF, so it passed too.
 
 Release 2.2's bank, rebuilt from an empty folder at ``2d33efe``, read by
 ``check_antennas`` with the kit's LEF and with a copy whose diode has
-diffusion only (met3 unless noted):
+diffusion only:
 
-=============================================  =========  ===================  =====
-Net (gate pin)                                 Kit's LEF  Diffusion-only diode  Limit
-=============================================  =========  ===================  =====
-``net408`` (``place408/A``)                    602        3892                 2948
-``net1423`` (``hold2550/A``)                   957        3573                 2774
-``net406`` (``place875/A``)                    411        3783                 3122
-``net2527`` (``_08091_/B``)                    747        3323                 2774
-``road_load`` (``u_road_gate.u_cell/GATE``),   979        3657                 3130
-met4
-``net879`` (``pattern_in[24]_reg/D``)          268        3927                 3469
-=============================================  =========  ===================  =====
+=====================================================  =====  =========  ====================  =====
+Net (gate pin)                                         Metal  Kit's LEF  Diffusion-only diode  Limit
+=====================================================  =====  =========  ====================  =====
+``net408`` (``place408/A``)                            met3   602        3892                  2948
+``net1423`` (``hold2550/A``)                           met3   957        3573                  2774
+``net406`` (``place875/A``)                            met3   411        3783                  3122
+``net2527`` (``_08091_/B``)                            met3   747        3323                  2774
+``road_load`` (``u_road_gate.u_cell/GATE``)            met4   979        3657                  3130
+``net879`` (``pattern_in[24]_reg/D``)                  met3   268        3927                  3469
+=====================================================  =====  =========  ====================  =====
 
 With the copy, the rebuilt bank shows 9 violations, the six above among them,
 and the rebuilt top's ``6_final`` 50.
@@ -77,7 +76,8 @@ Build of release 2.3 (bank and top from the floorplan at ``a0830b1``, the
 metal-only change and the functional ECO again at ``2c39920``):
 
 ======================  ==========================  ==========================
-                        Release 2.2 (``2d33efe``)   Release 2.3
+                        Release 2.2 (``2d33efe``,   Release 2.3
+                        rebuilt; antenna_gds_01)    (antenna_gds_02)
 ======================  ==========================  ==========================
 Bank, GDS check         9 nets over the limit       0 (nearest 0.841 of it)
 Top, GDS check          70 clusters on 68 nets: 32  0 (nearest 0.841, top
@@ -89,7 +89,7 @@ Diode cells             bank 1,272, top 2,750       bank 1,940, top 4,411
 
 The 12 top nets listed with release 2.2's fault are among the 32 that the
 check finds on the rebuilt release 2.2 top (run ``antenna_gds_01``); the
-figures are those of the check, within 2% of the listed ones.
+figures are those of the check, 0.2 to 1.8% below the listed ones.
 
 Release run 14 (``make signoff`` at 8 threads on this build at
 ``8d578d4``) ran ``make antenna-gds`` as one of its steps:
@@ -129,6 +129,12 @@ the trunk (a trial of the stage without the inverter):
 
 With the inverter the three changed nets pass, and ``make spare-check``
 lists ``spare_18_clock_buf`` and ``spare_18_inv_0`` as used.
+
+Run top_repro_03 ran ``8_metal_eco`` and ``9_func_eco`` again at 8 threads
+from a copy of the build's ``7_eco`` in a second checkout at ``2446323``.
+Both databases, DEF, netlists, spare lists and the scan chain list equal
+the build's; the GDS has the same content sum (``scripts/content_sum.py``,
+``f72633d6...``) and each SPEF differs in its date line alone.
 
 Not checked
 -----------

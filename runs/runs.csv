@@ -204,3 +204,4 @@ release_run_14,kempten_am,release,0.111,,0.036,0,0,,8d578d4
 handoff_12,kempten_am,handoff,0.111,,,,,,8d578d4
 top_signoff_26,kempten_am,signoff,0.111,0.000,0.069,,0,165938,8d578d4
 top_signoff_27,kempten_am,signoff,0.111,0.000,0.069,,0,165938,2446323
+top_repro_03,kempten_am,repro,,,,,,,2446323

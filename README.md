@@ -68,10 +68,14 @@ on that build at `8d578d4` (release_run_14).
   the timing read-back equals each sign-off run (bank setup +0.195 ns, hold
   +0.337 ns at ss; top +0.111 ns and +0.355 ns).
 
-CI (`.ci/run` in a fresh clone at `8d578d4` with an empty HOME) passed. No
-second build from an empty folder was made for release 2.3, so its
-repeatability rests on release 2.2's (release_run_13) and on the thread
-count being pinned.
+CI (`.ci/run` in a fresh clone at `8d578d4` with an empty HOME) passed.
+No second build from an empty folder was made for release 2.3. The two
+stages that changed last, `8_metal_eco` and `9_func_eco`, were run again
+at 8 threads from a copy of the build's `7_eco` in a second checkout at
+`2446323` (top_repro_03): databases, DEF, netlists, spare lists and scan
+chains equal the build's, the GDS by content and the SPEF but for the date
+line. The stages before them ran once at release 2.3; release 2.2's build
+C (release_run_13) showed them repeating on release 2.2's inputs.
 
 Closed in release 2.3: the antenna faults of both streamed layouts (design
 review, W1 to W3). Open: the plan's port register skew (`signoff/pending`),
