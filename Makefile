@@ -3,7 +3,7 @@ THREADS ?= 8
 BUILD := build
 BANK := $(BUILD)/am_bank
 TOP := $(BUILD)/kempten_am
-# The top's final database, after the functional ECO on release 2.1's layout
+# The top's final database, after the functional ECO on the metal-only change's layout
 TOP_FINAL := $(TOP)/9_func_eco
 
 PLATFORM := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
@@ -237,8 +237,8 @@ scan-shift: bank-scan top-scan
 signoff-bank: eco-rtl
 	signoff run signoff/am_bank.toml -j $(THREADS) --out $(BUILD)/signoff/am_bank
 
-# The top's sign-off judges the functional ECO against release 2.1's final layout and the
-# patched RTL. The ECO's starts, release 2.1's and 2.0's layouts, are judged against rtl/
+# The top's sign-off judges the functional ECO against the metal-only change's layout and the
+# patched RTL. The ECO's starts, 8_metal_eco and 7_eco, are judged against rtl/
 # by signoff-metal and signoff-base.
 signoff-top: eco-rtl
 	signoff run signoff/kempten_am_eco.toml -j $(THREADS) --out $(BUILD)/signoff/kempten_am

@@ -3,8 +3,8 @@ name = "kempten_am"
 design = "build/eco/design.json"
 patience = 4
 
-# The golden copy's reset mark as a functional ECO on release 2.1's final
-# database, against the patched RTL.
+# The golden copy's reset mark as a functional ECO on the metal-only
+# change's database (8_metal_eco), against the patched RTL.
 [files]
 synth = "build/eco/1_synth.v"
 odb = "build/kempten_am/9_func_eco.odb"

@@ -3,7 +3,7 @@ name = "kempten_am"
 design = "design.json"
 patience = 4
 
-# Release 2.1: a metal-only change on release 2.0's final top. The cells stay.
+# The metal-only change (8_metal_eco) on the top's 7_eco. The cells stay.
 # li1 is not kept: every new contact on a cell pin brings its own li1
 # enclosure. The RTL is unchanged, so equiv compares with the same synthesis.
 [files]

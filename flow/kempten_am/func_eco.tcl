@@ -1,6 +1,6 @@
 # FUNCTIONAL ECO ON THE FINAL TOP
-# The golden copy's reset mark (eco/held_mark.patch) on release 2.1's final
-# database. Every start cell keeps its master and place. The new register and
+# The golden copy's reset mark (eco/held_mark.patch) on the database of the
+# metal-only change (8_metal_eco). Every start cell keeps its master and place. The new register and
 # its gates are added beside the configuration registers, and each changed
 # register gets an OR gate in front of its D pin, since the patch only adds
 # terms to their next state.

@@ -1,5 +1,5 @@
 # METAL-ONLY CHANGE ON THE FINAL TOP
-# Release 2.0's final database takes one spare clock buffer in front of the
+# The top's ECO database (7_eco) takes one spare clock buffer in front of the
 # clock tap that drives the golden copy's port-0 clock pin, and one spare
 # inverter as an antenna load on the buffer's input. Cells keep their
 # masters and places, so only wires, vias and contacts change.

@@ -133,8 +133,8 @@ $(TOP)/7_eco.odb: $(TOP)/7_eco.inputs
 	$(TOP_ECO_RUN) $(OPENROAD) -log $(TOP)/logs/7_eco_last.log flow/kempten_am/eco_last.tcl
 
 # METAL-ONLY CHANGE
-# Release 2.1 changes release 2.0's final database in wires, vias and
-# contacts alone, on a spare cell.
+# The golden copy's port-0 clock is delayed on the top's 7_eco database in
+# wires, vias and contacts alone, on spare cells.
 .PHONY: top-metal-eco
 top-metal-eco: $(TOP)/8_metal_eco.odb $(TOP)/8_metal_eco.gds $(TOP)/reports/8_metal_eco.png
 
@@ -149,7 +149,7 @@ $(TOP)/8_metal_eco.odb: $(TOP)/8_metal_eco.inputs
 # bench runs inside the patched top, so its design file is copied with the
 # bench's RTL taken from the copy. The top's synthesis
 # gives the registers that the change adds and the netlist that equivalence
-# compares with. The ECO adds cells on release 2.1's final database.
+# compares with. The ECO adds cells on the metal-only change's database.
 ECO := $(BUILD)/eco
 ECO_PATCHES := eco/held_mark.patch
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO)/rtl/%,$(RTL_FILES))

@@ -178,9 +178,9 @@ Other targets:
     make bank-final       # am_bank to GDS
     make top-gds          # kempten_am to GDS
     make top-eco          # the top's final layout, after its ECO rounds
-    make top-metal-eco    # release 2.1's metal-only change on release 2.0's final top
+    make top-metal-eco    # the metal-only change (8_metal_eco) on the top's 7_eco
     make eco-rtl          # the patched RTL in build/eco/rtl, from rtl/ and eco/*.patch
-    make top-func-eco     # release 2.2's functional ECO on release 2.1's final top
+    make top-func-eco     # the functional ECO (9_func_eco) on the top's 8_metal_eco
     make spare-check      # every spare group's kinds and place, on both final databases
     make antenna-gds      # the kit's antenna rule on both streamed layouts, macros' contents included
     make antenna-gds-selftest  # the antenna check on small layouts written at run time
@@ -191,8 +191,8 @@ Other targets:
     make gate-enable-check  # every clock-gate enable from registers of its clock, on the final netlists
     make handoff-views    # LEF, Liberty and SDC of both levels; make commit-views copies them to views/
     make signoff          # both levels from a clean checkout, sign-off and own checks
-    make signoff-metal    # release 2.1's final top against rtl/, the start of the functional ECO
-    make signoff-base     # release 2.0's final top, the start of the metal-only change
+    make signoff-metal    # 8_metal_eco against rtl/, the start of the functional ECO
+    make signoff-base     # 7_eco against rtl/, the start of the metal-only change
     make handoff          # LEF, Liberty, netlists, SPEF, SDC and GDS of both levels, read back
     make check-selftest   # each own check on a bad input
     make content-sum-selftest  # the stage sums of a GDS (needs KLayout's Python module)
