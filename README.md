@@ -74,7 +74,9 @@ stages that changed last, `8_metal_eco` and `9_func_eco`, were run again
 at 8 threads from a copy of the build's `7_eco` in a second checkout at
 `2446323` (top_repro_03): databases, DEF, netlists, spare lists and scan
 chains equal the build's, the GDS by content and the SPEF but for the date
-line. The stages before them ran once at release 2.3; release 2.2's build
+line. After the comment edits of `4c96096` to their scripts, both stages
+ran once more on the build and again gave the same files. The stages
+before them ran once at release 2.3; release 2.2's build
 C (release_run_13) showed them repeating on release 2.2's inputs.
 
 Closed in release 2.3: the antenna faults of both streamed layouts (design
