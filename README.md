@@ -68,7 +68,8 @@ on that build at `8d578d4` (release_run_14).
   the timing read-back equals each sign-off run (bank setup +0.195 ns, hold
   +0.337 ns at ss; top +0.111 ns and +0.355 ns).
 
-CI (`.ci/run` in a fresh clone at `8d578d4` with an empty HOME) passed.
+CI (`.ci/run` in a fresh clone with an empty HOME) passed at `8d578d4`,
+`2c96514` and `bd9f5fc`; the commits after it change documents only.
 No second build from an empty folder was made for release 2.3. The two
 stages that changed last, `8_metal_eco` and `9_func_eco`, were run again
 at 8 threads from a copy of the build's `7_eco` in a second checkout at
