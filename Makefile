@@ -126,9 +126,16 @@ CELL_GDS := $(PLATFORM)/gds/sky130_fd_sc_hd.gds
 $(BANK)/klayout.lyt: $(KLAYOUT_TECH)
 	sed -e 's|<lef-files>merged.lef</lef-files>|<lef-files>$(PLATFORM)/techlef/sky130_fd_sc_hd__nom.tlef</lef-files><lef-files>$(PLATFORM)/lef/sky130_fd_sc_hd.lef</lef-files>|' $< > $@
 
-$(BANK)/6_final.gds: $(BANK)/6_final.odb $(BANK)/klayout.lyt
+# The kit's layer map writes each DEF pin on its metal's drawing purpose as well as on the pin
+# purpose, which is not a mask layer; with no map the pins would exist on the pin purpose alone
+# and every top wire that ends on one would be open on the mask.
+LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+
+$(BANK)/6_final_gds.inputs: $(BANK)/6_final.odb $(BANK)/klayout.lyt $(LAYER_MAP)
+
+$(BANK)/6_final.gds: $(BANK)/6_final_gds.inputs
 	klayout -zz -rd design_name=am_bank -rd in_def=$(BANK)/6_final.def -rd in_files=$(CELL_GDS) \
-	    -rd seal_file= -rd layer_map= -rd tech_file=$(BANK)/klayout.lyt -rd out_file=$@ \
+	    -rd seal_file= -rd layer_map=$(LAYER_MAP) -rd tech_file=$(BANK)/klayout.lyt -rd out_file=$@ \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(BANK)/logs/6_gds.log 2>&1
 
 $(BANK)/reports/6_final.png: $(BANK)/6_final.gds flow/common/metal_picture.py
@@ -215,7 +222,7 @@ ci:
 	signoff run signoff/am_bank.toml -j $(THREADS) --early $(BANK)/3_1_global_place.odb
 	$(MAKE) $(ECO)/1_synth.v $(CI_BANK_VIEWS) ABSTRACT_SOURCE=3_1_global_place
 	signoff run signoff/kempten_am_eco.toml -j $(THREADS) --early $(ECO)/1_synth.v
-	$(MAKE) check-selftest gate-enable-selftest spare-selftest parity parity-selftest mutant-tests proofs-selftest antenna-gds-selftest
+	$(MAKE) check-selftest gate-enable-selftest spare-selftest parity parity-selftest mutant-tests proofs-selftest antenna-gds-selftest pin-purpose-selftest
 
 # SIGN-OFF
 # Every step runs even when an earlier one fails, so that one run lists every miss. Steps that
@@ -225,10 +232,10 @@ ci:
 # and run after it. Each side step writes its log to $(BUILD)/logs.
 SIDE_THREADS ?= 4
 SIGNOFF_STEPS := bank-final top-eco signoff-bank top-metal-eco top-func-eco handoff-views signoff-top \
-    scan-shift gate-enable-check spare-check parity-netlist antenna-gds flat-timing sram-window bank-budgets clock-checks \
+    scan-shift gate-enable-check spare-check parity-netlist antenna-gds pin-purpose flat-timing sram-window bank-budgets clock-checks \
     floorplan-figures power-ratio latency
 SIGNOFF_PHASES := bank-final "top-eco signoff-bank" top-metal-eco top-func-eco handoff-views \
-    "signoff-top scan-shift gate-enable-check spare-check parity-netlist antenna-gds" \
+    "signoff-top scan-shift gate-enable-check spare-check parity-netlist antenna-gds pin-purpose" \
     "flat-timing sram-window" bank-budgets clock-checks floorplan-figures power-ratio latency
 
 # Both scan shifts in one make, since each reads the stages of both levels.

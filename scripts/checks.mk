@@ -229,3 +229,44 @@ antenna-gds-selftest:
 	$(call ANTENNA_CASE,missing,missing) > $(ANTENNA_SELFTEST)/missing.log 2>&1; test $$? -eq 2
 	grep -q '^ERROR: .*/missing.def: no such file' $(ANTENNA_SELFTEST)/missing.log
 	@echo "ANTENNA GDS SELFTEST PASS"
+
+# PIN PURPOSES ON DRAWN METAL
+# The pin purpose of a metal is not a mask layer: a pin shape that no drawn metal covers is not
+# made, and a wire that ends on it is open. The kit's deck flags every pin or label shape off its
+# layer's drawing purpose, on both final layouts, their cells and macros included. The layouts are
+# not prerequisites, so the check never starts the flow, and a missing one fails. Both run even
+# when the first fails.
+PIN_PURPOSE_DECK := $(PDK_ROOT)/sky130A/libs.tech/klayout/drc/pin_label_purposes_overlapping_drawing.rb.drc
+PIN_PURPOSE := $(CHECKS)/pin_purpose
+PIN_PURPOSE_RUNS = "am_bank $(BANK)/6_final.gds" "kempten_am $(TOP_FINAL).gds"
+PIN_PURPOSE_CASE = $(ANTENNA_PYTHON) scripts/pin_purpose.py --deck $(PIN_PURPOSE_DECK) --threads $(THREADS)
+
+.PHONY: pin-purpose pin-purpose-selftest
+
+pin-purpose:
+	@mkdir -p $(PIN_PURPOSE); status=0; \
+	for run in $(PIN_PURPOSE_RUNS); do \
+	    set -- $$run; \
+	    $(PIN_PURPOSE_CASE) --top $$1 --gds $$2 --report $(PIN_PURPOSE)/$$1.lyrdb > $(PIN_PURPOSE)/$$1.log 2>&1; \
+	    code=$$?; \
+	    case $$code in 0) verdict=PASS;; 1) verdict=FAIL;; *) verdict="FAIL (exit $$code)";; esac; \
+	    echo "PIN PURPOSE $$1 $$verdict: $$(tail -n 1 $(PIN_PURPOSE)/$$1.log)"; \
+	    [ $$code -eq 0 ] || status=1; \
+	done; \
+	exit $$status
+
+# A pin on the pin purpose alone must fail, the same pin drawn must pass, and a missing layout
+# must end the check with exit 2.
+PIN_PURPOSE_SELFTEST := $(CHECKS)/pin_purpose_selftest
+
+pin-purpose-selftest:
+	$(ANTENNA_PYTHON) tests/pin_purpose/write_layouts.py --out $(PIN_PURPOSE_SELFTEST)
+	$(PIN_PURPOSE_CASE) --top pin_case --gds $(PIN_PURPOSE_SELFTEST)/bad.gds --report $(PIN_PURPOSE_SELFTEST)/bad.lyrdb \
+	    > $(PIN_PURPOSE_SELFTEST)/bad.log; test $$? -eq 1
+	grep -qx 'flagged: 1 shapes, 69/16: met2, pin/label not-over drawing:69/20' $(PIN_PURPOSE_SELFTEST)/bad.log
+	$(PIN_PURPOSE_CASE) --top pin_case --gds $(PIN_PURPOSE_SELFTEST)/good.gds --report $(PIN_PURPOSE_SELFTEST)/good.lyrdb \
+	    > $(PIN_PURPOSE_SELFTEST)/good.log
+	$(PIN_PURPOSE_CASE) --top pin_case --gds $(PIN_PURPOSE_SELFTEST)/missing.gds --report $(PIN_PURPOSE_SELFTEST)/missing.lyrdb \
+	    > $(PIN_PURPOSE_SELFTEST)/missing.log; test $$? -eq 2
+	grep -q '^ERROR: .*/missing.gds: no such file' $(PIN_PURPOSE_SELFTEST)/missing.log
+	@echo "PIN PURPOSE SELFTEST PASS"

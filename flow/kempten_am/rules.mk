@@ -93,13 +93,13 @@ TOP_GDS_SOURCES := $(PLATFORM)/gds/sky130_fd_sc_hd.gds $(foreach name,$(SRAM_NAM
 
 # The top's final stages are streamed and pictured the same way.
 TOP_STREAMED := 6_final 7_eco 8_metal_eco 9_func_eco
-$(foreach stage,$(TOP_STREAMED),$(eval $(TOP)/$(stage)_gds.inputs: flow/kempten_am/stream.py $(TOP)/$(stage).odb $(TOP_GDS_SOURCES)))
+$(foreach stage,$(TOP_STREAMED),$(eval $(TOP)/$(stage)_gds.inputs: flow/kempten_am/stream.py $(TOP)/$(stage).odb $(TOP_GDS_SOURCES) $(LAYER_MAP)))
 $(foreach stage,$(TOP_STREAMED),$(eval $(TOP)/$(stage)_png.inputs: flow/common/metal_picture.py $(TOP)/$(stage).gds))
 
 $(TOP)/%.gds: $(TOP)/%_gds.inputs
 	TMPDIR=/tmp klayout -zz -rd def_file=$(TOP)/$*.def -rd out=$@ \
 	    -rd lefs="$(PLATFORM)/techlef/sky130_fd_sc_hd__nom.tlef $(PLATFORM)/lef/sky130_fd_sc_hd.lef $(SRAM_LEFS) $(TOP_BANK_LEF)" \
-	    -rd gds="$(TOP_GDS_SOURCES)" -rd layer_map=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map \
+	    -rd gds="$(TOP_GDS_SOURCES)" -rd layer_map=$(LAYER_MAP) \
 	    -r flow/kempten_am/stream.py > $(TOP)/logs/$*_gds.log 2>&1
 
 $(TOP)/reports/%.png: $(TOP)/%_png.inputs
