@@ -113,7 +113,7 @@ $(BANK)/5_route.inputs: flow/am_bank/route.tcl $(BANK_COMMON) $(BANK)/5_1_grt.od
 $(BANK)/5_route.odb: $(BANK)/5_route.inputs
 	$(BANK_ENV) $(OPENROAD) -log $(BANK)/logs/5_route.log flow/am_bank/route.tcl
 
-$(BANK)/6_final.inputs: flow/am_bank/final.tcl flow/common/eco_round.tcl flow/common/extract.tcl $(BANK_POST_CTS) $(BANK)/5_route.odb
+$(BANK)/6_final.inputs: flow/am_bank/final.tcl flow/am_bank/port_leaves.tcl flow/common/eco_round.tcl flow/common/extract.tcl $(BANK_POST_CTS) $(BANK)/5_route.odb
 
 $(BANK)/6_final.odb: $(BANK)/6_final.inputs
 	$(BANK_POST_CTS_ENV) $(OPENROAD) -log $(BANK)/logs/6_final.log flow/am_bank/final.tcl

@@ -32,6 +32,7 @@ check_antennas -report_file $reports/6_final_antennas.txt
 # size larger for the added load.
 source flow/common/eco_round.tcl
 source flow/common/corner_rc.tcl
+source flow/am_bank/port_leaves.tcl
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 extract_apart $level_dir/6_final_routed
@@ -67,6 +68,7 @@ set smaller [dict create sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 \
     sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4]
 set late 0
 set early 0
+set port_sized 0
 for {set round 0} {$round < 2} {incr round} {
     set snapshot [eco_snapshot]
     congestion_report 6_final_round${round}_congestion.rpt
@@ -75,6 +77,7 @@ for {set round 0} {$round < 2} {incr round} {
     tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
     set over [regexp -all {VIOLATED} $electrical]
     puts "round $round before the late leaves: [register_range], hold [format %.3f [worst_slack -min]] ns, $over slew or capacitance pins over"
+    puts "round $round before the late leaves: [port_register_range]"
     lassign [leaf_arrivals] mean leaves
     set late_before $late
     set early_before $early
@@ -93,6 +96,25 @@ for {set round 0} {$round < 2} {incr round} {
         set gate_buffer [[[$leaf_input getNet] getFirstOutput] getInst]
         dict lappend late_by_buffer [$gate_buffer getName] $leaf_input
         puts [format "late leaf %s, %.3f ns" $name $latest]
+    }
+    # Late port leaves (port_leaves.tcl) move in the first round too. Where all of a gate
+    # buffer's leaves are late port leaves, its latest half moves, so that each buffer drives
+    # half the star; a gate buffer with a single late leaf keeps it, and the later rounds size it.
+    if {$round == 0} {
+        dict for {name members} [late_port_leaves] {
+            if {[dict exists $late_by_buffer $name]} {
+                continue
+            }
+            set leaf_count [llength [clock_fanout [$block findInst $name]]]
+            if {[llength $members] == $leaf_count} {
+                set members [lrange $members 0 [expr {[llength $members] / 2 - 1}]]
+            }
+            foreach member $members {
+                lassign $member leaf_name earliest
+                dict lappend late_by_buffer $name [[$block findInst $leaf_name] findITerm A]
+                puts [format "late port leaf %s, %.3f ns" $leaf_name $earliest]
+            }
+        }
     }
     dict for {name leaf_inputs} $late_by_buffer {
         set gate_buffer [$block findInst $name]
@@ -146,8 +168,24 @@ for {set round 0} {$round < 2} {incr round} {
             puts [format "early leaf %s, %.3f ns, now %s" $name [tcl::mathfunc::max {*}$values] [dict get $smaller $master]]
         }
     }
-    if {$late == $late_before && $early == $early_before && $over == 0 && [worst_slack -min] >= 0.01 \
-        && [worst_slack -max] >= 0} {
+    # PORT LEAVES
+    # In the second round, on the routes and parasitics of the first, up to three passes, each
+    # timed again: a late leaf's chain is sized one cell a pass. A third round failed in its
+    # repair (RSZ-0074: the global route of a net that the second round's antenna repair had
+    # given diodes reached 26 of its 28 pins), and on a trial bank it would have sized one leaf
+    # for 0.002 ns.
+    set port_sized_before $port_sized
+    for {set pass 0} {$round > 0 && $pass < 3} {incr pass} {
+        set sized [port_leaf_pass]
+        if {$sized == 0} {
+            break
+        }
+        incr port_sized $sized
+        puts "port leaves, pass $pass: $sized sized, [port_register_range]"
+    }
+    puts "port leaves sized: $port_sized"
+    if {$late == $late_before && $early == $early_before && $port_sized == $port_sized_before && $over == 0 \
+        && [worst_slack -min] >= 0.01 && [worst_slack -max] >= 0} {
         global_route -end_incremental -grid_origin [gcell_grid_origin]
         break
     }
@@ -164,6 +202,7 @@ for {set round 0} {$round < 2} {incr round} {
     report_worst_slack -max
     report_worst_slack -min
     puts "after the late leaves: [register_range]"
+    puts "after the late leaves: [port_register_range]"
 }
 
 # FILLER CELLS
