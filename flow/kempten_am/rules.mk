@@ -43,10 +43,18 @@ $(TOP_MACROS)/%.lef: $(SRAM_VIEWS)/lef/%.lef
 	@mkdir -p $(@D)
 	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
 
-# The bank abstract has no antenna values either, and gets the same copy.
-$(TOP_BANK_LEF): $(BANK_LEF)
+# The bank abstract has no antenna values either. Its copy gives each input pin the gate area
+# behind it, less the share of the rule that the bank's own metal on the pin's net already takes
+# (bank_pin_antenna.tcl), from the database that the abstract was written from.
+$(TOP_MACROS)/bank_pin_antenna.inputs: flow/kempten_am/bank_pin_antenna.tcl $(BANK_LEF) $(BANK)/$(ABSTRACT_SOURCE).odb
+
+$(TOP_BANK_LEF) $(TOP_MACROS)/am_bank_pin_antenna.tsv &: $(TOP_MACROS)/bank_pin_antenna.inputs
 	@mkdir -p $(@D)
-	awk '{ print } /DIRECTION INPUT/ { print "      ANTENNAGATEAREA 0.06 ;" }' $< > $@
+	BANK_ODB=$(BANK)/$(ABSTRACT_SOURCE).odb CELL_LEF=$(PLATFORM)/lef/sky130_fd_sc_hd.lef \
+	    TECH_LEF=$(PLATFORM)/techlef/sky130_fd_sc_hd__nom.tlef BANK_LEF=$(BANK_LEF) TOP_LEF=$(TOP_BANK_LEF) \
+	    TABLE=$(TOP_MACROS)/am_bank_pin_antenna.tsv $(OPENROAD) flow/kempten_am/bank_pin_antenna.tcl \
+	    > $(TOP_MACROS)/bank_pin_antenna.log
+	tail -n 1 $(TOP_MACROS)/bank_pin_antenna.log
 
 # FLOORPLAN AND POWER GRID
 $(TOP)/2_floorplan.inputs: flow/kempten_am/floorplan.tcl flow/kempten_am/pdn.tcl $(TOP_COMMON) \
