@@ -156,7 +156,8 @@ set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2 *
 # clkbuf_4 of their own beside them (beside their centre) cuts it off. The
 # rest are listed and left to sign-off's judgement: in the same trial the
 # 19 gates on the top's clock root read 0.149 or 0.150 ns, and a stage in
-# front of all of them would move every gated clock.
+# front of all of them would move every gated clock. Nets that neither rule
+# mends are split (split_clock_net below).
 set clock_slew_limit 0.145
 proc clock_sink_pins {} {
     global block
@@ -222,14 +223,73 @@ proc repair_clock_pins {over} {
             if {abs($x - $driver_x) + abs($y - $driver_y) > 100} continue
             set pin
         }]
-        if {[llength $pins] > 4 || $near ne ""} {
-            puts "clock net $name: [llength $pins] pins over, [llength $near] within 100 um of the driver, left"
+        if {[llength $pins] <= 4 && $near eq ""} {
+            insert_stage $pins eco_clock_edge_$clock_stage_index sky130_fd_sc_hd__clkbuf_4
+            puts "clock net $name: eco_clock_edge_$clock_stage_index in front of [llength $pins] pins"
+            incr clock_stage_index
             continue
         }
-        insert_stage $pins eco_clock_edge_$clock_stage_index sky130_fd_sc_hd__clkbuf_4
-        puts "clock net $name: eco_clock_edge_$clock_stage_index in front of [llength $pins] pins"
-        incr clock_stage_index
+        split_clock_net $inst $pins $name
     }
+}
+
+# A net with more pins over, or over near its driver, is slowed by its load
+# rather than by one long wire. On the first top laid out on the balanced
+# bank views, 14 registers of one net read 0.152 ns at tt in sign-off and
+# were left here. Such a net's driver takes the next stronger cell: a
+# clkbuf_8 becomes a clkbuf_16, and a clock gate of size 1 or 2 its size 4.
+# A driver that is already the strongest gets a twin of the same cell beside
+# it, on the same input net, which takes the pins over (or, where they are
+# more than half of the net's loads, the half of the loads farthest from the
+# driver), so that no register gains a stage and both halves drive less load.
+# A clock gate is never duplicated: one at size 4 is listed and left.
+set clock_split_index 0
+proc split_clock_net {inst pins name} {
+    global clock_split_index dbu
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sky130_fd_sc_hd__clkbuf_8$} $master]} {
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+        puts "clock net $name: [llength $pins] pins over, driver [$inst getName] is now a clkbuf_16"
+        return
+    }
+    if {[regexp {^sky130_fd_sc_hd__(s?dlclkp)_[12]$} $master -> kind]} {
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__${kind}_4]
+        puts "clock net $name: [llength $pins] pins over, gate [$inst getName] is now a ${kind}_4"
+        return
+    }
+    if {$master ne "sky130_fd_sc_hd__clkbuf_16" || [$inst findITerm A] eq "NULL" || [[$inst findITerm A] getNet] eq "NULL"} {
+        puts "clock net $name: [llength $pins] pins over, driver [$inst getName] ($master) left"
+        return
+    }
+    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }]
+    set moved [lmap pin $pins {sta::sta_to_db_pin $pin}]
+    if {2 * [llength $moved] > [llength $loads]} {
+        lassign [$inst getLocation] driver_x driver_y
+        set distances [lmap iterm $loads {
+            lassign [$iterm getAvgXY] found x y
+            list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        }]
+        set farthest [lsort -integer -decreasing -index 1 $distances]
+        set moved [lmap item [lrange $farthest 0 [expr {[llength $loads] / 2 - 1}]] {lindex $item 0}]
+    }
+    if {[llength $moved] == 0} {
+        puts "clock net $name: [llength $pins] pins over on [llength $loads] loads, left"
+        return
+    }
+    lassign [$inst getLocation] x y
+    lassign [place_cell sky130_fd_sc_hd__clkbuf_16 eco_clock_split_$clock_split_index \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 2.72}]] twin net
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts "clock net $name: [llength $pins] pins over, eco_clock_split_$clock_split_index beside [$inst getName]\
+        takes [llength $moved] of its [llength $loads] loads"
+    incr clock_split_index
 }
 
 # HOLD AND SLEW ON THE BALANCED CLOCKS
