@@ -11,18 +11,23 @@
 #
 # where G is the gate area on the pin's net inside the bank (the kit's ANTENNAGATEAREA of every
 # cell input on it, diodes left out), A the net's own area on a layer inside the bank (side area
-# on a metal: perimeter times thickness; drawn area on a cut), and R that layer's ratio in the
-# technology LEF at the diffusion of the net's diodes inside the bank, which the pin then also
-# gives as its ANTENNADIFFAREA (the bank's repair puts a diode beside the gate it protects). A
-# top wire that keeps area/G' within R on every layer then keeps
+# on a metal: perimeter times thickness; drawn area on a cut), and R that layer's ratio without a
+# diode in the technology LEF. A top wire that keeps area/G' within R on every layer then keeps
 # (its own area + A)/G within R on that layer, for any number of pins and top gates on the net,
-# since the sum is linear. All the net's metal on a layer counts, whether or not it reaches the
-# gates below that layer, which can only make the top's share smaller. A diode that the top adds
-# raises R on both sides alike. The gate area for the top is never below a tenth of G, where a
-# top wire without a diode may take 40 G of side area; such pins are listed, and the streamed
-# layout's check (make antenna-gds) judges them with the bank's real clusters. The installed
-# router does not read ANTENNAPARTIALMETALSIDEAREA on a macro pin, which would carry A itself.
+# since the sum is linear, and a diode that the top adds raises R on both sides alike. All the
+# net's metal on a layer counts, whether or not it reaches the gates below that layer, which can
+# only make the top's share smaller.
 #
+# The bank's own diodes are not counted. They protect the gates that the bank's repair found
+# over the rule, which need not be the gates behind the pin: on the first top laid out with
+# them counted, the bank's wr_in[5] carried two diodes, its hold buffer behind the pin met3 with
+# none of them, and the streamed layout read 855 against 400 on that buffer.
+#
+# The gate area for the top is never below a tenth of G. Where less is left, a top wire of more
+# than 40 G of side area on a layer already breaks the top's own check and takes a jumper or a
+# diode; such pins are listed, and the streamed layout's check (make antenna-gds) judges them
+# with the bank's real clusters. The installed router does not read ANTENNAPARTIALMETALSIDEAREA
+# on a macro pin, which would carry A itself.
 # Environment: BANK_ODB, CELL_LEF, TECH_LEF, BANK_LEF (abstract in), TOP_LEF (copy out), TABLE.
 proc read_file {path} {
     set stream [open $path]
@@ -201,7 +206,7 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
         if {![dict exists $ratio $name]} {
             continue
         }
-        set layer_share [expr {$area / ($gate * [ratio_at [dict get $ratio $name] $diff])}]
+        set layer_share [expr {$area / ($gate * [ratio_at [dict get $ratio $name] 0.0])}]
         if {$layer_share > $share} {
             set share $layer_share
             set worst $name
@@ -232,11 +237,7 @@ foreach line [split [string trimright [read_file $::env(BANK_LEF)] \n] \n] {
         continue
     }
     if {[regexp {^\s*DIRECTION\s+INPUT\s*;} $line] && [dict exists $top_gate $pin]} {
-        lassign [dict get $top_gate $pin] value diff
-        puts $out [format "      ANTENNAGATEAREA %.4f ;" $value]
-        if {$diff > 0.0} {
-            puts $out [format "      ANTENNADIFFAREA %.4f ;" $diff]
-        }
+        puts $out [format "      ANTENNAGATEAREA %.4f ;" [lindex [dict get $top_gate $pin] 0]]
         incr written
     }
 }
