@@ -20,15 +20,13 @@ read_spef $level_dir/6_final_ss_100C_1v60.spef
 set ::clock_tree_built 1
 source flow/common/view_constraints.tcl
 set_propagated_clock [all_clocks]
-# The table is timed with the edge that the top delivers at the bank's clock
-# pin at ss: 0.301 to 0.302 ns on the first top laid out on the balanced bank
-# views (the ECO's report at the bank pins in 7_eco_timing.txt), as on every
-# top since release 2.0 (0.31 ns). The table's earlier 0.245 ns, release
-# 1.3's edge, put every bank port register about 0.03 ns later than the
-# ECO's windows, and the flat run read the top-to-bank skew that much over
-# the ECO's own measure. The edge is written into the table's header, and
-# the top's ECO prints it beside the edge that it measures at the bank pins.
-set clock_edge 0.30
+# The table is timed with the 0.245 ns edge that release 1.3's top delivered
+# at the bank's clock pin at ss. Release 2.0's top delivers 0.31 ns, which
+# puts every port register 0.03 ns later than the table. A new edge would
+# move the ECO's windows and so the top's layout, so it is left for the next
+# layout change. The edge is written into the table's header, and the top's
+# ECO prints it beside the edge that it measures at the bank pins.
+set clock_edge 0.245
 set_input_transition $clock_edge [get_ports clk]
 source flow/common/clock_edits.tcl
 
