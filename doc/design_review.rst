@@ -23,7 +23,8 @@ queries and timer sessions on release 2.0's final top. Rows U1 to U3 are
 cases that release 2.0 left untested, with the tests that now cover them, and
 rows V1 to V4 are faults of release 2.1's golden copy and of its bench, and
 rows W1 to W4 faults of release 2.2's antenna repair, found on its streamed
-layouts. Each
+layouts, and rows W5 to W7 faults of the layouts of release 2.3 and of the
+first layout of release 2.4. Each
 finding was worked through a concrete case, and its fix is now part of the
 specification. The fix of S4 is
 a requirement on the chip and stands in the integration notes (Integration
@@ -815,9 +816,44 @@ budget with 0.08 ns to spare.
        purpose is not a mask layer, these are opens that ``drc`` and
        ``lvs`` do not show.
      - medium
-     - None in release 2.3; listed among the known weaknesses.
-     - ``make antenna-gds`` runs the top as drawn and with the pin purpose
-       merged; no check of the connection itself
+     - The bank's GDS is streamed with the kit's layer map, which writes
+       each pin on its metal's drawing purpose as well (release 2.4's flow).
+     - ``make pin-purpose`` (the kit's
+       pin_label_purposes_overlapping_drawing deck on both final GDS, a step
+       of ``make signoff``), ``make pin-purpose-selftest`` (CI),
+       ``runs/pin_purpose_01.rst``
+   * - W5
+     - Bank to bank port register skew grew from 0.207 to 0.274 ns at ss on
+       release 2.3's rebuilt bank. The bank's final stage judged every
+       register against the mean of all of them, and a port leaf of nine
+       registers behind a clkbuf_8 with 0.161 pF of wire stood 0.19 ns
+       after the earliest port register, within that rule.
+     - medium
+     - The final stage balances the port registers against their own
+       median: late port leaves move to a new buffer in its first round,
+       and port leaves are sized in its second (``port_leaves.tcl``).
+     - ``make clock-checks`` (bank to bank), ``runs/bank_port_skew_01.rst``
+   * - W6
+     - The top's copy of the bank abstract gave every input 0.06 um2 of
+       gate area and nothing for the bank's metal between the pin and its
+       gates. On the first layout with the balanced bank, one top net into
+       a bank pin broke the kit's ratio in the GDS (417 against 400) while
+       the router's check passed; crediting the bank's diodes then gave 855.
+     - high
+     - Each input pin in the copy gets its gate area less the share of the
+       rule that the bank's own metal on the net takes, with no credit for
+       the bank's diodes (``bank_pin_antenna.tcl``).
+     - ``make antenna-gds``, ``runs/antenna_02.rst``
+   * - W7
+     - The ECO's last round left a clock net whose driver was not a weak
+       buffer, or whose pins over the tt slew limit were many or near the
+       driver: 14 registers of one such net read 0.152 ns at tt in sign-off
+       on the first layout with the balanced bank (limit 0.15).
+     - medium
+     - Such a net's driver takes the next stronger cell, and a clkbuf_16
+       gets a twin on its input net that takes the pins over
+       (``split_clock_net`` in ``eco_last.tcl``).
+     - sign-off ``clocks`` (clock pin slew at tt)
 
 Build A of release run 11 (``runs/release_run_11.rst``) gave: flat timing,
 ``bank-budgets`` (+0.224 ns) and ``clock-checks`` ran, and the last fails only

@@ -329,7 +329,11 @@ total                                        6.0 ns
 
 The routed bank reaches its registers 2.43 to 2.89 ns after its pin at the
 slow corner with derates (run bank_route_08, after its final stage's repair of
-late leaves). In the flat run the banks' registers stand 3.99 to 4.87 ns after
+late leaves). Since release 2.4 the final stage also balances the port
+registers against their own median arrival, in a band of 0.04 ns: late port
+leaves move to a new buffer in its first round and port leaves are sized in
+its second, which took the bank's port registers from 0.30 to 0.07 ns of
+spread at ss (runs/bank_port_skew_01.rst). In the flat run the banks' registers stand 3.99 to 4.87 ns after
 the top's pin and the top's own 3.97 to 5.40 ns, so the flat insertion delay is
 5.399 ns (project_checks_04; 5.664 ns in project_checks_02). The bank keeps to
 its share; the top's branches reach the banks' pins after five balancing
@@ -1072,8 +1076,11 @@ grows with the diffusion joined to it by that metal or a lower one.
   diffusion only. The kit gives its DIODE pin a gate area as well, with
   which the router's check counted each added diode as a gate (design
   review, W1). Every other input of the kit's cells has its gate area;
-  the SRAM and bank LEF copies give each input 0.06 um2, since the views
-  have none.
+  the SRAM LEF copies give each input 0.06 um2, since the views have none.
+  The bank LEF copy gives each input the gate area behind it inside the
+  bank, less the share of the rule that the bank's own metal on the pin's
+  net takes, never below a tenth of it, and counts none of the bank's
+  diodes (design review, W6; ``bank_pin_antenna.tcl``).
 - Diodes are added after global routing with a 30% ratio margin, and after
   each detailed route in up to four rounds: with a 10% margin at the top's
   route and in the ECO routing, 30% in the bank's final stage.

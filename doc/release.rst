@@ -1,7 +1,9 @@
 Releases of kempten-am
 ======================
 
-Release 2.3 is the design that the current commit holds. It is release 2.2
+Release 2.3 is the released design; the current commit holds its RTL and
+constraints and the flow of release 2.4, whose layouts are not signed off
+(Release 2.4 below). Release 2.3 is release 2.2
 (commit ``2d33efe``) with both layouts rebuilt on a corrected view of the
 antenna diode, and release 2.2 stays buildable at its commit. Release 2.1
 (``f0fd5c6``), 2.0 (``1c5dfc7``), 1.4 (``afb0900``) and 1.3 (``e135c1e``)
@@ -39,7 +41,8 @@ Sign-off configuration         ``signoff/``: ``kempten_am_eco.toml`` for
 Own checks and their self-test ``scripts/``, ``make check-selftest``,
                                ``make gate-enable-selftest``,
                                ``make spare-selftest``,
-                               ``make antenna-gds-selftest``
+                               ``make antenna-gds-selftest``,
+                               ``make pin-purpose-selftest``
 Tests beside the bench         ``tests/parity``, ``tests/mutants``,
                                ``tests/proofs``: ``make parity``,
                                ``make mutant-tests``, ``make proofs``
@@ -49,6 +52,26 @@ Hand-off views                 ``views/`` (LEF, Liberty, SDC), ``make handoff``
 Specification                  Interface of kempten_am, kempten-am plan, bus
                                plan, integration notes, design review
 ============================== ===============================================
+
+Release 2.4 (not released)
+--------------------------
+
+Release 2.4 is planned as release 2.3 with both layouts rebuilt: the bank's
+block pins on drawn metal (design review, W4), its port registers balanced
+against their median (W5), the top's copy of the bank abstract carrying the
+bank's own metal into the antenna rule (W6), and the ECO's last round
+mending every clock net over the tt slew limit (W7). The RTL, the patch and
+the constraints are release 2.3's. ``make pin-purpose`` and its self-test
+are new.
+
+No layout of it has passed sign-off whole, so release 2.3 stays the
+released design and its views stay under ``views/``. Release run 15
+(``runs/release_run_15.rst``) built two layouts: on build A the top failed
+only the comparison with the committed views, and the GDS antenna check
+failed on one net into a bank pin, which led to the second form of the bank
+abstract's antenna values; on build C, laid out with that form, the antenna
+and pin checks pass and the top's sign-off fails ``electrical`` on five pins
+over the slew limit at ss beside the view comparison.
 
 Release 2.3
 -----------

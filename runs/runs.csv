@@ -205,3 +205,11 @@ handoff_12,kempten_am,handoff,0.111,,,,,,8d578d4
 top_signoff_26,kempten_am,signoff,0.111,0.000,0.069,,0,165938,8d578d4
 top_signoff_27,kempten_am,signoff,0.111,0.000,0.069,,0,165938,2446323
 top_repro_03,kempten_am,repro,,,,,,,2446323
+bank_signoff_29,am_bank,signoff,0.178,0.000,0.032,,0,172613,535915a
+top_signoff_28,kempten_am,signoff,0.099,0.000,0.077,,0,164154,40b7f33
+project_checks_21,kempten_am,checks,0.099,,0.032,,,,40b7f33
+antenna_gds_03,kempten_am,antenna,,,,,,,40b7f33
+antenna_gds_04,kempten_am,antenna,,,,,,,fb5f799
+top_signoff_29,kempten_am,signoff,0.136,0.000,0.071,,0,167999,fb5f799
+project_checks_22,kempten_am,checks,0.136,,0.032,,,,fb5f799
+release_run_15,kempten_am,release,0.136,,0.032,0,0,,fb5f799

@@ -185,8 +185,10 @@ content-sum-selftest:
 # GDS ANTENNAS
 # The kit's antenna rule measured on the streamed layouts, with the transistors and metal inside
 # the SRAMs and bank instances, which the router's own check does not see. The top runs as drawn
-# and again with the pin purpose merged into the metal, because the bank's block pins are streamed
-# on the pin purpose alone. The layouts are not prerequisites, so the check never starts the flow,
+# and again with the pin purpose merged into the metal: release 2.3 streamed the bank's block pins
+# on the pin purpose alone, and the second run reads what the top would be with them drawn. Since
+# the bank is streamed with the kit's layer map both runs read the same metal, and make pin-purpose
+# checks that every pin lies on it. The layouts are not prerequisites, so the check never starts the flow,
 # and a missing one fails. Every run goes ahead when an earlier one fails.
 ANTENNA_PYTHON := $(or $(PYTHON_EXE),python3)
 ANTENNA_CELL_LEF := $(PLATFORM)/lef/sky130_fd_sc_hd.lef

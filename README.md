@@ -12,78 +12,63 @@ scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 
 ## Status
 
-Release 2.3 is the design that this commit holds (doc/release.rst, Release
-2.3). It is release 2.2 with both layouts rebuilt on a corrected view of the
-antenna diode. The kit's cell LEF gives the diode's pin a gate area, so the
-router's antenna check and repair counted every added diode as a gate:
-release 2.2 passed them and sign-off's antenna check, while its streamed GDS
-broke the kit's antenna rule on 6 bank nets and 25 top nets. The flow now
-reads a copy of the cell LEF in which the diode has diffusion only, and
-`make antenna-gds` measures the rule on both streamed layouts with the
-SRAMs' and banks' contents (runs/antenna_01.rst).
+**The layouts that HEAD's flow builds are not signed off.** The last
+finished and signed-off layouts are release 2.3's (doc/release.rst,
+Release 2.3): built at `a0830b1`, `2c39920` and `8d578d4`, their views
+committed at `8d578d4` and still under `views/`, described at `b80af54`.
+Release 2.3's RTL, patch and constraints are unchanged since.
 
-The RTL, the ECO patch, the constraints and the ECO stages are release
-2.2's. `rtl/` is release 2.1's RTL, and `eco/held_mark.patch` adds the
-golden copy's reset mark (interface note, Golden copy); `make eco-rtl`
-applies it to a copy in `build/eco/rtl`, which the top's sign-off, the
-bank's bench, the model, the RTL tests and the proofs read. The top's
-routed layout goes through three ECO stages: `7_eco` (timing and clock
-rounds), `8_metal_eco` (release 2.1's metal-only change at the golden
-copy's port-0 clock, which now takes a spare inverter as the trunk's antenna
-load) and `9_func_eco` (release 2.2's reset mark, one register and 16
-gates; sign-off's `frozen` counts 17 cells added and 218 nets rerouted).
+HEAD's flow is release 2.3's with five changes for release 2.4 (doc/release.rst,
+Release 2.4, not released):
 
-The figures below come from one build: both levels from an empty folder at
-`a0830b1` through `7_eco`, `8_metal_eco` and `9_func_eco` again at
-`2c39920`, the views renewed at `8d578d4`, and `make signoff` at 8 threads
-on that build at `8d578d4` (release_run_14).
+- the bank's GDS is streamed with the kit's layer map, so every block pin
+  lies on drawn metal, and `make pin-purpose` checks both final GDS with the
+  kit's deck (design review, W4; runs/pin_purpose_01.rst);
+- the bank's final stage balances its port registers against their median
+  (W5; runs/bank_port_skew_01.rst);
+- the top's copy of the bank abstract gives each input pin the gate area
+  behind it less the share of the antenna rule that the bank's own metal
+  takes, with no credit for the bank's diodes (W6; runs/antenna_02.rst);
+- the ECO's last round mends every clock net over the tt slew limit that it
+  used to leave, by a stronger driver or a twin of it (W7);
+- the bank's port tables were timed with the top's 0.30 ns clock edge and
+  then set back to 0.245 ns (`746f925`, `fb5f799`): on the same layout the
+  ECO then left the registers at the bank pins up to 0.216 ns off their
+  windows, against 0.175 ns flat with the old tables.
 
-- `am_bank`: SIGNOFF PASS, 29 groups (bank_signoff_28): setup +0.195 ns,
-  hold +0.036 ns, port skew 0.241 ns, clock pin slew 126 ps, `antenna`
-  passes.
-- `kempten_am` (`signoff/kempten_am_eco.toml`, `[frozen]` against the
-  build's `8_metal_eco` with ports, pins, pin order, outline and placement
-  kept): in release_run_14, 33 groups passed and `record` failed alone, on
-  the cell area (165,938 um2 against the 161,858 recorded on release 2.0's
-  build; the added diodes). With the record written again
-  (top_signoff_26), `make signoff-top` gave SIGNOFF PASS, 34 groups (top_signoff_27): setup +0.111 ns, hold +0.069
-  ns, clock pin slew 127 ps at tt, port skew 0.318 ns, `equiv` against the
-  patched RTL's synthesis and `rtl` against the patched RTL, `bench` 16 of
-  16, `gatesim` 24 of 24, `mutants` 100% and 90%, `drc`, `lvs`, `antenna`,
-  `faults` 2 of 2, `record` 22 of 22.
-- GDS antenna check (`make antenna-gds` in release_run_14): no net over the
-  limit in the bank, the top as drawn or the top with the pin purpose
-  merged; the cluster nearest its limit stands at 0.841 of it at both
-  levels.
-- Project checks (project_checks_20): flat setup +0.111 ns and hold +0.337
-  ns at ss, +0.036 ns at ff; clock insertion 4.704 ns at ss; SRAM read
-  window +0.288 ns at ss and +0.658 ns at ff; idle over workload 0.130
-  (7.39 / 56.86 mW at tt); bank budgets +0.229 ns; scan shift on every
-  chain, gate-enable check (419 gates), spare check (two spares used) and
-  the bad-parity test on the final netlists pass; latency 10 cycles, spread
-  0. `clock-checks` fails on the plan's port register skew alone (0.229 ns
-  top to bank and 0.274 ns bank to bank at ss), the one row in
-  `signoff/pending`.
-- `make handoff` (handoff_12): both levels' views built and read back;
-  the timing read-back equals each sign-off run (bank setup +0.195 ns, hold
-  +0.337 ns at ss; top +0.111 ns and +0.355 ns).
+Release run 15 (runs/release_run_15.rst) built two layouts with `make
+signoff` at 8 threads:
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed at `8d578d4`,
-`2c96514` and `bd9f5fc`; the commits after it change documents only.
-No second build from an empty folder was made for release 2.3. The two
-stages that changed last, `8_metal_eco` and `9_func_eco`, were run again
-at 8 threads from a copy of the build's `7_eco` in a second checkout at
-`2446323` (top_repro_03): databases, DEF, netlists, spare lists and scan
-chains equal the build's, the GDS by content and the SPEF but for the date
-line. After the comment edits of `4c96096` to their scripts, both stages
-ran once more on the build and again gave the same files. The stages
-before them ran once at release 2.3; release 2.2's build
-C (release_run_13) showed them repeating on release 2.2's inputs.
+- Build A, the bank from an empty folder at `535915a` and the top at
+  `40b7f33` (first form of the antenna change): the bank signed off
+  (SIGNOFF PASS, 29 groups, bank_signoff_29); the top passed 33 groups and
+  failed `rebuilt` alone, since the views were not renewed (top_signoff_28);
+  every project check passed, `clock-checks` included (top to bank 0.175 ns
+  and bank to bank 0.070 ns at ss, project_checks_21); `make antenna-gds`
+  failed on one top net into a bank pin (855 against 400, antenna_gds_03).
+- Build C, the same bank and the top from its floorplan at `fb5f799`:
+  `make antenna-gds` and `make pin-purpose` pass on both layouts
+  (antenna_gds_04), and the bank signs off as in build A. The top's
+  sign-off fails `electrical` on five pins over the 0.75 ns slew limit at
+  ss (0.798 ns on `u_config.command[6]`, a net of a sdfxtp_1 with five
+  loads and no diode) and `rebuilt` (views not renewed), top_signoff_29.
+  Otherwise the top's sign-off passes 31 groups (setup +0.136 ns, hold
+  +0.071 ns, clock pin slew 134 ps at tt, `drc`, `lvs`, `antenna`,
+  `bench`, `gatesim`, `mutants`; `lock` not applicable in the second
+  checkout where the run was made), and flat timing and the project checks
+  pass (project_checks_22): flat setup +0.136 ns, hold +0.328 ns at ss and
+  +0.032 ns at ff, insertion 4.564 ns, port register skew 0.173 ns top to
+  bank and 0.075 ns bank to bank at ss, bank budgets passed.
 
-Closed in release 2.3: the antenna faults of both streamed layouts (design
-review, W1 to W3). Open: the plan's port register skew (`signoff/pending`),
-the bank's block pins streamed on the pin purpose alone (W4), and the
-weaknesses listed below.
+CI (`.ci/run` in a fresh clone with an empty HOME) passed at `fb5f799`,
+whose flow is HEAD's; the commits after it change documents only.
+
+Closed in HEAD's flow, shown on build C: the bank's block pins on drawn
+metal (W4) and the top's antenna rule at the bank pins (W6); on build A:
+the clock pin slew at tt (134 ps, top_signoff_28 and top_signoff_29) and
+the plan's port register skew (`clock-checks` passed on builds A and C; the row in `signoff/pending` stays,
+since it describes the released layouts). Open: a top layout that passes sign-off whole with these changes,
+the slew miss of build C, and the weaknesses listed below.
 
 Release 2.2 (commit `2d33efe`) stays buildable as it is, with its antenna
 faults. Release 2.1 (`f0fd5c6`, runs/release_run_12.rst), 2.0 (`1c5dfc7`),
@@ -130,7 +115,8 @@ Sizing), and both dies are under their outline goals (bank 307,315 um2 of
 | Mutants caught, all and control | 85% and 70% | bank 96.7% and 75.0%, top 100% and 90% | bank_signoff_28, top_signoff_27 |
 | Coverage | 90% lines and branches | 100% at both levels | bank_signoff_28, top_signoff_27 |
 
-Every figure of the table comes from the build described above.
+Every figure of the table is release 2.3's, from the build of release run 14
+and the runs that the table names; release run 15 gives HEAD's builds.
 
 The SRAM timing views are typical only and carry a 10% derate, so every figure
 on a path through an SRAM is an estimate. The run table is `runs/runs.csv`, and
@@ -145,7 +131,7 @@ each run that decided something has a record in `runs/`.
 | `model/` | Python reference model and the generator of the bench's vector files |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
-| `scripts/` | the project's own checks (flat timing, budgets, clocks, floorplan, power ratio, spare cells, gate enables, SRAM read window, antenna rule on the GDS) and the stage sums |
+| `scripts/` | the project's own checks (flat timing, budgets, clocks, floorplan, power ratio, spare cells, gate enables, SRAM read window, antenna rule and pin purposes on the GDS) and the stage sums |
 | `tests/` | scan shift simulation, floorplan check, four-state check, vector files, proofs, mutant tests, bad-parity test, self-tests |
 | `views/` | the small hand-off views of both levels (LEF, Liberty, SDC), generated by `make commit-views` |
 | `signoff/` | sign-off configurations (the top and the bank), locked limits and open items |
@@ -173,7 +159,8 @@ checks, the top's sign-off groups `lock`, `design`, `bench`, `mutants` and
 sign-off run of each level and the self-tests of the
 project's own checks, the clock-gate enable check, the spare-cell check and
 the SRAM read window among them, the bad-parity test at RTL, the mutant tests,
-the proofs' self-test and the self-test of the GDS antenna check.
+the proofs' self-test, the self-test of the GDS antenna check and that of
+the pin-purpose check.
 
 Other targets:
 
@@ -187,6 +174,8 @@ Other targets:
     make spare-check      # every spare group's kinds and place, on both final databases
     make antenna-gds      # the kit's antenna rule on both streamed layouts, macros' contents included
     make antenna-gds-selftest  # the antenna check on small layouts written at run time
+    make pin-purpose      # the kit's deck for pin shapes off drawn metal, on both final GDS
+    make pin-purpose-selftest  # that check on small layouts written at run time
     make sram-window      # every SRAM clock pin against the registers that take its dout
     make parity           # bad-parity bank returns at RTL; parity-netlist on the final netlists
     make mutant-tests     # directed tests of mutants that the sign-off draw leaves
@@ -209,19 +198,16 @@ redoes itself when the content of its inputs changes.
 
 - Identical builds are shown on one machine at 8 threads only, since
   results depend on the thread count.
-- The plan's port register skew is open: at ss 0.229 ns top to bank
-  (`u_cand.bitmap[125]_reg` and `u_bank1/road_valid_reg`) and 0.274 ns bank
-  to bank (`u_bank2/write_valid_reg` and `u_bank1/hit_out[19]_reg`), against
-  0.2 ns (project_checks_20). On release 2.2 they read 0.469 and 0.207 ns;
-  the rebuilt layouts moved them, and the bank to bank figure follows the
-  bank's own port register spread (0.241 ns about the mean in
-  bank_signoff_28). The trace on release 2.0
-  (runs/top_port_skew_trace_02.rst) found the ECO's last round making the
-  balance's clkbuf_1 in front of the superstrip gate a clkbuf_16 for the
-  clock-pin slew at tt, and the bank's latency table timed with a 0.245 ns
-  clock edge where the top delivers 0.31 ns. Release 2.3 rebuilt the
-  layouts with that edge unchanged, since its change was limited to the
-  antenna rule; the new figures were not traced.
+- The plan's port register skew was met on builds A and C of release run 15
+  (0.175 and 0.173 ns top to bank, 0.070 and 0.075 ns bank to bank at ss,
+  project_checks_21 and project_checks_22),
+  but the top's balance leaves a register up to 0.17 ns off its window by
+  its own rule, and the figure moves with the layout: the ECO's own measure
+  read 0.174 ns on build A, 0.216 ns on build B (build A's layout with the
+  bank tables timed at 0.30 ns) and 0.216 ns on build C. The bank's tables
+  are timed with a 0.245 ns clock edge where the top delivers 0.30 ns
+  (7_eco_timing.txt of builds A and C); the correction was tried on build B
+  and set back, so the ECO's windows stand about 0.03 ns early.
 - `rtl/` is release 2.1's RTL and the design is `rtl/` with
   `eco/held_mark.patch`. The release 2.1 configurations
   (`kempten_am_metal.toml`, `kempten_am.toml`) judge `rtl/` with the
@@ -315,20 +301,26 @@ redoes itself when the content of its inputs changes.
 - The ring's node-to-controller fields have no flat slack in the bus plan:
   they cross clock domains through synchronizers under a maximum delay and
   end on no SRAM pin or port, which is what `make bus-slack` reports on.
-- The bank's block pins are streamed on the pin purpose alone, and the
-  top's wires end on them. Measured once on release 2.2's top with a KLayout
-  query that is not part of the project, 1,324 bank pins meet no drawn metal
-  of the top's wires. If the pin purpose is not a mask layer, these are
-  opens in the GDS that sign-off's `drc` and `lvs` do not show, since they
-  count pins as metal (design review, W4). Not changed in release 2.3.
+- The top's copy of the bank abstract counts all of a pin's net metal
+  inside the bank on each layer, an upper bound of the cluster that the
+  streamed layout joins to the top's wire, and never goes below a tenth of
+  the gate area: 31 of the bank's 178 inputs stand at that floor, where a
+  top wire without a diode may take 40 times the gate area of side area.
+  Only `make antenna-gds` measures the real clusters. The installed router
+  does not read `ANTENNAPARTIALMETALSIDEAREA` on a macro pin, which would
+  carry the bank's metal exactly. The floor pins drew diodes: build C's
+  final top carries 5,288 diode instances, build A's 3,650
+  (runs/antenna_02.rst).
 - `make antenna-gds` reads ratios 1.7 to 2.6% below those of another
   measure of the same rule on release 2.2's bank (3892 against 3967 on
   `net408`, same limits), and finds 32 top nets over the limit on release
   2.2 where that measure counts 25. The cause was not found. On release 2.3
   the cluster nearest its limit stands at 0.841 of it at both levels
-  (antenna_gds_02, runs/antenna_01.rst).
+  (antenna_gds_02, runs/antenna_01.rst); on build C of release run 15 at
+  0.882 in the top and 0.824 in the bank (antenna_gds_04), among clusters
+  above a ratio of 400 (those with diffusion).
 - The antenna repair never takes a diode away once the net is routed
-  again. The final top carries 4,411 diodes and the bank 1,940 (2,750 and
+  again. On release 2.3 the final top carries 4,411 diodes and the bank 1,940 (2,750 and
   1,272 on release 2.2); 172 top nets carry 10 or more, and `net8579`,
   routed on met1 and met2 at a ratio of 180 against 18,093, carries 85. No
   jumper to a higher metal is used. The diodes' load is in every timing
