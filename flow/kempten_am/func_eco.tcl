@@ -38,6 +38,44 @@ proc q {name} {
     return [pin_net $name Q]
 }
 
+# A start register whose output gains a new load more than 100 um away
+# drives it through a buffer beside the register, shared by every new load of
+# that output: the registers are mostly sdfxtp_1, and on the first layout of
+# release 2.4's flow the new NOR gate's branch gave u_config.command[6] a
+# 0.798 ns edge at ss, over the 0.75 ns limit (release run 15, build C). No
+# start cell is resized, so the buffer is the only mend that keeps them.
+set eco_taps [dict create]
+proc tap_net {net x y} {
+    global eco_taps
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return $net
+    }
+    set inst [$driver getInst]
+    if {[string match eco_mark_* [$inst getName]] || ![string match sky130_fd_sc_hd__*df* [[$inst getMaster] getName]]} {
+        return $net
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {abs($driver_x - $x) + abs($driver_y - $y) <= 100 * $dbu} {
+        return $net
+    }
+    set key [$net getName]
+    if {![dict exists $eco_taps $key]} {
+        set index [dict size $eco_taps]
+        set tap [odb::dbInst_create $::block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] eco_mark_tap_$index]
+        lassign [$inst getLocation] inst_x inst_y
+        $tap setLocation $inst_x $inst_y
+        $tap setPlacementStatus PLACED
+        [$tap findITerm A] connect $net
+        set tap_net [odb::dbNet_create $::block eco_mark_tap_${index}_net]
+        [$tap findITerm X] connect $tap_net
+        dict set eco_taps $key $tap_net
+        puts "[$inst getName]: new loads through eco_mark_tap_$index"
+    }
+    return [dict get $eco_taps $key]
+}
+
 # A new cell starts at a given point and its output goes on a new net.
 proc add_cell {master name x y inputs output_pin} {
     set inst [odb::dbInst_create $::block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] eco_mark_$name]
@@ -47,7 +85,7 @@ proc add_cell {master name x y inputs output_pin} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     foreach {pin net} $inputs {
-        [$inst findITerm $pin] connect $net
+        [$inst findITerm $pin] connect [tap_net $net $x $y]
     }
     if {$output_pin eq ""} {
         return $inst
