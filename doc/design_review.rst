@@ -23,8 +23,8 @@ queries and timer sessions on release 2.0's final top. Rows U1 to U3 are
 cases that release 2.0 left untested, with the tests that now cover them, and
 rows V1 to V4 are faults of release 2.1's golden copy and of its bench, and
 rows W1 to W4 faults of release 2.2's antenna repair, found on its streamed
-layouts, and rows W5 to W7 faults of the layouts of release 2.3 and of the
-first layout of release 2.4. Each
+layouts, and rows W5 to W8 faults of the layouts of release 2.3 and of the
+first layouts of release 2.4. Each
 finding was worked through a concrete case, and its fix is now part of the
 specification. The fix of S4 is
 a requirement on the chip and stands in the integration notes (Integration
@@ -854,6 +854,16 @@ budget with 0.08 ns to spare.
        gets a twin on its input net that takes the pins over
        (``split_clock_net`` in ``eco_last.tcl``).
      - sign-off ``clocks`` (clock pin slew at tt)
+   * - W8
+     - The functional ECO hangs its new gates on start registers' outputs,
+       mostly sdfxtp_1, and may resize no start cell. On a new layout the
+       branch to the new NOR gate gave ``u_config.command[6]`` a 0.798 ns
+       edge at ss (limit 0.75), which the ECO reported and left.
+     - medium
+     - A start register whose output gains a new load more than 100 um away
+       drives it through a buf_4 beside the register (``tap_net`` in
+       ``func_eco.tcl``).
+     - sign-off ``electrical`` on ``9_func_eco``, runs/release_run_15.rst
 
 Build A of release run 11 (``runs/release_run_11.rst``) gave: flat timing,
 ``bank-budgets`` (+0.224 ns) and ``clock-checks`` ran, and the last fails only

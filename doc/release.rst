@@ -1,18 +1,16 @@
 Releases of kempten-am
 ======================
 
-Release 2.3 is the released design; the current commit holds its RTL and
-constraints and the flow of release 2.4, whose layouts are not signed off
-(Release 2.4 below). Release 2.3 is release 2.2
-(commit ``2d33efe``) with both layouts rebuilt on a corrected view of the
-antenna diode, and release 2.2 stays buildable at its commit. Release 2.1
+Release 2.4 is the design that the current commit holds. It is release 2.3
+(commit ``b80af54``) with both layouts rebuilt, and release 2.3 stays
+buildable at its commit, as does release 2.2 (``2d33efe``). Release 2.1
 (``f0fd5c6``), 2.0 (``1c5dfc7``), 1.4 (``afb0900``) and 1.3 (``e135c1e``)
 stay buildable as they are. A release is the RTL, the constraints, the flow that
 builds both levels from the RTL, the sign-off configurations, the project's
 own checks and the documents. Views and layouts are built, not committed;
 ``make signoff`` builds them from a clean checkout, and ``make handoff``
 writes the views that chip integration takes. The small hand-off views of
-release 2.3's build are committed under ``views/``.
+release 2.4's build are committed under ``views/``.
 
 Contents
 --------
@@ -53,25 +51,37 @@ Specification                  Interface of kempten_am, kempten-am plan, bus
                                plan, integration notes, design review
 ============================== ===============================================
 
-Release 2.4 (not released)
---------------------------
+Release 2.4
+-----------
 
-Release 2.4 is planned as release 2.3 with both layouts rebuilt: the bank's
-block pins on drawn metal (design review, W4), its port registers balanced
-against their median (W5), the top's copy of the bank abstract carrying the
-bank's own metal into the antenna rule (W6), and the ECO's last round
-mending every clock net over the tt slew limit (W7). The RTL, the patch and
-the constraints are release 2.3's. ``make pin-purpose`` and its self-test
-are new.
+Release 2.4 is release 2.3 with both layouts rebuilt. The RTL, the patch and
+the constraints are release 2.3's.
 
-No layout of it has passed sign-off whole, so release 2.3 stays the
-released design and its views stay under ``views/``. Release run 15
-(``runs/release_run_15.rst``) built two layouts: on build A the top failed
-only the comparison with the committed views, and the GDS antenna check
-failed on one net into a bank pin, which led to the second form of the bank
-abstract's antenna values; on build C, laid out with that form, the antenna
-and pin checks pass and the top's sign-off fails ``electrical`` on five pins
-over the slew limit at ss beside the view comparison.
+- The bank's GDS is streamed with the kit's layer map, so each block pin
+  lies on its metal's drawing purpose too; ``make pin-purpose`` runs the
+  kit's pin_label_purposes_overlapping_drawing deck on both final GDS as a
+  step of ``make signoff``, and its self-test runs in CI (design review,
+  W4; ``runs/pin_purpose_01.rst``).
+- The bank's final stage balances its port registers against their own
+  median (W5; ``runs/bank_port_skew_01.rst``).
+- The top's copy of the bank abstract gives each input the gate area behind
+  it less the share of the antenna rule that the bank's own metal takes,
+  with no credit for the bank's diodes (W6; ``runs/antenna_02.rst``).
+- The ECO's last round mends every clock net over the tt slew limit (W7),
+  and the functional ECO feeds new loads of a distant start register
+  through a buffer beside it (W8).
+
+Release run 15 (``runs/release_run_15.rst``) made three builds. Build A
+failed the GDS antenna check on one net into a bank pin; build B was a
+trial of the bank's port tables at the top's 0.30 ns clock edge, set back
+afterwards; build C at ``fb5f799`` failed the top's ``electrical`` on a net
+that the functional ECO lengthened, and with ``9_func_eco`` and the views
+built again at ``06d1a6f`` it passed ``make signoff`` whole: SIGNOFF PASS
+for the bank (29 groups, bank_signoff_30) and the top (34 groups,
+top_signoff_30), and every own check, ``antenna-gds``, ``pin-purpose`` and
+``clock-checks`` included (project_checks_23). Its views are committed
+under ``views/``. ``make handoff`` was not run, and no second build from an
+empty folder was made.
 
 Release 2.3
 -----------

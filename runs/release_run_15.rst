@@ -2,8 +2,9 @@ Release run 15: layouts of release 2.4's flow
 =============================================
 
 Three builds at 8 threads on one machine, each in a build folder of its own
-under the cache. None of them signs off whole, so no layout of release 2.4
-is released (doc/release.rst, Release 2.4).
+under the cache. Build C, with its functional ECO built again at
+``06d1a6f``, passed ``make signoff`` whole and is release 2.4
+(doc/release.rst, Release 2.4).
 
 Build A
 -------
@@ -90,7 +91,7 @@ clock insertion 4.564 ns, port register skew 0.173 ns top to bank at ss
 (``parity_errors[0]_reg`` and ``u_bank3/road_out[37]_reg``), 0.135 ns at
 ff, and 0.075 ns bank to bank at ss (``clock-checks`` passed), bank budgets
 +0.275 ns at the least (u_bank3); scan shift, gate enables, spares and bad
-parity passed. The top's sign-off otherwise passed 31 groups: setup +0.136
+parity passed. At ``fb5f799`` the top's sign-off otherwise passed 31 groups: setup +0.136
 ns, hold +0.071 ns, clock pin slew 134 ps at tt, port skew 0.366 ns, cell
 area 167,998 um2. CI passed in a fresh clone at ``fb5f799``.
 
@@ -99,12 +100,55 @@ pin over 0.145 ns at tt; its measure at the bank pins read 0.216 ns
 (``parity_errors[0]_reg``, 3 registers over 0.2 ns). The final top carries
 5,288 diode instances (3,650 in build A).
 
+Build C, functional ECO again
+-----------------------------
+
+The slew miss came from the functional ECO: its new NOR gate
+``eco_mark_command_low`` hangs on ``u_config.command[6]``, whose sdfxtp_1
+then drove the branch at 0.798 ns (``9_func_eco_timing.txt`` listed it and
+the ECO left it). At ``06d1a6f`` the ECO feeds every new load of a start
+register more than 100 um away through a buf_4 beside the register (four
+taps: ``command[7]``, ``command[6]``, ``run_reg``, ``cfg_gold_csb0_reg``),
+and its own report lists no slew violator. ``make top-func-eco
+handoff-views`` redid ``9_func_eco`` and the views on build C, ``make
+commit-views`` copied the views into the checkout, and ``make signoff`` at
+``06d1a6f`` then passed every step (``make signoff: every step passed``):
+
+========================================  =================================================
+Step                                      Result
+========================================  =================================================
+Bank sign-off (bank_signoff_30)           SIGNOFF PASS, 29 groups: setup +0.178 ns, hold
+                                          +0.032 ns, port skew 0.240 ns, clock pin slew
+                                          126 ps
+Top sign-off (top_signoff_30)             SIGNOFF PASS, 34 groups: setup +0.142 ns, hold
+                                          +0.071 ns, clock pin slew 135 ps at tt, port
+                                          skew 0.366 ns, cell area 168,031 um2,
+                                          ``rebuilt`` 12 of 12, ``record`` 22 of 22
+GDS antenna rule (antenna_gds_05)         0 nets over: bank, top as drawn, top with pins
+                                          merged
+Pin purposes                              0 shapes off drawn metal at both levels
+Flat timing (project_checks_23)           setup +0.142 ns; hold +0.328 ns at ss, +0.032 ns
+                                          at ff
+Clock checks (project_checks_23)          pass: insertion 4.564 ns; port register skew top
+                                          to bank 0.173 ns at ss, 0.135 ns at ff; bank to
+                                          bank 0.075 ns at ss, 0.061 ns at ff
+Other project checks (project_checks_23)  pass: SRAM window +0.234 ns (ss), +0.634 ns (ff);
+                                          idle over workload 0.129 (7.35 / 56.90 mW);
+                                          bank budgets +0.275 ns (u_bank3); latency 10
+                                          cycles, spread 0; scan shift, gate enables,
+                                          spares (two used), bad parity, floorplan figures
+========================================  =================================================
+
+The final top carries 5,289 diode instances. CI passed in a fresh clone at
+``06d1a6f``.
+
 What was not run
 ----------------
 
-No layout was built from an empty folder at ``fb5f799`` alone: build C's
-bank is build A's. ``make handoff`` was not run on any build. The slew miss
-of build C was not traced beyond its net.
+No layout was built from an empty folder at the final commit alone: build
+C's bank is build A's, built from empty at ``535915a`` (the bank's flow is
+unchanged since). ``make handoff`` was not run on any build.
 
 Pictures: ``runs/am_bank_final_08.png`` (bank, build C's copy of build A's)
-and ``runs/kempten_am_func_eco_06.png`` (top, build C).
+and ``runs/kempten_am_func_eco_06.png`` (top, build C's final
+``9_func_eco``).

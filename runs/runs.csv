@@ -212,4 +212,8 @@ antenna_gds_03,kempten_am,antenna,,,,,,,40b7f33
 antenna_gds_04,kempten_am,antenna,,,,,,,fb5f799
 top_signoff_29,kempten_am,signoff,0.136,0.000,0.071,,0,167999,fb5f799
 project_checks_22,kempten_am,checks,0.136,,0.032,,,,fb5f799
-release_run_15,kempten_am,release,0.136,,0.032,0,0,,fb5f799
+bank_signoff_30,am_bank,signoff,0.178,0.000,0.032,,0,172613,06d1a6f
+top_signoff_30,kempten_am,signoff,0.142,0.000,0.071,,0,168031,06d1a6f
+project_checks_23,kempten_am,checks,0.142,,0.032,,,,06d1a6f
+antenna_gds_05,kempten_am,antenna,,,,,,,06d1a6f
+release_run_15,kempten_am,release,0.142,,0.032,0,0,,06d1a6f

@@ -8,18 +8,14 @@ most two candidates per bunch crossing. A SEC-DED golden copy in a 512x32 SRAM
 scrubs the banks continuously, a 256x32 SRAM holds the candidate words, and an
 8-bit ring at 40 MHz loads the tables and registers.
 
-![routed top of release 2.3 (9_func_eco at 2c39920, metal 2 to 5)](runs/kempten_am_func_eco_05.png)
+![routed top of release 2.4 (9_func_eco of build C at 06d1a6f, metal 2 to 5)](runs/kempten_am_func_eco_06.png)
 
 ## Status
 
-**The layouts that HEAD's flow builds are not signed off.** The last
-finished and signed-off layouts are release 2.3's (doc/release.rst,
-Release 2.3): built at `a0830b1`, `2c39920` and `8d578d4`, their views
-committed at `8d578d4` and still under `views/`, described at `b80af54`.
-Release 2.3's RTL, patch and constraints are unchanged since.
-
-HEAD's flow is release 2.3's with five changes for release 2.4 (doc/release.rst,
-Release 2.4, not released):
+Release 2.4 is the design that this commit holds (doc/release.rst, Release
+2.4), signed off on build C of release run 15 (runs/release_run_15.rst). It
+is release 2.3 with both layouts rebuilt; its RTL, patch and constraints
+are release 2.3's. The flow changes:
 
 - the bank's GDS is streamed with the kit's layer map, so every block pin
   lies on drawn metal, and `make pin-purpose` checks both final GDS with the
@@ -31,46 +27,52 @@ Release 2.4, not released):
   takes, with no credit for the bank's diodes (W6; runs/antenna_02.rst);
 - the ECO's last round mends every clock net over the tt slew limit that it
   used to leave, by a stronger driver or a twin of it (W7);
+- the functional ECO feeds new loads of a distant start register through a
+  buffer beside it (W8);
 - the bank's port tables were timed with the top's 0.30 ns clock edge and
-  then set back to 0.245 ns (`746f925`, `fb5f799`): on the same layout the
-  ECO then left the registers at the bank pins up to 0.216 ns off their
-  windows, against 0.175 ns flat with the old tables.
+  set back to 0.245 ns (`746f925`, `fb5f799`): on build A's layout the ECO
+  then left the registers at the bank pins up to 0.216 ns off their windows.
 
-Release run 15 (runs/release_run_15.rst) built two layouts with `make
-signoff` at 8 threads:
+The figures below come from build C: the bank from an empty folder at
+`535915a` (build A's bank; its flow is unchanged since), the top from
+synthesis at `fb5f799` through `7_eco` and `8_metal_eco`, `9_func_eco` and
+the views again at `06d1a6f`, and `make signoff` at 8 threads on that build
+at `06d1a6f` with the views renewed: every step passed.
 
-- Build A, the bank from an empty folder at `535915a` and the top at
-  `40b7f33` (first form of the antenna change): the bank signed off
-  (SIGNOFF PASS, 29 groups, bank_signoff_29); the top passed 33 groups and
-  failed `rebuilt` alone, since the views were not renewed (top_signoff_28);
-  every project check passed, `clock-checks` included (top to bank 0.175 ns
-  and bank to bank 0.070 ns at ss, project_checks_21); `make antenna-gds`
-  failed on one top net into a bank pin (855 against 400, antenna_gds_03).
-- Build C, the same bank and the top from its floorplan at `fb5f799`:
-  `make antenna-gds` and `make pin-purpose` pass on both layouts
-  (antenna_gds_04), and the bank signs off as in build A. The top's
-  sign-off fails `electrical` on five pins over the 0.75 ns slew limit at
-  ss (0.798 ns on `u_config.command[6]`, a net of a sdfxtp_1 with five
-  loads and no diode) and `rebuilt` (views not renewed), top_signoff_29.
-  Otherwise the top's sign-off passes 31 groups (setup +0.136 ns, hold
-  +0.071 ns, clock pin slew 134 ps at tt, `drc`, `lvs`, `antenna`,
-  `bench`, `gatesim`, `mutants`; `lock` not applicable in the second
-  checkout where the run was made), and flat timing and the project checks
-  pass (project_checks_22): flat setup +0.136 ns, hold +0.328 ns at ss and
-  +0.032 ns at ff, insertion 4.564 ns, port register skew 0.173 ns top to
-  bank and 0.075 ns bank to bank at ss, bank budgets passed.
+- `am_bank`: SIGNOFF PASS, 29 groups (bank_signoff_30): setup +0.178 ns,
+  hold +0.032 ns, port skew 0.240 ns, clock pin slew 126 ps.
+- `kempten_am` (`signoff/kempten_am_eco.toml`): SIGNOFF PASS, 34 groups
+  (top_signoff_30): setup +0.142 ns, hold +0.071 ns, clock pin slew 135 ps
+  at tt, port skew 0.366 ns, `rebuilt` against the renewed views, `drc`,
+  `lvs`, `antenna`, `bench`, `gatesim` 24 of 24, `mutants` 100% and 90%,
+  `record`.
+- GDS checks (`make antenna-gds`, `make pin-purpose`, antenna_gds_05): no
+  net over the antenna limit in the bank, the top as drawn or with pins
+  merged; no pin shape off drawn metal at either level.
+- Project checks (project_checks_23): flat setup +0.142 ns and hold +0.328
+  ns at ss, +0.032 ns at ff; clock insertion 4.564 ns; port register skew
+  0.173 ns top to bank and 0.075 ns bank to bank at ss (0.135 and 0.061 ns
+  at ff), within the plan's 0.2 ns, so `signoff/pending` has no row; SRAM
+  read window +0.234 ns at ss and +0.634 ns at ff; idle over workload 0.129
+  (7.35 / 56.90 mW at tt); bank budgets +0.275 ns; scan shift, gate-enable
+  check (419 gates), spare check (two spares used) and the bad-parity test
+  on the final netlists pass; latency 10 cycles, spread 0.
 
-CI (`.ci/run` in a fresh clone with an empty HOME) passed at `fb5f799`,
-whose flow is HEAD's; the commits after it change documents only.
+CI (`.ci/run` in a fresh clone with an empty HOME) passed at `fb5f799` and
+at `06d1a6f`; the commits after it change documents and views only.
+`make handoff` was not run on build C. Build A (the top at `40b7f33`)
+failed the GDS antenna check on one net into a bank pin, and build C at
+`fb5f799` failed the top's `electrical` on a net that the functional ECO
+lengthened; both are in release run 15. No second build from an empty
+folder was made for release 2.4.
 
-Closed in HEAD's flow, shown on build C: the bank's block pins on drawn
-metal (W4) and the top's antenna rule at the bank pins (W6); on build A:
-the clock pin slew at tt (134 ps, top_signoff_28 and top_signoff_29) and
-the plan's port register skew (`clock-checks` passed on builds A and C; the row in `signoff/pending` stays,
-since it describes the released layouts). Open: a top layout that passes sign-off whole with these changes,
-the slew miss of build C, and the weaknesses listed below.
+Closed in release 2.4: the bank's block pins on drawn metal (W4), the bank
+to bank and top to bank port register skew of the plan, the antenna rule at
+the bank pins (W6), and the clock pin slew at tt. Open: the weaknesses
+listed below.
 
-Release 2.2 (commit `2d33efe`) stays buildable as it is, with its antenna
+Release 2.3 (`b80af54`) stays buildable as it is, with its views at that
+commit. Release 2.2 (commit `2d33efe`) stays buildable as it is, with its antenna
 faults. Release 2.1 (`f0fd5c6`, runs/release_run_12.rst), 2.0 (`1c5dfc7`),
 1.4 (`afb0900`), 1.3 (`e135c1e`) and 1.2 (`cde4e50`) stay buildable at
 their commits. `make signoff-metal` and `make signoff-base` judge this
@@ -84,39 +86,40 @@ changed since for the idle-power and insertion-delay records: in commit
 for release 1.3 in `dec21da` (the top's group gates) and `5aefac3` (the
 banks' first flag, the configuration gate's acknowledge term), and for
 release 2.0 in `8521e8a`, which takes in release 1.4's reset patch (design
-review, G10). Release 2.2's change is the ECO patch above; release 2.3
-changes no RTL. The outline derivation is in the plan (kempten-am plan,
+review, G10). Release 2.2's change is the ECO patch above; releases 2.3
+and 2.4 change no RTL. The outline derivation is in the plan (kempten-am plan,
 Sizing), and both dies are under their outline goals (bank 307,315 um2 of
 309,000, top 5.501 mm2 of 5.53).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.195 ns, hold +0.036 ns | bank_signoff_28 |
-| Core clock, top | same | setup +0.111 ns, hold +0.069 ns | top_signoff_27 |
-| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.111 ns, hold +0.337 ns (ss), +0.036 ns (ff) | project_checks_20 |
-| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.241 ns | bank_signoff_28 |
-| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.318 ns | top_signoff_27 |
-| Clock pin slew, top (sign-off) | 150 ps at tt | 127 ps | top_signoff_27 |
-| Antenna rule on the streamed GDS | kit's side-area ratio | 0 nets over; nearest 0.841 of the limit | release_run_14 (antenna-gds) |
-| SRAM read window (plan) | clock pin within its window | +0.288 ns (ss), +0.658 ns (ff) | project_checks_20 |
-| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_28 |
-| Latency, second cycle of a crossing to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0 | project_checks_20, top_signoff_27 |
-| Clock insertion delay, flat | at most 6.0 ns (plan: 5.7 ns) | 4.704 ns | project_checks_20 |
-| Port register skew, top to bank | 0.2 ns (plan) | 0.229 ns (ss), 0.140 ns (ff) | project_checks_20 |
-| Port register skew, bank to bank | 0.2 ns (plan) | 0.274 ns (ss), 0.099 ns (ff) | project_checks_20 |
-| Bank port budgets, four contexts | >= 0 | +0.229 ns (u_bank1) | project_checks_20 |
-| Idle to full standard-cell power | at most 15% | 13.0% (7.39 / 56.86 mW, tt) | project_checks_20 |
-| Static IR drop | 1.0% bank, 2.0% top | 0.0065% bank, 0.246% top (fed at the met5 strap ends) | bank_signoff_28, top_signoff_27 |
-| Flat utilization, placed | 45% | 45.7% | project_checks_20 |
-| Bank utilization, placed | 50% | 51.0%, spares apart (59.2% routed) | project_checks_20 |
-| Spare cells, bank and top | 1 to 2.5% of cells; every register within 150 um (bank), 400 um (top) | 16 groups, 1.46%, 128.6 um; 23 groups, 1.80%, 297.7 um, two spares used | project_checks_20 |
-| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_20 |
-| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_20 |
-| Mutants caught, all and control | 85% and 70% | bank 96.7% and 75.0%, top 100% and 90% | bank_signoff_28, top_signoff_27 |
-| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_28, top_signoff_27 |
+| Core clock, bank | 12.475 ns, ss and ff, 5% OCV | setup +0.178 ns, hold +0.032 ns | bank_signoff_30 |
+| Core clock, top | same | setup +0.142 ns, hold +0.071 ns | top_signoff_30 |
+| Flat setup and hold, both levels, SPEF | >= 0 | setup +0.142 ns, hold +0.328 ns (ss), +0.032 ns (ff) | project_checks_23 |
+| Port register skew, bank (sign-off) | 0.3 ns about the mean | 0.240 ns | bank_signoff_30 |
+| Port register skew, top (sign-off) | 0.5 ns about the mean | 0.366 ns | top_signoff_30 |
+| Clock pin slew, top (sign-off) | 150 ps at tt | 135 ps | top_signoff_30 |
+| Antenna rule on the streamed GDS | kit's side-area ratio | 0 nets over at both levels | antenna_gds_05 |
+| Pin shapes on drawn metal | none off it | 0 at both levels | release_run_15 (pin-purpose) |
+| SRAM read window (plan) | clock pin within its window | +0.234 ns (ss), +0.634 ns (ff) | project_checks_23 |
+| Crossing throughput | 2 cycles | 2 cycles | bench `+test=workload`, bank_signoff_30 |
+| Latency, second cycle of a crossing to first candidate | at most 13 cycles, equal for all banks | 10 cycles in every bank, spread 0 | project_checks_23, top_signoff_30 |
+| Clock insertion delay, flat | at most 6.0 ns (plan: 5.7 ns) | 4.564 ns | project_checks_23 |
+| Port register skew, top to bank | 0.2 ns (plan) | 0.173 ns (ss), 0.135 ns (ff) | project_checks_23 |
+| Port register skew, bank to bank | 0.2 ns (plan) | 0.075 ns (ss), 0.061 ns (ff) | project_checks_23 |
+| Bank port budgets, four contexts | >= 0 | +0.275 ns (u_bank3) | project_checks_23 |
+| Idle to full standard-cell power | at most 15% | 12.9% (7.35 / 56.90 mW, tt) | project_checks_23 |
+| Static IR drop | 1.0% bank, 2.0% top | 0.0053% bank, 0.246% top (fed at the met5 strap ends) | bank_signoff_30, top_signoff_30 |
+| Flat utilization, placed | 45% | 45.7% | project_checks_23 |
+| Bank utilization, placed | 50% | 51.0%, spares apart (59.3% routed) | project_checks_23 |
+| Spare cells, bank and top | 1 to 2.5% of cells; every register within 150 um (bank), 400 um (top) | 16 groups, 1.46%, 128.6 um; 23 groups, 1.71%, 298.9 um, two spares used | project_checks_23 |
+| Core aspect ratio | about 1.8:1 | 1.80 | project_checks_23 |
+| Channels between banks | at most 30 um | 29.44 and 29.92 um | project_checks_23 |
+| Mutants caught, all and control | 85% and 70% | bank 96.7% and 75.0%, top 100% and 90% | bank_signoff_30, top_signoff_30 |
+| Coverage | 90% lines and branches | 100% at both levels | bank_signoff_30, top_signoff_30 |
 
-Every figure of the table is release 2.3's, from the build of release run 14
-and the runs that the table names; release run 15 gives HEAD's builds.
+Every figure of the table comes from build C of release run 15, described
+above.
 
 The SRAM timing views are typical only and carry a 10% derate, so every figure
 on a path through an SRAM is an estimate. The run table is `runs/runs.csv`, and
@@ -200,7 +203,7 @@ redoes itself when the content of its inputs changes.
   results depend on the thread count.
 - The plan's port register skew was met on builds A and C of release run 15
   (0.175 and 0.173 ns top to bank, 0.070 and 0.075 ns bank to bank at ss,
-  project_checks_21 and project_checks_22),
+  project_checks_21 and project_checks_23),
   but the top's balance leaves a register up to 0.17 ns off its window by
   its own rule, and the figure moves with the layout: the ECO's own measure
   read 0.174 ns on build A, 0.216 ns on build B (build A's layout with the
@@ -309,7 +312,7 @@ redoes itself when the content of its inputs changes.
   Only `make antenna-gds` measures the real clusters. The installed router
   does not read `ANTENNAPARTIALMETALSIDEAREA` on a macro pin, which would
   carry the bank's metal exactly. The floor pins drew diodes: build C's
-  final top carries 5,288 diode instances, build A's 3,650
+  final top carries 5,289 diode instances, build A's 3,650
   (runs/antenna_02.rst).
 - `make antenna-gds` reads ratios 1.7 to 2.6% below those of another
   measure of the same rule on release 2.2's bank (3892 against 3967 on
@@ -317,7 +320,8 @@ redoes itself when the content of its inputs changes.
   2.2 where that measure counts 25. The cause was not found. On release 2.3
   the cluster nearest its limit stands at 0.841 of it at both levels
   (antenna_gds_02, runs/antenna_01.rst); on build C of release run 15 at
-  0.882 in the top and 0.824 in the bank (antenna_gds_04), among clusters
+  0.882 in the top and 0.824 in the bank (antenna_gds_04, before the last
+  functional ECO), among clusters
   above a ratio of 400 (those with diffusion).
 - The antenna repair never takes a diode away once the net is routed
   again. On release 2.3 the final top carries 4,411 diodes and the bank 1,940 (2,750 and
